@@ -1,0 +1,173 @@
+Interface
+=========
+
+This page gives what you see at the ports and registers of ``nbis``. The
+function behind them is in :doc:`plan`.
+
+Ports
+-----
+
+All inputs are assumed driven by an ``sg13g2_buf_4`` and every output drives
+10 fF. Port delays are counted from the mean clock arrival at the block's
+registers.
+
+=====================  ===  =====  ========  ==================================
+port                   dir  width  clock     use
+=====================  ===  =====  ========  ==================================
+core_clk               in   1      -         core clock, 124.8 MHz
+core_rst_n             in   1      async     core reset, active low
+adc_data               in   64     core_clk  four samples, lane L in 16L+15:16L
+adc_valid              in   1      core_clk  word holds samples
+adc_sym                in   1      core_clk  word holds a symbol's first sample
+cor_smp_data           out  64     core_clk  notched samples, same format
+cor_smp_valid          out  1      core_clk  ``adc_valid`` delayed
+cor_smp_sym            out  1      core_clk  ``adc_sym`` delayed
+cor_tap_data           out  32     core_clk  CIR tap, I in 15:0, Q in 31:16
+cor_tap_valid          out  1      core_clk  beat offered
+cor_tap_last           out  1      core_clk  last beat of a stream
+cor_tap_ready          in   1      core_clk  beat taken when valid and ready
+cor_hunt               in   1      core_clk  receiver hunts for a preamble
+cor_acq                in   1      core_clk  preamble acquired
+cor_sfd                in   1      core_clk  SFD found
+fab_clk                in   1      -         fabric clock, 76.8 MHz
+fab_rst_n              in   1      fab_clk   AHB-Lite HRESETn, released
+                                             synchronously
+ahb_hsel               in   1      fab_clk   AHB-Lite slave select
+ahb_haddr              in   12     fab_clk   byte address in the 4 KB window
+ahb_htrans             in   2      fab_clk   transfer type
+ahb_hwrite             in   1      fab_clk   write
+ahb_hsize              in   3      fab_clk   transfer size
+ahb_hburst             in   3      fab_clk   burst type (not used)
+ahb_hprot              in   4      fab_clk   protection (not used)
+ahb_hwdata             in   32     fab_clk   write data
+ahb_hready             in   1      fab_clk   previous transfer has ended
+ahb_hrdata             out  32     fab_clk   read data
+ahb_hreadyout          out  1      fab_clk   transfer done
+ahb_hresp              out  1      fab_clk   ERROR response
+irq                    out  1      fab_clk   interrupt, active high
+scan_en                in   1      shift     scan shift enable
+scan_mode              in   1      static    test mode, bypasses the reset
+                                             synchronizer
+scan_in                in   8      shift     chain inputs
+scan_out               out  8      shift     chain outputs
+=====================  ===  =====  ========  ==================================
+
+The input delays are 3.2 ns on ``adc_*`` and 3.6 ns on ``cor_*`` inputs, and the
+output delay is 3.6 ns on ``cor_*`` outputs. ``ahb_*`` and ``irq`` have 6.5 ns
+on inputs and outputs, and so has ``fab_rst_n``.
+
+Sample and tap interfaces
+-------------------------
+
+``adc_sym`` is meant to rise every 127 words while the receiver runs. The
+notched word leaves 3 cycles after its input word. ``cor_hunt``, ``cor_acq``
+and ``cor_sfd`` act on their rising edges, 8 cycles after the word with which
+they rose.
+
+The tap link follows the usual valid/ready rules. A beat is taken in a cycle
+with ``cor_tap_valid`` and ``cor_tap_ready`` both high. While
+``cor_tap_valid`` is high and the beat is not taken, ``cor_tap_data`` and
+``cor_tap_last`` hold. Every stream ends with ``cor_tap_last``. A full stream
+has 508 beats in symbol order. A shorter one is an overrun, which the receiver
+discards. With ``cor_tap_ready`` held high, a stream runs at one beat per
+cycle.
+
+AHB-Lite slave
+--------------
+
+Transfers are 32-bit (``ahb_hsize`` = 2) and word-aligned. A transfer of any
+other size, or with ``ahb_haddr[1:0]`` not zero, ends with an ERROR response.
+Every other transfer completes with no wait state. An ERROR response takes two
+cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high. Bursts
+are taken as single transfers and ``ahb_hprot`` is not used. Addresses that no
+register uses read as zero and ignore writes. Writes to read-only registers are
+ignored. The first transfer after ``fab_rst_n`` rises is taken.
+
+Register map
+------------
+
+``c`` counts peaks and ``k`` notches, from 0 to ``NOTCHES - 1``.
+
+===================  ==========  ======  ==========================================
+register             offset      access  fields (reset value)
+===================  ==========  ======  ==========================================
+ID                   0x000       RO      0x4E424953
+CTRL                 0x004       RW      [0] hunt_start (0), [1] auto_pick (0)
+COMMAND              0x008       WO      [0] spectrum: 1 starts a spectrum
+STATUS               0x00C       RO/W1C  see below
+IRQ_ENABLE           0x010       RW      [1] spectrum_done (0), [3] overrun (0)
+THRESHOLD            0x014       RW      [31:0] peak threshold (0x00100000)
+CIR_SYMBOLS          0x018       RW      [9:0] count; count + 1 periods (63)
+LOOP                 0x01C       RW      [4:0] step (4), [8] enable (0)
+PEAK_BIN(c)          0x040+16c   RO      [8:0] bin, [31] valid
+PEAK_POWER(c)        0x044+16c   RO      [24:0] power of the bin
+PEAK_FREQ(c)         0x048+16c   RO      [19:0] refined frequency
+NOTCH_CTRL(k)        0x100+32k   RW      [0] enable (0), [1] fixed (0),
+                                         [2] adapt (0), [12:8] mu (12)
+NOTCH_FREQ(k)        0x104+32k   RW      write: [19:0] frequency to load;
+                                         read: frequency in force
+NOTCH_AMP(k)         0x108+32k   RW      write: [15:0] I, [31:16] Q to apply;
+                                         read: amplitude in force
+NOTCH_STATE(k)       0x10C+32k   RO      [0] active
+===================  ==========  ======  ==========================================
+
+STATUS fields:
+
+====  ===============  ======  ==================================================
+bit   name             access  meaning
+====  ===============  ======  ==================================================
+0     spectrum_busy    RO      a spectrum runs
+1     spectrum_done    W1C     a spectrum has published its results
+2     cir_busy         RO      a window accumulates, waits or regenerates
+3     overrun          W1C     a regeneration was abandoned
+4     core_ready       RO      the core is out of reset and its configuration
+                               has landed
+5     config_pending   RO      written configuration has not yet landed
+====  ===============  ======  ==================================================
+
+``irq`` is high while ``STATUS & IRQ_ENABLE`` has a bit set. Peak registers
+hold the results of the last spectrum, with ``valid`` clear for peaks that were
+not found. The read-only values that come from the core (``STATUS`` bits 0 and
+2, peaks, ``NOTCH_FREQ``, ``NOTCH_AMP``, ``NOTCH_STATE``) lag the core by a
+status transfer, a few fabric cycles. They read as zero while ``core_ready`` is
+low, and the sticky bits are cleared then.
+
+When requests meet
+------------------
+
+=====================================  =========================================
+requests                               outcome
+=====================================  =========================================
+``NOTCH_AMP`` write and the update of  The write replaces the update of the
+a symbol                               first symbol word that the core registers
+                                       at or after the write's arrival. That
+                                       symbol's error sum is dropped.
+Two ``NOTCH_AMP`` writes before the    The later value is applied, once.
+update
+Pick, release, ``NOTCH_FREQ`` write    The load waits until the CIR is idle and
+or enable change during accumulation,  acts at the next symbol word. A notch
+waiting or regeneration                whose frequency changes starts from zero
+                                       amplitude and phase.
+Spectrum start while a spectrum runs   Ignored.
+``COMMAND`` write and ``cor_hunt``     One spectrum.
+together
+``cor_acq`` while a window             Ignored.
+accumulates
+``cor_acq`` while a window waits for   The waiting window is dropped and the
+``cor_sfd``                            other window accumulates.
+``cor_hunt`` during accumulation or    The window is dropped (abort). The CIR is
+waiting                                idle and waiting loads act.
+Regeneration still running when the    The stream ends at once with
+next accumulation's second period      ``cor_tap_last`` on the beat held back,
+needs the banks                        and ``overrun`` is set.
+Core reset during a stream             The stream stops without a last beat.
+Command write while ``core_ready`` is  ERROR response, no effect.
+low
+Configuration write while              Stored, and sent once the core is ready.
+``core_ready`` is low
+Fabric reset                           The core keeps running with its last
+                                       configuration, then takes the fabric's
+                                       reset values when the reset ends.
+First transfer after ``fab_rst_n``     Taken.
+rises
+=====================================  =========================================

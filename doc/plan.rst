@@ -1,0 +1,414 @@
+Narrowband-interference suppressor
+==================================
+
+The narrowband-interference suppressor (``nbis``) sits between the ADC front
+end and the preamble correlator of an IEEE 802.15.4z HRP UWB receiver. It takes
+four complex samples per core clock cycle, removes up to three narrowband tones
+with adaptive notches, passes the notched samples on to the correlator,
+accumulates the preamble into a channel impulse response (CIR) and, during the
+SFD, streams that CIR to the leading-edge detector with the residue of the
+tones removed. A spectrum engine finds the tones and places the notches.
+
+The block is built flat as one level, ``nbis``, on IHP SG13G2. It is closed in
+two outlines, revision A and revision B, from one frozen netlist. This document
+is the specification. Ports, registers and the outcome of colliding requests
+are given in :doc:`interface`. The review of this plan is kept in
+:doc:`design_review`.
+
+Sizing parameter
+----------------
+
+``NOTCHES`` sets the number of notches (1 to 3). The specification is written
+for any value in that range. The built design uses ``NOTCHES = 2``.
+
+Number formats
+--------------
+
+Every value is a two's complement integer unless it is called unsigned.
+``sat_n(v)`` clamps ``v`` to the range of an ``n``-bit signed integer.
+``rshr(v, s)`` is the arithmetic right shift with rounding,
+``floor((v + 2^(s-1)) / 2^s)`` for ``s > 0`` and ``v`` itself for ``s = 0``.
+``csign(v)`` is +1 for ``v >= 0`` and -1 otherwise. A complex value is written
+``(re, im)``. A complex product ``a * b`` is ``(a.re b.re - a.im b.im,
+a.re b.im + a.im b.re)`` computed without loss.
+
+Sample word
+   Four samples in time order. Lane ``L`` (0 to 3) is in bits ``16L+15`` to
+   ``16L``, with I in the low byte and Q in the high byte, each 8 bits.
+
+Word index
+   The core clock cycle in which a word sits in the west input register is the
+   word's index ``m``. Every cycle holds one word. A word presented with
+   ``adc_valid`` low is loaded as zero and marked invalid.
+
+Symbol word
+   A word presented with ``adc_sym`` high. In normal operation the front end
+   raises ``adc_sym`` every 127 words. The words from one symbol word up to the
+   word before the next form one symbol.
+
+Clocks and resets
+-----------------
+
+==========  ========  ==============  ======================================
+clock       port      period          source
+==========  ========  ==============  ======================================
+core_clk    core_clk  8.0128 ns       ADC clock divided by 4 (124.8 MHz)
+fab_clk     fab_clk   13.0208 ns      MAC fabric (76.8 MHz), asynchronous
+==========  ========  ==============  ======================================
+
+Every path between the two clocks goes through the crossing unit ``cdc``. The
+core domain is reset by ``core_rst_n``, which is asserted asynchronously and
+released through a two-flop reset synchronizer. The fabric domain is reset by
+``fab_rst_n``, the AHB-Lite ``HRESETn``. The fabric releases it synchronously
+to ``fab_clk``, so the register file uses it directly, as a timed input, and a
+transfer in the first cycle after its release is taken.
+
+In scan shift mode both clock ports carry the 25 MHz tester clock, and
+``scan_mode`` bypasses the reset synchronizer.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``core_rst_n`` is low:
+
+* ``cor_smp_data`` is zero and ``cor_smp_valid`` and ``cor_smp_sym`` are low.
+* ``cor_tap_valid`` and ``cor_tap_last`` are low. A stream that was running
+  ends without its last beat.
+* Core status reads as its reset value (see :doc:`interface`).
+* An AHB write to a register that commands the core (``COMMAND``,
+  ``NOTCH_FREQ``, ``NOTCH_AMP``) ends with an ERROR response and has no effect.
+  Writes to other registers are stored and reach the core after the reset.
+
+While ``fab_rst_n`` is low, the core keeps its last applied configuration and
+keeps processing. ``irq`` is low.
+
+After either reset ends, the fabric sends its whole configuration to the core
+once. After a core reset, the core starts no spectrum, no notch update and no
+accumulation until that copy has landed. After a fabric reset the copy carries
+the fabric's reset values, which replace the core's configuration.
+
+The first word that the core processes after ``core_rst_n`` rises is the word
+presented at ``adc_data`` in the third rising edge of ``core_clk`` after the
+rise (the second edge clears the synchronizer's last stage). Outputs are
+specified from that word on.
+
+Sample path
+-----------
+
+The west input register loads ``adc_data``, ``adc_valid`` and ``adc_sym`` in
+every cycle. The notch bank cancels the tones in the next cycle, and two
+register stages carry the notched word east to the output registers. A word
+sampled at ``adc_data`` on rising edge ``t`` leaves on ``cor_smp_data`` after
+edge ``t + 3``, with ``cor_smp_valid`` and ``cor_smp_sym`` delayed alike. The
+latency is 3 cycles.
+
+Notch bank
+----------
+
+Notch ``k`` holds a frequency word ``F_k`` (20 bits, unsigned, in cycles per
+sample times ``2^20``), a phase accumulator ``phi_k`` (20 bits) and a complex
+amplitude ``w_k`` (16-bit I and Q, in input LSBs times ``2^7``). A notch is
+*active* when it is enabled and holds a frequency, from a pick or from a
+``NOTCH_FREQ`` write. An inactive notch contributes nothing.
+
+Oscillator
+~~~~~~~~~~
+
+The phasor of phase ``phi`` is ``p(phi) = (cos10(phi), sin10(phi))``, looked up
+from the top ten bits ``i = phi[19:10]`` of the phase. With the quarter-wave
+table ``T[j] = round(511 sin(2 pi (j + 0.5) / 1024))`` for ``j`` from 0 to 255
+and ``s(i)`` defined by the quadrant ``q = i[9:8]`` and ``j = i[7:0]``:
+
+===  =============
+q    s(i)
+===  =============
+0    ``T[j]``
+1    ``T[255 - j]``
+2    ``-T[j]``
+3    ``-T[255 - j]``
+===  =============
+
+``sin10(phi) = s(i)`` and ``cos10(phi) = s((i + 256) mod 1024)``. Both are in
+the range -511 to 511. ``round`` rounds halves away from zero.
+
+For word ``m``, lane ``L`` of notch ``k`` uses the phase
+``phi_k(m) + L F_k(m)`` (modulo ``2^20``), where ``F_k(m)`` is the frequency in
+force for word ``m`` and ``phi_k(m + 1) = phi_k(m) + 4 F_k(m)``. The
+accumulator advances in every cycle, valid or not. When a frequency is loaded
+(see *Loads*), ``phi_k`` is zero for the symbol word at which the load acts.
+
+Canceller
+~~~~~~~~~
+
+For each lane, with ``x`` the input sample and ``p_k`` the notch phasor of that
+lane:
+
+* ``c_k = (rshr(re(w_k * p_k), 16), rshr(im(w_k * p_k), 16))`` for each active
+  notch, and zero otherwise.
+* ``y = x - sum over k of c_k``, kept at full width (12 bits are enough).
+* The notched sample is ``sat_8(y)``, component by component.
+
+Error and amplitude update
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each active notch and each valid word, the four lanes give the error term
+``sum over L of csign(y_L) * conj(p_k,L)``, with ``csign`` taken separately on
+I and Q of the full-width ``y``. Terms are summed over the words of one symbol
+into ``g_k``, held as 24-bit I and Q with saturation at each addition. Invalid
+words add nothing.
+
+Let ``S`` be a symbol word, and ``g_k`` the sum over the symbol that ends at
+word ``S - 1``. The update for ``S`` acts from word ``S + D``, with ``D = 4``:
+
+* If an AHB amplitude write is pending (see *Amplitude write*), ``w_k`` takes
+  the written value and ``g_k`` is dropped.
+* Otherwise, if the notch adapts (``NOTCH_CTRL.adapt``), ``w_k`` takes
+  ``sat_16(w_k + rshr(g_k, mu_k))``, component by component.
+* Otherwise ``w_k`` is unchanged.
+
+The new amplitude cancels every lane from lane 0 of word ``S + D``. The edge that
+loads word ``S - 1`` (the symbol's last word) into the input register is five
+edges before the edge from which every lane cancels with the new amplitude, so
+the update takes 5 cycles, within the specification's limit of 8.
+
+No update happens for a symbol word before which the notch had not seen a
+whole symbol since it became active or since its last load. The sum is cleared
+at each symbol word, whether or not it is used.
+
+Frequency loop
+~~~~~~~~~~~~~~
+
+The loop runs when ``LOOP.enable`` is set, the notch is active, adapts and is
+not fixed, and the CIR is idle at symbol word ``S``. It needs the amplitudes of
+the last two updates, ``w_prev`` and ``w_now`` (the amplitude in force before
+the update for ``S``). With ``t = im(w_now * conj(w_prev))``, at word ``S + D``:
+
+* ``t > 0``: ``F_k := F_k + 2^LOOP.step`` (modulo ``2^20``);
+* ``t < 0``: ``F_k := F_k - 2^LOOP.step``;
+* ``t = 0``: no change.
+
+The change acts together with the amplitude update and keeps ``phi_k`` and
+``w_k``. An amplitude write, a load or a frozen symbol clears the history, so
+that two more updates are needed before the next step.
+
+A tone half a bin from the oscillator turns by less than 180 degrees per
+symbol, so the loop always pulls in.
+
+Amplitude write
+~~~~~~~~~~~~~~~
+
+A ``NOTCH_AMP`` write crosses into the core and waits there. It replaces the
+update of the first symbol word ``S`` that the core registers at or after the
+cycle in which the write arrives, and that symbol's ``g_k`` is dropped. The
+order against the update is therefore fixed: the written value is never
+followed by a step computed before it.
+
+Loads
+~~~~~
+
+A load changes a notch's frequency or activity: a pick or release from the
+spectrum engine, a ``NOTCH_FREQ`` write, or a change of ``NOTCH_CTRL.enable``
+or ``NOTCH_CTRL.fixed``. Loads wait until the CIR is idle and then act at the
+next symbol word ``S`` at which the CIR is idle. At ``S`` the notch takes its
+new frequency and activity, ``phi_k`` restarts from zero, ``w_k`` is zero and
+the error sum is cleared, all from word ``S`` on. A notch whose frequency does
+not change keeps its phase and amplitude. ``mu``, ``adapt`` and ``LOOP`` act at
+the next symbol word, whether or not the CIR is busy.
+
+Spectrum engine
+---------------
+
+Start
+~~~~~
+
+A spectrum starts on a ``COMMAND.spectrum`` write, or on a rising edge of
+``cor_hunt`` when ``CTRL.hunt_start`` is set. A start while a spectrum runs is
+ignored. The engine captures 512 words (2,048 samples) into the snapshot
+buffer, from the first symbol word ``S0`` that the input register holds at
+least 8 cycles after the start reaches it (for ``cor_hunt``, at least 8 cycles
+after the word with which ``cor_hunt`` rose). Word ``S0 + j`` goes to snapshot
+word ``j``. Raw samples are captured, before the notches. An invalid word is
+captured as zero.
+
+Transforms
+~~~~~~~~~~
+
+Four 512-point radix-2 decimation-in-frequency FFTs follow, FFT ``f`` over
+snapshot words ``128 f`` to ``128 f + 127``. Point ``a`` of FFT ``f`` is lane
+``a mod 4`` of snapshot word ``128 f + floor(a / 4)``, as ``(I, Q)`` times 8
+(12-bit data).
+
+Stage ``s`` (1 to 9) has span ``h = 256 / 2^(s-1)``. Its butterfly ``j`` (0 to
+255) takes ``a = 2h floor(j / h) + (j mod h)`` and ``b = a + h``, and writes in
+place:
+
+* ``a' = (rshr(re(a + b), 1), rshr(im(a + b), 1))``
+* ``b' = (rshr(re(d * W), 12), rshr(im(d * W), 12))`` with ``d = a - b`` and
+  ``W = (round(2047 cos(2 pi e / 512)), -round(2047 sin(2 pi e / 512)))``,
+  ``e = (j mod h) 2^(s-1)``.
+
+Every result fits 12 bits. Butterflies run in the order of ``j``. After stage
+9, point ``a`` holds bin ``bitrev9(a)``.
+
+The two FFT banks hold point ``a`` in bank ``parity(a)`` (the XOR of its nine
+bits) at word ``a[8:1]``, as 16-bit I in bits 15 to 0 and 16-bit Q in bits 31
+to 16. The two points of every butterfly differ in one bit, so they lie in
+different banks. Stage 1 reads the snapshot buffer (one word serves four
+butterflies of each operand). Stages 2 to 9 read on port A of both banks.
+Stages 1 to 8 write on port B.
+
+No stage reads a point that the previous stage wrote less than 128 butterflies
+earlier. Stage ``s + 1`` reads the points of its butterfly ``j`` from
+butterflies of stage ``s`` with index at most ``j + 128``, and those were
+written 256 cycles before it, less the pipeline. So the stages follow each
+other without a drain as long as the butterfly pipeline is shorter than 128
+cycles. The testbench checks the schedule's cycle count, and the RTL asserts
+that no read meets a point written less than the pipeline's depth before.
+
+Power
+~~~~~
+
+Stage 9 gives two bins per butterfly. The power of a bin is
+``I^2 + Q^2`` (unsigned, 23 bits), and the power spectrum word ``k`` holds the
+sum over the four FFTs (25 bits). FFT 0 writes the power without reading, two
+bins per cycle through both ports, so its stage 9 runs at one butterfly per
+cycle. FFTs 1 to 3 read, add and write one bin per cycle (port A reads, port B
+writes), so their stage 9 runs at one butterfly every two cycles. The next
+FFT's stage 1 starts 256 cycles after that stage 9 starts and ends with it. It
+writes only port B of the banks, behind the points that stage 9 has read. No
+bin is touched twice within the read-add-write latency.
+
+Schedule (cycles from the first captured word):
+
+===========================================  =========
+step                                         cycles
+===========================================  =========
+capture                                      512
+FFT 0, stages 1 to 8                         2,048
+FFT 0, stage 9 at full rate                  256
+FFTs 1 to 3, stages 1 to 8 (stage 1 of 2
+and 3 overlapped)                            2,048 + 2 x 1,792
+FFTs 1 to 3, stage 9 at half rate            3 x 512
+peak search and refinement                   under 512
+===========================================  =========
+
+The results are published exactly ``N_SPEC = 10,624`` cycles after the first
+captured word, whatever the pipeline's depth, so that picks act at a known
+symbol. ``FIGURE spectrum_cycles`` in the testbench reports the interval from
+start to the done status.
+
+Peak search
+~~~~~~~~~~~
+
+With ``P[k]`` the power spectrum and neighbours taken modulo 512, bin ``k`` is
+a candidate when:
+
+* ``P[k] > THRESHOLD``,
+* ``P[k] >= P[k-1]`` and ``P[k] > P[k+1]`` (a local maximum, and the left bin
+  of a plateau of two), and
+* ``k`` is not within one bin of the bin of an active fixed notch, where the bin
+  of frequency ``F`` is ``floor((F + 1024) / 2048) mod 512``.
+
+The ``NOTCHES`` strongest candidates are kept, ordered by power and, on equal
+power, by lower bin. For each, the stronger neighbour ``n`` is ``k + 1`` if
+``P[k+1] >= P[k-1]``, else ``k - 1``. With ``r_k = isqrt(P[k])`` and
+``r_n = isqrt(P[n])`` (integer square root, rounded down),
+``delta = floor(128 r_n / (r_k + r_n))`` and the refined frequency is
+``F = (2048 k + 16 delta) mod 2^20`` when ``n = k + 1`` and
+``F = (2048 k - 16 delta) mod 2^20`` otherwise.
+
+Picks
+~~~~~
+
+When ``CTRL.auto_pick`` is set, the candidates are matched to the notches that
+are enabled and not fixed (the automatic notches):
+
+1. In order of notch index, each active automatic notch takes the strongest
+   unused candidate whose bin is within one bin of the notch's bin. It keeps
+   its frequency and amplitude.
+2. Each active automatic notch that matched nothing is released.
+3. The unused candidates, strongest first, go to the inactive automatic notches
+   in order of notch index, with their refined frequencies.
+
+Releases and new frequencies are loads, so they wait for an idle CIR.
+
+CIR accumulator
+---------------
+
+Accumulation starts after a rising edge of ``cor_acq``, at word ``S + D`` of the
+first symbol word ``S`` that is at least 8 cycles after the word with which
+``cor_acq`` rose. It is ignored while a window accumulates. Each accumulation
+uses the other window from the last one.
+
+Period ``i`` (from 0) starts at word ``S_i + D`` of the ``i``-th symbol word
+``S_i`` from ``S`` and lasts 127 words. Tap ``n = 4 t + L`` is lane ``L`` of
+word ``t`` of the period. Lane ``L`` of window ``w`` lives in CIR bank ``L`` at
+word ``128 w + t``, as 16-bit I in bits 15 to 0 and Q in bits 31 to 16. The
+notched sample (8 bits, sign-extended) is added: period 0 writes it without
+reading, and later periods read on port A and write
+``sat_16(old + sample)`` on port B three cycles later. Invalid words add zero.
+
+Accumulation ends:
+
+* after ``CIR_SYMBOLS.count + 1`` periods, or
+* at the end of the period during which ``cor_sfd`` acts (``cor_sfd`` acts 8
+  cycles after the word with which it rose), or
+* at once, without regeneration, when ``cor_hunt`` rises (an abort). The
+  window is dropped.
+
+The CIR is *busy* from the symbol word ``S`` until regeneration ends or an
+abort. A window whose count has ended waits for ``cor_sfd`` and is still busy.
+``cor_hunt`` aborts it too.
+
+Residue sums
+~~~~~~~~~~~~
+
+For each notch, during accumulation, with ``P_i`` the notch phasor of lane 0
+of the first word of period ``i`` and ``w_i`` the amplitude that cancels that
+period:
+
+* ``S1 = sum of P_i`` (20-bit I and Q),
+* ``S2 = sum of w_i * P_i`` (38-bit I and Q).
+
+An inactive notch adds nothing. At the end of accumulation, with ``w_L`` the
+amplitude of the last period,
+``C = (sat_24(rshr(re(w_L * S1 - S2), 9)), sat_24(rshr(im(w_L * S1 - S2), 9)))``.
+
+Regenerator
+-----------
+
+On ``cor_sfd``, once accumulation has ended, the regenerator reads the window
+through port A, one tap per cycle while the link allows. It sends the taps in
+symbol order: beat ``b`` (0 to 507) carries tap ``n = (b + 508 - 4D) mod 508``,
+the tap that holds sample ``b`` of the symbol. With ``q_k(n)`` the notch phasor
+of phase ``n F_k`` (modulo ``2^20``):
+
+``tap_b = sat_16(cir[n] - sum over k of (rshr(re(C_k * q_k(n)), 16), rshr(im(C_k * q_k(n)), 16)))``
+
+Beat 507 carries ``cor_tap_last``.
+
+Tap link
+~~~~~~~~
+
+The link is a valid/ready interface with a two-entry skid buffer at the east
+edge, so ``cor_tap_ready`` reaches flip-flops only. A presented beat never
+changes until it is taken. The regenerator holds back its newest beat until
+the next one exists, so that the last beat of any stream can be marked.
+
+A regeneration that still runs when the next accumulation's second period needs
+port A of the banks is abandoned. The beat held back is then sent with
+``cor_tap_last``, so every stream ends with ``cor_tap_last``, and the overrun
+status bit and its interrupt are set. A stream shorter than 508 beats is an
+overrun that the receiver discards. A core reset ends a stream without a last
+beat.
+
+Register file and crossings
+---------------------------
+
+``regs`` is an AHB-Lite slave on ``fab_clk`` (see :doc:`interface`). No AHB path
+reaches an SRAM. Configuration crosses into the core by a four-phase
+request-acknowledge handshake with held data, and status crosses back the same
+way. The held data of both directions is kept in flip-flops without reset,
+loaded only while request and acknowledge are both low, so that a reset of the
+sending domain can't change data that the receiving domain is capturing.
+``irq`` leaves a fabric flip-flop.
