@@ -1,0 +1,668 @@
+#!/usr/bin/env python3
+"""Test vector generator for the nbis testbench"""
+
+import argparse
+import os
+import sys
+import time
+from multiprocessing import Pool
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import nbis_model as nm  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+NOTCHES = 2
+FIRST_SYMBOL = 10
+
+VALID = 0x01
+SYM = 0x02
+HUNT = 0x04
+ACQ = 0x08
+SFD = 0x10
+READY = 0x20
+
+CTRL_HUNT_START = 1
+CTRL_AUTO_PICK = 2
+LOOP_ENABLE = 0x100
+
+
+def notch_ctrl(enable=False, fixed=False, adapt=False, mu=12):
+    return int(enable) | (int(fixed) << 1) | (int(adapt) << 2) | (mu << 8)
+
+
+def amp_word(i, q):
+    return ((q & 0xFFFF) << 16) | (i & 0xFFFF)
+
+
+def freq_word(bins):
+    return int(round(bins * 2048)) & nm.PHASE_MASK
+
+
+def symbol_word(index):
+    return FIRST_SYMBOL + nm.SYMBOL_WORDS * index
+
+
+class Stream:
+    """Per-cycle stimulus built from tones, preamble and noise."""
+
+    def __init__(self, words, seed):
+        self.words = words
+        self.samples = np.zeros(4 * words, dtype=complex)
+        self.tone_part = np.zeros(4 * words, dtype=complex)
+        self.flags = np.zeros(words, dtype=np.int64)
+        self.flags |= VALID | READY
+        self.rng = np.random.default_rng(seed)
+        self.tones = []
+
+    def symbols(self, start=FIRST_SYMBOL, end=None, period=nm.SYMBOL_WORDS):
+        end = self.words if end is None else end
+        self.flags[start:end:period] |= SYM
+
+    def tone(self, bins, amplitude, start=0, end=None, phase=0.0):
+        end = self.words if end is None else end
+        n = np.arange(4 * start, 4 * end)
+        part = amplitude * np.exp(1j * (2 * np.pi * bins / 512 * n + phase))
+        self.samples[4 * start:4 * end] += part
+        self.tone_part[4 * start:4 * end] += part
+        self.tones.append((bins, amplitude, start, end))
+
+    def noise(self, sigma):
+        count = len(self.samples)
+        self.samples += sigma * (self.rng.standard_normal(count) + 1j * self.rng.standard_normal(count))
+
+    def preamble(self, amplitude, start=0, end=None):
+        """A ternary code with a two-path channel, repeated on every symbol word."""
+        end = self.words if end is None else end
+        code = np.zeros(nm.TAPS, dtype=complex)
+        signs = self.rng.choice([-1, 1], size=31)
+        for index, sign in enumerate(signs):
+            code[16 * index] += sign * amplitude
+            code[16 * index + 3] += sign * amplitude * (0.4 - 0.3j)
+        for word in np.nonzero(self.flags & SYM)[0]:
+            if start <= word and word + nm.SYMBOL_WORDS <= end:
+                self.samples[4 * word:4 * word + nm.TAPS] += code
+
+    def level(self, bit, start, end=None):
+        end = self.words if end is None else end
+        self.flags[start:end] |= bit
+
+    def clear(self, bit, start, end=None):
+        end = self.words if end is None else end
+        self.flags[start:end] &= ~bit
+
+    def stim(self):
+        re = np.clip(np.round(self.samples.real), -128, 127).astype(np.int64)
+        im = np.clip(np.round(self.samples.imag), -128, 127).astype(np.int64)
+        lanes = ((re & 0xFF) | ((im & 0xFF) << 8)).astype(np.uint64).reshape(-1, 4)
+        words = lanes[:, 0]
+        for lane in range(1, 4):
+            words = words | (lanes[:, lane] << np.uint64(16 * lane))
+        return [(int(word), int(flags)) for word, flags in zip(words, self.flags)]
+
+
+def complex_lanes(words):
+    values = np.array([w for w, *_ in words], dtype=np.uint64)
+    out = np.zeros((len(values), 4), dtype=complex)
+    for lane in range(4):
+        i = ((values >> np.uint64(16 * lane)) & np.uint64(0xFF)).astype(np.int64)
+        q = ((values >> np.uint64(16 * lane + 8)) & np.uint64(0xFF)).astype(np.int64)
+        i = np.where(i > 127, i - 256, i)
+        q = np.where(q > 127, q - 256, q)
+        out[:, lane] = i + 1j * q
+    return out.reshape(-1)
+
+
+def suppression(stim, result, bins, start, end):
+    """Tone power at the input over that at the output, words start to end, in dB."""
+    x = complex_lanes(stim[start:end])
+    y = complex_lanes(result.smp[start:end])
+    n = np.arange(4 * start, 4 * end)
+    reference = np.exp(-2j * np.pi * bins / 512 * n)
+    tone_in = abs(np.sum(x * reference)) ** 2
+    tone_out = abs(np.sum(y * reference)) ** 2
+    return 10 * np.log10(tone_in / max(tone_out, 1e-9))
+
+
+# case definitions: each returns a dict with config, stream, writes and an info builder
+
+def case_update():
+    words = symbol_word(20)
+    stream = Stream(words, seed=11)
+    stream.samples[:] = 0
+    stream.symbols()
+    config = [(nm.notch_ctrl_addr(0), notch_ctrl(enable=True, fixed=True, mu=12)),
+              (nm.notch_freq_addr(0), freq_word(37.15))]
+    amplitudes = [(40 * 128, -20 * 128), (0, 60 * 128), (-25 * 128, 10 * 128)]
+    writes = []
+    for index, (i, q) in zip((4, 9, 14), amplitudes):
+        writes.append((symbol_word(index) + 40, nm.notch_amp_addr(0), amp_word(i, q)))
+
+    def info(stim, result):
+        lines = ["Adaptation off, zero input, notch 0 fixed at bin 37.15 (F = 0x%05x)." % freq_word(37.15),
+                 "Three NOTCH_AMP writes, each 40 cycles after a symbol word. Each takes effect",
+                 "from word S+4 of the next symbol word S (output compared at cycle S+7)."]
+        output = complex_lanes(result.smp).reshape(-1, 4)
+        level = np.mean(np.abs(output), axis=1)
+        old = 0.0
+        for (cycle, _, data), symbol in zip(writes, (5, 10, 15)):
+            i, q = nm.signed(data, 16), nm.signed(data >> 16, 16)
+            new = abs(complex(i, q)) / 128
+            first = next(m for m in range(cycle, words) if abs(level[m] - new) < abs(level[m] - old))
+            lines.append("  write 0x%08x at cycle %d: symbol word %d, first word with the new amplitude %d "
+                         "(S+%d)" % (data, cycle, symbol_word(symbol), first, first - symbol_word(symbol)))
+            old = new
+        return lines
+
+    return dict(config=config, stream=stream, writes=writes, info=info,
+                title="update: amplitude write to output change")
+
+
+def case_overrun():
+    stream = Stream(symbol_word(38), seed=12)
+    stream.symbols()
+    stream.tone(63.3, 25, phase=0.4)
+    stream.preamble(10)
+    stream.noise(1.5)
+    config = [(nm.ADDR_CIR_SYMBOLS, 7),
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9)),
+              (nm.notch_freq_addr(0), freq_word(63.3))]
+    # first packet: eight periods from symbol 4, SFD in the last one
+    stream.level(ACQ, symbol_word(3) + 20, symbol_word(12) + 40)
+    stream.level(SFD, symbol_word(11) + 40, symbol_word(13))
+    end1 = symbol_word(12) + nm.D
+    # 200 single-cycle ready pulses once the stream surely runs, then ready low
+    stream.clear(READY, 0, symbol_word(21) + 120)
+    pulses = [end1 + 150 + 4 * index for index in range(200)]
+    for cycle in pulses:
+        stream.level(READY, cycle, cycle + 1)
+    # second packet starts while the stream is stalled
+    stream.level(HUNT, symbol_word(18) + 30, symbol_word(19) + 20)
+    stream.level(ACQ, symbol_word(19) + 20, symbol_word(28) + 40)
+    stream.level(SFD, symbol_word(27) + 40, symbol_word(29))
+
+    def info(stim, result):
+        short = next(i for i, (last, _) in enumerate(result.taps) if last) + 1
+        return ["First packet: 8 periods (CIR_SYMBOLS = 7), SFD in the last period.",
+                "cor_tap_ready pulses high for exactly 200 single cycles (every 4th cycle from",
+                "cycle %d), then stays low until cycle %d, across the second packet's" % (pulses[0],
+                                                                                         symbol_word(21) + 120),
+                "cor_acq (accumulation from symbol word %d, period 1 at %d)." % (symbol_word(20),
+                                                                                 symbol_word(21) + nm.D),
+                "The stalled stream is abandoned: %d beats, the last with cor_tap_last (200 taken," % short,
+                "two in the skid buffer, one held back). STATUS.overrun is set.",
+                "The second packet (8 periods) then streams 508 beats with ready high.",
+                "Beats expected: %d." % len(result.taps)]
+
+    return dict(config=config, stream=stream, writes=[], info=info,
+                title="overrun: ready held low across the next packet")
+
+
+def case_workload():
+    words = 34400
+    stream = Stream(words, seed=13)
+    stream.symbols()
+    tone_bins = 150.3
+    stream.tone(tone_bins, 30, phase=1.1)
+    stream.preamble(12)
+    stream.noise(2.0)
+    config = [(nm.ADDR_CTRL, CTRL_HUNT_START | CTRL_AUTO_PICK),
+              (nm.ADDR_THRESHOLD, 20000),
+              (nm.ADDR_CIR_SYMBOLS, 63),
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9)),
+              (nm.notch_ctrl_addr(1), notch_ctrl(enable=True, adapt=True, mu=9))]
+    # packet 1: hunt from the start, acquisition after convergence
+    acq1 = symbol_word(110) + 20
+    stream.level(HUNT, 2, acq1)
+    stream.level(ACQ, acq1, symbol_word(180))
+    stream.level(SFD, symbol_word(174) + 40, symbol_word(181))
+    # packet 2
+    hunt2 = symbol_word(181) + 30
+    acq2 = symbol_word(185) + 20
+    stream.level(HUNT, hunt2, acq2)
+    stream.level(ACQ, acq2, symbol_word(255))
+    stream.level(SFD, symbol_word(249) + 40, symbol_word(256))
+
+    def info(stim, result):
+        spectra = result.spectra
+        lines = ["Tone at bin %.2f, amplitude 30 LSB, preamble code and noise (sigma 2 LSB)." % tone_bins,
+                 "Spectrum on cor_hunt (capture from word %d), published at %d;" % (spectra[0]["s0"],
+                                                                                    spectra[0]["publish"])]
+        lines += pick_lines(spectra[0])
+        lines.append("Accumulation of 64 periods from symbol word %d, SFD in the last period, 508 beats." %
+                     symbol_word(111))
+        lines.append("Next packet: spectrum on cor_hunt (capture from word %d, published at %d), 64 periods "
+                     "from symbol word %d, 508 beats." % (spectra[1]["s0"], spectra[1]["publish"],
+                                                           symbol_word(186)))
+        lines += pick_lines(spectra[1])
+        lines.append("Suppression of the tone over symbols 100 to 110: %.1f dB, over the last 10 symbols: "
+                     "%.1f dB." % (suppression(stim, result, tone_bins, symbol_word(100), symbol_word(110)),
+                                   suppression(stim, result, tone_bins, symbol_word(259), symbol_word(269))))
+        return lines
+
+    return dict(config=config, stream=stream, writes=[], info=info,
+                title="workload: sustained traffic over two packets")
+
+
+def amplitude_at(result, k, cycle):
+    """Amplitude of notch k in force for the symbol whose word is cycle, from the symbol log."""
+    for symbol, _, states in result.symbols:
+        if symbol == cycle:
+            return states[k][2]
+    return None
+
+
+def case_residue():
+    words = symbol_word(72)
+    stream = Stream(words, seed=14)
+    stream.symbols()
+    tone_bins = 77.37
+    stream.tone(tone_bins, 40, phase=2.0)
+    stream.preamble(12)
+    stream.noise(1.5)
+    config = [(nm.ADDR_CIR_SYMBOLS, 63),
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, fixed=True, adapt=True, mu=11)),
+              (nm.notch_freq_addr(0), freq_word(tone_bins))]
+    stream.level(ACQ, symbol_word(0) + 20, symbol_word(66))
+    stream.level(SFD, symbol_word(64) + 40, symbol_word(66))
+
+    def info(stim, result):
+        stream_data = result.streams[0]
+        clean = stream.samples - stream.tone_part
+        n = (np.arange(nm.TAPS) + nm.TAPS - 4 * nm.D) % nm.TAPS
+        ideal = np.zeros(nm.TAPS, dtype=complex)
+        for period in range(64):
+            first = 4 * (symbol_word(1 + period) + nm.D)
+            ideal += clean[first + n]
+        raw = np.array([complex(i, q) for i, q in stream_data["raw"]])
+        beats = np.array([complex(nm.signed(b, 16), nm.signed(b >> 16, 16)) for b in stream_data["beats"]])
+        reference = np.exp(-2j * np.pi * stream_data["freqs"][0] / 2 ** 20 * n)
+        before = abs(np.sum((raw - ideal) * reference)) / nm.TAPS
+        after = abs(np.sum((beats - ideal) * reference)) / nm.TAPS
+        ci, cq = stream_data["residue"][0]
+        first = amplitude_at(result, 0, symbol_word(1))
+        last = amplitude_at(result, 0, symbol_word(64))
+        return ["Tone at bin %.2f, amplitude 40 LSB, preamble code and noise; notch 0 loaded at the" % tone_bins,
+                "first symbol word with F = 0x%05x, mu = 11, so it converges during the accumulation." %
+                freq_word(tone_bins),
+                "64 periods from symbol word %d; amplitude of the first period (%d, %d), of the last (%d, %d)."
+                % (symbol_word(1), first[0], first[1], last[0], last[1]),
+                "Residue C = (%d, %d), |C| / 2^7 = %.1f LSB per tap." % (ci, cq, abs(complex(ci, cq)) / 128),
+                "Tone left in the window (window less the sum of code and noise, projected on the",
+                "notch frequency): %.1f LSB per tap before the subtraction, %.1f after it." % (before, after),
+                "Every beat is compared exactly."]
+
+    return dict(config=config, stream=stream, writes=[], info=info,
+                title="residue: subtraction while the notch converges")
+
+
+def case_ampwrite():
+    words = symbol_word(64)
+    stream = Stream(words, seed=15)
+    stream.symbols()
+    tone_bins = 201.7
+    stream.tone(tone_bins, 30, phase=0.5)
+    stream.noise(1.5)
+    config = [(nm.ADDR_LOOP, LOOP_ENABLE | 4),
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9)),
+              (nm.notch_freq_addr(0), freq_word(tone_bins) + 200)]
+    values = [(symbol_word(12) + 40, 0, 0),
+              (symbol_word(24) + 6, 2000, -1500),
+              (symbol_word(24) + 50, -3000, 1000),
+              (symbol_word(36) + 60, 3700, -700)]
+    writes = [(cycle, nm.notch_amp_addr(0), amp_word(i, q)) for cycle, i, q in values]
+
+    def info(stim, result):
+        lines = ["Tone at bin %.1f, amplitude 30 LSB; notch 0 adapts (mu = 9) with the frequency loop on," %
+                 tone_bins,
+                 "started 200 units off the tone. NOTCH_AMP writes land inside symbols:"]
+        for cycle, i, q in values:
+            lines.append("  cycle %d: (%d, %d)" % (cycle, i, q))
+        lines.append("The two writes in symbol 24 apply once, with the later value. Amplitude in force")
+        lines.append("from word S+4 of each symbol word S (I, Q):")
+        for index in (12, 13, 14, 24, 25, 26, 36, 37, 38):
+            amp = amplitude_at(result, 0, symbol_word(index))
+            lines.append("  S = %5d: (%d, %d)" % (symbol_word(index), amp[0], amp[1]))
+        lines.append("Suppression over symbols 16 to 24: %.1f dB, over the last 8 symbols: %.1f dB." %
+                     (suppression(stim, result, tone_bins, symbol_word(16), symbol_word(24)),
+                      suppression(stim, result, tone_bins, symbol_word(55), symbol_word(63))))
+        return lines
+
+    return dict(config=config, stream=stream, writes=writes, info=info,
+                title="ampwrite: amplitude writes inside symbols")
+
+
+def case_abort():
+    words = symbol_word(84)
+    stream = Stream(words, seed=16)
+    stream.symbols()
+    stream.tone(88.6, 25, phase=0.2)
+    stream.tone(301.25, 20, phase=1.3)
+    stream.preamble(10)
+    stream.noise(1.5)
+    config = [(nm.ADDR_CIR_SYMBOLS, 15),
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, fixed=True, adapt=True, mu=9)),
+              (nm.notch_freq_addr(0), freq_word(88.6)),
+              (nm.notch_ctrl_addr(1), notch_ctrl(enable=True, fixed=True, adapt=True, mu=9))]
+    writes = [(symbol_word(5) + 30, nm.notch_freq_addr(1), freq_word(301.25))]
+    # false acquisition, then hunt again
+    stream.level(ACQ, symbol_word(2) + 20, symbol_word(9) + 30)
+    stream.level(HUNT, symbol_word(9) + 30, symbol_word(14) + 20)
+    # real packet
+    stream.level(ACQ, symbol_word(14) + 20, symbol_word(32))
+    stream.level(SFD, symbol_word(30) + 40, symbol_word(32))
+    # packet whose window waits for an SFD that never comes, then a new acquisition
+    stream.level(ACQ, symbol_word(40) + 20, symbol_word(58))
+    stream.level(ACQ, symbol_word(60) + 20, symbol_word(78))
+    stream.level(SFD, symbol_word(76) + 40, symbol_word(78))
+
+    def info(stim, result):
+        return ["Tones at bins 88.6 (notch 0, fixed) and 301.25. False cor_acq at cycle %d: the window" %
+                (symbol_word(2) + 20),
+                "accumulates from symbol word %d. NOTCH_FREQ(1) written at cycle %d waits; cor_hunt" %
+                (symbol_word(3), writes[0][0]),
+                "rises at cycle %d and aborts the window; the load acts at symbol word %d." %
+                (symbol_word(9) + 30, symbol_word(10)),
+                "Real packet: 16 periods from symbol word %d, SFD, 508 beats." % symbol_word(15),
+                "Third packet: 16 periods from symbol word %d, no SFD, so the window waits; a new" %
+                symbol_word(41),
+                "cor_acq at cycle %d drops it and accumulates from symbol word %d, SFD, 508 beats." %
+                (symbol_word(60) + 20, symbol_word(61)),
+                "Suppression of the tone at bin 301.25 over the last 8 symbols: %.1f dB." %
+                suppression(stim, result, 301.25, symbol_word(75), symbol_word(83))]
+
+    return dict(config=config, stream=stream, writes=writes, info=info,
+                title="abort: false acquisition, hunt aborts the window")
+
+
+def case_busy():
+    words = symbol_word(125)
+    stream = Stream(words, seed=17)
+    stream.symbols()
+    stream.tone(211.2, 30, phase=0.9)
+    stream.tone(400.0, 20, phase=2.4)
+    stream.preamble(10)
+    stream.noise(1.5)
+    config = [(nm.ADDR_CTRL, CTRL_HUNT_START | CTRL_AUTO_PICK),
+              (nm.ADDR_THRESHOLD, 20000),
+              (nm.ADDR_CIR_SYMBOLS, 63),
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9)),
+              (nm.notch_ctrl_addr(1), notch_ctrl(enable=True, fixed=True, adapt=True, mu=9))]
+    acq = symbol_word(20) + 20
+    stream.level(HUNT, 2, acq)
+    stream.level(ACQ, acq, symbol_word(86))
+    stream.level(SFD, symbol_word(84) + 40, symbol_word(86))
+    writes = [(symbol_word(50) + 30, nm.notch_freq_addr(1), freq_word(400.0) + 4000),
+              (symbol_word(86) + 100, nm.notch_freq_addr(1), freq_word(400.0))]
+
+    def info(stim, result):
+        spectrum = result.spectra[0]
+        lines = ["Tones at bins 211.2 (30 LSB) and 400.0 (20 LSB). Spectrum on cor_hunt, capture from",
+                 "word %d, published at %d, inside the accumulation (64 periods from symbol word %d)." %
+                 (spectrum["s0"], spectrum["publish"], symbol_word(21))]
+        lines += pick_lines(spectrum)
+        lines += ["NOTCH_FREQ(1) written at cycle %d (accumulation, 0x%05x) and at cycle %d" %
+                  (writes[0][0], writes[0][2], writes[1][0]),
+                  "(regeneration, 0x%05x); the later value applies. The pick and the write wait" % writes[1][2],
+                  "while the CIR is busy (symbol words %d to %d) and act at symbol word %d." %
+                  (symbol_word(22), symbol_word(89), symbol_word(90)),
+                  "Suppression over the last 8 symbols: bin 211.2 %.1f dB, bin 400.0 %.1f dB." %
+                  (suppression(stim, result, 211.2, symbol_word(116), symbol_word(124)),
+                   suppression(stim, result, 400.0, symbol_word(116), symbol_word(124)))]
+        return lines
+
+    return dict(config=config, stream=stream, writes=writes, info=info,
+                title="busy: loads wait for an idle CIR")
+
+
+def case_leakage():
+    words = symbol_word(115)
+    stream = Stream(words, seed=18)
+    stream.symbols()
+    tone_bins = 300.5
+    stream.tone(tone_bins, 40, phase=0.3)
+    stream.noise(1.0)
+    stim = stream.stim()
+    s0 = symbol_word(1)
+    snapshot = [nm.unpack_word(word) for word, _ in stim[s0:s0 + nm.SNAPSHOT_WORDS]]
+    power = nm.power_spectrum(snapshot)
+    threshold = max(power) // 100
+    config = [(nm.ADDR_CTRL, CTRL_AUTO_PICK),
+              (nm.ADDR_THRESHOLD, threshold),
+              (nm.ADDR_LOOP, LOOP_ENABLE | 4),
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9)),
+              (nm.notch_ctrl_addr(1), notch_ctrl(enable=True, adapt=True, mu=9))]
+    writes = [(20, nm.ADDR_COMMAND, 1)]
+
+    def info(stim, result):
+        spectrum = result.spectra[0]
+        k = spectrum["picks"][0][0] if spectrum["picks"] else 300
+        above = [b for b in range(512) if power[b] > threshold]
+        lines = ["Tone at bin %.1f, amplitude 40 LSB. THRESHOLD = %d, 20 dB below the strongest bin." %
+                 (tone_bins, threshold),
+                 "Power around the tone (bins %d to %d): %s." % (k - 4, k + 4,
+                                                               ", ".join(str(power[(k + d) % 512])
+                                                                         for d in range(-4, 5))),
+                 "Bins above the threshold: %d (%d to %d); the leakage bins fall off monotonically." %
+                 (len(above), min(above), max(above))]
+        lines += pick_lines(spectrum)
+        lines += ["Peak search with three notches gives %d peak(s)." %
+                  len(nm.peak_search(power, threshold, [], 3)),
+                  "Notch 1 stays free (NOTCH_STATE(1) = 0, PEAK_BIN(1) not valid).",
+                  "Suppression over the last 8 symbols: %.1f dB." %
+                  suppression(stim, result, tone_bins, symbol_word(106), symbol_word(114))]
+        return lines
+
+    return dict(config=config, stream=stream, writes=writes, info=info,
+                title="leakage: one strong tone between two bins")
+
+
+def case_fixed():
+    words = symbol_word(280) + 30
+    stream = Stream(words, seed=19)
+    stream.symbols()
+    stream.tone(230.4, 30, phase=0.6)
+    stream.tone(330.15, 25, start=symbol_word(6), end=symbol_word(189), phase=1.7)
+    stream.tone(100.0, 45, start=symbol_word(189), phase=2.9)
+    stream.noise(1.5)
+    config = [(nm.ADDR_CTRL, CTRL_HUNT_START | CTRL_AUTO_PICK),
+              (nm.ADDR_THRESHOLD, 20000),
+              (nm.ADDR_LOOP, LOOP_ENABLE | 4),
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9)),
+              (nm.notch_ctrl_addr(1), notch_ctrl(enable=True, adapt=True, mu=9))]
+    stream.level(HUNT, 2, 200)
+    writes = [(symbol_word(84) + 30, nm.ADDR_COMMAND, 1),
+              (symbol_word(188) + 30, nm.notch_ctrl_addr(1), notch_ctrl(enable=True, fixed=True, adapt=True,
+                                                                           mu=9)),
+              (symbol_word(188) + 40, nm.notch_freq_addr(1), freq_word(100.0)),
+              (symbol_word(190) + 30, nm.ADDR_COMMAND, 1)]
+
+    def info(stim, result):
+        spectra = result.spectra
+        lines = ["Tone B at bin 230.4 throughout, tone C at bin 330.15 from word %d to %d," %
+                 (symbol_word(6), symbol_word(189)),
+                 "tone A at bin 100.0 (the strongest, 45 LSB) from word %d. Both notches automatic." %
+                 symbol_word(189),
+                 "Spectrum 1 (cor_hunt, published at %d): notch 0 takes B." % spectra[0]["publish"]]
+        lines += pick_lines(spectra[0])
+        before = amplitude_at(result, 0, symbol_word(169))
+        lines += ["Spectrum 2 (COMMAND, published at %d) while notch 0 holds B: notch 0 keeps its" %
+                  spectra[1]["publish"],
+                  "frequency and amplitude (%d, %d) at symbol word %d, and C goes to the free notch 1." %
+                  (before[0], before[1], symbol_word(169))]
+        lines += pick_lines(spectra[1])
+        unfixed = nm.peak_search(spectra[2]["power"], spectra[2]["threshold"], [], NOTCHES)
+        lines += ["Notch 1 is then fixed by software at bin 100.0 (load at symbol word %d)." % symbol_word(189),
+                  "Spectrum 3 (published at %d) skips bins 99 to 101, so B stays the first peak" %
+                  spectra[2]["publish"],
+                  "and notch 0 keeps it. Without the skip the peaks would be bins %s." %
+                  ", ".join(str(k) for k, _, _ in unfixed)]
+        lines += pick_lines(spectra[2])
+        lines += ["Suppression over the last 8 symbols: A %.1f dB, B %.1f dB." %
+                  (suppression(stim, result, 100.0, symbol_word(271), symbol_word(279)),
+                   suppression(stim, result, 230.4, symbol_word(271), symbol_word(279)))]
+        return lines
+
+    return dict(config=config, stream=stream, writes=writes, info=info,
+                title="fixed: fixed notch, matched and free notches")
+
+
+def case_offsets():
+    words = symbol_word(303)
+    stream = Stream(words, seed=20)
+    stream.symbols()
+    stream.tone(120.25, 30, end=symbol_word(111), phase=0.1)
+    stream.tone(350.5, 25, phase=1.9)
+    stream.tone(260.0, 30, start=symbol_word(117), phase=2.6)
+    stream.noise(1.5)
+    config = [(nm.ADDR_CTRL, CTRL_HUNT_START | CTRL_AUTO_PICK),
+              (nm.ADDR_THRESHOLD, 20000),
+              (nm.ADDR_LOOP, LOOP_ENABLE | 4),
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9)),
+              (nm.notch_ctrl_addr(1), notch_ctrl(enable=True, adapt=True, mu=9))]
+    stream.level(HUNT, 2, 200)
+    writes = [(symbol_word(111) + 30, nm.ADDR_COMMAND, 1),
+              (symbol_word(197) + 30, nm.ADDR_COMMAND, 1)]
+
+    def info(stim, result):
+        spectra = result.spectra
+        lines = ["Frequency loop on (step 4), both notches automatic, mu = 9.",
+                 "Part 1: tones at bins 120.25 (30 LSB) and 350.5 (25 LSB); spectrum 1 published at %d." %
+                 spectra[0]["publish"]]
+        lines += pick_lines(spectra[0])
+        lines += ["Part 2: tone 120.25 stops at word %d; spectrum 2 (published at %d) releases its notch." %
+                  (symbol_word(111), spectra[1]["publish"])]
+        lines += pick_lines(spectra[1])
+        lines += ["Part 3: tone at bin 260.0 from word %d; spectrum 3 (published at %d) loads it." %
+                  (symbol_word(117), spectra[2]["publish"])]
+        lines += pick_lines(spectra[2])
+        lines += ["Suppression, tone power in over tone power out:",
+                  "  offset 0.25 (bin 120.25), symbols 100 to 110: %.1f dB" %
+                  suppression(stim, result, 120.25, symbol_word(100), symbol_word(110)),
+                  "  offset 0.5 (bin 350.5), symbols 100 to 110: %.1f dB, last 10 symbols: %.1f dB" %
+                  (suppression(stim, result, 350.5, symbol_word(100), symbol_word(110)),
+                   suppression(stim, result, 350.5, symbol_word(292), symbol_word(302))),
+                  "  offset 0 (bin 260.0), last 10 symbols: %.1f dB" %
+                  suppression(stim, result, 260.0, symbol_word(292), symbol_word(302))]
+        for k in range(NOTCHES):
+            symbol, _, states = result.symbols[-1]
+            lines.append("Notch %d at the end: active %d, F = 0x%05x (bin %.3f)." %
+                         (k, states[k][0], states[k][1], states[k][1] / 2048))
+        return lines
+
+    return dict(config=config, stream=stream, writes=writes, info=info,
+                title="offsets: tones at 0, 0.25 and 0.5 bin from a bin centre")
+
+
+def pick_lines(spectrum):
+    lines = []
+    for c, (k, power, freq) in enumerate(spectrum["picks"]):
+        lines.append("  peak %d: bin %d, power %d, refined frequency 0x%05x (bin %.3f)"
+                     % (c, k, power, freq, freq / 2048))
+    if not spectrum["picks"]:
+        lines.append("  no peak above the threshold")
+    return lines
+
+
+CASES = {
+    "workload": case_workload,
+    "update": case_update,
+    "overrun": case_overrun,
+    "offsets": case_offsets,
+    "leakage": case_leakage,
+    "busy": case_busy,
+    "residue": case_residue,
+    "ampwrite": case_ampwrite,
+    "fixed": case_fixed,
+    "abort": case_abort,
+}
+
+
+# output
+
+def hex_lines(values, digits):
+    return "".join("%0*x\n" % (digits, value) for value in values)
+
+
+def results_equal(a, b):
+    return a.smp == b.smp and a.taps == b.taps and a.regs == b.regs
+
+
+def build(name):
+    started = time.time()
+    case = CASES[name]()
+    stim = case["stream"].stim()
+    config = case["config"]
+    writes = case["writes"]
+    runs = {}
+    for label, timing, readings in (("early", nm.EARLY, nm.Readings()),
+                                    ("late", nm.LATE, nm.Readings()),
+                                    ("no reassign", nm.EARLY, nm.Readings(reassign_released=False)),
+                                    ("busy at start", nm.EARLY, nm.Readings(idle_at_start=False))):
+        model = nm.NbisModel(notches=NOTCHES, timing=timing, readings=readings)
+        runs[label] = model.run(config, stim, writes)
+    result = runs["early"]
+    problems = []
+    for label, other in runs.items():
+        if not results_equal(result, other):
+            problems.append("result differs with %s" % label)
+        for cycle, text in other.ambiguous:
+            problems.append("%s: cycle %d: %s" % (label, cycle, text))
+    if not result.taps or result.taps[-1][0] != 1:
+        if result.taps:
+            problems.append("tap stream does not end with last")
+
+    folder = os.path.join(ROOT, "tests", "cases", name)
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "config.mem"), "w") as handle:
+        handle.write(hex_lines([(addr << 32) | data for addr, data in config] + [0xFFF00000000], 11))
+    with open(os.path.join(folder, "stim.mem"), "w") as handle:
+        handle.write(hex_lines([(word << 8) | flags for word, flags in stim], 18))
+    with open(os.path.join(folder, "writes.mem"), "w") as handle:
+        lines = [(cycle << 44) | (addr << 32) | data for cycle, addr, data in writes]
+        handle.write(hex_lines(lines + [0xFFFFFFFFF00000000], 17))
+    with open(os.path.join(folder, "expect_smp.mem"), "w") as handle:
+        handle.write(hex_lines([(word << 8) | (sym << 1) | valid for word, valid, sym in result.smp], 18))
+    with open(os.path.join(folder, "expect_taps.mem"), "w") as handle:
+        handle.write(hex_lines([(last << 32) | data for last, data in result.taps] + [0xF00000000], 9))
+    with open(os.path.join(folder, "expect_regs.mem"), "w") as handle:
+        lines = [(addr << 64) | (data << 32) | mask for addr, data, mask in result.regs]
+        handle.write(hex_lines(lines + [0xFFF << 64], 19))
+    info = ["%s" % case["title"], "",
+            "Generated by model/gen_cases.py (model version %s) for NOTCHES = %d." % (nm.VERSION, NOTCHES),
+            "Stream: %d cycles, %d AHB writes during the stream, %d tap beats expected." % (
+                len(stim), len(writes), len(result.taps)), ""]
+    info += case["info"](stim, result)
+    info += ["", "Model events:"]
+    info += ["  %6d  %s" % (cycle, text) for cycle, text in result.notes]
+    with open(os.path.join(folder, "info.txt"), "w") as handle:
+        handle.write("\n".join(info) + "\n")
+    size = sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder))
+    return name, time.time() - started, size, len(stim), problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("-j", "--jobs", type=int, default=2)
+    args = parser.parse_args()
+    names = args.cases or list(CASES)
+    started = time.time()
+    failed = 0
+    total = 0
+    with Pool(min(args.jobs, len(names))) as pool:
+        for name, seconds, size, length, problems in pool.imap(build, names):
+            total += size
+            print("gen_cases: %-9s %6d cycles %8.1f kB %5.1f s %s" % (
+                name, length, size / 1000, seconds, "ok" if not problems else "FAILED"), flush=True)
+            for problem in problems:
+                print("gen_cases:   %s" % problem, flush=True)
+            failed += bool(problems)
+    print("gen_cases: %d cases, %.2f MB, %.1f s, %d failed" % (len(names), total / 1e6,
+                                                                time.time() - started, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

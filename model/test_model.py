@@ -1,0 +1,308 @@
+#!/usr/bin/env python3
+"""Self-checks of the nbis reference model"""
+
+import math
+import os
+import re
+import sys
+import traceback
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import nbis_model as nm  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CHECKS = []
+
+# update offset and tap rotation as the specification gives them
+D = 4
+ROTATION = 16
+
+
+def check(function):
+    CHECKS.append(function)
+    return function
+
+
+def tone_stim(words, bins, amplitude, seed=1, noise=1.0, first_symbol=10, flags=0x21):
+    rng = np.random.default_rng(seed)
+    n = np.arange(4 * words)
+    x = amplitude * np.exp(2j * np.pi * bins / 512 * n + 0.4j)
+    x = x + noise * (rng.standard_normal(len(n)) + 1j * rng.standard_normal(len(n)))
+    re_part = np.clip(np.round(x.real), -128, 127).astype(int)
+    im_part = np.clip(np.round(x.imag), -128, 127).astype(int)
+    stim = []
+    for m in range(words):
+        lanes = [(int(re_part[4 * m + lane]), int(im_part[4 * m + lane])) for lane in range(4)]
+        sym = 2 if m >= first_symbol and (m - first_symbol) % nm.SYMBOL_WORDS == 0 else 0
+        stim.append((nm.pack_word(lanes), flags | sym))
+    return stim
+
+
+def lanes_of(words):
+    return np.array([[complex(*lane) for lane in nm.unpack_word(word)] for word, *_ in words]).reshape(-1)
+
+
+# arithmetic
+
+@check
+def rounding_shift_and_saturation():
+    cases = [((3, 1), 2), ((-3, 1), -1), ((-1, 1), 0), ((1, 1), 1), ((-2, 1), -1), ((5, 0), 5),
+             ((32767, 16), 0), ((32768, 16), 1), ((-32768, 16), 0), ((-32769, 16), -1)]
+    for (value, shift), expected in cases:
+        assert nm.rshr(value, shift) == expected, (value, shift, nm.rshr(value, shift))
+    assert nm.sat(200, 8) == 127 and nm.sat(-200, 8) == -128 and nm.sat(5, 8) == 5
+    assert nm.csign(0) == 1 and nm.csign(-1) == -1
+
+
+# oscillator table
+
+@check
+def quarter_table_against_formula():
+    for j in range(256):
+        exact = 511 * math.sin(2 * math.pi * (j + 0.5) / 1024)
+        assert abs(exact - math.floor(exact) - 0.5) > 1e-6, j
+        assert nm.QUARTER[j] == math.floor(exact + 0.5), j
+    for i in range(1024):
+        assert nm.SIN10[i] == -nm.SIN10[(i + 512) % 1024]
+        assert nm.COS10[i] == nm.SIN10[(i + 256) % 1024]
+        assert abs(nm.SIN10[i]) <= 511
+        angle = 2 * math.pi * (i + 0.5) / 1024
+        assert abs(nm.SIN10[i] - 511 * math.sin(angle)) <= 0.5
+        assert abs(nm.COS10[i] - 511 * math.cos(angle)) <= 0.5
+
+
+@check
+def quarter_table_matches_package():
+    path = os.path.join(ROOT, "rtl", "nbis_pkg.sv")
+    text = open(path).read()
+    body = text[text.index("function automatic logic signed [9:0] quarter_sine"):]
+    body = body[:body.index("endfunction")]
+    pairs = re.findall(r"8'd\d+: quarter_sine = (-?)10'sd(\d+)", body)
+    values = [int(digits) * (-1 if sign else 1) for sign, digits in pairs]
+    assert values == nm.QUARTER, "package table differs"
+
+
+@check
+def twiddle_table_against_formula():
+    for e in range(256):
+        wr, wi = nm.TWIDDLE[e]
+        assert abs(wr - 2047 * math.cos(2 * math.pi * e / 512)) <= 0.5
+        assert abs(wi + 2047 * math.sin(2 * math.pi * e / 512)) <= 0.5
+        assert abs(wr) <= 2047 and abs(wi) <= 2047
+
+
+# spectrum engine
+
+@check
+def fft_against_numpy():
+    worst = 0.0
+    for seed in range(6):
+        rng = np.random.default_rng(seed)
+        x = rng.integers(-128, 128, 512) + 1j * rng.integers(-128, 128, 512)
+        re_part, im_part = nm.fft512([8 * int(v.real) for v in x], [8 * int(v.imag) for v in x])
+        reference = np.fft.fft(8 * x) / 512
+        error = np.max(np.abs(np.array(re_part) + 1j * np.array(im_part) - reference))
+        worst = max(worst, error)
+    print("    worst FFT error %.2f LSB" % worst)
+    assert worst < 6.0
+
+
+@check
+def fft_of_a_bin_centred_tone():
+    n = np.arange(512)
+    x = np.round(100 * np.exp(2j * np.pi * 37 * n / 512))
+    re_part, im_part = nm.fft512([8 * int(v.real) for v in x], [8 * int(v.imag) for v in x])
+    magnitude = np.abs(np.array(re_part) + 1j * np.array(im_part))
+    assert int(np.argmax(magnitude)) == 37
+    assert abs(magnitude[37] - 800) < 4
+    assert np.max(np.delete(magnitude, 37)) < 4
+
+
+@check
+def peak_rules():
+    power = [10] * 512
+    power[100] = 5000
+    power[101] = 5000
+    power[103] = 4000
+    power[104] = 3000
+    power[300] = 9000
+    picks = nm.peak_search(power, 1000, [], 3)
+    assert [k for k, _, _ in picks] == [300, 101, 103], picks
+    picks = nm.peak_search(power, 1000, [nm.bin_of(300 * 2048 + 900)], 3)
+    assert [k for k, _, _ in picks] == [101, 103], picks
+    assert nm.bin_of(2048 * 5 + 1023) == 5 and nm.bin_of(2048 * 5 + 1024) == 6
+    assert nm.bin_of(2048 * 511 + 1024) == 0
+
+
+@check
+def refinement_offsets():
+    rng = np.random.default_rng(5)
+    for offset in (0.0, 0.25, 0.5, -0.25):
+        n = np.arange(2048)
+        s = 30 * np.exp(2j * np.pi * (200 + offset) / 512 * n + 0.3j)
+        s = s + 0.5 * (rng.standard_normal(2048) + 1j * rng.standard_normal(2048))
+        snapshot = [[(int(np.clip(round(s[4 * w + lane].real), -128, 127)),
+                      int(np.clip(round(s[4 * w + lane].imag), -128, 127))) for lane in range(4)]
+                    for w in range(512)]
+        power = nm.power_spectrum(snapshot)
+        picks = nm.peak_search(power, 1000, [], 2)
+        assert len(picks) == 1, picks
+        estimate = picks[0][2] / 2048
+        print("    offset %+.2f: refined bin %.3f" % (offset, estimate))
+        assert abs(estimate - (200 + offset)) < 0.03
+
+
+# notch bank
+
+@check
+def notch_converges_on_a_tone():
+    bins = 123.4
+    stim = tone_stim(40 * nm.SYMBOL_WORDS, bins, 30, seed=2)
+    config = [(nm.notch_ctrl_addr(0), 1 | 4 | (9 << 8)), (nm.notch_freq_addr(0), int(round(bins * 2048)))]
+    result = nm.NbisModel().run(config, stim)
+    start = 30 * nm.SYMBOL_WORDS
+    x = lanes_of(stim[start:])
+    y = lanes_of(result.smp[start:])
+    reference = np.exp(-2j * np.pi * bins / 512 * np.arange(4 * start, 4 * len(stim)))
+    gain = 10 * math.log10(abs(np.sum(x * reference)) ** 2 / abs(np.sum(y * reference)) ** 2)
+    print("    suppression %.1f dB" % gain)
+    assert gain > 25
+
+
+@check
+def frequency_loop_pulls_in():
+    bins = 77.3
+    stim = tone_stim(60 * nm.SYMBOL_WORDS, bins, 30, seed=3)
+    start_freq = int(round(bins * 2048)) + 300
+    config = [(nm.ADDR_LOOP, 0x100 | 4), (nm.notch_ctrl_addr(0), 1 | 4 | (9 << 8)),
+              (nm.notch_freq_addr(0), start_freq)]
+    result = nm.NbisModel().run(config, stim)
+    final = result.symbols[-1][2][0][1]
+    print("    frequency error from %d to %d units" % (300, final - round(bins * 2048)))
+    assert abs(final - bins * 2048) < 100
+
+
+@check
+def amplitude_write_acts_at_word_s_plus_d():
+    words = 8 * nm.SYMBOL_WORDS
+    stim = [(0, 0x21 | (2 if m >= 10 and (m - 10) % nm.SYMBOL_WORDS == 0 else 0)) for m in range(words)]
+    config = [(nm.notch_ctrl_addr(0), 1 | 2), (nm.notch_freq_addr(0), 70000)]
+    write_cycle = 10 + 3 * nm.SYMBOL_WORDS + 50
+    writes = [(write_cycle, nm.notch_amp_addr(0), 40 * 128)]
+    result = nm.NbisModel(timing=nm.Timing(land=0)).run(config, stim, writes)
+    symbol = 10 + 4 * nm.SYMBOL_WORDS
+    changed = [m for m in range(1, words) if result.smp[m][0] != 0]
+    assert changed and changed[0] == symbol + D, changed[:3]
+
+
+@check
+def error_sum_saturates_at_24_bits():
+    notch = nm.Notch()
+    notch.err_i = (1 << 23) - 10
+    assert nm.sat(notch.err_i + 4088, 24) == (1 << 23) - 1
+
+
+# CIR and regeneration
+
+def packet_stim(words, acq, sfd, seed=4, ready=None):
+    stim = tone_stim(words, 40.2, 20, seed=seed)
+    out = []
+    for m, (word, flags) in enumerate(stim):
+        if acq[0] <= m < acq[1]:
+            flags |= 0x08
+        if sfd[0] <= m < sfd[1]:
+            flags |= 0x10
+        if ready is not None and not ready(m):
+            flags &= ~0x20
+        out.append((word, flags))
+    return out
+
+
+@check
+def regeneration_without_notch_is_the_rotated_window():
+    words = 14 * nm.SYMBOL_WORDS
+    stim = packet_stim(words, (30, 2000), (10 + 8 * nm.SYMBOL_WORDS + 40, 2000))
+    result = nm.NbisModel().run([(nm.ADDR_CIR_SYMBOLS, 7)], stim)
+    assert len(result.taps) == nm.TAPS and result.taps[-1][0] == 1
+    assert sum(last for last, _ in result.taps) == 1
+    x = [nm.unpack_word(word) for word, _ in stim]
+    start = 10 + nm.SYMBOL_WORDS
+    for b in (0, 1, 15, 16, 17, 300, 507):
+        n = (b + nm.TAPS - ROTATION) % nm.TAPS
+        total_i = sum(x[start + p * nm.SYMBOL_WORDS + D + n // 4][n % 4][0] for p in range(8))
+        total_q = sum(x[start + p * nm.SYMBOL_WORDS + D + n // 4][n % 4][1] for p in range(8))
+        data = result.taps[b][1]
+        assert (nm.signed(data, 16), nm.signed(data >> 16, 16)) == (total_i, total_q), b
+
+
+@check
+def residue_removes_the_converging_notch():
+    words = 40 * nm.SYMBOL_WORDS
+    stim = packet_stim(words, (30, 5000), (10 + 32 * nm.SYMBOL_WORDS + 40, 5000), seed=6)
+    config = [(nm.ADDR_CIR_SYMBOLS, 31), (nm.notch_ctrl_addr(0), 1 | 4 | (11 << 8)),
+              (nm.notch_freq_addr(0), int(round(40.2 * 2048)))]
+    result = nm.NbisModel().run(config, stim)
+    stream = result.streams[0]
+    n = (np.arange(nm.TAPS) + nm.TAPS - 4 * nm.D) % nm.TAPS
+    reference = np.exp(-2j * np.pi * stream["freqs"][0] / 2 ** 20 * n)
+    raw = np.array([complex(i, q) for i, q in stream["raw"]])
+    beats = np.array([complex(nm.signed(b, 16), nm.signed(b >> 16, 16)) for b in stream["beats"]])
+    before = abs(np.sum(raw * reference)) / nm.TAPS
+    after = abs(np.sum(beats * reference)) / nm.TAPS
+    print("    tone in the window %.1f LSB before the subtraction, %.1f after" % (before, after))
+    assert after < before / 4
+
+
+@check
+def overrun_ends_with_the_held_beat():
+    words = 30 * nm.SYMBOL_WORDS
+    end = 10 + 9 * nm.SYMBOL_WORDS + nm.D
+    pulses = set(end + 150 + 4 * i for i in range(50))
+
+    def ready(m):
+        return m in pulses or m > 10 + 18 * nm.SYMBOL_WORDS
+
+    stim = packet_stim(words, (30, 10 + 9 * nm.SYMBOL_WORDS), (10 + 8 * nm.SYMBOL_WORDS + 40, 2000),
+                       ready=ready)
+    stim = [(word, flags | (0x08 if 10 + 12 * nm.SYMBOL_WORDS + 20 <= m < words else 0))
+            for m, (word, flags) in enumerate(stim)]
+    result = nm.NbisModel().run([(nm.ADDR_CIR_SYMBOLS, 7)], stim)
+    lasts = [i for i, (last, _) in enumerate(result.taps) if last]
+    assert lasts and lasts[0] == 52, lasts
+    status = dict((addr, data) for addr, data, _ in result.regs)[nm.ADDR_STATUS]
+    assert status & 8
+
+
+@check
+def loads_wait_for_an_idle_cir():
+    words = 16 * nm.SYMBOL_WORDS
+    stim = packet_stim(words, (30, 2000), (10 + 8 * nm.SYMBOL_WORDS + 40, 2000))
+    config = [(nm.ADDR_CIR_SYMBOLS, 7), (nm.notch_ctrl_addr(0), 1 | 4 | (9 << 8))]
+    writes = [(10 + 3 * nm.SYMBOL_WORDS + 30, nm.notch_freq_addr(0), 82330)]
+    result = nm.NbisModel().run(config, stim, writes)
+    loads = [cycle for cycle, text in result.notes if text.startswith("notch 0 loads")]
+    regen_end = 10 + 9 * nm.SYMBOL_WORDS + nm.D + nm.EARLY.regen + nm.TAPS
+    assert loads and loads[0] > regen_end and loads[0] - regen_end < nm.SYMBOL_WORDS, (loads, regen_end)
+
+
+def main():
+    passed = 0
+    failed = 0
+    for function in CHECKS:
+        name = function.__name__.replace("_", " ")
+        print("test_model: %s" % name, flush=True)
+        try:
+            function()
+            passed += 1
+        except Exception:
+            failed += 1
+            print("test_model: FAILED %s" % name)
+            traceback.print_exc(limit=2)
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
