@@ -76,12 +76,20 @@ AHB-Lite slave
 --------------
 
 Transfers are 32-bit (``ahb_hsize`` = 2) and word-aligned. A transfer of any
-other size, or with ``ahb_haddr[1:0]`` not zero, ends with an ERROR response.
-Every other transfer completes with no wait state. An ERROR response takes two
-cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high. Bursts
-are taken as single transfers and ``ahb_hprot`` is not used. Addresses that no
-register uses read as zero and ignore writes. Writes to read-only registers are
-ignored. The first transfer after ``fab_rst_n`` rises is taken.
+other size, or with ``ahb_haddr[1:0]`` not zero, ends with an ERROR response,
+at any address. Every other transfer completes with no wait state. An ERROR
+response takes two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then
+both high. SEQ is taken as NONSEQ and BUSY as IDLE, so bursts are taken as
+single transfers, and ``ahb_hprot`` is not used. Addresses that no register
+uses read as zero and ignore writes. Writes to read-only registers are ignored.
+The first transfer after ``fab_rst_n`` rises is taken.
+
+A command write is refused with ERROR when ``core_ready`` is low in its address
+phase. Commands still waiting to cross are dropped when ``core_ready`` falls.
+A ``COMMAND`` write with bit 0 clear does nothing. ``config_pending`` is high
+while written configuration waits to cross and while the core is in reset.
+After a fabric reset alone, ``core_ready`` stays high, so a command in the
+first cycle after it is taken.
 
 Register map
 ------------
@@ -144,6 +152,8 @@ a symbol                               first symbol word that the core registers
                                        symbol's error sum is dropped.
 Two ``NOTCH_AMP`` writes before the    The later value is applied, once.
 update
+Two ``COMMAND`` writes before the      One spectrum.
+configuration crosses
 Pick, release, ``NOTCH_FREQ`` write    The load waits until the CIR is idle and
 or enable change during accumulation,  acts at the next symbol word. A notch
 waiting or regeneration                whose frequency changes starts from zero
@@ -152,7 +162,8 @@ Spectrum start while a spectrum runs   Ignored.
 ``COMMAND`` write and ``cor_hunt``     One spectrum.
 together
 ``cor_acq`` while a window             Ignored.
-accumulates
+accumulates, or while an ended
+window waits for its regeneration
 ``cor_acq`` while a window waits for   The waiting window is dropped and the
 ``cor_sfd``                            other window accumulates.
 ``cor_hunt`` during accumulation or    The window is dropped (abort). The CIR is

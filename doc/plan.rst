@@ -19,7 +19,9 @@ Sizing parameter
 ----------------
 
 ``NOTCHES`` sets the number of notches (1 to 3). The specification is written
-for any value in that range. The built design uses ``NOTCHES = 2``.
+for any value in that range. The built design uses ``NOTCHES = 1``, because the
+first synthesis at two notches gave 73,768 cells, far over the planned 32,000
+(see :doc:`physical`, Design size).
 
 Number formats
 --------------
@@ -44,7 +46,8 @@ Word index
 Symbol word
    A word presented with ``adc_sym`` high. In normal operation the front end
    raises ``adc_sym`` every 127 words. The words from one symbol word up to the
-   word before the next form one symbol.
+   word before the next form one symbol. Symbol words closer than 18 words
+   apart are outside the specification.
 
 Clocks and resets
 -----------------
@@ -146,7 +149,8 @@ lane:
 * ``c_k = (rshr(re(w_k * p_k), 16), rshr(im(w_k * p_k), 16))`` for each active
   notch, and zero otherwise.
 * ``y = x - sum over k of c_k``, kept at full width (12 bits are enough).
-* The notched sample is ``sat_8(y)``, component by component.
+* The notched sample is ``sat_8(y)``, component by component. An invalid word
+  leaves as zero.
 
 Error and amplitude update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,24 +176,27 @@ edges before the edge from which every lane cancels with the new amplitude, so
 the update takes 5 cycles, within the specification's limit of 8.
 
 No update happens for a symbol word before which the notch had not seen a
-whole symbol since it became active or since its last load. The sum is cleared
-at each symbol word, whether or not it is used.
+whole symbol since its last load. The sum is cleared at each symbol word,
+whether or not it is used, and also while the core waits for its first
+configuration.
 
 Frequency loop
 ~~~~~~~~~~~~~~
 
 The loop runs when ``LOOP.enable`` is set, the notch is active, adapts and is
-not fixed, and the CIR is idle at symbol word ``S``. It needs the amplitudes of
-the last two updates, ``w_prev`` and ``w_now`` (the amplitude in force before
-the update for ``S``). With ``t = im(w_now * conj(w_prev))``, at word ``S + D``:
+not fixed (as it was before any load at ``S``), and the CIR is idle at symbol
+word ``S``. It needs two counted updates before ``S``: ``w_prev`` and ``w_now``
+(the amplitude in force before the update for ``S``). An adaptive update counts.
+An amplitude write, a load, a skipped or non-adaptive update, or an update at a
+symbol word at which the CIR is busy clears the count (the busy update itself
+still happens). With ``t = im(w_now * conj(w_prev))``, at word ``S + D``:
 
 * ``t > 0``: ``F_k := F_k + 2^LOOP.step`` (modulo ``2^20``);
 * ``t < 0``: ``F_k := F_k - 2^LOOP.step``;
 * ``t = 0``: no change.
 
 The change acts together with the amplitude update and keeps ``phi_k`` and
-``w_k``. An amplitude write, a load or a frozen symbol clears the history, so
-that two more updates are needed before the next step.
+``w_k``.
 
 A tone half a bin from the oscillator turns by less than 180 degrees per
 symbol, so the loop always pulls in.
@@ -201,19 +208,33 @@ A ``NOTCH_AMP`` write crosses into the core and waits there. It replaces the
 update of the first symbol word ``S`` that the core registers at or after the
 cycle in which the write arrives, and that symbol's ``g_k`` is dropped. The
 order against the update is therefore fixed: the written value is never
-followed by a step computed before it.
+followed by a step computed before it. A later write that arrives before ``S``
+replaces the earlier one. A write to an inactive notch is stored and reads back,
+but the notch contributes nothing. If a load acts at the same symbol word, the
+load wins and the write is lost.
 
 Loads
 ~~~~~
 
 A load changes a notch's frequency or activity: a pick or release from the
 spectrum engine, a ``NOTCH_FREQ`` write, or a change of ``NOTCH_CTRL.enable``
-or ``NOTCH_CTRL.fixed``. Loads wait until the CIR is idle and then act at the
-next symbol word ``S`` at which the CIR is idle. At ``S`` the notch takes its
-new frequency and activity, ``phi_k`` restarts from zero, ``w_k`` is zero and
-the error sum is cleared, all from word ``S`` on. A notch whose frequency does
-not change keeps its phase and amplitude. ``mu``, ``adapt`` and ``LOOP`` act at
-the next symbol word, whether or not the CIR is busy.
+or ``NOTCH_CTRL.fixed``. Loads wait until the CIR is idle. A load is decided at
+the next symbol word ``S`` at which the CIR is idle, and acts from word
+``S + D``, like an update: from that word the notch has its new frequency and
+activity, ``phi_k`` is zero, ``w_k`` is zero, and the error terms of words
+``S`` to ``S + D - 1`` are dropped, so the next symbol word makes no update.
+Words ``S`` to ``S + D - 1`` are still cancelled with the old state. The
+oscillator runs ahead of the canceller, which is why a load can't act at ``S``
+itself without a second set of table lookups.
+
+Only a change of frequency or activity restarts a notch. A load that leaves
+both unchanged has no effect. Disabling a notch keeps its frequency, and
+enabling it again restarts it at that frequency. Within one decision,
+``enable`` and ``fixed`` are taken first, then a pending ``NOTCH_FREQ`` write,
+then the picks. A request (a ``spec_done``, a frequency or an amplitude write)
+that reaches the notch bank in the cycle of ``S`` counts for ``S``. ``mu``,
+``adapt`` and ``LOOP`` are taken as they are at each symbol word, whether or not
+the CIR is busy.
 
 Spectrum engine
 ---------------
@@ -223,7 +244,9 @@ Start
 
 A spectrum starts on a ``COMMAND.spectrum`` write, or on a rising edge of
 ``cor_hunt`` when ``CTRL.hunt_start`` is set. A start while a spectrum runs is
-ignored. The engine captures 512 words (2,048 samples) into the snapshot
+ignored, except in the cycle in which the previous one publishes. Both starts
+in one cycle give one spectrum, timed by ``cor_hunt``. No spectrum starts
+before the core's first configuration has landed. The engine captures 512 words (2,048 samples) into the snapshot
 buffer, from the first symbol word ``S0`` that the input register holds at
 least 8 cycles after the start reaches it (for ``cor_hunt``, at least 8 cycles
 after the word with which ``cor_hunt`` rose). Word ``S0 + j`` goes to snapshot
@@ -257,13 +280,14 @@ different banks. Stage 1 reads the snapshot buffer (one word serves four
 butterflies of each operand). Stages 2 to 9 read on port A of both banks.
 Stages 1 to 8 write on port B.
 
-No stage reads a point that the previous stage wrote less than 128 butterflies
-earlier. Stage ``s + 1`` reads the points of its butterfly ``j`` from
-butterflies of stage ``s`` with index at most ``j + 128``, and those were
-written 256 cycles before it, less the pipeline. So the stages follow each
-other without a drain as long as the butterfly pipeline is shorter than 128
-cycles. The testbench checks the schedule's cycle count, and the RTL asserts
-that no read meets a point written less than the pipeline's depth before.
+Butterfly ``j`` of stage ``s + 1`` reads points that stage ``s`` wrote at its
+butterfly ``j + 128`` or earlier. The worst case is stage 2 reading from stage
+1, and the gap halves at each later stage (64, 32 and so on down to 1 before
+stage 9), measured from 256 cycles. So every read is issued at least 128 cycles
+after the read that produced its operands, and the stages follow each other
+without a drain as long as the pipeline from a read to its write is shorter
+than 128 cycles (it is 5). The RTL asserts that no bank read meets a write
+still in flight, and the testbench reports the spectrum's cycle count.
 
 Power
 ~~~~~
@@ -304,13 +328,15 @@ With ``P[k]`` the power spectrum and neighbours taken modulo 512, bin ``k`` is
 a candidate when:
 
 * ``P[k] > THRESHOLD``,
-* ``P[k] >= P[k-1]`` and ``P[k] > P[k+1]`` (a local maximum, and the left bin
-  of a plateau of two), and
+* ``P[k] >= P[k-1]`` and ``P[k] > P[k+1]`` (a local maximum, and the right
+  bin of a plateau of two), and
 * ``k`` is not within one bin of the bin of an active fixed notch, where the bin
   of frequency ``F`` is ``floor((F + 1024) / 2048) mod 512``.
 
-The ``NOTCHES`` strongest candidates are kept, ordered by power and, on equal
-power, by lower bin. For each, the stronger neighbour ``n`` is ``k + 1`` if
+The fixed notches are read when the peak search starts, about 9,990 cycles
+after the first captured word. The ``NOTCHES`` strongest candidates are kept,
+ordered by power and, on equal power, by lower bin. Places that find no
+candidate publish zero bin, power and frequency with ``valid`` clear. For each, the stronger neighbour ``n`` is ``k + 1`` if
 ``P[k+1] >= P[k-1]``, else ``k - 1``. With ``r_k = isqrt(P[k])`` and
 ``r_n = isqrt(P[n])`` (integer square root, rounded down),
 ``delta = floor(128 r_n / (r_k + r_n))`` and the refined frequency is
@@ -320,13 +346,16 @@ power, by lower bin. For each, the stronger neighbour ``n`` is ``k + 1`` if
 Picks
 ~~~~~
 
-When ``CTRL.auto_pick`` is set, the candidates are matched to the notches that
-are enabled and not fixed (the automatic notches):
+Picks wait for the first symbol word at which the CIR is idle, and act there
+as loads. A newer spectrum replaces picks that still wait. If
+``CTRL.auto_pick`` is set at that symbol word, the candidates are matched to
+the notches that are enabled and not fixed (the automatic notches):
 
 1. In order of notch index, each active automatic notch takes the strongest
    unused candidate whose bin is within one bin of the notch's bin. It keeps
    its frequency and amplitude.
-2. Each active automatic notch that matched nothing is released.
+2. Each active automatic notch that matched nothing is released. It counts as
+   inactive in step 3.
 3. The unused candidates, strongest first, go to the inactive automatic notches
    in order of notch index, with their refined frequencies.
 
@@ -337,8 +366,10 @@ CIR accumulator
 
 Accumulation starts after a rising edge of ``cor_acq``, at word ``S + D`` of the
 first symbol word ``S`` that is at least 8 cycles after the word with which
-``cor_acq`` rose. It is ignored while a window accumulates. Each accumulation
-uses the other window from the last one.
+``cor_acq`` rose, once the core's first configuration has landed. It is ignored
+while a window accumulates and while an ended window waits for its regeneration
+to start. The count is taken at ``S``. Each accumulation uses the window that
+the regenerator does not own.
 
 Period ``i`` (from 0) starts at word ``S_i + D`` of the ``i``-th symbol word
 ``S_i`` from ``S`` and lasts 127 words. Tap ``n = 4 t + L`` is lane ``L`` of
@@ -351,14 +382,19 @@ reading, and later periods read on port A and write
 Accumulation ends:
 
 * after ``CIR_SYMBOLS.count + 1`` periods, or
-* at the end of the period during which ``cor_sfd`` acts (``cor_sfd`` acts 8
-  cycles after the word with which it rose), or
-* at once, without regeneration, when ``cor_hunt`` rises (an abort). The
-  window is dropped.
+* at the end of the period that holds the word at which ``cor_sfd`` acts
+  (``cor_sfd`` acts 8 cycles after the word with which it rose). If it acts in
+  words ``S`` to ``S + D - 1``, before period 0, period 0 is the last, or
+* at once, without regeneration, when ``cor_hunt`` acts (an abort). The window
+  is dropped and an armed ``cor_acq`` is cleared.
 
-The CIR is *busy* from the symbol word ``S`` until regeneration ends or an
-abort. A window whose count has ended waits for ``cor_sfd`` and is still busy.
-``cor_hunt`` aborts it too.
+The CIR is *busy* from the cycle after the symbol word ``S`` until the cycle
+after regeneration ends or ``cor_hunt`` acts. A load decided at ``S`` itself
+therefore still acts, and period 0 already sees it. A window whose count has
+ended waits for ``cor_sfd`` and is still busy. ``cor_hunt`` aborts it too, and
+a new ``cor_acq`` drops it and starts the other window. ``cor_hunt`` is ignored
+once ``cor_sfd`` has ended the window, and during regeneration. From period 1
+on, invalid words are neither read nor written.
 
 Residue sums
 ~~~~~~~~~~~~
@@ -377,8 +413,11 @@ amplitude of the last period,
 Regenerator
 -----------
 
-On ``cor_sfd``, once accumulation has ended, the regenerator reads the window
-through port A, one tap per cycle while the link allows. It sends the taps in
+The regenerator starts 16 cycles after the residue is ready (the residue is
+ready 131 words after the last period started), once ``cor_sfd`` has acted. A
+stream that is due while the previous one still runs waits for it. The
+regenerator reads the window through port A, one tap per cycle while the link
+allows. It sends the taps in
 symbol order: beat ``b`` (0 to 507) carries tap ``n = (b + 508 - 4D) mod 508``,
 the tap that holds sample ``b`` of the symbol. With ``q_k(n)`` the notch phasor
 of phase ``n F_k`` (modulo ``2^20``):
@@ -395,12 +434,16 @@ edge, so ``cor_tap_ready`` reaches flip-flops only. A presented beat never
 changes until it is taken. The regenerator holds back its newest beat until
 the next one exists, so that the last beat of any stream can be marked.
 
-A regeneration that still runs when the next accumulation's second period needs
-port A of the banks is abandoned. The beat held back is then sent with
-``cor_tap_last``, so every stream ends with ``cor_tap_last``, and the overrun
-status bit and its interrupt are set. A stream shorter than 508 beats is an
-overrun that the receiver discards. A core reset ends a stream without a last
-beat.
+A regeneration that is still reading taps when the next accumulation's
+period 1 starts (word ``S_1 + D``) is abandoned. Reads already issued complete,
+and the newest tap read is sent with ``cor_tap_last``, so every stream ends with
+``cor_tap_last``, and the overrun status bit and its interrupt are set. While
+the link stalls, the regenerator stops reading with three beats waiting (two
+in the skid buffer and the one held back), so an abandon during a long stall
+gives the beats taken plus three. An abandon after the last tap was read has no
+effect. A stream shorter than 508 beats is an overrun that the receiver
+discards. ``cor_tap_last`` is low whenever ``cor_tap_valid`` is low. A core
+reset ends a stream without a last beat.
 
 Register file and crossings
 ---------------------------
@@ -412,3 +455,12 @@ way. The held data of both directions is kept in flip-flops without reset,
 loaded only while request and acknowledge are both low, so that a reset of the
 sending domain can't change data that the receiving domain is capturing.
 ``irq`` leaves a fabric flip-flop.
+
+Writes made before the next configuration transfer merge into one bundle, so
+two ``COMMAND`` writes start one spectrum. After its own reset, each side of a
+crossing stays idle for 7 fabric or 15 core cycles before it takes part in a
+handshake, so a capture in progress always completes. The first configuration
+after a core reset therefore lands at least 15 core cycles after the reset's
+release. A reset of the receiving side after a landing but before the sender
+has seen the acknowledge lands the same bundle again, so a command sent just
+before a core reset can act again after it.
