@@ -1,7 +1,7 @@
 // Narrowband-interference suppressor
 
 module nbis #(
-    parameter int NOTCHES = 2
+    parameter int NOTCHES = 1
 ) (
     // core clock and west sample input
     input  logic        core_clk,
