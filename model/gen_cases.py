@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import nbis_model as nm  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-NOTCHES = 2
+NOTCHES = 1
 FIRST_SYMBOL = 10
 
 VALID = 0x01
@@ -210,8 +210,7 @@ def case_workload():
     config = [(nm.ADDR_CTRL, CTRL_HUNT_START | CTRL_AUTO_PICK),
               (nm.ADDR_THRESHOLD, 20000),
               (nm.ADDR_CIR_SYMBOLS, 63),
-              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9)),
-              (nm.notch_ctrl_addr(1), notch_ctrl(enable=True, adapt=True, mu=9))]
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9))]
     # packet 1: hunt from the start, acquisition after convergence
     acq1 = symbol_word(110) + 20
     stream.level(HUNT, 2, acq1)
@@ -286,6 +285,7 @@ def case_residue():
         return ["Tone at bin %.2f, amplitude 40 LSB, preamble code and noise; notch 0 loaded at the" % tone_bins,
                 "first symbol word with F = 0x%05x, mu = 11, so it converges during the accumulation." %
                 freq_word(tone_bins),
+                "The first update after the load is skipped, so period 0 runs with w = 0.",
                 "64 periods from symbol word %d; amplitude of the first period (%d, %d), of the last (%d, %d)."
                 % (symbol_word(1), first[0], first[1], last[0], last[1]),
                 "Residue C = (%d, %d), |C| / 2^7 = %.1f LSB per tap." % (ci, cq, abs(complex(ci, cq)) / 128),
@@ -337,15 +337,14 @@ def case_abort():
     words = symbol_word(84)
     stream = Stream(words, seed=16)
     stream.symbols()
-    stream.tone(88.6, 25, phase=0.2)
-    stream.tone(301.25, 20, phase=1.3)
+    stream.tone(88.6, 25, end=symbol_word(10), phase=0.2)
+    stream.tone(301.25, 20, start=symbol_word(10), phase=1.3)
     stream.preamble(10)
     stream.noise(1.5)
     config = [(nm.ADDR_CIR_SYMBOLS, 15),
               (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, fixed=True, adapt=True, mu=9)),
-              (nm.notch_freq_addr(0), freq_word(88.6)),
-              (nm.notch_ctrl_addr(1), notch_ctrl(enable=True, fixed=True, adapt=True, mu=9))]
-    writes = [(symbol_word(5) + 30, nm.notch_freq_addr(1), freq_word(301.25))]
+              (nm.notch_freq_addr(0), freq_word(88.6))]
+    writes = [(symbol_word(5) + 30, nm.notch_freq_addr(0), freq_word(301.25))]
     # false acquisition, then hunt again
     stream.level(ACQ, symbol_word(2) + 20, symbol_word(9) + 30)
     stream.level(HUNT, symbol_word(9) + 30, symbol_word(14) + 20)
@@ -358,17 +357,22 @@ def case_abort():
     stream.level(SFD, symbol_word(76) + 40, symbol_word(78))
 
     def info(stim, result):
-        return ["Tones at bins 88.6 (notch 0, fixed) and 301.25. False cor_acq at cycle %d: the window" %
-                (symbol_word(2) + 20),
-                "accumulates from symbol word %d. NOTCH_FREQ(1) written at cycle %d waits; cor_hunt" %
-                (symbol_word(3), writes[0][0]),
-                "rises at cycle %d and aborts the window; the load acts at symbol word %d." %
-                (symbol_word(9) + 30, symbol_word(10)),
+        return ["Notch 0 is fixed by software at bin 88.6, where a tone runs until word %d. A tone at" %
+                symbol_word(10),
+                "bin 301.25 runs from word %d. False cor_acq at cycle %d: the window accumulates from" %
+                (symbol_word(10), symbol_word(2) + 20),
+                "symbol word %d. NOTCH_FREQ(0) = 0x%05x (bin 301.25) written at cycle %d waits;" %
+                (symbol_word(3), freq_word(301.25), writes[0][0]),
+                "cor_hunt rises at cycle %d and aborts the window, so the load is decided at symbol" %
+                (symbol_word(9) + 30),
+                "word %d and acts from word %d." % (symbol_word(10), symbol_word(10) + nm.D),
                 "Real packet: 16 periods from symbol word %d, SFD, 508 beats." % symbol_word(15),
                 "Third packet: 16 periods from symbol word %d, no SFD, so the window waits; a new" %
                 symbol_word(41),
                 "cor_acq at cycle %d drops it and accumulates from symbol word %d, SFD, 508 beats." %
                 (symbol_word(60) + 20, symbol_word(61)),
+                "Suppression of the tone at bin 88.6 over symbols 5 to 9: %.1f dB." %
+                suppression(stim, result, 88.6, symbol_word(5), symbol_word(9)),
                 "Suppression of the tone at bin 301.25 over the last 8 symbols: %.1f dB." %
                 suppression(stim, result, 301.25, symbol_word(75), symbol_word(83))]
 
@@ -381,35 +385,43 @@ def case_busy():
     stream = Stream(words, seed=17)
     stream.symbols()
     stream.tone(211.2, 30, phase=0.9)
-    stream.tone(400.0, 20, phase=2.4)
     stream.preamble(10)
     stream.noise(1.5)
     config = [(nm.ADDR_CTRL, CTRL_HUNT_START | CTRL_AUTO_PICK),
               (nm.ADDR_THRESHOLD, 20000),
               (nm.ADDR_CIR_SYMBOLS, 63),
-              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9)),
-              (nm.notch_ctrl_addr(1), notch_ctrl(enable=True, fixed=True, adapt=True, mu=9))]
+              (nm.ADDR_LOOP, LOOP_ENABLE | 4),
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9))]
     acq = symbol_word(20) + 20
     stream.level(HUNT, 2, acq)
     stream.level(ACQ, acq, symbol_word(86))
     stream.level(SFD, symbol_word(84) + 40, symbol_word(86))
-    writes = [(symbol_word(50) + 30, nm.notch_freq_addr(1), freq_word(400.0) + 4000),
-              (symbol_word(86) + 100, nm.notch_freq_addr(1), freq_word(400.0))]
+    writes = [(symbol_word(50) + 30, nm.notch_freq_addr(0), freq_word(400.0) + 4000),
+              (symbol_word(86) + 100, nm.notch_freq_addr(0), freq_word(211.25))]
 
     def info(stim, result):
         spectrum = result.spectra[0]
-        lines = ["Tones at bins 211.2 (30 LSB) and 400.0 (20 LSB). Spectrum on cor_hunt, capture from",
-                 "word %d, published at %d, inside the accumulation (64 periods from symbol word %d)." %
-                 (spectrum["s0"], spectrum["publish"], symbol_word(21))]
+        stream_data = result.streams[0]
+        load = next(cycle for cycle, text in result.notes if text.startswith("notch 0 loads"))
+        lines = ["Tone at bin 211.2 (30 LSB), preamble code and noise. Notch 0 automatic, frequency loop on.",
+                 "Spectrum on cor_hunt, capture from word %d, published at %d, inside the accumulation" %
+                 (spectrum["s0"], spectrum["publish"]),
+                 "(64 periods from symbol word %d, regeneration from cycle %d)." %
+                 (symbol_word(21), stream_data["start"])]
         lines += pick_lines(spectrum)
-        lines += ["NOTCH_FREQ(1) written at cycle %d (accumulation, 0x%05x) and at cycle %d" %
+        lines += ["NOTCH_FREQ(0) written at cycle %d (accumulation, 0x%05x, bin 401.95) and at cycle %d" %
                   (writes[0][0], writes[0][2], writes[1][0]),
-                  "(regeneration, 0x%05x); the later value applies. The pick and the write wait" % writes[1][2],
-                  "while the CIR is busy (symbol words %d to %d) and act at symbol word %d." %
-                  (symbol_word(22), symbol_word(89), symbol_word(90)),
-                  "Suppression over the last 8 symbols: bin 211.2 %.1f dB, bin 400.0 %.1f dB." %
-                  (suppression(stim, result, 211.2, symbol_word(116), symbol_word(124)),
-                   suppression(stim, result, 400.0, symbol_word(116), symbol_word(124)))]
+                  "(regeneration, 0x%05x, bin 211.25). The pick and the writes wait while the CIR is busy" %
+                  writes[1][2],
+                  "and are decided at symbol word %d. The later write applies first, then the pick at" % load,
+                  "bin 211 matches it, so the notch keeps the written 0x%05x rather than the refined pick." %
+                  writes[1][2],
+                  "Had the earlier write applied, the pick would have released it and loaded 0x%05x." %
+                  spectrum["picks"][0][2],
+                  "Notch 0 at the end: F = 0x%05x (bin %.3f), pulled in by the loop." %
+                  (result.symbols[-1][2][0][1], result.symbols[-1][2][0][1] / 2048),
+                  "Suppression over the last 8 symbols: %.1f dB." %
+                  suppression(stim, result, 211.2, symbol_word(116), symbol_word(124))]
         return lines
 
     return dict(config=config, stream=stream, writes=writes, info=info,
@@ -431,8 +443,7 @@ def case_leakage():
     config = [(nm.ADDR_CTRL, CTRL_AUTO_PICK),
               (nm.ADDR_THRESHOLD, threshold),
               (nm.ADDR_LOOP, LOOP_ENABLE | 4),
-              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9)),
-              (nm.notch_ctrl_addr(1), notch_ctrl(enable=True, adapt=True, mu=9))]
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9))]
     writes = [(20, nm.ADDR_COMMAND, 1)]
 
     def info(stim, result):
@@ -444,12 +455,15 @@ def case_leakage():
                  "Power around the tone (bins %d to %d): %s." % (k - 4, k + 4,
                                                                ", ".join(str(power[(k + d) % 512])
                                                                          for d in range(-4, 5))),
-                 "Bins above the threshold: %d (%d to %d); the leakage bins fall off monotonically." %
-                 (len(above), min(above), max(above))]
+                 "Bins above the threshold: %d (%d to %d); the leakage bins fall off monotonically," %
+                 (len(above), min(above), max(above)),
+                 "so bin %d, two bins from the peak at %.1f dB below it, is no candidate." %
+                 (k + 2, 10 * np.log10(power[k] / power[(k + 2) % 512]))]
         lines += pick_lines(spectrum)
-        lines += ["Peak search with three notches gives %d peak(s)." %
-                  len(nm.peak_search(power, threshold, [], 3)),
-                  "Notch 1 stays free (NOTCH_STATE(1) = 0, PEAK_BIN(1) not valid).",
+        lines += ["The one notch takes the true peak. PEAK_BIN(0) shows the single candidate; the peak",
+                  "search would give %d candidate(s) with two notches and %d with three." %
+                  (len(nm.peak_search(power, threshold, [], 2)), len(nm.peak_search(power, threshold, [], 3))),
+                  "With one notch the case can no longer show a second notch left free.",
                   "Suppression over the last 8 symbols: %.1f dB." %
                   suppression(stim, result, tone_bins, symbol_word(106), symbol_word(114))]
         return lines
@@ -459,96 +473,116 @@ def case_leakage():
 
 
 def case_fixed():
-    words = symbol_word(280) + 30
+    words = symbol_word(262) + 30
     stream = Stream(words, seed=19)
     stream.symbols()
-    stream.tone(230.4, 30, phase=0.6)
-    stream.tone(330.15, 25, start=symbol_word(6), end=symbol_word(189), phase=1.7)
-    stream.tone(100.0, 45, start=symbol_word(189), phase=2.9)
+    stream.tone(100.0, 45, phase=2.9)
+    stream.tone(230.4, 15, phase=0.6)
+    # a stronger tone next to the fixed bin, only while spectrum 3 captures
+    burst = (symbol_word(172), symbol_word(172) + nm.SNAPSHOT_WORDS)
+    stream.tone(101.0, 55, start=burst[0], end=burst[1], phase=1.7)
     stream.noise(1.5)
     config = [(nm.ADDR_CTRL, CTRL_HUNT_START | CTRL_AUTO_PICK),
-              (nm.ADDR_THRESHOLD, 20000),
-              (nm.ADDR_LOOP, LOOP_ENABLE | 4),
-              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9)),
-              (nm.notch_ctrl_addr(1), notch_ctrl(enable=True, adapt=True, mu=9))]
+              (nm.ADDR_THRESHOLD, 10000),
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9))]
     stream.level(HUNT, 2, 200)
     writes = [(symbol_word(84) + 30, nm.ADDR_COMMAND, 1),
-              (symbol_word(188) + 30, nm.notch_ctrl_addr(1), notch_ctrl(enable=True, fixed=True, adapt=True,
+              (symbol_word(170) + 30, nm.notch_ctrl_addr(0), notch_ctrl(enable=True, fixed=True, adapt=True,
                                                                            mu=9)),
-              (symbol_word(188) + 40, nm.notch_freq_addr(1), freq_word(100.0)),
-              (symbol_word(190) + 30, nm.ADDR_COMMAND, 1)]
+              (symbol_word(171) + 30, nm.ADDR_COMMAND, 1)]
 
     def info(stim, result):
         spectra = result.spectra
-        lines = ["Tone B at bin 230.4 throughout, tone C at bin 330.15 from word %d to %d," %
-                 (symbol_word(6), symbol_word(189)),
-                 "tone A at bin 100.0 (the strongest, 45 LSB) from word %d. Both notches automatic." %
-                 symbol_word(189),
-                 "Spectrum 1 (cor_hunt, published at %d): notch 0 takes B." % spectra[0]["publish"]]
+        lines = ["Tone A at bin 100.0 (45 LSB) and tone B at bin 230.4 (15 LSB) throughout; tone E at",
+                 "bin 101.0 (55 LSB, the strongest) only in words %d to %d, the capture of spectrum 3." % burst,
+                 "Notch 0 automatic, frequency loop off, THRESHOLD = 10000.",
+                 "Spectrum 1 (cor_hunt, published at %d): notch 0 takes A." % spectra[0]["publish"]]
         lines += pick_lines(spectra[0])
-        before = amplitude_at(result, 0, symbol_word(169))
-        lines += ["Spectrum 2 (COMMAND, published at %d) while notch 0 holds B: notch 0 keeps its" %
-                  spectra[1]["publish"],
-                  "frequency and amplitude (%d, %d) at symbol word %d, and C goes to the free notch 1." %
-                  (before[0], before[1], symbol_word(169))]
+        second = spectra[1]["publish"]
+        symbol = next(s for s, _, _ in result.symbols if s >= second)
+        before = amplitude_at(result, 0, symbol - nm.SYMBOL_WORDS)
+        after = amplitude_at(result, 0, symbol)
+        freq = next(states[0][1] for s, _, states in result.symbols if s == symbol)
+        lines += ["Spectrum 2 (COMMAND, published at %d) while notch 0 has converged on A: the pick" % second,
+                  "matches it at symbol word %d, so it keeps F = 0x%05x and its amplitude, which steps" %
+                  (symbol, freq),
+                  "from (%d, %d) to (%d, %d) there as usual." % (before + after)]
         lines += pick_lines(spectra[1])
-        unfixed = nm.peak_search(spectra[2]["power"], spectra[2]["threshold"], [], NOTCHES)
-        lines += ["Notch 1 is then fixed by software at bin 100.0 (load at symbol word %d)." % symbol_word(189),
-                  "Spectrum 3 (published at %d) skips bins 99 to 101, so B stays the first peak" %
-                  spectra[2]["publish"],
-                  "and notch 0 keeps it. Without the skip the peaks would be bins %s." %
-                  ", ".join(str(k) for k, _, _ in unfixed)]
-        lines += pick_lines(spectra[2])
-        lines += ["Suppression over the last 8 symbols: A %.1f dB, B %.1f dB." %
-                  (suppression(stim, result, 100.0, symbol_word(271), symbol_word(279)),
-                   suppression(stim, result, 230.4, symbol_word(271), symbol_word(279)))]
+        third = spectra[2]
+        symbol = next(s for s, _, _ in result.symbols if s >= third["publish"])
+        unfixed = nm.peak_search(third["power"], third["threshold"], [], NOTCHES)
+        before = amplitude_at(result, 0, symbol - nm.SYMBOL_WORDS)
+        after = amplitude_at(result, 0, symbol)
+        lines += ["NOTCH_CTRL(0) then sets fixed (symbol word %d); F and activity stay, so nothing loads." %
+                  symbol_word(171),
+                  "Spectrum 3 (COMMAND, published at %d) skips bins %s around the fixed notch, so the" %
+                  (third["publish"], " to ".join(str((third["fixed_bins"][0] + d) % 512) for d in (-1, 1))),
+                  "strong tone E at bin 101 is no candidate and B is the one in the peak registers.",
+                  "Without the skip the candidate would be bin %s." % ", ".join(str(k) for k, _, _ in unfixed)]
+        lines += pick_lines(third)
+        lines += ["No pick touches the fixed notch: at symbol word %d its amplitude steps from" % symbol,
+                  "(%d, %d) to (%d, %d) and it keeps F = 0x%05x." % (before + after + (result.symbols[-1][2][0][1],)),
+                  "Suppression of A over symbols 160 to 168: %.1f dB, over the last 8 symbols: %.1f dB." %
+                  (suppression(stim, result, 100.0, symbol_word(160), symbol_word(168)),
+                   suppression(stim, result, 100.0, symbol_word(253), symbol_word(261)))]
         return lines
 
     return dict(config=config, stream=stream, writes=writes, info=info,
-                title="fixed: fixed notch, matched and free notches")
+                title="fixed: matched automatic notch, then a fixed notch and the skip")
 
 
 def case_offsets():
-    words = symbol_word(303)
+    words = symbol_word(300)
     stream = Stream(words, seed=20)
     stream.symbols()
-    stream.tone(120.25, 30, end=symbol_word(111), phase=0.1)
-    stream.tone(350.5, 25, phase=1.9)
-    stream.tone(260.0, 30, start=symbol_word(117), phase=2.6)
+    # each spectrum's capture sees only the next tone
+    capture2 = (symbol_word(85), symbol_word(85) + nm.SNAPSHOT_WORDS)
+    capture3 = (symbol_word(170), symbol_word(170) + nm.SNAPSHOT_WORDS)
+    stream.tone(120.25, 30, end=capture2[0], phase=0.1)
+    stream.tone(120.25, 30, start=capture2[1], end=symbol_word(169), phase=0.1)
+    stream.tone(350.5, 25, start=capture2[0], end=capture2[1], phase=1.9)
+    stream.tone(350.5, 25, start=symbol_word(169), end=capture3[0], phase=1.9)
+    stream.tone(350.5, 25, start=capture3[1], end=symbol_word(254), phase=1.9)
+    stream.tone(260.0, 30, start=capture3[0], end=capture3[1], phase=2.6)
+    stream.tone(260.0, 30, start=symbol_word(254), phase=2.6)
     stream.noise(1.5)
     config = [(nm.ADDR_CTRL, CTRL_HUNT_START | CTRL_AUTO_PICK),
               (nm.ADDR_THRESHOLD, 20000),
               (nm.ADDR_LOOP, LOOP_ENABLE | 4),
-              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9)),
-              (nm.notch_ctrl_addr(1), notch_ctrl(enable=True, adapt=True, mu=9))]
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, adapt=True, mu=9))]
     stream.level(HUNT, 2, 200)
-    writes = [(symbol_word(111) + 30, nm.ADDR_COMMAND, 1),
-              (symbol_word(197) + 30, nm.ADDR_COMMAND, 1)]
+    writes = [(symbol_word(84) + 30, nm.ADDR_COMMAND, 1),
+              (symbol_word(169) + 30, nm.ADDR_COMMAND, 1)]
 
     def info(stim, result):
         spectra = result.spectra
-        lines = ["Frequency loop on (step 4), both notches automatic, mu = 9.",
-                 "Part 1: tones at bins 120.25 (30 LSB) and 350.5 (25 LSB); spectrum 1 published at %d." %
+        loads = [(cycle, text) for cycle, text in result.notes if text.startswith("notch 0 loads")]
+        lines = ["Frequency loop on (step 4), notch 0 automatic, mu = 9. Each tone runs in its own",
+                 "part, and the capture of the spectrum that retunes the notch sees only the next tone",
+                 "(words %d to %d and %d to %d)." % (capture2 + capture3),
+                 "Part 1: tone at bin 120.25 (30 LSB); spectrum 1 (cor_hunt) published at %d." %
                  spectra[0]["publish"]]
         lines += pick_lines(spectra[0])
-        lines += ["Part 2: tone 120.25 stops at word %d; spectrum 2 (published at %d) releases its notch." %
-                  (symbol_word(111), spectra[1]["publish"])]
+        lines += ["Part 2: tone at bin 350.5 (25 LSB) from word %d; spectrum 2 (published at %d) releases" %
+                  (symbol_word(169), spectra[1]["publish"]),
+                  "the notch and gives it the new candidate in the same decision."]
         lines += pick_lines(spectra[1])
-        lines += ["Part 3: tone at bin 260.0 from word %d; spectrum 3 (published at %d) loads it." %
-                  (symbol_word(117), spectra[2]["publish"])]
+        lines += ["Part 3: tone at bin 260.0 (30 LSB) from word %d; spectrum 3 (published at %d) retunes it." %
+                  (symbol_word(254), spectra[2]["publish"])]
         lines += pick_lines(spectra[2])
-        lines += ["Suppression, tone power in over tone power out:",
-                  "  offset 0.25 (bin 120.25), symbols 100 to 110: %.1f dB" %
-                  suppression(stim, result, 120.25, symbol_word(100), symbol_word(110)),
-                  "  offset 0.5 (bin 350.5), symbols 100 to 110: %.1f dB, last 10 symbols: %.1f dB" %
-                  (suppression(stim, result, 350.5, symbol_word(100), symbol_word(110)),
-                   suppression(stim, result, 350.5, symbol_word(292), symbol_word(302))),
+        lines += ["Loads decided at symbol words: %s." % ", ".join("%d (%s)" % (c, text.split()[-1])
+                                                                for c, text in loads),
+                  "Suppression, tone power in over tone power out:",
+                  "  offset 0.25 (bin 120.25), symbols 155 to 165: %.1f dB" %
+                  suppression(stim, result, 120.25, symbol_word(155), symbol_word(165)),
+                  "  offset 0.5 (bin 350.5), symbols 240 to 250: %.1f dB" %
+                  suppression(stim, result, 350.5, symbol_word(240), symbol_word(250)),
                   "  offset 0 (bin 260.0), last 10 symbols: %.1f dB" %
-                  suppression(stim, result, 260.0, symbol_word(292), symbol_word(302))]
-        for k in range(NOTCHES):
-            symbol, _, states = result.symbols[-1]
-            lines.append("Notch %d at the end: active %d, F = 0x%05x (bin %.3f)." %
-                         (k, states[k][0], states[k][1], states[k][1] / 2048))
+                  suppression(stim, result, 260.0, symbol_word(289), symbol_word(299))]
+        symbol, _, states = result.symbols[-1]
+        lines.append("Notch 0 at the end: active %d, F = 0x%05x (bin %.3f)." %
+                     (states[0][0], states[0][1], states[0][1] / 2048))
+        lines.append("With one notch the case no longer shows two offsets cancelled at the same time.")
         return lines
 
     return dict(config=config, stream=stream, writes=writes, info=info,
@@ -589,6 +623,9 @@ def results_equal(a, b):
     return a.smp == b.smp and a.taps == b.taps and a.regs == b.regs
 
 
+VARIATIONS = (("early", nm.EARLY), ("middle", nm.MIDDLE), ("late", nm.LATE))
+
+
 def build(name):
     started = time.time()
     case = CASES[name]()
@@ -596,11 +633,8 @@ def build(name):
     config = case["config"]
     writes = case["writes"]
     runs = {}
-    for label, timing, readings in (("early", nm.EARLY, nm.Readings()),
-                                    ("late", nm.LATE, nm.Readings()),
-                                    ("no reassign", nm.EARLY, nm.Readings(reassign_released=False)),
-                                    ("busy at start", nm.EARLY, nm.Readings(idle_at_start=False))):
-        model = nm.NbisModel(notches=NOTCHES, timing=timing, readings=readings)
+    for label, timing in VARIATIONS:
+        model = nm.NbisModel(notches=NOTCHES, timing=timing)
         runs[label] = model.run(config, stim, writes)
     result = runs["early"]
     problems = []

@@ -2,7 +2,7 @@
 
 import math
 
-VERSION = "1.0"
+VERSION = "2.0"
 
 D = 4
 EVENT_DELAY = 8
@@ -220,24 +220,24 @@ def pack_word(lanes):
 class Timing:
     """Cycle freedom that the specification leaves to the design."""
 
-    def __init__(self, land=4, regen=12, busy=1):
+    def __init__(self, land=4, regen=7, busy=1):
+        # AHB write to its landing in the core
         self.land = land
+        # regeneration start to the first beat offered
         self.regen = regen
+        # last beat taken to the last busy cycle of the CIR
         self.busy = busy
 
 
 EARLY = Timing(land=2, regen=2, busy=1)
-LATE = Timing(land=64, regen=100, busy=8)
+MIDDLE = Timing(land=24, regen=7, busy=2)
+LATE = Timing(land=64, regen=40, busy=8)
 
-
-class Readings:
-    """Choices where the specification reads two ways."""
-
-    def __init__(self, reassign_released=True, idle_at_start=True):
-        # a notch released by picks can take an unused candidate in the same matching
-        self.reassign_released = reassign_released
-        # the symbol word that starts an accumulation still sees the CIR idle
-        self.idle_at_start = idle_at_start
+# ready must be low this long before an abandon, so that the beat count is exact
+ABANDON_QUIET = 16
+SETTLE = 16
+LOAD_DELAY = 4
+LOOP_TURN_CYCLES = 18
 
 
 class Settings:
@@ -257,23 +257,26 @@ class Settings:
 
 class Notch:
     def __init__(self):
-        self.freq = 0
-        self.phase = 0
-        self.amp = (0, 0)
-        self.has_freq = False
+        # control state, changed at the symbol word of a load
         self.enabled = False
         self.fixed = False
-        self.adapt = False
-        self.mu = 12
+        self.has_freq = False
+        self.freq = 0
+        # cancelling state, changed from word S + 4
+        self.live = False
+        self.nco_freq = 0
+        self.phase = 0
+        self.amp = (0, 0)
         self.err_i = 0
         self.err_q = 0
-        self.primed = False
+        self.mask_until = -1
+        self.fresh = False
         self.history = []
+        self.last_update = None
         self.amp_write = None
         self.freq_write = None
-        self.next_amp = None
-        self.next_freq = None
         self.change_at = None
+        self.change = None
 
     @property
     def active(self):
@@ -295,6 +298,7 @@ class Accumulation:
         self.residue = None
         self.freqs = None
         self.actives = None
+        self.res_done = None
 
 
 class Regeneration:
@@ -318,10 +322,11 @@ class Result:
 
 
 class NbisModel:
-    def __init__(self, notches=2, timing=EARLY, readings=None):
+    def __init__(self, notches=1, timing=EARLY):
+        if not 1 <= notches <= 3:
+            raise ValueError("NOTCHES must be 1 to 3")
         self.notches = notches
         self.timing = timing
-        self.readings = readings or Readings()
 
     # register writes at the core
 
@@ -332,7 +337,7 @@ class NbisModel:
             cfg.auto_pick = bool(data & 2)
         elif addr == ADDR_COMMAND:
             if data & 1:
-                self.start_spectrum(cycle + EVENT_DELAY)
+                self.start_spectrum(cycle + EVENT_DELAY, cycle)
         elif addr == ADDR_STATUS:
             if data & 2:
                 self.done_flag = False
@@ -364,10 +369,14 @@ class NbisModel:
 
     # spectrum engine
 
-    def start_spectrum(self, earliest):
-        if self.spectrum is None:
-            self.spectrum = {"earliest": earliest, "s0": None, "snapshot": [], "power": None,
-                             "fixed_early": None}
+    def start_spectrum(self, earliest, cycle):
+        spec = self.spectrum
+        if spec is None:
+            self.spectrum = {"earliest": earliest, "started": cycle, "s0": None, "snapshot": [],
+                             "power": None, "fixed_early": None}
+        elif spec["started"] == cycle and spec["s0"] is None:
+            # a hunt and a command in one cycle take the hunt timing
+            spec["earliest"] = min(spec["earliest"], earliest)
 
     def fixed_state(self):
         return tuple((notch.freq if notch.active and notch.fixed else None) for notch in self.bank)
@@ -387,7 +396,8 @@ class NbisModel:
         self.pending_picks = picks
         self.done_flag = True
         self.result.spectra.append({"s0": spec["s0"], "publish": cycle, "picks": picks,
-                                    "power": spec["power"], "threshold": threshold})
+                                    "power": spec["power"], "threshold": threshold,
+                                    "fixed_bins": fixed_bins})
         self.spectrum = None
 
     # CIR accumulator and regenerator
@@ -395,24 +405,33 @@ class NbisModel:
     def cir_idle(self, symbol):
         if self.accum is not None and self.accum.start < symbol:
             return False
-        if self.waiting is not None:
+        if self.waiting is not None or self.pending is not None:
             return False
         if self.regen is not None and self.regen.busy_until >= symbol:
             return False
         if self.abort_until >= symbol:
             return False
-        if not self.readings.idle_at_start and self.acq_armed is not None and symbol >= self.acq_armed:
-            return False
         return True
+
+    def regen_running(self, cycle):
+        return self.regen is not None and self.regen.sent is None and self.regen.times[-1] >= cycle
 
     def ready(self, cycle):
         if cycle < len(self.stim_ready):
             return self.stim_ready[cycle]
         return True
 
+    def takes(self, first, count):
+        times = []
+        take = first
+        for _ in range(count):
+            while not self.ready(take):
+                take += 1
+            times.append(take)
+            take += 1
+        return times
+
     def start_regen(self, accum, cycle):
-        if self.regen is not None and self.regen.sent is None and self.regen.times[-1] >= cycle:
-            self.note(cycle, "regeneration started while another runs")
         beats = []
         for b in range(TAPS):
             n = (b + TAPS - 4 * D) % TAPS
@@ -427,19 +446,14 @@ class NbisModel:
             value_i = sat(value_i, 16)
             value_q = sat(value_q, 16)
             beats.append(((value_q & 0xFFFF) << 16) | (value_i & 0xFFFF))
-        times = []
-        take = cycle + self.timing.regen
-        for b in range(TAPS):
-            while not self.ready(take):
-                take += 1
-            times.append(take)
-            take += 1
+        times = self.takes(cycle + self.timing.regen, TAPS)
         self.finish_regen()
         self.regen = Regeneration(beats, times, self.timing)
+        self.regen.start = cycle
         raw = [accum.window[(b + TAPS - 4 * D) % TAPS] for b in range(TAPS)]
         self.result.streams.append({"raw": [tuple(tap) for tap in raw], "beats": beats,
                                     "residue": accum.residue, "freqs": accum.freqs,
-                                    "actives": accum.actives, "start": cycle})
+                                    "actives": accum.actives, "start": cycle, "res_done": accum.res_done})
         self.result.notes.append((cycle, "regeneration starts"))
 
     def finish_regen(self):
@@ -449,19 +463,29 @@ class NbisModel:
         regen.sent = [(1 if b == TAPS - 1 else 0, beat) for b, beat in enumerate(regen.beats)]
         self.result.taps.extend(regen.sent)
 
-    def abandon(self, cycle):
+    def check_abandon(self, cycle):
+        """Period 1 of a new accumulation starts at cycle and needs port A."""
         regen = self.regen
+        if not self.regen_running(cycle):
+            return
+        if cycle - regen.start < ABANDON_QUIET + 8:
+            self.note(cycle, "abandon right after the regeneration start")
+        window = range(cycle - ABANDON_QUIET, cycle + 3)
+        if any(self.ready(c) for c in window):
+            self.note(cycle, "cor_tap_ready high around an abandon")
         taken = sum(1 for time in regen.times if time < cycle)
         # two beats wait in the skid buffer and one is held back
-        count = min(taken + 3, TAPS)
+        count = taken + 3
+        if TAPS - 8 <= count <= TAPS + 8:
+            self.note(cycle, "abandon near the last tap read")
+        if count >= TAPS:
+            self.result.notes.append((cycle, "abandon after the last tap read, no effect"))
+            return
         regen.sent = [(1 if b == count - 1 else 0, regen.beats[b]) for b in range(count)]
         self.result.taps.extend(regen.sent)
-        take = cycle
-        for _ in range(count - taken):
-            while not self.ready(take):
-                take += 1
-            take += 1
-        regen.busy_until = take + self.timing.busy
+        rest = self.takes(cycle, count - taken)
+        regen.times = regen.times[:taken] + rest
+        regen.busy_until = rest[-1] + self.timing.busy
         self.overrun_flag = True
         self.result.notes.append((cycle, "regeneration abandoned after %d beats" % count))
 
@@ -476,27 +500,38 @@ class NbisModel:
             accum.residue.append((sat(rshr(re, 9), 24), sat(rshr(im, 9), 24)))
         accum.freqs = [notch.freq for notch in self.bank]
         accum.actives = [notch.active for notch in self.bank]
+        accum.res_done = cycle
         self.accum = None
         self.result.notes.append((cycle, "accumulation ends after %d periods" % accum.started))
         if accum.stop:
-            self.start_regen(accum, cycle)
+            self.pending = accum
+            self.pending_start = cycle + SETTLE
         else:
             self.waiting = accum
+
+    def launch(self, cycle):
+        if self.pending is None or cycle < self.pending_start:
+            return
+        if self.regen is not None and self.regen.sent is None and self.regen.busy_until + 2 > cycle:
+            return
+        accum = self.pending
+        self.pending = None
+        self.start_regen(accum, cycle)
 
     # receiver events
 
     def event(self, kind, cycle):
         if kind == "hunt":
             if self.cfg.hunt_start:
-                self.start_spectrum(cycle)
+                self.start_spectrum(cycle, cycle)
+            self.acq_armed = None
             if self.accum is not None or self.waiting is not None:
                 self.accum = None
                 self.waiting = None
-                self.acq_armed = None
                 self.abort_until = cycle
                 self.result.notes.append((cycle, "accumulation aborted"))
         elif kind == "acq":
-            if self.accum is None:
+            if self.accum is None and self.pending is None:
                 self.acq_armed = cycle
         elif kind == "sfd":
             if self.accum is not None:
@@ -504,9 +539,13 @@ class NbisModel:
                 if self.accum.current is not None:
                     self.accum.next_start = None
             elif self.waiting is not None:
+                if self.acq_armed is not None:
+                    self.note(cycle, "cor_sfd meets an armed cor_acq on a waiting window")
                 accum = self.waiting
                 self.waiting = None
-                self.start_regen(accum, cycle)
+                self.acq_armed = None
+                self.pending = accum
+                self.pending_start = max(cycle + 3, accum.res_done + SETTLE)
 
     # notch loads and updates at a symbol word
 
@@ -515,7 +554,6 @@ class NbisModel:
         automatic = [notch.enabled and not notch.fixed for notch in bank]
         used = [False] * len(picks)
         matched = [False] * self.notches
-        was_active = [notch.active for notch in bank]
         for k, notch in enumerate(bank):
             if not (automatic[k] and notch.active):
                 continue
@@ -529,8 +567,7 @@ class NbisModel:
                 notch.has_freq = False
         unused = [pick for index, pick in enumerate(picks) if not used[index]]
         for k, notch in enumerate(bank):
-            free = not notch.active if self.readings.reassign_released else not was_active[k]
-            if automatic[k] and free and unused:
+            if automatic[k] and not notch.active and unused:
                 pick = unused.pop(0)
                 notch.freq = pick[2]
                 notch.has_freq = True
@@ -538,14 +575,16 @@ class NbisModel:
     def symbol(self, cycle):
         cfg = self.cfg
         idle = self.cir_idle(cycle)
-        self.loop_enable = cfg.loop_enable
-        self.loop_step = cfg.loop_step
-        before = [(notch.active, notch.freq) for notch in self.bank]
+        before = [(notch.active, notch.freq, notch.fixed) for notch in self.bank]
+
+        # decide loads against the state before the symbol word
         if idle:
             for k, notch in enumerate(self.bank):
                 notch.enabled = cfg.enable[k]
                 notch.fixed = cfg.fixed[k]
                 if notch.freq_write is not None:
+                    if not notch.enabled:
+                        self.note(cycle, "notch %d frequency written while disabled" % k)
                     notch.freq = notch.freq_write
                     notch.has_freq = True
                     notch.freq_write = None
@@ -553,58 +592,68 @@ class NbisModel:
                 if cfg.auto_pick:
                     self.match_picks(self.pending_picks)
                 self.pending_picks = None
+
+        switch = cycle + LOAD_DELAY
         for k, notch in enumerate(self.bank):
-            notch.adapt = cfg.adapt[k]
-            notch.mu = cfg.mu[k]
-            now = (notch.active, notch.freq)
-            restart = now != before[k] and (now[0] or before[k][0])
+            was_active, old_freq, was_fixed = before[k]
+            restart = idle and notch.active and (not was_active or notch.freq != old_freq)
+            release = idle and was_active and not notch.active
+            if not restart and notch.freq != old_freq:
+                # the frequency register loads only with a restart
+                notch.freq = old_freq
+            write = notch.amp_write
+            notch.amp_write = None
+            update = (was_active and not restart and not release and write is None and not notch.fresh
+                      and cfg.adapt[k])
             if restart:
-                if now[0] and not before[k][0] and now[1] == before[k][1]:
-                    self.note(cycle, "notch %d turns active at an unchanged frequency" % k)
-                if notch.amp_write is not None:
-                    self.note(cycle, "notch %d amplitude write meets a load" % k)
-                notch.phase = 0
-                notch.amp = (0, 0)
-                notch.err_i = 0
-                notch.err_q = 0
+                if write is not None:
+                    self.result.notes.append((cycle, "notch %d amplitude write lost to a load" % k))
+                notch.change = {"live": True, "freq": notch.freq, "phase": 0, "amp": (0, 0)}
+                notch.mask_until = switch
                 notch.history = []
-                notch.amp_write = None
-                notch.next_amp = None
-                notch.next_freq = None
-                notch.change_at = None
-                notch.primed = notch.active
-                self.result.notes.append((cycle, "notch %d loads %s" % (k, "%05x" % notch.freq
-                                                                        if notch.active else "off")))
-                continue
-            if notch.amp_write is not None:
-                notch.next_amp = notch.amp_write
-                notch.change_at = cycle + D
-                notch.amp_write = None
+                self.result.notes.append((cycle, "notch %d loads %05x" % (k, notch.freq)))
+            elif release:
+                if write is not None:
+                    self.result.notes.append((cycle, "notch %d amplitude write lost to a load" % k))
+                notch.change = {"live": False, "amp": (0, 0)}
+                notch.mask_until = switch
                 notch.history = []
-            elif notch.active and notch.primed and notch.adapt:
+                self.result.notes.append((cycle, "notch %d loads off" % k))
+            elif write is not None:
+                notch.change = {"amp": write}
+                notch.history = []
+            elif update:
                 wi, wq = notch.amp
-                new = (sat(wi + rshr(sat(notch.err_i, 24), notch.mu), 16),
-                       sat(wq + rshr(sat(notch.err_q, 24), notch.mu), 16))
-                if (self.loop_enable and not notch.fixed and len(notch.history) >= 2 and idle):
-                    (pi, pq), (ni, nq) = notch.history[-2], notch.history[-1]
+                mu = cfg.mu[k]
+                new = (sat(wi + rshr(notch.err_i, mu), 16), sat(wq + rshr(notch.err_q, mu), 16))
+                notch.change = {"amp": new}
+                if cfg.loop_enable and not was_fixed and idle and len(notch.history) == 2:
+                    if cycle - notch.last_update < LOOP_TURN_CYCLES:
+                        self.note(cycle, "loop turn not ready")
+                    (pi, pq), (ni, nq) = notch.history
                     turn = nq * pi - ni * pq
                     if turn > 0:
-                        notch.next_freq = (notch.freq + (1 << self.loop_step)) & PHASE_MASK
+                        notch.change["freq"] = (notch.freq + (1 << cfg.loop_step)) & PHASE_MASK
                     elif turn < 0:
-                        notch.next_freq = (notch.freq - (1 << self.loop_step)) & PHASE_MASK
-                notch.next_amp = new
-                notch.change_at = cycle + D
-                notch.history = (notch.history + [new])[-2:]
-            if not idle:
+                        notch.change["freq"] = (notch.freq - (1 << cfg.loop_step)) & PHASE_MASK
+                notch.history = (notch.history + [new])[-2:] if idle else []
+                notch.last_update = cycle
+            else:
                 notch.history = []
+            if notch.change is not None:
+                notch.change_at = switch
+                if "freq" in notch.change:
+                    notch.freq = notch.change["freq"]
+            notch.fresh = restart
             notch.err_i = 0
             notch.err_q = 0
-            notch.primed = notch.active
+
+        # spectrum capture and acquisition
         if self.spectrum is not None and self.spectrum["s0"] is None and cycle >= self.spectrum["earliest"]:
             self.spectrum["s0"] = cycle
             self.result.notes.append((cycle, "capture starts"))
         accum = self.accum
-        if self.acq_armed is not None and cycle >= self.acq_armed and accum is None:
+        if self.acq_armed is not None and cycle >= self.acq_armed and accum is None and self.pending is None:
             if self.waiting is not None:
                 self.result.notes.append((cycle, "waiting window dropped"))
                 self.waiting = None
@@ -616,10 +665,13 @@ class NbisModel:
             if accum.current is not None and accum.current + SYMBOL_WORDS > cycle + D:
                 self.note(cycle, "symbol word inside a running period")
             accum.next_start = cycle + D
-            if accum.started == 1 and self.regen is not None and self.regen.sent is None:
-                self.abandon_at = cycle + D - 2
-        self.result.symbols.append((cycle, idle, [(n.active, n.freq, n.next_amp if n.change_at else n.amp)
-                                                  for n in self.bank]))
+        states = []
+        for notch in self.bank:
+            change = notch.change or {}
+            live = change.get("live", notch.live)
+            amp = change.get("amp", notch.amp)
+            states.append((notch.active, notch.freq, amp if live else (0, 0), amp))
+        self.result.symbols.append((cycle, idle, states))
 
     def note(self, cycle, text):
         self.result.notes.append((cycle, "AMBIGUOUS: " + text))
@@ -641,13 +693,13 @@ class NbisModel:
         self.overrun_flag = False
         self.accum = None
         self.waiting = None
+        self.pending = None
+        self.pending_start = None
         self.regen = None
         self.abort_until = -1
         self.acq_armed = None
-        self.abandon_at = None
+        self.last_sfd = None
         self.ambiguous = []
-        self.loop_enable = False
-        self.loop_step = 4
         self.stim_ready = [bool(flags & 0x20) for _, flags in stim]
 
         for addr, data in config:
@@ -660,7 +712,6 @@ class NbisModel:
         last_flags = stim[-1][1] if stim else 0
         previous = 0
         events = {}
-        smp = self.result.smp
         for m in range(length + tail):
             if m < length:
                 word, flags = stim[m]
@@ -677,8 +728,9 @@ class NbisModel:
             for bit, kind in ((0x04, "hunt"), (0x08, "acq"), (0x10, "sfd")):
                 if rises & bit:
                     events.setdefault(m + EVENT_DELAY, []).append(kind)
-            for kind in events.pop(m, ()):
-                self.event(kind, m)
+            acting = events.pop(m, ())
+            if "hunt" in acting and "acq" in acting:
+                self.note(m, "cor_hunt and cor_acq act together")
 
             if self.spectrum is not None and self.spectrum["s0"] is not None:
                 s0 = self.spectrum["s0"]
@@ -687,15 +739,18 @@ class NbisModel:
                 if m == s0 + N_SPEC:
                     self.publish(m)
 
+            for kind in acting:
+                if kind != "sfd":
+                    self.event(kind, m)
             if sym:
+                if self.waiting is not None and self.acq_armed is not None and self.sfd_recent(m):
+                    self.note(m, "cor_sfd just before an acquisition")
                 self.symbol(m)
+            if "sfd" in acting:
+                self.last_sfd = m
+                self.event("sfd", m)
 
-            if self.abandon_at == m:
-                self.abandon_at = None
-                regen = self.regen
-                if regen is not None and regen.sent is None and regen.times[-1] >= m:
-                    self.abandon(m)
-
+            self.launch(m)
             self.word(m, word if valid else 0, valid, sym, m < length)
 
         self.finish_regen()
@@ -703,15 +758,19 @@ class NbisModel:
         self.result.ambiguous = self.ambiguous
         return self.result
 
+    def sfd_recent(self, m):
+        return self.last_sfd is not None and m - 4 <= self.last_sfd < m
+
     def word(self, m, word, valid, sym, recorded):
         for notch in self.bank:
             if notch.change_at == m:
-                if notch.next_amp is not None:
-                    notch.amp = notch.next_amp
-                if notch.next_freq is not None:
-                    notch.freq = notch.next_freq
-                notch.next_amp = None
-                notch.next_freq = None
+                change = notch.change
+                notch.live = change.get("live", notch.live)
+                notch.amp = change.get("amp", notch.amp)
+                notch.nco_freq = change.get("freq", notch.nco_freq)
+                if "phase" in change:
+                    notch.phase = change["phase"]
+                notch.change = None
                 notch.change_at = None
 
         # start of an accumulated period
@@ -720,8 +779,11 @@ class NbisModel:
             accum.next_start = None
             accum.current = m
             accum.started += 1
+            if accum.started == 2:
+                self.check_abandon(m)
             for k, notch in enumerate(self.bank):
-                if not notch.active:
+                if not notch.live:
+                    accum.last_amp[k] = (0, 0)
                     continue
                 pc, ps = phasor(notch.phase)
                 wi, wq = notch.amp
@@ -735,11 +797,11 @@ class NbisModel:
         lanes = unpack_word(word)
         terms = []
         for notch in self.bank:
-            if not notch.active:
+            if not notch.live:
                 continue
             wi, wq = notch.amp
             phase = notch.phase
-            freq = notch.freq
+            freq = notch.nco_freq
             lane_p = []
             lane_c = []
             for lane in range(4):
@@ -758,6 +820,8 @@ class NbisModel:
             out.append((sat(yi, 8), sat(yq, 8)) if valid else (0, 0))
         if valid:
             for notch, lane_p, _ in terms:
+                if m < notch.mask_until:
+                    continue
                 gi = 0
                 gq = 0
                 for lane in range(4):
@@ -769,7 +833,7 @@ class NbisModel:
                 notch.err_i = sat(notch.err_i + gi, 24)
                 notch.err_q = sat(notch.err_q + gq, 24)
         for notch in self.bank:
-            notch.phase = (notch.phase + 4 * notch.freq) & PHASE_MASK
+            notch.phase = (notch.phase + 4 * notch.nco_freq) & PHASE_MASK
         if recorded:
             self.result.smp.append((pack_word(out), valid, sym))
 
@@ -805,7 +869,7 @@ class NbisModel:
             status |= 1
         if self.done_flag:
             status |= 2
-        busy = self.accum is not None or self.waiting is not None
+        busy = (self.accum is not None or self.waiting is not None or self.pending is not None)
         status |= 4 if busy else 0
         status |= 8 if self.overrun_flag else 0
         status |= 16
@@ -824,14 +888,15 @@ class NbisModel:
                 regs.append((peak_power_addr(c), power, 0x1FFFFFF))
                 regs.append((peak_freq_addr(c), freq, 0xFFFFF))
             else:
-                regs.append((peak_bin_addr(c), 0, 0x80000000))
+                regs.append((peak_bin_addr(c), 0, 0x800001FF))
+                regs.append((peak_power_addr(c), 0, 0x1FFFFFF))
+                regs.append((peak_freq_addr(c), 0, 0xFFFFF))
         for k, notch in enumerate(self.bank):
             ctrl = (int(cfg.enable[k]) | (int(cfg.fixed[k]) << 1) | (int(cfg.adapt[k]) << 2) |
                     (cfg.mu[k] << 8))
             regs.append((notch_ctrl_addr(k), ctrl, 0x1F07))
-            if notch.active:
-                wi, wq = notch.amp
-                regs.append((notch_freq_addr(k), notch.freq, 0xFFFFF))
-                regs.append((notch_amp_addr(k), ((wq & 0xFFFF) << 16) | (wi & 0xFFFF), 0xFFFFFFFF))
+            wi, wq = notch.amp
+            regs.append((notch_freq_addr(k), notch.freq, 0xFFFFF))
+            regs.append((notch_amp_addr(k), ((wq & 0xFFFF) << 16) | (wi & 0xFFFF), 0xFFFFFFFF))
             regs.append((notch_state_addr(k), int(notch.active), 0x1))
         return regs

@@ -184,17 +184,91 @@ def frequency_loop_pulls_in():
     assert abs(final - bins * 2048) < 100
 
 
+def zero_stim(words, first_symbol=10, flags=0x21):
+    return [(0, flags | (2 if m >= first_symbol and (m - first_symbol) % nm.SYMBOL_WORDS == 0 else 0))
+            for m in range(words)]
+
+
+def symbol_at(index):
+    return 10 + index * nm.SYMBOL_WORDS
+
+
+def nonzero_words(result):
+    return [m for m, (word, _, _) in enumerate(result.smp) if word != 0]
+
+
 @check
 def amplitude_write_acts_at_word_s_plus_d():
     words = 8 * nm.SYMBOL_WORDS
-    stim = [(0, 0x21 | (2 if m >= 10 and (m - 10) % nm.SYMBOL_WORDS == 0 else 0)) for m in range(words)]
     config = [(nm.notch_ctrl_addr(0), 1 | 2), (nm.notch_freq_addr(0), 70000)]
-    write_cycle = 10 + 3 * nm.SYMBOL_WORDS + 50
-    writes = [(write_cycle, nm.notch_amp_addr(0), 40 * 128)]
-    result = nm.NbisModel(timing=nm.Timing(land=0)).run(config, stim, writes)
-    symbol = 10 + 4 * nm.SYMBOL_WORDS
-    changed = [m for m in range(1, words) if result.smp[m][0] != 0]
-    assert changed and changed[0] == symbol + D, changed[:3]
+    writes = [(symbol_at(3) + 50, nm.notch_amp_addr(0), 40 * 128)]
+    result = nm.NbisModel(timing=nm.Timing(land=0)).run(config, zero_stim(words), writes)
+    changed = nonzero_words(result)
+    assert changed and changed[0] == symbol_at(4) + D, changed[:3]
+
+
+@check
+def load_acts_four_words_after_its_symbol_word():
+    words = 8 * nm.SYMBOL_WORDS
+    config = [(nm.notch_ctrl_addr(0), 1 | 2), (nm.notch_freq_addr(0), 70000)]
+    writes = [(symbol_at(1) + 30, nm.notch_amp_addr(0), 40 * 128),
+              (symbol_at(3) + 30, nm.notch_freq_addr(0), 90000)]
+    result = nm.NbisModel(timing=nm.Timing(land=0)).run(config, zero_stim(words), writes)
+    changed = nonzero_words(result)
+    load = symbol_at(4)
+    assert changed[0] == symbol_at(2) + D and changed[-1] == load + D - 1, (changed[0], changed[-1])
+    assert ("notch 0 loads 15f90" in dict(result.notes).get(load, "")), result.notes
+
+
+@check
+def amplitude_write_meeting_a_load_is_lost():
+    words = 4 * nm.SYMBOL_WORDS
+    config = [(nm.notch_ctrl_addr(0), 1 | 2), (nm.notch_freq_addr(0), 70000),
+              (nm.notch_amp_addr(0), 40 * 128)]
+    result = nm.NbisModel().run(config, zero_stim(words))
+    assert not nonzero_words(result)
+    amp = dict((addr, data) for addr, data, _ in result.regs)[nm.notch_amp_addr(0)]
+    assert amp == 0, hex(amp)
+
+
+@check
+def unchanged_load_keeps_the_notch():
+    words = 8 * nm.SYMBOL_WORDS
+    config = [(nm.notch_ctrl_addr(0), 1 | 2), (nm.notch_freq_addr(0), 70000)]
+    writes = [(symbol_at(1) + 30, nm.notch_amp_addr(0), 40 * 128),
+              (symbol_at(3) + 30, nm.notch_freq_addr(0), 70000),
+              (symbol_at(4) + 30, nm.notch_ctrl_addr(0), 1)]
+    result = nm.NbisModel(timing=nm.Timing(land=0)).run(config, zero_stim(words), writes)
+    changed = nonzero_words(result)
+    assert changed[0] == symbol_at(2) + D and changed[-1] == len(result.smp) - 1
+    assert not any("loads" in text for cycle, text in result.notes if cycle > symbol_at(0))
+
+
+@check
+def reenabling_restarts_at_the_held_frequency():
+    words = 10 * nm.SYMBOL_WORDS
+    config = [(nm.notch_ctrl_addr(0), 1 | 2), (nm.notch_freq_addr(0), 70000)]
+    writes = [(symbol_at(1) + 30, nm.notch_amp_addr(0), 40 * 128),
+              (symbol_at(3) + 30, nm.notch_ctrl_addr(0), 2),
+              (symbol_at(5) + 30, nm.notch_ctrl_addr(0), 1 | 2)]
+    result = nm.NbisModel(timing=nm.Timing(land=0)).run(config, zero_stim(words), writes)
+    changed = nonzero_words(result)
+    assert changed[-1] == symbol_at(4) + D - 1, changed[-1]
+    loads = [(cycle, text) for cycle, text in result.notes if "loads" in text]
+    assert loads[-2:] == [(symbol_at(4), "notch 0 loads off"), (symbol_at(6), "notch 0 loads 11170")], loads
+    regs = dict((addr, data) for addr, data, _ in result.regs)
+    assert regs[nm.notch_freq_addr(0)] == 70000 and regs[nm.notch_amp_addr(0)] == 0
+    assert regs[nm.notch_state_addr(0)] == 1
+
+
+@check
+def first_update_after_a_load_is_skipped():
+    bins = 123.4
+    stim = tone_stim(6 * nm.SYMBOL_WORDS, bins, 30, seed=2)
+    config = [(nm.notch_ctrl_addr(0), 1 | 4 | (9 << 8)), (nm.notch_freq_addr(0), int(round(bins * 2048)))]
+    result = nm.NbisModel().run(config, stim)
+    amps = [states[0][2] for _, _, states in result.symbols]
+    assert amps[0] == (0, 0) and amps[1] == (0, 0) and amps[2] != (0, 0), amps[:3]
 
 
 @check
@@ -283,8 +357,32 @@ def loads_wait_for_an_idle_cir():
     writes = [(10 + 3 * nm.SYMBOL_WORDS + 30, nm.notch_freq_addr(0), 82330)]
     result = nm.NbisModel().run(config, stim, writes)
     loads = [cycle for cycle, text in result.notes if text.startswith("notch 0 loads")]
-    regen_end = 10 + 9 * nm.SYMBOL_WORDS + nm.D + nm.EARLY.regen + nm.TAPS
+    stream = result.streams[0]
+    regen_end = stream["start"] + nm.EARLY.regen + nm.TAPS
     assert loads and loads[0] > regen_end and loads[0] - regen_end < nm.SYMBOL_WORDS, (loads, regen_end)
+
+
+@check
+def regeneration_starts_sixteen_cycles_after_res_done():
+    words = 14 * nm.SYMBOL_WORDS
+    stim = packet_stim(words, (30, 2000), (10 + 8 * nm.SYMBOL_WORDS + 40, 2000))
+    result = nm.NbisModel().run([(nm.ADDR_CIR_SYMBOLS, 7)], stim)
+    stream = result.streams[0]
+    last_period = 10 + 8 * nm.SYMBOL_WORDS
+    assert stream["res_done"] == last_period + 131, stream["res_done"]
+    assert stream["start"] == stream["res_done"] + 16
+
+
+@check
+def load_at_the_acquisition_symbol_word_acts():
+    words = 14 * nm.SYMBOL_WORDS
+    stim = packet_stim(words, (30, 2000), (10 + 8 * nm.SYMBOL_WORDS + 40, 2000))
+    config = [(nm.ADDR_CIR_SYMBOLS, 7), (nm.notch_ctrl_addr(0), 1 | 2 | 4 | (9 << 8)),
+              (nm.notch_freq_addr(0), int(round(40.2 * 2048)))]
+    result = nm.NbisModel().run(config, stim, [(10 + 40, nm.notch_freq_addr(0), 90000)])
+    notes = [(cycle, text) for cycle, text in result.notes if cycle > 20]
+    assert notes[:2] == [(10 + nm.SYMBOL_WORDS, "notch 0 loads 15f90"),
+                         (10 + nm.SYMBOL_WORDS, "accumulation starts")], notes[:2]
 
 
 def main():

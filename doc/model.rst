@@ -1,0 +1,167 @@
+Reference model
+===============
+
+The reference model (``model/nbis_model.py``) computes what ``nbis`` shows at
+its ports from the sample stream, the receiver strobes and the AHB writes. It
+follows :doc:`plan` and :doc:`interface` bit for bit and is written for any
+``NOTCHES`` from 1 to 3. The cases under ``tests/cases`` are generated for the
+built size, ``NOTCHES = 1``.
+
+What the model covers
+---------------------
+
+The model steps one word per core cycle, with word 0 the first word of the
+stream and the configuration already landed. It gives three results, which the
+testbench compares exactly:
+
+=======================  ==================================================
+result                   compared
+=======================  ==================================================
+notched words            every word, cycle for cycle (``cor_smp_*``)
+tap beats                every beat in order, with ``cor_tap_last``, and
+                         the beat count
+registers                after the stream, under a mask per register
+=======================  ==================================================
+
+It covers the sample path, the oscillator and canceller, the error sums,
+amplitude update and frequency loop (*Notch bank*), loads and amplitude writes
+and their timing from word ``S + 4`` (*Loads*, *Amplitude write*), the four
+FFTs, power sums, peak search, refinement and picks (*Spectrum engine*), the
+accumulation, residue sums and regenerated taps (*CIR accumulator*,
+*Regenerator*) and the abandoned stream (*Tap link*).
+
+It does not model resets, the AHB-Lite responses, ``irq``, the crossing of
+status, or the cycles at which beats leave the tap link. Where the
+specification leaves a cycle free, the model takes it as a parameter and the
+generator checks that the case does not depend on it (see *Variations*).
+
+Running the model
+-----------------
+
+You need Python 3 with NumPy. From the repository root:
+
+.. code-block:: sh
+
+   python3 model/test_model.py
+   python3 model/gen_cases.py -j 2
+   python3 model/gen_cases.py overrun residue
+
+``test_model.py`` runs 23 self-checks and prints each by name: the tables
+against their formulas and against the RTL package, the FFT against NumPy,
+the peak rules and refinement, convergence and pull-in of a notch, the word
+at which amplitude writes and loads act, the kept state of an unchanged load,
+the restart on re-enabling, the skipped first update, the regeneration with
+and without a notch, the abandoned stream and the wait for an idle CIR. It
+ends with ``23 passed, 0 failed`` and exit code 0. A copy of the model with
+loads acting at ``S`` instead of ``S + 4`` fails four checks and exits with 1.
+
+``gen_cases.py`` writes every case (or the named ones) with two processes. It
+takes about 10 s for all ten cases and writes 6.6 MB.
+
+Case files
+----------
+
+Each case is a folder under ``tests/cases`` with plain ``$readmemh`` files: one
+hexadecimal word per line, no comments, and a sentinel line at the end where
+the table says so.
+
+==================  ======  ============================================  ============
+file                digits  line                                          sentinel
+==================  ======  ============================================  ============
+config.mem          11      address (12 bits), data (32 bits), written    FFF00000000
+                            before the stream
+stim.mem            18      ``adc_data`` (64 bits), flags (8 bits), one   none
+                            line per stream cycle
+writes.mem          17      stream cycle (24 bits), address, data         FFFFFFFFF00000000
+expect_smp.mem      18      ``cor_smp_data``, then bit 1 ``cor_smp_sym``  none
+                            and bit 0 ``cor_smp_valid``
+expect_taps.mem     9       ``cor_tap_last`` (4 bits), ``cor_tap_data``   F00000000
+expect_regs.mem     19      address, expected data, mask                  FFF0000000000000000
+==================  ======  ============================================  ============
+
+The flags of ``stim.mem`` are, from bit 0: ``adc_valid``, ``adc_sym``,
+``cor_hunt``, ``cor_acq``, ``cor_sfd`` and ``cor_tap_ready``. Line ``m`` is
+presented in stream cycle ``m``, and its notched word is compared three cycles
+later. The testbench resets both domains, performs the writes of
+``config.mem``, waits until ``STATUS.config_pending`` is 0 and 64 more core
+cycles, and then starts the stream. It starts each write of ``writes.mem`` on
+the first fabric clock edge after its stream cycle. After the last line it
+holds ``adc_valid`` and ``adc_sym`` low and ``cor_tap_ready`` high until every
+expected beat has arrived, then waits 200 fabric cycles and reads the
+registers. ``info.txt`` describes the case and is not read by the testbench.
+
+Variations
+----------
+
+Each case is modelled three times with the timing that the specification
+leaves to the design, and is written only when the three runs give the same
+words, beats and registers.
+
+=========  ===========  ===================  ==================
+variation  write lands  first beat after     CIR idle after the
+           after        regeneration start   last beat taken
+=========  ===========  ===================  ==================
+early      2 cycles     2 cycles             1 cycle
+middle     24 cycles    7 cycles             2 cycles
+late       64 cycles    40 cycles            8 cycles
+=========  ===========  ===================  ==================
+
+The model also marks a case as failed when any run meets a situation in which
+the specification gives no single outcome:
+
+* a power plateau above the threshold, or a fixed notch that changes after
+  the first 9,000 cycles of a spectrum,
+* a symbol word inside a running accumulation period,
+* an abandon with ``cor_tap_ready`` high in the 16 cycles before it or the two
+  after it, right after the regeneration start, or within 8 beats of the last
+  tap read,
+* a frequency written to a disabled notch,
+* ``cor_hunt`` and ``cor_acq`` acting in the same cycle, or ``cor_sfd``
+  acting in the four cycles before an acquisition,
+* a frequency loop step less than 18 cycles after the previous update.
+
+Cases
+-----
+
+All cases are generated for ``NOTCHES = 1``. Suppression is the tone power at
+the input over the tone power in the notched words, over the stated symbols.
+
+==========  =======  =====  ===========================================================
+case        cycles   beats  what it shows, and its figures
+==========  =======  =====  ===========================================================
+update      2,550    0      Three ``NOTCH_AMP`` writes on zero input, each first seen in
+                            word ``S + 4`` of the next symbol word.
+ampwrite    8,138    0      Amplitude writes inside symbols, two in one symbol applied
+                            once with the later value, with the loop on. Suppression
+                            16.1 dB over symbols 16 to 24, 36.2 dB over the last 8.
+overrun     4,836    711    ``cor_tap_ready`` pulsed for 200 beats, then low across the
+                            next acquisition. The stream is abandoned at 203 beats and
+                            ``overrun`` is set. The next packet streams 508 beats.
+residue     9,154    508    Notch converging during 64 periods, period 0 with zero
+                            amplitude. Tone in the window 30.7 LSB per tap before the
+                            subtraction and 1.2 after it.
+abort       10,678   1,016  A frequency write waits during a false acquisition and loads
+                            after ``cor_hunt`` aborts it. A window waiting for
+                            ``cor_sfd`` is dropped by a new ``cor_acq``. Suppression
+                            24.0 dB at bin 88.6, then 54.4 dB at bin 301.25.
+busy        15,885   508    A pick and two frequency writes wait for an idle CIR. The
+                            later write applies first and the pick at bin 211 matches it.
+                            Suppression 47.8 dB after the loop pulls in.
+leakage     14,615   0      A tone at bin 300.5 with the threshold 20 dB below its peak.
+                            The notch takes bin 301 (refined 300.508), and bin 303 is no
+                            candidate. Suppression 39.0 dB.
+fixed       33,314   0      A converged automatic notch keeps its frequency and amplitude
+                            through a spectrum. Once fixed, a stronger tone at the
+                            neighbouring bin 101 is skipped, bin 230 becomes the candidate
+                            and no pick touches the notch. Suppression 56.1 dB.
+offsets     38,110   0      Tones at 0.25, 0.5 and 0 bin offset in turn, each loaded by a
+                            spectrum. Suppression 47.3 dB, 33.6 dB and 33.9 dB.
+workload    34,400   1,016  Two packets at full rate, each with its spectrum on
+                            ``cor_hunt`` and 64 periods. Suppression 35.4 dB and 35.3 dB.
+==========  =======  =====  ===========================================================
+
+With one notch the cases can no longer show a second notch left free next to a
+strong tone (``leakage``), a pick given to a second notch while the first keeps
+its tone (``fixed``), or two tone offsets cancelled at the same time
+(``offsets``). The peak search with two or three notches still gives the single
+candidate of ``leakage``, which ``info.txt`` records.
