@@ -1,0 +1,17 @@
+# Layout picture
+
+source flow/views.tcl
+foreach lef $lefs { read_lef $lef }
+read_def $::env(DEF)
+
+# Show the cells, the memories and the top straps
+set view {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Layers/TopMetal1" visible true
+    gui::set_display_controls "Layers/TopMetal2" visible true
+    gui::set_display_controls "Shape Types/Pins" visible false
+    gui::set_display_controls "Misc/Instances/Pins" visible false
+    gui::set_display_controls "Misc/Instances/Blockages" visible false
+    save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
+}
+gui::show $view false

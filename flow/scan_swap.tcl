@@ -1,0 +1,89 @@
+# Scan flip-flops
+
+source flow/settings.tcl
+load_stage 2_2_pins
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Pair each flip-flop with its scan twin
+# Every flop of the kit has an asynchronous reset, and its scan twin adds SCD
+# and SCE to the same pins, so sg13g2_dfrbp_1 becomes sg13g2_sdfrbp_1.
+proc scan_twin {master} {
+    if {![regexp {^sg13g2_(df\w+)$} [$master getName] -> base]} { return NULL }
+    set twin [[ord::get_db] findMaster sg13g2_s$base]
+    if {$twin eq "NULL"} { error "scan: [$master getName] has no scan twin" }
+    foreach mterm [$master getMTerms] {
+        if {[$twin findMTerm [$mterm getName]] eq "NULL"} {
+            error "scan: [$twin getName] lacks pin [$mterm getName]"
+        }
+    }
+    foreach pin {SCD SCE} {
+        if {[$twin findMTerm $pin] eq "NULL"} { error "scan: [$twin getName] lacks pin $pin" }
+    }
+    return $twin
+}
+
+# Swap every flop in place
+# The scan enable of every flop joins scan_en, so that with scan_en low the
+# design is the synthesized one. Each flop shifts its own output until the
+# chains are stitched by location after global placement.
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} { error "scan: the design has no scan_en net" }
+
+set swapped [dict create]
+set others [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    set twin [scan_twin $master]
+    if {$twin eq "NULL"} {
+        dict incr others [$master getName]
+        continue
+    }
+
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            lappend pins [[$iterm getMTerm] getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+
+    set inst [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $pins {
+        [$inst findITerm $pin] connect $net
+    }
+    set output [[$inst findITerm Q] getNet]
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create $block ${name}_q]
+        [$inst findITerm Q] connect $output
+    }
+    [$inst findITerm SCD] connect $output
+    [$inst findITerm SCE] connect $scan_enable
+    dict incr swapped [$master getName]
+}
+
+dict for {master count} $swapped {
+    puts [format "scan: %6d %-18s -> %s" $count $master [[scan_twin [$db findMaster $master]] getName]]
+}
+dict for {master count} $others {
+    puts [format "scan: %6d %-18s left as it is" $count $master]
+}
+
+# Check that no plain flop is left and every scan enable is tied
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    if {[scan_twin $master] ne "NULL"} { error "scan: [$inst getName] is still [$master getName]" }
+    set enable [$inst findITerm SCE]
+    if {$enable eq "NULL"} continue
+    if {[$enable getNet] ne $scan_enable} { error "scan: [$inst getName] SCE is not on scan_en" }
+    incr flops
+}
+puts "scan: $flops scan flops, every SCE on scan_en, chains not stitched"
+
+save_stage 2_3_scan

@@ -1,0 +1,391 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed layout."""
+
+import argparse
+import math
+import os
+import re
+import sys
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+CELL_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
+MACRO_LEF = os.path.join(KIT, "sg13g2_sram", "lef")
+TECH_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_tech.lef")
+
+# Utilization targets in percent, and the tolerance either side
+UTILIZATION = {"reva": 50.0, "revb": 55.0}
+UTILIZATION_TOLERANCE = 3.0
+
+# Memory roles and the edge that their pins must face
+FACING = {
+    "u_snap": "south", "u_fft0": "south", "u_fft1": "south",
+    "u_psd": "north", "u_cir0": "north", "u_cir2": "north",
+    "u_cir1": "south", "u_cir3": "south",
+}
+
+# Pin edges and ranges in microns of revision A
+PIN_EDGES = [
+    ("west", r"^(adc_.*|core_clk|core_rst_n)$", 300.0, 680.0),
+    ("east", r"^cor_.*$", 200.0, 700.0),
+    ("north", r"^(ahb_.*|irq|fab_clk|fab_rst_n)$", 2300.0, 2680.0),
+    ("south", r"^scan_.*$", None, None),
+]
+SOUTH_CLEARANCE = 105.0
+TOP_SIGNAL_LAYER = "Metal5"
+TRACK_PITCH_Y = 0.42
+
+
+class Results:
+    def __init__(self, pending):
+        self.passed = 0
+        self.failed = 0
+        self.skipped = 0
+        self.pending = pending
+
+    def check(self, key, ok, detail):
+        if ok:
+            self.passed += 1
+            print(f"PASS {key}: {detail}")
+        elif key in self.pending:
+            self.skipped += 1
+            print(f"PENDING {key}: {detail} ({self.pending[key]})")
+        else:
+            self.failed += 1
+            print(f"FAIL {key}: {detail}")
+
+    def skip(self, key, detail):
+        self.skipped += 1
+        print(f"SKIP {key}: {detail}")
+
+
+def read_lef_sizes(paths):
+    """Size and signal-pin boxes of every macro in the LEF files."""
+    sizes = {}
+    pins = {}
+    for path in paths:
+        text = open(path).read()
+        for macro, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            sizes[macro] = (float(size.group(1)), float(size.group(2)))
+            boxes = []
+            for name, pin in re.findall(r"PIN (\S+)(.*?)END \1", body, re.S):
+                if re.search(r"USE (POWER|GROUND)", pin):
+                    continue
+                for rect in re.findall(r"RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", pin):
+                    boxes.append(tuple(float(value) for value in rect))
+            pins[macro] = boxes
+    return sizes, pins
+
+
+def read_def(path):
+    """Die, rows, components, pins and the units of a DEF file."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) for v in re.search(
+        r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    rows = []
+    for x, y, orient, nx, ny, sx, sy in re.findall(
+            r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        rows.append((int(x), int(y), int(nx) * int(sx) if int(nx) > 1 else int(sx), int(ny)))
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    for entry in section.group(1).split(";"):
+        tokens = entry.split()
+        if len(tokens) < 3 or tokens[0] != "-":
+            continue
+        name = tokens[1].replace("\\", "")
+        master = tokens[2]
+        status = None
+        location = None
+        orient = None
+        halo = None
+        for i, token in enumerate(tokens):
+            if token in ("PLACED", "FIXED", "COVER") and tokens[i + 1] == "(":
+                status = token
+                location = (int(tokens[i + 2]), int(tokens[i + 3]))
+                orient = tokens[i + 5]
+            if token == "HALO":
+                values = [tok for tok in tokens[i + 1:i + 6] if re.match(r"^-?\d+$", tok)]
+                halo = tuple(int(value) for value in values[:4])
+        components[name] = {"master": master, "status": status, "location": location,
+                            "orient": orient, "halo": halo}
+    pins = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    for entry in re.split(r"\n\s*- ", "\n" + section.group(1)):
+        head = re.match(r"\s*(\S+)\s+\+ NET", entry)
+        if not head:
+            continue
+        layer = re.search(r"\+ LAYER (\S+) \(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", entry)
+        special = "+ SPECIAL" in entry or re.search(r"\+ USE (POWER|GROUND)", entry)
+        pins[head.group(1).replace("\\", "")] = {
+            "layer": layer.group(1) if layer else None,
+            "shape": tuple(int(v) for v in layer.groups()[1:]) if layer else None,
+            "location": (int(place.group(1)), int(place.group(2))) if place else None,
+            "special": bool(special),
+        }
+    return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins}
+
+
+def placed_box(comp, size, units):
+    """Placed box of a component in database units."""
+    width, height = (round(v * units) for v in size)
+    if comp["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = comp["location"]
+    return (x, y, x + width, y + height)
+
+
+def pin_facing(comp, master_pins, size):
+    """Edge of the placed memory that holds its signal pins."""
+    height = size[1]
+    low = sum(1 for box in master_pins if box[1] < height - box[3])
+    high = len(master_pins) - low
+    edge = "south" if low > high else "north"
+    if comp["orient"] in ("FS", "S"):
+        edge = "north" if edge == "south" else "south"
+    return edge
+
+
+def read_tcl_values(paths):
+    """Plain 'set name value' lines of the flow's scripts."""
+    values = {}
+    for path in paths:
+        if not os.path.exists(path):
+            continue
+        for name, value in re.findall(r"^\s*set (\w+) ([\w.\-]+)\s*$", open(path).read(), re.M):
+            values.setdefault(name, value)
+    return values
+
+
+def read_pending(path):
+    pending = {}
+    if path and os.path.exists(path):
+        for line in open(path):
+            fields = line.split(None, 1)
+            if fields and not line.startswith("#") and ":" not in fields[0]:
+                pending[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return pending
+
+
+def pin_edge(pin, die):
+    x0, y0, x1, y1 = die
+    x, y = pin["location"]
+    distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+    return min(distances, key=distances.get)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--variant", required=True, choices=sorted(UTILIZATION))
+    parser.add_argument("--settings", default="flow")
+    parser.add_argument("--reference", help="revision A DEF to hold revision B pins against")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    print(f"checking {args.def_file} as {args.variant}")
+    results = Results(read_pending(args.pending))
+    layout = read_def(args.def_file)
+    units = layout["units"]
+    die = layout["die"]
+    comps = layout["components"]
+    masters = {comp["master"] for comp in comps.values()}
+    macro_lefs = [os.path.join(MACRO_LEF, f"{m}.lef") for m in masters
+                  if os.path.exists(os.path.join(MACRO_LEF, f"{m}.lef"))]
+    sizes, macro_pins = read_lef_sizes([CELL_LEF] + macro_lefs)
+    macro_masters = {os.path.basename(path)[:-4] for path in macro_lefs}
+    settings = read_tcl_values([os.path.join(args.settings, name) for name in
+                                ("outline_reva.tcl", "settings.tcl", "floorplan.tcl")])
+
+    # Outline
+    width = float(settings["die_width"])
+    height = float(settings["die_height"])
+    reference_height = height
+    if args.variant == "revb":
+        cut = math.ceil(0.06 * height / TRACK_PITCH_Y - 1e-6) * TRACK_PITCH_Y
+        height -= cut
+    die_width = (die[2] - die[0]) / units
+    die_height = (die[3] - die[1]) / units
+    results.check("floorplan-outline", abs(die_width - width) < 1e-3 and abs(die_height - height) < 1e-3,
+                  f"die {die_width:.2f} x {die_height:.2f} um, planned {width:.2f} x {height:.2f} um")
+    north_shift = reference_height - die_height
+
+    # Core from the rows
+    row_boxes = [(x, y, x + length, y + round(3.78 * units)) for x, y, length, _ in layout["rows"]]
+    core = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes),
+            max(b[2] for b in row_boxes), max(b[3] for b in row_boxes))
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
+
+    # Memories
+    macros = {name: comp for name, comp in comps.items() if comp["master"] in macro_masters}
+    boxes = {name: placed_box(comp, sizes[comp["master"]], units) for name, comp in macros.items()}
+    problems = []
+    if len(macros) != 8:
+        problems.append(f"{len(macros)} memories, expected 8")
+    for name, box in boxes.items():
+        if macros[name]["status"] != "FIXED":
+            problems.append(f"{name} is not fixed")
+        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+            problems.append(f"{name} lies outside the core")
+        if box[0] % 5 or box[1] % 5:
+            problems.append(f"{name} is off the manufacturing grid")
+        for other, obox in boxes.items():
+            if other < name and box[0] < obox[2] and obox[0] < box[2] and box[1] < obox[3] and obox[1] < box[3]:
+                problems.append(f"{name} overlaps {other}")
+    results.check("floorplan-macros", not problems,
+                  "; ".join(problems) or f"{len(macros)} memories fixed, inside the core, on grid, no overlap")
+
+    # Utilization
+    macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values()) / units ** 2
+    cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in comps.values()
+                    if c["master"] in sizes and c["master"] not in macro_masters
+                    and not re.search(r"fill|decap", c["master"]))
+    utilization = 100.0 * cell_area / (core_area - macro_area)
+    target = UTILIZATION[args.variant]
+    results.check("floorplan-utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                  f"{utilization:.1f}% ({cell_area:.0f} um2 of cells over {core_area - macro_area:.0f} um2), "
+                  f"target {target:.0f} +- {UTILIZATION_TOLERANCE:.0f}%")
+
+    # Keep-outs
+    halo_x = float(settings.get("halo_x", 0))
+    halo_y = float(settings.get("halo_y", 0))
+    want = (round(halo_x * units), round(halo_y * units))
+    problems = []
+    for name, comp in macros.items():
+        halo = comp["halo"]
+        if halo is None or halo[0] < want[0] or halo[2] < want[0] or halo[1] < want[1] or halo[3] < want[1]:
+            problems.append(f"{name} keep-out {halo}, planned {halo_x} x {halo_y} um")
+    zones = [(b[0] - want[0], b[1] - want[1], b[2] + want[0], b[3] + want[1]) for b in boxes.values()]
+    intruders = 0
+    for name, comp in comps.items():
+        if comp["master"] in macro_masters or comp["location"] is None or comp["master"] not in sizes:
+            continue
+        box = placed_box(comp, sizes[comp["master"]], units)
+        if any(box[0] < z[2] and z[0] < box[2] and box[1] < z[3] and z[1] < box[3] for z in zones):
+            intruders += 1
+    if intruders:
+        problems.append(f"{intruders} cells inside keep-outs")
+    results.check("floorplan-keepouts", not problems,
+                  "; ".join(problems) or f"every memory keeps {halo_x:g} um at its sides and {halo_y:g} um "
+                  "at its pin and back edges, no cell inside")
+
+    # Memory orientation
+    problems = []
+    for role, edge in FACING.items():
+        found = [name for name in macros if re.search(rf"(^|[./]){role}([./]|$)", name)]
+        if len(found) != 1:
+            problems.append(f"{role}: {len(found)} memories")
+            continue
+        comp = macros[found[0]]
+        facing = pin_facing(comp, macro_pins[comp["master"]], sizes[comp["master"]])
+        if facing != edge:
+            problems.append(f"{role} ({comp['orient']}) has its pins to the {facing}, planned {edge}")
+    results.check("floorplan-orientation", not problems,
+                  "; ".join(problems) or "north row pins south, PSD and lower CIR banks north, upper CIR banks south")
+
+    # Pin edges and the south clearance
+    problems = []
+    signal_pins = {name: pin for name, pin in layout["pins"].items() if not pin["special"]}
+    east_start = max((b[2] for b in boxes.values() if b[1] == core[1]), default=0) / units
+    for name, pin in sorted(signal_pins.items()):
+        rule = next(((edge, low, high) for edge, pattern, low, high in PIN_EDGES
+                     if re.match(pattern, name.split("[")[0])), None)
+        if rule is None:
+            problems.append(f"{name} has no planned edge")
+            continue
+        edge, low, high = rule
+        if pin["location"] is None:
+            problems.append(f"{name} is not placed")
+            continue
+        actual = pin_edge(pin, die)
+        if actual != edge:
+            problems.append(f"{name} on the {actual} edge, planned {edge}")
+            continue
+        x = pin["location"][0] / units
+        y_a = pin["location"][1] / units + north_shift
+        if edge in ("west", "east"):
+            if not low <= y_a <= high:
+                problems.append(f"{name} at y {y_a:.2f} of revision A, planned {low:g} to {high:g}")
+            if y_a < SOUTH_CLEARANCE:
+                problems.append(f"{name} within {SOUTH_CLEARANCE:g} um of the revision A south edge")
+        elif edge == "north" and not low <= x <= high:
+            problems.append(f"{name} at x {x:.2f}, planned {low:g} to {high:g}")
+        elif edge == "south" and x < east_start:
+            problems.append(f"{name} at x {x:.2f}, west of the east region at {east_start:.2f}")
+    results.check("floorplan-pins", not problems,
+                  "; ".join(problems[:5]) + (f" and {len(problems) - 5} more" if len(problems) > 5 else "")
+                  or f"{len(signal_pins)} pins on their edges, none within {SOUTH_CLEARANCE:g} um of the "
+                  "revision A south edge")
+
+    # Revision B pins against revision A
+    if args.variant == "revb":
+        if args.reference and os.path.exists(args.reference):
+            reference = read_def(args.reference)
+            ref_die = reference["die"]
+            problems = []
+            for name, pin in signal_pins.items():
+                ref = reference["pins"].get(name)
+                if ref is None or ref["location"] is None:
+                    problems.append(f"{name} missing in revision A")
+                    continue
+                edge = pin_edge(ref, ref_die)
+                if edge == "south":
+                    continue
+                from_corner = (pin["location"][0] - die[0], die[3] - pin["location"][1])
+                ref_corner = (ref["location"][0] - ref_die[0], ref_die[3] - ref["location"][1])
+                if from_corner != ref_corner:
+                    problems.append(f"{name} moved against the north-west corner")
+            order = sorted((p["location"][0], n) for n, p in signal_pins.items() if pin_edge(p, die) == "south")
+            ref_order = sorted((p["location"][0], n) for n, p in reference["pins"].items()
+                               if not p["special"] and p["location"] and pin_edge(p, ref_die) == "south")
+            if [n for _, n in order] != [n for _, n in ref_order]:
+                problems.append("south pins changed order")
+            results.check("floorplan-pins-revb", not problems,
+                          "; ".join(problems[:5]) or "west, east and north pins in place against the "
+                          "north-west corner, south pins in order")
+        else:
+            results.check("floorplan-pins-revb", False, "no revision A layout to compare with")
+
+    # Routing layers
+    layers = re.findall(r"^\s*LAYER (\S+)", open(TECH_LEF).read(), re.M)
+    routing = [name for name in layers if re.match(r"^(Metal\d|TopMetal\d)$", name)]
+    top = routing.index(TOP_SIGNAL_LAYER)
+    problems = []
+    signal_range = settings.get("signal_layers", "")
+    if "-" not in signal_range or routing.index(signal_range.split("-")[1]) > top:
+        problems.append(f"signal layers {signal_range or 'not set'}")
+    for path in sorted(os.listdir(args.settings)):
+        if path.endswith(".tcl"):
+            for layer in re.findall(r"set_routing_layers[^\n]*-signal\s+\S+-(\S+)", open(os.path.join(args.settings, path)).read()):
+                if layer.startswith("$"):
+                    continue
+                if layer not in routing or routing.index(layer) > top:
+                    problems.append(f"{path} routes signals up to {layer}")
+    for name, pin in signal_pins.items():
+        if pin["layer"] and pin["layer"] in routing and routing.index(pin["layer"]) > top:
+            problems.append(f"pin {name} on {pin['layer']}")
+    results.check("floorplan-layers", not problems,
+                  "; ".join(problems[:5]) or f"signals on {signal_range}, every signal pin at or below {TOP_SIGNAL_LAYER}")
+
+    # Scan flops and chains
+    flops = [c["master"] for c in comps.values() if re.match(r"^sg13g2_s?df", c["master"])]
+    plain = [m for m in flops if not m.startswith("sg13g2_sdf")]
+    results.check("floorplan-scan-flops", bool(flops) and not plain,
+                  f"{len(flops) - len(plain)} scan flops, {len(plain)} plain flops")
+    stitched = "SCANCHAINS" in open(args.def_file).read() or os.path.exists(
+        os.path.join(args.settings, "scan_stitch.tcl"))
+    if stitched:
+        results.check("floorplan-scan-chains", False, "chains are claimed, and this script does not trace them yet")
+    else:
+        results.skip("floorplan-scan-chains", "not stitched yet")
+
+    summary = f"{results.passed} passed, {results.failed} failed"
+    if results.skipped:
+        summary += f", {results.skipped} skipped"
+    print(summary)
+    return 1 if results.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
