@@ -35,6 +35,9 @@ set density 0.62
 
 global_placement -timing_driven -routability_driven -density $density
 
+# Stitch the scan chains by location
+source flow/scan_stitch.tcl
+
 estimate_parasitics -placement
 repair_design
 

@@ -1,0 +1,70 @@
+# Gate-level tests: scan shift and reset from unknown state
+
+include tools/sim.mk
+
+.PHONY: scan-sim reset-sim
+
+GATESIM_DIR := build/gatesim
+CELL_MODELS := $(GATESIM_DIR)/cells.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# The final netlist, once the finishing stage has written it
+FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
+
+# Give every register a clock-to-output delay
+# The models' own delays are zero, so behind a clock tree the result would hang
+# on the order in which a simulator takes events within one edge. The copy
+# lives in the build folder only.
+$(GATESIM_DIR)/cells.v: $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v tests/tests.mk
+	@mkdir -p $(GATESIM_DIR)
+	sed -E 's/^(\s*)(buf|not) \((Q|int_fwire_IQN), int_fwire_IQ\);/\1\2 #(0.1) (\3, int_fwire_IQ);/' $< > $@
+	@test $$(grep -c '#(0.1) (' $@) -gt 0 || { echo "no register outputs found in $<"; rm -f $@; exit 1; }
+
+# Shift through every chain of the stitched netlist
+# The final netlist is taken where it exists, else the placed one.
+SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(LAYOUT_DIR)/3_place.v)
+SCAN_CHAINS ?= $(LAYOUT_DIR)/chains.txt
+SCAN_DIR := $(GATESIM_DIR)/scan-$(VARIANT)
+
+# Netlists are taken as they stand and never rebuilt from here.
+scan-sim: $(CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	@for file in $(SCAN_NETLIST) $(SCAN_CHAINS); do \
+		test -s $$file || { echo "missing $$file"; echo "0 passed, 1 failed"; exit 1; }; \
+	done
+	@echo "== scan shift: $(SCAN_NETLIST) with $(SCAN_CHAINS)"
+	$(PYTHON) tests/scan/chain_map.py $(SCAN_CHAINS) $(SCAN_DIR)/chain_map.sv
+	@{ $(call NETLIST_SIM,scan_shift_tb,$(MACRO_MODELS) $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_DIR)/chain_map.sv tests/scan/scan_shift_tb.sv) \
+		2>&1 || echo "simulator exit $$?"; } | tee $(SCAN_DIR)/sim.log \
+		| { grep --line-buffered -E '^(scan:|FAIL|simulator exit)' | grep -v 'passed, .* failed' || true; }; \
+	passed=$$(grep -c '^scan: chain .*: pass$$' $(SCAN_DIR)/sim.log || true); \
+	failed=$$(grep -c '^scan: chain .*: fail$$' $(SCAN_DIR)/sim.log || true); \
+	if grep -q '^simulator exit' $(SCAN_DIR)/sim.log || ! grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log; then \
+		[ $$failed -gt 0 ] || { failed=1; echo "the simulation did not finish, see $(SCAN_DIR)/sim.log"; tail -n 5 $(SCAN_DIR)/sim.log; }; \
+	fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Reset every netlist from unknown state
+RESET_NETLISTS ?= $(SYNTH_NETLIST) $(wildcard $(FINAL_NETLIST))
+RESET_DIR := $(GATESIM_DIR)/reset
+
+reset-sim: $(CELL_MODELS)
+	@mkdir -p $(RESET_DIR)
+	@passed=0; failed=0; \
+	for netlist in $(RESET_NETLISTS); do \
+		log=$(RESET_DIR)/$$(echo $$netlist | tr / _).log; \
+		echo "== reset from unknown state: $$netlist"; \
+		if [ ! -s $$netlist ]; then \
+			echo "failed: $$netlist is missing"; failed=$$((failed + 1)); continue; \
+		fi; \
+		{ $(call NETLIST_SIM,reset_x_tb,$(MACRO_MODELS) $(CELL_MODELS) $$netlist tests/reset/reset_x_tb.sv) \
+			2>&1 || echo "simulator exit $$?"; } | tee $$log \
+			| { grep --line-buffered -E '^(reset:|FAIL|simulator exit)' || true; }; \
+		if ! grep -q '^simulator exit' $$log && grep -q '^RESET PASS' $$log; then \
+			echo "passed: $$netlist"; passed=$$((passed + 1)); \
+		else \
+			echo "failed: $$netlist, see $$log"; tail -n 3 $$log; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
