@@ -39,7 +39,7 @@ only, in both outlines, and with the two-notch netlist of the first synthesis
 rather than the one-notch design that will be frozen. There is no
 clock tree, routing or extraction, and the make targets for the views are not
 written. The constraints in the repository take the mean clock arrival from a
-helper of the sign-off tool, so the SDC for the chip must be written out with
+procedure of the sign-off tool, so the SDC for the chip must be written out with
 that resolved. Sign-off keeps its layout, timing and layout-deck checks
 pending until a routed block exists.
 

@@ -72,7 +72,7 @@ foreach {edge spec} $edges {
     set low [dict get $spec from]
     set high [dict get $spec to]
     set count [llength $names]
-    set step [expr {($high - $low) / ($count - 1)}]
+    set step [expr {double($high - $low) / ($count - 1)}]
     for {set i 0} {$i < $count} {incr i} {
         set name [lindex $names $i]
         if {$name in $placed} { error "pins: $name is listed twice" }
