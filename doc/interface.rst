@@ -168,9 +168,9 @@ window waits for its regeneration
 ``cor_sfd``                            other window accumulates.
 ``cor_hunt`` during accumulation or    The window is dropped (abort). The CIR is
 waiting                                idle and waiting loads act.
-Regeneration still running when the    The stream ends at once with
-next accumulation's second period      ``cor_tap_last`` on the beat held back,
-needs the banks                        and ``overrun`` is set.
+Regeneration still reading when the    Reads already issued complete, the
+next accumulation's period 1 starts    newest beat carries ``cor_tap_last``,
+                                       and ``overrun`` is set.
 Core reset during a stream             The stream stops without a last beat.
 Command write while ``core_ready`` is  ERROR response, no effect.
 low

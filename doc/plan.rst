@@ -138,7 +138,7 @@ For word ``m``, lane ``L`` of notch ``k`` uses the phase
 ``phi_k(m) + L F_k(m)`` (modulo ``2^20``), where ``F_k(m)`` is the frequency in
 force for word ``m`` and ``phi_k(m + 1) = phi_k(m) + 4 F_k(m)``. The
 accumulator advances in every cycle, valid or not. When a frequency is loaded
-(see *Loads*), ``phi_k`` is zero for the symbol word at which the load acts.
+(see *Loads*), ``phi_k`` is zero for the word from which the load acts.
 
 Canceller
 ~~~~~~~~~
@@ -438,9 +438,9 @@ A regeneration that is still reading taps when the next accumulation's
 period 1 starts (word ``S_1 + D``) is abandoned. Reads already issued complete,
 and the newest tap read is sent with ``cor_tap_last``, so every stream ends with
 ``cor_tap_last``, and the overrun status bit and its interrupt are set. While
-the link stalls, the regenerator stops reading with three beats waiting (two
-in the skid buffer and the one held back), so an abandon during a long stall
-gives the beats taken plus three. An abandon after the last tap was read has no
+the link stalls, the regenerator stops reading with seven beats waiting (two
+in the skid buffer and five in the regenerator's pipeline, the newest held
+back), so an abandon during a long stall gives the beats taken plus seven. An abandon after the last tap was read has no
 effect. A stream shorter than 508 beats is an overrun that the receiver
 discards. ``cor_tap_last`` is low whenever ``cor_tap_valid`` is low. A core
 reset ends a stream without a last beat.

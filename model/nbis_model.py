@@ -238,6 +238,9 @@ ABANDON_QUIET = 16
 SETTLE = 16
 LOAD_DELAY = 4
 LOOP_TURN_CYCLES = 18
+# beats that wait during a long stall: two in the skid buffer and five in the
+# regenerator's pipeline, the newest of them held back
+STALL_WAITING = 7
 
 
 class Settings:
@@ -474,8 +477,7 @@ class NbisModel:
         if any(self.ready(c) for c in window):
             self.note(cycle, "cor_tap_ready high around an abandon")
         taken = sum(1 for time in regen.times if time < cycle)
-        # two beats wait in the skid buffer and one is held back
-        count = taken + 3
+        count = taken + STALL_WAITING
         if TAPS - 8 <= count <= TAPS + 8:
             self.note(cycle, "abandon near the last tap read")
         if count >= TAPS:

@@ -344,7 +344,7 @@ def overrun_ends_with_the_held_beat():
             for m, (word, flags) in enumerate(stim)]
     result = nm.NbisModel().run([(nm.ADDR_CIR_SYMBOLS, 7)], stim)
     lasts = [i for i, (last, _) in enumerate(result.taps) if last]
-    assert lasts and lasts[0] == 52, lasts
+    assert lasts and lasts[0] == 50 + nm.STALL_WAITING - 1, lasts
     status = dict((addr, data) for addr, data, _ in result.regs)[nm.ADDR_STATUS]
     assert status & 8
 
