@@ -1,0 +1,23 @@
+# Functional mode
+
+# Core clock, ADC clock divided by 4
+create_clock -name core_clk -period 8.0128 [get_ports core_clk]
+set_clock_uncertainty -setup 0.24 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# Fabric clock, unrelated to the core clock
+create_clock -name fab_clk -period 13.0208 [get_ports fab_clk]
+set_clock_uncertainty -setup 0.39 [get_clocks fab_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks fab_clk]
+
+# Hold the test pins in functional operation
+# scan_mode is static and scan_en is low outside the tester, so the reset
+# synchronizers and the scan multiplexers pass their functional inputs.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Scan ports stay timed in this mode, at a quarter of each period.
+set scan_core_delay 2.0
+set scan_fab_delay 3.25
+
+source constraints/ports.sdc
