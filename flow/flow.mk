@@ -1,11 +1,13 @@
-# Layout stages, from the synthesized netlist to placement
+# Layout stages, from the synthesized netlist to GDS
 # Each stage reads the checkpoint of the one before and writes its own, as a
 # database and a DEF, under build/layout/VARIANT.
 
 LAYOUT_DIR := build/layout/$(VARIANT)
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SCRIPTS := flow/settings.tcl flow/views.tcl flow/outline_reva.tcl flow/outline_$(VARIANT).tcl
-LAYOUT_ENV = VARIANT=$(VARIANT) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) \
+# The thread count is pinned, so that a rerun gives the same layout.
+LAYOUT_THREADS := 4
+LAYOUT_ENV = VARIANT=$(VARIANT) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) \
 	NETLIST=$(LAYOUT_NETLIST) SDC=$(FUNC_SDC)
 
 # Run one stage script, with its log beside the checkpoint
@@ -35,10 +37,59 @@ $(LAYOUT_DIR)/2_3_scan.odb: $(LAYOUT_DIR)/2_2_pins.odb flow/scan_swap.tcl
 $(LAYOUT_DIR)/2_4_pdn.odb: $(LAYOUT_DIR)/2_3_scan.odb flow/pdn.tcl
 	$(call run_stage,pdn,2_4_pdn)
 
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_4_pdn.odb flow/place.tcl
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_4_pdn.odb flow/place.tcl flow/scan_stitch.tcl
 	$(call run_stage,place,3_place)
 
-$(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.odb
+$(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v $(LAYOUT_DIR)/chains.txt: $(LAYOUT_DIR)/3_place.odb
+
+# Clock tree, routing and the final database
+TIMING_SCRIPTS := flow/settings.tcl flow/views.tcl flow/corners.tcl
+
+.PHONY: cts route finish gds layout reva-gds revb-gds
+
+cts: $(LAYOUT_DIR)/4_cts.odb
+route: $(LAYOUT_DIR)/5_route.odb
+finish: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds
+layout: gds $(LAYOUT_DIR)/route.png
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(TIMING_SCRIPTS)
+	$(call run_stage,cts,4_cts)
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(TIMING_SCRIPTS)
+	$(call run_stage,route,5_route)
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/5_route.odb flow/finish.tcl $(TIMING_SCRIPTS)
+	$(call run_stage,finish,final)
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_physical.v: $(LAYOUT_DIR)/final.odb
+
+# Merge the routed DEF with the kit's cell and memory layouts
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	@echo "== layout $(VARIANT): gds"
+	klayout -b -zz -r flow/gds.py -rd def=$< -rd gds=$@ \
+		-rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd kit=$(PDK_ROOT)/ihp-sg13g2/libs.ref \
+		2>&1 | tee $(LAYOUT_DIR)/final_gds.log
+	@test -s $@ || { echo "no GDS written"; exit 1; }
+
+# Picture of the routed layout, with the signal layers
+ROUTE_PICTURE_LAYERS ?= Metal2 Metal3 Metal4 Metal5
+
+$(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/views.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) LAYERS="$(ROUTE_PICTURE_LAYERS)" \
+		openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(LAYOUT_DIR)/route_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/route_picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; tail -n 5 $(LAYOUT_DIR)/route_picture.log; exit 1; }
+	@echo "picture: $@"
+
+# Each revision from its netlist to GDS
+reva-gds:
+	$(MAKE) --no-print-directory layout VARIANT=reva
+
+revb-gds:
+	$(MAKE) --no-print-directory layout VARIANT=revb
+
+FINAL_TARGETS := reva-gds revb-gds
 
 # Picture of the placed layout
 # The open OpenROAD draws it, from the DEF.

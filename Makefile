@@ -1,0 +1,151 @@
+# nbis build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+THREADS ?= 4
+VARIANT ?= reva
+PYTHON ?= python3
+
+# Design sources, as design.json lists them
+design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
+TOP := nbis
+RTL := $(call design," ".join(d["files"]))
+BENCH_TOP := $(call design,d["bench"]["top"])
+BENCH := $(call design," ".join(d["bench"]["files"]))
+CORE_PERIOD := $(call design,d["clocks"][0]["period_ns"])
+
+# Kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+MACRO_MODELS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Constraints by mode
+SDC := constraints/func.sdc constraints/shift.sdc constraints/ports.sdc
+FUNC_SDC := constraints/func.sdc
+
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/nbis.v
+
+SIGNOFF := signoff run signoff/nbis.toml -j $(THREADS)
+
+.PHONY: all lint cases sim synth equiv early bench-signoff check ci signoff signoff-reva signoff-revb clean
+
+all: synth
+
+# Lint the RTL against port shells of the kit's memories
+lint:
+	@mkdir -p build/lint
+	@(echo '/* verilator lint_off UNUSEDSIGNAL */'; echo '/* verilator lint_off UNDRIVEN */'; \
+	  echo '/* verilator lint_off DECLFILENAME */'; \
+	  for macro in $(MACROS); do \
+	    perl -ne 'print if (/^\s*module\b/../\);/) || /^\s*(input|output)\b/ || /^\s*endmodule/' \
+	      $(KIT)/sg13g2_sram/verilog/$$macro.v; \
+	  done) > build/lint/macros.v
+	verilator --lint-only -Wall --top-module $(TOP) build/lint/macros.v $(RTL)
+
+# Test cases from the reference model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Run every bench run of design.json on the RTL
+sim:
+	@mkdir -p build/sim
+	@$(PYTHON) -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > build/sim/runs.txt
+	@failed=0; \
+	while read -r args; do \
+		echo "== $$args"; \
+		if $(call SIM,$(BENCH_TOP),$(MACRO_MODELS) $(RTL) $(BENCH),$$args +period_ns=$(CORE_PERIOD)) 2>&1 | tee build/sim/last.log | tail -n 20; \
+			grep -q 'BENCH PASS' build/sim/last.log && ! grep -q 'BENCH FAIL' build/sim/last.log; then \
+			echo "passed: $$args"; \
+		else \
+			echo "failed: $$args"; failed=$$((failed + 1)); \
+		fi; \
+	done < build/sim/runs.txt; \
+	test $$failed -eq 0
+
+# Synthesis at the slow corner
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL) $(SDC) tools/synth.tcl design.json
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH) $(SYNTH_DIR) $(THREADS) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/results.rpt $(SYNTH_DIR)/units.rpt
+
+# Layout stages
+-include flow/flow.mk
+
+# Own gate-level tests
+-include tests/tests.mk
+
+# The last netlist and placement of the stages that CI runs
+PLACED_NETLIST ?= build/layout/$(VARIANT)/3_place.v
+PLACED_DEF ?= build/layout/$(VARIANT)/3_place.def
+
+# Prove the last netlist of the flow equal to the RTL
+# The checker refuses linked paths and inputs in its own folder, so it runs in
+# the real folder with its inputs one level below.
+EQUIV_DIR := build/equiv
+
+equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call EQUIV_REF,$(EQUIV_DIR)/in/ref.v,$(RTL))
+	@# take the scan outputs off a copy of the netlist too
+	@perl -0pe 's/,\s*scan_out\b(?=\s*[,)])//; s/^(\s*)output(\s+\[7:0\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' $(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@sed -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV) job.yaml
+
+# Constraints against the placed design, every mode and corner
+early: $(PLACED_DEF)
+	$(SIGNOFF) -D variant=$(VARIANT) --early $(PLACED_DEF) --out build/signoff/early-$(VARIANT)
+
+# Lock, design description and bench
+bench-signoff:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+# Run make steps in turn, go on after a failure, and count the outcomes
+# A step is a target, with its variables joined by colons (layout:VARIANT=revb).
+define run_steps
+	@passed=0; failed=0; \
+	for step in $(1); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$(echo $$step | tr ':' ' '); then \
+			passed=$$((passed + 1)); \
+		else \
+			echo "$$step failed"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+# Checks of every landing
+CHECKS := bench-signoff synth place equiv early floorplan-check
+
+check:
+	$(call run_steps,$(CHECKS))
+
+ci: check
+
+# Full sign-off of both revisions, one after the other
+signoff-%:
+	$(SIGNOFF) -D variant=$* --out build/signoff/nbis-$*
+
+SIGNOFF_STEPS := $(foreach variant,reva revb,layout:VARIANT=$(variant) floorplan-check:VARIANT=$(variant) \
+	scan-sim:VARIANT=$(variant) reset-sim:VARIANT=$(variant) signoff-$(variant))
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS))
+
+clean:
+	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim
