@@ -129,7 +129,8 @@ Second review
      - Not fixed. The 20-bit frequency word makes the turn 16 times smaller
        than with 16 bits, but a frequency loop step of several LSBs leaves the
        same fault. Listed as open.
-     - reference model figure in ``tests/cases/offsets/info.txt``
+     - open; the reference model's probe of a tone between oscillator
+       steps gives the size of the error (see :doc:`verification`)
    * - S3
      - A new spectrum reloads a converged automatic notch, or gives its tone a
        second notch.

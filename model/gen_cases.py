@@ -191,7 +191,7 @@ def case_overrun():
                 "cor_acq (accumulation from symbol word %d, period 1 at %d)." % (symbol_word(20),
                                                                                  symbol_word(21) + nm.D),
                 "The stalled stream is abandoned: %d beats, the last with cor_tap_last (200 taken," % short,
-                "two in the skid buffer, one held back). STATUS.overrun is set.",
+                "two in the skid buffer, five in the regenerator, the newest held back). STATUS.overrun is set.",
                 "The second packet (8 periods) then streams 508 beats with ready high.",
                 "Beats expected: %d." % len(result.taps)]
 
