@@ -81,7 +81,7 @@ module cir_accum (
     logic        wait_first;
     logic        add_write;
     logic [6:0]  add_t;
-    logic        add_first;
+    logic [3:0]  add_first;
     logic [63:0] sample_read;
     logic [63:0] sample_wait;
     logic [63:0] sample_add;
@@ -223,7 +223,7 @@ module cir_accum (
             wait_first <= 1'b0;
             add_write  <= 1'b0;
             add_t      <= '0;
-            add_first  <= 1'b0;
+            add_first  <= '0;
             cir_b_en   <= '0;
             cir_b_addr <= '0;
         end else begin
@@ -243,7 +243,8 @@ module cir_accum (
 
             add_write <= wait_write;
             add_t     <= wait_t;
-            add_first <= wait_first;
+            // keep a copy for each lane, as the lanes sit at banks far apart
+            add_first <= {4{wait_first}};
 
             cir_b_en   <= {4{add_write}};
             cir_b_addr <= {4{~window, add_t}};
@@ -265,8 +266,8 @@ module cir_accum (
         logic signed [16:0] new_i;
         logic signed [16:0] new_q;
 
-        assign old_i = add_first ? '0 : cir_a_rdata[lane][15:0];
-        assign old_q = add_first ? '0 : cir_a_rdata[lane][31:16];
+        assign old_i = add_first[lane] ? '0 : cir_a_rdata[lane][15:0];
+        assign old_q = add_first[lane] ? '0 : cir_a_rdata[lane][31:16];
         assign new_i = 17'(old_i) + 17'(signed'(sample_add[16*lane +: 8]));
         assign new_q = 17'(old_q) + 17'(signed'(sample_add[16*lane+8 +: 8]));
 
