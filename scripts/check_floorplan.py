@@ -127,6 +127,205 @@ def read_def(path):
     return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins}
 
 
+def read_lef_directions(paths):
+    """Signal pin directions of every macro in the LEF files."""
+    directions = {}
+    for path in paths:
+        text = open(path).read()
+        for macro, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            pins = {}
+            for name, pin in re.findall(r"PIN (\S+)(.*?)END \1", body, re.S):
+                direction = re.search(r"DIRECTION (\w+)", pin)
+                if direction and not re.search(r"USE (POWER|GROUND)", pin):
+                    pins[name] = direction.group(1)
+            directions[macro] = pins
+    return directions
+
+
+def read_nets(path):
+    """Instance and pin pairs of every net in a DEF file, ports as PIN."""
+    text = open(path).read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    nets = {}
+    for entry in section.group(1).split(";"):
+        connections = entry.split(" + ")[0]
+        head = re.match(r"\s*-\s+(\S+)", connections)
+        if not head:
+            continue
+        terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections[head.end():])
+        nets[head.group(1).replace("\\", "")] = [
+            (inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in terms]
+    return nets
+
+
+def read_chain_list(path):
+    """Chains written by the stitch stage, each with its clock, length and flops."""
+    chains = []
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "chain":
+            chains.append({"index": int(words[1]), "clock": words[2], "length": int(words[3]), "flops": []})
+        elif chains:
+            chains[-1]["flops"].append(words[0].replace("\\", ""))
+    return chains
+
+
+def trace_scan_chains(def_file, chain_file, comps, directions):
+    """Trace every chain from scan_in to scan_out and hold it to the scan plan."""
+    nets = read_nets(def_file)
+    net_of = {}
+    for net, terms in nets.items():
+        for term in terms:
+            net_of[term] = net
+    problems = []
+
+    # Classify the cells
+    # A repeater is any cell with one signal input and one output, and an
+    # inverter among them flips the shifted data, which the test patterns must
+    # then allow for.
+    repeaters = {}
+    for master, pins in directions.items():
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+        if len(inputs) == 1 and len(outputs) == 1:
+            repeaters[master] = (inputs[0], outputs[0], "_inv_" in master)
+    scan_flops = {name for name, comp in comps.items() if "SCD" in directions.get(comp["master"], {})}
+
+    # Find the scan inputs and scan outputs that a net reaches through repeaters
+    def reached(start):
+        found = []
+        pending = [(start, 0, 0)]
+        seen = set()
+        while pending:
+            net, buffers, inverters = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in nets.get(net, []):
+                if inst == "PIN":
+                    if pin.startswith("scan_out["):
+                        found.append((pin, buffers, inverters))
+                    continue
+                if pin == "SCD" and inst in scan_flops:
+                    found.append((inst, buffers, inverters))
+                    continue
+                repeater = repeaters.get(comps.get(inst, {}).get("master"))
+                if repeater and pin == repeater[0] and (inst, repeater[1]) in net_of:
+                    pending.append((net_of[(inst, repeater[1])], buffers + (not repeater[2]), inverters + repeater[2]))
+        return found
+
+    # Find the clock port behind a flop through repeaters
+    clock_of_net = {}
+
+    def clock_port(flop):
+        start = net_of.get((flop, "CLK"))
+        if start not in clock_of_net:
+            net = start
+            clock = None
+            for _ in range(64):
+                driver = next(((inst, pin) for inst, pin in nets.get(net, []) if inst == "PIN" or
+                               directions.get(comps.get(inst, {}).get("master"), {}).get(pin) == "OUTPUT"), None)
+                if driver is None:
+                    break
+                if driver[0] == "PIN":
+                    clock = driver[1]
+                    break
+                repeater = repeaters.get(comps[driver[0]]["master"])
+                if repeater is None:
+                    break
+                net = net_of.get((driver[0], repeater[0]))
+            clock_of_net[start] = clock
+        return clock_of_net[start]
+
+    # Trace each chain from its scan_in port
+    ports = {pin for terms in nets.values() for inst, pin in terms if inst == "PIN"}
+    count = len([port for port in ports if port.startswith("scan_in[")])
+    outputs = len([port for port in ports if port.startswith("scan_out[")])
+    if count != 8 or outputs != 8:
+        problems.append(f"{count} scan_in and {outputs} scan_out ports, planned 8 each")
+    chain_of = {}
+    traced = []
+    for index in range(count):
+        order = []
+        buffers = 0
+        inverters = 0
+        net = net_of.get(("PIN", f"scan_in[{index}]"))
+        end = None
+        while net is not None:
+            found = reached(net)
+            if len(found) != 1:
+                last = order[-1] if order else f"scan_in[{index}]"
+                problems.append(f"chain {index}: {last} reaches {len(found)} scan inputs and ports "
+                                f"({', '.join(name for name, _, _ in found[:3])})")
+                break
+            name, hop_buffers, hop_inverters = found[0]
+            buffers += hop_buffers
+            inverters += hop_inverters
+            if name.startswith("scan_out["):
+                end = name
+                break
+            if name in chain_of:
+                problems.append(f"chain {index} reaches {name} of chain {chain_of[name]} again")
+                break
+            chain_of[name] = index
+            order.append(name)
+            net = net_of.get((name, "Q"))
+        if end != f"scan_out[{index}]":
+            problems.append(f"chain {index} ends at {end or 'no port'}, not scan_out[{index}]")
+        clocks = sorted({str(clock_port(flop)) for flop in order})
+        print(f"chain {index}: {len(order)} flops on {', '.join(clocks) or 'no clock'}, "
+              f"{buffers} buffers and {inverters} inverters between the ports, ends at {end}")
+        traced.append({"index": index, "flops": order, "clocks": clocks})
+
+    # Check the chains against the scan plan
+    missed = sorted(scan_flops - set(chain_of))
+    if missed:
+        problems.append(f"{len(missed)} of {len(scan_flops)} scan flops on no chain, among them "
+                        f"{', '.join(missed[:3])}")
+    lengths = {}
+    for chain in traced:
+        want = "fab_clk" if chain["index"] == 7 else "core_clk"
+        if chain["clocks"] != [want]:
+            problems.append(f"chain {chain['index']} holds flops of {', '.join(chain['clocks']) or 'no clock'}, "
+                            f"planned {want}")
+        lengths.setdefault(want, []).append(len(chain["flops"]))
+        last = chain["flops"][-1] if chain["flops"] else ""
+        if re.search(r"(^|\.)first(\$|$)", last):
+            problems.append(f"chain {chain['index']} ends on synchronizer stage {last}")
+    for clock, values in sorted(lengths.items()):
+        if max(values) - min(values) > 1:
+            problems.append(f"{clock} chains from {min(values)} to {max(values)} flops")
+
+    # Compare with the stitch stage's list
+    if not os.path.exists(chain_file):
+        problems.append(f"no chain list {chain_file}")
+    else:
+        listed = read_chain_list(chain_file)
+        if [chain["index"] for chain in listed] != [chain["index"] for chain in traced]:
+            problems.append(f"{os.path.basename(chain_file)} lists chains "
+                            f"{[chain['index'] for chain in listed]}, the layout has {count}")
+        for chain, found in zip(listed, traced):
+            if chain["length"] != len(chain["flops"]):
+                problems.append(f"{os.path.basename(chain_file)} gives chain {chain['index']} "
+                                f"{chain['length']} flops and lists {len(chain['flops'])}")
+            if [chain["clock"]] != found["clocks"]:
+                problems.append(f"{os.path.basename(chain_file)} gives chain {chain['index']} "
+                                f"{chain['clock']}, the layout {', '.join(found['clocks'])}")
+            if chain["flops"] != found["flops"]:
+                position = next((i for i, (a, b) in enumerate(zip(chain["flops"], found["flops"])) if a != b),
+                                min(len(chain["flops"]), len(found["flops"])))
+                problems.append(f"chain {chain['index']} differs from {os.path.basename(chain_file)} "
+                                f"at flop {position}")
+
+    summary = (f"{len(traced)} chains trace from scan_in to scan_out through {len(chain_of)} of "
+               f"{len(scan_flops)} scan flops, " +
+               ", ".join(f"{clock} {min(values)} to {max(values)} flops" for clock, values in sorted(lengths.items())) +
+               f", none ends on a synchronizer's first stage, same as {os.path.basename(chain_file)}")
+    return problems, summary
+
+
 def placed_box(comp, size, units):
     """Placed box of a component in database units."""
     width, height = (round(v * units) for v in size)
@@ -182,6 +381,7 @@ def main():
     parser.add_argument("--settings", default="flow")
     parser.add_argument("--reference", help="revision A DEF to hold revision B pins against")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--chains", help="chain list of the stitch stage, chains.txt beside the DEF by default")
     args = parser.parse_args()
 
     print(f"checking {args.def_file} as {args.variant}")
@@ -376,7 +576,12 @@ def main():
     stitched = "SCANCHAINS" in open(args.def_file).read() or os.path.exists(
         os.path.join(args.settings, "scan_stitch.tcl"))
     if stitched:
-        results.check("floorplan-scan-chains", False, "chains are claimed, and this script does not trace them yet")
+        directions = read_lef_directions([CELL_LEF] + macro_lefs)
+        chain_file = args.chains or os.path.join(os.path.dirname(args.def_file), "chains.txt")
+        problems, summary = trace_scan_chains(args.def_file, chain_file, comps, directions)
+        results.check("floorplan-scan-chains", not problems,
+                      "; ".join(problems[:5]) + (f" and {len(problems) - 5} more" if len(problems) > 5 else "")
+                      or summary)
     else:
         results.skip("floorplan-scan-chains", "not stitched yet")
 

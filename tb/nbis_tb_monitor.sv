@@ -63,6 +63,9 @@ module nbis_tb_monitor (
             if (cor_tap_valid === 1'b1 && $isunknown(cor_tap_data)) begin
                 flag("unknown tap data while valid");
             end
+            if (cor_tap_valid === 1'b0 && cor_tap_last === 1'b1) begin
+                flag("cor_tap_last high while cor_tap_valid is low");
+            end
 
             // check that a waiting beat holds
             if (held_valid) begin
