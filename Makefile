@@ -83,6 +83,7 @@ $(SYNTH_NETLIST): $(RTL) $(SDC) tools/synth.tcl design.json
 
 # Layout stages
 -include flow/flow.mk
+-include flow/handoff.mk
 
 # Own gate-level tests
 -include tests/tests.mk

@@ -1,0 +1,77 @@
+# Hand-off views of a revision
+# Every view is written from the revision's final database under
+# build/views/VARIANT.
+
+LAYOUT_DIR ?= build/layout/$(VARIANT)
+VIEWS_DIR := build/views/$(VARIANT)
+VIEWS_DB ?= $(LAYOUT_DIR)/final.odb
+VIEWS_GDS ?= $(LAYOUT_DIR)/final.gds
+VIEW_CORNERS := slow typ fast
+VIEWS_THREADS := 2
+VIEWS_ENV = DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS)
+
+LAYOUT_VIEWS := $(addprefix $(VIEWS_DIR)/,nbis.lef nbis.v nbis_physical.v nbis_pins.txt \
+	$(foreach corner,$(VIEW_CORNERS),nbis_$(corner).spef))
+SDC_VIEWS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nbis_$(mode)_$(corner).sdc))
+TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nbis_$(corner).lib)
+
+# Run one session of the view script, with its log under logs/
+define run_view
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "== views $(VARIANT): $(1)"
+	$(VIEWS_ENV) $(2) $(PNR) flow/handoff.tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
+		|| { tail -n 20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
+	@grep '^views:' $(VIEWS_DIR)/logs/$(1).log
+endef
+
+.PHONY: handoff views-layout views-sdc views-timing reva-handoff revb-handoff clock-report
+
+handoff: $(LAYOUT_VIEWS) $(SDC_VIEWS) $(TIMING_VIEWS) $(VIEWS_DIR)/nbis.gds
+	@echo "hand-off views of $(VARIANT) in $(VIEWS_DIR)"
+
+views-layout: $(LAYOUT_VIEWS)
+views-sdc: $(SDC_VIEWS)
+views-timing: $(TIMING_VIEWS)
+
+# Abstract, netlists, pins and parasitics, from one session
+$(LAYOUT_VIEWS) &: $(VIEWS_DB) flow/handoff.tcl flow/views.tcl
+	$(call run_view,layout,VIEW=layout)
+
+# Constraints of each mode and corner, the functional ones also without port drivers
+$(VIEWS_DIR)/nbis_func_%.sdc $(VIEWS_DIR)/model/nbis_%.sdc: $(VIEWS_DIR)/nbis_%.spef $(SDC) flow/handoff.tcl
+	$(call run_view,func_$*,VIEW=sdc MODE=func SDC=constraints/func.sdc CORNER=$*)
+
+$(VIEWS_DIR)/nbis_shift_%.sdc: $(VIEWS_DIR)/nbis_%.spef $(SDC) flow/handoff.tcl
+	$(call run_view,shift_$*,VIEW=sdc MODE=shift SDC=constraints/shift.sdc CORNER=$*)
+
+# Keep the model's constraints, which record what the model was timed against
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/model/nbis_$(corner).sdc)
+
+# Timing model of each corner, each in a session of its own
+$(VIEWS_DIR)/nbis_%.lib: $(VIEWS_DIR)/model/nbis_%.sdc $(VIEWS_DIR)/nbis_%.spef flow/handoff.tcl
+	$(call run_view,model_$*,VIEW=model CORNER=$*)
+
+$(VIEWS_DIR)/nbis.gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+reva-handoff:
+	$(MAKE) --no-print-directory handoff VARIANT=reva
+
+revb-handoff:
+	$(MAKE) --no-print-directory handoff VARIANT=revb
+
+# Clock tree figures of one corner: make clock-report-slow VARIANT=revb
+# The routed database is timed with its extracted parasitics. Another
+# database, such as the clock tree stage's, takes CLOCK_DB and CLOCK_SPEF=
+# to be timed on placement estimates.
+CLOCK_DB ?= $(VIEWS_DB)
+CLOCK_SPEF ?= $(VIEWS_DIR)/nbis_%.spef
+
+clock-report-%: $(CLOCK_DB) $(CLOCK_SPEF) scripts/clock_report.tcl
+	@mkdir -p $(VIEWS_DIR)
+	DATABASE=$(CLOCK_DB) SPEF=$(subst %,$*,$(CLOCK_SPEF)) SDC=$(FUNC_SDC) CORNER=$* \
+		$(PNR) scripts/clock_report.tcl 2>&1 | tee $(VIEWS_DIR)/clock_$*.rpt | grep -v '^read '
+
+clock-report:
+	$(call run_steps,$(foreach corner,$(VIEW_CORNERS),clock-report-$(corner):VARIANT=$(VARIANT)))
