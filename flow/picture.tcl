@@ -4,11 +4,12 @@ source flow/views.tcl
 foreach lef $lefs { read_lef $lef }
 read_def $::env(DEF)
 
-# Show the cells, the memories and the top straps
+# Show the cells, the memories and the top straps, or the layers asked for
+set layers {TopMetal1 TopMetal2}
+if {[info exists ::env(LAYERS)] && $::env(LAYERS) ne ""} { set layers $::env(LAYERS) }
 set view {
     gui::set_display_controls "Layers/*" visible false
-    gui::set_display_controls "Layers/TopMetal1" visible true
-    gui::set_display_controls "Layers/TopMetal2" visible true
+    foreach layer $::layers { gui::set_display_controls "Layers/$layer" visible true }
     gui::set_display_controls "Shape Types/Pins" visible false
     gui::set_display_controls "Misc/Instances/Pins" visible false
     gui::set_display_controls "Misc/Instances/Blockages" visible false

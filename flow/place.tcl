@@ -38,6 +38,12 @@ global_placement -timing_driven -routability_driven -density $density
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
+# Put a buffer on every port
+# Each port then meets one buffer and no logic, as sign-off asks. Clock
+# ports keep the root of their tree, and ports held by case analysis are
+# left as they are.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

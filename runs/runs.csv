@@ -2,3 +2,5 @@ run,variant,outline_um,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,ut
 first_placement,reva,2700x900,place,0.062,0.000,-0.673,0,NA,1101158,74.8,e18cd4e+units,2026-12-21
 first_placement,revb,2700x845.82,place,0.100,0.000,-0.658,0,NA,1102212,82.9,e18cd4e+units,2026-12-21
 first_placement,reva-trial,3060x1035,place,-0.549,-6.250,-0.653,0,NA,1105971,50.2,e18cd4e+units,2026-12-21
+first_route,reva-two-notch,2700x900,final,0.648,0.000,0.053,22,0,1120621,76.1,e18cd4e+units,2026-12-21
+first_route,reva,2700x900,final,0.911,0.000,0.092,6,0,684386,46.5,3e2d993,2026-12-21

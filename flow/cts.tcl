@@ -1,0 +1,164 @@
+# Clock tree
+
+source flow/settings.tcl
+source flow/corners.tcl
+load_corners 3_place
+load_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal $signal_layers
+
+# Take the memory clock pins off the core clock
+# The tree builder would balance the memories against the registers, so
+# they get a branch of their own once the register tree stands.
+set memory_pins [memory_clock_pins core_clk]
+puts "clock: [llength $memory_pins] memory clock pins taken off core_clk"
+foreach iterm $memory_pins { $iterm disconnect }
+
+# Build the register trees
+# The leaves drive 8 pins at most, the cells' fanout limit. The skew bound
+# is a little under 2% of the core period.
+set register_skew 0.15
+timed register_tree {
+    clock_tree_synthesis -sink_clustering_size 8 -max_skew $register_skew
+}
+set_propagated_clock [all_clocks]
+
+# Start the memory branch at the core clock port
+set core_net [[$block findBTerm core_clk] getNet]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set memory_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] memory_clock_root]
+$memory_root setLocation [$core xMin] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+$memory_root setPlacementStatus PLACED
+set memory_net [odb::dbNet_create $block memory_clock]
+$memory_net setSigType CLOCK
+[$memory_root findITerm A] connect $core_net
+[$memory_root findITerm X] connect $memory_net
+foreach iterm $memory_pins { $iterm connect $memory_net }
+global_connect
+detailed_placement
+
+# Build the memory branch as a tree of its own
+set memory_skew 0.05
+timed memory_tree {
+    clock_tree_synthesis -clk_nets memory_clock -sink_clustering_size 8 -max_skew $memory_skew
+}
+set_propagated_clock [all_clocks]
+
+# Measure how far the memories lead the registers at a corner
+proc memory_offset {corner} {
+    estimate_parasitics -placement
+    set registers [arrival_spread [register_clock_pins core_clk] core_clk $corner]
+    set memories [arrival_spread [register_clock_pins core_clk memories] core_clk $corner]
+    expr {[lindex $registers 1] - [lindex $memories 1]}
+}
+
+# Take a delay cell out and join its loads to its input again
+proc remove_delay_cell {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Delay the register tree until the memories lead it by the planned offset
+# The chain sits between the core clock port and the register tree's root,
+# beside the memory branch. Each step keeps the longest delay cell that
+# leaves the offset within 50 ps of the aim. The aim sits high in the window
+# because routing takes 30 to 40 ps off the offset.
+set offset_low 0.80
+set offset_high 1.00
+set offset_aim 0.95
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set delay_chain {}
+set offset [memory_offset slow]
+puts [format "clock: memories lead the registers by %.3f ns at the slow corner" $offset]
+while {$offset < $offset_aim - 0.05} {
+    set added 0
+    foreach cell $delay_cells {
+        set loads {}
+        foreach iterm [$core_net getITerms] {
+            if {[$iterm getInst] ne $memory_root && [$iterm getIoType] eq "INPUT"} {
+                lappend loads [iterm_name $iterm]
+            }
+        }
+        set inst [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name register_clock_delay \
+            -net_name register_clock_delayed -location [list [um [$core xMin]] [um [$port_box yMin]]]]
+        set inst [$block findInst [get_full_name $inst]]
+        set trial [memory_offset slow]
+        if {$trial <= $offset_aim + 0.05} {
+            lappend delay_chain $inst
+            set offset $trial
+            set added 1
+            puts [format "clock: %-22s added, offset %.3f ns" $cell $offset]
+            break
+        }
+        remove_delay_cell $inst
+    }
+    if {!$added} break
+}
+detailed_placement
+set offset [memory_offset slow]
+set fast_offset [memory_offset fast]
+puts [format "clock: %d delay cells, memories lead by %.3f ns at the slow corner and %.3f ns at the fast corner" \
+    [llength $delay_chain] $offset $fast_offset]
+if {$offset < $offset_low || $offset > $offset_high} {
+    error [format "clock: memory offset %.3f ns is outside %.2f to %.2f ns" $offset $offset_low $offset_high]
+}
+
+# Keep the delay chain and the memory branch as they are built
+# Timing repair would otherwise resize them and undo the offset.
+set held $delay_chain
+set nets [list $memory_net]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] isBlock]} continue
+        lappend held $inst
+        foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+    }
+}
+lappend held $memory_root
+set_dont_touch [get_cells [lmap inst $held { $inst getName }]]
+puts "clock: [llength $held] cells of the delay chain and the memory branch held"
+
+# Read the constraints again, now against the tree
+load_clocked_constraints
+estimate_parasitics -placement
+set before [report_corners 4_cts_unrepaired]
+
+# Repair setup, then hold at both corners
+# The hold margin covers the memory inputs, whose hold times at the slow
+# corner are close to 1 ns.
+set hold_margin 0.1
+timed setup_repair { repair_timing -setup }
+timed hold_repair { repair_timing -hold -hold_margin $hold_margin }
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_stage 4_cts
+
+# Report the tree and the timing after repair
+estimate_parasitics -placement
+set figures [dict create stage cts]
+set figures [dict merge $figures [cell_figures]]
+dict set figures delay_cells [llength $delay_chain]
+set figures [dict merge $figures [report_clock_arrivals $layout_dir/4_cts_clock.rpt]]
+set figures [dict merge $figures [report_corners 4_cts]]
+dict for {key value} $before { dict set figures unrepaired_$key $value }
+dict for {label seconds} $step_seconds { dict set figures ${label}_s $seconds }
+report_cts -out_file $layout_dir/4_cts_tree.rpt
+write_metrics 4_cts $figures
+puts [read [open $layout_dir/4_cts_clock.rpt]]
