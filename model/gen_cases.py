@@ -297,6 +297,43 @@ def case_residue():
                 title="residue: subtraction while the notch converges")
 
 
+def case_midsymbol():
+    words = symbol_word(16)
+    stream = Stream(words, seed=19)
+    stream.symbols()
+    # a whole number of tone cycles per symbol, so the phasor sum S1 grows with every period
+    tone_bins = 77 * 512 / nm.TAPS
+    stream.tone(tone_bins, 40, phase=0.7)
+    stream.preamble(12)
+    stream.noise(1.5)
+    config = [(nm.ADDR_CIR_SYMBOLS, 7),
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, fixed=True, adapt=True, mu=9)),
+              (nm.notch_freq_addr(0), freq_word(tone_bins))]
+    stream.level(ACQ, symbol_word(0) + 20, symbol_word(10))
+    stream.level(SFD, symbol_word(8) + 60, symbol_word(10))
+    # extra symbol word inside the last period, 18 words after its symbol word
+    extra = symbol_word(8) + 18
+    stream.flags[extra] |= SYM
+
+    def info(stim, result):
+        last = amplitude_at(result, 0, symbol_word(8))
+        updated = amplitude_at(result, 0, extra)
+        ci, cq = result.streams[0]["residue"][0]
+        return ["Tone at bin %.4f (77 cycles per symbol), amplitude 40 LSB, preamble code and noise;" %
+                tone_bins,
+                "notch 0 loaded at the first symbol word with F = 0x%05x, mu = 9." % freq_word(tone_bins),
+                "8 periods from symbol word %d (CIR_SYMBOLS = 7), the last from symbol word %d." %
+                (symbol_word(1), symbol_word(8)),
+                "An extra symbol word at %d, 18 words into the last period, updates the amplitude" % extra,
+                "from (%d, %d) to (%d, %d) while the residue sums of that period are formed." %
+                (last[0], last[1], updated[0], updated[1]),
+                "C = (%d, %d) takes the amplitude of the last period, (%d, %d)." % (ci, cq, last[0], last[1]),
+                "SFD in the last period, 508 beats, every beat compared exactly."]
+
+    return dict(config=config, stream=stream, writes=[], info=info,
+                title="midsymbol: symbol word inside the last accumulation period")
+
+
 def case_ampwrite():
     words = symbol_word(64)
     stream = Stream(words, seed=15)
@@ -607,6 +644,7 @@ CASES = {
     "leakage": case_leakage,
     "busy": case_busy,
     "residue": case_residue,
+    "midsymbol": case_midsymbol,
     "ampwrite": case_ampwrite,
     "fixed": case_fixed,
     "abort": case_abort,

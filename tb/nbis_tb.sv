@@ -1361,6 +1361,37 @@ module nbis_tb;
         if (xfer_rdata[1] !== ID_VALUE) miss("ID after fabric reset");
         core_wait(50);
         pass_check = 1'b0;
+
+        // In test mode the core reset bypasses the synchronizer, so a pulse
+        // between two edges resets the core without any clock edge. The
+        // stream it cuts must stay ended. Test mode is held only around the
+        // pulse, until the synchronizer has released again.
+        note("resets: core reset between two edges in test mode during a tap stream");
+        ahb_write(REG_CIR_SYMBOLS, 32'd2);
+        wait_config_landed();
+        start_packet(100, "packet before the test-mode reset");
+        scan_mode = 1'b1;
+        @(posedge core_clk);
+        #(core_period * 0.25);
+        core_rst_n = 1'b0;
+        #(core_period * 0.4);
+        core_rst_n = 1'b1;
+        end_packet();
+        for (int i = 0; i < 64; i++) begin
+            core_wait(1);
+            if (i == 8) scan_mode = 1'b0;
+            if (cor_tap_valid !== 1'b0) begin
+                miss("tap beat offered after a test-mode core reset ended the stream");
+                break;
+            end
+        end
+
+        // end with a full core reset, which also clears the stream counts
+        assert_core_reset();
+        core_wait(4);
+        release_core_reset();
+        wait_core_ready();
+        wait_config_landed();
     endtask
 
     // register and bus test
