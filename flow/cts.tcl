@@ -70,9 +70,10 @@ proc remove_delay_cell {inst} {
 
 # Delay the register tree until the memories lead it by the planned offset
 # The chain sits between the core clock port and the register tree's root,
-# beside the memory branch. Each step keeps the longest delay cell that
-# leaves the offset within 50 ps of the aim. The aim sits high in the window
-# because routing takes 30 to 40 ps off the offset.
+# beside the memory branch. Each step tries every delay cell and keeps the one
+# that comes nearest the aim without passing 30 ps above it. The aim sits high
+# in the window because routing takes 30 to 40 ps off the offset, and the
+# margin above it leaves room for the detailed placement that follows.
 set offset_low 0.80
 set offset_high 1.00
 set offset_aim 0.95
@@ -80,29 +81,36 @@ set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 
 set delay_chain {}
 set offset [memory_offset slow]
 puts [format "clock: memories lead the registers by %.3f ns at the slow corner" $offset]
-while {$offset < $offset_aim - 0.05} {
-    set added 0
-    foreach cell $delay_cells {
-        set loads {}
-        foreach iterm [$core_net getITerms] {
-            if {[$iterm getInst] ne $memory_root && [$iterm getIoType] eq "INPUT"} {
-                lappend loads [iterm_name $iterm]
-            }
+
+proc add_delay_cell {cell} {
+    global core_net memory_root block core port_box
+    set loads {}
+    foreach iterm [$core_net getITerms] {
+        if {[$iterm getInst] ne $memory_root && [$iterm getIoType] eq "INPUT"} {
+            lappend loads [iterm_name $iterm]
         }
-        set inst [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name register_clock_delay \
-            -net_name register_clock_delayed -location [list [um [$core xMin]] [um [$port_box yMin]]]]
-        set inst [$block findInst [get_full_name $inst]]
-        set trial [memory_offset slow]
-        if {$trial <= $offset_aim + 0.05} {
-            lappend delay_chain $inst
-            set offset $trial
-            set added 1
-            puts [format "clock: %-22s added, offset %.3f ns" $cell $offset]
-            break
-        }
-        remove_delay_cell $inst
     }
-    if {!$added} break
+    set inst [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name register_clock_delay \
+        -net_name register_clock_delayed -location [list [um [$core xMin]] [um [$port_box yMin]]]]
+    return [$block findInst [get_full_name $inst]]
+}
+
+while {$offset < $offset_aim - 0.05} {
+    set best_cell ""
+    set best_offset $offset
+    foreach cell $delay_cells {
+        set inst [add_delay_cell $cell]
+        set trial [memory_offset slow]
+        remove_delay_cell $inst
+        if {$trial <= $offset_aim + 0.03 && $trial > $best_offset} {
+            set best_cell $cell
+            set best_offset $trial
+        }
+    }
+    if {$best_cell eq ""} break
+    lappend delay_chain [add_delay_cell $best_cell]
+    set offset [memory_offset slow]
+    puts [format "clock: %-22s added, offset %.3f ns" $best_cell $offset]
 }
 detailed_placement
 set offset [memory_offset slow]

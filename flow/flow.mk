@@ -37,10 +37,10 @@ $(LAYOUT_DIR)/2_3_scan.odb: $(LAYOUT_DIR)/2_2_pins.odb flow/scan_swap.tcl
 $(LAYOUT_DIR)/2_4_pdn.odb: $(LAYOUT_DIR)/2_3_scan.odb flow/pdn.tcl
 	$(call run_stage,pdn,2_4_pdn)
 
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_4_pdn.odb flow/place.tcl flow/scan_stitch.tcl
+# The stage writes its database, DEF, netlist and chain list together.
+$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v $(LAYOUT_DIR)/chains.txt &: \
+		$(LAYOUT_DIR)/2_4_pdn.odb flow/place.tcl flow/scan_stitch.tcl
 	$(call run_stage,place,3_place)
-
-$(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v $(LAYOUT_DIR)/chains.txt: $(LAYOUT_DIR)/3_place.odb
 
 # Clock tree, routing and the final database
 TIMING_SCRIPTS := flow/settings.tcl flow/views.tcl flow/corners.tcl
@@ -59,10 +59,9 @@ $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(TIMING_SCRIPTS
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(TIMING_SCRIPTS)
 	$(call run_stage,route,5_route)
 
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/5_route.odb flow/finish.tcl $(TIMING_SCRIPTS)
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_physical.v &: \
+		$(LAYOUT_DIR)/5_route.odb flow/finish.tcl $(TIMING_SCRIPTS)
 	$(call run_stage,finish,final)
-
-$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_physical.v: $(LAYOUT_DIR)/final.odb
 
 # Merge the routed DEF with the kit's cell and memory layouts
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
