@@ -20,12 +20,12 @@ set edges {
                cor_smp_sym cor_smp_valid cor_smp_data}
     }
     north {
-        layer Metal4 from 2300 to 2680
+        layer Metal4 from 2300 to 2620
         ports {fab_clk fab_rst_n ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot
                ahb_hready ahb_haddr ahb_hwdata ahb_hrdata ahb_hreadyout ahb_hresp irq}
     }
     south {
-        layer Metal4 from 2300 to 2680
+        layer Metal4 from 2300 to 2620
         ports {scan_en scan_mode scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2]
                scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5]
                scan_in[6] scan_out[6] scan_in[7] scan_out[7]}

@@ -27,7 +27,7 @@ FACING = {
 PIN_EDGES = [
     ("west", r"^(adc_.*|core_clk|core_rst_n)$", 300.0, 680.0),
     ("east", r"^cor_.*$", 200.0, 700.0),
-    ("north", r"^(ahb_.*|irq|fab_clk|fab_rst_n)$", 2300.0, 2680.0),
+    ("north", r"^(ahb_.*|irq|fab_clk|fab_rst_n)$", 2300.0, 2620.0),
     ("south", r"^scan_.*$", None, None),
 ]
 SOUTH_CLEARANCE = 105.0
