@@ -110,9 +110,9 @@ equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 early: $(PLACED_DEF)
 	$(SIGNOFF) -D variant=$(VARIANT) --early $(PLACED_DEF) --out build/signoff/early-$(VARIANT)
 
-# Lock, design description and bench
+# Lock, design description, bench, coverage and mutants
 bench-signoff:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Run make steps in turn, go on after a failure, and count the outcomes
 # A step is a target, with its variables joined by colons (layout:VARIANT=revb).
@@ -143,7 +143,8 @@ signoff-%:
 	$(SIGNOFF) -D variant=$* --out build/signoff/nbis-$*
 
 SIGNOFF_STEPS := $(foreach variant,reva revb,layout:VARIANT=$(variant) floorplan-check:VARIANT=$(variant) \
-	scan-sim:VARIANT=$(variant) reset-sim:VARIANT=$(variant) signoff-$(variant))
+	scan-sim:VARIANT=$(variant) reset-sim:VARIANT=$(variant) clock-report:VARIANT=$(variant) \
+	handoff:VARIANT=$(variant) signoff-$(variant))
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))

@@ -94,6 +94,12 @@ ports = ["scan_en", "scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
+# Bus inputs that the slave does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts are taken as single transfers, so HBURST and the SEQ/NONSEQ bit are not needed, and HPROT is not checked"
+
 # Core reset
 [[crossing]]
 scheme = "reset"
