@@ -257,8 +257,6 @@ Known weaknesses
   back into a clean window) is open, and no run shows it.
 * With one notch, no case can show the second-notch behaviour of R2 and R12,
   as :doc:`model` (*Cases*) explains.
-* The monitor does not check that ``cor_tap_last`` is low while
-  ``cor_tap_valid`` is low.
-* The floorplan check does not trace stitched chains yet, and fails that item
-  once they exist. Until it does, the scan shift simulation checks the
-  chains.
+* The floorplan check finds a flop's clock by tracing its clock net through
+  repeaters only, so a gated or muxed clock after the clock tree reads as
+  unknown.
