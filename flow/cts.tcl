@@ -71,9 +71,9 @@ proc remove_delay_cell {inst} {
 # Delay the register tree until the memories lead it by the planned offset
 # The chain sits between the core clock port and the register tree's root,
 # beside the memory branch. Each step tries every delay cell and keeps the one
-# that comes nearest the aim without passing 30 ps above it. The aim sits high
-# in the window because routing takes 30 to 40 ps off the offset, and the
-# margin above it leaves room for the detailed placement that follows.
+# that comes nearest the aim without passing it. The aim sits high in the
+# window because routing takes 30 to 40 ps off the offset, and the 50 ps above
+# it leave room for the detailed placement that follows (up to 25 ps seen).
 set offset_low 0.80
 set offset_high 1.00
 set offset_aim 0.95
@@ -102,7 +102,7 @@ while {$offset < $offset_aim - 0.05} {
         set inst [add_delay_cell $cell]
         set trial [memory_offset slow]
         remove_delay_cell $inst
-        if {$trial <= $offset_aim + 0.03 && $trial > $best_offset} {
+        if {$trial <= $offset_aim && $trial > $best_offset} {
             set best_cell $cell
             set best_offset $trial
         }

@@ -39,7 +39,7 @@ $(LAYOUT_DIR)/2_4_pdn.odb: $(LAYOUT_DIR)/2_3_scan.odb flow/pdn.tcl
 
 # The stage writes its database, DEF, netlist and chain list together.
 $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v $(LAYOUT_DIR)/chains.txt &: \
-		$(LAYOUT_DIR)/2_4_pdn.odb flow/place.tcl flow/scan_stitch.tcl
+		$(LAYOUT_DIR)/2_4_pdn.odb flow/place.tcl flow/capture_flops.tcl flow/scan_stitch.tcl
 	$(call run_stage,place,3_place)
 
 # Clock tree, routing and the final database

@@ -35,6 +35,9 @@ set density 0.62
 
 global_placement -timing_driven -routability_driven -density $density
 
+# Move the read-data capture flops to the memory pins
+source flow/capture_flops.tcl
+
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
 
@@ -47,9 +50,54 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# Legalize, then hold the capture cells while wire length is improved
+# The improvement pulls a capture flop towards the logic that it feeds, up to
+# 55 um from its pin, so the cells are fixed for that step alone.
 detailed_placement
+foreach inst $capture_cells { $inst setPlacementStatus FIRM }
 improve_placement
+foreach inst $capture_cells { $inst setPlacementStatus PLACED }
 check_placement -verbose
+
+# Check the capture flops after legalization
+# Each read-data pin must still reach its flop through the enable gates
+# alone, and every cell of that path must stand within the bound of the pin.
+# The bound is the 15 um keep-out, three rows and the sideways spread of the
+# flops, and 45 um of wire adds less than 10 fF to a read-data pin.
+set capture_bound 45.0
+set capture_worst 0.0
+set capture_far 0
+foreach macro [all_macros] {
+    set pins [read_data_pins $macro]
+    if {![llength $pins]} continue
+    set flop_worst 0.0
+    set cell_worst 0.0
+    foreach pin $pins {
+        set path [capture_path $pin]
+        set name [$macro getName]/[[$pin getMTerm] getName]
+        if {![llength $path]} { error "capture: $name reaches no capture flop after legalization" }
+        foreach inst $path {
+            if {[is_buffer $inst]} { error "capture: $name is buffered by [$inst getName]" }
+        }
+        lassign [center [$pin getBBox]] pin_x pin_y
+        foreach inst $path {
+            lassign [center [$inst getBBox]] x y
+            set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+            set cell_worst [expr {max($cell_worst, $distance)}]
+            if {$distance > $capture_bound} {
+                puts [format "capture: %s (%s) is %.1f um from %s" [$inst getName] \
+                    [[$inst getMaster] getName] $distance $name]
+                incr capture_far
+            }
+        }
+        set flop_worst [expr {max($flop_worst, $distance)}]
+    }
+    set capture_worst [expr {max($capture_worst, $flop_worst)}]
+    puts [format "capture: %-14s %3d flops, farthest flop %5.1f um and farthest path cell %5.1f um from its pin" \
+        [$macro getName] [llength $pins] $flop_worst $cell_worst]
+}
+if {$capture_far} { error "capture: $capture_far cells of read-data paths lie over $capture_bound um from their pins" }
+puts [format "capture: every read-data flop within %.1f um of its pin (bound %.0f um)" $capture_worst $capture_bound]
 
 # Check the memories and the supplies of the placed cells
 check_macros
