@@ -464,3 +464,11 @@ after a core reset therefore lands at least 15 core cycles after the reset's
 release. A reset of the receiving side after a landing but before the sender
 has seen the acknowledge lands the same bundle again, so a command sent just
 before a core reset can act again after it.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``397a181``, with ``NOTCHES = 1``. Both revisions
+are built from the netlist of that RTL. A later change to the RTL needs a
+reason from a report, a review or a failing test, and is recorded in the
+commit that makes it.

@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Residue of a tone that lies between oscillator steps"""
+
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gen_cases as gc  # noqa: E402
+import nbis_model as nm  # noqa: E402
+
+PERIODS = 64
+# a whole number of tone cycles per symbol, so the tone adds up over the periods
+TONE_BINS = 77 * 512 / 508
+AMPLITUDE = 40
+
+
+def tone_left(offset_steps, notch):
+    """Tone per tap in the regenerated window, and in the window without a notch."""
+    words = gc.symbol_word(PERIODS + 8)
+    stream = gc.Stream(words, seed=14)
+    stream.symbols()
+    stream.tone(TONE_BINS + offset_steps / 2048.0, AMPLITUDE, phase=2.0)
+    stream.preamble(12)
+    stream.noise(1.5)
+
+    # fix the notch on the grid point nearest the tone, offset_steps below the tone
+    config = [(nm.ADDR_CIR_SYMBOLS, PERIODS - 1)]
+    if notch:
+        config += [(nm.notch_ctrl_addr(0), gc.notch_ctrl(enable=True, fixed=True, adapt=True, mu=11)),
+                   (nm.notch_freq_addr(0), gc.freq_word(TONE_BINS))]
+    stream.level(gc.ACQ, gc.symbol_word(0) + 20, gc.symbol_word(PERIODS + 2))
+    stream.level(gc.SFD, gc.symbol_word(PERIODS) + 40, gc.symbol_word(PERIODS + 2))
+
+    result = nm.NbisModel(notches=1).run(config, stream.stim(), [])
+    data = result.streams[0]
+    clean = stream.samples - stream.tone_part
+    n = (np.arange(nm.TAPS) + nm.TAPS - 4 * nm.D) % nm.TAPS
+    ideal = np.zeros(nm.TAPS, dtype=complex)
+    for period in range(PERIODS):
+        first = 4 * (gc.symbol_word(1 + period) + nm.D)
+        ideal += clean[first + n]
+    beats = np.array([complex(nm.signed(b, 16), nm.signed(b >> 16, 16)) for b in data["beats"]])
+    reference = np.exp(-2j * np.pi * (TONE_BINS + offset_steps / 2048.0) / 512 * np.arange(nm.TAPS))
+    return abs(np.sum((beats - ideal) * reference[n])) / nm.TAPS
+
+
+def main():
+    print("probe: tone at bin %.2f + offset, %d LSB, %d periods, notch fixed at bin %.2f"
+          % (TONE_BINS, AMPLITUDE, PERIODS, TONE_BINS))
+    bare = tone_left(0.0, notch=False)
+    print("probe: without a notch the window holds %.1f LSB of tone per tap" % bare)
+    print("probe: offset (frequency LSBs)  tone left (LSB per tap)  share of the bare window")
+    for offset in (0.0, 0.5, 4.0, 16.0, 64.0):
+        left = tone_left(offset, notch=True)
+        print("probe: %28.1f  %23.1f  %6.1f%%" % (offset, left, 100 * left / bare))
+
+
+if __name__ == "__main__":
+    main()
