@@ -47,7 +47,7 @@ First review
      - serious
      - Periods start at word D after the symbol word and are sent in symbol
        order (a rotation of 4D taps).
-     - reference model, ``test=vectors,case=residue``
+     - reference model, ``test=vectors,case=residue,midsymbol``
    * - R5
      - With ``cor_tap_ready`` low from tap 200, the next packet abandons the
        stream, which then breaks the valid/ready rule or has no end marker.
@@ -82,12 +82,15 @@ First review
      - minor
      - Macro clock offset of 0.8 to 1.0 ns at the slow corner, checked at the
        fast corner, with delay cells budgeted.
-     - sign-off hold at the slow and fast corners (not run yet)
+     - sign-off hold at the slow and fast corners: +0.084 ns in the first
+       whole run, and memory clock leads of 0.956 to 0.978 ns (slow) and
+       0.388 to 0.397 ns (fast) in the clock report, revision A
    * - R10
      - Two budgets left out the 5% derate.
      - minor
      - Budgets corrected in :doc:`physical`.
-     - placed timing at the slow corner (runs/)
+     - placed and routed timing at the slow corner: setup +1.044 ns after
+       routing, revision A
    * - R11
      - An amplitude write at a symbol boundary meets the update a few cycles
        later, which overwrites it or adds a stale step.

@@ -1,51 +1,51 @@
 Integration notes
 =================
 
-``nbis`` comes to the chip as one hard block, placed as a 2,700 um strip with
+``nbis`` comes to the chip as one hard block, placed as a 2,640 um strip with
 the MAC fabric along its north edge and the STS correlator along its south
-edge. Revision A is 900 um tall. Revision B, for the stepping in which the
-correlator grows, is 845.82 um tall and has the same netlist, the same west,
-east and north pins in the same places, and its south edge 54.18 um higher.
+edge. Revision A is 880 um tall. Revision B, for the stepping in which the
+correlator grows, is 827.08 um tall and has the same netlist, the same west,
+east and north pins in the same places, and its south edge 52.92 um higher.
 The floorplan behind these notes is in :doc:`physical`, the ports and
 registers in :doc:`interface`, and the function in :doc:`plan`.
 
 Deliverables
 ------------
 
-Each revision is delivered as the views below, built from one frozen RTL.
+Each revision is delivered as the views below, built from one frozen RTL
+(commit 397a181) and the routed layout of that revision. ``make handoff
+VARIANT=reva`` (or ``revb``) writes them to ``build/views/<revision>/``, and
+both revisions have been built at commit 8f826d3.
 
-====================  ================================================  ==================
-view                  contents                                          state
-====================  ================================================  ==================
-GDS                   the routed block with the kit's SRAM layouts      not built
+====================  ================================================  ==========================
+view                  contents                                          file
+====================  ================================================  ==========================
+GDS                   the routed block with the kit's SRAM layouts      ``nbis.gds``
                       merged
-LEF abstract          outline, signal pins, supply pins on TopMetal2,   not built
+LEF abstract          outline, signal pins, supply pins on TopMetal2,   ``nbis.lef``
                       obstructions
-Liberty timing model  one file per corner: slow (1.08 V, 125 C), fast   not built
-                      (1.32 V, -40 C) and typical (1.2 V, 25 C)
-netlist               the routed Verilog netlist, with the eight        not built
-                      memory instances
-SPEF                  parasitics extracted from the routed block, at    not built
-                      maximum and minimum RC
-SDC                   functional and shift modes, with the port         by mode in the
-                      budgets, drivers and loads below                  repository, not
-                                                                        yet stand-alone
-pin placement         the DEF pins of the revision                      placed, not
-                                                                        packaged
-====================  ================================================  ==================
+Liberty timing model  one file per corner: slow (1.08 V, 125 C),        ``nbis_slow.lib``,
+                      typical (1.2 V, 25 C) and fast (1.32 V, -40 C)    ``nbis_typ.lib``,
+                                                                        ``nbis_fast.lib``
+netlist               the routed Verilog netlist with the eight         ``nbis.v``,
+                      memory instances, and a copy that also lists      ``nbis_physical.v``
+                      the fill cells
+SPEF                  parasitics extracted from the routed block, one   ``nbis_slow.spef`` and
+                      file per corner                                   the same for typ, fast
+SDC                   functional and shift modes at each corner, with   ``nbis_func_slow.sdc``,
+                      the port budgets, drivers and loads below         ``nbis_shift_slow.sdc``
+                                                                        and the same for typ,
+                                                                        fast
+pin placement         every signal pin with its edge, layer and centre  ``nbis_pins.txt``
+====================  ================================================  ==========================
 
-None of the hand-off views exists yet. The build has reached placement
-only, in both outlines, and with the two-notch netlist of the first synthesis
-rather than the one-notch design that will be frozen. There is no
-clock tree, routing or extraction, and the make targets for the views are not
-written. The constraints in the repository take the mean clock arrival from a
-procedure of the sign-off tool, so the SDC for the chip must be written out with
-that resolved. Sign-off keeps its layout, timing and layout-deck checks
-pending until a routed block exists.
-
-The Liberty views are written one corner in each session, because a session
-with several corners loaded gives the fast view the slow clock-to-output and
-hides hold misses at the chip.
+The constraints in the repository take the mean clock arrival at the
+registers from a procedure of the sign-off tool. The SDC views have that
+resolved: each port delay is written against the clock port with the mean
+arrival of that corner added, so they stand alone. The Liberty views are
+written one corner in each session, because a session with several corners
+loaded gives the fast view the slow clock-to-output and hides hold misses at
+the chip.
 
 Pins
 ----
@@ -59,9 +59,9 @@ revision are in its pin placement and LEF.
 edge    ports                                   revision B against revision A
 ======  ======================================  =================================
 west    ``adc_*``, ``core_clk``,                same place against the north-west
-        ``core_rst_n``                          corner (y less 54.18 um)
+        ``core_rst_n``                          corner (y less 52.92 um)
 east    ``cor_*``                               same place against the north-west
-                                                corner (y less 54.18 um)
+                                                corner (y less 52.92 um)
 north   ``ahb_*``, ``irq``, ``fab_clk``,        same x, on the same north edge
         ``fab_rst_n``
 south   ``scan_*``                              same x and order, on the new
@@ -69,7 +69,7 @@ south   ``scan_*``                              same x and order, on the new
 ======  ======================================  =================================
 
 If you keep the block's north edge where it is, every functional connection
-stays put between the revisions and only the scan pins move, 54.18 um north.
+stays put between the revisions and only the scan pins move, 52.92 um north.
 No west or east pin lies in the bottom 6% of either outline (none is within
 105 um of the revision A south edge). Plan no chip routing over the block.
 It uses Metal1 to Metal5 for signals and TopMetal1 and TopMetal2 for its grid.
@@ -78,16 +78,16 @@ Power
 -----
 
 VDD and VSS are the block's TopMetal2 straps, 4 um wide, running the full
-width of the core (x 10.08 to 2,689.92 um), the two nets alternating every
-50.4 um. Revision A has nine of each and revision B eight. The straps count
-from the south core edge, so in revision B they do not keep their place
-against the north-west corner. Take their positions from each revision's LEF.
-The memories' VDD!, VDDARRAY! and VSS! are joined to VDD and VSS inside.
+width of the core (x 10.08 to 2,629.92 um), the two nets alternating every
+50.4 um. Revision A has nine VSS and eight VDD straps, and revision B eight of
+each. The straps count from the south core edge, so in revision B they do not
+keep their place against the north-west corner. Take their positions from
+each revision's LEF. The memories' VDD!, VDDARRAY! and VSS! are joined to VDD
+and VSS inside.
 
-The block's current is not measured yet. The estimate is about 90 mA on each
-rail at 1.2 V, of which the memories take up to 52 mA while a spectrum
-overlaps an accumulation, and the grid is checked at 100 mA (see
-:doc:`physical`, *Power grid*).
+The first whole sign-off run measured 57.4 mW on the workload run at the
+typical corner (revision A, before the read-data flops were moved), about
+48 mA on each rail at 1.2 V, of which the memories take 11.7 mW.
 
 The specification allows a static drop of 3% on each rail, 36 mV at 1.2 V.
 The drops of the chip and the block add, so the limit is split:
@@ -100,13 +100,12 @@ TopMetal2 straps
 block, from its TopMetal2 pins to every cell and memory  1.5%     18
 =======================================================  =======  ======
 
-The block's estimate at 100 mA is 14.3 mV (revision A) and 16.0 mV (revision
-B) when each strap is fed only at its west and east ends, and under 1 mV when
-it is fed along its length. Almost all of it is the drop along the straps.
-Join every strap at both ends at least. The block's sign-off feeds the rails
-along the whole length of its pins, so its measured figure will leave out the
-drop along the straps, and you must count that part in the block's share when
-you join only at the ends.
+The same run measured 1.6 mV on VDD and 2.64 mV on VSS with the supplies
+ideal along the whole length of the pins. When each strap is fed only at its
+west and east ends, the drop along the straps adds about 7 mV (an estimate,
+see :doc:`physical`, *Power grid*), which stays within the block's share.
+Join every strap at both ends at least, and count the drop along the straps
+in the block's share when you join only at the ends.
 
 Clocks
 ------
@@ -126,10 +125,20 @@ block allows 240 ps of setup uncertainty on ``core_clk``, 390 ps on
 the block must fit inside them. No flop of the block uses the falling edge.
 
 Port delays count from the mean clock arrival at the block's registers. The
-Liberty model will give the block's insertion delay on each clock, and your
-tree must allow for it, so that the launching flops outside and the
-registers inside see the clock at the budgeted times. That delay is not
-measured yet.
+Liberty model gives the block's insertion delay on each clock, and your tree
+must allow for it, so that the launching flops outside and the registers
+inside see the clock at the budgeted times. The mean arrivals that the SDC
+views were written with are, in ns:
+
+==========  ==========  ===========  ==========  ==========  ===========  ==========
+clock       A slow      A typical    A fast      B slow      B typical    B fast
+==========  ==========  ===========  ==========  ==========  ===========  ==========
+core_clk    1.651       1.043        0.697       1.578       1.008        0.681
+fab_clk     0.580       0.362        0.239       0.630       0.389        0.253
+==========  ==========  ===========  ==========  ==========  ===========  ==========
+
+The memories' clock pins lead the ``core_clk`` registers by design (0.95 ns at
+the slow corner in revision A), which stays inside the block.
 
 In scan shift both clock pins carry the tester clock, 25 MHz.
 
@@ -210,8 +219,20 @@ Test
 ----
 
 The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]`` at the
-south-east pins. Chains 0 to 6 hold the core flops and chain 7 the fabric
-flops, so no chain mixes clocks. Each core chain holds about 700 flops at one
-notch (an estimate, since the chains are not stitched yet), which takes about
-28 us to load at 25 MHz. Hold ``scan_en`` high to shift and ``scan_mode`` high
+south-east pins. Chains 0 to 6 hold the 4,191 core flops, 598 or 599 each, and
+chain 7 the 370 fabric flops, so no chain mixes clocks. A load of 599 flops
+takes 24 us at 25 MHz. Hold ``scan_en`` high to shift and ``scan_mode`` high
 throughout the test.
+
+Status
+------
+
+Both revisions are routed and their hand-off views are built at commit
+8f826d3. On each revision's final layout the floorplan and scan check, the
+scan shift simulation through all eight chains, the four-state reset
+simulation and the clock report at the slow and fast corners pass (see
+:doc:`verification`, *Results*). The first whole sign-off run, on an earlier
+revision A layout, failed only the load on three read-data pins of a memory,
+which the current layouts fix. The verdicts of the whole sign-off runs on both
+revisions are in ``runs/signoff.csv``. Until each revision passes, treat the
+views as preliminary.

@@ -55,8 +55,9 @@ and without a notch, the abandoned stream and the wait for an idle CIR. It
 ends with ``23 passed, 0 failed`` and exit code 0. A copy of the model with
 loads acting at ``S`` instead of ``S + 4`` fails four checks and exits with 1.
 
-``gen_cases.py`` writes every case (or the named ones) with two processes. It
-takes about 10 s for all ten cases and writes 6.6 MB.
+``gen_cases.py`` writes every case (or the named ones), with as many
+processes as ``-j`` gives. With one process it takes about 18 s for all eleven
+cases and writes 6.66 MB, and a repeat writes the same files.
 
 Case files
 ----------
@@ -111,7 +112,8 @@ the specification gives no single outcome:
 
 * a power plateau above the threshold, or a fixed notch that changes after
   the first 9,000 cycles of a spectrum,
-* a symbol word inside a running accumulation period,
+* a symbol word inside a running accumulation period other than the last
+  (one inside the last period is defined, and ``midsymbol`` shows it),
 * an abandon with ``cor_tap_ready`` high in the 16 cycles before it or the two
   after it, right after the regeneration start, or within 8 beats of the last
   tap read,
@@ -140,6 +142,10 @@ overrun     4,836    715    ``cor_tap_ready`` pulsed for 200 beats, then low acr
 residue     9,154    508    Notch converging during 64 periods, period 0 with zero
                             amplitude. Tone in the window 30.7 LSB per tap before the
                             subtraction and 1.2 after it.
+midsymbol   2,042    508    An extra symbol word 18 words into the last of 8 periods
+                            updates the amplitude from (-3620, -2589) to (-3690, -2628)
+                            while that period's residue sums form. C = (-14345, -10279)
+                            takes the last period's amplitude, (-3620, -2589).
 abort       10,678   1,016  A frequency write waits during a false acquisition and loads
                             after ``cor_hunt`` aborts it. A window waiting for
                             ``cor_sfd`` is dropped by a new ``cor_acq``. Suppression

@@ -9,72 +9,70 @@ and the CIR taps leave at the east end, and the AHB-Lite slave sits at the
 north-east corner. The function is specified in :doc:`plan`, and what the chip
 needs at the boundary is in :doc:`integration`.
 
-Figures on this page come from the runs below, from the kit's views, or are
-estimates, and each says which.
+Figures on this page come from the runs below or from the kit's views, or
+are estimates, and each says which. The runs are recorded under ``runs/``.
 
-=========  ====================================================================
-run        what it is
-=========  ====================================================================
-synth-2    first synthesis of the whole design, ``NOTCHES = 2``, slow corner,
-           before scan and layout
-place-2    the synth-2 netlist placed in both outlines, with scan flops, tie
-           cells and repair buffers, ideal clocks (run record *First placement
-           of the full netlist*)
-=========  ====================================================================
+==============  ==============================================================
+run             what it is
+==============  ==============================================================
+synth-2         first synthesis of the whole design, ``NOTCHES = 2``, slow
+                corner, before scan and layout
+place-2         the synth-2 netlist placed in both outlines of the plan (run
+                record *First placement of the full netlist*)
+synth-1         synthesis of the frozen RTL (commit 397a181), ``NOTCHES = 1``,
+                slow corner, in ``build/synth``
+first_route     a one-notch netlist routed in the planned 2,700 x 900 um
+                outline (run record *First routed layout of revision A*)
+outline_50      both revisions routed in the 2,640 x 880 um outline (run
+                record *Outline for 50% after routing*)
+capture_flops   both revisions routed from the frozen netlist with the
+                read-data flops at the memory pins, commit 8f826d3 (run record
+                *Read-data capture at the memory pins*)
+==============  ==============================================================
 
-No run of the built size, ``NOTCHES = 1``, has been made yet.
+Unless a figure names another run, it comes from capture_flops.
 
 Design size
 -----------
 
-synth-2 by unit:
+synth-1 by unit:
 
 ==========================  ======  =========  =========
 unit                        cells   area um2   registers
 ==========================  ======  =========  =========
-``u_sample_in``             239     8,598      161
-``u_notch_bank``            44,689  513,580    2,365
-``u_detector``              9,593   140,258    1,289
-``u_cir_accum``             1,411   31,049     442
-``u_regenerator``           12,878  154,917    860
-``u_regs``                  1,037   16,914     194
-``u_cdc``                   2,696   55,660     816
-SRAM wrappers (eight)       299     14,651     299
+``u_sample_in``             239     8,604      161
+``u_notch_bank``            19,661  233,416    1,184
+``u_detector``              8,672   126,188    1,143
+``u_cir_accum``             1,398   31,128     445
+``u_regenerator``           6,657   85,349     587
+``u_regs``                  681     11,213     132
+``u_cdc``                   1,563   32,385     476
+SRAM wrappers (eight)       299     14,649     299
 reset synchronizer          2       98         2
-top level (sample bus)      916     13,130     132
-standard cells              73,760  948,854    6,560
+top level (sample bus)      879     12,670     132
+standard cells              40,051  555,701    4,561
 memories                    8       878,352
 ==========================  ======  =========  =========
 
-The plan sized the block for 32,000 cells and about 0.62 mm2 of cells after
-synthesis. synth-2 came to 1.5 times that area, and the notch bank alone
-held 0.51 mm2. Each notch is an NCO, a canceller in four lanes, the error
-reduction and the residue sums, about 22,300 cells and 0.26 mm2 (half the
-notch bank). place-2 gave 74.8% utilization in revision A and 82.9% in
-revision B, against 50% and 55%, and a die of 3,060 x 1,035 um would have
-been needed for 50%. The outline was kept and ``NOTCHES`` was set to 1, the
-lowest value that the requirements accept.
+The plan sized the block for 32,000 cells. synth-2, at the planned two
+notches, came to 73,768 cells, and place-2 filled the planned outline to
+74.8% (revision A) and 82.9% (revision B) against 50% and 55%. The choice of
+``NOTCHES`` rests on these synthesized sizes:
 
-The one-notch size below is an estimate. It takes half the notch bank off
-synth-2, and between nothing and half of the regenerator, whose residue
-multipliers are per notch. The growth from synthesis to placement is
-place-2's (16%: scan flops, tie cells and repair buffers), before the clock
-tree and hold buffers.
+====================================  ============  ==========================
+netlist                               cells         basis
+====================================  ============  ==========================
+``NOTCHES = 2``, first notch bank     73,768        synth-2
+``NOTCHES = 2``, reduced notch bank   about 58,000  synth-1, with the reduced
+                                                    notch bank synthesized at
+                                                    two notches (37,354 cells)
+``NOTCHES = 1``                       40,059        synth-1
+====================================  ============  ==========================
 
-==============================  ====================  ===================
-figure (estimate)               one notch             basis
-==============================  ====================  ===================
-cells after synthesis           45,000 to 51,400      synth-2 less a notch
-cell area after synthesis       0.61 to 0.69 mm2      synth-2 less a notch
-cell area after placement       0.71 to 0.80 mm2      x 1.16, as place-2
-utilization, revision A         49% to 55%            over 1.472 mm2
-utilization, revision B         54% to 60%            over 1.330 mm2
-core flops, fabric flops        about 4,800, under    synth-2 less 1,087
-                                600
-==============================  ====================  ===================
-
-Even the low end leaves little room within 50% for the clock tree and the
-hold buffers, so the one-notch netlist must come in at or below it.
+``NOTCHES = 1`` is the nearest to 32,000 of the values that the requirements
+accept, so the block is built with one notch. Scan, ties, port buffers, the
+clock tree and repair bring it to 48,306 cells and 690,971 um2 of standard
+cells in revision A after routing.
 
 Utilization and outline
 -----------------------
@@ -83,27 +81,32 @@ Utilization is the standard-cell area over the core area less the macro
 footprints (halos not taken off). Every placed standard cell counts, scan
 flops, ties, buffers and the clock tree included.
 
-The outline was sized from the plan's estimate of 0.73 mm2 of cells after the
-tree and repair. At 50%, the core holds 0.878 + 0.73 / 0.50 = 2.34 mm2. As a
-3:1 strip that is about 2,650 x 883 um, and with a margin of 10.08 um (a whole
-number of tracks in both directions) the die is 2,700 x 900 um. Rows of
-3.78 um snap the core's south edge to 11.34 um.
+The planned 2,700 x 900 um outline gave the one-notch netlist 45.7% after
+placement and 46.5% after routing (first_route, 684,386 um2 of cells), so the
+die was made smaller to bring revision A to 50% after routing. The core must
+hold the routed cells at 50% plus the memories: 0.684 / 0.50 + 0.878 =
+2.247 mm2. As a 3:1 strip with a margin of 10.08 um (a whole number of tracks
+in both directions) that is a die of 2,640 x 880 um, whose core is
+2.248 mm2. Rows of 3.78 um snap the core's south edge to 11.34 um. The
+routed netlist of capture_flops holds 690,971 um2, which gives 690,971 /
+(2,247,980 - 878,352) = 50.4%.
 
 =========================  ====================  ====================
 figure                     revision A            revision B
 =========================  ====================  ====================
-die (um)                   2,700 x 900           2,700 x 845.82
-core x (um)                10.08 to 2,689.92     10.08 to 2,689.92
-core y (um)                11.34 to 888.30       11.34 to 835.38
-rows                       232                   218
-core area                  2.350 mm2             2.208 mm2
-core less memories         1.472 mm2             1.330 mm2
-cells at the target        0.736 mm2 (50%)       0.736 mm2 (55.3%)
+die (um)                   2,640 x 880           2,640 x 827.08
+core x (um)                10.08 to 2,629.92     10.08 to 2,629.92
+core y (um)                11.34 to 869.40       11.34 to 816.48
+rows                       227                   213
+core area                  2.248 mm2             2.109 mm2
+core less memories         1.370 mm2             1.231 mm2
+cells after placement      672,478 um2 (49.1%)   672,010 um2 (54.6%)
+cells after routing        690,971 um2 (50.4%)   687,512 um2 (55.9%)
 =========================  ====================  ====================
 
-Revision B removes the south 6% of the height. 6% of 900 um is 54 um, rounded
-up to 129 tracks of 0.42 um, so the cut is 54.18 um and every west and east
-pin stays on a track. The north edge stays where it is.
+Revision B removes the south 6% of the height. 6% of 880 um is 52.8 um,
+rounded up to 126 tracks of 0.42 um, so the cut is 52.92 um (6.01%) and every
+west and east pin stays on a track. The north edge stays where it is.
 
 Memories
 --------
@@ -120,7 +123,7 @@ RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97   372     ``u_fft0``, ``u_fft
 RM_IHPSG13_2P_512x32_c2_bm_bist    685.49 x 219.77   376     ``u_psd``
 =================================  ================  ======  ======================
 
-The memories cover 0.878 mm2, 37% of the revision A core. Signal pins include
+The memories cover 0.878 mm2, 39% of the revision A core. Signal pins include
 the BIST pins, which are tied inactive.
 
 Every signal pin of these views lies on the south edge (the lowest 0.26 um),
@@ -131,39 +134,60 @@ and VDD! is mostly short stripes within 39 um (single-port) or 47 um
 Metal4 are obstructed over the whole macro, and Metal5 runs east to west, so no
 signal crosses a memory north to south.
 
-Placement in revision A (lower-left corner, um):
+Placement (lower-left corner, um):
 
-=============  ======  ==================  ==============
-instance       orient  at                  pins face
-=============  ======  ==================  ==============
-``u_snap``     R0      10.08, 696.96       south
-``u_fft0``     R0      844.80, 751.33      south
-``u_fft1``     R0      1,597.92, 751.33    south
-``u_psd``      MX      10.08, 11.34        north
-``u_cir0``     MX      745.92, 11.34       north
-``u_cir1``     R0      745.92, 228.31      south
-``u_cir2``     MX      1,499.04, 11.34     north
-``u_cir3``     R0      1,499.04, 228.31    south
-=============  ======  ==================  ==============
+=============  ======  ==================  ==================  ==========
+instance       orient  revision A          revision B          pins face
+=============  ======  ==================  ==================  ==========
+``u_snap``     R0      10.08, 678.06       10.08, 625.14       south
+``u_fft0``     R0      844.80, 732.43      844.80, 679.51      south
+``u_fft1``     R0      1,597.92, 732.43    1,597.92, 679.51    south
+``u_psd``      MX      10.08, 11.34        10.08, 11.34        north
+``u_cir0``     MX      745.92, 11.34       745.92, 11.34       north
+``u_cir1``     R0      745.92, 228.31      745.92, 228.31      south
+``u_cir2``     MX      1,499.04, 11.34     1,499.04, 11.34     north
+``u_cir3``     R0      1,499.04, 228.31    1,499.04, 228.31    south
+=============  ======  ==================  ==================  ==========
 
 The north row sits flush with the north core edge and the south row with the
 south core edge, so the channel between them is one piece. ``u_psd`` lies
 under ``u_snap`` at the west end, where the spectrum engine works between
 them. Each pair of CIR banks serves two lanes. The banks of a pair face each
 other across an 80 um channel, which holds those lanes' accumulators. Their
-744 pins face that channel. At synth-2, half of ``u_cir_accum`` is about
-15,500 um2, which fills 50 um of rows under a pair to 44%.
+744 pins face that channel. Half of ``u_cir_accum`` is about 15,600 um2 at
+synth-1, which fills the 50 um of rows under a pair to 44%.
 
 Neighbours in a row are 50 um apart, rounded up to a 0.48 um track. Each
 memory has a keep-out of 10 um at its sides and 15 um above and below, where
 the escape routes of about 370 pins need room. The 50 um slots between
 neighbours end at the die edge and carry no logic of their own, so soft
-blockages keep the placer out of them.
+blockages keep the placer out of them. Macro positions are found by instance
+path and master, and the floorplan fails if a memory is off the grid, outside
+the core, overlapping another or facing the wrong way.
 
-Read data leaves every memory into a flop at the memory's pin edge, with no
-logic in between (see *Clocks*). Macro positions are found by instance path
-and master, and the floorplan fails if a memory is off the grid, outside the
-core, overlapping another or facing the wrong way.
+Read-data capture
+-----------------
+
+Read data leaves every memory into a flop at the memory's pin edge (see
+*Clocks*). A load-enable gate or two sits between the pin and the flop. After
+global placement the flow takes out any buffer or inverter pair on these
+paths, moves each flop with its enable gates into the three rows just outside
+the keep-out, centred on its pin, and holds them there while the placement is
+improved. It then fails if a read-data pin no longer reaches its
+flop through the enable gates alone or if any cell of that path lies more than
+45 um from the pin. 45 um of wire adds less than 10 fF to the pin.
+
+======================================  ============  ============
+figure                                  revision A    revision B
+======================================  ============  ============
+farthest capture flop from its pin      34.6 um       36.8 um
+worst read-data pin load, slow corner   10.27 fF      not run
+======================================  ============  ============
+
+The kit limits a read-data pin to 64 fF. Before the flops were moved, the
+first whole sign-off run found three pins of ``u_fft1`` at up to 74.15 fF
+(run record *Read-data capture at the memory pins*). The load of 10.27 fF is
+from sign-off's electrical check alone on the revision A layout.
 
 Logic channel
 -------------
@@ -171,10 +195,10 @@ Logic channel
 ==================================  ================  ================
 region                              revision A (um)   revision B (um)
 ==================================  ================  ================
-under ``u_snap``, over ``u_psd``    465.85            412.93
-under the FFT banks, over the CIR   386.05            333.13
+under ``u_snap``, over ``u_psd``    446.95            394.03
+under the FFT banks, over the CIR   367.15            314.23
 pairs
-east of ``u_fft1`` (x > 2,300.75)   876.96            824.04
+east of ``u_fft1`` (x > 2,300.75)   858.06            805.14
 ==================================  ================  ================
 
 Take 30 um off each height for the keep-outs. The notch bank belongs in the
@@ -183,11 +207,8 @@ junction of ``u_fft0`` and ``u_fft1``, and the regenerator and the output
 registers at the east end, with ``u_regs`` under the AHB-Lite pins. The
 notched sample bus runs east along the channel with register stages at the
 notch bank's output, near mid-strip and at the east edge. The flow sets no
-regions, so only the pins and memories hold the units there. In place-2, at
-75% utilization, the detector took the west end, the notch bank spread over
-the whole channel, and the FFT wrappers' capture flops sat west of their
-memories (``u_fft0`` cells at x 399 to 845 um against the macro at 845 to
-1,548 um), which breaks the rule on read-data flops.
+regions, so only the pins, the memories and the capture rows hold the units
+there.
 
 Pins
 ----
@@ -204,43 +225,44 @@ east   Metal3   y 200 to 700 um   104   ``cor_tap_data``, ``cor_tap_valid``,
                                         ``cor_smp_sym``, ``cor_smp_valid``,
                                         ``cor_smp_data``
 north  Metal4   x 2,300 to        96    ``fab_clk``, ``fab_rst_n``, ``ahb_hsel``,
-                2,680 um                ``ahb_htrans``, ``ahb_hwrite``,
+                2,620 um                ``ahb_htrans``, ``ahb_hwrite``,
                                         ``ahb_hsize``, ``ahb_hburst``,
                                         ``ahb_hprot``, ``ahb_hready``,
                                         ``ahb_haddr``, ``ahb_hwdata``,
                                         ``ahb_hrdata``, ``ahb_hreadyout``,
                                         ``ahb_hresp``, ``irq``
 south  Metal4   x 2,300 to        18    ``scan_en``, ``scan_mode``, then
-                2,680 um                ``scan_in[k]``, ``scan_out[k]`` for k =
+                2,620 um                ``scan_in[k]``, ``scan_out[k]`` for k =
                                         0 to 7
 =====  =======  ================  ====  ==========================================
 
 Buses run in bit order. Every pin sits on a track of its layer (0.42 um in y,
 0.48 um in x) and is fixed by the pin script, which checks every port's
-edge, its position and the 105 um rule below. In place-2 the pins lie at:
+edge, its position and the 105 um rule below. The pin tables of the hand-off
+views give the pin centres:
 
 =====  ===============================  ===============================
 edge   revision A                       revision B
 =====  ===============================  ===============================
-west   y 300.30 to 635.04               y 246.12 to 580.86
-east   y 200.34 to 611.94               y 146.16 to 557.76
-north  x 2,300.16 to 2,679.84, y 900    x 2,300.16 to 2,679.84, y 845.82
-south  x 2,300.16 to 2,674.08, y 0      x 2,300.16 to 2,674.08, y 0
+west   y 300.30 to 679.98               y 247.38 to 627.06
+east   y 200.34 to 699.72               y 147.42 to 646.80
+north  x 2,300.16 to 2,619.84, y 880    x 2,300.16 to 2,619.84, y 827.08
+south  x 2,300.16 to 2,619.84, y 0      x 2,300.16 to 2,619.84, y 0
 =====  ===============================  ===============================
 
-``core_clk`` enters at the west edge at y 464.94 um (revision A), between the
+``core_clk`` enters at the west edge at y 487.20 um (revision A), between the
 two halves of the sample bus, and ``fab_clk`` at the north edge at x 2,300.16
 um.
 
 Revision B keeps the north edge, so west and east pins keep their distance
-from the north-west corner (their y drops by the 54.18 um cut) and north pins
+from the north-west corner (their y drops by the 52.92 um cut) and north pins
 keep x and y relative to that corner. South pins keep their x and order on
 the new south edge.
 
 No west or east pin may lie within 105 um of the revision A south edge. The
-bottom 6% of revision A is 54 um, and the bottom 6% of revision B ends
-0.06 x 845.82 = 50.75 um above its south edge, which is 54.18 + 50.75 =
-104.93 um above the revision A south edge. A pin above 105 um is therefore
+bottom 6% of revision A is 52.8 um, and the bottom 6% of revision B ends
+0.06 x 827.08 = 49.62 um above its south edge, which is 52.92 + 49.62 =
+102.54 um above the revision A south edge. A pin above 105 um is therefore
 clear of both. The lowest such pin, ``cor_tap_data[0]``, is at 200.34 um.
 
 Power grid
@@ -269,59 +291,45 @@ four or five straps of each net over every memory. No signal uses TopMetal1 or
 TopMetal2.
 
 The TopMetal2 straps are the block's supply pins. They run the width of the
-core, x 10.08 to 2,689.92 um, and count from the core's south edge:
+core, x 10.08 to 2,629.92 um, and count from the core's south edge:
 
 ==========  ============================  ============================
 net         revision A (y, um)            revision B (y, um)
 ==========  ============================  ============================
 VSS         31.34 + 100.8 k, k = 0 to 8   31.34 + 100.8 k, k = 0 to 7
-VDD         81.74 + 100.8 k, k = 0 to 8   81.74 + 100.8 k, k = 0 to 7
+VDD         81.74 + 100.8 k, k = 0 to 7   81.74 + 100.8 k, k = 0 to 7
 ==========  ============================  ============================
 
-The static IR drop has not been measured yet. The estimate below assumes
-100 mA on each rail, spread evenly over the core. The memories take at most
-63 mW, with all 15 ports accessed every cycle (the kit's typical-corner energy
-per access is 26.0 and 33.4 pJ for a read and a write of a 256x32, 36.0 and
-42.3 pJ for the 512x32, 68.9 and 80.0 pJ for the 512x64), which happens only
-while a spectrum overlaps an accumulation. The standard cells are estimated at
-about 40 mW at one notch, from place-2's switched capacitance (651 pF of input
-pins and 2.86 m of wire at 0.173 fF/um, scaled to one notch) at a toggle rate
-of 0.2 per cycle, doubled for internal power, plus about 55 pF of clock
-switching every cycle. That is about 90 mA at 1.2 V.
+The first whole sign-off run measured the static drop on the revision A
+layout of outline_50, with the supplies ideal along the whole length of the
+pins, and the power on the workload run at the typical corner:
 
-Resistances are the kit's: Metal1 0.135, TopMetal1 0.021 and TopMetal2 0.0145
-ohm per square, 20 ohm a cut of Via1 to Via4, 4 ohm of TopVia1 and 2.2 ohm of
-TopVia2.
+==========================  ==================
+figure                      revision A
+==========================  ==================
+power, workload, typical    57.4 mW (memories
+                            11.7 mW)
+static drop, VDD            1.6 mV (0.133%)
+static drop, VSS            2.64 mV (0.220%)
+==========================  ==================
 
-============================================  ==========  ==========
-drop per rail, estimate at 100 mA             revision A  revision B
-============================================  ==========  ==========
-TopMetal2 strap, fed at both ends             13.5 mV     15.2 mV
-TopVia2 at a strap crossing (0.65 mA)         0.4 mV      0.4 mV
-TopMetal1 strap between TopMetal2 straps      0.04 mV     0.05 mV
-via stack at a rail crossing (24 uA, 9 ohm)   0.2 mV      0.2 mV
-Metal1 rail between stacks                    0.14 mV     0.15 mV
-total                                         14.3 mV     16.0 mV
-share of 1.2 V                                1.2%        1.3%
-============================================  ==========  ==========
-
-Almost all of the drop lies along the TopMetal2 straps, so it depends on where
-the chip feeds them. Fed along their length, the block's own drop is under
-1 mV. Fed only at the west and east ends, it reaches the figures above,
-within the 1.5% that the block takes of the specification's 3% (see
-:doc:`integration`).
+That run left out the drop along the TopMetal2 straps. Fed only at the west
+and east ends, a strap with a uniform load drops I R / 8 at its middle. At
+57.4 mW (48 mA at 1.2 V) over eight straps, with 0.0145 ohm per square over
+2,619.84 um of 4 um strap (9.5 ohm), that is about 7 mV, an estimate. The sum
+stays under 10 mV (0.8%), within the 1.5% that the block takes of the
+specification's 3% (see :doc:`integration`). Revision B has the same straps
+per net and the same length, so the estimate holds for it too.
 
 Clocks
 ------
 
 ``core_clk`` (8.0128 ns) enters at the middle of the west edge and clocks
-every core flop and every memory clock pin. At synth-2 that is 5,958 flops
-and 15 memory clock pins, from ``u_sample_in`` at the west edge to the output
-registers at the east edge 2,680 um away. ``fab_clk`` (13.0208 ns) enters at
-the west end of the north pins and clocks only ``u_regs`` and the fabric side
-of ``u_cdc`` (602 flops at synth-2), which belong in the north-east corner. The two
-trees share nothing, and no flop has a clock gate. The trees are not built
-yet, so insertion delay and skew are not measured.
+4,191 core flops and the 15 memory clock pins, from ``u_sample_in`` at the
+west edge to the output registers at the east edge 2,620 um away. ``fab_clk``
+(13.0208 ns) enters at the west end of the north pins and clocks only
+``u_regs`` and the fabric side of ``u_cdc`` (370 flops), in the north-east
+corner. The two trees share nothing, and no flop has a clock gate.
 
 The memories are slow against the period. The kit's memory views give, at the
 slow corner (1.08 V, 125 C):
@@ -349,26 +357,52 @@ Hold and setup are at 0.107 ns clock slew and 0.008 to 0.107 ns data slew
 
 Against an 8.01 ns period, an access of up to 6.73 ns leaves no room for logic
 after the memory. So every read-data bit goes straight into a flop at the
-macro's pin edge, and the memory clock pins are clocked early by a designed
-offset of 0.8 to 1.0 ns at the slow corner, made of the buffers that the flops'
-branches have and the memories' branch lacks. The address and data inputs
-afford it, because their setup is negative. The enables, with 0.53 ns of
-setup, must arrive 8.013 - 1.0 - 0.53 - 0.24 = 6.24 ns after the launching
-edge.
+macro's pin edge (see *Read-data capture*), and the memory clock pins are
+clocked early by a designed offset of 0.8 to 1.0 ns at the slow corner. The
+address and data inputs afford it, because their setup is negative. The
+enables, with 0.53 ns of setup, must arrive 8.013 - 1.0 - 0.53 - 0.24 =
+6.24 ns after the launching edge.
 
 The offset also serves hold. With an on-time clock, data into a memory must
-hold for up to 1.08 ns after the edge, and place-2 (ideal clocks) missed hold
-into ``u_snap`` by 0.67 ns. With the memory clock 0.8 to 1.0 ns early, a flop
-feeding a memory must hold only 1.08 + 0.05 - 0.8 = 0.33 ns at worst, about
-the flop's own clock-to-output (0.32 to 0.47 ns at the slow corner), so delay
-cells are budgeted on the memory inputs for the shortest paths. An offset of
-0.5 ns would leave about 0.3 ns to mend on some 440 inputs.
+hold for up to 1.08 ns after the edge. With the memory clock 0.8 to 1.0 ns
+early, a flop feeding a memory must hold only 1.08 + 0.05 - 0.8 = 0.33 ns at
+worst, about the flop's own clock-to-output (0.32 to 0.47 ns at the slow
+corner), and hold repair adds delay cells on the shortest memory inputs.
 
-The offset is buffer delay, so it shrinks with the corner. The kit's buffers
-are about twice as fast at the fast corner (``sg13g2_buf_4`` 0.14 ns against
-0.27 ns), so the offset is about 0.4 to 0.5 ns there. Memory hold there is at
-most 0.42 ns, which the offset and a flop's clock-to-output of 0.15 to 0.20 ns
-cover. Hold is checked again at the fast corner.
+The memory clock pins sit on a branch of their own from the ``core_clk``
+port. The register tree is delayed instead, by a chain of delay cells between
+the port and its root, because the memory branch can't get faster across the
+2 mm to the far banks. The clock tree stage tries every delay cell at each
+step and keeps the one that comes nearest an aim of 0.95 ns without passing
+it, legalizes, and fails if the offset then lies outside 0.8 to 1.0 ns. The
+chain and the memory branch are held against timing repair. Revision A took
+two delay cells (``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1``) and
+revision B two (``sg13g2_dlygate4sd2_1``, ``sg13g2_buf_2``).
+
+Arrivals after routing, in ns. The flow's figures are means over each group,
+and the clock report of the hand-off views gives each memory pin:
+
+=========================================  ======  ======  ======  ======
+figure                                     A slow  A fast  B slow  B fast
+=========================================  ======  ======  ======  ======
+register mean (flow)                       1.606   0.720   1.533   0.705
+register skew (flow)                       0.084   0.044   0.080   0.038
+memory mean (flow)                         0.656   0.326   0.663   0.329
+memory lead, mean (flow)                   0.950   0.394   0.870   0.376
+memory lead at each pin (clock report)     0.956   0.388   0.872   0.365
+                                           to      to      to      to
+                                           0.978   0.397   0.894   0.377
+port registers from the mean (clock        0.058   0.020   0.036   0.015
+report)
+``fab_clk`` register mean (flow)           0.561   0.247   0.608   0.262
+``fab_clk`` skew (flow)                    0.015   0.008   0.021   0.017
+=========================================  ======  ======  ======  ======
+
+The offset is buffer delay, so it shrinks with the corner, to about 0.39 ns
+at the fast corner. Memory hold there is at most 0.42 ns, which the offset
+and a flop's clock-to-output of 0.15 to 0.20 ns cover. The clock report
+checks the slow offset against 0.8 to 1.0 ns at every memory pin and the fast
+one against zero, and passed 17 checks at each corner in both revisions.
 
 Timing budgets
 --------------
@@ -406,21 +440,21 @@ period                                             8.013
 setup uncertainty                                  -0.24
 clock-to-output, ``sg13g2_sdfrbpq_1`` (place-2)    -0.35
 setup, ``sg13g2_sdfrbpq_1`` (place-2)              -0.36
-skew and clock-path OCV (estimate)                 -0.10
+skew and clock-path OCV                            -0.10
 left for logic and wires at 5% OCV                 6.96
 logic and wires at nominal delay (6.96 / 1.05)     6.63
 =================================================  ========
 
-The complex multiplies of the cancellers, the butterfly and the regenerator
-are split over two stages to stay inside it. place-2's worst setup slack was
-+0.06 ns, in the notch residue sums.
+The measured register skew after routing is 0.084 ns at the slow corner,
+inside the 0.10 ns allowed. The complex multiplies of the cancellers, the
+butterfly and the regenerator are split over two stages to stay inside the
+budget.
 
 The power-spectrum read is the tightest memory path. With an on-time memory
 clock it has 8.013 - 0.24 - 0.36 - 6.61 x 1.05 = 0.47 ns (access at 0.1 ns
 clock slew and a short wire, derated), and the early clock adds 0.8 to
-1.0 ns. place-2 gave +0.35 ns at ``u_psd``'s capture flops and +0.40 ns at
-``u_snap``'s with ideal clocks. The snapshot buffer's read (6.59 ns) has
-about the same margin, and the other memories over 1 ns more.
+1.0 ns. After routing, ``u_psd``'s read data reaches its capture flops with
++1.137 ns of setup slack in revision A.
 
 Scan
 ----
@@ -430,20 +464,20 @@ Every flop is swapped for its scan twin after the floorplan
 The chains are stitched by location after global placement, so that no chain
 mixes clocks:
 
-========  ==========  ========================  ==========================
-chain     clock       flops at synth-2          one notch (estimate)
-========  ==========  ========================  ==========================
-0 to 6    core_clk    5,958 in all, about 850   about 4,800 in all, about
-                      each                      690 each
-7         fab_clk     602                       under 600
-========  ==========  ========================  ==========================
+========  ==========  ================================
+chain     clock       flops
+========  ==========  ================================
+0 to 6    core_clk    4,191 in all, 598 or 599 each
+7         fab_clk     370
+========  ==========  ================================
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` at the south-east pins.
 In shift both clock ports carry the 25 MHz tester clock, and ``scan_mode``
 bypasses the reset synchronizers, so the tester holds ``core_rst_n`` and
-``fab_rst_n`` steady while it shifts. A load of 850 flops takes 34 us.
-``scan_en`` reaches every scan flop through a buffer tree. In place-2 all 6,560
-flops were swapped and the chains were not yet stitched.
+``fab_rst_n`` steady while it shifts. A load of 599 flops takes 24 us.
+``scan_en`` reaches every scan flop through a buffer tree. All 4,561 flops are
+scan flops, and the floorplan check traces every chain from its input to its
+output in both revisions.
 
 Revisions
 ---------
@@ -453,21 +487,59 @@ Both revisions start from the same frozen netlist.
 ==========================  ==============================  ===========================
 item                        revision A                      revision B
 ==========================  ==============================  ===========================
-die                         2,700 x 900 um                  2,700 x 845.82 um
-core less memories          1.472 mm2                       1.330 mm2
+die                         2,640 x 880 um                  2,640 x 827.08 um
+core less memories          1.370 mm2                       1.231 mm2
 utilization target          50%                             about 55%
-utilization, place-2        74.8%                           82.9%
-north row                   y 696.96 (``u_snap``),          y 644.04, 698.41 (down
-                            751.33 (FFT banks)              52.92 um, 14 rows)
+utilization after routing   50.4%                           55.9%
+north row                   y 678.06 (``u_snap``),          y 625.14, 679.51 (down
+                            732.43 (FFT banks)              52.92 um, 14 rows)
 south row                   as listed                       unchanged
-channel under FFT banks     386.05 um                       333.13 um
-west and east pins          as listed                       y less 54.18 um
-north pins                  y 900                           y 845.82, same x
+channel under FFT banks     367.15 um                       314.23 um
+west and east pins          as listed                       y less 52.92 um
+north pins                  y 880                           y 827.08, same x
 south pins                  y 0                             y 0, same x and order
-TopMetal2 straps            9 per net                       8 per net
+TopMetal2 straps            9 VSS, 8 VDD                    8 per net
 ==========================  ==============================  ===========================
 
 The memories may move in revision B, and only the north row does, by whole
 rows, to stay flush with the lower north core edge. The supply straps count
 from the south core edge in both revisions, so they do not keep their place
 against the north-west corner.
+
+Results
+-------
+
+Slacks are in ns, on extracted wires after routing, with 5% OCV, as the flow
+reports them (capture_flops, commit 8f826d3, 4 threads, about 1.5 minutes from
+the netlist to GDS).
+
+==============================  ============  ============
+figure                          revision A    revision B
+==============================  ============  ============
+cells after routing             48,306        48,298
+utilization after placement     49.1%         54.6%
+utilization after routing       50.4%         55.9%
+global-route overflow (edges)   6             14
+router violations               0             0
+setup, slow                     +1.044        +0.822
+hold, slow                      +0.230        +0.165
+setup, fast                     +3.145        +3.036
+hold, fast                      +0.097        +0.087
+floorplan check                 9 passed      10 passed
+scan shift simulation           8 of 8        8 of 8
+                                chains        chains
+reset simulation                2 passed      2 passed
+clock report, slow and fast     17 passed     17 passed
+                                each          each
+==============================  ============  ============
+
+The verdicts of the whole sign-off runs on both revisions are in
+``runs/signoff.csv``.
+
+The worst setup path of revision A runs into the butterfly's product
+register, and that of revision B into a lane product of the canceller. The
+first whole sign-off run, on the revision A layout of outline_50, gave
+setup +0.875 ns and hold +0.084 ns over every mode and corner, DRC with 0
+markers and LVS passed with the memories as black boxes. Its one failure, the
+read-data pin load, is fixed in capture_flops. The whole runs on both
+revisions of capture_flops had not finished when this page was written.

@@ -45,6 +45,9 @@ fabric reset in the middle of a stream must let it complete with 508 beats,
 take the first transfer after the release, and give the core the fabric's
 reset values. While no notch is active, every notched word is compared with
 its input word, from the word at the third edge after ``core_rst_n`` rises.
+A last packet is cut by a core reset in test mode: ``scan_mode`` is raised,
+``core_rst_n`` pulses low between two clock edges, which reaches the core
+flops directly, and no beat may follow on the tap link.
 
 ``test=ahb`` checks reset values, unmapped addresses, writable fields,
 read-only and W1C bits, the two-cycle ERROR for sizes other than a word and
@@ -127,8 +130,9 @@ vectors  update          amplitude writes act at word ``S + 4``    none
 vectors  offsets         tones at 0.25, 0.5 and 0 bin, loop on     R1
 vectors  leakage         leakage bins are no candidates            R2
 vectors  busy            loads wait for an idle CIR                R3
-vectors  residue         the residue of a notch that converges     R4
-                         during accumulation, removed from taps
+vectors  residue,        the residue of a notch that converges     R4
+         midsymbol       during accumulation, removed from taps,
+                         and a symbol word inside the last period
 vectors  overrun         an abandoned stream ends with             R5, S5
                          ``cor_tap_last`` and sets ``overrun``
 vectors  ampwrite        amplitude writes inside symbols           R11
@@ -136,8 +140,9 @@ vectors  fixed,abort     matched and fixed notches keep their      R12, S3, S1
                          state, a fixed notch's bins are skipped;
                          a false acquisition aborted by
                          ``cor_hunt``
-resets                   each reset alone, in mid-traffic, and     R5, R6, R7, S6
-                         an access right after it
+resets                   each reset alone, in mid-traffic, an      R5, R6, R7, S6
+                         access right after it, and a core reset
+                         in test mode during a stream
 ahb                      the register map and AHB-Lite responses   none
 stalls   residue, seed   random ``cor_tap_ready`` stalls over a    S5
          7               full stream
@@ -215,33 +220,82 @@ sign-off run for each revision.
 Results
 -------
 
-==========================  ====================================  =============
-what                        run                                   result
-==========================  ====================================  =============
-bench, all twelve runs      Verilator, RTL of commit e851630      pass
-notched_samples_per_cycle   ``test=vectors,case=workload``        4.000
-taps_per_cycle              ``test=vectors,case=workload``        1.000
-spectrum_cycles             ``test=vectors,case=workload``        10,651
-notch_update_cycles         ``test=vectors`` runs                 5
-model self-checks           ``model/test_model.py``, commit       23 of 23
-                            e851630
-scan shift                  placed two-notch netlist, rev. A      8 of 8 chains
-reset from unknown state    placed two-notch netlists, rev. A     pass, 366
-                            and rev. B                            checks each
-==========================  ====================================  =============
+``reva_full`` is the first whole sign-off run, on the revision A layout of
+commit 5a3da1d with the bench and RTL of the frozen design. ``capture_flops``
+is the run that built both revisions' final layouts at commit 8f826d3. Both
+are recorded in ``runs/`` (run record *Read-data capture at the memory
+pins*).
 
-The scan shift and reset results come from the earlier two-notch netlist, not
-from the one-notch RTL of the current commit. Its longest chain held 852 flops
-and took 916 shifts. ``spectrum_cycles`` exceeds ``N_SPEC`` (10,624) by 27
-cycles, which hold the wait for the capture's symbol word, the status crossing
-and the polling.
+==========================  =========================================  ====================
+what                        run                                        result
+==========================  =========================================  ====================
+bench, all twelve runs      Verilator, ``reva_full``                   pass (16 of 16
+                                                                       items)
+notched_samples_per_cycle   ``test=vectors,case=workload``,            4.000
+                            ``reva_full``
+taps_per_cycle              same                                       1.000
+spectrum_cycles             same                                       10,651
+notch_update_cycles         ``test=vectors`` runs, ``reva_full``       5 (limit 8)
+coverage                    ``reva_full``                              pass
+mutants, all modules        ``reva_full``                              26 of 30
+mutants, control logic      ``reva_full``                              19 of 20
+gate-level bench            ``reva_full``, synthesized and final       pass
+                            netlists
+equiv, rtl                  ``reva_full``                              pass
+model self-checks           ``model/test_model.py``, commit 045dd66    23 of 23
+scan shift                  final netlists of ``capture_flops``,       8 of 8 chains each
+                            rev. A and rev. B
+reset from unknown state    synthesized and final netlists, rev. A     2 passed each, 366
+                            and rev. B                                 checks
+floorplan and scan check    placed DEFs of ``capture_flops``           9 passed (A), 10
+                                                                       passed (B)
+whole sign-off, rev. A and  ``nbis-reva``, ``nbis-revb``, commit       see
+rev. B                      8f826d3                                    ``runs/signoff.csv``
+==========================  =========================================  ====================
+
+``reva_full`` failed only on items outside this page: the load on three
+read-data pins of ``u_fft1`` and pending rows that no longer covered a fault
+(run record *Read-data capture at the memory pins*). Its ``rtl`` check is not
+a full proof: 452 of 16,262 compare points, in the butterfly's
+multiplier, rest on 20,000 random cycles. The bench runs on the RTL, so its
+figures hold for both revisions.
+
+The chains hold 598 or 599 core flops (chains 0 to 6) and 370 fabric flops
+(chain 7), 4,561 in all, and the longest takes 663 shifts.
+``spectrum_cycles`` exceeds ``N_SPEC`` (10,624) by 27 cycles, which hold the
+wait for the capture's symbol word, the status crossing and the polling.
+
+Mutants
+~~~~~~~
+
+Four of the 30 mutants over all modules survive (5, 7, 10, 22) and one of the
+20 in control logic (94). None of them changes an output under any input that
+the specification allows, so no test can catch them:
+
+========  =================================================================
+mutant    why no allowed input shows it
+========  =================================================================
+5         Holds the configured flag at 1 in the notch's symbol logic. No
+          state before the first configuration is used.
+7         Inverts one bit of the FFT order in the power schedule. The
+          transforms then run in order 0, 3, 2, 1, which gives the same
+          exact power sums.
+10        Holds bit 9 of a negated table value at 1, which differs only
+          for a zero entry, and the table has no zero.
+22        Holds the index compare of the refinement at 1. With one notch
+          the index read is always 0.
+94        Inverts the refinement index (control logic). With one notch the
+          index read is always 0.
+========  =================================================================
 
 Not run yet
 -----------
 
-Mutants, coverage, gate-level simulation of the bench by the sign-off command
-and equivalence of the final netlist have not been run. The scan shift and
-reset simulations have not been run on a one-notch netlist.
+The whole sign-off runs on both revisions of commit 8f826d3 were running when
+this page was written, so the gate-level bench, equivalence, DRC and LVS have
+not yet been seen on the current layouts. Sign-off's electrical check alone
+has been run on the revision A layout (worst read-data pin 10.27 fF), not on
+revision B. No result of ``make sim`` in the simulator is reported here.
 
 Known weaknesses
 ----------------
@@ -254,7 +308,8 @@ Known weaknesses
   so a stream can end later, which moves a load that waits for an idle CIR and
   the beat at which a stream is abandoned.
 * Case S2 of :doc:`design_review` (a tone between oscillator steps puts residue
-  back into a clean window) is open, and no run shows it.
+  back into a clean window) is open. ``model/probe_residue.py`` sizes the
+  error in the model, and no case or bench run shows it.
 * With one notch, no case can show the second-notch behaviour of R2 and R12,
   as :doc:`model` (*Cases*) explains.
 * The floorplan check finds a flop's clock by tracing its clock net through

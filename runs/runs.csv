@@ -4,3 +4,7 @@ first_placement,revb,2700x845.82,place,0.100,0.000,-0.658,0,NA,1102212,82.9,e18c
 first_placement,reva-trial,3060x1035,place,-0.549,-6.250,-0.653,0,NA,1105971,50.2,e18cd4e+units,2026-12-21
 first_route,reva-two-notch,2700x900,final,0.648,0.000,0.053,22,0,1120621,76.1,e18cd4e+units,2026-12-21
 first_route,reva,2700x900,final,0.911,0.000,0.092,6,0,684386,46.5,3e2d993,2026-12-21
+outline_50,reva,2640x880,final,0.921,0.000,0.089,2,0,690749,50.4,5a3da1d,2026-12-21
+outline_50,revb,2640x827.08,final,0.891,0.000,0.094,8,0,686322,55.8,5a3da1d,2026-12-21
+capture_flops,reva,2640x880,final,1.044,0.000,0.097,6,0,690971,50.4,8f826d3,2026-12-21
+capture_flops,revb,2640x827.08,final,0.822,0.000,0.087,14,0,687512,55.9,8f826d3,2026-12-21
