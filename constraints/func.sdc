@@ -20,4 +20,7 @@ set_case_analysis 0 [get_ports scan_en]
 set scan_core_delay 2.0
 set scan_fab_delay 3.25
 
+# The core reset reaches its synchronizers within one core period.
+set reset_bound 8.0128
+
 source constraints/ports.sdc

@@ -49,9 +49,9 @@ set_output_delay {*}$fab_edge -min 0.0 [get_ports {scan_out[7]}]
 
 # Asynchronous core reset
 # core_rst_n is asserted at any time and released through the reset synchronizers.
-# Bound its paths to one core period and drop their hold check, which has no meaning
-# for an input that is not clocked.
-set_max_delay 8.0128 -ignore_clock_latency -from [get_ports core_rst_n]
+# Bound its paths to the mode's reset bound and drop their hold check, which has
+# no meaning for an input that is not clocked.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Clock-domain crossings

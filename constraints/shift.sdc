@@ -19,4 +19,10 @@ set_case_analysis 1 [get_ports scan_en]
 set scan_core_delay 10.0
 set scan_fab_delay 10.0
 
+# The core reset is bounded by the tester period here.
+# scan_mode bypasses the reset synchronizers, so core_rst_n reaches the
+# handshake logic of both domains through the whole reset tree, and the tester
+# changes it only between shift cycles.
+set reset_bound 40.0
+
 source constraints/ports.sdc

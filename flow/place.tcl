@@ -47,8 +47,11 @@ source flow/scan_stitch.tcl
 # left as they are.
 buffer_ports -inputs -outputs
 
+# Keep a fifth of each slew and load limit in hand
+# Routed wires come out longer than the placement's estimate, and one repair
+# buffer of revision B loaded 310 fF against its 300 fF limit after extraction.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # Legalize, then hold the capture cells while wire length is improved
 # The improvement pulls a capture flop towards the logic that it feeds, up to

@@ -32,8 +32,9 @@ proc route_globally {label} {
 set overflow [route_globally global_route]
 puts "route: global route overflow $overflow"
 
-# Repair timing on the global routes
+# Repair limits and timing on the global routes
 estimate_parasitics -global_routing
+timed global_design_repair { repair_design -slew_margin 10 -cap_margin 10 }
 set global [report_corners 5_route_global]
 set hold_margin 0.1
 if {[dict get $global slow_worst_setup_ns] < 0 || [dict get $global fast_worst_setup_ns] < 0} {
