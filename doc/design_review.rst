@@ -132,8 +132,10 @@ Second review
      - Not fixed. The 20-bit frequency word makes the turn 16 times smaller
        than with 16 bits, but a frequency loop step of several LSBs leaves the
        same fault. Listed as open.
-     - open; the reference model's probe of a tone between oscillator
-       steps gives the size of the error (see :doc:`verification`)
+     - open; the reference model's probe (``model/probe_residue.py``): with
+       the notch 4 frequency LSBs from a 40 LSB tone, the regenerated window
+       keeps 32.5% of the tone that it holds without a notch, and 52.9% at 16
+       LSBs
    * - S3
      - A new spectrum reloads a converged automatic notch, or gives its tone a
        second notch.

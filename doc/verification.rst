@@ -309,7 +309,11 @@ Known weaknesses
   the beat at which a stream is abandoned.
 * Case S2 of :doc:`design_review` (a tone between oscillator steps puts residue
   back into a clean window) is open. ``model/probe_residue.py`` sizes the
-  error in the model, and no case or bench run shows it.
+  error in the model: a 40 LSB tone with a whole number of cycles per symbol
+  adds up to 2,560 LSB per tap over 64 periods without a notch. With the
+  notch fixed 0, 4 and 16 frequency LSBs below it, the regenerated window
+  keeps 2.6%, 32.5% and 52.9% of that. No case or bench run shows it, because
+  the RTL and the model agree.
 * With one notch, no case can show the second-notch behaviour of R2 and R12,
   as :doc:`model` (*Cases*) explains.
 * The floorplan check finds a flop's clock by tracing its clock net through

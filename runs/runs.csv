@@ -8,3 +8,5 @@ outline_50,reva,2640x880,final,0.921,0.000,0.089,2,0,690749,50.4,5a3da1d,2026-12
 outline_50,revb,2640x827.08,final,0.891,0.000,0.094,8,0,686322,55.8,5a3da1d,2026-12-21
 capture_flops,reva,2640x880,final,1.044,0.000,0.097,6,0,690971,50.4,8f826d3,2026-12-21
 capture_flops,revb,2640x827.08,final,0.822,0.000,0.087,14,0,687512,55.9,8f826d3,2026-12-21
+limit_margins,reva,2640x880,final,0.830,0.000,0.088,2,0,689619,50.4,cf00e72,2026-12-21
+limit_margins,revb,2640x827.08,final,0.944,0.000,0.071,8,0,686206,55.7,cf00e72,2026-12-21
