@@ -28,6 +28,10 @@ outline_50      both revisions routed in the 2,640 x 880 um outline (run
 capture_flops   both revisions routed from the frozen netlist with the
                 read-data flops at the memory pins, commit 8f826d3 (run record
                 *Read-data capture at the memory pins*)
+limit_margins   both revisions routed with slew and load margins in repair and
+                the shift-mode reset bound, commit cf00e72 (run record *Limit
+                margins and the shift-mode reset bound*), and signed off (run
+                record *Sign-off of both revisions*)
 ==============  ==============================================================
 
 Unless a figure names another run, it comes from capture_flops.
@@ -541,5 +545,22 @@ register, and that of revision B into a lane product of the canceller. The
 first whole sign-off run, on the revision A layout of outline_50, gave
 setup +0.875 ns and hold +0.084 ns over every mode and corner, DRC with 0
 markers and LVS passed with the memories as black boxes. Its one failure, the
-read-data pin load, is fixed in capture_flops. The whole runs on both
-revisions of capture_flops had not finished when this page was written.
+read-data pin load, is fixed in capture_flops.
+
+The layouts that are signed off come from limit_margins. Their sign-off
+figures, over every mode and corner:
+
+==============================  ============  ============
+figure                          revision A    revision B
+==============================  ============  ============
+cells after routing             48,575        48,131
+utilization after routing       50.4%         55.7%
+setup slack                     +0.718        +0.836
+hold slack                      +0.109        +0.087
+static IR drop, VDD             0.13%         0.22%
+power on the workload           56.6 mW       56.4 mW
+DRC markers (main and extra)    0             0
+==============================  ============  ============
+
+Every check of both whole runs passed (run record *Sign-off of both
+revisions*).
