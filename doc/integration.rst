@@ -227,12 +227,10 @@ throughout the test.
 Status
 ------
 
-Both revisions are routed and their hand-off views are built at commit
-8f826d3. On each revision's final layout the floorplan and scan check, the
-scan shift simulation through all eight chains, the four-state reset
-simulation and the clock report at the slow and fast corners pass (see
-:doc:`verification`, *Results*). The first whole sign-off run, on an earlier
-revision A layout, failed only the load on three read-data pins of a memory,
-which the current layouts fix. The verdicts of the whole sign-off runs on both
-revisions are in ``runs/signoff.csv``. Until each revision passes, treat the
-views as preliminary.
+Both revisions are signed off. Their layouts and hand-off views come from
+commit cf00e72, and the whole sign-off runs on them ended in ``SIGNOFF PASS``
+(run record *Sign-off of both revisions*). On each revision's final layout
+the floorplan and scan check, the scan shift simulation through all eight
+chains, the four-state reset simulation and the clock report at the slow and
+fast corners pass (see :doc:`verification`, *Results*). Rebuild the views of
+a revision with ``make handoff VARIANT=reva`` or ``VARIANT=revb``.

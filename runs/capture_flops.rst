@@ -151,5 +151,5 @@ DRC and LVS treat the memories as black boxes, and DRC did not check
 density. The ``rtl`` check rests 452 of 16,262 compare points, in the
 butterfly's multiplier, on 20,000 random cycles. The electrical check alone
 was not run on revision B. The whole sign-off runs on both revisions of this
-run, with ``--record``, had not finished when this record was written. Their
-verdicts are in ``runs/signoff.csv``.
+run were stopped when revision B failed two checks, which the run *Limit
+margins and the shift-mode reset bound* fixes.

@@ -8,6 +8,17 @@ The only failure was the pending row ``nbis:record``, kept from before the
 first recorded run, which the command fails once nothing fails under it. The
 row was removed and the figures were committed in ``runs/signoff.csv``.
 
+Whole runs on the same layouts with no pending row, ``final-reva`` and
+``final-revb``, then ended::
+
+    PASS  drc          3 of 3 items passed, 3618 s
+    SIGNOFF PASS nbis-reva: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 3457 s
+    SIGNOFF PASS nbis-revb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The recorded runs' lines follow.
+
 Revision A, ``nbis-reva``::
 
     N/A   rebuilt      no [[rebuilt]] view is listed

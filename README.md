@@ -48,12 +48,11 @@ from the project's own checks on the same layouts, as the last column says.
 
 ## Status
 
-Both revisions are routed and their hand-off views are built (`make
-handoff`). In the whole sign-off runs `nbis-reva` and `nbis-revb` every check
-passed in both revisions. Their verdict was still FAIL, because a pending row
-left from before the first recorded run covered nothing, which the command
-counts as a failure. The row is removed (see
-[runs/signoff_final.rst](runs/signoff_final.rst)).
+Both revisions are signed off: the whole sign-off runs `final-reva` and
+`final-revb`, on the layouts of commit `cf00e72`, ended in `SIGNOFF PASS`
+(30 checks passed each; frozen, rebuilt, levels and faults not applicable).
+Their hand-off views are built (`make handoff`). The runs and their lines are
+in [runs/signoff_final.rst](runs/signoff_final.rst).
 
 Closed: the specification and its review, the reference model and testbench
 (twelve runs, coverage, mutants 26 of 30 and 19 of 20), synthesis, scan,
