@@ -70,3 +70,9 @@ min = 1.0
 [[goal]]
 figure = "bench_notch_update_cycles"
 max = 8
+
+# outline from the frozen netlist: the 3:1 strip of 2,640 x 880 um that gives
+# 50% utilization in revision A; revision B lies inside it
+[[goal]]
+figure = "die_area_um2"
+max = 2323200
