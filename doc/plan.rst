@@ -396,25 +396,50 @@ a new ``cor_acq`` drops it and starts the other window. ``cor_hunt`` is ignored
 once ``cor_sfd`` has ended the window, and during regeneration. From period 1
 on, invalid words are neither read nor written.
 
-Residue sums
+Residue pass
 ~~~~~~~~~~~~
 
-For each notch, during accumulation, with ``P_i`` the notch phasor of lane 0
-of the first word of period ``i`` and ``w_i`` the amplitude that cancels that
-period:
+The residue is the part of each notch's tone that the ended window still holds
+at the notch frequency. It is measured on the window itself, so it is right
+whether the notch was converging, tracking a tone between oscillator steps, or
+not tracking at all. After the accumulation's last write, the regenerator
+reads the ended window once through port A, every tap once, one tap per cycle.
+For each active notch ``k``, with ``q_k(n)`` the notch phasor of phase
+``n F_k`` (modulo ``2^20``):
 
-* ``S1 = sum of P_i`` (20-bit I and Q),
-* ``S2 = sum of w_i * P_i`` (38-bit I and Q).
+* ``X_k = sum over n of cir[n] * conj(q_k(n))`` (36-bit I and Q, which never
+  saturate),
+* ``C_k = (sat_24(rshr(259 re(X_k), 19)), sat_24(rshr(259 im(X_k), 19)))``.
 
-An inactive notch adds nothing. At the end of accumulation, with ``w_L`` the
-amplitude of the last period,
-``C = (sat_24(rshr(re(w_L * S1 - S2), 9)), sat_24(rshr(im(w_L * S1 - S2), 9)))``.
+An inactive notch has ``C_k = 0``. A tone of amplitude ``A`` at the notch
+frequency gives ``X_k = 508 * 511 * A``, and ``259 / 2^19`` is
+``2^16 / (508 * 511^2)`` within 0.01%, so the regenerator's
+``rshr(C_k q_k(n), 16)`` takes out what the window holds at the notch
+frequency. The window's own content at that frequency goes with it: every tap
+loses ``1/508`` of the window's projection on ``q_k``, which for a single path
+changes the other taps by at most 0.2% of that path's amplitude.
+
+The pass starts 32 cycles after the last write (131 words after the last
+period's symbol word), or 2 cycles after the previous stream's last read if
+that is later, which can only happen after a one-period accumulation. The
+residue is ready 568 cycles after the pass starts. A window
+whose count ends before ``cor_sfd`` is passed while it waits, so the stream
+starts as early as before. A window that ``cor_sfd`` ends starts its stream
+about 580 cycles later than without the pass. A ``cor_hunt`` that aborts the
+waiting window, or a ``cor_acq`` that drops it, ends the pass.
+
+The regenerated window must hold at most 5% of the tone that the same window
+holds with no notch, at the notch frequency and at every offset from it that
+the frequency loop can leave (up to ``2^LOOP.step`` frequency LSBs, 64 at
+most), for the longest accumulation (1,024 periods). It must also hold less
+tone than the window before the subtraction.
 
 Regenerator
 -----------
 
-The regenerator starts 16 cycles after the residue is ready (the residue is
-ready 131 words after the last period started), once ``cor_sfd`` has acted. A
+The regenerator starts when the residue is ready (600 cycles after the
+accumulation's last write, unless the pass had to wait), once ``cor_sfd`` has
+acted. A
 stream that is due while the previous one still runs waits for it. The
 regenerator reads the window through port A, one tap per cycle while the link
 allows. It sends the taps in

@@ -160,7 +160,7 @@ def case_update():
 
 
 def case_overrun():
-    stream = Stream(symbol_word(38), seed=12)
+    stream = Stream(symbol_word(44), seed=12)
     stream.symbols()
     stream.tone(63.3, 25, phase=0.4)
     stream.preamble(10)
@@ -173,23 +173,23 @@ def case_overrun():
     stream.level(SFD, symbol_word(11) + 40, symbol_word(13))
     end1 = symbol_word(12) + nm.D
     # 200 single-cycle ready pulses once the stream surely runs, then ready low
-    stream.clear(READY, 0, symbol_word(21) + 120)
-    pulses = [end1 + 150 + 4 * index for index in range(200)]
+    stream.clear(READY, 0, symbol_word(27) + 120)
+    pulses = [end1 + nm.PASS_DELAY + nm.PASS_CYCLES + 134 + 4 * index for index in range(200)]
     for cycle in pulses:
         stream.level(READY, cycle, cycle + 1)
     # second packet starts while the stream is stalled
-    stream.level(HUNT, symbol_word(18) + 30, symbol_word(19) + 20)
-    stream.level(ACQ, symbol_word(19) + 20, symbol_word(28) + 40)
-    stream.level(SFD, symbol_word(27) + 40, symbol_word(29))
+    stream.level(HUNT, symbol_word(24) + 30, symbol_word(25) + 20)
+    stream.level(ACQ, symbol_word(25) + 20, symbol_word(34) + 40)
+    stream.level(SFD, symbol_word(33) + 40, symbol_word(35))
 
     def info(stim, result):
         short = next(i for i, (last, _) in enumerate(result.taps) if last) + 1
         return ["First packet: 8 periods (CIR_SYMBOLS = 7), SFD in the last period.",
                 "cor_tap_ready pulses high for exactly 200 single cycles (every 4th cycle from",
                 "cycle %d), then stays low until cycle %d, across the second packet's" % (pulses[0],
-                                                                                         symbol_word(21) + 120),
-                "cor_acq (accumulation from symbol word %d, period 1 at %d)." % (symbol_word(20),
-                                                                                 symbol_word(21) + nm.D),
+                                                                                         symbol_word(27) + 120),
+                "cor_acq (accumulation from symbol word %d, period 1 at %d)." % (symbol_word(26),
+                                                                                 symbol_word(27) + nm.D),
                 "The stalled stream is abandoned: %d beats, the last with cor_tap_last (200 taken," % short,
                 "two in the skid buffer, five in the regenerator, the newest held back). STATUS.overrun is set.",
                 "The second packet (8 periods) then streams 508 beats with ready high.",
@@ -301,7 +301,7 @@ def case_midsymbol():
     words = symbol_word(16)
     stream = Stream(words, seed=19)
     stream.symbols()
-    # a whole number of tone cycles per symbol, so the phasor sum S1 grows with every period
+    # a whole number of tone cycles per symbol, so the tone adds up in the window
     tone_bins = 77 * 512 / nm.TAPS
     stream.tone(tone_bins, 40, phase=0.7)
     stream.preamble(12)
@@ -325,9 +325,9 @@ def case_midsymbol():
                 "8 periods from symbol word %d (CIR_SYMBOLS = 7), the last from symbol word %d." %
                 (symbol_word(1), symbol_word(8)),
                 "An extra symbol word at %d, 18 words into the last period, updates the amplitude" % extra,
-                "from (%d, %d) to (%d, %d) while the residue sums of that period are formed." %
+                "from (%d, %d) to (%d, %d) in the middle of that period." %
                 (last[0], last[1], updated[0], updated[1]),
-                "C = (%d, %d) takes the amplitude of the last period, (%d, %d)." % (ci, cq, last[0], last[1]),
+                "C = (%d, %d) comes from the residue pass over the ended window." % (ci, cq),
                 "SFD in the last period, 508 beats, every beat compared exactly."]
 
     return dict(config=config, stream=stream, writes=[], info=info,
@@ -434,7 +434,10 @@ def case_busy():
     stream.level(ACQ, acq, symbol_word(86))
     stream.level(SFD, symbol_word(84) + 40, symbol_word(86))
     writes = [(symbol_word(50) + 30, nm.notch_freq_addr(0), freq_word(400.0) + 4000),
-              (symbol_word(86) + 100, nm.notch_freq_addr(0), freq_word(211.25))]
+              (symbol_word(91) + 100, nm.notch_freq_addr(0), freq_word(211.25))]
+    # stall the stream for 80 cycles, so that it ends clear of a symbol word at every timing
+    stream_start = symbol_word(84) + 131 + nm.PASS_DELAY + nm.PASS_CYCLES
+    stream.clear(READY, stream_start + 50, stream_start + 130)
 
     def info(stim, result):
         spectrum = result.spectra[0]

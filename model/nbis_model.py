@@ -235,7 +235,12 @@ LATE = Timing(land=64, regen=40, busy=8)
 
 # ready must be low this long before an abandon, so that the beat count is exact
 ABANDON_QUIET = 16
-SETTLE = 16
+# the residue pass reads the ended window, and the regenerator waits for it
+PASS_DELAY = 32
+PASS_CYCLES = 568
+# 259 / 2^19 is 2^16 / (508 * 511^2) within 0.01%
+RESIDUE_GAIN = 259
+RESIDUE_SHIFT = 19
 LOAD_DELAY = 4
 LOOP_TURN_CYCLES = 18
 # beats that wait during a long stall: two in the skid buffer and five in the
@@ -295,13 +300,11 @@ class Accumulation:
         self.current = None
         self.stop = False
         self.window = [[0, 0] for _ in range(TAPS)]
-        self.s1 = [[0, 0] for _ in range(notches)]
-        self.s2 = [[0, 0] for _ in range(notches)]
-        self.last_amp = [(0, 0)] * notches
         self.residue = None
         self.freqs = None
         self.actives = None
         self.res_done = None
+        self.res_ready = None
 
 
 class Regeneration:
@@ -493,21 +496,31 @@ class NbisModel:
 
     def end_accumulation(self, accum, cycle):
         accum.residue = []
-        for k in range(self.notches):
-            wi, wq = accum.last_amp[k]
-            s1i, s1q = accum.s1[k]
-            s2i, s2q = accum.s2[k]
-            re = wi * s1i - wq * s1q - s2i
-            im = wi * s1q + wq * s1i - s2q
-            accum.residue.append((sat(rshr(re, 9), 24), sat(rshr(im, 9), 24)))
         accum.freqs = [notch.freq for notch in self.bank]
         accum.actives = [notch.active for notch in self.bank]
+        for k in range(self.notches):
+            # project the ended window on the notch's tap phasors
+            xi = 0
+            xq = 0
+            if accum.actives[k]:
+                for n in range(TAPS):
+                    ti, tq = accum.window[n]
+                    qc, qs = phasor(n * accum.freqs[k])
+                    xi += ti * qc + tq * qs
+                    xq += tq * qc - ti * qs
+            accum.residue.append((sat(rshr(RESIDUE_GAIN * xi, RESIDUE_SHIFT), 24),
+                                  sat(rshr(RESIDUE_GAIN * xq, RESIDUE_SHIFT), 24)))
         accum.res_done = cycle
+        # the pass waits for the previous stream's reads, after a one-period accumulation
+        pass_start = cycle + PASS_DELAY
+        if self.regen is not None and self.regen.sent is None:
+            pass_start = max(pass_start, self.regen.busy_until + 2)
+        accum.res_ready = pass_start + PASS_CYCLES
         self.accum = None
         self.result.notes.append((cycle, "accumulation ends after %d periods" % accum.started))
         if accum.stop:
             self.pending = accum
-            self.pending_start = cycle + SETTLE
+            self.pending_start = accum.res_ready
         else:
             self.waiting = accum
 
@@ -547,7 +560,7 @@ class NbisModel:
                 self.waiting = None
                 self.acq_armed = None
                 self.pending = accum
-                self.pending_start = max(cycle + 3, accum.res_done + SETTLE)
+                self.pending_start = max(cycle + 3, accum.res_ready)
 
     # notch loads and updates at a symbol word
 
@@ -783,17 +796,6 @@ class NbisModel:
             accum.started += 1
             if accum.started == 2:
                 self.check_abandon(m)
-            for k, notch in enumerate(self.bank):
-                if not notch.live:
-                    accum.last_amp[k] = (0, 0)
-                    continue
-                pc, ps = phasor(notch.phase)
-                wi, wq = notch.amp
-                accum.s1[k][0] += pc
-                accum.s1[k][1] += ps
-                accum.s2[k][0] += wi * pc - wq * ps
-                accum.s2[k][1] += wi * ps + wq * pc
-                accum.last_amp[k] = notch.amp
 
         # cancel and correlate
         lanes = unpack_word(word)

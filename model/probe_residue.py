@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases as gc  # noqa: E402
 import nbis_model as nm  # noqa: E402
 
-PERIODS = 64
+PERIODS = int(os.environ.get("PROBE_PERIODS", 1024))
 # a whole number of tone cycles per symbol, so the tone adds up over the periods
 TONE_BINS = 77 * 512 / 508
 AMPLITUDE = 40
@@ -42,19 +42,22 @@ def tone_left(offset_steps, notch):
         first = 4 * (gc.symbol_word(1 + period) + nm.D)
         ideal += clean[first + n]
     beats = np.array([complex(nm.signed(b, 16), nm.signed(b >> 16, 16)) for b in data["beats"]])
+    raw = np.array([complex(i, q) for i, q in data["raw"]])
     reference = np.exp(-2j * np.pi * (TONE_BINS + offset_steps / 2048.0) / 512 * np.arange(nm.TAPS))
-    return abs(np.sum((beats - ideal) * reference[n])) / nm.TAPS
+    after = abs(np.sum((beats - ideal) * reference[n])) / nm.TAPS
+    before = abs(np.sum((raw - ideal) * reference[n])) / nm.TAPS
+    return after, before
 
 
 def main():
     print("probe: tone at bin %.2f + offset, %d LSB, %d periods, notch fixed at bin %.2f"
           % (TONE_BINS, AMPLITUDE, PERIODS, TONE_BINS))
-    bare = tone_left(0.0, notch=False)
+    bare, _ = tone_left(0.0, notch=False)
     print("probe: without a notch the window holds %.1f LSB of tone per tap" % bare)
-    print("probe: offset (frequency LSBs)  tone left (LSB per tap)  share of the bare window")
+    print("probe: offset (LSBs)  before the subtraction  after it  share of the bare window")
     for offset in (0.0, 0.5, 4.0, 16.0, 64.0):
-        left = tone_left(offset, notch=True)
-        print("probe: %28.1f  %23.1f  %6.1f%%" % (offset, left, 100 * left / bare))
+        left, before = tone_left(offset, notch=True)
+        print("probe: %13.1f  %22.1f  %8.1f  %6.1f%%" % (offset, before, left, 100 * left / bare))
 
 
 if __name__ == "__main__":

@@ -333,14 +333,14 @@ def residue_removes_the_converging_notch():
 def overrun_ends_with_the_held_beat():
     words = 30 * nm.SYMBOL_WORDS
     end = 10 + 9 * nm.SYMBOL_WORDS + nm.D
-    pulses = set(end + 150 + 4 * i for i in range(50))
+    pulses = set(end + nm.PASS_DELAY + nm.PASS_CYCLES + 134 + 4 * i for i in range(50))
 
     def ready(m):
-        return m in pulses or m > 10 + 18 * nm.SYMBOL_WORDS
+        return m in pulses or m > 10 + 20 * nm.SYMBOL_WORDS
 
     stim = packet_stim(words, (30, 10 + 9 * nm.SYMBOL_WORDS), (10 + 8 * nm.SYMBOL_WORDS + 40, 2000),
                        ready=ready)
-    stim = [(word, flags | (0x08 if 10 + 12 * nm.SYMBOL_WORDS + 20 <= m < words else 0))
+    stim = [(word, flags | (0x08 if 10 + 16 * nm.SYMBOL_WORDS + 20 <= m < words else 0))
             for m, (word, flags) in enumerate(stim)]
     result = nm.NbisModel().run([(nm.ADDR_CIR_SYMBOLS, 7)], stim)
     lasts = [i for i, (last, _) in enumerate(result.taps) if last]
@@ -351,7 +351,7 @@ def overrun_ends_with_the_held_beat():
 
 @check
 def loads_wait_for_an_idle_cir():
-    words = 16 * nm.SYMBOL_WORDS
+    words = 22 * nm.SYMBOL_WORDS
     stim = packet_stim(words, (30, 2000), (10 + 8 * nm.SYMBOL_WORDS + 40, 2000))
     config = [(nm.ADDR_CIR_SYMBOLS, 7), (nm.notch_ctrl_addr(0), 1 | 4 | (9 << 8))]
     writes = [(10 + 3 * nm.SYMBOL_WORDS + 30, nm.notch_freq_addr(0), 82330)]
@@ -363,14 +363,15 @@ def loads_wait_for_an_idle_cir():
 
 
 @check
-def regeneration_starts_sixteen_cycles_after_res_done():
-    words = 14 * nm.SYMBOL_WORDS
+def regeneration_waits_for_the_residue_pass():
+    words = 18 * nm.SYMBOL_WORDS
     stim = packet_stim(words, (30, 2000), (10 + 8 * nm.SYMBOL_WORDS + 40, 2000))
     result = nm.NbisModel().run([(nm.ADDR_CIR_SYMBOLS, 7)], stim)
     stream = result.streams[0]
     last_period = 10 + 8 * nm.SYMBOL_WORDS
     assert stream["res_done"] == last_period + 131, stream["res_done"]
-    assert stream["start"] == stream["res_done"] + 16
+    assert nm.PASS_DELAY + nm.PASS_CYCLES == 600
+    assert stream["start"] == stream["res_done"] + 600
 
 
 @check
