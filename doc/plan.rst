@@ -396,50 +396,60 @@ a new ``cor_acq`` drops it and starts the other window. ``cor_hunt`` is ignored
 once ``cor_sfd`` has ended the window, and during regeneration. From period 1
 on, invalid words are neither read nor written.
 
-Residue pass
-~~~~~~~~~~~~
+Residue projection
+~~~~~~~~~~~~~~~~~~
 
-The residue is the part of each notch's tone that the ended window still holds
-at the notch frequency. It is measured on the window itself, so it is right
-whether the notch was converging, tracking a tone between oscillator steps, or
-not tracking at all. After the accumulation's last write, the regenerator
-reads the ended window once through port A, every tap once, one tap per cycle.
-For each active notch ``k``, with ``q_k(n)`` the notch phasor of phase
-``n F_k`` (modulo ``2^20``):
+The residue is the part of each notch's tone that the window still holds at
+the notch frequency. It is measured on the notched samples that the window
+adds, so it is right whether the notch was converging, tracking a tone between
+oscillator steps, or not tracking at all. For each active notch ``k`` and each
+period ``i``, with ``y_L`` the notched sample of lane ``L`` that the CIR adds
+(8-bit I and Q, zero for an invalid word) and ``p_k,L`` the notch's phasor of
+that lane in the same word:
 
-* ``X_k = sum over n of cir[n] * conj(q_k(n))`` (36-bit I and Q, which never
-  saturate),
-* ``C_k = (sat_24(rshr(259 re(X_k), 19)), sat_24(rshr(259 im(X_k), 19)))``.
+* ``e_i = sum over the words of period i and the four lanes of y_L * conj(p_k,L)``
+  (27-bit I and Q, which never saturate),
+* ``X = sum over the periods of rshr(e_i, 11) * P_i`` (36-bit I and Q), with
+  ``P_i`` the notch phasor of lane 0 of the first word of period ``i``.
 
-An inactive notch has ``C_k = 0``. A tone of amplitude ``A`` at the notch
-frequency gives ``X_k = 508 * 511 * A``, and ``259 / 2^19`` is
-``2^16 / (508 * 511^2)`` within 0.01%, so the regenerator's
-``rshr(C_k q_k(n), 16)`` takes out what the window holds at the notch
-frequency. The window's own content at that frequency goes with it: every tap
-loses ``1/508`` of the window's projection on ``q_k``, which for a single path
-changes the other taps by at most 0.2% of that path's amplitude.
+``rshr(e_i, 11)`` always fits 16 bits. At the end of accumulation
+``C = (sat_24(rshr(519 re(X), 18)), sat_24(rshr(519 im(X), 18)))``. An
+inactive notch has ``C = 0``.
 
-The pass starts 32 cycles after the last write (131 words after the last
-period's symbol word), or 2 cycles after the previous stream's last read if
-that is later, which can only happen after a one-period accumulation. The
-residue is ready 568 cycles after the pass starts. A window
-whose count ends before ``cor_sfd`` is passed while it waits, so the stream
-starts as early as before. A window that ``cor_sfd`` ends starts its stream
-about 580 cycles later than without the pass. A ``cor_hunt`` that aborts the
-waiting window, or a ``cor_acq`` that drops it, ends the pass.
+A tone left with amplitude ``a_i`` against the oscillator in period ``i``
+gives ``e_i = 508 * 511 * a_i`` and adds ``a_i P_i q(n) / 511^2`` to tap ``n``.
+The factor ``519 / 2^18`` is ``2^27 / (508 * 511^3)`` within 0.02%, so the
+regenerator's ``rshr(C q(n), 16)`` takes out what the window holds at the notch
+frequency. ``X`` is the window's projection on the tap phasors, formed as the
+window is written, so the regenerator needs no second pass over it. Three
+limits apply:
 
-The regenerated window must hold at most 5% of the tone that the same window
-holds with no notch, at the notch frequency and at every offset from it that
-the frequency loop can leave (up to ``2^LOOP.step`` frequency LSBs, 64 at
-most), for the longest accumulation (1,024 periods). It must also hold less
-tone than the window before the subtraction.
+* The window's own content at the notch frequency goes with the tone: every
+  tap loses ``1/508`` of the window's projection on ``q``. The window holds
+  the accumulated preamble symbol, so a path of chip amplitude ``h`` changes
+  every tap by ``h |S(F)| / 508``, with ``S(F)`` the preamble code's spectrum
+  at the notch frequency. A converged notch takes out the same content from
+  the samples, and the leading-edge detector's threshold must allow for it.
+* The CIR's ``sat_16`` is not followed. A window whose taps saturate gets a
+  residue that is too large by what the saturation cut off.
+* Each notch is projected alone. The phasors of two notches are not
+  orthogonal over 508 taps, so with ``NOTCHES`` of 2 or 3 and notches closer
+  than about 13,000 frequency LSBs (6.5 bins) the residues overlap and are
+  taken out twice. The built design has one notch.
+
+The tone that the regenerated window holds at the tone's frequency (its
+projection there, per tap) must be at most 5% of the tone's amplitude times
+the number of periods, and less than the window holds before the subtraction,
+at every offset from the notch frequency that the frequency loop can leave (up
+to ``2^LOOP.step`` frequency LSBs, 64 at most), for the longest accumulation
+(1,024 periods).
 
 Regenerator
 -----------
 
-The regenerator starts when the residue is ready (600 cycles after the
-accumulation's last write, unless the pass had to wait), once ``cor_sfd`` has
-acted. A
+The residue is ready at most 32 cycles after the accumulation's last write
+(131 words after the last period's symbol word). The regenerator starts 32
+cycles after that write, once ``cor_sfd`` has acted. A
 stream that is due while the previous one still runs waits for it. The
 regenerator reads the window through port A, one tap per cycle while the link
 allows. It sends the taps in

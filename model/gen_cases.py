@@ -174,7 +174,7 @@ def case_overrun():
     end1 = symbol_word(12) + nm.D
     # 200 single-cycle ready pulses once the stream surely runs, then ready low
     stream.clear(READY, 0, symbol_word(27) + 120)
-    pulses = [end1 + nm.PASS_DELAY + nm.PASS_CYCLES + 134 + 4 * index for index in range(200)]
+    pulses = [end1 + nm.SETTLE + 134 + 4 * index for index in range(200)]
     for cycle in pulses:
         stream.level(READY, cycle, cycle + 1)
     # second packet starts while the stream is stalled
@@ -327,7 +327,7 @@ def case_midsymbol():
                 "An extra symbol word at %d, 18 words into the last period, updates the amplitude" % extra,
                 "from (%d, %d) to (%d, %d) in the middle of that period." %
                 (last[0], last[1], updated[0], updated[1]),
-                "C = (%d, %d) comes from the residue pass over the ended window." % (ci, cq),
+                "C = (%d, %d) comes from the projection of the notched samples." % (ci, cq),
                 "SFD in the last period, 508 beats, every beat compared exactly."]
 
     return dict(config=config, stream=stream, writes=[], info=info,
@@ -434,10 +434,7 @@ def case_busy():
     stream.level(ACQ, acq, symbol_word(86))
     stream.level(SFD, symbol_word(84) + 40, symbol_word(86))
     writes = [(symbol_word(50) + 30, nm.notch_freq_addr(0), freq_word(400.0) + 4000),
-              (symbol_word(91) + 100, nm.notch_freq_addr(0), freq_word(211.25))]
-    # stall the stream for 80 cycles, so that it ends clear of a symbol word at every timing
-    stream_start = symbol_word(84) + 131 + nm.PASS_DELAY + nm.PASS_CYCLES
-    stream.clear(READY, stream_start + 50, stream_start + 130)
+              (symbol_word(86) + 100, nm.notch_freq_addr(0), freq_word(211.25))]
 
     def info(stim, result):
         spectrum = result.spectra[0]

@@ -235,12 +235,12 @@ LATE = Timing(land=64, regen=40, busy=8)
 
 # ready must be low this long before an abandon, so that the beat count is exact
 ABANDON_QUIET = 16
-# the residue pass reads the ended window, and the regenerator waits for it
-PASS_DELAY = 32
-PASS_CYCLES = 568
-# 259 / 2^19 is 2^16 / (508 * 511^2) within 0.01%
-RESIDUE_GAIN = 259
-RESIDUE_SHIFT = 19
+SETTLE = 32
+# residue scaling: a period's projection drops 11 bits, and 519 / 2^18 is
+# 2^27 / (508 * 511^3) within 0.02%
+PERIOD_SHIFT = 11
+RESIDUE_GAIN = 519
+RESIDUE_SHIFT = 18
 LOAD_DELAY = 4
 LOOP_TURN_CYCLES = 18
 # beats that wait during a long stall: two in the skid buffer and five in the
@@ -300,6 +300,9 @@ class Accumulation:
         self.current = None
         self.stop = False
         self.window = [[0, 0] for _ in range(TAPS)]
+        self.period_sum = [[0, 0] for _ in range(notches)]
+        self.period_phasor = [(0, 0)] * notches
+        self.projection = [[0, 0] for _ in range(notches)]
         self.residue = None
         self.freqs = None
         self.actives = None
@@ -499,23 +502,11 @@ class NbisModel:
         accum.freqs = [notch.freq for notch in self.bank]
         accum.actives = [notch.active for notch in self.bank]
         for k in range(self.notches):
-            # project the ended window on the notch's tap phasors
-            xi = 0
-            xq = 0
-            if accum.actives[k]:
-                for n in range(TAPS):
-                    ti, tq = accum.window[n]
-                    qc, qs = phasor(n * accum.freqs[k])
-                    xi += ti * qc + tq * qs
-                    xq += tq * qc - ti * qs
+            xi, xq = accum.projection[k] if accum.actives[k] else (0, 0)
             accum.residue.append((sat(rshr(RESIDUE_GAIN * xi, RESIDUE_SHIFT), 24),
                                   sat(rshr(RESIDUE_GAIN * xq, RESIDUE_SHIFT), 24)))
         accum.res_done = cycle
-        # the pass waits for the previous stream's reads, after a one-period accumulation
-        pass_start = cycle + PASS_DELAY
-        if self.regen is not None and self.regen.sent is None:
-            pass_start = max(pass_start, self.regen.busy_until + 2)
-        accum.res_ready = pass_start + PASS_CYCLES
+        accum.res_ready = cycle + SETTLE
         self.accum = None
         self.result.notes.append((cycle, "accumulation ends after %d periods" % accum.started))
         if accum.stop:
@@ -796,6 +787,9 @@ class NbisModel:
             accum.started += 1
             if accum.started == 2:
                 self.check_abandon(m)
+            for k, notch in enumerate(self.bank):
+                accum.period_sum[k] = [0, 0]
+                accum.period_phasor[k] = phasor(notch.phase) if notch.live else (0, 0)
 
         # cancel and correlate
         lanes = unpack_word(word)
@@ -852,6 +846,15 @@ class NbisModel:
         if accum is not None and accum.current is not None and self.accum is accum:
             t = m - accum.current
             first = accum.started == 1
+
+            # project the notched word on each notch's lane phasors
+            for notch, lane_p, _ in terms:
+                k = self.bank.index(notch)
+                for lane in range(4):
+                    yi, yq = out[lane]
+                    pc, ps = lane_p[lane]
+                    accum.period_sum[k][0] += yi * pc + yq * ps
+                    accum.period_sum[k][1] += yq * pc - yi * ps
             for lane in range(4):
                 tap = accum.window[4 * t + lane]
                 si, sq = out[lane]
@@ -862,6 +865,13 @@ class NbisModel:
                     tap[0] = sat(tap[0] + si, 16)
                     tap[1] = sat(tap[1] + sq, 16)
             if t == SYMBOL_WORDS - 1:
+                # turn each period's projection by its first phasor and add it up
+                for k in range(self.notches):
+                    ei = rshr(accum.period_sum[k][0], PERIOD_SHIFT)
+                    eq = rshr(accum.period_sum[k][1], PERIOD_SHIFT)
+                    pc, ps = accum.period_phasor[k]
+                    accum.projection[k][0] += ei * pc - eq * ps
+                    accum.projection[k][1] += ei * ps + eq * pc
                 accum.current = None
                 if accum.stop or accum.started == accum.periods:
                     self.end_accumulation(accum, m + 1)

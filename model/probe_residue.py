@@ -16,12 +16,12 @@ TONE_BINS = 77 * 512 / 508
 AMPLITUDE = 40
 
 
-def tone_left(offset_steps, notch):
+def tone_left(offset_steps, notch, amplitude=AMPLITUDE):
     """Tone per tap in the regenerated window, and in the window without a notch."""
     words = gc.symbol_word(PERIODS + 8)
     stream = gc.Stream(words, seed=14)
     stream.symbols()
-    stream.tone(TONE_BINS + offset_steps / 2048.0, AMPLITUDE, phase=2.0)
+    stream.tone(TONE_BINS + offset_steps / 2048.0, amplitude, phase=2.0)
     stream.preamble(12)
     stream.noise(1.5)
 
@@ -46,18 +46,21 @@ def tone_left(offset_steps, notch):
     reference = np.exp(-2j * np.pi * (TONE_BINS + offset_steps / 2048.0) / 512 * np.arange(nm.TAPS))
     after = abs(np.sum((beats - ideal) * reference[n])) / nm.TAPS
     before = abs(np.sum((raw - ideal) * reference[n])) / nm.TAPS
-    return after, before
+    spread = np.sqrt(np.mean(np.abs(beats - ideal) ** 2))
+    return after, before, spread
 
 
 def main():
+    full = AMPLITUDE * PERIODS
     print("probe: tone at bin %.2f + offset, %d LSB, %d periods, notch fixed at bin %.2f"
           % (TONE_BINS, AMPLITUDE, PERIODS, TONE_BINS))
-    bare, _ = tone_left(0.0, notch=False)
-    print("probe: without a notch the window holds %.1f LSB of tone per tap" % bare)
-    print("probe: offset (LSBs)  before the subtraction  after it  share of the bare window")
+    print("probe: the tone adds up to %d LSB per tap over the periods" % full)
+    _, _, floor = tone_left(0.0, notch=True, amplitude=0)
+    print("probe: with the notch on and no tone the window differs from the tone-free sum by %.1f LSB rms per tap" % floor)
+    print("probe: offset (LSBs)  before the subtraction  after it  share  rms per tap")
     for offset in (0.0, 0.5, 4.0, 16.0, 64.0):
-        left, before = tone_left(offset, notch=True)
-        print("probe: %13.1f  %22.1f  %8.1f  %6.1f%%" % (offset, before, left, 100 * left / bare))
+        left, before, spread = tone_left(offset, notch=True)
+        print("probe: %13.1f  %22.1f  %8.1f  %4.1f%%  %11.1f" % (offset, before, left, 100 * left / full, spread))
 
 
 if __name__ == "__main__":

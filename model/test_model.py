@@ -333,7 +333,7 @@ def residue_removes_the_converging_notch():
 def overrun_ends_with_the_held_beat():
     words = 30 * nm.SYMBOL_WORDS
     end = 10 + 9 * nm.SYMBOL_WORDS + nm.D
-    pulses = set(end + nm.PASS_DELAY + nm.PASS_CYCLES + 134 + 4 * i for i in range(50))
+    pulses = set(end + nm.SETTLE + 134 + 4 * i for i in range(50))
 
     def ready(m):
         return m in pulses or m > 10 + 20 * nm.SYMBOL_WORDS
@@ -363,15 +363,15 @@ def loads_wait_for_an_idle_cir():
 
 
 @check
-def regeneration_waits_for_the_residue_pass():
+def regeneration_starts_after_the_residue():
     words = 18 * nm.SYMBOL_WORDS
     stim = packet_stim(words, (30, 2000), (10 + 8 * nm.SYMBOL_WORDS + 40, 2000))
     result = nm.NbisModel().run([(nm.ADDR_CIR_SYMBOLS, 7)], stim)
     stream = result.streams[0]
     last_period = 10 + 8 * nm.SYMBOL_WORDS
     assert stream["res_done"] == last_period + 131, stream["res_done"]
-    assert nm.PASS_DELAY + nm.PASS_CYCLES == 600
-    assert stream["start"] == stream["res_done"] + 600
+    assert nm.SETTLE == 32
+    assert stream["start"] == stream["res_done"] + nm.SETTLE
 
 
 @check
