@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it. A second set of cases came from
-a later reading of the plan. Each row gives the failing case, its severity,
+a later reading of the plan, and a third from a review of the change that
+answered case S2, made from the requirements, the affected sections of the
+plan and the change alone. Each row gives the failing case, its severity,
 the change that answers it and the test or run that covers it. Testbench runs
 are named by their plusargs (see :doc:`verification`).
 
@@ -129,13 +131,15 @@ Second review
      - A tone between oscillator steps turns slowly against the frozen
        frequency, so ``w_final S1 - S2`` puts tone back into a clean window.
      - serious
-     - Not fixed. The 20-bit frequency word makes the turn 16 times smaller
-       than with 16 bits, but a frequency loop step of several LSBs leaves the
-       same fault. Listed as open.
-     - open; the reference model's probe (``model/probe_residue.py``): with
-       the notch 4 frequency LSBs from a 40 LSB tone, the regenerated window
-       keeps 32.5% of the tone that it holds without a notch, and 52.9% at 16
-       LSBs
+     - The residue sums are replaced by a projection of the notched samples on
+       the notch's lane phasors as the window is written (*Residue
+       projection*), which measures what the window holds at the notch
+       frequency whatever the notch did. At 1,024 periods the reference
+       model's probe left 14.7% to 88.3% of the tone's amplitude times the
+       periods with the old sums (offsets 0 to 64 frequency LSBs), and 0.2%
+       with the projection.
+     - ``test=vectors,case=residue,midsymbol,offgrid``; the own test
+       ``make offgrid-long`` (1,024 periods)
    * - S3
      - A new spectrum reloads a converged automatic notch, or gives its tone a
        second notch.
@@ -166,3 +170,94 @@ Second review
      - Held data of both crossings has no reset and loads only while request
        and acknowledge are both low.
      - ``test=resets``; the crossing structure in sign-off
+
+Third review
+------------
+
+The change under review was the first answer to S2, a pass that read the
+ended window before the stream. T1, T5 and T7 led to the rule that was built,
+which forms the projection while the window is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The pass delays a stream that ``cor_sfd`` ends by about 580 cycles.
+       Its 508 beats then end 1,127 to 1,249 cycles after ``cor_sfd`` rises,
+       beyond an 8-symbol SFD (1,016 cycles).
+     - serious
+     - No pass: the projection is formed as the window is written, and the
+       regenerator starts 32 cycles after the last write (16 before the
+       change).
+     - the model check *regeneration starts after the residue*; every bench
+       run compares the stream's timing with the model
+   * - T2
+     - The projection also takes out the window's own content at the notch
+       frequency. The window holds the accumulated preamble symbol, so one
+       path changes every tap by ``h |S(F)| / 508``, about 1% of a 30 LSB
+       path over 1,024 periods in the review's cases, not the 0.2% first
+       stated.
+     - serious
+     - The specification states the effect with its formula and that the
+       leading-edge detector's threshold must allow for it, as it must for
+       the content that a converged notch removes. The integration notes
+       repeat it.
+     - the model check *residue of a toneless window is its own projection*
+       (a notch on a window with no tone)
+   * - T3
+     - Each notch is projected alone. Notches closer than about 13,000
+       frequency LSBs (6.5 bins) overlap, so a residue is taken out twice:
+       64% of it stays at 1,024 LSBs apart, and three notches 64 LSBs apart
+       leave 199%.
+     - serious for ``NOTCHES`` of 2 or 3
+     - Not fixed. The specification states the limit. The built design has
+       one notch, so the case can't arise in it. A joint solution is needed
+       before more notches are built.
+     - open; no test with one notch
+   * - T4
+     - The limit compared the tone left with the tone of a window without a
+       notch, which is nearly zero for a tone that is not a whole number of
+       cycles per symbol, and which saturates at 1,024 periods.
+     - minor
+     - The limit is now a share of the tone's amplitude times the number of
+       periods. The probe also reports the rms error per tap and the error
+       with the notch on and no tone.
+     - ``test=vectors,case=residue,midsymbol,offgrid``; ``model/probe_residue.py``
+   * - T5
+     - The model and the text disagreed on when a waiting pass starts.
+     - minor
+     - No pass in the rule that was built.
+     - not applicable
+   * - T6
+     - The projection does not follow the taps' ``sat_16``, so a saturated
+       window gets too large a residue.
+     - minor
+     - The specification states the limit. Saturation needs a mean above
+       32 LSB per sample over 1,024 periods.
+     - open; no test
+   * - T7
+     - ``cor_hunt`` and ``cor_acq`` were not stated for a window that waits
+       for its pass after ``cor_sfd``.
+     - minor
+     - No pass. The 32-cycle wait after the last write falls under the
+       existing rule for a window that waits for its regeneration.
+     - ``test=vectors,case=fixed,abort``
+   * - T8
+     - Wording: the accuracy of the scale factor, and which event lies 131
+       words after the last period's symbol word.
+     - note
+     - Reworded.
+     - not applicable
+   * - T9
+     - A tone of exactly 77 cycles per symbol leaves about 0.7% of its sum
+       away from the notch frequency, probably the canceller's rounding
+       repeating every period.
+     - note
+     - None. The rms figure of the probe shows it.
+     - ``model/probe_residue.py``

@@ -386,6 +386,34 @@ def load_at_the_acquisition_symbol_word_acts():
                          (10 + nm.SYMBOL_WORDS, "accumulation starts")], notes[:2]
 
 
+@check
+def residue_of_a_toneless_window_is_its_own_projection():
+    import gen_cases as gc
+    periods = 32
+    stream = gc.Stream(gc.symbol_word(periods + 8), seed=21)
+    stream.symbols()
+    stream.preamble(12)
+    stream.noise(1.5)
+    stream.level(gc.ACQ, gc.symbol_word(0) + 20, gc.symbol_word(periods + 2))
+    stream.level(gc.SFD, gc.symbol_word(periods) + 40, gc.symbol_word(periods + 2))
+    freq = gc.freq_word(40.2)
+    config = [(nm.ADDR_CIR_SYMBOLS, periods - 1),
+              (nm.notch_ctrl_addr(0), gc.notch_ctrl(enable=True, fixed=True, adapt=True, mu=11)),
+              (nm.notch_freq_addr(0), freq)]
+    result = nm.NbisModel().run(config, stream.stim())
+    data = result.streams[0]
+    n = (np.arange(nm.TAPS) + nm.TAPS - 4 * nm.D) % nm.TAPS
+    raw = np.array([complex(i, q) for i, q in data["raw"]])
+    beats = np.array([complex(nm.signed(b, 16), nm.signed(b >> 16, 16)) for b in data["beats"]])
+    taps = np.array([complex(*nm.phasor(t * freq)) for t in range(nm.TAPS)])[n]
+    removed = raw - beats
+    own = np.sum(raw * np.conj(taps)) / np.sum(np.abs(taps) ** 2) * taps
+    peak = np.max(np.abs(raw))
+    print("    largest change %.2f LSB, the window's own content at the notch %.2f LSB, peak tap %.0f LSB"
+          % (np.max(np.abs(removed)), np.max(np.abs(own)), peak))
+    assert np.max(np.abs(removed - own)) < 2.5
+
+
 def main():
     passed = 0
     failed = 0
