@@ -72,7 +72,7 @@
       "+test=vectors +case=offsets",
       "+test=vectors +case=leakage",
       "+test=vectors +case=busy",
-      "+test=vectors +case=residue,midsymbol",
+      "+test=vectors +case=residue,midsymbol,offgrid",
       "+test=vectors +case=overrun",
       "+test=vectors +case=ampwrite",
       "+test=vectors +case=fixed,abort",

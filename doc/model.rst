@@ -27,7 +27,7 @@ It covers the sample path, the oscillator and canceller, the error sums,
 amplitude update and frequency loop (*Notch bank*), loads and amplitude writes
 and their timing from word ``S + 4`` (*Loads*, *Amplitude write*), the four
 FFTs, power sums, peak search, refinement and picks (*Spectrum engine*), the
-accumulation, residue sums and regenerated taps (*CIR accumulator*,
+accumulation, residue projection and regenerated taps (*CIR accumulator*,
 *Regenerator*) and the abandoned stream (*Tap link*).
 
 It does not model resets, the AHB-Lite responses, ``irq``, the crossing of
@@ -46,18 +46,19 @@ You need Python 3 with NumPy. From the repository root:
    python3 model/gen_cases.py -j 2
    python3 model/gen_cases.py overrun residue
 
-``test_model.py`` runs 23 self-checks and prints each by name: the tables
+``test_model.py`` runs 24 self-checks and prints each by name: the tables
 against their formulas and against the RTL package, the FFT against NumPy,
 the peak rules and refinement, convergence and pull-in of a notch, the word
 at which amplitude writes and loads act, the kept state of an unchanged load,
 the restart on re-enabling, the skipped first update, the regeneration with
-and without a notch, the abandoned stream and the wait for an idle CIR. It
-ends with ``23 passed, 0 failed`` and exit code 0. A copy of the model with
+and without a notch, the correction of a window that holds no tone, the
+abandoned stream and the wait for an idle CIR. It
+ends with ``24 passed, 0 failed`` and exit code 0. A copy of the model with
 loads acting at ``S`` instead of ``S + 4`` fails four checks and exits with 1.
 
 ``gen_cases.py`` writes every case (or the named ones), with as many
-processes as ``-j`` gives. With one process it takes about 18 s for all eleven
-cases and writes 6.66 MB, and a repeat writes the same files.
+processes as ``-j`` gives. With one process it takes about 25 s for all twelve
+cases and writes 8.26 MB, and a repeat writes the same files.
 
 Case files
 ----------
@@ -141,11 +142,17 @@ overrun     4,836    715    ``cor_tap_ready`` pulsed for 200 beats, then low acr
                             ``overrun`` is set. The next packet streams 508 beats.
 residue     9,154    508    Notch converging during 64 periods, period 0 with zero
                             amplitude. Tone in the window 30.7 LSB per tap before the
-                            subtraction and 1.2 after it.
+                            subtraction and 7.1 after it, most of it the preamble's own
+                            content at the notch frequency, which goes with the tone.
 midsymbol   2,042    508    An extra symbol word 18 words into the last of 8 periods
                             updates the amplitude from (-3620, -2589) to (-3690, -2628)
-                            while that period's residue sums form. C = (-14345, -10279)
-                            takes the last period's amplitude, (-3620, -2589).
+                            in the middle of that period. C = (-18329, -13240) comes from
+                            the projection of the notched samples.
+offgrid     39,400   2,540  A 40 LSB tone 0, 0.5, 4, 16 and 64 frequency LSBs above a
+                            fixed notch, one packet of 48 periods each. The regenerated
+                            window keeps 0.59%, 0.39%, 1.04%, 0.99% and 0.42% of the
+                            tone's amplitude times the periods (7.4 to 20.0 LSB per tap),
+                            against 528.6 to 1,543.5 LSB before the subtraction.
 abort       10,678   1,016  A frequency write waits during a false acquisition and loads
                             after ``cor_hunt`` aborts it. A window waiting for
                             ``cor_sfd`` is dropped by a new ``cor_acq``. Suppression

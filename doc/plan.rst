@@ -402,27 +402,30 @@ Residue projection
 The residue is the part of each notch's tone that the window still holds at
 the notch frequency. It is measured on the notched samples that the window
 adds, so it is right whether the notch was converging, tracking a tone between
-oscillator steps, or not tracking at all. For each active notch ``k`` and each
-period ``i``, with ``y_L`` the notched sample of lane ``L`` that the CIR adds
-(8-bit I and Q, zero for an invalid word) and ``p_k,L`` the notch's phasor of
-that lane in the same word:
+oscillator steps, or not tracking at all. Period ``i`` measures lane
+``L = i mod 4`` alone. For each active notch ``k``, with ``y_L`` the notched
+sample of that lane that the CIR adds (8-bit I and Q, zero for an invalid word)
+and ``p_k,L`` the notch's phasor of that lane in the same word:
 
-* ``e_i = sum over the words of period i and the four lanes of y_L * conj(p_k,L)``
-  (27-bit I and Q, which never saturate),
+* ``e_i = 4 * sum over the words of period i of y_L * conj(p_k,L)`` (27-bit I
+  and Q, which never saturate),
 * ``X = sum over the periods of rshr(e_i, 11) * P_i`` (36-bit I and Q), with
   ``P_i`` the notch phasor of lane 0 of the first word of period ``i``.
 
 ``rshr(e_i, 11)`` always fits 16 bits. At the end of accumulation
-``C = (sat_24(rshr(519 re(X), 18)), sat_24(rshr(519 im(X), 18)))``. An
-inactive notch has ``C = 0``.
+``C = (sat_24(rshr(re(X), 9)), sat_24(rshr(im(X), 9)))``. An inactive notch
+has ``C = 0``.
 
 A tone left with amplitude ``a_i`` against the oscillator in period ``i``
-gives ``e_i = 508 * 511 * a_i`` and adds ``a_i P_i q(n) / 511^2`` to tap ``n``.
-The factor ``519 / 2^18`` is ``2^27 / (508 * 511^3)`` within 0.02%, so the
-regenerator's ``rshr(C q(n), 16)`` takes out what the window holds at the notch
-frequency. ``X`` is the window's projection on the tap phasors, formed as the
-window is written, so the regenerator needs no second pass over it. Three
-limits apply:
+gives ``e_i = 508 * 511 * a_i`` in every lane and adds ``a_i P_i q(n) / 511^2``
+to tap ``n``. The scale ``2^-9`` is 1.4% below ``2^27 / (508 * 511^3)``, so the
+regenerator's ``rshr(C q(n), 16)`` takes out 98.6% of what the window holds at
+the notch frequency, and a constant multiplier is saved. ``X`` is the window's
+projection on the tap phasors, formed as the window is written, so the
+regenerator needs no second pass over it. Taking one lane a period costs a
+quarter of the products. A tone or a repeated preamble symbol gives every lane
+the same projection, so the rotation through the lanes loses nothing on them,
+and noise is averaged over a quarter of the samples. Three limits apply:
 
 * The window's own content at the notch frequency goes with the tone: every
   tap loses ``1/508`` of the window's projection on ``q``. The window holds

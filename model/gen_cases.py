@@ -626,6 +626,103 @@ def case_offsets():
                 title="offsets: tones at 0, 0.25 and 0.5 bin from a bin centre")
 
 
+OFFGRID_OFFSETS = (0.0, 0.5, 4.0, 16.0, 64.0)
+
+
+OFFGRID_AMPLITUDE = 40
+
+
+def case_offgrid(periods=48):
+    # one packet per offset, each with its own tone segment
+    stride = periods + 14
+    words = symbol_word(stride * len(OFFGRID_OFFSETS)) + 20
+    stream = Stream(words, seed=21)
+    stream.symbols()
+    notch = freq_word(77 * 512 / nm.TAPS)
+    packets = []
+    for index, offset in enumerate(OFFGRID_OFFSETS):
+        base = stride * index
+        tone = (notch + offset) / 2048.0
+        stream.tone(tone, OFFGRID_AMPLITUDE, start=symbol_word(base), end=symbol_word(base + periods + 2),
+                    phase=2.0 + index)
+        stream.level(ACQ, symbol_word(base) + 20, symbol_word(base + periods + 2))
+        stream.level(SFD, symbol_word(base + periods) + 40, symbol_word(base + periods + 2))
+        packets.append((offset, base + 1))
+    stream.preamble(12)
+    stream.noise(1.5)
+    config = [(nm.ADDR_CIR_SYMBOLS, periods - 1),
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, fixed=True, adapt=True, mu=11))]
+    config.append((nm.notch_freq_addr(0), notch))
+    figures = []
+
+    def windows(stim, result):
+        # sum the stimulus without the tone, and the tone alone, over each packet's periods
+        samples = complex_lanes(stim)
+        n = (np.arange(nm.TAPS) + nm.TAPS - 4 * nm.D) % nm.TAPS
+        tone_lines = []
+        clean_lines = []
+        for (offset, first), data in zip(packets, result.streams):
+            clean = np.zeros(nm.TAPS, dtype=complex)
+            bare = np.zeros(nm.TAPS, dtype=complex)
+            for period in range(periods):
+                start = 4 * (symbol_word(first + period) + nm.D)
+                clean += samples[start + n] - stream.tone_part[start + n]
+                bare += stream.tone_part[start + n]
+            phase = int(round((notch + offset) * 4096))
+            reference = np.exp(-2j * np.pi * phase / 2 ** 32 * n)
+            raw = np.array([complex(i, q) for i, q in data["raw"]])
+            beats = np.array([complex(nm.signed(b, 16), nm.signed(b >> 16, 16)) for b in data["beats"]])
+            # the limit's reference is the tone's amplitude times the periods
+            tone_bare = OFFGRID_AMPLITUDE * periods
+            window_bare = abs(np.sum(bare * reference)) / nm.TAPS
+            tone_before = abs(np.sum((raw - clean) * reference)) / nm.TAPS
+            tone_after = abs(np.sum((beats - clean) * reference)) / nm.TAPS
+            figures.append((offset, first, window_bare, tone_before, tone_after, data["residue"][0]))
+            tone_lines.append((int(round(16 * offset)) << 96) | (phase << 64) |
+                              (int(round(256 * tone_bare)) << 32) | int(round(256 * tone_before)))
+            for value in clean:
+                i = int(round(256 * value.real)) & 0xFFFFFFFF
+                q = int(round(256 * value.imag)) & 0xFFFFFFFF
+                clean_lines.append((q << 32) | i)
+        return {"tone.mem": hex_lines(tone_lines + [(1 << 128) - 1], 32),
+                "clean.mem": hex_lines(clean_lines + [0xF << 64], 17)}
+
+    def info(stim, result):
+        lines = ["Notch 0 fixed at F = 0x%05x (bin %.4f, 77 cycles per symbol), adapting with mu = 11." %
+                 (notch, notch / 2048),
+                 "One packet per offset: a 40 LSB tone placed the stated number of frequency LSBs above",
+                 "the notch, present only around its packet, with the preamble code and noise",
+                 "(sigma 1.5 LSB) throughout. Each packet accumulates %d periods (CIR_SYMBOLS = %d)" %
+                 (periods, periods - 1),
+                 "and ends with SFD in its last period, 508 beats each. Every beat is compared exactly.",
+                 "",
+                 "tone.mem holds one line per packet: the offset in 1/16 LSB, the tone frequency in",
+                 "cycles per sample times 2^32, the tone's amplitude times the periods (the limit's",
+                 "reference), and the tone in the window before the subtraction, in LSB per tap times 2^8.",
+                 "clean.mem holds each packet's window of the",
+                 "stimulus without the tone, 508 lines per packet in beat order, Q and I times 2^8,",
+                 "and a sentinel line.",
+                 "The reference and the clean window come from the stimulus. The window before the",
+                 "subtraction is the model's accumulated window. The testbench projects the beats less",
+                 "the clean window on the tone and checks the result against 5% of the reference and",
+                 "against the window before the subtraction.",
+                 "",
+                 "Tone in LSB per tap, projected on the tone frequency (model):",
+                 "  offset  periods from  bare window  before  after  after/reference  residue C"]
+        for offset, first, bare, before, after, residue in figures:
+            lines.append("  %6.1f  %12d  %11.1f  %6.1f  %5.2f  %14.2f%%  (%d, %d)" %
+                         (offset, symbol_word(first), bare, before, after,
+                          100 * after / (OFFGRID_AMPLITUDE * periods), residue[0], residue[1]))
+        return lines
+
+    return dict(config=config, stream=stream, writes=[], info=info, files=windows,
+                title="offgrid: residue of a tone between oscillator steps, %d periods" % periods)
+
+
+def case_offgrid_long():
+    return case_offgrid(1024)
+
+
 def pick_lines(spectrum):
     lines = []
     for c, (k, power, freq) in enumerate(spectrum["picks"]):
@@ -648,6 +745,12 @@ CASES = {
     "ampwrite": case_ampwrite,
     "fixed": case_fixed,
     "abort": case_abort,
+    "offgrid": case_offgrid,
+}
+
+# generated at test time into build/, not kept under tests/cases
+LONG_CASES = {
+    "offgrid_long": case_offgrid_long,
 }
 
 
@@ -664,9 +767,10 @@ def results_equal(a, b):
 VARIATIONS = (("early", nm.EARLY), ("middle", nm.MIDDLE), ("late", nm.LATE))
 
 
-def build(name):
+def build(job):
+    name, root = job
     started = time.time()
-    case = CASES[name]()
+    case = {**CASES, **LONG_CASES}[name]()
     stim = case["stream"].stim()
     config = case["config"]
     writes = case["writes"]
@@ -685,7 +789,7 @@ def build(name):
         if result.taps:
             problems.append("tap stream does not end with last")
 
-    folder = os.path.join(ROOT, "tests", "cases", name)
+    folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "config.mem"), "w") as handle:
         handle.write(hex_lines([(addr << 32) | data for addr, data in config] + [0xFFF00000000], 11))
@@ -701,6 +805,10 @@ def build(name):
     with open(os.path.join(folder, "expect_regs.mem"), "w") as handle:
         lines = [(addr << 64) | (data << 32) | mask for addr, data, mask in result.regs]
         handle.write(hex_lines(lines + [0xFFF << 64], 19))
+    if "files" in case:
+        for file_name, text in case["files"](stim, result).items():
+            with open(os.path.join(folder, file_name), "w") as handle:
+                handle.write(text)
     info = ["%s" % case["title"], "",
             "Generated by model/gen_cases.py (model version %s) for NOTCHES = %d." % (nm.VERSION, NOTCHES),
             "Stream: %d cycles, %d AHB writes during the stream, %d tap beats expected." % (
@@ -718,15 +826,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
     parser.add_argument("-j", "--jobs", type=int, default=2)
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"),
+                        help="folder that receives the case folders (default: tests/cases)")
     args = parser.parse_args()
     names = args.cases or list(CASES)
+    unknown = [name for name in names if name not in CASES and name not in LONG_CASES]
+    if unknown:
+        parser.error("unknown case %s" % ", ".join(unknown))
     started = time.time()
     failed = 0
     total = 0
     with Pool(min(args.jobs, len(names))) as pool:
-        for name, seconds, size, length, problems in pool.imap(build, names):
+        for name, seconds, size, length, problems in pool.imap(build, [(name, args.out) for name in names]):
             total += size
-            print("gen_cases: %-9s %6d cycles %8.1f kB %5.1f s %s" % (
+            print("gen_cases: %-12s %6d cycles %8.1f kB %5.1f s %s" % (
                 name, length, size / 1000, seconds, "ok" if not problems else "FAILED"), flush=True)
             for problem in problems:
                 print("gen_cases:   %s" % problem, flush=True)

@@ -236,11 +236,11 @@ LATE = Timing(land=64, regen=40, busy=8)
 # ready must be low this long before an abandon, so that the beat count is exact
 ABANDON_QUIET = 16
 SETTLE = 32
-# residue scaling: a period's projection drops 11 bits, and 519 / 2^18 is
-# 2^27 / (508 * 511^3) within 0.02%
+# residue scaling: a period's projection drops 11 bits, and 2^-9 is 1.4% below
+# 2^27 / (508 * 511^3), which saves a constant multiplier
 PERIOD_SHIFT = 11
-RESIDUE_GAIN = 519
-RESIDUE_SHIFT = 18
+RESIDUE_GAIN = 1
+RESIDUE_SHIFT = 9
 LOAD_DELAY = 4
 LOOP_TURN_CYCLES = 18
 # beats that wait during a long stall: two in the skid buffer and five in the
@@ -847,14 +847,14 @@ class NbisModel:
             t = m - accum.current
             first = accum.started == 1
 
-            # project the notched word on each notch's lane phasors
+            # project one lane of the notched word, lane i mod 4 in period i, on its phasor
+            lane = (accum.started - 1) % 4
+            yi, yq = out[lane]
             for notch, lane_p, _ in terms:
                 k = self.bank.index(notch)
-                for lane in range(4):
-                    yi, yq = out[lane]
-                    pc, ps = lane_p[lane]
-                    accum.period_sum[k][0] += yi * pc + yq * ps
-                    accum.period_sum[k][1] += yq * pc - yi * ps
+                pc, ps = lane_p[lane]
+                accum.period_sum[k][0] += 4 * (yi * pc + yq * ps)
+                accum.period_sum[k][1] += 4 * (yq * pc - yi * ps)
             for lane in range(4):
                 tap = accum.window[4 * t + lane]
                 si, sq = out[lane]

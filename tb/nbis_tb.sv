@@ -8,16 +8,18 @@ module nbis_tb;
     // sizes and constants of the specification
     // NOTCHES is the built value: the bench can't read the design's parameter.
     localparam int NOTCHES = 1;
-    localparam int MAX_WORDS = 1 << 17;
+    localparam int MAX_WORDS = 1 << 20;
     localparam int MAX_BEATS = 1 << 14;
     localparam int MAX_LINES = 1024;
     localparam int MAX_SYMBOLS = 2048;
     localparam int MAX_XFERS = 16;
+    localparam int MAX_PACKETS = 16;
     localparam int SYMBOL_WORDS = 127;
     localparam int STREAM_BEATS = 508;
     localparam int N_SPEC = 10624;
     localparam int UPDATE_LIMIT = 8;
     localparam int LOAD_WORDS = 4;
+    localparam real RESIDUE_LIMIT = 0.05;
 
     // register map
     localparam logic [11:0] REG_ID = 12'h000;
@@ -449,6 +451,8 @@ module nbis_tb;
     logic [43:0] cfg_lines [MAX_LINES];
     logic [67:0] write_lines [MAX_LINES];
     logic [75:0] reg_lines [MAX_LINES];
+    string       case_root = "tests/cases";
+    string       case_name = "";
     int          stim_count = 0;
     int          tap_count = 0;
     int          cfg_count = 0;
@@ -615,6 +619,72 @@ module nbis_tb;
         end
     end
 
+    // tone left in the regenerated window
+
+    // The case gives the clean window (the stimulus without its tone) for
+    // every beat, because the tone left can only be told from the beats
+    // against it.
+    logic [127:0] tone_lines [MAX_PACKETS + 1];
+    logic [67:0]  clean_lines [MAX_PACKETS * STREAM_BEATS + 1];
+    bit           window_check = 1'b0;
+    int           window_packets = 0;
+    int           windows_judged = 0;
+    real          window_re = 0.0;
+    real          window_im = 0.0;
+
+    // project one beat less its clean tap on the tone
+    function automatic void window_beat(input int index, input logic [31:0] data);
+        int    packet;
+        int    beat;
+        int    tap;
+        real   re;
+        real   im;
+        real   angle;
+        longint phase;
+        packet = index / STREAM_BEATS;
+        beat = index % STREAM_BEATS;
+        if (packet >= window_packets) return;
+        tap = (beat + STREAM_BEATS - 4 * LOAD_WORDS) % STREAM_BEATS;
+        re = real'($signed(data[15:0])) - real'($signed(clean_lines[index][31:0])) / 256.0;
+        im = real'($signed(data[31:16])) - real'($signed(clean_lines[index][63:32])) / 256.0;
+        phase = (longint'(tone_lines[packet][95:64]) * longint'(tap)) & 64'hFFFF_FFFF;
+        angle = 2.0 * 3.141592653589793 * real'(phase) / 4294967296.0;
+        if (beat == 0) begin
+            window_re = 0.0;
+            window_im = 0.0;
+        end
+        window_re += re * $cos(angle) + im * $sin(angle);
+        window_im += im * $cos(angle) - re * $sin(angle);
+        if (beat == STREAM_BEATS - 1) begin
+            judge_window(packet);
+        end
+    endfunction
+
+    // judge one packet's window
+    function automatic void judge_window(input int packet);
+        real offset;
+        real tone_sum;
+        real tone_before;
+        real tone_after;
+        offset = real'(tone_lines[packet][127:96]) / 16.0;
+        tone_sum = real'(tone_lines[packet][63:32]) / 256.0;
+        tone_before = real'(tone_lines[packet][31:0]) / 256.0;
+        tone_after = $sqrt(window_re * window_re + window_im * window_im) / real'(STREAM_BEATS);
+        windows_judged++;
+        note($sformatf("%s: offset %0.1f LSB: %0.2f%% of the tone's sum, before the subtraction %0.1f%%",
+                       case_name, offset, 100.0 * tone_after / tone_sum, 100.0 * tone_before / tone_sum));
+        note($sformatf("%s: offset %0.1f LSB: tone %0.2f LSB per tap, tone's sum %0.1f, before the subtraction %0.1f",
+                       case_name, offset, tone_after, tone_sum, tone_before));
+        if (!(tone_after <= RESIDUE_LIMIT * tone_sum)) begin
+            miss($sformatf("%s: offset %0.1f LSB: the window keeps %0.2f%% of the tone's sum, limit %0.0f%%",
+                           case_name, offset, 100.0 * tone_after / tone_sum, 100.0 * RESIDUE_LIMIT));
+        end
+        if (!(tone_after < tone_before)) begin
+            miss($sformatf("%s: offset %0.1f LSB: the window keeps %0.2f LSB per tap of tone, %0.2f before the subtraction",
+                           case_name, offset, tone_after, tone_before));
+        end
+    endfunction
+
     // tap link checks and throughput
 
     bit tap_compare = 1'b0;
@@ -668,6 +738,9 @@ module nbis_tb;
                                            exp_taps[beats_taken]));
                         end
                     end
+                end
+                if (tap_compare && window_check) begin
+                    window_beat(beats_taken, cor_tap_data);
                 end
                 beats_taken++;
                 beats_in_stream++;
@@ -776,7 +849,9 @@ module nbis_tb;
 
     task automatic load_case(input string name, output bit ok);
         string base;
-        base = {"tests/cases/", name, "/"};
+        int    file;
+        int    clean_count;
+        base = {case_root, "/", name, "/"};
         ok = 1'b1;
         foreach (stim[i]) begin
             stim[i] = '1;
@@ -794,6 +869,34 @@ module nbis_tb;
         $readmemh({base, "config.mem"}, cfg_lines);
         $readmemh({base, "writes.mem"}, write_lines);
         $readmemh({base, "expect_regs.mem"}, reg_lines);
+
+        // read the window files where the case has them
+        window_check = 1'b0;
+        window_packets = 0;
+        windows_judged = 0;
+        file = $fopen({base, "tone.mem"}, "r");
+        if (file != 0) begin
+            $fclose(file);
+            foreach (tone_lines[i]) tone_lines[i] = '1;
+            foreach (clean_lines[i]) clean_lines[i] = '1;
+            $readmemh({base, "tone.mem"}, tone_lines);
+            $readmemh({base, "clean.mem"}, clean_lines);
+            while (window_packets < MAX_PACKETS && tone_lines[window_packets][127:96] != 32'hFFFF_FFFF) begin
+                window_packets++;
+            end
+            clean_count = 0;
+            while (clean_count < MAX_PACKETS * STREAM_BEATS && clean_lines[clean_count][67:64] == 4'h0) begin
+                clean_count++;
+            end
+            window_check = 1'b1;
+            if (window_packets == 0 || clean_count != window_packets * STREAM_BEATS) begin
+                miss($sformatf("case %s: tone.mem and clean.mem do not hold whole packets", name));
+                ok = 1'b0;
+            end
+        end else if (name.substr(0, 6) == "offgrid") begin
+            miss($sformatf("case %s: no tone.mem under %s", name, base));
+            ok = 1'b0;
+        end
 
         // count lines up to the sentinels
         stim_count = 0;
@@ -1007,6 +1110,7 @@ module nbis_tb;
         int wait_cycles;
         int case_misses;
         case_misses = misses;
+        case_name = name;
         load_case(name, ok);
         if (!ok) return;
         measure_update = (name == "update" || name == "workload");
@@ -1083,6 +1187,10 @@ module nbis_tb;
         if (beats_taken != tap_count) begin
             miss($sformatf("case %s: %0d tap beats, expected %0d", name, beats_taken, tap_count));
         end
+        if (window_check && windows_judged != window_packets) begin
+            miss($sformatf("case %s: %0d of %0d windows judged", name, windows_judged, window_packets));
+        end
+        window_check = 1'b0;
         tap_compare = 1'b0;
         stream_run = 1'b0;
 
@@ -1605,6 +1713,9 @@ module nbis_tb;
         if (!$value$plusargs("case=%s", case_arg)) case_arg = "workload";
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));
+        end
+        if ($value$plusargs("case_root=%s", case_root)) begin
+            note($sformatf("cases from %s", case_root));
         end
         if ($value$plusargs("ready_percent=%d", ready_percent)) begin
             note($sformatf("cor_tap_ready high in %0d%% of cycles", ready_percent));

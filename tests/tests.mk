@@ -68,3 +68,20 @@ reset-sim: $(CELL_MODELS)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Residue of an off-grid tone at the longest accumulation
+# The case takes about a minute to generate, so it is written under build/
+# at test time and kept out of the sign-off bench.
+LONG_CASES_DIR := build/cases
+OFFGRID_LONG_LOG := build/sim/offgrid_long.log
+
+.PHONY: offgrid-long
+offgrid-long:
+	@mkdir -p build/sim
+	@echo "== generating offgrid_long into $(LONG_CASES_DIR)"
+	$(PYTHON) model/gen_cases.py --out $(LONG_CASES_DIR) offgrid_long
+	@echo "== offgrid_long on the RTL"
+	$(call SIM,$(BENCH_TOP),$(MACRO_MODELS) $(RTL) $(BENCH),+test=vectors +case=offgrid_long +case_root=$(LONG_CASES_DIR) +watchdog_us=8000 +period_ns=$(CORE_PERIOD)) \
+		2>&1 | tee $(OFFGRID_LONG_LOG)
+	@grep -q '^BENCH PASS' $(OFFGRID_LONG_LOG) && ! grep -q 'BENCH FAIL' $(OFFGRID_LONG_LOG) \
+		|| { echo "offgrid_long failed, see $(OFFGRID_LONG_LOG)"; exit 1; }
