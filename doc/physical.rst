@@ -460,6 +460,209 @@ clock slew and a short wire, derated), and the early clock adds 0.8 to
 1.0 ns. After routing, ``u_psd``'s read data reaches its capture flops with
 +1.137 ns of setup slack in revision A.
 
+Timing exceptions
+-----------------
+
+Every path exception stands in ``constraints/ports.sdc``, which both modes
+read, and each mode's own file holds its case analysis. That makes ten
+statements. The table gives the endpoints that each one covers in each mode,
+on the final layouts of cf00e72 (both revisions give the same counts):
+
+====================  ========================================  =====  =====  ====================================
+exception             statement and the paths it matches        func   shift  reason
+====================  ========================================  =====  =====  ====================================
+scan_mode held        ``set_case_analysis`` on ``scan_mode``,   0      0      The pin is static, 0 in operation
+                      0 in func and 1 in shift, on the selects                and 1 throughout test.
+                      of the reset synchronizer bypass
+scan_en held          ``set_case_analysis`` on ``scan_en``,     0      0      Low in operation, high while the
+                      0 in func and 1 in shift, on the scan                   chains shift.
+                      multiplexers of all 4,561 flops
+reset bound           ``set_max_delay -ignore_clock_latency``   6      2,313  The reset is asserted at any time.
+                      from ``core_rst_n``, 8.0128 ns in func                  In func it meets the flops of both
+                      and 40 ns in shift                                      reset synchronizers and the held
+                                                                              bypass multiplexers. In shift it
+                                                                              passes the bypass to the reset
+                                                                              pins and handshake logic of both
+                                                                              domains, and the tester changes it
+                                                                              only between shift cycles.
+reset hold cut        ``set_false_path -hold`` from             6      2,313  An input that is not clocked has
+                      ``core_rst_n``                                          no hold check.
+core to fabric bound  ``set_max_delay 8.0128                    114    114    The clocks are unrelated. Held data
+                      -ignore_clock_latency`` from                            settles within one core period,
+                      ``core_clk`` to ``fab_clk``                             long before the synchronized
+                                                                              request is seen.
+core to fabric cut    ``set_false_path -hold`` from             114    114    Hold would depend on the phase of
+                      ``core_clk`` to ``fab_clk``                             two unrelated clocks.
+fabric to core bound  the same bound, ``fab_clk`` to            115    115    As for core to fabric.
+                      ``core_clk``
+fabric to core cut    the same cut, ``fab_clk`` to              115    115    As for core to fabric.
+                      ``core_clk``
+sum                                                             470    5,084  470 + 5,084 = 5,554
+====================  ========================================  =====  =====  ====================================
+
+Sign-off reports the same sum as ``excepted_endpoints`` (5,554, in
+``runs/signoff.csv``) with ``exceptions`` (10). Its check ``exceptions`` sums
+the per-statement counts that its constraint audit writes for each mode, the
+``covers`` lines of ``timing/MODE/slow_1p08V_125C/audit.tsv`` in the run
+folder. The 24,118 timed endpoints are the two modes' counts added, 12,060
+in func and 12,058 in shift.
+
+The counts above were taken again in one OpenROAD session for each mode and
+revision, on a copy of the final DEF with the slow views and the mode's SDC.
+For each bound, ``find_timing_paths`` with the statement's ``-from`` and
+``-to``, one path per endpoint and no limit on the number of paths, gives the
+paths that it matches, and their distinct endpoint pins are counted. Each
+hold cut is lifted with ``unset_path_exceptions -hold``, the hold paths that
+it had removed are counted the same way, and the cut is set again. The
+session also times 12,060 and 12,058 endpoints in the two modes, as sign-off
+does.
+
+Two things in the sum do not add up to what it seems to say:
+
+* The reset's hold cuts cover no hold check. ``core_rst_n`` has no input
+  delay, so no hold path starts at it, and lifting the cut adds none.
+  Sign-off counts a statement by the endpoints of all paths that its filter
+  matches, so each cut carries its bound's count, and 2,319 of the 5,554 are
+  hold checks that do not exist. The cuts stay because sign-off asks for one
+  beside every bound on an asynchronous input.
+* The sum counts an endpoint once for each statement and each mode. Each
+  bound and its cut share a filter, so 5,554 is twice 2,777. Counted once
+  each, 235 of the 12,060 endpoints of func and 2,542 of the 12,058 of shift
+  are excepted.
+
+No path exception lies inside one clock. The crossing bounds and cuts join
+the two clocks, and sign-off's crossing check holds their structure to the
+synchronizer and qualified-data schemes of ``signoff/nbis.toml``, with the
+testbench's ``test=resets`` runs covering held data under reset (design
+review, case S6). The reset's exceptions start at a port that has no clock.
+The case analysis comes nearest, since it fixes selects inside each clock,
+but it leaves no endpoint untimed. Every one of the 11,455 register data pins
+is timed in both modes, and the session times 12,060 endpoints in func with
+the case analysis and 12,058 without it. In shift, ``scan_mode`` held high
+routes the reset around the synchronizers, so 2,190 reset pins are reached
+from ``core_rst_n`` alone and have no removal check there (9,860 endpoints on
+the hold side against 12,050 in func). Func times the removal check of every
+one of them, from the synchronizers' last flops, at the slow and fast
+corners.
+
+The shift-mode reset bound rests on the tester, which must hold
+``core_rst_n`` steady while the chains shift (see :doc:`integration`,
+*Test*). The scan shift simulation releases it before the first shift and
+holds it high while shifting, and the testbench checks what a reset pulse in
+test mode does to a running tap stream (``test=resets``, a core reset between
+two edges in test mode). No assertion checks the tester's rule itself.
+
+Scenarios
+---------
+
+Sign-off times both modes at the slow, typical and fast corners, six
+scenarios, each with its own extraction. It takes the kit's nominal RC rules
+at the typical corner and scales their capacitance by 1.12 at the slow
+corner (max RC) and by 0.88 at the fast one (min RC). The tables below come
+from the whole sign-off runs ``final-reva`` and ``final-revb`` on the
+layouts of cf00e72, and ``scripts/scenario_table.py`` generated them from
+those runs' folders. Regenerate them from the release run with::
+
+    python3 scripts/scenario_table.py build/signoff/nbis-reva build/signoff/nbis-revb \
+        --flow build/layout/reva/final.metrics build/layout/revb/final.metrics \
+        --kept func:slow func:fast
+
+Slacks are in ns. TNS adds the negative setup slack of every endpoint. The
+second table names the scenario that binds each figure, with any that tie
+within 1 ps. Slew and load are ranked by the worst pin's share of its limit,
+and the port figures cover the paths from ports with an input delay and to
+ports with an output delay, and the spread of the port registers' clock
+arrival about the mean.
+
+.. Generated by scripts/scenario_table.py from the sign-off runs final-reva (nbis-reva, PASS), final-revb (nbis-revb, PASS).
+
+=====  ===============  ==========  ===============  =============  ==============  ===============  =============  ==============
+mode   corner           extraction  nbis-reva setup  nbis-reva TNS  nbis-reva hold  nbis-revb setup  nbis-revb TNS  nbis-revb hold
+=====  ===============  ==========  ===============  =============  ==============  ===============  =============  ==============
+func   slow_1p08V_125C  max RC      +0.718           0.000          +0.192          +0.836           0.000          +0.171
+func   typ_1p20V_25C    nom RC      +2.511           0.000          +0.176          +2.522           0.000          +0.132
+func   fast_1p32V_m40C  min RC      +3.198           0.000          +0.109          +3.101           0.000          +0.087
+shift  slow_1p08V_125C  max RC      +4.958           0.000          +0.192          +4.848           0.000          +0.171
+shift  typ_1p20V_25C    nom RC      +6.228           0.000          +0.176          +6.166           0.000          +0.132
+shift  fast_1p32V_m40C  min RC      +6.941           0.000          +0.109          +6.898           0.000          +0.087
+=====  ===============  ==========  ===============  =============  ==============  ===============  =============  ==============
+
+============================  =====================  =======================  =====================  =======================
+figure                        nbis-reva scenario     nbis-reva worst          nbis-revb scenario     nbis-revb worst
+============================  =====================  =======================  =====================  =======================
+setup slack (ns)              func slow              +0.718                   func slow              +0.836
+hold slack (ns)               func fast, shift fast  +0.109                   func fast, shift fast  +0.087
+slew                          func slow, shift slow  2.424 of 2.507 ns        func slow, shift slow  0.37 of 0.5952 ns
+capacitance                   func slow, shift slow  282.1 of 300 fF          func slow, shift slow  10.9 of 64 fF
+input port setup slack (ns)   func slow              +1.747                   func slow              +1.440
+output port setup slack (ns)  func slow              +1.307                   func slow              +1.434
+port hold slack (ns)          func fast, shift fast  +0.109                   func fast, shift fast  +0.093
+port register skew (ns)       func slow              0.055 of 0.5 (core_clk)  func slow              0.064 of 0.5 (core_clk)
+============================  =====================  =======================  =====================  =======================
+
+=========  =====  ==============  ==================  ====================  ==============  ==================  ====================
+scenario   check  nbis-reva flow  nbis-reva sign-off  nbis-reva difference  nbis-revb flow  nbis-revb sign-off  nbis-revb difference
+=========  =====  ==============  ==================  ====================  ==============  ==================  ====================
+func slow  setup  +0.830          +0.718              +0.112                +0.944          +0.836              +0.108
+func slow  hold   +0.159          +0.192              -0.033                +0.125          +0.171              -0.046
+func fast  setup  +3.099          +3.198              -0.099                +3.068          +3.101              -0.033
+func fast  hold   +0.088          +0.109              -0.021                +0.071          +0.087              -0.016
+=========  =====  ==============  ==================  ====================  ==============  ==================  ====================
+
+Largest difference: +0.112 ns (nbis-reva func slow setup), flow less sign-off.
+
+==========  =====  ===============  ====================  =====================  ===============  ====================  =====================
+left out    check  nbis-reva owned  nbis-reva below kept  nbis-reva least slack  nbis-revb owned  nbis-revb below kept  nbis-revb least slack
+==========  =====  ===============  ====================  =====================  ===============  ====================  =====================
+func typ    setup  0                none                  none                   0                none                  none
+func typ    hold   0                none                  none                   0                none                  none
+shift slow  setup  0                none                  none                   0                none                  none
+shift slow  hold   0                none                  none                   0                none                  none
+shift typ   setup  0                none                  none                   0                none                  none
+shift typ   hold   0                none                  none                   0                none                  none
+shift fast  setup  0                none                  none                   0                none                  none
+shift fast  hold   0                none                  none                   0                none                  none
+==========  =====  ===============  ====================  =====================  ===============  ====================  =====================
+
+Setup binds at func slow in both revisions, hold at the fast corner, where
+func and shift tie because the hold paths and clocks are the same in both
+modes. Slew and load bind at the slow corner: in revision A a scan enable pin
+of a synchronizer flop (2.424 of 2.507 ns) and a gate that drives 282.1 of
+300 fF, in revision B a memory address pin and a memory read-data pin. The
+port budgets bind at func slow for setup and at the fast corner for hold.
+
+The flow repairs against a pruned set: functional mode alone, at the slow
+and fast corners. Every layout stage reads ``constraints/func.sdc``, which
+``flow/flow.mk`` passes as ``SDC``. Placement repairs at the slow corner
+alone. ``flow/corners.tcl`` defines the corners slow and fast, and the clock
+tree, routing and finishing stages load both and report both, while
+``flow/cts.tcl`` and ``flow/route.tcl`` repair setup and hold against both. Wires are estimated from placement and then from the
+global routes, and after detailed routing the flow extracts them with the
+nominal rules at both corners. Shift mode, the typical corner and the
+scaling of RC by corner are left out.
+
+The third table holds the flow's final report (``final.metrics``) against
+sign-off on the same scenarios. The largest difference, 0.112 ns at func slow
+setup in revision A, is the tolerance that the pruned set keeps. The flow
+reads slow-corner setup that much better than sign-off, because it extracts
+nominal RC where sign-off takes max RC, so close setup in the flow with at
+least 0.112 ns in hand. It reads hold 0.016 to 0.046 ns worse than sign-off,
+on the safe side.
+
+The last table compares each scenario that the flow leaves out with the kept
+ones endpoint by endpoint. An endpoint counts as owned by a left-out scenario
+where its slack lies more than 1 ps below the least slack of func slow and
+func fast at that endpoint. No left-out scenario owns an endpoint in either
+revision, for setup or for hold, so each is dominated at every endpoint and
+none needs the tolerance. Shift setup has 4.8 ns or more in hand because its
+period is 40 ns, and at no endpoint is the typical corner worse than both
+the slow and the fast one. The test is the endpoint ownership of *Dominant Corner
+Analysis* applied as in *Pruning Scenarios* (both in the DenseChip static
+timing course, part *Multi-Corner Multi-Mode Signoff*, section *Corner and
+Mode Matrix Design*), where a scenario is one mode at one corner with its own
+parasitics, as *What is a scenario in multi-corner, multi-mode analysis?*
+(PDVerse STA Mentor Guide) defines it. Sign-off still runs every scenario.
+
 Scan
 ----
 
