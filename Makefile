@@ -88,6 +88,16 @@ $(SYNTH_NETLIST): $(RTL) $(SDC) tools/synth.tcl design.json
 # Own gate-level tests
 -include tests/tests.mk
 
+# Cells added between synthesis and the routed layout, by kind
+# The layout is read as it stands and never rebuilt from here.
+GROWTH_LAYOUT ?= build/layout/$(VARIANT)
+GROWTH_SYNTH ?= $(SYNTH_NETLIST)
+
+.PHONY: cell-growth
+cell-growth:
+	$(PYTHON) scripts/cell_growth.py --synth $(GROWTH_SYNTH) --layout $(GROWTH_LAYOUT) \
+		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --label $(VARIANT)
+
 # The last netlist and placement of the stages that CI runs
 PLACED_NETLIST ?= build/layout/$(VARIANT)/3_place.v
 PLACED_DEF ?= build/layout/$(VARIANT)/3_place.def
@@ -97,11 +107,10 @@ PLACED_DEF ?= build/layout/$(VARIANT)/3_place.def
 # the real folder with its inputs one level below.
 EQUIV_DIR := build/equiv
 
-equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST) scripts/strip_scan_out.py
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call EQUIV_REF,$(EQUIV_DIR)/in/ref.v,$(RTL))
-	@# take the scan outputs off a copy of the netlist too
-	@perl -0pe 's/,\s*scan_out\b(?=\s*[,)])//; s/^(\s*)output(\s+\[7:0\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' $(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
+	$(PYTHON) scripts/strip_scan_out.py $(PLACED_NETLIST) $(EQUIV_DIR)/in/net.v
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	@sed -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $$(readlink -f $(EQUIV_DIR)) && $(EQUIV) job.yaml

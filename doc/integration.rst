@@ -1,236 +1,444 @@
 Integration notes
 =================
 
-``nbis`` comes to the chip as one hard block, placed as a 2,640 um strip with
-the MAC fabric along its north edge and the STS correlator along its south
-edge. Revision A is 880 um tall. Revision B, for the stepping in which the
-correlator grows, is 827.08 um tall and has the same netlist, the same west,
-east and north pins in the same places, and its south edge 52.92 um higher.
-The floorplan behind these notes is in :doc:`physical`, the ports and
-registers in :doc:`interface`, and the function in :doc:`plan`.
+``nbis`` comes to the chip as one flat hard block, a strip 2,640 um wide that
+sits with the MAC fabric along its north edge and the STS correlator along its
+south edge. Revision A is 880 um tall. Revision B, for the stepping in which
+the correlator grows, is 827.08 um tall, because its south 52.92 um is cut
+away. It has the same netlist, and its west, east and north pins keep their
+places against the north-west corner. Both revisions are built from the RTL
+frozen at commit 397a181 with the layout flow of commit cf00e72, and both are
+signed off. The function is in :doc:`plan`, the ports and registers in
+:doc:`interface`, and the floorplan in :doc:`physical`.
 
-Deliverables
-------------
+Every measured figure on this page comes from one of these runs on the
+layouts of commit cf00e72, and each table names its run:
 
-Each revision is delivered as the views below, built from one frozen RTL
-(commit 397a181) and the routed layout of that revision. ``make handoff
-VARIANT=reva`` (or ``revb``) writes them to ``build/views/<revision>/``, and
-both revisions have been built at commit 8f826d3.
+=====================  =========================================================
+run                    what it is
+=====================  =========================================================
+``final-reva``,        the whole sign-off runs that ended in ``SIGNOFF PASS``
+``final-revb``         (run record *Sign-off of both revisions*)
+views                  ``make handoff`` on each revision's final database
+clock report           ``make clock-report`` on the same databases, with the
+                       parasitics of the views
+density                the kit's density rules alone on each revision's GDS
+=====================  =========================================================
 
-====================  ================================================  ==========================
-view                  contents                                          file
-====================  ================================================  ==========================
-GDS                   the routed block with the kit's SRAM layouts      ``nbis.gds``
-                      merged
-LEF abstract          outline, signal pins, supply pins on TopMetal2,   ``nbis.lef``
-                      obstructions
-Liberty timing model  one file per corner: slow (1.08 V, 125 C),        ``nbis_slow.lib``,
-                      typical (1.2 V, 25 C) and fast (1.32 V, -40 C)    ``nbis_typ.lib``,
-                                                                        ``nbis_fast.lib``
-netlist               the routed Verilog netlist with the eight         ``nbis.v``,
-                      memory instances, and a copy that also lists      ``nbis_physical.v``
-                      the fill cells
-SPEF                  parasitics extracted from the routed block, one   ``nbis_slow.spef`` and
-                      file per corner                                   the same for typ, fast
-SDC                   functional and shift modes at each corner, with   ``nbis_func_slow.sdc``,
-                      the port budgets, drivers and loads below         ``nbis_shift_slow.sdc``
-                                                                        and the same for typ,
-                                                                        fast
-pin placement         every signal pin with its edge, layer and centre  ``nbis_pins.txt``
-====================  ================================================  ==========================
+Views
+-----
 
-The constraints in the repository take the mean clock arrival at the
-registers from a procedure of the sign-off tool. The SDC views have that
-resolved: each port delay is written against the clock port with the mean
-arrival of that corner added, so they stand alone. The Liberty views are
-written one corner in each session, because a session with several corners
-loaded gives the fast view the slow clock-to-output and hides hold misses at
-the chip.
+``make handoff VARIANT=reva`` (or ``revb``) writes the views of a revision to
+``build/views/<revision>/``. It reads the final database and GDS of the layout
+flow (``make reva-gds`` or ``make revb-gds``) and runs ``flow/handoff.tcl``
+once for each make step below, two sessions at a time, in about a minute and a
+quarter. The sizes are those of the views run on the signed-off layouts.
+
+=====================  ===============================  =============  ===========  ===========
+view                   files                            make step      revision A   revision B
+=====================  ===============================  =============  ===========  ===========
+GDS                    ``nbis.gds``                     copy of the    54.8 MB      54.0 MB
+                                                        flow's GDS
+LEF abstract           ``nbis.lef``                     views-layout   125 kB       127 kB
+netlist                ``nbis.v``                       views-layout   8.0 MB       8.0 MB
+netlist with fill and  ``nbis_physical.v``              views-layout   12.9 MB      12.1 MB
+supplies
+pin placement          ``nbis_pins.txt``                views-layout   17 kB        17 kB
+SPEF                   ``nbis_slow.spef``,              views-layout   63.8 MB      63.7 MB
+                       ``nbis_typ.spef``,                              each         each
+                       ``nbis_fast.spef``
+SDC                    ``nbis_func_slow.sdc``,          views-sdc      87 kB        87 kB
+                       ``nbis_shift_slow.sdc`` and the                 each         each
+                       same for typ and fast
+Liberty timing model   ``nbis_slow.lib``,               views-timing   0.90 MB      0.89 to
+                       ``nbis_typ.lib``,                               each         0.91 MB
+                       ``nbis_fast.lib``
+=====================  ===============================  =============  ===========  ===========
+
+The GDS is the routed block with the kit's cell and memory layouts merged into
+it. The LEF gives the outline, every signal pin with its antenna figures, and
+the supply pins on TopMetal2. Metal1 to Metal5 are obstructed over the whole
+block, and TopMetal1 where the block's own straps run. The netlist leaves out
+the fill cells and keeps the antenna diodes, which the SPEF names. The eight
+memories are instances of the kit's macros in both netlists. The LEF leaves
+TopMetal1 between the block's straps, and TopMetal2 between its supply pins,
+free for the chip.
+
+The views-layout step extracts the routed wires once, with the flow's
+extraction rules, and writes that as the typical SPEF. The slow and fast SPEF
+are the same file with the capacitance scaled by 1.12 and 0.88, as sign-off
+does for this kit.
+
+The constraints in the repository find the mean clock arrival at the block's
+registers with a procedure of the sign-off command. The SDC views have that
+resolved, so they stand alone: each port delay is written against the clock
+port, with the mean arrival of that corner added (see *Clocks*). There is one
+file for each mode (functional, scan shift) and corner.
+
+Each corner's Liberty model is written in a session of its own, in which only
+that corner's cell and memory views are loaded. With several corners loaded,
+the fast model can take the slow clock-to-output and hide hold misses at the
+chip. The models time the functional mode from a copy of its SDC without the
+port drivers, so that the clock pin's driver is not counted into every arc. A
+few clock-to-output arcs of the views, in ns, at the first point of each table
+(no clock slew, the least load):
+
+=========================  ======  ======  ======  ======  ======  ======
+output                     A slow  A typ   A fast  B slow  B typ   B fast
+=========================  ======  ======  ======  ======  ======  ======
+``cor_smp_data[0]``        2.738   1.712   1.130   3.587   2.178   1.380
+``cor_tap_valid``          2.181   1.378   0.925   2.185   1.369   0.909
+``ahb_hrdata[0]``          2.667   1.651   1.071   3.068   1.894   1.216
+``irq``                    0.918   0.566   0.370   0.884   0.553   0.371
+=========================  ======  ======  ======  ======  ======  ======
+
+The kit gives its memories Liberty views at all three corners, so no figure
+of the models rests on a typical-only or abstract memory model, and none is an
+estimate on that ground. The fast model pairs the cells at -40 C with the
+memories at -55 C, the coldest corner that the kit gives them, as sign-off
+does. The model leaves out path exceptions given with ``-through`` or ``-to``,
+so it can be tighter than the block.
 
 Pins
 ----
 
-Pins are on Metal3 on the west and east edges and on Metal4 on the north and
-south edges, each on a routing track. The groups, their order and their
-ranges are in :doc:`physical` (*Pins*), and the exact positions of each
-revision are in its pin placement and LEF.
+Pins on the west and east edges are on Metal3 and those on the north and south
+edges on Metal4, each on a routing track. The table gives the pin centres of
+each group in um, along the edge, from the views' pin tables. Take the exact
+position of every pin from ``nbis_pins.txt`` or the LEF of its revision.
 
-======  ======================================  =================================
-edge    ports                                   revision B against revision A
-======  ======================================  =================================
-west    ``adc_*``, ``core_clk``,                same place against the north-west
-        ``core_rst_n``                          corner (y less 52.92 um)
-east    ``cor_*``                               same place against the north-west
-                                                corner (y less 52.92 um)
-north   ``ahb_*``, ``irq``, ``fab_clk``,        same x, on the same north edge
-        ``fab_rst_n``
-south   ``scan_*``                              same x and order, on the new
-                                                south edge
-======  ======================================  =================================
+====================  =====  ====  ========================  ========================
+ports                 edge   pins  revision A                revision B
+====================  =====  ====  ========================  ========================
+``adc_data[0:31]``    west   32    y 300.30 to 475.86        y 247.38 to 422.94
+``adc_valid``         west   1     y 481.32                  y 428.40
+``core_clk``          west   1     y 487.20                  y 434.28
+``core_rst_n``        west   1     y 492.66                  y 439.74
+``adc_sym``           west   1     y 498.54                  y 445.62
+``adc_data[32:63]``   west   32    y 504.00 to 679.98        y 451.08 to 627.06
+``cor_tap_data``      east   32    y 200.34 to 350.28        y 147.42 to 297.36
+``cor_tap_valid``     east   1     y 355.32                  y 302.40
+``cor_tap_last``      east   1     y 360.36                  y 307.44
+``cor_tap_ready``     east   1     y 364.98                  y 312.06
+``cor_sfd``           east   1     y 370.02                  y 317.10
+``cor_acq``           east   1     y 374.64                  y 321.72
+``cor_hunt``          east   1     y 379.68                  y 326.76
+``cor_smp_sym``       east   1     y 384.30                  y 331.38
+``cor_smp_valid``     east   1     y 389.34                  y 336.42
+``cor_smp_data``      east   64    y 394.38 to 699.72        y 341.46 to 646.80
+``fab_clk``           north  1     x 2,300.16                x 2,300.16
+``fab_rst_n``         north  1     x 2,303.52                x 2,303.52
+``ahb_hsel``          north  1     x 2,306.88                x 2,306.88
+``ahb_htrans``        north  2     x 2,310.24 to 2,313.60    x 2,310.24 to 2,313.60
+``ahb_hwrite``        north  1     x 2,316.96                x 2,316.96
+``ahb_hsize``         north  3     x 2,320.32 to 2,327.04    x 2,320.32 to 2,327.04
+``ahb_hburst``        north  3     x 2,330.40 to 2,337.12    x 2,330.40 to 2,337.12
+``ahb_hprot``         north  4     x 2,340.48 to 2,350.56    x 2,340.48 to 2,350.56
+``ahb_hready``        north  1     x 2,353.92                x 2,353.92
+``ahb_haddr``         north  12    x 2,357.28 to 2,394.24    x 2,357.28 to 2,394.24
+``ahb_hwdata``        north  32    x 2,397.60 to 2,502.24    x 2,397.60 to 2,502.24
+``ahb_hrdata``        north  32    x 2,505.60 to 2,609.76    x 2,505.60 to 2,609.76
+``ahb_hreadyout``     north  1     x 2,613.12                x 2,613.12
+``ahb_hresp``         north  1     x 2,616.48                x 2,616.48
+``irq``               north  1     x 2,619.84                x 2,619.84
+``scan_en``           south  1     x 2,300.16                x 2,300.16
+``scan_mode``         south  1     x 2,318.88                x 2,318.88
+``scan_in[k]``,       south  16    x 2,337.60 to 2,619.84,   x 2,337.60 to 2,619.84,
+``scan_out[k]``                    in the order              in the order
+                                   ``scan_in[0]``,           ``scan_in[0]``,
+                                   ``scan_out[0]``,          ``scan_out[0]``,
+                                   ``scan_in[1]`` and so on  ``scan_in[1]`` and so on
+====================  =====  ====  ========================  ========================
 
-If you keep the block's north edge where it is, every functional connection
-stays put between the revisions and only the scan pins move, 52.92 um north.
-No west or east pin lies in the bottom 6% of either outline (none is within
-105 um of the revision A south edge). Plan no chip routing over the block.
-It uses Metal1 to Metal5 for signals and TopMetal1 and TopMetal2 for its grid.
+Buses run in bit order, from south to north and from west to east. The west
+pins are centred at x 0.36 um and the east pins at x 2,639.64 um. The north
+pins are centred at y 879.64 um in revision A and 826.72 um in revision B, and
+the south pins at y 0.36 um.
 
-Power
------
+If you keep the block's north edge where it is, every functional pin stays in
+place between the revisions, and only the scan pins move, 52.92 um north with
+the south edge. No west or east pin lies within 105 um of the revision A south
+edge, so none falls in the bottom 6% of either outline.
 
-VDD and VSS are the block's TopMetal2 straps, 4 um wide, running the full
-width of the core (x 10.08 to 2,629.92 um), the two nets alternating every
-50.4 um. Revision A has nine VSS and eight VDD straps, and revision B eight of
-each. The straps count from the south core edge, so in revision B they do not
-keep their place against the north-west corner. Take their positions from
-each revision's LEF. The memories' VDD!, VDDARRAY! and VSS! are joined to VDD
-and VSS inside.
+Supplies
+--------
 
-The first whole sign-off run measured 57.4 mW on the workload run at the
-typical corner (revision A, before the read-data flops were moved), about
-48 mA on each rail at 1.2 V, of which the memories take 11.7 mW.
+The block has one supply, VDD and VSS at 1.2 V. Its supply pins are its
+TopMetal2 straps, 4 um wide, which run the width of the core (x 10.08 to
+2,629.92 um). The two nets alternate every 50.4 um, counted from the core's
+south edge:
+
+=====  =============================  =============================
+net    revision A (strap centre, y)   revision B (strap centre, y)
+=====  =============================  =============================
+VSS    31.34 + 100.8 k um, k = 0..8   31.34 + 100.8 k um, k = 0..7
+VDD    81.74 + 100.8 k um, k = 0..7   81.74 + 100.8 k um, k = 0..7
+=====  =============================  =============================
+
+Because the straps count from the south edge, they do not keep their place
+against the north-west corner in revision B. Inside, the TopMetal2 straps meet
+north-south TopMetal1 straps, which reach the Metal1 rails through via stacks
+and the memories through Metal5 straps. The memories' VDD!, VDDARRAY! and VSS!
+are joined to VDD, VDD and VSS inside the block (see :doc:`physical`, *Power
+grid*).
+
+Join the chip grid to the block by running your own TopMetal2 straps of the
+same net over each supply pin, for its whole length, at the y positions above.
+Sign-off measured the block's drop with the supply held ideal along the whole
+length of every pin, which is what such straps give. If you join a strap only
+at its west and east ends, add the drop along it (see *IR drop*).
+
+IR drop
+-------
 
 The specification allows a static drop of 3% on each rail, 36 mV at 1.2 V.
-The drops of the chip and the block add, so the limit is split:
+The drops of the chip and of the block add, so the budget is split:
 
-=======================================================  =======  ======
-part                                                     share    mV
-=======================================================  =======  ======
-chip, from its supply to the ends of the block's         1.5%     18
-TopMetal2 straps
-block, from its TopMetal2 pins to every cell and memory  1.5%     18
-=======================================================  =======  ======
+===========================================================  =====  =====
+part                                                         share  mV
+===========================================================  =====  =====
+chip, from its supply to the block's TopMetal2 pins          1.5%   18
+block, from its TopMetal2 pins to every cell and memory      1.5%   18
+===========================================================  =====  =====
 
-The same run measured 1.6 mV on VDD and 2.64 mV on VSS with the supplies
-ideal along the whole length of the pins. When each strap is fed only at its
-west and east ends, the drop along the straps adds about 7 mV (an estimate,
-see :doc:`physical`, *Power grid*), which stays within the block's share.
-Join every strap at both ends at least, and count the drop along the straps
-in the block's share when you join only at the ends.
+The whole sign-off runs measured the block's part on the workload run at the
+typical corner, with the supply ideal along every pin:
+
+=================================  ==================  ==================
+figure                             ``final-reva``      ``final-revb``
+=================================  ==================  ==================
+power on the workload              56.6 mW             56.4 mW
+of which the memories              11.6 mW             11.6 mW
+static drop, VDD                   1.59 mV (0.133%)    2.67 mV (0.222%)
+static drop, VSS                   1.50 mV (0.125%)    1.78 mV (0.148%)
+worst rail, share of the 18 mV     9%                  15%
+=================================  ==================  ==================
+
+56.6 mW is about 47 mA on each rail. Fed only at its two ends, a strap with
+an even load drops I R / 8 at its middle. With 47 mA over eight straps of one
+net, each 2,619.84 um long and 4 um wide at 0.0145 ohm per square (9.5 ohm),
+that adds about 7 mV, an estimate. The block would then use about 9 mV (A) or
+10 mV (B) of its 18 mV, so each strap must be joined at both ends at least.
 
 Clocks
 ------
 
-==========  =========  ================  ================================
-clock       pin        period            source
-==========  =========  ================  ================================
-core_clk    west       8.0128 ns         the ADC clock divided by 4
-fab_clk     north      13.0208 ns        the MAC fabric, asynchronous to
-                                         ``core_clk``
-==========  =========  ================  ================================
+==========  =====  ==========  ============================================
+clock       pin    period      source
+==========  =====  ==========  ============================================
+core_clk    west   8.0128 ns   the ADC clock divided by 4
+fab_clk     north  13.0208 ns  the MAC fabric, asynchronous to ``core_clk``
+==========  =====  ==========  ============================================
 
 Deliver ``core_clk`` itself, after the divider, and launch ``adc_*`` in the
 front end from that clock, so that the budgets below hold as they are. The
 block allows 240 ps of setup uncertainty on ``core_clk``, 390 ps on
 ``fab_clk`` and 50 ps of hold uncertainty on both, and your jitter and skew to
-the block must fit inside them. No flop of the block uses the falling edge.
+the block must fit inside them. No flop of the block uses the falling edge. In
+scan shift both clock pins carry the tester clock, 25 MHz.
 
-Port delays count from the mean clock arrival at the block's registers. The
-Liberty model gives the block's insertion delay on each clock, and your tree
-must allow for it, so that the launching flops outside and the registers
-inside see the clock at the budgeted times. The mean arrivals that the SDC
-views were written with are, in ns:
+The insertion delay from each clock pin, in ns, from the clock report. The
+mean is over the clock pins of a group, and the spread is the last arrival
+less the first. Each clock pin is driven by ``sg13g2_buf_4``, as the SDC
+assumes.
 
-==========  ==========  ===========  ==========  ==========  ===========  ==========
-clock       A slow      A typical    A fast      B slow      B typical    B fast
-==========  ==========  ===========  ==========  ==========  ===========  ==========
-core_clk    1.651       1.043        0.697       1.578       1.008        0.681
-fab_clk     0.580       0.362        0.239       0.630       0.389        0.253
-==========  ==========  ===========  ==========  ==========  ===========  ==========
+=======================================  ======  ======  ======  ======  ======  ======
+figure                                   A slow  A typ   A fast  B slow  B typ   B fast
+=======================================  ======  ======  ======  ======  ======  ======
+``core_clk`` registers, mean             1.571   1.006   0.684   1.596   1.011   0.677
+``core_clk`` registers, spread           0.115   0.059   0.035   0.167   0.100   0.058
+``core_clk`` memory clock pins, mean     0.683   0.440   0.302   0.687   0.442   0.303
+``core_clk`` memory clock pins, spread   0.034   0.019   0.012   0.032   0.019   0.012
+``fab_clk`` registers, mean              0.518   0.320   0.207   0.585   0.363   0.236
+``fab_clk`` registers, spread            0.032   0.018   0.013   0.038   0.017   0.009
+=======================================  ======  ======  ======  ======  ======  ======
 
-The memories' clock pins lead the ``core_clk`` registers by design (0.95 ns at
-the slow corner in revision A), which stays inside the block.
+The SDC views were written with these means, to within 0.003 ns. The
+registers on paths to and from the ports lie within 0.066 ns (A) and 0.053 ns
+(B) of the ``core_clk`` mean at the slow corner. The memory clock pins lead
+the registers by design, 0.871 to 0.905 ns (A) and 0.897 to 0.930 ns (B) at
+the slow corner, which stays inside the block (see :doc:`physical`,
+*Clocks*).
 
-In scan shift both clock pins carry the tester clock, 25 MHz.
+Your clock tree must allow for the register mean, so that your launching and
+capturing flops and the block's registers see the clock at the budgeted
+times. The Liberty models give the insertion delay from the pin itself as a
+function of its slew, without the assumed driver, and their shortest clock
+path is the one to the memories.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the block's registers. Every
+input is taken as driven by ``sg13g2_buf_4`` and every output as driving
+10 fF (``constraints/ports.sdc`` and ``signoff/nbis.toml``). If your driver is
+weaker or your load larger, time the ports with the Liberty models instead of
+these figures.
+
+=====================================  =====================================  ==============  ==========
+ports                                  what you must meet                     clock           inside
+=====================================  =====================================  ==============  ==========
+``adc_data``, ``adc_valid``,           arrive by 3.2 ns, change no earlier    ``core_clk``    4.57 ns
+``adc_sym``                            than the block's clock
+``cor_tap_ready``, ``cor_hunt``,       arrive by 3.6 ns, change no earlier    ``core_clk``    4.17 ns
+``cor_acq``, ``cor_sfd``               than the block's clock
+``cor_smp_*``, ``cor_tap_data``,       3.6 ns from the block's clock to       ``core_clk``    4.17 ns
+``cor_tap_valid``, ``cor_tap_last``    your capturing flop, hold 0 ns
+``ahb_*`` inputs, ``fab_rst_n``        arrive by 6.5 ns, change no earlier    ``fab_clk``     6.13 ns
+                                       than the block's clock
+``ahb_hrdata``, ``ahb_hreadyout``,     6.5 ns from the block's clock to       ``fab_clk``     6.13 ns
+``ahb_hresp``, ``irq``                 your capturing flop, hold 0 ns
+``core_rst_n``                         asynchronous, bounded inside to        none            8.013 ns
+                                       8.013 ns (40 ns in shift)
+``scan_in[0:6]``, ``scan_out[0:6]``    2.0 ns in functional mode, 10 ns in    ``core_clk``    5.77 ns,
+                                       shift                                                  29.61 ns
+                                                                                              in shift
+``scan_in[7]``, ``scan_out[7]``        3.25 ns in functional mode, 10 ns in   ``fab_clk``     9.38 ns,
+                                       shift                                                  29.61 ns
+                                                                                              in shift
+``scan_en``, ``scan_mode``             static in each mode                    none
+=====================================  =====================================  ==============  ==========
+
+The last column is what the block keeps for itself after the setup
+uncertainty: 8.013 - 3.2 - 0.24 = 4.57 ns, for example, and 40 - 10 - 0.39 =
+29.61 ns in shift. Shift mode keeps the functional delays on the other ports.
 
 Resets
 ------
 
-``core_rst_n`` may be asserted at any time, with no relation to a clock. Its
-release is synchronized inside by a two-flop synchronizer, so you need not
-time it, but it must be free of glitches. Paths from the pin are bounded to
-8.013 ns inside. The first sample word processed after the release is given in
-:doc:`plan` (*Clocks and resets*).
+``core_rst_n`` may be asserted at any time, with no relation to a clock, and
+must be free of glitches. Its release passes a two-flop synchronizer, and the
+first sample word processed is the one presented at the third rising edge of
+``core_clk`` after the release. ``fab_rst_n`` is the AHB-Lite HRESETn. Release
+it synchronously to ``fab_clk``, from a flop of the fabric, because the
+register file uses it directly and takes a transfer in the first cycle after
+the release. Either reset may be applied alone. The rules are in :doc:`plan`
+(*Reset of one domain alone*) and :doc:`interface` (*AHB-Lite slave*, *When
+requests meet*).
 
-``fab_rst_n`` is the AHB-Lite HRESETn. It must be released synchronously to
-``fab_clk``, by a flop of the fabric, because the register file uses it
-directly and takes a transfer in the cycle after the release. It is timed like
-the bus (6.5 ns input delay).
+While ``core_rst_n`` is low, the notched samples are zero with their valid and
+symbol flags low, and the tap link offers no beat. A stream that was running
+ends without ``cor_tap_last``. The core's status reads as its reset value,
+``core_ready`` (``STATUS`` bit 4) is low, and a write to ``COMMAND``,
+``NOTCH_FREQ`` or ``NOTCH_AMP`` ends with an ERROR response and has no
+effect. Writes to the other registers are stored. After the release the
+fabric sends its whole configuration to the core once, at least 15 core
+cycles later, and the core starts no spectrum, notch update or accumulation
+until it has landed. After a core reset:
 
-Either reset may be applied alone. What each does to the other domain and to
-the ports is in :doc:`plan` (*Reset of one domain alone*).
+* The correlator must discard the cut stream, which has no
+  ``cor_tap_last``.
+* Software must wait for ``core_ready`` before it writes a command, and
+  repeat any command that was refused or still waiting when the reset came.
+  A command sent just before the reset can act again after it.
+* Peak and notch readings read as zero, and the sticky status bits are
+  cleared, until ``core_ready`` is high.
 
-Tie ``scan_mode`` and ``scan_en`` to 0 in operation. In test, ``scan_mode``
-held at 1 bypasses the reset synchronizer, so ``core_rst_n`` then acts on the
-core flops directly and must be held steady while the chains shift.
+While ``fab_rst_n`` is low, the core keeps its last configuration and keeps
+processing, and ``irq`` is low. When the reset ends, the register file's reset
+values cross to the core and replace its configuration, so the notches are
+disabled (the enable of ``NOTCH_CTRL`` resets to 0). ``core_ready`` stays
+high, and the first transfer after the release is taken. After a fabric
+reset, software must write the whole configuration again (thresholds, loop
+settings, notches and ``IRQ_ENABLE``) to resume.
 
-Port timing
------------
+In operation, tie ``scan_mode`` and ``scan_en`` to 0. With ``scan_mode`` at 1
+the reset synchronizers are bypassed, so ``core_rst_n`` then acts on the core
+flops directly and must be held steady while the chains shift.
 
-Every input is assumed driven by ``sg13g2_buf_4`` and every output to drive
-10 fF. If your driver is weaker or your load larger, time the ports with the
-block's Liberty model instead of these figures.
-
-=====================================  ================================  ==========
-ports                                  what you must meet                inside
-=====================================  ================================  ==========
-``adc_data``, ``adc_valid``,           arrive by 3.2 ns after the        4.57 ns
-``adc_sym``                            block's clock, change no earlier
-                                       than the edge
-``cor_tap_ready``, ``cor_hunt``,       arrive by 3.6 ns, change no       4.17 ns
-``cor_acq``, ``cor_sfd``               earlier than the edge
-``cor_smp_*``, ``cor_tap_data``,       3.6 ns from the block's pin to    4.17 ns
-``cor_tap_valid``, ``cor_tap_last``    your capturing flop, hold 0 ns
-``ahb_*`` inputs, ``fab_rst_n``        arrive by 6.5 ns after the        6.13 ns
-                                       block's ``fab_clk``
-``ahb_hrdata``, ``ahb_hreadyout``,     6.5 ns from the pin to your       6.13 ns
-``ahb_hresp``, ``irq``                 capturing flop
-``core_rst_n``                         asynchronous                      8.013 ns
-``scan_in``, ``scan_out``, shift       10 ns at 40 ns                    29.61 ns
-=====================================  ================================  ==========
-
-The third column is what the block keeps for itself, after 240 ps (core) or
-390 ps (fabric) of setup uncertainty.
-
-Sample and tap interfaces
--------------------------
+Sample and tap links
+--------------------
 
 The front end must present one sample word on ``adc_data`` in every
 ``core_clk`` cycle, with ``adc_valid`` low on words that hold no samples and
 ``adc_sym`` on the word that holds a symbol's first sample (every 127 words,
 never closer than 18). The notched word leaves on ``cor_smp_data`` 3 cycles
-later, in every cycle, with ``cor_smp_valid`` and ``cor_smp_sym`` delayed
-alike, in the same format as the input.
-``cor_hunt``, ``cor_acq`` and ``cor_sfd`` are levels on ``core_clk`` whose
-rising edges act 8 cycles later.
+later, with ``cor_smp_valid`` and ``cor_smp_sym`` delayed alike.
+``cor_hunt``, ``cor_acq`` and ``cor_sfd`` act on their rising edges, 8 cycles
+later.
 
-The tap link is a valid/ready interface. ``cor_tap_ready`` reaches only flops
-of a two-entry skid buffer at the east edge, so the leading-edge detector may
-drive it from its own logic late in the cycle. A stream is 508 beats in symbol
-order, one per cycle while ready is high, and ends with ``cor_tap_last``. A
-stream that ends with ``cor_tap_last`` before 508 beats is an overrun, and a
-stream cut by a core reset ends without ``cor_tap_last``. The receiver must
-discard both. The rules are in :doc:`interface` (*Sample and tap
-interfaces*).
-
-The AHB-Lite slave answers without wait states, and its responses, ERROR
-included, are given in :doc:`interface` (*AHB-Lite slave*).
+The tap link is a valid/ready interface. ``cor_tap_ready`` reaches only the
+flops of a two-entry skid buffer at the east edge, so the leading-edge detector
+may drive it late in the cycle. A full stream is 508 beats in symbol order and
+ends with ``cor_tap_last``. A shorter stream that ends with ``cor_tap_last``
+is an overrun, and the receiver must discard it. The AHB-Lite slave answers
+without wait states (see :doc:`interface`).
 
 Test
 ----
 
-The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]`` at the
-south-east pins. Chains 0 to 6 hold the 4,191 core flops, 598 or 599 each, and
-chain 7 the 370 fabric flops, so no chain mixes clocks. A load of 599 flops
-takes 24 us at 25 MHz. Hold ``scan_en`` high to shift and ``scan_mode`` high
-throughout the test.
+The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0
+to 6 hold the 4,191 core flops, 598 or 599 each, and chain 7 the 370 fabric
+flops, so no chain mixes clocks. A load of 599 flops takes 24 us at 25 MHz.
+Hold ``scan_mode`` high throughout the test and ``scan_en`` high to shift.
 
-Status
-------
+Metal fill and density
+----------------------
 
-Both revisions are signed off. Their layouts and hand-off views come from
-commit cf00e72, and the whole sign-off runs on them ended in ``SIGNOFF PASS``
-(run record *Sign-off of both revisions*). On each revision's final layout
-the floorplan and scan check, the scan shift simulation through all eight
-chains, the four-state reset simulation and the clock report at the slow and
-fast corners pass (see :doc:`verification`, *Results*). Rebuild the views of
-a revision with ``make handoff VARIANT=reva`` or ``VARIANT=revb``.
+Every gap in the standard-cell rows holds the kit's plain fill cells (no decap
+cells). No metal, Activ or GatPoly fill is inserted, and sign-off's DRC did not
+check density. Fill and the density rules are left to the chip, over the
+block as elsewhere. The kit's density rules (``run_drc.py --density_only``),
+run alone on each revision's GDS with the memories' layouts merged, gave these
+global densities over the block's outline:
+
+==========  ==============  ===========  ===========
+layer       kit's range     revision A   revision B
+==========  ==============  ===========  ===========
+Activ       35% to 55%      34.3%        34.7%
+GatPoly     at least 15%    19.8%        18.8%
+Metal1      35% to 60%      29.2%        30.3%
+Metal2      35% to 60%      19.9%        21.0%
+Metal3      35% to 60%      23.7%        25.0%
+Metal4      35% to 60%      21.3%        22.2%
+Metal5      35% to 60%      11.7%        12.2%
+TopMetal1   25% to 70%      5.2%         5.2%
+TopMetal2   25% to 70%      7.7%         7.7%
+==========  ==============  ===========  ===========
+
+Every layer but GatPoly is under its minimum, and Metal2 to Metal5 are also
+under the 25% that the kit asks of each 800 x 800 um window in parts of the
+block. Your fill must bring Activ, Metal1 to Metal5, TopMetal1 and TopMetal2
+up over the block as well.
+
+DRC and LVS
+-----------
+
+=============================  ==============================  ==============================
+figure                         ``final-reva``                  ``final-revb``
+=============================  ==============================  ==============================
+DRC, main and extra rules      0 markers (862 rules)           0 markers (862 rules)
+GDS against the database       0 missing shapes, 0 differing   0 missing shapes, 0 differing
+                               cells                           cells
+LVS                            pass, 106,189 instances,        pass, 94,894 instances,
+                               49,232 nets, 288 ports          48,788 nets, 288 ports
+opens and shorts               0 and 0                         0 and 0
+memory edges                   0 faults                        0 faults
+antennas                       pass                            pass
+=============================  ==============================  ==============================
+
+The memories are the kit's black boxes in DRC and LVS. Their layouts are
+merged from the kit and checked at their edges only, not inside.
+
+Not signed off
+--------------
+
+Both revisions passed every check of the sign-off command. These are left
+outside it:
+
+* Metal fill and the density rules, which are left to the chip.
+* The inside of the memories in DRC and LVS.
+* Part of the proof of the final netlist against the RTL. The sign-off check
+  rests 461 (A) and 466 (B) of its 16,262 compare points, most of them in the
+  butterfly's multiplier, on 20,000 random cycles (see :doc:`verification`).
+* The drop along the TopMetal2 straps, which depends on how you join them (an
+  estimate above).
+* ``make signoff`` has been run as its steps, each on the same commit, and not
+  yet as one command from a clean checkout.
+
+The block has one notch (``NOTCHES = 1``), not the plan's two, so the notch
+registers exist for ``k = 0`` only. The signed-off RTL takes the tone residue
+out with the residue sums, which leave part of a tone that lies between
+oscillator steps in the window (review case S2 of :doc:`design_review`). The
+residue projection of :doc:`plan` (*Residue projection*), which answers it,
+came after these layouts.

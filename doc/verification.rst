@@ -130,9 +130,15 @@ vectors  update          amplitude writes act at word ``S + 4``    none
 vectors  offsets         tones at 0.25, 0.5 and 0 bin, loop on     R1
 vectors  leakage         leakage bins are no candidates            R2
 vectors  busy            loads wait for an idle CIR                R3
-vectors  residue,        the residue of a notch that converges     R4
-         midsymbol       during accumulation, removed from taps,
-                         and a symbol word inside the last period
+vectors  residue,        the residue of a notch that converges     R4, S2,
+         midsymbol,      during accumulation, removed from taps,   T4
+         offgrid         a symbol word inside the last period,
+                         and tones 0 to 64 frequency LSBs from a
+                         fixed notch over 48 periods, where the
+                         bench holds the tone left in each window
+                         to 5% of the tone's amplitude times the
+                         periods and below the window before the
+                         subtraction
 vectors  overrun         an abandoned stream ends with             R5, S5
                          ``cor_tap_last`` and sets ``overrun``
 vectors  ampwrite        amplitude writes inside symbols           R11
@@ -146,12 +152,17 @@ resets                   each reset alone, in mid-traffic, an      R5, R6, R7, S
 ahb                      the register map and AHB-Lite responses   none
 stalls   residue, seed   random ``cor_tap_ready`` stalls over a    S5
          7               full stream
+vectors  offgrid_long    the same five tones over 1,024 periods,   S2
+                         outside ``design.json``: ``make
+                         offgrid-long`` writes the case under
+                         ``build/cases`` and runs it in the
+                         simulator
 =======  ==============  ========================================  ==============
 
 ``make sim`` runs the twelve runs in the simulator, and ``make bench-signoff``
 runs them in Verilator through ``signoff run signoff/nbis.toml --only
-lock,design,bench``. To repeat one run, use the ``.cmd`` file beside its log
-under ``build/signoff/bench/bench``.
+lock,design,bench,coverage,mutants``. To repeat one run, use the ``.cmd``
+file beside its log under ``build/signoff/bench/bench``.
 
 Reference model
 ---------------
@@ -204,8 +215,8 @@ check        what it needs
 ===========  =================================================================
 bench        every run passes on the RTL in Verilator, in under 40 s together
 coverage     all runs reach 90% of the RTL's lines and branches
-mutants      the runs catch 26 of 30 mutants over all modules and 14 of 20 in
-             control logic
+mutants      the runs catch at least 26 of 30 mutants over all modules and
+             at least 14 of 20 in control logic
 gatesim      every run passes on the synthesized and the final netlist, from
              three random starts and from all ones
 equiv, rtl   the final netlist is proved equal to the synthesized one and to
@@ -213,57 +224,73 @@ equiv, rtl   the final netlist is proved equal to the synthesized one and to
 ===========  =================================================================
 
 The project writes no copy, wrapper or test of these checks. CI runs the
-lock, design and bench checks on every landing, and ``make signoff`` runs the
-layout, the floorplan check, both gate-level simulations and the whole
-sign-off run for each revision.
+lock, design, bench, coverage and mutants checks on every landing, and ``make
+signoff`` runs the layout, the floorplan check, both gate-level simulations,
+the clock report, the hand-off views and the whole sign-off run for each
+revision.
 
 Results
 -------
 
-``reva_full`` is the first whole sign-off run, on the revision A layout of
-commit 5a3da1d with the bench and RTL of the frozen design. ``capture_flops``
-is the run that built both revisions' final layouts at commit 8f826d3. Both
-are recorded in ``runs/`` (run record *Read-data capture at the memory
-pins*).
+The results below come from the whole sign-off runs ``final-reva`` and
+``final-revb``, which ended in ``SIGNOFF PASS`` on the layouts of commit
+cf00e72 (run record *Sign-off of both revisions*), and from the project's own
+checks on the same layouts. The recorded runs ``nbis-reva`` and ``nbis-revb``
+on those layouts gave the same results and put their figures in
+``runs/signoff.csv``. The bench, coverage and mutants run on the RTL, so their
+figures hold for both revisions.
 
-==========================  =========================================  ====================
+==========================  =========================================  ======================
 what                        run                                        result
-==========================  =========================================  ====================
-bench, all twelve runs      Verilator, ``reva_full``                   pass (16 of 16
-                                                                       items)
+==========================  =========================================  ======================
+bench, all twelve runs      ``final-reva``, ``final-revb``             pass (16 of 16 items)
 notched_samples_per_cycle   ``test=vectors,case=workload``,            4.000
-                            ``reva_full``
+                            ``final-reva``
 taps_per_cycle              same                                       1.000
 spectrum_cycles             same                                       10,651
-notch_update_cycles         ``test=vectors`` runs, ``reva_full``       5 (limit 8)
-coverage                    ``reva_full``                              pass
-mutants, all modules        ``reva_full``                              26 of 30
-mutants, control logic      ``reva_full``                              19 of 20
-gate-level bench            ``reva_full``, synthesized and final       pass
-                            netlists
-equiv, rtl                  ``reva_full``                              pass
-model self-checks           ``model/test_model.py``, commit 045dd66    23 of 23
-scan shift                  final netlists of ``capture_flops``,       8 of 8 chains each
+notch_update_cycles         ``test=vectors`` runs, ``final-reva``      5 (limit 8)
+coverage                    ``final-reva``                             98.3% of lines, 97.7%
+                                                                       of branches
+mutants, all modules        ``final-reva``                             26 of 30
+mutants, control logic      ``final-reva``                             19 of 20
+gate-level bench            ``final-reva``, ``final-revb``,            24 of 24 each
+                            synthesized and final netlists
+equiv                       ``final-reva``, ``final-revb``             pass (6 of 6 items)
+rtl                         ``final-reva``, ``final-revb``             pass (7 of 7 items),
+                                                                       not a full proof
+equivalence in CI           ``make equiv``, placed netlists of         2,579 of 2,579
+                            commit cf00e72, rev. A and rev. B          compare points proved
+model self-checks           ``model/test_model.py``, commit a4a2fd3    23 of 23
+scan shift                  final netlists of commit cf00e72,          8 of 8 chains each
                             rev. A and rev. B
-reset from unknown state    synthesized and final netlists, rev. A     2 passed each, 366
-                            and rev. B                                 checks
-floorplan and scan check    placed DEFs of ``capture_flops``           9 passed (A), 10
+reset from unknown state    synthesized and final netlists of          2 passed each, 366
+                            commit cf00e72, rev. A and rev. B          checks
+floorplan and scan check    placed DEFs of commit cf00e72              9 passed (A), 10
                                                                        passed (B)
-whole sign-off, rev. A and  ``nbis-reva``, ``nbis-revb``, commit       see
-rev. B                      8f826d3                                    ``runs/signoff.csv``
-==========================  =========================================  ====================
+whole sign-off, rev. A and  ``final-reva``, ``final-revb``, commit     ``SIGNOFF PASS``, 30
+rev. B                      cf00e72                                    checks passed each
+==========================  =========================================  ======================
 
-``reva_full`` failed only on items outside this page: the load on three
-read-data pins of ``u_fft1`` and pending rows that no longer covered a fault
-(run record *Read-data capture at the memory pins*). Its ``rtl`` check is not
-a full proof: 452 of 16,262 compare points, in the butterfly's
-multiplier, rest on 20,000 random cycles. The bench runs on the RTL, so its
-figures hold for both revisions.
+The ``rtl`` check is not a full proof: 461 (A) and 466 (B) of its 16,262
+compare points, most of them in the butterfly's multiplier, rest on 20,000
+random cycles. ``equiv`` proves the final netlist equal to the synthesized
+one at every output, register and memory input.
 
 The chains hold 598 or 599 core flops (chains 0 to 6) and 370 fabric flops
 (chain 7), 4,561 in all, and the longest takes 663 shifts.
 ``spectrum_cycles`` exceeds ``N_SPEC`` (10,624) by 27 cycles, which hold the
 wait for the capture's symbol word, the status crossing and the polling.
+
+Equivalence in CI
+~~~~~~~~~~~~~~~~~
+
+``make equiv`` proved the placed netlist of revision A at commit cf00e72
+equal to the RTL at all 2,579 of its compare points (the 135 outputs and the
+2,444 memory input pins), with none left open and none settled by random
+simulation. Registers are not paired one by one, ``scan_en`` is held at 0,
+``scan_out`` is not compared, an unknown value in the RTL may take any value,
+and glitches on clocks and resets are not looked for. The same step on
+revision B gave the same count.
 
 Mutants
 ~~~~~~~
@@ -291,11 +318,10 @@ mutant    why no allowed input shows it
 Not run yet
 -----------
 
-The whole sign-off runs on both revisions of commit 8f826d3 were running when
-this page was written, so the gate-level bench, equivalence, DRC and LVS have
-not yet been seen on the current layouts. Sign-off's electrical check alone
-has been run on the revision A layout (worst read-data pin 10.27 fF), not on
-revision B. No result of ``make sim`` in the simulator is reported here.
+Sign-off's DRC did not check the density rules, and the memories are the
+kit's black boxes in DRC and LVS. ``make signoff`` has been run as its steps,
+each on the same commit, and not yet as one command from a clean checkout. No
+result of ``make sim`` in the simulator is reported here.
 
 Known weaknesses
 ----------------
@@ -307,13 +333,15 @@ Known weaknesses
   regeneration ends. Random ready replaces the case's own ``cor_tap_ready``,
   so a stream can end later, which moves a load that waits for an idle CIR and
   the beat at which a stream is abandoned.
-* Case S2 of :doc:`design_review` (a tone between oscillator steps puts residue
-  back into a clean window) is open. ``model/probe_residue.py`` sizes the
-  error in the model: a 40 LSB tone with a whole number of cycles per symbol
-  adds up to 2,560 LSB per tap over 64 periods without a notch. With the
-  notch fixed 0, 4 and 16 frequency LSBs below it, the regenerated window
-  keeps 2.6%, 32.5% and 52.9% of that. No case or bench run shows it, because
-  the RTL and the model agree.
+* The residue projection (:doc:`plan`, *Residue projection*) has limits that
+  no bench run shows: notches that overlap when ``NOTCHES`` is 2 or 3 (review
+  case T3), a window whose taps saturate (T6), and the preamble's own content
+  at the notch frequency, which goes with the tone (T2). The model check
+  *residue of a toneless window is its own projection* sizes the last on one
+  window, and the leading-edge detector's threshold must allow for it.
+* The offgrid case runs 48 periods in the sign-off bench, which must stay
+  short. The longest accumulation (1,024 periods) runs only in ``make
+  offgrid-long``, outside sign-off.
 * With one notch, no case can show the second-notch behaviour of R2 and R12,
   as :doc:`model` (*Cases*) explains.
 * The floorplan check finds a flop's clock by tracing its clock net through
