@@ -128,12 +128,14 @@ bench-signoff:
 define run_steps
 	@passed=0; failed=0; \
 	for step in $(1); do \
-		echo "== $$step"; \
+		echo "== $$step, from $$(date -u +%H:%M:%S)"; \
+		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$(echo $$step | tr ':' ' '); then \
-			passed=$$((passed + 1)); \
+			passed=$$((passed + 1)); outcome=passed; \
 		else \
-			echo "$$step failed"; failed=$$((failed + 1)); \
+			failed=$$((failed + 1)); outcome=failed; \
 		fi; \
+		echo "== $$step $$outcome in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -147,16 +149,43 @@ check:
 
 ci: check
 
-# Full sign-off of both revisions, one after the other
+# Whole sign-off runs of both revisions
+# SIGNOFF_FLAGS takes --record, and --release for a release.
+SIGNOFF_FLAGS ?=
+
 signoff-%:
-	$(SIGNOFF) -D variant=$* --out build/signoff/nbis-$*
+	$(SIGNOFF) -D variant=$* $(SIGNOFF_FLAGS) --out build/signoff/nbis-$*
 
-SIGNOFF_STEPS := $(foreach variant,reva revb,layout:VARIANT=$(variant) floorplan-check:VARIANT=$(variant) \
-	scan-sim:VARIANT=$(variant) reset-sim:VARIANT=$(variant) clock-report:VARIANT=$(variant) \
-	handoff:VARIANT=$(variant) signoff-$(variant))
+revision_steps = layout:VARIANT=$(1) floorplan-check:VARIANT=$(1) scan-sim:VARIANT=$(1) \
+	reset-sim:VARIANT=$(1) clock-report:VARIANT=$(1) cell-growth:VARIANT=$(1) handoff:VARIANT=$(1)
 
+.PHONY: signoff-prepare signoff-run-reva signoff-run-revb signoff-run-long
+
+signoff-prepare:
+	$(call run_steps,synth $(call revision_steps,reva) $(call revision_steps,revb))
+
+signoff-run-reva signoff-run-revb: signoff-run-%:
+	$(call run_steps,signoff-$*)
+
+signoff-run-long:
+	$(call run_steps,offgrid-long)
+
+# Build and check both layouts, then run both sign-off runs and the long
+# residue test side by side, each logged under build/logs.
 signoff:
-	$(call run_steps,$(SIGNOFF_STEPS))
+	@mkdir -p build/logs
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-prepare 2>&1 | tee build/logs/signoff-prepare.log || failed=$$((failed + 1)); \
+	for branch in reva revb long; do \
+		$(MAKE) --no-print-directory signoff-run-$$branch > build/logs/signoff-$$branch.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || failed=$$((failed + 1)); done; \
+	for branch in prepare reva revb long; do \
+		echo "== $$branch, build/logs/signoff-$$branch.log"; \
+		grep -E '^(== |[0-9]+ passed|SIGNOFF )' build/logs/signoff-$$branch.log || true; \
+	done; \
+	echo "make signoff: $$failed of 4 parts failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim
