@@ -14,7 +14,8 @@ module cir_accum (
     output logic              cir_busy,
     output logic              res_first,
     output logic              res_add,
-    output logic              res_done,
+    output logic              res_word,
+    output logic              res_last,
     output logic              rg_start,
     output logic              rg_abandon,
     input  logic              rg_done,
@@ -30,7 +31,7 @@ module cir_accum (
 );
 
     localparam logic [6:0] LAST_WORD = 7'd126;
-    localparam logic [3:0] SETTLE    = 4'd15;
+    localparam logic [4:0] SETTLE    = 5'd31;
 
     typedef enum logic [1:0] {
         IDLE,
@@ -49,7 +50,7 @@ module cir_accum (
     logic       last_period;
     logic [9:0] period;
     logic [9:0] period_limit;
-    logic [3:0] settle;
+    logic [4:0] settle;
     logic       acquire;
     logic       accumulating;
     logic       abort;
@@ -118,7 +119,7 @@ module cir_accum (
             word_first   <= 1'b0;
             res_first    <= 1'b0;
             res_add      <= 1'b0;
-            res_done     <= 1'b0;
+            res_last     <= 1'b0;
             rg_start     <= 1'b0;
             rg_abandon   <= 1'b0;
         end else begin
@@ -182,7 +183,7 @@ module cir_accum (
                 endcase
             end
 
-            // hold the stream start at least 16 cycles behind res_done
+            // hold the stream start 32 cycles behind the last write, for the residue
             if (finish) begin
                 settle <= SETTLE;
             end else if (settle != '0) begin
@@ -191,7 +192,7 @@ module cir_accum (
 
             res_add   <= start;
             res_first <= start & (period == '0);
-            res_done  <= finish;
+            res_last  <= word_on & (word_t == LAST_WORD);
             rg_start  <= launch;
 
             // hand the window to the regenerator, or take port A back from it
@@ -281,6 +282,9 @@ module cir_accum (
     end
 
     assign rg_data = cir_a_rdata;
+
+    // mark the period words in the notch bank output register
+    assign res_word = near_on;
 
     // the abandon clears port A two cycles before the accumulation reads
     a_port_shared: assert property (@(posedge clk) !(read_on && rg_en));

@@ -128,7 +128,8 @@ module nbis #(
     logic                       nb_sym;
     logic                       res_first;
     logic                       res_add;
-    logic                       res_done;
+    logic                       res_word;
+    logic                       res_last;
     logic [NOTCHES-1:0][47:0]   res_c;
     logic [NOTCHES-1:0][19:0]   res_freq;
     logic [NOTCHES-1:0]         res_active;
@@ -160,7 +161,8 @@ module nbis #(
         .pk_freq         (pk_freq),
         .res_first       (res_first),
         .res_add         (res_add),
-        .res_done        (res_done),
+        .res_word        (res_word),
+        .res_last        (res_last),
         .nb_data         (nb_data),
         .nb_valid        (nb_valid),
         .nb_sym          (nb_sym),
@@ -334,7 +336,8 @@ module nbis #(
         .cir_busy        (cir_busy),
         .res_first       (res_first),
         .res_add         (res_add),
-        .res_done        (res_done),
+        .res_word        (res_word),
+        .res_last        (res_last),
         .rg_start        (rg_start),
         .rg_abandon      (rg_abandon),
         .rg_done         (rg_done),

@@ -33,7 +33,8 @@ module notch_bank #(
     input  logic [NOTCHES-1:0][19:0]  pk_freq,
     input  logic                      res_first,
     input  logic                      res_add,
-    input  logic                      res_done,
+    input  logic                      res_word,
+    input  logic                      res_last,
 
     // notched word, word m in cycle m+1
     output logic [63:0]               nb_data,
@@ -207,7 +208,7 @@ module notch_bank #(
     logic [NOTCHES-1:0][3:0][9:0]  cancel_im;
     logic [NOTCHES-1:0][9:0]       lane0_cos;
     logic [NOTCHES-1:0][9:0]       lane0_sin;
-    logic [NOTCHES-1:0][31:0]      amp_cancel;
+    logic [NOTCHES-1:0][3:0][19:0] lane_phasor;
 
     for (genvar k = 0; k < NOTCHES; k++) begin : g_notch
         notch_channel u_channel (
@@ -233,21 +234,23 @@ module notch_bank #(
             .cancel_im     (cancel_im[k]),
             .lane0_cos     (lane0_cos[k]),
             .lane0_sin     (lane0_sin[k]),
-            .amp_cancel    (amp_cancel[k]),
+            .lane_phasor   (lane_phasor[k]),
             .freq          (freq[k]),
             .amp           (st_amp[k])
         );
 
         notch_residue u_residue (
-            .clk        (clk),
-            .rst_n      (rst_n),
-            .res_first  (res_first),
-            .res_add    (res_add),
-            .res_done   (res_done),
-            .lane0_cos  (lane0_cos[k]),
-            .lane0_sin  (lane0_sin[k]),
-            .amp_cancel (amp_cancel[k]),
-            .res_c      (res_c[k])
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .res_first   (res_first),
+            .res_add     (res_add),
+            .lane0_cos   (lane0_cos[k]),
+            .lane0_sin   (lane0_sin[k]),
+            .res_word    (res_word),
+            .res_last    (res_last),
+            .notched     (nb_data),
+            .lane_phasor (lane_phasor[k]),
+            .res_c       (res_c[k])
         );
     end
 

@@ -31,7 +31,7 @@ module notch_channel (
     // residue taps and status
     output logic signed [9:0]       lane0_cos,
     output logic signed [9:0]       lane0_sin,
-    output logic [31:0]             amp_cancel,
+    output logic [3:0][19:0]        lane_phasor,
     output logic [19:0]             freq,
     output logic [31:0]             amp
 );
@@ -80,7 +80,9 @@ module notch_channel (
         end
     end
 
-    // lane 0 phasor in two's complement for the residue sums
+    assign lane_phasor = error_phasor;
+
+    // lane 0 phasor in two's complement for the residue
     logic [8:0] lane0_cos_magnitude;
     logic [8:0] lane0_sin_magnitude;
 
@@ -93,6 +95,7 @@ module notch_channel (
 
     // amplitude and activity seen by the products
     logic        active_cancel;
+    logic [31:0] amp_cancel;
     logic [31:0] amp_prev;
     logic [31:0] next_amp;
     logic        next_active_cancel;
