@@ -506,7 +506,11 @@ before a core reset can act again after it.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``397a181``, with ``NOTCHES = 1``. Both revisions
-are built from the netlist of that RTL. A later change to the RTL needs a
-reason from a report, a review or a failing test, and is recorded in the
-commit that makes it.
+The RTL is frozen at commit ``440e2e5``, with ``NOTCHES = 1``. Both revisions
+are built from the netlist of that RTL. The freeze was declared first at
+``397a181`` and again at ``440e2e5``, which replaced the residue sums by the
+residue projection because of review case S2 and its failing bench case
+(``test=vectors,case=residue,midsymbol,offgrid``, which the RTL of
+``397a181`` fails at 4, 16 and 64 frequency LSBs). A later change to the RTL
+needs a reason from a report, a review or a failing test, and is recorded in
+the commit that makes it.
