@@ -45,9 +45,10 @@ $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v $(LA
 # Clock tree, routing and the final database
 TIMING_SCRIPTS := flow/settings.tcl flow/views.tcl flow/corners.tcl
 
-.PHONY: cts route finish gds layout reva-gds revb-gds
+.PHONY: cts grt route finish gds layout reva-gds revb-gds
 
 cts: $(LAYOUT_DIR)/4_cts.odb
+grt: $(LAYOUT_DIR)/5_1_grt.odb
 route: $(LAYOUT_DIR)/5_route.odb
 finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
@@ -56,7 +57,12 @@ layout: gds $(LAYOUT_DIR)/route.png
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(TIMING_SCRIPTS)
 	$(call run_stage,cts,4_cts)
 
-$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl $(TIMING_SCRIPTS)
+# Global routing has a checkpoint of its own, so that a change can be judged
+# there before the detailed route.
+$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl $(TIMING_SCRIPTS)
+	$(call run_stage,global_route,5_1_grt)
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_1_grt.odb flow/route.tcl $(TIMING_SCRIPTS)
 	$(call run_stage,route,5_route)
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_physical.v &: \

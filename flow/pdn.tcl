@@ -21,7 +21,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 124.8 MHz). Over the 2.35 mm2 core that is 0.043 uA/um2, and the drops are:
 #   Metal1 rails, 0.44 um at 0.31 ohm/um, 151.2 um between straps: 0.2 mV
 #   TopMetal1 straps, 4 um at 0.005 ohm/um, 100.8 um between straps: 0.05 mV
-#   via stacks, about 10 ohm for 50 uA at a rail crossing: 0.5 mV
+#   via stacks of four cuts, about 21 ohm for 50 uA at a rail crossing: 1 mV
 # Every term is far below the 36 mV of 3%, so the pitches are set by the
 # memories (four straps of each net over every memory) and by the routing
 # tracks that the via stacks take, not by the drop.
@@ -38,7 +38,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch -offset 30.0
 add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -pitch $top2_pitch -offset 20.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Keep the rail via stacks four cuts wide
+# A stack as wide as the strap closes 10 of the 15 Metal2 and Metal4 tracks
+# in the routing column under it at every rail, and global routing overflowed
+# in those columns. Four cuts close 4.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Build the memory grid

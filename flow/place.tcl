@@ -142,7 +142,9 @@ report_checks -path_delay min -group_path_count 5 -digits 3 > $layout_dir/3_plac
 report_design_area
 
 # Estimate routing congestion
-# This route only measures overflow and is not kept.
+# This route only measures overflow and is not kept. It runs with the
+# routing stage's layer capacities, so that the two overflows compare.
+set_layer_adjustments
 tee -variable route_log [list global_route -verbose -allow_congestion \
     -congestion_report_file $layout_dir/3_place_congestion.rpt]
 set overflow NA

@@ -19,6 +19,18 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 set site CoreSite
 
+# Global routing capacity by layer
+# Metal2 keeps the most room in hand for pin access in the rows and Metal3 the
+# next most. The memories' obstructions close Metal1 to Metal4 over them, so
+# only Metal5 crosses a memory.
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+proc set_layer_adjustments {} {
+    dict for {layer share} $::layer_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
+}
+
 # Read the views and a checkpoint of an earlier stage
 proc load_views {} {
     foreach lef $::lefs { read_lef $lef }

@@ -1,0 +1,63 @@
+# Global routing
+
+source flow/settings.tcl
+source flow/corners.tcl
+load_corners 4_cts
+load_clocked_constraints
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers
+set_layer_adjustments
+
+# Route globally and read the overflow
+proc route_globally {label} {
+    timed $label {
+        tee -variable log [list global_route -verbose \
+            -congestion_report_file $::layout_dir/5_1_grt_congestion.rpt]
+    }
+    set overflow NA
+    regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow
+    return $overflow
+}
+
+set first_overflow [route_globally global_route]
+puts "route: global route overflow $first_overflow"
+
+# Repair limits and timing on the global routes
+estimate_parasitics -global_routing
+timed global_design_repair { repair_design -slew_margin 10 -cap_margin 10 }
+set global [report_corners 5_1_grt_global]
+set hold_margin 0.1
+if {[dict get $global slow_worst_setup_ns] < 0 || [dict get $global fast_worst_setup_ns] < 0} {
+    timed global_setup_repair { repair_timing -setup }
+}
+timed global_hold_repair { repair_timing -hold -hold_margin $hold_margin }
+detailed_placement
+check_placement -verbose
+global_connect
+
+set overflow [route_globally global_reroute]
+puts "route: global route overflow after repair $overflow"
+estimate_parasitics -global_routing
+set repaired [report_corners 5_1_grt_repaired]
+
+# Protect gate inputs against antenna charge
+# Diodes go in on the global routes, and the detailed router cures what they
+# leave with metal jumpers.
+set diode_cell sg13g2_antennanp
+timed antenna_repair { repair_antennas $diode_cell -ratio_margin 30 }
+detailed_placement
+check_placement -verbose
+global_connect
+set global_antennas [check_antennas]
+
+# Write the checkpoint with its routing guides
+save_stage 5_1_grt
+
+set figures [dict create stage grt first_overflow $first_overflow overflow $overflow \
+    global_antenna_violations $global_antennas]
+set figures [dict merge $figures [cell_figures]]
+dict for {key value} $global { dict set figures global_$key $value }
+dict for {key value} $repaired { dict set figures repaired_$key $value }
+dict for {label seconds} $step_seconds { dict set figures ${label}_s $seconds }
+write_metrics 5_1_grt $figures
