@@ -19,15 +19,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # They are sized for 100 mA on each rail, about 1.5 times the estimate of
 # 70 mW at 1.2 V (14 memory ports at 38 pJ an access and 32,000 cells at
 # 124.8 MHz). Over the 2.35 mm2 core that is 0.043 uA/um2, and the drops are:
-#   Metal1 rails, 0.44 um at 0.31 ohm/um, 151.2 um between straps: 0.2 mV
+#   Metal1 rails, 0.44 um at 0.31 ohm/um, 302.4 um between straps: 0.8 mV
 #   TopMetal1 straps, 4 um at 0.005 ohm/um, 100.8 um between straps: 0.05 mV
-#   via stacks of four cuts, about 21 ohm for 50 uA at a rail crossing: 1 mV
+#   via stacks of four cuts, about 21 ohm for 100 uA at a rail crossing: 2 mV
 # Every term is far below the 36 mV of 3%, so the pitches are set by the
-# memories (four straps of each net over every memory) and by the routing
-# tracks that the via stacks take, not by the drop.
+# memories (two straps of each net over every memory) and by the routing
+# tracks that the via stacks take, not by the drop. Each strap column costs
+# horizontal tracks on Metal3 and Metal5 at every rail, so TopMetal1 runs at
+# twice the pitch that the first grid had, and its offset keeps the straps
+# about 75 um either side of the notch bank's densest column (x 1,240 um).
 set rail_width 0.44
 set top1_width 4.0
-set top1_pitch 151.2
+set top1_pitch 302.4
 set top2_width 4.0
 set top2_pitch 100.8
 
@@ -36,7 +39,7 @@ set top2_pitch 100.8
 # TopMetal2 straps, which are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch -offset 30.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch -offset 105.6
 add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -pitch $top2_pitch -offset 20.0
 
 # Keep the rail via stacks four cuts wide

@@ -30,8 +30,10 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 # Placement settings
 # The density leaves room for the clock tree, hold buffers and the scan chain
 # wiring that follow, and routability-driven placement eases the mouths of
-# the memory channels.
-set density 0.62
+# the memory channels. At 0.62 the notch bank, which has the most pins per
+# area, packed tightly enough to overflow the strap columns in revision A.
+# Revision B's utilization lies above 0.55, so it keeps its own.
+set density 0.55
 
 global_placement -timing_driven -routability_driven -density $density
 

@@ -21,9 +21,10 @@ set site CoreSite
 
 # Global routing capacity by layer
 # Metal2 keeps the most room in hand for pin access in the rows and Metal3 the
-# next most. The memories' obstructions close Metal1 to Metal4 over them, so
+# next most. Metal3 gives up less than Metal2 because the strap columns take
+# horizontal tracks at every rail. The memories' obstructions close Metal1 to Metal4 over them, so
 # only Metal5 crosses a memory.
-set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.15}
 
 proc set_layer_adjustments {} {
     dict for {layer share} $::layer_adjustments {
