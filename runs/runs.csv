@@ -10,3 +10,7 @@ capture_flops,reva,2640x880,final,1.044,0.000,0.097,6,0,690971,50.4,8f826d3,2026
 capture_flops,revb,2640x827.08,final,0.822,0.000,0.087,14,0,687512,55.9,8f826d3,2026-12-21
 limit_margins,reva,2640x880,final,0.830,0.000,0.088,2,0,689619,50.4,cf00e72,2026-12-21
 limit_margins,revb,2640x827.08,final,0.944,0.000,0.071,8,0,686206,55.7,cf00e72,2026-12-21
+zero_overflow,reva,2640x880,final,0.838,0.000,0.095,1,0,689537,50.3,3b566ec+flow,2026-12-21
+zero_overflow,revb,2640x827.08,final,0.706,0.000,0.083,2,0,686366,55.8,3b566ec+flow,2026-12-21
+zero_overflow_frozen,reva,2640x880,final,0.702,0.000,0.089,0,0,691827,50.5,3e754b4,2026-12-21
+zero_overflow_frozen,revb,2640x827.08,final,0.863,0.000,0.093,0,0,693197,56.3,3e754b4,2026-12-21

@@ -169,6 +169,61 @@ stay in strap columns in the middle of the notch bank, where the horizontal
 demand of a plain global route is about equal to the capacity that the layer
 adjustments leave.
 
+On the frozen netlist
+---------------------
+
+The netlist of the RTL frozen at ``440e2e5`` (40,364 cells) brought the
+horizontal edges back in revision A: 6 after the first global route and 7
+after the repairs, with the placement of that draw. Every edge again lay in
+the notch bank, next to the strap column at x 1,249.68 um (the VSS strap of
+the grid of ``0a76498``, shifted by the wider pitch below) or at the next
+strap, and two in the north-east corner by the AHB pins. Each change below
+was judged at the end of global routing, on both revisions:
+
+=================================================  =========  =========  =======  =======
+change, on top of the four-cut stacks              A first    A after    A setup  B after
+                                                                         (ns)
+=================================================  =========  =========  =======  =======
+TopMetal1 at 151.2 um (the grid of ``0a76498``)    5          4          +0.744   1
+TopMetal1 at 302.4 um                              6          7          +0.766   0
+the same, layer capacities during placement        4          5          +0.749   failed (1)
+302.4 um, placement density 0.55                   4          2          +0.860   0
+302.4 um, density 0.55, Metal3 at 0.40             0          1          +0.861   0
+302.4 um, density 0.55, Metal3 at 0.30             0          0          +0.861   0
+302.4 um offset to 105.6 um, density 0.55,         0          0          +0.703   0
+Metal3 at 0.40
+=================================================  =========  =========  =======  =======
+
+(1) Two read-data path cells came out beyond the 45 um bound at placement.
+
+"First" is the first global route and "after" the route after the repairs
+on it. The last row was kept. Doubling the TopMetal1 pitch halves the strap
+columns (the grid's drop stays far below the limit, and each memory keeps
+two straps of each net), and the offset puts the straps about 75 um either
+side of the notch bank's densest column instead of through it. The lower
+placement density spreads revision A's notch bank (revision B's utilization
+lies above 0.55, so its placement does not change), and Metal3 keeps 60% of
+its tracks for global routing instead of half, which gives about 1.7 more
+horizontal tracks at each edge of a 7.2 um cell. Metal3 at 0.30 also reached
+zero, with the straps through the column. It was not kept, because the
+offset removes the cause rather than the shortfall.
+
+With the kept flow (``3e754b4``), both revisions run to GDS with 0 overflow
+before and after the repairs, and the router ends with 0 violations:
+
+=================================  ===========  ===========
+figure                             revision A   revision B
+=================================  ===========  ===========
+overflow, placement estimate       1            1
+overflow, first global route       0            0
+overflow, before detailed routing  0            0
+setup, slow, routed (ns)           +0.702       +0.863
+hold, routed (ns)                  +0.089       +0.093
+router violations                  0            0
+utilization after routing          50.5%        56.3%
+cells after routing                48,633       48,491
+=================================  ===========  ===========
+
 Not checked
 -----------
 
