@@ -71,12 +71,13 @@ proc remove_delay_cell {inst} {
 # Delay the register tree until the memories lead it by the planned offset
 # The chain sits between the core clock port and the register tree's root,
 # beside the memory branch. Each step tries every delay cell and keeps the one
-# that comes nearest the aim without passing it. The aim sits high in the
-# window because routing takes 30 to 40 ps off the offset, and the 50 ps above
-# it leave room for the detailed placement that follows (up to 25 ps seen).
+# that comes nearest the aim without passing it. The aim sits in the middle
+# of the window because routing has moved the mean offset by 30 to 40 ps either way
+# (down on the netlist of 397a181, up on that of 440e2e5), and the memories'
+# clock pins spread by up to 40 ps about the mean.
 set offset_low 0.80
 set offset_high 1.00
-set offset_aim 0.95
+set offset_aim 0.90
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set delay_chain {}
 set offset [memory_offset slow]

@@ -20,11 +20,12 @@ set track_pitch_y 0.42
 set site CoreSite
 
 # Global routing capacity by layer
-# Metal2 keeps the most room in hand for pin access in the rows and Metal3 the
-# next most. Metal3 gives up less than Metal2 because the strap columns take
-# horizontal tracks at every rail. The memories' obstructions close Metal1 to Metal4 over them, so
-# only Metal5 crosses a memory.
-set layer_adjustments {Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.15}
+# Metal2 keeps the most room in hand for pin access in the rows. Metal3 keeps
+# less, because the strap columns take horizontal tracks at every rail and the
+# notch bank's horizontal demand meets the capacity there. The memories'
+# obstructions close Metal1 to Metal4 over them, so only Metal5 crosses a
+# memory.
+set layer_adjustments {Metal2 0.65 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 
 proc set_layer_adjustments {} {
     dict for {layer share} $::layer_adjustments {
