@@ -142,7 +142,7 @@ define run_steps
 endef
 
 # Checks of every landing
-CHECKS := bench-signoff synth place equiv early floorplan-check
+CHECKS := bench-signoff offgrid-long synth place equiv early floorplan-check
 
 check:
 	$(call run_steps,$(CHECKS))
