@@ -153,7 +153,8 @@ ci: check
 # SIGNOFF_FLAGS takes --record, and --release for a release.
 SIGNOFF_FLAGS ?=
 
-signoff-%:
+# A static pattern, since make applies no plain pattern rule to a phony target
+signoff-reva signoff-revb: signoff-%:
 	$(SIGNOFF) -D variant=$* $(SIGNOFF_FLAGS) --out build/signoff/nbis-$*
 
 revision_steps = layout:VARIANT=$(1) floorplan-check:VARIANT=$(1) scan-sim:VARIANT=$(1) \
