@@ -12,49 +12,65 @@ needs at the boundary is in :doc:`integration`.
 Figures on this page come from the runs below or from the kit's views, or
 are estimates, and each says which. The runs are recorded under ``runs/``.
 
-==============  ==============================================================
-run             what it is
-==============  ==============================================================
-synth-2         first synthesis of the whole design, ``NOTCHES = 2``, slow
-                corner, before scan and layout
-place-2         the synth-2 netlist placed in both outlines of the plan (run
-                record *First placement of the full netlist*)
-synth-1         synthesis of the frozen RTL (commit 397a181), ``NOTCHES = 1``,
-                slow corner, in ``build/synth``
-first_route     a one-notch netlist routed in the planned 2,700 x 900 um
-                outline (run record *First routed layout of revision A*)
-outline_50      both revisions routed in the 2,640 x 880 um outline (run
-                record *Outline for 50% after routing*)
-capture_flops   both revisions routed from the frozen netlist with the
-                read-data flops at the memory pins, commit 8f826d3 (run record
-                *Read-data capture at the memory pins*)
-limit_margins   both revisions routed with slew and load margins in repair and
-                the shift-mode reset bound, commit cf00e72 (run record *Limit
-                margins and the shift-mode reset bound*), and signed off (run
-                record *Sign-off of both revisions*)
-==============  ==============================================================
+====================  ========================================================
+run                   what it is
+====================  ========================================================
+synth-2               first synthesis of the whole design, ``NOTCHES = 2``,
+                      slow corner, before scan and layout
+place-2               the synth-2 netlist placed in both outlines of the plan
+                      (run record *First placement of the full netlist*)
+synth-1               synthesis of the first frozen RTL (commit 397a181),
+                      ``NOTCHES = 1``, slow corner
+first_route           a one-notch netlist routed in the planned 2,700 x 900 um
+                      outline (run record *First routed layout of revision A*)
+outline_50            both revisions routed in the 2,640 x 880 um outline (run
+                      record *Outline for 50% after routing*)
+capture_flops         both revisions routed from the synth-1 netlist with the
+                      read-data flops at the memory pins, commit 8f826d3 (run
+                      record *Read-data capture at the memory pins*)
+limit_margins         both revisions routed with slew and load margins in
+                      repair and the shift-mode reset bound, commit cf00e72
+                      (run record *Limit margins and the shift-mode reset
+                      bound*), and signed off (run record *Sign-off of both
+                      revisions*)
+zero_overflow         the netlist of 3b566ec routed with four-cut rail via
+                      stacks and global routing as a stage of its own (run
+                      record *Global-route overflow at the strap via stacks*)
+synth-frozen          synthesis of the RTL frozen again at 440e2e5, the residue
+                      projection (run record *Residue projection (review case
+                      S2)*), ``NOTCHES = 1``, slow corner, in ``build/synth``
+zero_overflow_frozen  the synth-frozen netlist routed with TopMetal1 at twice
+                      the pitch and placement density 0.55, commit 3e754b4
+                      (the same record, *On the frozen netlist*)
+closure               both revisions of the synth-frozen netlist routed with
+                      the flow of commit ebb980f in ``build/layout``, with
+                      their clock reports and hand-off views, and the same
+                      layouts rebuilt and checked by ``make signoff`` on that
+                      commit, which made no whole sign-off run
+====================  ========================================================
 
-Unless a figure names another run, it comes from capture_flops.
+Unless a figure names another run, it comes from the layouts of closure, and
+every synthesis figure from synth-frozen.
 
 Design size
 -----------
 
-synth-1 by unit:
+synth-frozen by unit (``build/synth/units.rpt``):
 
 ==========================  ======  =========  =========
 unit                        cells   area um2   registers
 ==========================  ======  =========  =========
-``u_sample_in``             239     8,604      161
-``u_notch_bank``            19,661  233,416    1,184
-``u_detector``              8,672   126,188    1,143
-``u_cir_accum``             1,398   31,128     445
-``u_regenerator``           6,657   85,349     587
-``u_regs``                  681     11,213     132
-``u_cdc``                   1,563   32,385     476
-SRAM wrappers (eight)       299     14,649     299
+``u_sample_in``             239     8,593      161
+``u_notch_bank``            19,994  237,999    1,187
+``u_detector``              8,650   126,173    1,143
+``u_cir_accum``             1,393   31,193     446
+``u_regenerator``           6,665   85,467     587
+``u_regs``                  681     11,231     132
+``u_cdc``                   1,560   32,462     476
+SRAM wrappers (eight)       299     14,648     299
 reset synchronizer          2       98         2
-top level (sample bus)      879     12,670     132
-standard cells              40,051  555,701    4,561
+top level (sample bus)      873     12,705     132
+standard cells              40,356  560,570    4,565
 memories                    8       878,352
 ==========================  ======  =========  =========
 
@@ -74,9 +90,12 @@ netlist                               cells         basis
 ====================================  ============  ==========================
 
 ``NOTCHES = 1`` is the nearest to 32,000 of the values that the requirements
-accept, so the block is built with one notch. Scan, ties, port buffers, the
-clock tree and repair bring it to 48,306 cells and 690,971 um2 of standard
-cells in revision A after routing.
+accept, so the block is built with one notch. The residue projection added
+305 cells to the synth-1 netlist, and ``u_notch_bank`` grew by 333. Scan, ties,
+port buffers, the clock tree and repair bring synth-frozen to 48,710 cells and
+692,185 um2 of standard cells in revision A after routing, and to 48,480 cells
+and 693,099 um2 in revision B (run record *Cell growth from synthesis to the
+routed layout*).
 
 Utilization and outline
 -----------------------
@@ -92,8 +111,8 @@ hold the routed cells at 50% plus the memories: 0.684 / 0.50 + 0.878 =
 2.247 mm2. As a 3:1 strip with a margin of 10.08 um (a whole number of tracks
 in both directions) that is a die of 2,640 x 880 um, whose core is
 2.248 mm2. Rows of 3.78 um snap the core's south edge to 11.34 um. The
-routed netlist of capture_flops holds 690,971 um2, which gives 690,971 /
-(2,247,980 - 878,352) = 50.4%.
+routed netlist of closure holds 692,185 um2 in revision A, which gives
+692,185 / (2,247,980 - 878,352) = 50.5%.
 
 =========================  ====================  ====================
 figure                     revision A            revision B
@@ -104,9 +123,12 @@ core y (um)                11.34 to 869.40       11.34 to 816.48
 rows                       227                   213
 core area                  2.248 mm2             2.109 mm2
 core less memories         1.370 mm2             1.231 mm2
-cells after placement      672,478 um2 (49.1%)   672,010 um2 (54.6%)
-cells after routing        690,971 um2 (50.4%)   687,512 um2 (55.9%)
+cells after placement      678,279 um2 (49.5%)   675,837 um2 (54.9%)
+cells after routing        692,185 um2 (50.5%)   693,099 um2 (56.3%)
 =========================  ====================  ====================
+
+Revision B ends 1.3 points above the plan's 55% after routing. The repairs
+after placement add 17,262 um2 to it against 13,906 um2 in revision A.
 
 Revision B removes the south 6% of the height. 6% of 880 um is 52.8 um,
 rounded up to 126 tracks of 0.42 um, so the cut is 52.92 um (6.01%) and every
@@ -159,7 +181,7 @@ under ``u_snap`` at the west end, where the spectrum engine works between
 them. Each pair of CIR banks serves two lanes. The banks of a pair face each
 other across an 80 um channel, which holds those lanes' accumulators. Their
 744 pins face that channel. Half of ``u_cir_accum`` is about 15,600 um2 at
-synth-1, which fills the 50 um of rows under a pair to 44%.
+synth-frozen, which fills the 50 um of rows under a pair to 44%.
 
 Neighbours in a row are 50 um apart, rounded up to a 0.48 um track. Each
 memory has a keep-out of 10 um at its sides and 15 um above and below, where
@@ -181,17 +203,28 @@ improved. It then fails if a read-data pin no longer reaches its
 flop through the enable gates alone or if any cell of that path lies more than
 45 um from the pin. 45 um of wire adds less than 10 fF to the pin.
 
-======================================  ============  ============
-figure                                  revision A    revision B
-======================================  ============  ============
-farthest capture flop from its pin      34.6 um       36.8 um
-worst read-data pin load, slow corner   10.27 fF      not run
-======================================  ============  ============
+=========================================  ============  ============
+figure                                     revision A    revision B
+=========================================  ============  ============
+capture flops                              290           290
+farthest capture flop from its pin         35.1 um       34.9 um
+farthest cell of a read-data path          44.1 um       44.3 um
+worst read-data pin load, slow corner      11.2 fF       11.2 fF
+worst read-data setup slack, slow corner   +1.101 ns     +1.157 ns
+                                           (``u_psd``)   (``u_psd``)
+=========================================  ============  ============
 
-The kit limits a read-data pin to 64 fF. Before the flops were moved, the
-first whole sign-off run found three pins of ``u_fft1`` at up to 74.15 fF
-(run record *Read-data capture at the memory pins*). The load of 10.27 fF is
-from sign-off's electrical check alone on the revision A layout.
+The distances come from the placement stage's own check, which holds every
+cell of a path within 45 um of its pin, so the farthest cells lie less than
+1 um inside the bound. The kit limits a read-data pin to 64 fF. Before the
+flops were moved, the first whole sign-off run found three pins of ``u_fft1``
+at up to 74.15 fF (run record *Read-data capture at the memory pins*). The
+loads and slacks were read in a timing session on the routed databases of
+closure, the loads with the slow parasitics of the hand-off views (capacitance
+scaled by 1.12 as sign-off scales it), the slacks with the flow's own
+extraction. In revision A the setup repair of the clock tree stage rebuilt 46
+of the enable gates on the read-data paths of ``u_snap``, ``u_psd`` and
+``u_fft1``, and they lie within 30 um of the pin edge.
 
 Logic channel
 -------------
@@ -280,19 +313,35 @@ Metal1     cell rails on the rows       0.44     3.78         east-west
 Metal4     the memories' own stripes    2.81 or  (kit view)   north-south
                                         4.42
 Metal5     straps over each memory      2.0      30           east-west
-TopMetal1  core straps                  4.0      151.2        north-south
+TopMetal1  core straps                  4.0      302.4        north-south
 TopMetal2  core straps, the block's     4.0      100.8        east-west
            VDD and VSS pins
 =========  ===========================  =======  ===========  ==========
 
-The rails meet the TopMetal1 straps through via stacks (ten cuts at each of
-Via1 to Via4, four TopVia1 cuts), and TopMetal1 meets TopMetal2 through 2 x 2
-TopVia2 cuts. Over each memory, Metal5 straps start 5 um from its edge and
-cross every Metal4 stripe, VDD! included, and join the TopMetal1 straps above.
-VDD!, VDDARRAY! and VSS! of the memories go to VDD, VDD and VSS. The straps of
-one net alternate with the other's at half the pitch. The TopMetal1 pitch puts
-four or five straps of each net over every memory. No signal uses TopMetal1 or
-TopMetal2.
+The rails meet the TopMetal1 straps through via stacks four cuts wide (four
+cuts at each of Via1 to Via4 and four TopVia1 cuts), and TopMetal1 meets
+TopMetal2 through 2 x 2 TopVia2 cuts. Over each memory, Metal5 straps start
+5 um from its edge and cross every Metal4 stripe, VDD! included, and join the
+TopMetal1 straps above. VDD!, VDDARRAY! and VSS! of the memories go to VDD,
+VDD and VSS. The TopMetal1 straps start 105.6 um from the west core edge, VSS
+at x 115.68 + 302.4 k um and VDD half a pitch further east, and the same x
+hold in both revisions. Two or three straps of each net cross every memory.
+Short straps of both nets also run in the slots between neighbouring memories
+(near x 713 to 725, 818 to 825, 1,468 to 1,477 and 1,570 to 1,577 um). No
+signal uses TopMetal1 or TopMetal2.
+
+The TopMetal1 pitch and the width of the rail via stacks are set by the
+signal routing, not by the drop (run record *Global-route overflow at the
+strap via stacks*). Every stack blocks Metal2 to Metal4 under its strap at
+every rail of its net, and global routing overflowed in those strap columns
+where they cross the notch bank, whose cells carry the most pins per area.
+Stacks as wide as the strap (ten cuts) closed 10 of the 15 Metal2 and Metal4
+tracks of a 7.2 um routing column, and four cuts close 4. The first grid ran
+TopMetal1 at 151.2 um. Twice that pitch halves the strap columns, and the
+offset of 105.6 um places the straps about 75 um either side of the notch
+bank's densest column (x 1,240 um) instead of through it. With a placement
+density of 0.55 and a Metal3 adjustment of 0.30 in global routing, both
+revisions of closure route with no overflow.
 
 The TopMetal2 straps are the block's supply pins. They run the width of the
 core, x 10.08 to 2,629.92 um, and count from the core's south edge:
@@ -304,32 +353,61 @@ VSS         31.34 + 100.8 k, k = 0 to 8   31.34 + 100.8 k, k = 0 to 7
 VDD         81.74 + 100.8 k, k = 0 to 7   81.74 + 100.8 k, k = 0 to 7
 ==========  ============================  ============================
 
-The first whole sign-off run measured the static drop on the revision A
-layout of outline_50, with the supplies ideal along the whole length of the
-pins, and the power on the workload run at the typical corner:
+The static drop of this grid has not been measured, because the whole
+sign-off runs of closure did not run (see *Results*). On the first grid
+(TopMetal1 at 151.2 um, ten-cut stacks), the whole sign-off runs of
+limit_margins measured it on the workload run at the typical corner, with the
+supply held ideal along the whole length of every pin:
 
-==========================  ==================
-figure                      revision A
-==========================  ==================
-power, workload, typical    57.4 mW (memories
-                            11.7 mW)
-static drop, VDD            1.6 mV (0.133%)
-static drop, VSS            2.64 mV (0.220%)
-==========================  ==================
+==========================  ==================  ==================
+figure                      revision A          revision B
+==========================  ==================  ==================
+power, workload, typical    56.6 mW (memories   56.4 mW (memories
+                            11.6 mW)            11.6 mW)
+static drop, VDD            1.59 mV (0.133%)    2.67 mV (0.222%)
+static drop, VSS            1.50 mV (0.125%)    1.78 mV (0.148%)
+==========================  ==================  ==================
 
-That run left out the drop along the TopMetal2 straps. Fed only at the west
-and east ends, a strap with a uniform load drops I R / 8 at its middle. At
-57.4 mW (48 mA at 1.2 V) over eight straps, with 0.0145 ohm per square over
-2,619.84 um of 4 um strap (9.5 ohm), that is about 7 mV, an estimate. The sum
-stays under 10 mV (0.8%), within the 1.5% that the block takes of the
-specification's 3% (see :doc:`integration`). Revision B has the same straps
-per net and the same length, so the estimate holds for it too.
+The worst VDD drop lay at the west core edge in both revisions, at the memory
+clock root in A and at an input buffer in B. The estimate below takes the
+logic's mean load, 45 mW (37.5 mA) over the 1.370 mm2 outside the memories,
+which puts 0.104 uA on each um of Metal1 rail (0.31 ohm/um). A stack has about
+10 ohm with ten cuts and 21 ohm with four. The drops, in mV:
+
+==============================================  ==========  =============
+term, mean load                                 first grid  closure grid
+==============================================  ==========  =============
+rail midway between two straps of its net       0.09        0.37
+stack of one rail into its strap                0.16        0.66
+VDD rail end at the west core edge, rail and    0.37        1.95
+stack (fed from one side, 105.6 um and then
+256.8 um from the first strap)
+TopMetal1 between TopMetal2 straps              0.03        0.05
+==============================================  ==========  =============
+
+The doubled pitch moves the first VDD strap from 105.6 to 256.8 um from the
+west core edge (the last one lies 246.2 um from the east edge), and the ends
+of the VDD rails then carry the largest drop. At the west edge sign-off
+measured 4.3 (A) and 7.3 (B) times the mean-load estimate of the first grid,
+where the input buffers and the clock roots stand.
+Scaled the same way, the closure grid's VDD rail ends reach about 8 mV (A)
+and 14 mV (B), against the 18 mV (1.5%) that the block takes of the
+specification's 3% (see :doc:`integration`). The scaling counts the whole
+measured drop as rail and stack, so it errs high, but it is an estimate, and
+only sign-off's static IR check can settle it.
+
+Those figures hold the supply ideal along the TopMetal2 straps. Fed only at
+the west and east ends, a strap with a uniform load drops I R / 8 at its
+middle. At 56.6 mW (47 mA at 1.2 V) over eight straps of one net, with
+0.0145 ohm per square over 2,619.84 um of 4 um strap (9.5 ohm), that adds
+about 7 mV, an estimate, and in revision B the sum could then pass 18 mV.
+Revision B has the same straps per net and the same length.
 
 Clocks
 ------
 
 ``core_clk`` (8.0128 ns) enters at the middle of the west edge and clocks
-4,191 core flops and the 15 memory clock pins, from ``u_sample_in`` at the
+4,195 core flops and the 15 memory clock pins, from ``u_sample_in`` at the
 west edge to the output registers at the east edge 2,620 um away. ``fab_clk``
 (13.0208 ns) enters at the west end of the north pins and clocks only
 ``u_regs`` and the fabric side of ``u_cdc`` (370 flops), in the north-east
@@ -374,39 +452,58 @@ worst, about the flop's own clock-to-output (0.32 to 0.47 ns at the slow
 corner), and hold repair adds delay cells on the shortest memory inputs.
 
 The memory clock pins sit on a branch of their own from the ``core_clk``
-port. The register tree is delayed instead, by a chain of delay cells between
-the port and its root, because the memory branch can't get faster across the
-2 mm to the far banks. The clock tree stage tries every delay cell at each
-step and keeps the one that comes nearest an aim of 0.95 ns without passing
-it, legalizes, and fails if the offset then lies outside 0.8 to 1.0 ns. The
-chain and the memory branch are held against timing repair. Revision A took
-two delay cells (``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1``) and
-revision B two (``sg13g2_dlygate4sd2_1``, ``sg13g2_buf_2``).
+port, a ``sg13g2_buf_16`` root and 14 clock inverters. The register tree is
+delayed instead, by a chain of delay cells between the port and its root,
+because the memory branch can't get faster across the 2 mm to the far banks.
+The clock tree stage tries every delay cell at each step and keeps the one
+that comes nearest an aim of 0.90 ns without passing it, legalizes, and fails
+if the offset then lies outside 0.8 to 1.0 ns. The aim sits in the middle of
+the window because routing moves the mean lead by 30 to 40 ps after the tree
+(down on the synth-1 netlist, up on synth-frozen), and the memory clock pins
+spread by up to 40 ps about the mean. The chain and the memory branch are
+held against timing repair.
+
+=============================  ==================================  ========================
+figure                         revision A                          revision B
+=============================  ==================================  ========================
+delay chain                    ``sg13g2_dlygate4sd2_1``,           ``sg13g2_dlygate4sd1_1``
+                               ``sg13g2_buf_2``
+lead after the tree, slow      0.851 ns                            0.902 ns
+lead after routing, slow       0.901 ns                            0.941 ns
+=============================  ==================================  ========================
+
+The leads are the flow's means (``4_cts.metrics`` and ``final.metrics``).
 
 Arrivals after routing, in ns. The flow's figures are means over each group,
-and the clock report of the hand-off views gives each memory pin:
+on its own extraction. The clock report (``make clock-report``) gives each
+memory pin, on the hand-off parasitics, whose capacitance is scaled by 1.12
+at the slow corner and 0.88 at the fast one:
 
 =========================================  ======  ======  ======  ======
 figure                                     A slow  A fast  B slow  B fast
 =========================================  ======  ======  ======  ======
-register mean (flow)                       1.606   0.720   1.533   0.705
-register skew (flow)                       0.084   0.044   0.080   0.038
-memory mean (flow)                         0.656   0.326   0.663   0.329
-memory lead, mean (flow)                   0.950   0.394   0.870   0.376
-memory lead at each pin (clock report)     0.956   0.388   0.872   0.365
+register mean (flow)                       1.526   0.694   1.504   0.667
+register skew (flow)                       0.096   0.034   0.081   0.032
+memory mean (flow)                         0.625   0.307   0.563   0.280
+memory lead, mean (flow)                   0.901   0.387   0.941   0.387
+register mean (clock report)               1.572   0.673   1.556   0.645
+register spread (clock report)             0.105   0.030   0.088   0.030
+memory lead at each pin (clock report)     0.905   0.377   0.957   0.375
                                            to      to      to      to
-                                           0.978   0.397   0.894   0.377
-port registers from the mean (clock        0.058   0.020   0.036   0.015
+                                           0.936   0.389   0.986   0.384
+port registers from the mean (clock        0.054   0.015   0.046   0.011
 report)
-``fab_clk`` register mean (flow)           0.561   0.247   0.608   0.262
-``fab_clk`` skew (flow)                    0.015   0.008   0.021   0.017
+``fab_clk`` register mean (flow)           0.530   0.242   0.431   0.196
+``fab_clk`` skew (flow)                    0.027   0.013   0.016   0.013
 =========================================  ======  ======  ======  ======
 
-The offset is buffer delay, so it shrinks with the corner, to about 0.39 ns
+The offset is buffer delay, so it shrinks with the corner, to about 0.38 ns
 at the fast corner. Memory hold there is at most 0.42 ns, which the offset
 and a flop's clock-to-output of 0.15 to 0.20 ns cover. The clock report
 checks the slow offset against 0.8 to 1.0 ns at every memory pin and the fast
-one against zero, and passed 17 checks at each corner in both revisions.
+one against zero, and passed 17 checks at each corner in both revisions. The
+highest lead, 0.986 ns at ``u_snap`` in revision B, lies 14 ps inside the
+window.
 
 Timing budgets
 --------------
@@ -449,16 +546,21 @@ left for logic and wires at 5% OCV                 6.96
 logic and wires at nominal delay (6.96 / 1.05)     6.63
 =================================================  ========
 
-The measured register skew after routing is 0.084 ns at the slow corner,
-inside the 0.10 ns allowed. The complex multiplies of the cancellers, the
-butterfly and the regenerator are split over two stages to stay inside the
-budget.
+After routing, the flow measures a register skew of 0.096 ns (revision A)
+and 0.081 ns (revision B) at the slow corner, inside the 0.10 ns allowed. The
+clock report, on parasitics scaled for the slow corner, reads a spread of
+0.105 ns over the 4,195 register clock pins of revision A, 5 ps above the
+allowance. The spread only bounds the skew of a path from above, and the
+worst setup slack of revision A (+0.611 ns in the flow) covers the
+difference. The complex multiplies of the cancellers, the butterfly and
+the regenerator are split over two stages to stay inside the budget.
 
 The power-spectrum read is the tightest memory path. With an on-time memory
 clock it has 8.013 - 0.24 - 0.36 - 6.61 x 1.05 = 0.47 ns (access at 0.1 ns
 clock slew and a short wire, derated), and the early clock adds 0.8 to
 1.0 ns. After routing, ``u_psd``'s read data reaches its capture flops with
-+1.137 ns of setup slack in revision A.
++1.101 ns of setup slack in revision A and +1.157 ns in revision B, the least
+of any memory (see *Read-data capture*).
 
 Timing exceptions
 -----------------
@@ -466,7 +568,9 @@ Timing exceptions
 Every path exception stands in ``constraints/ports.sdc``, which both modes
 read, and each mode's own file holds its case analysis. That makes ten
 statements. The table gives the endpoints that each one covers in each mode,
-on the final layouts of cf00e72 (both revisions give the same counts):
+on the final layouts of cf00e72 (limit_margins, both revisions give the same
+counts). The closure layouts have not been through sign-off, so their counts
+are not taken yet:
 
 ====================  ========================================  =====  =====  ====================================
 exception             statement and the paths it matches        func   shift  reason
@@ -559,9 +663,10 @@ Sign-off times both modes at the slow, typical and fast corners, six
 scenarios, each with its own extraction. It takes the kit's nominal RC rules
 at the typical corner and scales their capacitance by 1.12 at the slow
 corner (max RC) and by 0.88 at the fast one (min RC). The tables below come
-from the whole sign-off runs ``final-reva`` and ``final-revb`` on the
-layouts of cf00e72, and ``scripts/scenario_table.py`` generated them from
-those runs' folders. Regenerate them from the release run with::
+from the whole sign-off runs ``final-reva`` and ``final-revb`` on the layouts
+of cf00e72 (limit_margins), not from closure, and
+``scripts/scenario_table.py`` generated them from those runs' folders.
+Regenerate them from the release run with::
 
     python3 scripts/scenario_table.py build/signoff/nbis-reva build/signoff/nbis-revb \
         --flow build/layout/reva/final.metrics build/layout/revb/final.metrics \
@@ -667,22 +772,24 @@ Scan
 ----
 
 Every flop is swapped for its scan twin after the floorplan
-(``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``), with its SCE on ``scan_en``.
+(``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``, 4,471 flops, and
+``sg13g2_dfrbpq_2`` to ``sg13g2_sdfrbpq_2``, 94), with its SCE on
+``scan_en``.
 The chains are stitched by location after global placement, so that no chain
 mixes clocks:
 
 ========  ==========  ================================
 chain     clock       flops
 ========  ==========  ================================
-0 to 6    core_clk    4,191 in all, 598 or 599 each
+0 to 6    core_clk    4,195 in all, 599 or 600 each
 7         fab_clk     370
 ========  ==========  ================================
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` at the south-east pins.
 In shift both clock ports carry the 25 MHz tester clock, and ``scan_mode``
 bypasses the reset synchronizers, so the tester holds ``core_rst_n`` and
-``fab_rst_n`` steady while it shifts. A load of 599 flops takes 24 us.
-``scan_en`` reaches every scan flop through a buffer tree. All 4,561 flops are
+``fab_rst_n`` steady while it shifts. A load of 600 flops takes 24 us.
+``scan_en`` reaches every scan flop through a buffer tree. All 4,565 flops are
 scan flops, and the floorplan check traces every chain from its input to its
 output in both revisions.
 
@@ -697,7 +804,7 @@ item                        revision A                      revision B
 die                         2,640 x 880 um                  2,640 x 827.08 um
 core less memories          1.370 mm2                       1.231 mm2
 utilization target          50%                             about 55%
-utilization after routing   50.4%                           55.9%
+utilization after routing   50.5%                           56.3%
 north row                   y 678.06 (``u_snap``),          y 625.14, 679.51 (down
                             732.43 (FFT banks)              52.92 um, 14 rows)
 south row                   as listed                       unchanged
@@ -705,6 +812,8 @@ channel under FFT banks     367.15 um                       314.23 um
 west and east pins          as listed                       y less 52.92 um
 north pins                  y 880                           y 827.08, same x
 south pins                  y 0                             y 0, same x and order
+TopMetal1 straps            x 115.68 + 151.2 k um, VSS      same x
+                            first
 TopMetal2 straps            9 VSS, 8 VDD                    8 per net
 ==========================  ==============================  ===========================
 
@@ -717,41 +826,48 @@ Results
 -------
 
 Slacks are in ns, on extracted wires after routing, with 5% OCV, as the flow
-reports them (capture_flops, commit 8f826d3, 4 threads, about 1.5 minutes from
-the netlist to GDS).
+reports them (closure, commit ebb980f, 4 threads, about 2 minutes from the
+netlist to GDS). The checks below the slacks ran in the preparation of
+``make signoff`` on the same commit, whose layouts are the same as those of
+``build/layout`` (every stage's DEF has the same MD5 sum, and the GDS differs
+only in its time stamps).
 
-==============================  ============  ============
-figure                          revision A    revision B
-==============================  ============  ============
-cells after routing             48,306        48,298
-utilization after placement     49.1%         54.6%
-utilization after routing       50.4%         55.9%
-global-route overflow (edges)   6             14
-router violations               0             0
-setup, slow                     +1.044        +0.822
-hold, slow                      +0.230        +0.165
-setup, fast                     +3.145        +3.036
-hold, fast                      +0.097        +0.087
-floorplan check                 9 passed      10 passed
-scan shift simulation           8 of 8        8 of 8
-                                chains        chains
-reset simulation                2 passed      2 passed
-clock report, slow and fast     17 passed     17 passed
-                                each          each
-==============================  ============  ============
+=================================  ============  ============
+figure                             revision A    revision B
+=================================  ============  ============
+cells after routing                48,710        48,480
+utilization after placement        49.5%         54.9%
+utilization after routing          50.5%         56.3%
+global-route overflow, first       0             0
+route (edges)
+global-route overflow, before      0             0
+detailed routing (edges)
+router violations                  0             0
+setup, slow                        +0.611        +0.904
+hold, slow                         +0.196        +0.216
+setup, fast                        +3.273        +3.258
+hold, fast                         +0.096        +0.094
+floorplan check                    9 passed      10 passed
+scan shift simulation              8 of 8        8 of 8
+                                   chains        chains
+reset simulation                   2 passed      2 passed
+clock report, slow and fast        17 passed     17 passed
+                                   each          each
+=================================  ============  ============
 
-The verdicts of the whole sign-off runs on both revisions are in
-``runs/signoff.csv``.
-
-The worst setup path of revision A runs into the butterfly's product
-register, and that of revision B into a lane product of the canceller. The
-first whole sign-off run, on the revision A layout of outline_50, gave
+The worst setup path of revision A runs from the step size of the notch
+into the register that holds the sum of the new amplitude's parts for the
+lane products, and that of revision B into a lane product of the canceller.
+The first whole sign-off run, on the revision A layout of outline_50, gave
 setup +0.875 ns and hold +0.084 ns over every mode and corner, DRC with 0
 markers and LVS passed with the memories as black boxes. Its one failure, the
 read-data pin load, is fixed in capture_flops.
 
-The layouts that are signed off come from limit_margins. Their sign-off
-figures, over every mode and corner:
+No whole sign-off run has been made on the closure layouts, so their
+sign-off timing, static drop, power, DRC and LVS are not measured. The last
+layouts that were signed off come from limit_margins, on the synth-1 netlist
+and the first power grid. Their sign-off figures, over every mode and corner,
+with the verdicts in ``runs/signoff.csv``:
 
 ==============================  ============  ============
 figure                          revision A    revision B

@@ -167,7 +167,7 @@ file beside its log under ``build/signoff/bench/bench``.
 Reference model
 ---------------
 
-``python3 model/test_model.py`` runs the model's 23 self-checks, listed in
+``python3 model/test_model.py`` runs the model's 24 self-checks, listed in
 :doc:`model` (*Running the model*). They hold the tables against their
 formulas and the RTL package, the FFT against NumPy, and the timing rules
 that the cases rely on, such as the word ``S + 4`` at which writes and loads
@@ -224,10 +224,11 @@ equiv, rtl   the final netlist is proved equal to the synthesized one and to
 ===========  =================================================================
 
 The project writes no copy, wrapper or test of these checks. CI runs the
-lock, design, bench, coverage and mutants checks on every landing, and ``make
-signoff`` runs the layout, the floorplan check, both gate-level simulations,
-the clock report, the hand-off views and the whole sign-off run for each
-revision.
+lock, design, bench, coverage and mutants checks and ``make offgrid-long`` on
+every landing. ``make signoff`` runs synthesis, then for each revision the
+layout, the floorplan check, both gate-level simulations, the clock report,
+the cell growth and the hand-off views, and then the two whole sign-off runs
+and ``make offgrid-long`` side by side.
 
 Results
 -------
