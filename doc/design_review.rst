@@ -261,3 +261,80 @@ which forms the projection while the window is written.
      - note
      - None. The rms figure of the probe shows it.
      - ``model/probe_residue.py``
+
+Fourth review
+-------------
+
+The change under review was the rule that was built and frozen at
+``440e2e5``: one lane a period, projected while the window is written, and
+the scale ``2^-9``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - One lane a period is exact for a tone at the notch frequency, but not
+       for content that repeats with the symbol. A preamble path lies in one
+       lane, and a tone 124.8 MHz from the notch turns by a quarter between
+       lanes. With 1, 2, 3 or 5 periods such content enters ``C`` up to 4,
+       2, 1.33 and 1.6 times its share, and a second tone of 20 LSB at
+       124.8 MHz from a notched 40 LSB tone leaves 48.8% at one period.
+     - serious
+     - The lanes enter ``X`` equally when the count is a multiple of 4, and
+       ``X`` then equals the projection of all four lanes. Software must
+       program ``CIR_SYMBOLS.count + 1`` as a multiple of 4, and the
+       specification and the register map say so, with the error of a
+       window that ``cor_sfd`` ends early. All four lanes in every word
+       would cost about 5,600 cells, beyond what the fixed outline holds at
+       the planned utilization.
+     - the model check *lane rotation matches all lanes on whole groups of
+       four* (4 and 8 periods, and the ratios at 1, 2, 3 and 5); every bench
+       case uses a multiple of 4
+   * - U2
+     - A symbol word inside a period other than the last was undefined. The
+       model cuts the period and drops its partial projection, which leaves
+       11.9% of a tone 16 LSBs off at 8 periods.
+     - minor
+     - The specification puts such a symbol word outside its scope, as the
+       model already flags it. One inside the last period is defined.
+     - the model's check of every case (*Variations*); ``test=vectors,case=residue,midsymbol,offgrid``
+   * - U3
+     - "Less tone after the subtraction than before" fails for a notch that
+       converged before the window: 0.2 LSB per tap before, 24.5 after, all
+       of it the preamble's own content at the notch frequency.
+     - minor
+     - The rule now applies where the tone before the subtraction exceeds
+       the window's own content at the notch frequency.
+     - ``test=vectors,case=residue,midsymbol,offgrid``
+   * - U4
+     - Where ``C`` is kept, and when the sums clear, were not stated. Two
+       one-period windows can both hold a residue while the first streams.
+     - minor
+     - The specification states that the sums clear at period 0 and that the
+       regenerator takes ``C`` when it starts.
+     - ``test=vectors,case=overrun`` (a stream held back across the next
+       window)
+   * - U5
+     - The two-notch limit was understated: it is the other notch's residue
+       times the phasors' overlap, 0.3 still at 13,000 LSBs apart.
+     - note
+     - Restated. The built design has one notch.
+     - open; no test with one notch
+   * - U6
+     - The window's own content and saturation lacked figures.
+     - note
+     - The specification gives them (about 1,000 LSB rms per tap for a
+       30 LSB path over 1,024 periods).
+     - the model check *residue of a toneless window is its own projection*
+   * - U7
+     - The scale ``2^-9`` leaves 1.4%. ``X + (X >> 6)`` would leave 0.2% for
+       one adder.
+     - note
+     - Kept as built. The 1.4% is stated as part of the 5% limit.
+     - ``test=vectors,case=residue,midsymbol,offgrid``

@@ -119,6 +119,10 @@ NOTCH_AMP(k)         0x108+32k   RW      write: [15:0] I, [31:16] Q to apply;
 NOTCH_STATE(k)       0x10C+32k   RO      [0] active
 ===================  ==========  ======  ==========================================
 
+Program ``CIR_SYMBOLS`` so that the window ends before the SFD and ``count +
+1`` is a multiple of 4. The residue is exact only for such counts (see
+:doc:`plan`, *Residue projection*).
+
 STATUS fields:
 
 ====  ===============  ======  ==================================================

@@ -46,14 +46,14 @@ You need Python 3 with NumPy. From the repository root:
    python3 model/gen_cases.py -j 2
    python3 model/gen_cases.py overrun residue
 
-``test_model.py`` runs 24 self-checks and prints each by name: the tables
+``test_model.py`` runs 25 self-checks and prints each by name: the tables
 against their formulas and against the RTL package, the FFT against NumPy,
 the peak rules and refinement, convergence and pull-in of a notch, the word
 at which amplitude writes and loads act, the kept state of an unchanged load,
 the restart on re-enabling, the skipped first update, the regeneration with
 and without a notch, the correction of a window that holds no tone, the
-abandoned stream and the wait for an idle CIR. It
-ends with ``24 passed, 0 failed`` and exit code 0. A copy of the model with
+lane rotation of the residue against all four lanes, the abandoned stream and
+the wait for an idle CIR. It ends with ``25 passed, 0 failed`` and exit code 0. A copy of the model with
 loads acting at ``S`` instead of ``S + 4`` fails four checks and exits with 1.
 
 ``gen_cases.py`` writes every case (or the named ones), with as many

@@ -372,7 +372,11 @@ to start. The count is taken at ``S``. Each accumulation uses the window that
 the regenerator does not own.
 
 Period ``i`` (from 0) starts at word ``S_i + D`` of the ``i``-th symbol word
-``S_i`` from ``S`` and lasts 127 words. Tap ``n = 4 t + L`` is lane ``L`` of
+``S_i`` from ``S`` and lasts 127 words. During accumulation the symbol words
+must come 127 words apart. An extra symbol word inside the last period only
+updates the notches, as at any symbol word, and the period runs to its end.
+An extra symbol word inside any other period is outside this specification,
+and the reference model flags it. Tap ``n = 4 t + L`` is lane ``L`` of
 word ``t`` of the period. Lane ``L`` of window ``w`` lives in CIR bank ``L`` at
 word ``128 w + t``, as 16-bit I in bits 15 to 0 and Q in bits 31 to 16. The
 notched sample (8 bits, sign-extended) is added: period 0 writes it without
@@ -422,30 +426,50 @@ to tap ``n``. The scale ``2^-9`` is 1.4% below ``2^27 / (508 * 511^3)``, so the
 regenerator's ``rshr(C q(n), 16)`` takes out 98.6% of what the window holds at
 the notch frequency, and a constant multiplier is saved. ``X`` is the window's
 projection on the tap phasors, formed as the window is written, so the
-regenerator needs no second pass over it. Taking one lane a period costs a
-quarter of the products. A tone or a repeated preamble symbol gives every lane
-the same projection, so the rotation through the lanes loses nothing on them,
-and noise is averaged over a quarter of the samples. Three limits apply:
+regenerator needs no second pass over it. The period sum and ``X`` clear at
+period 0, and the regenerator takes ``C`` when it starts, so each window
+streams with its own residue.
+
+Taking one lane a period costs a quarter of the products. A tone at the notch
+frequency gives every lane the same projection, so the rotation through the
+lanes is exact for it at any count. Content that repeats with the symbol
+does not: a path of the preamble lies in one lane, because its pulses are 16
+chips apart, and a tone 124.8, 249.6 or 374.4 MHz from the notch projects
+onto the lanes with a quarter turn between them. The four lanes enter ``X``
+equally only when the window's count of periods is a multiple of 4, and then
+``X`` equals the projection of all four lanes. Software must therefore
+program ``CIR_SYMBOLS.count + 1`` as a multiple of 4, as it must program a
+count that ends before the SFD. A window that ``cor_sfd`` ends early weighs
+its lanes unevenly: with 1, 2, 3 and 5 periods such content enters ``C`` up to
+4, 2, 1.33 and 1.6 times its share, and the error falls as ``4 / N`` for
+``N`` periods. Noise is averaged over a quarter of the samples. Three more
+limits apply:
 
 * The window's own content at the notch frequency goes with the tone: every
   tap loses ``1/508`` of the window's projection on ``q``. The window holds
   the accumulated preamble symbol, so a path of chip amplitude ``h`` changes
-  every tap by ``h |S(F)| / 508``, with ``S(F)`` the preamble code's spectrum
-  at the notch frequency. A converged notch takes out the same content from
-  the samples, and the leading-edge detector's threshold must allow for it.
+  every tap by ``h |S(F)| / 508`` per period, with ``S(F)`` the preamble
+  code's spectrum at the notch frequency. A path of 30 LSB over 1,024 periods
+  changes the taps by about 1,000 LSB rms, against about 45 LSB of noise. A
+  converged notch takes out the same content from the samples, and the
+  leading-edge detector's threshold must allow for it.
 * The CIR's ``sat_16`` is not followed. A window whose taps saturate gets a
   residue that is too large by what the saturation cut off.
 * Each notch is projected alone. The phasors of two notches are not
-  orthogonal over 508 taps, so with ``NOTCHES`` of 2 or 3 and notches closer
-  than about 13,000 frequency LSBs (6.5 bins) the residues overlap and are
-  taken out twice. The built design has one notch.
+  orthogonal over 508 taps, so with ``NOTCHES`` of 2 or 3 each notch's ``C``
+  also holds the other's residue times the overlap of the two phasors, which
+  is still 0.3 for tones 13,000 frequency LSBs (6.5 bins) apart. A joint
+  solution is needed before more than one notch is built. The built design
+  has one notch.
 
 The tone that the regenerated window holds at the tone's frequency (its
 projection there, per tap) must be at most 5% of the tone's amplitude times
-the number of periods, and less than the window holds before the subtraction,
-at every offset from the notch frequency that the frequency loop can leave (up
-to ``2^LOOP.step`` frequency LSBs, 64 at most), for the longest accumulation
-(1,024 periods).
+the number of periods, at every offset from the notch frequency that the
+frequency loop can leave (up to ``2^LOOP.step`` frequency LSBs, 64 at most),
+for counts that are multiples of 4 up to the longest accumulation (1,024
+periods). Where the window holds more tone before the subtraction than its
+own content at the notch frequency (the first limit above), it must hold less
+after it. The scale's 1.4% is part of the 5%.
 
 Regenerator
 -----------

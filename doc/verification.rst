@@ -167,7 +167,7 @@ file beside its log under ``build/signoff/bench/bench``.
 Reference model
 ---------------
 
-``python3 model/test_model.py`` runs the model's 24 self-checks, listed in
+``python3 model/test_model.py`` runs the model's 25 self-checks, listed in
 :doc:`model` (*Running the model*). They hold the tables against their
 formulas and the RTL package, the FFT against NumPy, and the timing rules
 that the cases rely on, such as the word ``S + 4`` at which writes and loads

@@ -414,6 +414,37 @@ def residue_of_a_toneless_window_is_its_own_projection():
     assert np.max(np.abs(removed - own)) < 2.5
 
 
+@check
+def lane_rotation_matches_all_lanes_on_whole_groups_of_four():
+    import gen_cases as gc
+    freq = gc.freq_word(131.7)
+
+    def residue(periods):
+        stream = gc.Stream(gc.symbol_word(periods + 8), seed=23)
+        stream.symbols()
+        stream.preamble(40)
+        stream.level(gc.ACQ, gc.symbol_word(0) + 20, gc.symbol_word(periods + 2))
+        stream.level(gc.SFD, gc.symbol_word(periods) + 40, gc.symbol_word(periods + 2))
+        config = [(nm.ADDR_CIR_SYMBOLS, periods - 1),
+                  (nm.notch_ctrl_addr(0), gc.notch_ctrl(enable=True, fixed=True, adapt=False)),
+                  (nm.notch_freq_addr(0), freq)]
+        data = nm.NbisModel().run(config, stream.stim()).streams[0]
+        raw = np.array([complex(i, q) for i, q in data["raw"]])
+        n = (np.arange(nm.TAPS) + nm.TAPS - 4 * nm.D) % nm.TAPS
+        taps = np.array([complex(*nm.phasor(t * freq)) for t in range(nm.TAPS)])[n]
+        exact = 2 ** 16 * np.sum(raw * np.conj(taps)) / (nm.TAPS * 511.0 ** 2)
+        return complex(*data["residue"][0]), exact
+
+    for periods in (4, 8, 1, 2, 3, 5):
+        rotated, exact = residue(periods)
+        print("    %d periods: C from one lane a period %s, from all lanes %s, ratio %.3f"
+              % (periods, "(%.0f, %.0f)" % (rotated.real, rotated.imag),
+                 "(%.0f, %.0f)" % (exact.real, exact.imag), abs(rotated) / abs(exact)))
+        # the scale 2^-9 takes 98.6% of the exact residue
+        if periods % 4 == 0:
+            assert abs(rotated - exact * 0.986) <= 0.01 * abs(exact) + 8, (periods, rotated, exact)
+
+
 def main():
     passed = 0
     failed = 0
