@@ -318,8 +318,7 @@ the scale ``2^-9``.
      - minor
      - The specification states that the sums clear at period 0 and that the
        regenerator takes ``C`` when it starts.
-     - ``test=vectors,case=overrun`` (a stream held back across the next
-       window)
+     - open; no case ends a one-period window while the previous one streams
    * - U5
      - The two-notch limit was understated: it is the other notch's residue
        times the phasors' overlap, 0.3 still at 13,000 LSBs apart.
