@@ -160,7 +160,7 @@ signoff-reva signoff-revb: signoff-%:
 revision_steps = layout:VARIANT=$(1) floorplan-check:VARIANT=$(1) scan-sim:VARIANT=$(1) \
 	reset-sim:VARIANT=$(1) clock-report:VARIANT=$(1) cell-growth:VARIANT=$(1) handoff:VARIANT=$(1)
 
-.PHONY: signoff-prepare signoff-run-reva signoff-run-revb signoff-run-long
+.PHONY: signoff-prepare signoff-run-reva signoff-run-revb signoff-run-long signoff-run-density
 
 signoff-prepare:
 	$(call run_steps,synth $(call revision_steps,reva) $(call revision_steps,revb))
@@ -171,21 +171,25 @@ signoff-run-reva signoff-run-revb: signoff-run-%:
 signoff-run-long:
 	$(call run_steps,offgrid-long)
 
-# Build and check both layouts, then run both sign-off runs and the long
-# residue test side by side, each logged under build/logs.
+signoff-run-density:
+	$(call run_steps,density:VARIANT=reva density:VARIANT=revb)
+
+# Build and check both layouts, then run both sign-off runs, the long
+# residue test and the density of both GDS views side by side, each logged
+# under build/logs.
 signoff:
 	@mkdir -p build/logs
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-prepare 2>&1 | tee build/logs/signoff-prepare.log || failed=$$((failed + 1)); \
-	for branch in reva revb long; do \
+	for branch in reva revb long density; do \
 		$(MAKE) --no-print-directory signoff-run-$$branch > build/logs/signoff-$$branch.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || failed=$$((failed + 1)); done; \
-	for branch in prepare reva revb long; do \
+	for branch in prepare reva revb long density; do \
 		echo "== $$branch, build/logs/signoff-$$branch.log"; \
-		grep -E '^(== |[0-9]+ passed|SIGNOFF )' build/logs/signoff-$$branch.log || true; \
+		grep -E '^(== |[0-9]+ passed|SIGNOFF |density: )' build/logs/signoff-$$branch.log || true; \
 	done; \
-	echo "make signoff: $$failed of 4 parts failed"; \
+	echo "make signoff: $$failed of 5 parts failed"; \
 	test $$failed -eq 0
 
 clean:

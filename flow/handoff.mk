@@ -24,7 +24,7 @@ define run_view
 	@grep '^views:' $(VIEWS_DIR)/logs/$(1).log
 endef
 
-.PHONY: handoff views-layout views-sdc views-timing reva-handoff revb-handoff clock-report
+.PHONY: handoff views-layout views-sdc views-timing reva-handoff revb-handoff clock-report density
 
 handoff: $(LAYOUT_VIEWS) $(SDC_VIEWS) $(TIMING_VIEWS) $(VIEWS_DIR)/nbis.gds
 	@echo "hand-off views of $(VARIANT) in $(VIEWS_DIR)"
@@ -75,3 +75,24 @@ clock-report-%: $(CLOCK_DB) $(CLOCK_SPEF) scripts/clock_report.tcl
 
 clock-report:
 	$(call run_steps,$(foreach corner,$(VIEW_CORNERS),clock-report-$(corner):VARIANT=$(VARIANT)))
+
+# Global and window density of a revision's GDS view
+# Fill is left to the chip, so the kit's density rules are expected to
+# report markers: the step fails only if the run or its summary fails.
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_THREADS ?= 2
+DENSITY_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+density: $(VIEWS_DIR)/density.txt
+
+$(VIEWS_DIR)/density.txt: $(VIEWS_DIR)/nbis.gds scripts/density_table.py
+	@rm -rf $(VIEWS_DIR)/density
+	@mkdir -p $(VIEWS_DIR)/density
+	$(DENSITY_PYTHON) $(DENSITY_DECK) --path=$(abspath $<) --topcell=nbis --density_only \
+		--density_thr=$(DENSITY_THREADS) --run_dir=$(abspath $(VIEWS_DIR)/density) \
+		> $(VIEWS_DIR)/density/run.log 2>&1 || true
+	python3 scripts/density_table.py $(VIEWS_DIR)/density/run.log \
+		$(VIEWS_DIR)/density/nbis_nbis_density.lyrdb --label "of $(VARIANT)" > $@.tmp \
+		|| { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
