@@ -84,15 +84,16 @@ First review
      - minor
      - Macro clock offset of 0.8 to 1.0 ns at the slow corner, checked at the
        fast corner, with delay cells budgeted.
-     - sign-off hold at the slow and fast corners: +0.084 ns in the first
-       whole run, and memory clock leads of 0.956 to 0.978 ns (slow) and
-       0.388 to 0.397 ns (fast) in the clock report, revision A
+     - sign-off hold at the slow and fast corners: +0.085 ns (A) and
+       +0.069 ns (B) in the whole runs of ``make signoff`` on commit
+       080611c, and memory clock leads of 0.905 to 0.936 ns (slow) and 0.377
+       to 0.389 ns (fast) in its clock report, revision A
    * - R10
      - Two budgets left out the 5% derate.
      - minor
      - Budgets corrected in :doc:`physical`.
-     - placed and routed timing at the slow corner: setup +1.044 ns after
-       routing, revision A
+     - sign-off setup at the slow corner: +0.549 ns (A) and +0.679 ns (B)
+       in the whole runs of ``make signoff`` on commit 080611c
    * - R11
      - An amplitude write at a symbol boundary meets the update a few cycles
        later, which overwrites it or adds a stale step.

@@ -7,22 +7,25 @@ south edge. Revision A is 880 um tall. Revision B, for the stepping in which
 the correlator grows, is 827.08 um tall, because its south 52.92 um is cut
 away. It has the same netlist, and its west, east and north pins keep their
 places against the north-west corner. Both revisions are built from the RTL
-frozen at commit 397a181 with the layout flow of commit cf00e72, and both are
+frozen at commit 440e2e5 with the layout flow of commit ebb980f, and both are
 signed off. The function is in :doc:`plan`, the ports and registers in
 :doc:`interface`, and the floorplan in :doc:`physical`.
 
-Every measured figure on this page comes from one of these runs on the
-layouts of commit cf00e72, and each table names its run:
+Every measured figure on this page comes from ``make signoff`` run as one
+command in a fresh clone of commit 080611c (run clean_signoff, record *One
+clean make signoff*), which rebuilt both layouts and then ran the steps below
+on them. Each table names its step:
 
 =====================  =========================================================
-run                    what it is
+step                   what it is
 =====================  =========================================================
-``final-reva``,        the whole sign-off runs that ended in ``SIGNOFF PASS``
-``final-revb``         (run record *Sign-off of both revisions*)
+``nbis-reva``,         the whole sign-off runs, which ended in ``SIGNOFF PASS``
+``nbis-revb``          and put their figures in ``runs/signoff.csv``
 views                  ``make handoff`` on each revision's final database
 clock report           ``make clock-report`` on the same databases, with the
                        parasitics of the views
 density                the kit's density rules alone on each revision's GDS
+                       view, outside ``make signoff``
 =====================  =========================================================
 
 Views
@@ -31,27 +34,27 @@ Views
 ``make handoff VARIANT=reva`` (or ``revb``) writes the views of a revision to
 ``build/views/<revision>/``. It reads the final database and GDS of the layout
 flow (``make reva-gds`` or ``make revb-gds``) and runs ``flow/handoff.tcl``
-once for each make step below, two sessions at a time, in about a minute and a
-quarter. The sizes are those of the views run on the signed-off layouts.
+once for each make step below, in 38 s (A) and 40 s (B) at two threads. The
+sizes are those of the views of clean_signoff.
 
 =====================  ===============================  =============  ===========  ===========
 view                   files                            make step      revision A   revision B
 =====================  ===============================  =============  ===========  ===========
-GDS                    ``nbis.gds``                     copy of the    54.8 MB      54.0 MB
+GDS                    ``nbis.gds``                     copy of the    53.5 MB      53.2 MB
                                                         flow's GDS
-LEF abstract           ``nbis.lef``                     views-layout   125 kB       127 kB
+LEF abstract           ``nbis.lef``                     views-layout   122 kB       121 kB
 netlist                ``nbis.v``                       views-layout   8.0 MB       8.0 MB
-netlist with fill and  ``nbis_physical.v``              views-layout   12.9 MB      12.1 MB
+netlist with fill and  ``nbis_physical.v``              views-layout   12.9 MB      12.2 MB
 supplies
 pin placement          ``nbis_pins.txt``                views-layout   17 kB        17 kB
-SPEF                   ``nbis_slow.spef``,              views-layout   63.8 MB      63.7 MB
+SPEF                   ``nbis_slow.spef``,              views-layout   62.9 MB      63.8 MB
                        ``nbis_typ.spef``,                              each         each
                        ``nbis_fast.spef``
 SDC                    ``nbis_func_slow.sdc``,          views-sdc      87 kB        87 kB
                        ``nbis_shift_slow.sdc`` and the                 each         each
                        same for typ and fast
-Liberty timing model   ``nbis_slow.lib``,               views-timing   0.90 MB      0.89 to
-                       ``nbis_typ.lib``,                               each         0.91 MB
+Liberty timing model   ``nbis_slow.lib``,               views-timing   0.90 MB      0.90 MB
+                       ``nbis_typ.lib``,                               each         each
                        ``nbis_fast.lib``
 =====================  ===============================  =============  ===========  ===========
 
@@ -86,11 +89,13 @@ few clock-to-output arcs of the views, in ns, at the first point of each table
 =========================  ======  ======  ======  ======  ======  ======
 output                     A slow  A typ   A fast  B slow  B typ   B fast
 =========================  ======  ======  ======  ======  ======  ======
-``cor_smp_data[0]``        2.738   1.712   1.130   3.587   2.178   1.380
-``cor_tap_valid``          2.181   1.378   0.925   2.185   1.369   0.909
-``ahb_hrdata[0]``          2.667   1.651   1.071   3.068   1.894   1.216
-``irq``                    0.918   0.566   0.370   0.884   0.553   0.371
+``cor_smp_data[0]``        2.181   1.366   0.906   2.151   1.337   0.876
+``cor_tap_valid``          2.230   1.397   0.927   2.260   1.404   0.918
+``ahb_hrdata[0]``          1.533   0.958   0.626   1.359   0.842   0.552
+``irq``                    0.973   0.615   0.410   0.794   0.498   0.336
 =========================  ======  ======  ======  ======  ======  ======
+
+Each figure is the later of the rising and the falling arc.
 
 The kit gives its memories Liberty views at all three corners, so no figure
 of the models rests on a typical-only or abstract memory model, and none is an
@@ -205,20 +210,23 @@ The whole sign-off runs measured the block's part on the workload run at the
 typical corner, with the supply ideal along every pin:
 
 =================================  ==================  ==================
-figure                             ``final-reva``      ``final-revb``
+figure                             ``nbis-reva``       ``nbis-revb``
 =================================  ==================  ==================
-power on the workload              56.6 mW             56.4 mW
-of which the memories              11.6 mW             11.6 mW
-static drop, VDD                   1.59 mV (0.133%)    2.67 mV (0.222%)
-static drop, VSS                   1.50 mV (0.125%)    1.78 mV (0.148%)
-worst rail, share of the 18 mV     9%                  15%
+power on the workload              57.96 mW            58.12 mW
+of which the memories              11.63 mW            11.63 mW
+static drop, VDD                   6.41 mV (0.53%)     6.22 mV (0.52%)
+static drop, VSS                   4.27 mV (0.36%)     4.93 mV (0.41%)
+worst rail, share of the 18 mV     36%                 35%
 =================================  ==================  ==================
 
-56.6 mW is about 47 mA on each rail. Fed only at its two ends, a strap with
-an even load drops I R / 8 at its middle. With 47 mA over eight straps of one
+The worst VDD drop lies at the west core edge in both revisions, where the
+rails run 256.8 um to their first VDD strap on TopMetal1.
+
+58 mW is about 48 mA on each rail. Fed only at its two ends, a strap with an
+even load drops I R / 8 at its middle. With 48 mA over eight straps of one
 net, each 2,619.84 um long and 4 um wide at 0.0145 ohm per square (9.5 ohm),
-that adds about 7 mV, an estimate. The block would then use about 9 mV (A) or
-10 mV (B) of its 18 mV, so each strap must be joined at both ends at least.
+that adds about 7 mV, an estimate. The block would then use about 14 mV of its
+18 mV in either revision, so each strap must be joined at both ends at least.
 
 Clocks
 ------
@@ -245,18 +253,18 @@ assumes.
 =======================================  ======  ======  ======  ======  ======  ======
 figure                                   A slow  A typ   A fast  B slow  B typ   B fast
 =======================================  ======  ======  ======  ======  ======  ======
-``core_clk`` registers, mean             1.571   1.006   0.684   1.596   1.011   0.677
-``core_clk`` registers, spread           0.115   0.059   0.035   0.167   0.100   0.058
-``core_clk`` memory clock pins, mean     0.683   0.440   0.302   0.687   0.442   0.303
-``core_clk`` memory clock pins, spread   0.034   0.019   0.012   0.032   0.019   0.012
-``fab_clk`` registers, mean              0.518   0.320   0.207   0.585   0.363   0.236
-``fab_clk`` registers, spread            0.032   0.018   0.013   0.038   0.017   0.009
+``core_clk`` registers, mean             1.572   0.999   0.673   1.556   0.976   0.645
+``core_clk`` registers, spread           0.105   0.059   0.030   0.088   0.048   0.030
+``core_clk`` memory clock pins, mean     0.656   0.422   0.290   0.590   0.382   0.266
+``core_clk`` memory clock pins, spread   0.031   0.019   0.013   0.028   0.015   0.010
+``fab_clk`` registers, mean              0.545   0.350   0.236   0.443   0.283   0.191
+``fab_clk`` registers, spread            0.038   0.016   0.009   0.022   0.010   0.010
 =======================================  ======  ======  ======  ======  ======  ======
 
-The SDC views were written with these means, to within 0.003 ns. The
-registers on paths to and from the ports lie within 0.066 ns (A) and 0.053 ns
+The SDC views were written with these means, to within 0.004 ns. The
+registers on paths to and from the ports lie within 0.054 ns (A) and 0.046 ns
 (B) of the ``core_clk`` mean at the slow corner. The memory clock pins lead
-the registers by design, 0.871 to 0.905 ns (A) and 0.897 to 0.930 ns (B) at
+the registers by design, 0.905 to 0.936 ns (A) and 0.957 to 0.986 ns (B) at
 the slow corner, which stays inside the block (see :doc:`physical`,
 *Clocks*).
 
@@ -368,8 +376,8 @@ Test
 ----
 
 The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0
-to 6 hold the 4,191 core flops, 598 or 599 each, and chain 7 the 370 fabric
-flops, so no chain mixes clocks. A load of 599 flops takes 24 us at 25 MHz.
+to 6 hold the 4,195 core flops, 599 or 600 each, and chain 7 the 370 fabric
+flops, so no chain mixes clocks. A load of 600 flops takes 24 us at 25 MHz.
 Hold ``scan_mode`` high throughout the test and ``scan_en`` high to shift.
 
 Metal fill and density
@@ -378,47 +386,51 @@ Metal fill and density
 Every gap in the standard-cell rows holds the kit's plain fill cells (no decap
 cells). No metal, Activ or GatPoly fill is inserted, and sign-off's DRC did not
 check density. Fill and the density rules are left to the chip, over the
-block as elsewhere. The kit's density rules (``run_drc.py --density_only``),
-run alone on each revision's GDS with the memories' layouts merged, gave these
-global densities over the block's outline:
+block as elsewhere. ``make density VARIANT=reva`` (or ``revb``) runs the kit's
+density rules alone on the revision's GDS view, with the memories' layouts
+merged, and writes ``density.txt`` beside the views (about 15 minutes at two
+threads). It gave these global densities over the block's outline:
 
 ==========  ==============  ===========  ===========
 layer       kit's range     revision A   revision B
 ==========  ==============  ===========  ===========
 Activ       35% to 55%      34.3%        34.7%
 GatPoly     at least 15%    19.8%        18.8%
-Metal1      35% to 60%      29.2%        30.3%
+Metal1      35% to 60%      29.3%        30.4%
 Metal2      35% to 60%      19.9%        21.0%
-Metal3      35% to 60%      23.7%        25.0%
-Metal4      35% to 60%      21.3%        22.2%
-Metal5      35% to 60%      11.7%        12.2%
-TopMetal1   25% to 70%      5.2%         5.2%
+Metal3      35% to 60%      23.8%        25.0%
+Metal4      35% to 60%      20.9%        22.1%
+Metal5      35% to 60%      11.6%        12.1%
+TopMetal1   25% to 70%      2.7%         2.7%
 TopMetal2   25% to 70%      7.7%         7.7%
 ==========  ==============  ===========  ===========
 
-Every layer but GatPoly is under its minimum, and Metal2 to Metal5 are also
-under the 25% that the kit asks of each 800 x 800 um window in parts of the
-block. Your fill must bring Activ, Metal1 to Metal5, TopMetal1 and TopMetal2
-up over the block as well.
+Every layer but GatPoly is under its minimum. Metal2 to Metal5 are also under
+the 25% that the kit asks of each 800 x 800 um window in parts of the block
+(44 markers in A, 37 in B, rules M2Fil.h to M5Fil.h). Your fill must bring
+Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 up over the block as well.
+TopMetal1 between the block's straps and TopMetal2 between its supply pins are
+free for the chip's own grid and fill.
 
 DRC and LVS
 -----------
 
 =============================  ==============================  ==============================
-figure                         ``final-reva``                  ``final-revb``
+figure                         ``nbis-reva``                   ``nbis-revb``
 =============================  ==============================  ==============================
 DRC, main and extra rules      0 markers (862 rules)           0 markers (862 rules)
 GDS against the database       0 missing shapes, 0 differing   0 missing shapes, 0 differing
                                cells                           cells
-LVS                            pass, 106,189 instances,        pass, 94,894 instances,
-                               49,232 nets, 288 ports          48,788 nets, 288 ports
+LVS                            pass, 106,646 instances,        pass, 94,564 instances,
+                               49,367 nets, 288 ports          49,137 nets, 288 ports
 opens and shorts               0 and 0                         0 and 0
 memory edges                   0 faults                        0 faults
-antennas                       pass                            pass
+antennas                       0 nets break a rule             0 nets break a rule
 =============================  ==============================  ==============================
 
 The memories are the kit's black boxes in DRC and LVS. Their layouts are
-merged from the kit and checked at their edges only, not inside.
+merged from the kit and checked at their edges only, not inside. The
+instance counts include the fill cells.
 
 Not signed off
 --------------
@@ -426,19 +438,19 @@ Not signed off
 Both revisions passed every check of the sign-off command. These are left
 outside it:
 
-* Metal fill and the density rules, which are left to the chip.
+* Metal fill and the density rules, which are left to the chip (see *Metal
+  fill and density*).
 * The inside of the memories in DRC and LVS.
 * Part of the proof of the final netlist against the RTL. The sign-off check
-  rests 461 (A) and 466 (B) of its 16,262 compare points, most of them in the
-  butterfly's multiplier, on 20,000 random cycles (see :doc:`verification`).
+  rests 422 (A) and 416 (B) of its 16,274 compare points, in the butterfly's
+  multiplier, on 20,000 random cycles (see :doc:`verification`).
 * The drop along the TopMetal2 straps, which depends on how you join them (an
   estimate above).
-* ``make signoff`` has been run as its steps, each on the same commit, and not
-  yet as one command from a clean checkout.
 
 The block has one notch (``NOTCHES = 1``), not the plan's two, so the notch
-registers exist for ``k = 0`` only. The signed-off RTL takes the tone residue
-out with the residue sums, which leave part of a tone that lies between
-oscillator steps in the window (review case S2 of :doc:`design_review`). The
-residue projection of :doc:`plan` (*Residue projection*), which answers it,
-came after these layouts.
+registers exist for ``k = 0`` only. The residue correction is exact for a
+window of whole groups of four periods, so software must program
+``CIR_SYMBOLS.count + 1`` as a multiple of 4 (see :doc:`interface`). Its
+limits for a window whose taps saturate, and for the preamble's own content
+at the notch frequency, are in :doc:`plan` (*Residue projection*) and are not
+covered by a test.

@@ -43,14 +43,19 @@ zero_overflow_frozen  the synth-frozen netlist routed with TopMetal1 at twice
                       the pitch and placement density 0.55, commit 3e754b4
                       (the same record, *On the frozen netlist*)
 closure               both revisions of the synth-frozen netlist routed with
-                      the flow of commit ebb980f in ``build/layout``, with
-                      their clock reports and hand-off views, and the same
-                      layouts rebuilt and checked by ``make signoff`` on that
-                      commit, which made no whole sign-off run
+                      the flow of commit ebb980f, before clean_signoff
+clean_signoff         ``make signoff`` as one command in a fresh clone of
+                      commit 080611c (the flow of ebb980f): both layouts,
+                      their own checks, clock reports and hand-off views, and
+                      the whole sign-off runs ``nbis-reva`` and ``nbis-revb``,
+                      both ``SIGNOFF PASS`` (run record *One clean make
+                      signoff*)
 ====================  ========================================================
 
-Unless a figure names another run, it comes from the layouts of closure, and
-every synthesis figure from synth-frozen.
+Unless a figure names another run, it comes from the layouts of
+clean_signoff, and every synthesis figure from synth-frozen. The flow's final
+reports of closure and clean_signoff agree in every figure, so the few
+figures below that were read on the closure databases are named as such.
 
 Design size
 -----------
@@ -111,7 +116,7 @@ hold the routed cells at 50% plus the memories: 0.684 / 0.50 + 0.878 =
 2.247 mm2. As a 3:1 strip with a margin of 10.08 um (a whole number of tracks
 in both directions) that is a die of 2,640 x 880 um, whose core is
 2.248 mm2. Rows of 3.78 um snap the core's south edge to 11.34 um. The
-routed netlist of closure holds 692,185 um2 in revision A, which gives
+routed netlist of clean_signoff holds 692,185 um2 in revision A, which gives
 692,185 / (2,247,980 - 878,352) = 50.5%.
 
 =========================  ====================  ====================
@@ -341,7 +346,7 @@ TopMetal1 at 151.2 um. Twice that pitch halves the strap columns, and the
 offset of 105.6 um places the straps about 75 um either side of the notch
 bank's densest column (x 1,240 um) instead of through it. With a placement
 density of 0.55 and a Metal3 adjustment of 0.30 in global routing, both
-revisions of closure route with no overflow.
+revisions of clean_signoff route with no overflow.
 
 The TopMetal2 straps are the block's supply pins. They run the width of the
 core, x 10.08 to 2,629.92 um, and count from the core's south edge:
@@ -353,54 +358,56 @@ VSS         31.34 + 100.8 k, k = 0 to 8   31.34 + 100.8 k, k = 0 to 7
 VDD         81.74 + 100.8 k, k = 0 to 7   81.74 + 100.8 k, k = 0 to 7
 ==========  ============================  ============================
 
-The static drop of this grid has not been measured, because the whole
-sign-off runs of closure did not run (see *Results*). On the first grid
-(TopMetal1 at 151.2 um, ten-cut stacks), the whole sign-off runs of
-limit_margins measured it on the workload run at the typical corner, with the
-supply held ideal along the whole length of every pin:
+The whole sign-off runs of clean_signoff measured the static drop of this
+grid on the workload run at the typical corner, with the supply held ideal
+along the whole length of every pin. The limit_margins runs had measured the
+first grid (TopMetal1 at 151.2 um, ten-cut stacks) the same way:
 
-==========================  ==================  ==================
-figure                      revision A          revision B
-==========================  ==================  ==================
-power, workload, typical    56.6 mW (memories   56.4 mW (memories
-                            11.6 mW)            11.6 mW)
-static drop, VDD            1.59 mV (0.133%)    2.67 mV (0.222%)
-static drop, VSS            1.50 mV (0.125%)    1.78 mV (0.148%)
-==========================  ==================  ==================
+==========================  ============  ============  ============  ============
+figure                      A, first      A, this grid  B, first      B, this grid
+                            grid                        grid
+==========================  ============  ============  ============  ============
+power, workload, typical    56.6 mW       57.96 mW      56.4 mW       58.12 mW
+of which the memories       11.6 mW       11.63 mW      11.6 mW       11.63 mW
+static drop, VDD            1.59 mV       6.41 mV       2.67 mV       6.22 mV
+                            (0.13%)       (0.53%)       (0.22%)       (0.52%)
+static drop, VSS            1.50 mV       4.27 mV       1.78 mV       4.93 mV
+                            (0.13%)       (0.36%)       (0.15%)       (0.41%)
+==========================  ============  ============  ============  ============
 
-The worst VDD drop lay at the west core edge in both revisions, at the memory
-clock root in A and at an input buffer in B. The estimate below takes the
-logic's mean load, 45 mW (37.5 mA) over the 1.370 mm2 outside the memories,
-which puts 0.104 uA on each um of Metal1 rail (0.31 ohm/um). A stack has about
-10 ohm with ten cuts and 21 ohm with four. The drops, in mV:
+The worst VDD drop lies at the west core edge in both grids and revisions, at
+the register clock root (``clkbuf_0_core_clk``) in A and at a hold cell at
+x 11.5 um in B on this grid. The estimate below takes the logic's mean load,
+45 mW (37.5 mA) over the 1.370 mm2 outside the memories, which puts 0.104 uA
+on each um of Metal1 rail (0.31 ohm/um). A stack has about 10 ohm with ten
+cuts and 21 ohm with four. The drops, in mV:
 
-==============================================  ==========  =============
-term, mean load                                 first grid  closure grid
-==============================================  ==========  =============
+==============================================  ==========  =========
+term, mean load                                 first grid  this grid
+==============================================  ==========  =========
 rail midway between two straps of its net       0.09        0.37
 stack of one rail into its strap                0.16        0.66
 VDD rail end at the west core edge, rail and    0.37        1.95
 stack (fed from one side, 105.6 um and then
 256.8 um from the first strap)
 TopMetal1 between TopMetal2 straps              0.03        0.05
-==============================================  ==========  =============
+==============================================  ==========  =========
 
 The doubled pitch moves the first VDD strap from 105.6 to 256.8 um from the
 west core edge (the last one lies 246.2 um from the east edge), and the ends
-of the VDD rails then carry the largest drop. At the west edge sign-off
-measured 4.3 (A) and 7.3 (B) times the mean-load estimate of the first grid,
-where the input buffers and the clock roots stand.
-Scaled the same way, the closure grid's VDD rail ends reach about 8 mV (A)
-and 14 mV (B), against the 18 mV (1.5%) that the block takes of the
-specification's 3% (see :doc:`integration`). The scaling counts the whole
-measured drop as rail and stack, so it errs high, but it is an estimate, and
-only sign-off's static IR check can settle it.
+of the VDD rails then carry the largest drop. Sign-off measured 4.3 (A) and
+7.3 (B) times the mean-load estimate at the west edge of the first grid, and
+3.3 (A) and 3.2 (B) times it on this grid, where the input buffers and the
+clock roots stand. Scaling the first grid's ratios had put this grid at about
+8 mV (A) and 14 mV (B). It measured 6.4 and 6.2 mV, 36% and 35% of the 18 mV
+(1.5%) that the block takes of the specification's 3% (see
+:doc:`integration`).
 
 Those figures hold the supply ideal along the TopMetal2 straps. Fed only at
 the west and east ends, a strap with a uniform load drops I R / 8 at its
-middle. At 56.6 mW (47 mA at 1.2 V) over eight straps of one net, with
+middle. At 58 mW (48 mA at 1.2 V) over eight straps of one net, with
 0.0145 ohm per square over 2,619.84 um of 4 um strap (9.5 ohm), that adds
-about 7 mV, an estimate, and in revision B the sum could then pass 18 mV.
+about 7 mV, an estimate, which brings either revision to about 14 mV.
 Revision B has the same straps per net and the same length.
 
 Clocks
@@ -551,8 +558,8 @@ and 0.081 ns (revision B) at the slow corner, inside the 0.10 ns allowed. The
 clock report, on parasitics scaled for the slow corner, reads a spread of
 0.105 ns over the 4,195 register clock pins of revision A, 5 ps above the
 allowance. The spread only bounds the skew of a path from above, and the
-worst setup slack of revision A (+0.611 ns in the flow) covers the
-difference. The complex multiplies of the cancellers, the butterfly and
+worst setup slack of revision A (+0.611 ns in the flow, +0.549 ns in
+sign-off) covers the difference. The complex multiplies of the cancellers, the butterfly and
 the regenerator are split over two stages to stay inside the budget.
 
 The power-spectrum read is the tightest memory path. With an on-time memory
@@ -567,10 +574,10 @@ Timing exceptions
 
 Every path exception stands in ``constraints/ports.sdc``, which both modes
 read, and each mode's own file holds its case analysis. That makes ten
-statements. The table gives the endpoints that each one covers in each mode,
-on the final layouts of cf00e72 (limit_margins, both revisions give the same
-counts). The closure layouts have not been through sign-off, so their counts
-are not taken yet:
+statements. The table gives the endpoints that each one covers in each mode
+of revision A, from the whole sign-off run ``nbis-reva`` of clean_signoff.
+Revision B gives the same counts but for the reset, whose statements cover
+one endpoint more in each mode (7 and 2,318):
 
 ====================  ========================================  =====  =====  ====================================
 exception             statement and the paths it matches        func   shift  reason
@@ -580,8 +587,8 @@ scan_mode held        ``set_case_analysis`` on ``scan_mode``,   0      0      Th
                       of the reset synchronizer bypass
 scan_en held          ``set_case_analysis`` on ``scan_en``,     0      0      Low in operation, high while the
                       0 in func and 1 in shift, on the scan                   chains shift.
-                      multiplexers of all 4,561 flops
-reset bound           ``set_max_delay -ignore_clock_latency``   6      2,313  The reset is asserted at any time.
+                      multiplexers of all 4,565 flops
+reset bound           ``set_max_delay -ignore_clock_latency``   6      2,317  The reset is asserted at any time.
                       from ``core_rst_n``, 8.0128 ns in func                  In func it meets the flops of both
                       and 40 ns in shift                                      reset synchronizers and the held
                                                                               bypass multiplexers. In shift it
@@ -589,7 +596,7 @@ reset bound           ``set_max_delay -ignore_clock_latency``   6      2,313  Th
                                                                               pins and handshake logic of both
                                                                               domains, and the tester changes it
                                                                               only between shift cycles.
-reset hold cut        ``set_false_path -hold`` from             6      2,313  An input that is not clocked has
+reset hold cut        ``set_false_path -hold`` from             6      2,317  An input that is not clocked has
                       ``core_rst_n``                                          no hold check.
 core to fabric bound  ``set_max_delay 8.0128                    114    114    The clocks are unrelated. Held data
                       -ignore_clock_latency`` from                            settles within one core period,
@@ -601,38 +608,38 @@ fabric to core bound  the same bound, ``fab_clk`` to            115    115    As
                       ``core_clk``
 fabric to core cut    the same cut, ``fab_clk`` to              115    115    As for core to fabric.
                       ``core_clk``
-sum                                                             470    5,084  470 + 5,084 = 5,554
+sum                                                             470    5,092  470 + 5,092 = 5,562
 ====================  ========================================  =====  =====  ====================================
 
-Sign-off reports the same sum as ``excepted_endpoints`` (5,554, in
-``runs/signoff.csv``) with ``exceptions`` (10). Its check ``exceptions`` sums
-the per-statement counts that its constraint audit writes for each mode, the
-``covers`` lines of ``timing/MODE/slow_1p08V_125C/audit.tsv`` in the run
-folder. The 24,118 timed endpoints are the two modes' counts added, 12,060
-in func and 12,058 in shift.
+Sign-off reports the same sum as ``excepted_endpoints`` (5,562 in A and
+5,566 in B, in ``runs/signoff.csv``) with ``exceptions`` (10). Its check
+``exceptions`` sums the per-statement counts that its constraint audit writes
+for each mode, the ``covers`` lines of
+``timing/MODE/slow_1p08V_125C/audit.tsv`` in the run folder. The run times
+24,142 endpoints in A and 24,144 in B, over both modes.
 
-The counts above were taken again in one OpenROAD session for each mode and
-revision, on a copy of the final DEF with the slow views and the mode's SDC.
-For each bound, ``find_timing_paths`` with the statement's ``-from`` and
-``-to``, one path per endpoint and no limit on the number of paths, gives the
-paths that it matches, and their distinct endpoint pins are counted. Each
-hold cut is lifted with ``unset_path_exceptions -hold``, the hold paths that
-it had removed are counted the same way, and the cut is set again. The
-session also times 12,060 and 12,058 endpoints in the two modes, as sign-off
-does.
+On the layouts of limit_margins the same counts were also taken in one
+OpenROAD session for each mode and revision, on a copy of the final DEF with
+the slow views and the mode's SDC, and they matched sign-off's. For each
+bound, ``find_timing_paths`` with the statement's ``-from`` and ``-to``, one
+path per endpoint and no limit on the number of paths, gave the paths that it
+matches, and their distinct endpoint pins were counted. Each hold cut was
+lifted with ``unset_path_exceptions -hold``, the hold paths that it had
+removed were counted the same way, and the cut was set again. That session
+was not repeated on clean_signoff, so the figures below that come from it
+name limit_margins.
 
 Two things in the sum do not add up to what it seems to say:
 
 * The reset's hold cuts cover no hold check. ``core_rst_n`` has no input
-  delay, so no hold path starts at it, and lifting the cut adds none.
-  Sign-off counts a statement by the endpoints of all paths that its filter
-  matches, so each cut carries its bound's count, and 2,319 of the 5,554 are
-  hold checks that do not exist. The cuts stay because sign-off asks for one
-  beside every bound on an asynchronous input.
+  delay, so no hold path starts at it, and lifting the cut added none in the
+  limit_margins session. Sign-off counts a statement by the endpoints of all
+  paths that its filter matches, so each cut carries its bound's count, and
+  2,323 of the 5,562 in A are hold checks that do not exist. The cuts stay
+  because sign-off asks for one beside every bound on an asynchronous input.
 * The sum counts an endpoint once for each statement and each mode. Each
-  bound and its cut share a filter, so 5,554 is twice 2,777. Counted once
-  each, 235 of the 12,060 endpoints of func and 2,542 of the 12,058 of shift
-  are excepted.
+  bound and its cut share a filter, so 5,562 is twice 2,781. Counted once
+  each, 235 endpoints of func and 2,546 of shift are excepted in A.
 
 No path exception lies inside one clock. The crossing bounds and cuts join
 the two clocks, and sign-off's crossing check holds their structure to the
@@ -640,14 +647,15 @@ synchronizer and qualified-data schemes of ``signoff/nbis.toml``, with the
 testbench's ``test=resets`` runs covering held data under reset (design
 review, case S6). The reset's exceptions start at a port that has no clock.
 The case analysis comes nearest, since it fixes selects inside each clock,
-but it leaves no endpoint untimed. Every one of the 11,455 register data pins
-is timed in both modes, and the session times 12,060 endpoints in func with
-the case analysis and 12,058 without it. In shift, ``scan_mode`` held high
-routes the reset around the synchronizers, so 2,190 reset pins are reached
-from ``core_rst_n`` alone and have no removal check there (9,860 endpoints on
-the hold side against 12,050 in func). Func times the removal check of every
-one of them, from the synchronizers' last flops, at the slow and fast
-corners.
+but it leaves no endpoint untimed. Sign-off's audit lists 11,467 register data
+pins in each mode of clean_signoff. In the limit_margins session every one of
+the 11,455 register data pins of that netlist was timed in both modes, and
+12,060 endpoints were timed in func with the case analysis and 12,058 without
+it. In shift, ``scan_mode`` held high routes the reset around the
+synchronizers, so 2,190 reset pins were reached from ``core_rst_n`` alone
+and had no removal check there (9,860 endpoints on the hold side against
+12,050 in func). Func times the removal check of every one of them, from the
+synchronizers' last flops, at the slow and fast corners.
 
 The shift-mode reset bound rests on the tester, which must hold
 ``core_rst_n`` steady while the chains shift (see :doc:`integration`,
@@ -663,10 +671,9 @@ Sign-off times both modes at the slow, typical and fast corners, six
 scenarios, each with its own extraction. It takes the kit's nominal RC rules
 at the typical corner and scales their capacitance by 1.12 at the slow
 corner (max RC) and by 0.88 at the fast one (min RC). The tables below come
-from the whole sign-off runs ``final-reva`` and ``final-revb`` on the layouts
-of cf00e72 (limit_margins), not from closure, and
-``scripts/scenario_table.py`` generated them from those runs' folders.
-Regenerate them from the release run with::
+from the whole sign-off runs ``nbis-reva`` and ``nbis-revb`` of clean_signoff,
+and ``scripts/scenario_table.py`` generated them from those runs' folders
+with::
 
     python3 scripts/scenario_table.py build/signoff/nbis-reva build/signoff/nbis-revb \
         --flow build/layout/reva/final.metrics build/layout/revb/final.metrics \
@@ -679,42 +686,42 @@ and the port figures cover the paths from ports with an input delay and to
 ports with an output delay, and the spread of the port registers' clock
 arrival about the mean.
 
-.. Generated by scripts/scenario_table.py from the sign-off runs final-reva (nbis-reva, PASS), final-revb (nbis-revb, PASS).
+.. Generated by scripts/scenario_table.py from the sign-off runs nbis-reva (nbis-reva, PASS), nbis-revb (nbis-revb, PASS).
 
 =====  ===============  ==========  ===============  =============  ==============  ===============  =============  ==============
 mode   corner           extraction  nbis-reva setup  nbis-reva TNS  nbis-reva hold  nbis-revb setup  nbis-revb TNS  nbis-revb hold
 =====  ===============  ==========  ===============  =============  ==============  ===============  =============  ==============
-func   slow_1p08V_125C  max RC      +0.718           0.000          +0.192          +0.836           0.000          +0.171
-func   typ_1p20V_25C    nom RC      +2.511           0.000          +0.176          +2.522           0.000          +0.132
-func   fast_1p32V_m40C  min RC      +3.198           0.000          +0.109          +3.101           0.000          +0.087
-shift  slow_1p08V_125C  max RC      +4.958           0.000          +0.192          +4.848           0.000          +0.171
-shift  typ_1p20V_25C    nom RC      +6.228           0.000          +0.176          +6.166           0.000          +0.132
-shift  fast_1p32V_m40C  min RC      +6.941           0.000          +0.109          +6.898           0.000          +0.087
+func   slow_1p08V_125C  max RC      +0.549           0.000          +0.229          +0.679           0.000          +0.255
+func   typ_1p20V_25C    nom RC      +2.787           0.000          +0.176          +2.805           0.000          +0.166
+func   fast_1p32V_m40C  min RC      +3.278           0.000          +0.085          +3.300           0.000          +0.069
+shift  slow_1p08V_125C  max RC      +5.081           0.000          +0.229          +4.775           0.000          +0.255
+shift  typ_1p20V_25C    nom RC      +6.301           0.000          +0.176          +6.168           0.000          +0.166
+shift  fast_1p32V_m40C  min RC      +6.950           0.000          +0.085          +6.855           0.000          +0.069
 =====  ===============  ==========  ===============  =============  ==============  ===============  =============  ==============
 
 ============================  =====================  =======================  =====================  =======================
 figure                        nbis-reva scenario     nbis-reva worst          nbis-revb scenario     nbis-revb worst
 ============================  =====================  =======================  =====================  =======================
-setup slack (ns)              func slow              +0.718                   func slow              +0.836
-hold slack (ns)               func fast, shift fast  +0.109                   func fast, shift fast  +0.087
-slew                          func slow, shift slow  2.424 of 2.507 ns        func slow, shift slow  0.37 of 0.5952 ns
-capacitance                   func slow, shift slow  282.1 of 300 fF          func slow, shift slow  10.9 of 64 fF
-input port setup slack (ns)   func slow              +1.747                   func slow              +1.440
-output port setup slack (ns)  func slow              +1.307                   func slow              +1.434
-port hold slack (ns)          func fast, shift fast  +0.109                   func fast, shift fast  +0.093
-port register skew (ns)       func slow              0.055 of 0.5 (core_clk)  func slow              0.064 of 0.5 (core_clk)
+setup slack (ns)              func slow              +0.549                   func slow              +0.679
+hold slack (ns)               func fast, shift fast  +0.085                   func fast, shift fast  +0.069
+slew                          func slow, shift slow  0.3465 of 0.5952 ns      func slow, shift slow  0.3222 of 0.5952 ns
+capacitance                   func slow, shift slow  11.19 of 64 fF           func slow, shift slow  260.7 of 300 fF
+input port setup slack (ns)   func slow              +1.930                   func slow              +1.912
+output port setup slack (ns)  func slow              +2.412                   func slow              +2.926
+port hold slack (ns)          func fast, shift fast  +0.085                   func fast, shift fast  +0.069
+port register skew (ns)       func slow              0.054 of 0.5 (core_clk)  func slow              0.036 of 0.5 (core_clk)
 ============================  =====================  =======================  =====================  =======================
 
 =========  =====  ==============  ==================  ====================  ==============  ==================  ====================
 scenario   check  nbis-reva flow  nbis-reva sign-off  nbis-reva difference  nbis-revb flow  nbis-revb sign-off  nbis-revb difference
 =========  =====  ==============  ==================  ====================  ==============  ==================  ====================
-func slow  setup  +0.830          +0.718              +0.112                +0.944          +0.836              +0.108
-func slow  hold   +0.159          +0.192              -0.033                +0.125          +0.171              -0.046
-func fast  setup  +3.099          +3.198              -0.099                +3.068          +3.101              -0.033
-func fast  hold   +0.088          +0.109              -0.021                +0.071          +0.087              -0.016
+func slow  setup  +0.611          +0.549              +0.062                +0.904          +0.679              +0.225
+func slow  hold   +0.196          +0.229              -0.033                +0.216          +0.255              -0.039
+func fast  setup  +3.273          +3.278              -0.005                +3.258          +3.300              -0.042
+func fast  hold   +0.096          +0.085              +0.011                +0.094          +0.069              +0.025
 =========  =====  ==============  ==================  ====================  ==============  ==================  ====================
 
-Largest difference: +0.112 ns (nbis-reva func slow setup), flow less sign-off.
+Largest difference: +0.225 ns (nbis-revb func slow setup), flow less sign-off.
 
 ==========  =====  ===============  ====================  =====================  ===============  ====================  =====================
 left out    check  nbis-reva owned  nbis-reva below kept  nbis-reva least slack  nbis-revb owned  nbis-revb below kept  nbis-revb least slack
@@ -731,35 +738,39 @@ shift fast  hold   0                none                  none                  
 
 Setup binds at func slow in both revisions, hold at the fast corner, where
 func and shift tie because the hold paths and clocks are the same in both
-modes. Slew and load bind at the slow corner: in revision A a scan enable pin
-of a synchronizer flop (2.424 of 2.507 ns) and a gate that drives 282.1 of
-300 fF, in revision B a memory address pin and a memory read-data pin. The
-port budgets bind at func slow for setup and at the fast corner for hold.
+modes. Slew and load bind at the slow corner. The worst slew is at a memory
+address pin in both revisions (0.347 of 0.595 ns at ``u_cir2`` in A, 0.322 at
+``u_psd`` in B). The worst load is a memory read-data pin in A (11.2 of 64 fF
+at ``u_cir1``) and a gate that drives 260.7 of 300 fF in B. The port budgets bind at func slow for setup and at
+the fast corner for hold, on ``adc_data[32]`` in A and ``scan_in[5]`` in B.
 
 The flow repairs against a pruned set: functional mode alone, at the slow
 and fast corners. Every layout stage reads ``constraints/func.sdc``, which
 ``flow/flow.mk`` passes as ``SDC``. Placement repairs at the slow corner
 alone. ``flow/corners.tcl`` defines the corners slow and fast, and the clock
 tree, routing and finishing stages load both and report both, while
-``flow/cts.tcl`` and ``flow/route.tcl`` repair setup and hold against both. Wires are estimated from placement and then from the
-global routes, and after detailed routing the flow extracts them with the
-nominal rules at both corners. Shift mode, the typical corner and the
-scaling of RC by corner are left out.
+``flow/cts.tcl`` and ``flow/route.tcl`` repair setup and hold against both.
+Wires are estimated from placement and then from the global routes, and after
+detailed routing the flow extracts them with the nominal rules at both
+corners. Shift mode, the typical corner and the scaling of RC by corner are
+left out.
 
 The third table holds the flow's final report (``final.metrics``) against
-sign-off on the same scenarios. The largest difference, 0.112 ns at func slow
-setup in revision A, is the tolerance that the pruned set keeps. The flow
-reads slow-corner setup that much better than sign-off, because it extracts
-nominal RC where sign-off takes max RC, so close setup in the flow with at
-least 0.112 ns in hand. It reads hold 0.016 to 0.046 ns worse than sign-off,
-on the safe side.
+sign-off on the same scenarios. The largest difference, 0.225 ns at func slow
+setup in revision B, is the tolerance that the pruned set keeps (0.062 ns in
+revision A). The flow reads slow-corner setup that much better than sign-off,
+because it extracts nominal RC where sign-off takes max RC, so setup must be
+closed in the flow with at least 0.225 ns in hand. It reads fast-corner hold
+0.011 ns (A) and 0.025 ns (B) better than sign-off, which the flow's hold
+repair margin of 0.1 ns covers, and slow-corner hold 0.033 and 0.039 ns
+worse.
 
 The last table compares each scenario that the flow leaves out with the kept
 ones endpoint by endpoint. An endpoint counts as owned by a left-out scenario
 where its slack lies more than 1 ps below the least slack of func slow and
 func fast at that endpoint. No left-out scenario owns an endpoint in either
 revision, for setup or for hold, so each is dominated at every endpoint and
-none needs the tolerance. Shift setup has 4.8 ns or more in hand because its
+none needs the tolerance. Shift setup has 4.7 ns or more in hand because its
 period is 40 ns, and at no endpoint is the typical corner worse than both
 the slow and the fast one. The test is the endpoint ownership of *Dominant Corner
 Analysis* applied as in *Pruning Scenarios* (both in the DenseChip static
@@ -812,7 +823,7 @@ channel under FFT banks     367.15 um                       314.23 um
 west and east pins          as listed                       y less 52.92 um
 north pins                  y 880                           y 827.08, same x
 south pins                  y 0                             y 0, same x and order
-TopMetal1 straps            x 115.68 + 151.2 k um, VSS      same x
+TopMetal1 straps            x 115.68 + 302.4 k um, VSS      same x
                             first
 TopMetal2 straps            9 VSS, 8 VDD                    8 per net
 ==========================  ==============================  ===========================
@@ -825,17 +836,19 @@ against the north-west corner.
 Results
 -------
 
-Slacks are in ns, on extracted wires after routing, with 5% OCV, as the flow
-reports them (closure, commit ebb980f, 4 threads, about 2 minutes from the
-netlist to GDS). The checks below the slacks ran in the preparation of
-``make signoff`` on the same commit, whose layouts are the same as those of
-``build/layout`` (every stage's DEF has the same MD5 sum, and the GDS differs
-only in its time stamps).
+Slacks are in ns, on extracted wires after routing, with 5% OCV. The flow's
+figures are its own final reports, with nominal extraction at both corners.
+Sign-off's figures come from the whole sign-off runs ``nbis-reva`` and
+``nbis-revb`` of clean_signoff, over every mode and corner with its own
+extraction (see *Scenarios*), and their verdicts are in ``runs/signoff.csv``.
+The own checks ran in the same ``make signoff``. Each layout took about 2
+minutes from the netlist to GDS at 6 threads.
 
 =================================  ============  ============
 figure                             revision A    revision B
 =================================  ============  ============
 cells after routing                48,710        48,480
+standard-cell area after routing   692,185 um2   693,099 um2
 utilization after placement        49.5%         54.9%
 utilization after routing          50.5%         56.3%
 global-route overflow, first       0             0
@@ -843,43 +856,41 @@ route (edges)
 global-route overflow, before      0             0
 detailed routing (edges)
 router violations                  0             0
-setup, slow                        +0.611        +0.904
-hold, slow                         +0.196        +0.216
-setup, fast                        +3.273        +3.258
-hold, fast                         +0.096        +0.094
+setup, slow (flow)                 +0.611        +0.904
+hold, slow (flow)                  +0.196        +0.216
+setup, fast (flow)                 +3.273        +3.258
+hold, fast (flow)                  +0.096        +0.094
+setup, every scenario (sign-off)   +0.549        +0.679
+hold, every scenario (sign-off)    +0.085        +0.069
+static IR drop, VDD (sign-off)     6.41 mV       6.22 mV
+                                   (0.53%)       (0.52%)
+static IR drop, VSS (sign-off)     4.27 mV       4.93 mV
+                                   (0.36%)       (0.41%)
+power on the workload (sign-off)   57.96 mW      58.12 mW
+DRC markers, main and extra rules  0             0
+LVS                                pass          pass
+whole sign-off run                 ``SIGNOFF     ``SIGNOFF
+                                   PASS``        PASS``
 floorplan check                    9 passed      10 passed
 scan shift simulation              8 of 8        8 of 8
                                    chains        chains
 reset simulation                   2 passed      2 passed
 clock report, slow and fast        17 passed     17 passed
                                    each          each
+cell growth                        passed        passed
 =================================  ============  ============
 
-The worst setup path of revision A runs from the step size of the notch
-into the register that holds the sum of the new amplitude's parts for the
-lane products, and that of revision B into a lane product of the canceller.
+The worst setup path of revision A in the flow runs from the step size of
+the notch into the register that holds the sum of the new amplitude's parts
+for the lane products, and that of revision B into a lane product of the
+canceller. Sign-off's worst setup paths end at the same registers of the
+canceller, from the step size (``mu_symbol[3]``) into ``sum[15]`` in A and
+from ``sum[13]`` into a lane product (``rounded_im[8]``) in B.
+
 The first whole sign-off run, on the revision A layout of outline_50, gave
 setup +0.875 ns and hold +0.084 ns over every mode and corner, DRC with 0
 markers and LVS passed with the memories as black boxes. Its one failure, the
-read-data pin load, is fixed in capture_flops.
-
-No whole sign-off run has been made on the closure layouts, so their
-sign-off timing, static drop, power, DRC and LVS are not measured. The last
-layouts that were signed off come from limit_margins, on the synth-1 netlist
-and the first power grid. Their sign-off figures, over every mode and corner,
-with the verdicts in ``runs/signoff.csv``:
-
-==============================  ============  ============
-figure                          revision A    revision B
-==============================  ============  ============
-cells after routing             48,575        48,131
-utilization after routing       50.4%         55.7%
-setup slack                     +0.718        +0.836
-hold slack                      +0.109        +0.087
-static IR drop, VDD             0.13%         0.22%
-power on the workload           56.6 mW       56.4 mW
-DRC markers (main and extra)    0             0
-==============================  ============  ============
-
-Every check of both whole runs passed (run record *Sign-off of both
-revisions*).
+read-data pin load, is fixed in capture_flops. The layouts of limit_margins,
+on the synth-1 netlist and the first power grid, were signed off with setup
++0.718 and +0.836 ns and hold +0.109 and +0.087 ns (run record *Sign-off of
+both revisions*).

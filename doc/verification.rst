@@ -233,82 +233,84 @@ and ``make offgrid-long`` side by side.
 Results
 -------
 
-The results below come from the whole sign-off runs ``final-reva`` and
-``final-revb``, which ended in ``SIGNOFF PASS`` on the layouts of commit
-cf00e72 (run record *Sign-off of both revisions*), and from the project's own
-checks on the same layouts. The recorded runs ``nbis-reva`` and ``nbis-revb``
-on those layouts gave the same results and put their figures in
-``runs/signoff.csv``. The bench, coverage and mutants run on the RTL, so their
-figures hold for both revisions.
+The results below come from ``make signoff`` run as one command in a fresh
+clone of commit 080611c (run record *One clean make signoff*): its whole
+sign-off runs ``nbis-reva`` and ``nbis-revb``, which ended in ``SIGNOFF
+PASS`` and put their figures in ``runs/signoff.csv``, and the project's own
+checks on the same layouts. The bench, coverage and mutants run on the RTL,
+so their figures hold for both revisions.
 
 ==========================  =========================================  ======================
 what                        run                                        result
 ==========================  =========================================  ======================
-bench, all twelve runs      ``final-reva``, ``final-revb``             pass (16 of 16 items)
-notched_samples_per_cycle   ``test=vectors,case=workload``,            4.000
-                            ``final-reva``
-taps_per_cycle              same                                       1.000
+bench, all twelve runs      ``nbis-reva``, ``nbis-revb``               pass (16 of 16 items)
+notched_samples_per_cycle   ``test=vectors,case=workload``,            4
+                            ``nbis-reva``
+taps_per_cycle              same                                       1
 spectrum_cycles             same                                       10,651
-notch_update_cycles         ``test=vectors`` runs, ``final-reva``      5 (limit 8)
-coverage                    ``final-reva``                             98.3% of lines, 97.7%
+notch_update_cycles         ``test=vectors`` runs, ``nbis-reva``       5 (limit 8)
+offgrid, 48 periods         ``test=vectors,case=residue,midsymbol,     0.39% to 1.04% of the
+                            offgrid``, ``nbis-reva``                   tone's sum (limit 5%)
+offgrid_long, 1,024         ``make offgrid-long`` in the same          0.09% to 0.14%, 0
+periods                     ``make signoff``                           misses
+coverage                    ``nbis-reva``                              98.3% of lines, 97.8%
                                                                        of branches
-mutants, all modules        ``final-reva``                             26 of 30
-mutants, control logic      ``final-reva``                             19 of 20
-gate-level bench            ``final-reva``, ``final-revb``,            24 of 24 each
+mutants, all modules        ``nbis-reva``                              26 of 30
+mutants, control logic      ``nbis-reva``                              19 of 20
+gate-level bench            ``nbis-reva``, ``nbis-revb``,              24 of 24 each
                             synthesized and final netlists
-equiv                       ``final-reva``, ``final-revb``             pass (6 of 6 items)
-rtl                         ``final-reva``, ``final-revb``             pass (7 of 7 items),
+equiv                       ``nbis-reva``, ``nbis-revb``               pass (6 of 6 items)
+rtl                         ``nbis-reva``, ``nbis-revb``               pass (7 of 7 items),
                                                                        not a full proof
-equivalence in CI           ``make equiv``, placed netlists of         2,579 of 2,579
-                            commit cf00e72, rev. A and rev. B          compare points proved
-model self-checks           ``model/test_model.py``, commit a4a2fd3    23 of 23
-scan shift                  final netlists of commit cf00e72,          8 of 8 chains each
-                            rev. A and rev. B
-reset from unknown state    synthesized and final netlists of          2 passed each, 366
-                            commit cf00e72, rev. A and rev. B          checks
-floorplan and scan check    placed DEFs of commit cf00e72              9 passed (A), 10
+equivalence in CI           ``make equiv`` in CI, placed netlist of    2,579 of 2,579
+                            revision A, commit 080611c                 compare points proved
+model self-checks           ``model/test_model.py``                    25 of 25
+scan shift                  final netlists, rev. A and rev. B          8 of 8 chains each
+reset from unknown state    synthesized and final netlists, rev. A     2 passed each, 366
+                            and rev. B                                 checks
+floorplan and scan check    placed DEFs, rev. A and rev. B             9 passed (A), 10
                                                                        passed (B)
-whole sign-off, rev. A and  ``final-reva``, ``final-revb``, commit     ``SIGNOFF PASS``, 30
-rev. B                      cf00e72                                    checks passed each
+whole sign-off, rev. A and  ``nbis-reva``, ``nbis-revb``               ``SIGNOFF PASS``, 29
+rev. B                                                                 checks passed each
 ==========================  =========================================  ======================
 
-The ``rtl`` check is not a full proof: 461 (A) and 466 (B) of its 16,262
-compare points, most of them in the butterfly's multiplier, rest on 20,000
-random cycles. ``equiv`` proves the final netlist equal to the synthesized
-one at every output, register and memory input.
+The ``rtl`` check is not a full proof: 422 (A) and 416 (B) of its 16,274
+compare points, in the butterfly's multiplier, rest on 20,000 random
+cycles. ``equiv`` proves the final netlist equal to the synthesized one at
+every output, register and memory input.
 
-The chains hold 598 or 599 core flops (chains 0 to 6) and 370 fabric flops
-(chain 7), 4,561 in all, and the longest takes 663 shifts.
+The chains hold 599 or 600 core flops (chains 0 to 6) and 370 fabric flops
+(chain 7), 4,565 in all, and the longest takes 664 shifts.
 ``spectrum_cycles`` exceeds ``N_SPEC`` (10,624) by 27 cycles, which hold the
 wait for the capture's symbol word, the status crossing and the polling.
 
 Equivalence in CI
 ~~~~~~~~~~~~~~~~~
 
-``make equiv`` proved the placed netlist of revision A at commit cf00e72
-equal to the RTL at all 2,579 of its compare points (the 135 outputs and the
-2,444 memory input pins), with none left open and none settled by random
-simulation. Registers are not paired one by one, ``scan_en`` is held at 0,
-``scan_out`` is not compared, an unknown value in the RTL may take any value,
-and glitches on clocks and resets are not looked for. The same step on
-revision B gave the same count.
+``make equiv`` proves the placed netlist of revision A equal to the RTL at
+all 2,579 of its compare points (the 135 outputs and the 2,444 memory input
+pins), with none left open and none settled by random simulation. It did so
+in the CI run on commit 080611c. Registers are not paired one by one,
+``scan_en`` is held at 0, ``scan_out`` is not compared, an unknown value in
+the RTL may take any value, and glitches on clocks and resets are not looked
+for.
 
 Mutants
 ~~~~~~~
 
-Four of the 30 mutants over all modules survive (5, 7, 10, 22) and one of the
+Four of the 30 mutants over all modules survive (6, 8, 11, 22) and one of the
 20 in control logic (94). None of them changes an output under any input that
 the specification allows, so no test can catch them:
 
 ========  =================================================================
 mutant    why no allowed input shows it
 ========  =================================================================
-5         Holds the configured flag at 1 in the notch's symbol logic. No
+6         Holds the configured flag at 1 in the notch's symbol logic. No
           state before the first configuration is used.
-7         Inverts one bit of the FFT order in the power schedule. The
+8         Inverts one bit of the FFT order in the power schedule. The
           transforms then run in order 0, 3, 2, 1, which gives the same
           exact power sums.
-10        Holds bit 9 of a negated table value at 1, which differs only
+11        Holds bit 9 of a negated table value at 1, which differs only
           for a zero entry, and the table has no zero.
 22        Holds the index compare of the refinement at 1. With one notch
           the index read is always 0.
@@ -316,13 +318,13 @@ mutant    why no allowed input shows it
           index read is always 0.
 ========  =================================================================
 
-Not run yet
------------
+Not run
+-------
 
 Sign-off's DRC did not check the density rules, and the memories are the
-kit's black boxes in DRC and LVS. ``make signoff`` has been run as its steps,
-each on the same commit, and not yet as one command from a clean checkout. No
-result of ``make sim`` in the simulator is reported here.
+kit's black boxes in DRC and LVS. The density rules ran apart (``make
+density``, see :doc:`integration`). No result of ``make sim`` in the
+simulator is reported here.
 
 Known weaknesses
 ----------------

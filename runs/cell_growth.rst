@@ -4,10 +4,12 @@ Cell growth from synthesis to the routed layout
 The netlist of the RTL frozen at ``440e2e5`` holds 40,356 standard cells, and
 its routed layouts hold 48,710 (revision A) and 48,480 (revision B). This
 record breaks that growth down by what added each cell. The "after" figures
-come from the layouts of commit ``ebb980f`` (run closure, ``build/layout``).
-The "before" figures come from the layouts of commit ``cf00e72`` (run
-limit_margins, 40,051 cells of synthesis), the ones signed off in *Sign-off of
-both revisions*.
+come from the layouts that ``make signoff`` built in a fresh clone of commit
+``080611c`` with the flow of ``ebb980f`` (run clean_signoff, record *One clean
+make signoff*), where the target ran as a step of its own. The "before"
+figures come from the layouts of commit ``cf00e72`` (run limit_margins,
+40,051 cells of synthesis), the ones signed off in *Sign-off of both
+revisions*.
 
 ``make cell-growth VARIANT=reva`` (or ``revb``) runs ``scripts/cell_growth.py``
 on ``build/synth/nbis.v`` and the checkpoints in ``build/layout/VARIANT``. It
@@ -19,7 +21,7 @@ that the classes add up to the routed count and area. Areas are LEF
 footprints, so the synthesized area reads 560,749 um2 against the 560,570 um2
 that synthesis reports from Liberty.
 
-On the closure layouts the target passes for revision A and fails for
+The first reading of these layouts, with the flow of ``ebb980f``, failed on
 revision B::
 
     cell growth: unclassified fanout11099 (sg13g2_buf_1, first at 4_cts)
@@ -27,13 +29,13 @@ revision B::
     cell growth: FAIL: 61 added cells match no class
 
 The 61 cells carry the names that the repair gives to slew and fanout
-buffers, but they first appear at the clock tree stage, where only the setup
-and hold repairs run, and the script knows such names at placement and global
-route alone. The revision B figures below were taken with one more class,
-"slew, load and fanout repair, clock tree stage", in a copy of the script. With
-that class both revisions add up to the routed count and area, and revision A
-puts no cell in it. The script in the tree still lacks the class, so the
-target fails on revision B until it is added.
+buffers, but they first appear at the clock tree stage, and the script knew
+such names at placement and global route alone. It now has the class "slew,
+load and fanout repair, clock tree stage". In clean_signoff both revisions add
+up to the routed count and area, and revision A puts no cell in that class::
+
+    cell growth: the classes add up to the routed cell count and area
+    == cell-growth:VARIANT=revb passed in 7 s
 
 Breakdown
 ---------
@@ -128,7 +130,7 @@ fill, not counted (um2)     532,940       530,375       397,722       390,824
 ==========================  ============  ============  ============  ============
 
 The routed figures leave out fill and antenna diodes, as the flow's
-``final.metrics`` does. With the diodes the closure layouts hold 692,207 um2
+``final.metrics`` does. With the diodes the clean_signoff layouts hold 692,207 um2
 (A) and 693,115 um2 (B). No scan chain buffer survives to the routed layout,
 and the kit has no tap cells. The capture flops of the read-data paths add no
 cell. The 115 (A) and 114 (B) buffers and inverters that the capture step
@@ -189,7 +191,7 @@ where the early launch could shorten hold. In A every one of them is driven
 through buffers from a flop, in B 233 of the 256, and 23 follow a gate. The
 worst memory input before the first hold repair, from
 ``4_cts_unrepaired_slow_hold.rpt`` and ``4_cts_unrepaired_fast_hold.rpt`` of
-the closure layouts:
+the clean_signoff layouts:
 
 =========  ===================  ==============  ============  ===========  =======  =========
 revision,  pin                  register clock  memory clock  memory hold  slack    slack, no
@@ -223,7 +225,8 @@ tie can drive up to eight pins under the kit's fanout limit. Grouping the
 placed ties of one kind and one row, eight at most within 20 um of a group's
 first, leaves 2,386 in A and 2,333 in B, so 1,811 and 1,864 cells (about
 13,100 and 13,500 um2) fewer. This estimate rests on the tie positions in the
-closure layouts' ``final.def`` and was not built. The record of cf00e72 found
+``final.def`` of the closure layouts, built with the same flow as
+clean_signoff and with the same flow reports, and was not built. The record of cf00e72 found
 2,347 and 2,304 with a rule that named no kind. Sharing the ties is still the
 first area-recovery step.
 
@@ -236,13 +239,11 @@ it can give up without losing setup slack.
 Not checked
 -----------
 
-``make cell-growth VARIANT=revb`` fails on the closure layout, as above. The
-revision B column rests on a copy of the script with one class added, and no
-run of the script in the tree covers it. The script's summary line for the
-capture flops says that no cell was added without counting them, and the 46
-rebuilt gates of revision A above were found apart from it. The tie estimate
-was not built and timed, and the grouping rule of the cf00e72 estimate was not
-kept, so the two estimates may differ in method. The classes come from the names that the
-flow's tools give their cells (``rebuffer``, ``hold``, ``fanout``,
-``clkbuf``, ``remap`` and so on), so a tool version that renames them makes
-the script stop rather than miscount.
+The script's summary line for the capture flops says that no cell was added
+without counting them, and the 46 rebuilt gates of revision A above were
+found apart from it. The tie estimate was not built and timed, and the
+grouping rule of the cf00e72 estimate was not kept, so the two estimates may
+differ in method. The classes come from the names that the flow's tools give
+their cells (``rebuffer``, ``hold``, ``fanout``, ``clkbuf``, ``remap`` and so
+on), so a tool version that renames them makes the script stop rather than
+miscount.

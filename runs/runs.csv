@@ -14,3 +14,7 @@ zero_overflow,reva,2640x880,final,0.838,0.000,0.095,1,0,689537,50.3,3b566ec+flow
 zero_overflow,revb,2640x827.08,final,0.706,0.000,0.083,2,0,686366,55.8,3b566ec+flow,2026-12-21
 zero_overflow_frozen,reva,2640x880,final,0.702,0.000,0.089,0,0,691827,50.5,3e754b4,2026-12-21
 zero_overflow_frozen,revb,2640x827.08,final,0.863,0.000,0.093,0,0,693197,56.3,3e754b4,2026-12-21
+clean_signoff,reva,2640x880,final,0.611,0.000,0.096,0,0,692185,50.5,080611c,2026-12-21
+clean_signoff,revb,2640x827.08,final,0.904,0.000,0.094,0,0,693099,56.3,080611c,2026-12-21
+clean_signoff,reva,2640x880,signoff,0.549,0.000,0.085,0,0,692206,50.5,080611c,2026-12-21
+clean_signoff,revb,2640x827.08,signoff,0.679,0.000,0.069,0,0,693115,56.3,080611c,2026-12-21

@@ -14,9 +14,11 @@ nbis-reva,bench_midsymbol_stream_end_ns,95139.5
 nbis-reva,bench_midsymbol_stream_start_ns,78737.9
 nbis-reva,bench_notch_update_cycles,5
 nbis-reva,bench_notched_samples_per_cycle,4
+nbis-reva,bench_offgrid_stream_end_ns,415179
+nbis-reva,bench_offgrid_stream_start_ns,99465
 nbis-reva,bench_offsets_stream_end_ns,306568
 nbis-reva,bench_offsets_stream_start_ns,1189.8
-nbis-reva,bench_overrun_stream_end_ns,39872.7
+nbis-reva,bench_overrun_stream_end_ns,45977.9
 nbis-reva,bench_overrun_stream_start_ns,1085.6
 nbis-reva,bench_residue_stream_end_ns,74468.5
 nbis-reva,bench_residue_stream_start_ns,1085.6
@@ -26,19 +28,19 @@ nbis-reva,bench_update_stream_end_ns,21621.4
 nbis-reva,bench_update_stream_start_ns,1149.7
 nbis-reva,bench_workload_stream_end_ns,276956
 nbis-reva,bench_workload_stream_start_ns,1302
-nbis-reva,cell_area_um2,689641
+nbis-reva,cell_area_um2,692206
 nbis-reva,core_area_um2,2.24798e+06
 nbis-reva,die_area_um2,2.3232e+06
-nbis-reva,excepted_endpoints,5554
+nbis-reva,excepted_endpoints,5562
 nbis-reva,exceptions,10
-nbis-reva,hold_slack_ns,0.108547
+nbis-reva,hold_slack_ns,0.085453
 nbis-reva,max_delays_ns,48.0128
 nbis-reva,period_ns,8.0128
-nbis-reva,power_mw,56.6128
-nbis-reva,setup_slack_ns,0.717763
-nbis-reva,synth_cells,40051
-nbis-reva,timed_endpoints,24118
-nbis-reva,wire_length_um,2.45448e+06
+nbis-reva,power_mw,57.9569
+nbis-reva,setup_slack_ns,0.548532
+nbis-reva,synth_cells,40356
+nbis-reva,timed_endpoints,24142
+nbis-reva,wire_length_um,2.45463e+06
 nbis-revb,bench_abort_stream_end_ns,357949
 nbis-revb,bench_abort_stream_start_ns,272356
 nbis-revb,bench_ampwrite_stream_end_ns,66328.3
@@ -54,9 +56,11 @@ nbis-revb,bench_midsymbol_stream_end_ns,95139.5
 nbis-revb,bench_midsymbol_stream_start_ns,78737.9
 nbis-revb,bench_notch_update_cycles,5
 nbis-revb,bench_notched_samples_per_cycle,4
+nbis-revb,bench_offgrid_stream_end_ns,415179
+nbis-revb,bench_offgrid_stream_start_ns,99465
 nbis-revb,bench_offsets_stream_end_ns,306568
 nbis-revb,bench_offsets_stream_start_ns,1189.8
-nbis-revb,bench_overrun_stream_end_ns,39872.7
+nbis-revb,bench_overrun_stream_end_ns,45977.9
 nbis-revb,bench_overrun_stream_start_ns,1085.6
 nbis-revb,bench_residue_stream_end_ns,74468.5
 nbis-revb,bench_residue_stream_start_ns,1085.6
@@ -66,16 +70,16 @@ nbis-revb,bench_update_stream_end_ns,21621.4
 nbis-revb,bench_update_stream_start_ns,1149.7
 nbis-revb,bench_workload_stream_end_ns,276956
 nbis-revb,bench_workload_stream_start_ns,1302
-nbis-revb,cell_area_um2,686217
+nbis-revb,cell_area_um2,693115
 nbis-revb,core_area_um2,2.10934e+06
 nbis-revb,die_area_um2,2.18349e+06
-nbis-revb,excepted_endpoints,5554
+nbis-revb,excepted_endpoints,5566
 nbis-revb,exceptions,10
-nbis-revb,hold_slack_ns,0.086945
+nbis-revb,hold_slack_ns,0.069064
 nbis-revb,max_delays_ns,48.0128
 nbis-revb,period_ns,8.0128
-nbis-revb,power_mw,56.3687
-nbis-revb,setup_slack_ns,0.835674
-nbis-revb,synth_cells,40051
-nbis-revb,timed_endpoints,24118
-nbis-revb,wire_length_um,2.33957e+06
+nbis-revb,power_mw,58.1158
+nbis-revb,setup_slack_ns,0.678654
+nbis-revb,synth_cells,40356
+nbis-revb,timed_endpoints,24144
+nbis-revb,wire_length_um,2.35644e+06

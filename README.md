@@ -15,77 +15,100 @@ from one frozen netlist.
 
 ![Revision A, routed](runs/reva_routed.png)
 
-*Revision A after routing, Metal2 to Metal5 (run `capture_flops`, commit
-8f826d3; see [runs/capture_flops.rst](runs/capture_flops.rst)).*
+*Revision A after routing, Metal2 to Metal5, from `make signoff` in a fresh
+clone of commit 080611c (run `clean_signoff`; see
+[runs/clean_signoff.rst](runs/clean_signoff.rst)). Revision B is in
+[runs/revb_routed.png](runs/revb_routed.png).*
 
 ## Targets and results
 
 Revision A and revision B are built from the netlist of the RTL frozen at
-commit `397a181`, with the layout flow of commit `cf00e72`. Figures come from
-the whole sign-off runs `nbis-reva` and `nbis-revb` of that commit (rows in
-[runs/signoff.csv](runs/signoff.csv)), from the testbench's workload run, and
-from the project's own checks on the same layouts, as the last column says.
+commit `440e2e5`, with the layout flow of commit `ebb980f`. Every figure comes
+from one command, `make signoff`, run in a fresh clone of commit `080611c`
+(run `clean_signoff`): from its whole sign-off runs `nbis-reva` and
+`nbis-revb` (rows in [runs/signoff.csv](runs/signoff.csv)), their testbench
+runs, and the project's own checks on the same layouts, as the last column
+says.
 
 | target | specification | revision A | revision B | from |
 |---|---|---|---|---|
-| core clock, setup at the slow corner (5% OCV, 240 ps) | 8.0128 ns, slack >= 0 | +0.718 ns | +0.836 ns | sign-off slack |
+| core clock, setup at the slow corner (5% OCV, 240 ps) | 8.0128 ns, slack >= 0 | +0.549 ns | +0.679 ns | sign-off slack |
 | fabric clock and scan shift | 13.0208 ns and 40 ns, slack >= 0 | met | met | sign-off slack |
-| hold, slow and fast corners (50 ps) | slack >= 0 | +0.109 ns | +0.087 ns | sign-off slack |
+| hold, slow and fast corners (50 ps) | slack >= 0 | +0.085 ns | +0.069 ns | sign-off slack |
 | port budgets (adc 3.2 ns, cor 3.6 ns, ahb 6.5 ns) | as stated | met | met | sign-off sdc, slack |
-| static IR drop per rail | 3% | 0.13% (1.6 mV) | 0.22% (2.6 mV) | sign-off ir |
-| utilization (cells over core less macros) | 50% (A), about 55% (B) | 50.4% | 55.7% | flow, final database |
-| outline (3:1) | strip, B without the south 6% | 2,640 x 880 um | 2,640 x 827.08 um | flow |
-| cells | about 32,000 (ceiling 64,000) | 40,059 synthesized, 48,575 placed | 48,131 placed | synthesis, flow |
-| notched samples per cycle | at least 4 | 4.000 | same netlist | bench workload |
-| CIR taps per cycle | at least 1 | 1.000 | same netlist | bench workload |
+| static IR drop per rail | 3% | 0.53% (6.4 mV) | 0.52% (6.2 mV) | sign-off ir |
+| utilization (cells over core less macros) | 50% (A), about 55% (B) | 50.5% | 56.3% | flow, final database |
+| outline (3:1) | strip, B without the south 6%; die at most 2,323,200 um2 | 2,640 x 880 um | 2,640 x 827.08 um | flow, sign-off goals |
+| cells | about 32,000 (ceiling 64,000) | 40,356 synthesized, 48,710 placed | 48,480 placed | synthesis, flow |
+| notched samples per cycle | at least 4 | 4 | same netlist | bench workload |
+| CIR taps per cycle | at least 1 | 1 | same netlist | bench workload |
 | notch update after a symbol's last sample | at most 8 cycles | 5 | same netlist | bench update, workload |
 | spectrum | about 10,000 cycles | 10,651 | same netlist | bench workload |
-| SRAM clock lead, slow corner | 0.8 to 1.0 ns (plan) | 0.871 to 0.905 ns | 0.897 to 0.930 ns | clock report |
+| tone left after the residue correction, 0 to 64 LSB off the notch | at most 5% of amplitude times periods | 0.39% to 1.04% at 48 periods, 0.09% to 0.14% at 1,024 | same netlist | bench offgrid, `make offgrid-long` |
+| SRAM clock lead, slow corner | 0.8 to 1.0 ns (plan) | 0.905 to 0.936 ns | 0.957 to 0.986 ns | clock report |
 | pins by edge, B pins as in A | plan | pass | pass | floorplan check |
 | scan chains (7 on core_clk, 1 on fab_clk) | every flop | 8 of 8 shift | 8 of 8 shift | scan shift simulation |
+| global-route overflow before detailed routing | none | 0 | 0 | flow |
 | DRC, LVS, antennas | clean | 0 markers, LVS and antennas pass | 0 markers, LVS and antennas pass | sign-off drc, lvs, antenna |
-| power on the workload | (none) | 56.6 mW | 56.4 mW | sign-off power |
+| power on the workload | (none) | 58.0 mW | 58.1 mW | sign-off power |
 
 ## Status
 
-Both revisions are signed off: the whole sign-off runs `final-reva` and
-`final-revb`, on the layouts of commit `cf00e72`, ended in `SIGNOFF PASS`
-(30 checks passed each; frozen, rebuilt, levels and faults not applicable).
-Their hand-off views are built (`make handoff`). The runs and their lines are
-in [runs/signoff_final.rst](runs/signoff_final.rst).
+Both revisions are signed off. `make signoff`, run as one command in a
+fresh clone of commit `080611c`, rebuilt both layouts from the committed
+files, passed every one of the project's own checks, and ended both whole
+sign-off runs in `SIGNOFF PASS` (29 checks passed each; frozen, rebuilt,
+levels, faults and record not applicable), in 65 minutes on 15 cores. The
+run is recorded in [runs/clean_signoff.rst](runs/clean_signoff.rst). The RTL
+is frozen at `440e2e5` (see [doc/plan.rst](doc/plan.rst), *RTL freeze*).
 
-Closed: the specification and its review, the reference model and testbench
-(twelve runs, coverage, mutants 26 of 30 and 19 of 20), synthesis, scan,
-floorplan, power grid, clock tree with early SRAM clocks, routing and GDS of
-both revisions, equivalence of the final netlists, the own checks (floorplan
-and scan, scan shift, four-state reset, clock report).
+Closed: the specification and its four reviews, the reference model and
+testbench (twelve runs, the offgrid case among them, with coverage and
+mutants), synthesis, scan, floorplan, power grid, clock tree with early SRAM
+clocks, routing with no global-route overflow, GDS of both revisions,
+equivalence of the final netlists, the project's own checks (floorplan and
+scan, scan shift, four-state reset, clock report, cell growth) and the
+hand-off views (`make handoff`). Review case S2 (a tone between oscillator steps) is fixed at its cause by the
+residue projection ([runs/residue_projection.rst](runs/residue_projection.rst)).
 
 Open:
 
 - The block has one notch, not the plan's two. At two notches the netlist
   had 73,768 cells, about 58,000 after the notch bank was made smaller, so
-  `NOTCHES = 1` (40,059 cells) came nearest the planned 32,000. The design is
-  still about a quarter above that size.
-- Review case S2 (a tone between oscillator steps): the residue correction
-  assumes that the tone keeps its phase against the frozen oscillator. With
-  the notch 4 frequency steps off a tone, the regenerated window keeps about a
-  third of the tone that it holds without a notch (`model/probe_residue.py`).
-  It is listed in [doc/design_review.rst](doc/design_review.rst) and not fixed.
-- With one notch, the second-notch parts of review findings R2 and R12 can't be
-  shown by a test.
-- `make signoff` has been run as its steps, each on the same commit, and not
-  yet as one command from a clean checkout.
-- The RTL is frozen at `397a181` (see [doc/plan.rst](doc/plan.rst), *RTL
-  freeze*). The outline of revision A above is the one that gives 50% after
-  routing.
+  `NOTCHES = 1` (40,356 cells) came nearest the planned 32,000. The design is
+  still about a quarter above that size. Sharing the 4,197 tie cells, about
+  1,800 cells fewer, is the first area-recovery step
+  ([runs/cell_growth.rst](runs/cell_growth.rst)).
+- Revision B ends at 56.3% after routing, 1.3 points above the plan's
+  "about 55%", because its repairs add more area than revision A's.
+- With one notch, the second-notch parts of review findings R2 and R12, and
+  the two-notch limits of the residue projection (review cases T3 and U5),
+  can't be shown by a test.
+- The residue projection has limits that no bench run shows: a window whose
+  taps saturate (T6) and the preamble's own content at the notch frequency
+  (T2). Its lane rotation is exact only when `CIR_SYMBOLS.count + 1` is a
+  multiple of 4 (U1), which software must keep, as the register map says.
+- No case ends a one-period window while the previous window still streams
+  (review case U4).
+- Metal fill and the density rules are left to the chip, and the memories
+  are the kit's black boxes in DRC and LVS
+  ([doc/integration.rst](doc/integration.rst)).
+- The sign-off rtl check is not a full proof: 422 (A) and 416 (B) of its
+  16,274 compare points, in the butterfly's multiplier, rest on random
+  cycles ([doc/verification.rst](doc/verification.rst)).
+- At the slow corner the register clock pins of revision A spread by
+  0.105 ns in the clock report, 5 ps above the 0.10 ns that the timing
+  budget allows for skew ([doc/physical.rst](doc/physical.rst), *Timing
+  budgets*). Sign-off setup slack covers it.
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, synthesis, the layout flow through placement, the equivalence check of
-the placed netlist against the RTL, the early sign-off of the constraints on
-the placed design, and the floorplan and scan check.
+checks, the long residue test (`make offgrid-long`), synthesis, the layout
+flow through placement, the equivalence check of the placed netlist against
+the RTL, the early sign-off of the constraints on the placed design, and the
+floorplan and scan check. It took 12 minutes on 15 cores.
 
 | target | what it does |
 |---|---|
@@ -94,8 +117,9 @@ the placed design, and the floorplan and scan check.
 | `make handoff VARIANT=reva` | GDS, LEF, netlists, SPEF, SDC and Liberty of a revision, under `build/views/<revision>/` |
 | `make sim` | every testbench run in the simulator |
 | `make cases` | the test vectors from the reference model |
-| `make scan-sim`, `make reset-sim`, `make clock-report`, `make floorplan-check` | the project's own checks of a layout |
-| `make signoff` | both revisions from a clean checkout to GDS, the project's own checks and the whole sign-off run |
+| `make scan-sim`, `make reset-sim`, `make clock-report`, `make floorplan-check`, `make cell-growth` | the project's own checks of a layout |
+| `make density VARIANT=reva` | the kit's density rules on a revision's GDS view (fill is left to the chip) |
+| `make signoff` | both revisions from a clean checkout to GDS, the project's own checks, the hand-off views, both whole sign-off runs, the long residue test and the density of both views; `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off runs |
 
 `build/` is a link to a folder under `/var/cache` on the team's machines, and
 a plain folder elsewhere.
