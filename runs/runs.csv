@@ -18,3 +18,5 @@ clean_signoff,reva,2640x880,final,0.611,0.000,0.096,0,0,692185,50.5,080611c,2026
 clean_signoff,revb,2640x827.08,final,0.904,0.000,0.094,0,0,693099,56.3,080611c,2026-12-21
 clean_signoff,reva,2640x880,signoff,0.549,0.000,0.085,0,0,692206,50.5,080611c,2026-12-21
 clean_signoff,revb,2640x827.08,signoff,0.679,0.000,0.069,0,0,693115,56.3,080611c,2026-12-21
+release_1_0,reva,2640x880,signoff,0.549,0.000,0.085,0,0,692206,50.5,bdb9a95,2026-12-21
+release_1_0,revb,2640x827.08,signoff,0.679,0.000,0.069,0,0,693115,56.3,bdb9a95,2026-12-21

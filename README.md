@@ -54,13 +54,18 @@ says.
 
 ## Status
 
-Both revisions are signed off. `make signoff`, run as one command in a
-fresh clone of commit `080611c`, rebuilt both layouts from the committed
-files, passed every one of the project's own checks, and ended both whole
-sign-off runs in `SIGNOFF PASS` (29 checks passed each; frozen, rebuilt,
-levels, faults and record not applicable), in 65 minutes on 15 cores. The
-run is recorded in [runs/clean_signoff.rst](runs/clean_signoff.rst). The RTL
-is frozen at `440e2e5` (see [doc/plan.rst](doc/plan.rst), *RTL freeze*).
+**Release 1.0**, commit `bdb9a95` (tag `v1.0`). Both revisions are signed
+off. `make signoff SIGNOFF_FLAGS=--release`, run as one command in a fresh
+clone of that commit, rebuilt both layouts, passed every one of the
+project's own checks, and ended the release runs `nbis-reva` and `nbis-revb`
+in `SIGNOFF PASS` (30 checks passed each, the record check among them;
+frozen, rebuilt, levels and faults not applicable), in 33 minutes on 15
+cores ([runs/release_1_0.rst](runs/release_1_0.rst)). The figures above come
+from the recorded run of `080611c` (`clean_signoff`, 29 checks passed each,
+with the kit's extra DRC rules, which a release run of this size leaves
+out), whose DEF files, netlists and parasitics are the same files as the
+release's. The RTL is
+frozen at `440e2e5` (see [doc/plan.rst](doc/plan.rst), *RTL freeze*).
 
 Closed: the specification and its four reviews, the reference model and
 testbench (twelve runs, the offgrid case among them, with coverage and
@@ -68,8 +73,9 @@ mutants), synthesis, scan, floorplan, power grid, clock tree with early SRAM
 clocks, routing with no global-route overflow, GDS of both revisions,
 equivalence of the final netlists, the project's own checks (floorplan and
 scan, scan shift, four-state reset, clock report, cell growth) and the
-hand-off views (`make handoff`). Review case S2 (a tone between oscillator steps) is fixed at its cause by the
-residue projection ([runs/residue_projection.rst](runs/residue_projection.rst)).
+hand-off views (`make handoff`). Review case S2 (a tone between oscillator
+steps) is fixed at its cause by the residue projection
+([runs/residue_projection.rst](runs/residue_projection.rst)).
 
 Open:
 
