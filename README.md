@@ -114,7 +114,7 @@ needs. It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the long residue test (`make offgrid-long`), synthesis, the layout
 flow through placement, the equivalence check of the placed netlist against
 the RTL, the early sign-off of the constraints on the placed design, and the
-floorplan and scan check. It took 12 minutes on 15 cores.
+floorplan and scan check. It took 8 to 12 minutes on 15 cores.
 
 | target | what it does |
 |---|---|
