@@ -94,7 +94,9 @@ first cycle after it is taken.
 Register map
 ------------
 
-``c`` counts peaks and ``k`` notches, from 0 to ``NOTCHES - 1``.
+``c`` counts peaks and ``k`` notches, from 0 to ``NOTCHES - 1``. Bits without
+a field read 0 and must be written 0, so that a later release can give them a
+meaning.
 
 ===================  ==========  ======  ==========================================
 register             offset      access  fields (reset value)
@@ -103,7 +105,8 @@ ID                   0x000       RO      0x4E424953
 CTRL                 0x004       RW      [0] hunt_start (0), [1] auto_pick (0)
 COMMAND              0x008       WO      [0] spectrum: 1 starts a spectrum
 STATUS               0x00C       RO/W1C  see below
-IRQ_ENABLE           0x010       RW      [1] spectrum_done (0), [3] overrun (0)
+IRQ_ENABLE           0x010       RW      [1] spectrum_done (0), [3] overrun (0),
+                                         [6] cir_saturated (0, from release 1.1)
 THRESHOLD            0x014       RW      [31:0] peak threshold (0x00100000)
 CIR_SYMBOLS          0x018       RW      [9:0] count; count + 1 periods (63)
 LOOP                 0x01C       RW      [4:0] step (4), [8] enable (0)
@@ -135,6 +138,8 @@ bit   name             access  meaning
 4     core_ready       RO      the core is out of reset and its configuration
                                has landed
 5     config_pending   RO      written configuration has not yet landed
+6     cir_saturated    W1C     an add of the accumulating window saturated
+                               (from release 1.1)
 ====  ===============  ======  ==================================================
 
 ``irq`` is high while ``STATUS & IRQ_ENABLE`` has a bit set. Peak registers
@@ -142,7 +147,54 @@ hold the results of the last spectrum, with ``valid`` clear for peaks that were
 not found. The read-only values that come from the core (``STATUS`` bits 0 and
 2, peaks, ``NOTCH_FREQ``, ``NOTCH_AMP``, ``NOTCH_STATE``) lag the core by a
 status transfer, a few fabric cycles. They read as zero while ``core_ready`` is
-low, and the sticky bits are cleared then.
+low, and the sticky bits are cleared then. Bits 1 and 3 are cleared at the
+first fabric edge after ``core_ready`` falls, so a read in that one cycle can
+still return them set.
+
+CIR saturation flag
+-------------------
+
+From release 1.1, ``cir_saturated`` (``STATUS`` bit 6) tells software that a
+CIR tap was clipped. It is set by every add of the accumulating window whose
+exact sum, in I or in Q of any of the four lanes, lies outside -32768 to 32767
+and is therefore written as the saturated value. The rules are:
+
+* Only adds that write a tap count. Period 0 writes the samples themselves,
+  which cannot saturate, so it never sets the bit. Invalid words after period
+  0 are not added and never set it.
+* A tap holds at most the sum of its periods' samples, so it can leave the
+  range only after 257 periods of -128 or 259 of +127. The bit can therefore
+  set only in windows of 257 periods or more. With ``count + 1`` a multiple
+  of 4, the first such ``CIR_SYMBOLS.count`` is 259.
+* A window that is later aborted by ``cor_hunt`` still sets the bit for the
+  adds written before the abort, because the bit reports the accumulator and
+  points at the receiver gain, whatever happens to the window. The words
+  already in the accumulator when ``cor_hunt`` acts are still added. The last
+  word added is the one that the input register holds in the cycle in which
+  ``cor_hunt`` acts.
+* The bit is sticky. A write of 1 to bit 6 clears it. A saturation lands in
+  the last fabric cycle before a ``STATUS`` read would first return the bit
+  set. A write of 1 whose data phase is that cycle leaves the bit set, and a
+  write one cycle later clears it.
+* ``IRQ_ENABLE`` bit 6 enables it onto ``irq``.
+
+The saturation travels with the other core events in the status transfer.
+With both clock domains out of reset and ``core_ready`` high, ``STATUS`` bit
+6 reads 1 no later than 12 core cycles plus 11 fabric cycles after the
+``core_clk`` edge that samples the saturating word on ``adc_data`` (240 ns at
+the nominal clocks). ``irq`` follows the bit one fabric cycle later when it is
+enabled, so it rises one cycle after the bit first reads 1 and falls one cycle
+after the bit first reads 0, after a W1C write or a core reset alike. Several saturations before one status transfer set the bit once.
+Because the last adds of an aborted window come after ``cir_busy`` falls,
+bit 6 can rise up to one status transfer (about 130 ns) after ``cir_busy``
+reads 0.
+
+A core reset alone loses saturations that have not yet crossed. Bit 6 reads 0
+in every cycle in which ``core_ready`` reads 0, and stays 0 until a
+saturation after the core reset crosses. A fabric reset alone clears the bit
+and its enable. The core keeps running, and saturations during the reset wait
+in the core, so they will show after it: bit 6 then reads 1 no later than 7
+fabric cycles plus the bound above after ``fab_rst_n`` rises.
 
 When requests meet
 ------------------
@@ -180,6 +232,11 @@ Command write while ``core_ready`` is  ERROR response, no effect.
 low
 Configuration write while              Stored, and sent once the core is ready.
 ``core_ready`` is low
+``STATUS`` write of 1 to bit 6 and a   The bit stays set.
+saturation landing in the same cycle
+(from release 1.1)
+Saturation and ``cor_hunt`` in the     The saturation sets the bit, and the
+same window                            window is dropped.
 Fabric reset                           The core keeps running with its last
                                        configuration, then takes the fabric's
                                        reset values when the reset ends.
