@@ -57,8 +57,8 @@ the wait for an idle CIR. It ends with ``25 passed, 0 failed`` and exit code 0. 
 loads acting at ``S`` instead of ``S + 4`` fails four checks and exits with 1.
 
 ``gen_cases.py`` writes every case (or the named ones), with as many
-processes as ``-j`` gives. With one process it takes about 25 s for all twelve
-cases and writes 8.26 MB, and a repeat writes the same files.
+processes as ``-j`` gives. With one process it takes about 25 s for the twelve
+cases of release 1.0 and writes 8.26 MB, and a repeat writes the same files.
 
 Case files
 ----------
@@ -171,7 +171,18 @@ offsets     38,110   0      Tones at 0.25, 0.5 and 0 bin offset in turn, each lo
                             spectrum. Suppression 47.3 dB, 33.6 dB and 33.9 dB.
 workload    34,400   1,016  Two packets at full rate, each with its spectrum on
                             ``cor_hunt`` and 64 periods. Suppression 35.4 dB and 35.3 dB.
+saturation  33,284   508    Release 1.1. A window of 260 periods in which lane 3 clips
+                            below -32768 from period 256 and lane 0 above 32767 from
+                            period 258. ``STATUS`` is cleared with bit 6 before any add
+                            clips and again between two clipping periods, so
+                            ``cir_saturated`` reads 1 at the end, with ``irq`` high.
 ==========  =======  =====  ===========================================================
+
+The model follows release 1.1 by default (``release="1.1"``), with
+``cir_saturated`` set by every written add that clips. The twelve cases of
+release 1.0 are generated as release 1.0 cases and compare ``STATUS`` and
+``IRQ_ENABLE`` under the masks of that release (0x3F and 0x0A), so their files
+did not change. Only ``saturation`` compares bit 6 (masks 0x7F and 0x4A).
 
 With one notch the cases can no longer show a second notch left free next to a
 strong tone (``leakage``), a pick given to a second notch while the first keeps

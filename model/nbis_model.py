@@ -21,6 +21,12 @@ ADDR_THRESHOLD = 0x014
 ADDR_CIR_SYMBOLS = 0x018
 ADDR_LOOP = 0x01C
 
+# STATUS and IRQ_ENABLE bits by release, cir_saturated (bit 6) from release 1.1
+STATUS_SATURATED = 0x40
+STATUS_MASK = {"1.0": 0x3F, "1.1": 0x7F}
+IRQ_ENABLE_MASK = {"1.0": 0xA, "1.1": 0x4A}
+RELEASE = "1.1"
+
 
 def peak_bin_addr(c):
     return 0x040 + 16 * c
@@ -331,11 +337,14 @@ class Result:
 
 
 class NbisModel:
-    def __init__(self, notches=1, timing=EARLY):
+    def __init__(self, notches=1, timing=EARLY, release=RELEASE):
         if not 1 <= notches <= 3:
             raise ValueError("NOTCHES must be 1 to 3")
+        if release not in STATUS_MASK:
+            raise ValueError("unknown release %s" % release)
         self.notches = notches
         self.timing = timing
+        self.release = release
 
     # register writes at the core
 
@@ -352,8 +361,10 @@ class NbisModel:
                 self.done_flag = False
             if data & 8:
                 self.overrun_flag = False
+            if data & STATUS_SATURATED:
+                self.saturated_flag = False
         elif addr == ADDR_IRQ_ENABLE:
-            cfg.irq_enable = data & 0xA
+            cfg.irq_enable = data & IRQ_ENABLE_MASK[self.release]
         elif addr == ADDR_THRESHOLD:
             cfg.threshold = data & 0xFFFFFFFF
         elif addr == ADDR_CIR_SYMBOLS:
@@ -697,6 +708,7 @@ class NbisModel:
         self.pending_picks = None
         self.done_flag = False
         self.overrun_flag = False
+        self.saturated_flag = False
         self.accum = None
         self.waiting = None
         self.pending = None
@@ -862,8 +874,13 @@ class NbisModel:
                     tap[0] = si
                     tap[1] = sq
                 else:
-                    tap[0] = sat(tap[0] + si, 16)
-                    tap[1] = sat(tap[1] + sq, 16)
+                    # an add that clips sets cir_saturated, even if the window is aborted later
+                    total_i = tap[0] + si
+                    total_q = tap[1] + sq
+                    tap[0] = sat(total_i, 16)
+                    tap[1] = sat(total_q, 16)
+                    if tap[0] != total_i or tap[1] != total_q:
+                        self.saturated_flag = True
             if t == SYMBOL_WORDS - 1:
                 # turn each period's projection by its first phasor and add it up
                 for k in range(self.notches):
@@ -887,11 +904,14 @@ class NbisModel:
         status |= 4 if busy else 0
         status |= 8 if self.overrun_flag else 0
         status |= 16
+        if self.saturated_flag:
+            status |= STATUS_SATURATED
+        status &= STATUS_MASK[self.release]
         regs.append((ADDR_ID, 0x4E424953, 0xFFFFFFFF))
-        regs.append((ADDR_STATUS, status, 0x3F))
+        regs.append((ADDR_STATUS, status, STATUS_MASK[self.release]))
         cfg = self.cfg
         regs.append((ADDR_CTRL, int(cfg.hunt_start) | (int(cfg.auto_pick) << 1), 0x3))
-        regs.append((ADDR_IRQ_ENABLE, cfg.irq_enable, 0xA))
+        regs.append((ADDR_IRQ_ENABLE, cfg.irq_enable, IRQ_ENABLE_MASK[self.release]))
         regs.append((ADDR_THRESHOLD, cfg.threshold, 0xFFFFFFFF))
         regs.append((ADDR_CIR_SYMBOLS, cfg.cir_symbols, 0x3FF))
         regs.append((ADDR_LOOP, cfg.loop_step | (int(cfg.loop_enable) << 8), 0x11F))
