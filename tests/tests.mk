@@ -47,6 +47,7 @@ scan-sim: $(CELL_MODELS)
 # Reset every netlist from unknown state
 RESET_NETLISTS ?= $(SYNTH_NETLIST) $(wildcard $(FINAL_NETLIST))
 RESET_DIR := $(GATESIM_DIR)/reset
+RESET_BENCH ?= tests/reset/reset_x_tb.sv
 
 reset-sim: $(CELL_MODELS)
 	@mkdir -p $(RESET_DIR)
@@ -57,7 +58,7 @@ reset-sim: $(CELL_MODELS)
 		if [ ! -s $$netlist ]; then \
 			echo "failed: $$netlist is missing"; failed=$$((failed + 1)); continue; \
 		fi; \
-		{ $(call NETLIST_SIM,reset_x_tb,$(MACRO_MODELS) $(CELL_MODELS) $$netlist tests/reset/reset_x_tb.sv) \
+		{ $(call NETLIST_SIM,reset_x_tb,$(MACRO_MODELS) $(CELL_MODELS) $$netlist $(RESET_BENCH)) \
 			2>&1 || echo "simulator exit $$?"; } | tee $$log \
 			| { grep --line-buffered -E '^(reset:|FAIL|simulator exit)' || true; }; \
 		if ! grep -q '^simulator exit' $$log && grep -q '^RESET PASS' $$log; then \
