@@ -38,7 +38,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/nbis.v
 
 SIGNOFF := signoff run signoff/nbis.toml -j $(THREADS)
 
-.PHONY: all lint cases sim synth equiv early bench-signoff check ci signoff signoff-reva signoff-revb clean
+.PHONY: all lint cases sim synth equiv early bench-signoff eco-bench-signoff check ci signoff signoff-reva signoff-revb clean
 
 all: synth
 
@@ -88,6 +88,9 @@ $(SYNTH_NETLIST): $(RTL) $(SDC) tools/synth.tcl design.json
 # Own gate-level tests
 -include tests/tests.mk
 
+# Release 1.1 ECO
+-include eco/eco.mk
+
 # Cells added between synthesis and the routed layout, by kind
 # The layout is read as it stands and never rebuilt from here.
 GROWTH_LAYOUT ?= build/layout/$(VARIANT)
@@ -123,6 +126,10 @@ early: $(PLACED_DEF)
 bench-signoff:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# The same for release 1.1, on the patched copy
+eco-bench-signoff: eco-src
+	$(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out build/signoff/eco-bench
+
 # Run make steps in turn, go on after a failure, and count the outcomes
 # A step is a target, with its variables joined by colons (layout:VARIANT=revb).
 define run_steps
@@ -142,7 +149,7 @@ define run_steps
 endef
 
 # Checks of every landing
-CHECKS := bench-signoff offgrid-long synth place equiv early floorplan-check
+CHECKS := bench-signoff eco-bench-signoff eco-sim-frozen offgrid-long synth place equiv early floorplan-check
 
 check:
 	$(call run_steps,$(CHECKS))
@@ -157,13 +164,31 @@ SIGNOFF_FLAGS ?=
 signoff-reva signoff-revb: signoff-%:
 	$(SIGNOFF) -D variant=$* $(SIGNOFF_FLAGS) --out build/signoff/nbis-$*
 
+# ECO sign-off runs of both revisions, release 1.1
+SIGNOFF_ECO := signoff run signoff/nbis_eco.toml -j $(THREADS)
+
+signoff-eco-reva signoff-eco-revb: signoff-eco-%:
+	$(SIGNOFF_ECO) -D variant=$* $(SIGNOFF_FLAGS) --out build/signoff/nbis-eco-$*
+
+# Release 1.0's layouts, held to the checkpoint sums of its release run
+.PHONY: release-sums
+release-sums:
+	md5sum -c runs/release_1_0.md5
+
 revision_steps = layout:VARIANT=$(1) floorplan-check:VARIANT=$(1) scan-sim:VARIANT=$(1) \
 	reset-sim:VARIANT=$(1) clock-report:VARIANT=$(1) cell-growth:VARIANT=$(1) handoff:VARIANT=$(1)
 
 .PHONY: signoff-prepare signoff-run-reva signoff-run-revb signoff-run-long signoff-run-density
 
 signoff-prepare:
-	$(call run_steps,synth $(call revision_steps,reva) $(call revision_steps,revb))
+	$(call run_steps,synth $(call revision_steps,reva) $(call revision_steps,revb) release-sums)
+
+eco_steps = eco-layout:VARIANT=$(1) eco-checks:VARIANT=$(1) eco-handoff:VARIANT=$(1) eco-compare-views:VARIANT=$(1)
+
+.PHONY: signoff-run-eco
+signoff-run-eco:
+	$(call run_steps,eco-src eco-sim eco-sim-frozen eco-synth $(call eco_steps,reva) $(call eco_steps,revb) \
+		signoff-eco-reva signoff-eco-revb)
 
 signoff-run-reva signoff-run-revb: signoff-run-%:
 	$(call run_steps,signoff-$*)
@@ -174,23 +199,24 @@ signoff-run-long:
 signoff-run-density:
 	$(call run_steps,density:VARIANT=reva density:VARIANT=revb)
 
-# Build and check both layouts, then run both sign-off runs, the long
-# residue test and the density of both GDS views side by side, each logged
-# under build/logs.
+# Build and check both layouts of release 1.0, then run both sign-off runs,
+# the long residue test, the density of both GDS views and the ECO of
+# release 1.1 with its own sign-off runs side by side, each logged under
+# build/logs.
 signoff:
 	@mkdir -p build/logs
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-prepare 2>&1 | tee build/logs/signoff-prepare.log || failed=$$((failed + 1)); \
-	for branch in reva revb long density; do \
+	for branch in reva revb long density eco; do \
 		$(MAKE) --no-print-directory signoff-run-$$branch > build/logs/signoff-$$branch.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || failed=$$((failed + 1)); done; \
-	for branch in prepare reva revb long density; do \
+	for branch in prepare reva revb long density eco; do \
 		echo "== $$branch, build/logs/signoff-$$branch.log"; \
 		grep -E '^(== |[0-9]+ passed|SIGNOFF |density: )' build/logs/signoff-$$branch.log || true; \
 	done; \
-	echo "make signoff: $$failed of 5 parts failed"; \
+	echo "make signoff: $$failed of 6 parts failed"; \
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim
+	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim build/eco
