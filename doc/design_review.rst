@@ -5,7 +5,7 @@ The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it. A second set of cases came from
 a later reading of the plan, and a third from a review of the change that
 answered case S2, made from the requirements, the affected sections of the
-plan and the change alone. Each row gives the failing case, its severity,
+plan and the change alone. Later changes were reviewed the same way. Each row gives the failing case, its severity,
 the change that answers it and the test or run that covers it. Testbench runs
 are named by their plusargs (see :doc:`verification`).
 
@@ -241,7 +241,8 @@ which forms the projection while the window is written.
      - minor
      - The specification states the limit. Saturation needs a mean above
        32 LSB per sample over 1,024 periods.
-     - open; no test
+     - release 1.1: the sticky ``cir_saturated`` flag (fifth review); the
+       residue itself is still not corrected
    * - T7
      - ``cor_hunt`` and ``cor_acq`` were not stated for a window that waits
        for its pass after ``cor_sfd``.
@@ -338,3 +339,127 @@ the scale ``2^-9``.
      - note
      - Kept as built. The 1.4% is stated as part of the 5% limit.
      - ``test=vectors,case=residue,midsymbol,offgrid``
+
+Fifth review
+------------
+
+The change under review was the sticky ``cir_saturated`` flag of release 1.1
+(``STATUS`` bit 6 and its enable), given as its specification text and its
+RTL patch, with the requirements and the plan. The reviewer also checked the
+crossing and the reset behaviour in a simulation of the patched crossing and
+register file with stand-in synchronizers. The bench cases are in the
+patched testbench of release 1.1 (``make eco-sim``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Bit 6 set, then ``core_rst_n`` falls during a ``STATUS`` read.
+       ``core_ready`` reads 0 at once, but the flag clears at the next
+       fabric edge, so the read returns ``0x40`` against "reads 0 while
+       ``core_ready`` is low". Bits 1 and 3 of release 1.0 do the same.
+     - minor
+     - Bit 6 is read through ``core_ready``, like bits 0 and 2. The
+       specification now states the one-cycle case for bits 1 and 3, which
+       stay as released.
+     - ``test=saturation``, core reset swept over a fabric period
+   * - V2
+     - An abort does not stop the words already in the accumulator. A
+       window that saturates on one of the last four words before
+       ``cor_hunt`` acts sets the bit, which "adds written before the
+       abort" did not say.
+     - minor
+     - The specification gives the last word added: the one in the input
+       register in the cycle in which ``cor_hunt`` acts.
+     - ``test=saturation``, abort on the last word and one word later
+   * - V3
+     - After such an abort ``cir_busy`` falls before the last adds, so a
+       status transfer can carry ``cir_busy`` = 0 without the saturation,
+       and software that waits for ``cir_busy`` reads bit 6 as 0.
+     - minor
+     - The specification states that bit 6 can rise up to one status
+       transfer (about 130 ns) after ``cir_busy`` reads 0. ``cir_busy``
+       keeps its released meaning.
+     - ``test=saturation``, order of the two bits after an abort
+   * - V4
+     - The delay bound counted from "the core cycle of the add", which a
+       testbench cannot see at the ports.
+     - minor
+     - The bound now counts from the ``core_clk`` edge that samples the
+       word: 12 core plus 11 fabric cycles to the bit, and one fabric cycle
+       more to ``irq``.
+     - ``test=saturation``, every saturating add measured
+   * - V5
+     - "Lands in the same fabric cycle" as a W1C write could not be placed
+       from the ports.
+     - minor
+     - The specification defines the landing as the last fabric cycle
+       before a read would first return the bit, and a W1C in that data
+       phase leaves it set. The RTL already did so.
+     - ``test=saturation``, W1C swept across a landing
+   * - V6
+     - The bound was loose by one fabric cycle to the bit and rounded
+       207.3 ns down.
+     - note
+     - Restated from the sampling edge and rounded up (240 ns), for both
+       domains out of reset and ``core_ready`` high.
+     - ``test=saturation``
+   * - V7
+     - The text did not say which windows can saturate. With the reset
+       count of 63 the taps stay within 8,192 of zero.
+     - note
+     - The specification gives the reachable windows: 257 periods or more,
+       and ``CIR_SYMBOLS.count`` 259 as the first count under the
+       multiple-of-4 rule.
+     - ``test=saturation`` and ``test=vectors,case=saturation`` use 260
+       periods
+   * - V8
+     - After a fabric reset alone, saturations during the reset always show,
+       not only "can", and no limit was given.
+     - note
+     - The specification says they will show, within 7 fabric cycles plus
+       the bound after ``fab_rst_n`` rises.
+     - ``test=saturation``, fabric reset alone in mid-window
+   * - V9
+     - A release 1.0 driver that writes all ones to ``IRQ_ENABLE`` and
+       clears ``STATUS`` with ``0x0A`` now gets an interrupt that it never
+       clears.
+     - minor
+     - The register map states that bits without a field must be written 0,
+       and the integration notes name the new enable for driver owners.
+     - ``test=saturation``, all-ones enable
+   * - V10
+     - The ten new flops had no stated place in the scan chains.
+     - note
+     - The ECO stitches each into a chain of its own clock, ahead of the
+       nearest flop of that chain.
+     - scan shift simulation of both ECO layouts
+   * - V11
+     - The overflow taps load the lane adders' top bits, which also drive
+       the saturation select of the tap write data.
+     - note
+     - No change. The new flag flops take one cycle each and join a cycle
+       later.
+     - sign-off slack of both ECO layouts: the worst path of every mode and
+       corner ends outside the new logic, so every new path has more slack
+   * - V12
+     - The flag is the new top bit of the held status data. A crossing rule
+       that named held bits by index would miss it.
+     - note
+     - The crossing rules name the held buses whole.
+     - sign-off crossings of both ECO layouts
+   * - V13
+     - Found by the bench after the review. At a core reset ``STATUS`` bit 6
+       reads 0 at once, but ``irq`` stayed high one fabric cycle more than
+       after a W1C, because it was registered from the ungated flag.
+     - minor
+     - The flag's term of ``irq`` is gated with ``core_ready`` too, and the
+       specification states that ``irq`` follows the bit one fabric cycle
+       later on both edges.
+     - ``test=saturation``, core reset swept over a fabric period
