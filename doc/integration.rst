@@ -8,7 +8,8 @@ the correlator grows, is 827.08 um tall, because its south 52.92 um is cut
 away. It has the same netlist, and its west, east and north pins keep their
 places against the north-west corner. Both revisions are built from the RTL
 frozen at commit 440e2e5 with the layout flow of commit ebb980f, and both are
-signed off. The function is in :doc:`plan`, the ports and registers in
+signed off. Release 1.1 adds one register bit to both by an ECO (see *Release
+1.1* below). The function is in :doc:`plan`, the ports and registers in
 :doc:`interface`, and the floorplan in :doc:`physical`.
 
 Every measured figure on this page comes from ``make signoff`` run as one
@@ -27,6 +28,84 @@ clock report           ``make clock-report`` on the same databases, with the
 density                the kit's density rules alone on each revision's GDS
                        view, outside ``make signoff``
 =====================  =========================================================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one late functional change, made as an ECO on
+the routed databases of both revisions: the sticky ``cir_saturated`` flag.
+Take the views of release 1.1 from ``build/eco/views/<revision>/``, which
+``make eco-handoff VARIANT=reva`` (or ``revb``) writes with the same steps and
+file names as the views below. ``make signoff`` builds release 1.0, then the
+ECO, and writes both sets.
+
+For software the change is two register bits (:doc:`interface`, *CIR
+saturation flag*):
+
+==============  ===  ======  =================================================
+register        bit  access  meaning
+==============  ===  ======  =================================================
+``STATUS``      6    W1C     ``cir_saturated``: an add of the accumulating
+                             window saturated, in I or Q of any lane
+``IRQ_ENABLE``  6    RW      enables ``cir_saturated`` onto ``irq`` (reset 0)
+==============  ===  ======  =================================================
+
+A driver written for release 1.0 must write 0 to both new bits. One that wrote
+all ones to ``IRQ_ENABLE`` and cleared ``STATUS`` with ``0x0A`` would now get
+an interrupt that it never clears.
+
+For the chip the change is confined to the inside of the block. The ECO added
+cells and routed only the nets whose pins changed, with every other cell
+locked (see :doc:`physical`, *ECO of release 1.1*):
+
+=================================  ==============  ==============
+change against release 1.0         revision A      revision B
+=================================  ==============  ==============
+registers added (new clock sinks)  10              10
+other cells added                  47              49 (2 of them
+                                                   fanout buffers)
+cells removed                      6               6
+cells moved or resized             0               0
+nets routed again                  163             157
+cells in the final netlist         48,761          48,533
+=================================  ==============  ==============
+
+The outline, the pins and their order, the memories, the power grid and the
+clock tree's cells and places are those of release 1.0, as sign-off's
+``frozen`` check held them. ``make eco-compare-views`` compares the views of
+both releases: the pin file of each revision is the same file, and so is the
+LEF abstract, antenna figures included. The netlist, parasitics, timing
+models and GDS differ, so take all of them from release 1.1.
+
+The whole sign-off runs of the ECO layouts (``nbis-eco-reva`` and
+``nbis-eco-revb`` of run eco_record, see the run record *Release 1.1*) ended
+in ``SIGNOFF PASS``. Against release 1.0 (run clean_signoff):
+
+=================================  ===================  ===================
+figure                             revision A           revision B
+                                   1.0 / 1.1            1.0 / 1.1
+=================================  ===================  ===================
+setup, func, slow / typ / fast     unchanged, +0.549 /  unchanged, +0.679 /
+                                   +2.787 / +3.278 ns   +2.805 / +3.300 ns
+setup, shift, slow                 +5.081 / +5.081 ns   +4.775 / +4.775 ns
+hold, slow / typ / fast            +0.229 / +0.180 /    +0.255 / +0.166 /
+(release 1.0)                      +0.085 ns            +0.069 ns
+hold, slow / typ / fast            +0.226 / +0.180 /    +0.259 / +0.166 /
+(release 1.1)                      +0.086 ns            +0.069 ns
+static drop VDD / VSS              unchanged, 6.41 /    unchanged, 6.22 /
+                                   4.27 mV              4.93 mV
+power on the workload              57.96 / 58.05 mW     58.12 / 58.21 mW
+DRC, 862 rules                     0 / 0 markers        0 / 0 markers
+LVS instances, nets                106,646, 49,367 /    94,564, 49,137 /
+                                   106,642, 49,418      94,567, 49,190
+=================================  ===================  ===================
+
+The worst setup and hold path of every mode and corner ends at a register or
+memory pin of release 1.0, none in the new logic, so every new path has more
+slack than these. The slow-corner hold slack into the memories moved by a
+few ps, with the coupling of the new wires that pass them. The timing models and SPEF of release 1.1
+differ from release 1.0's only on the paths through the changed logic, but
+take them whole.
 
 Views
 -----

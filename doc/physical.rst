@@ -79,7 +79,7 @@ standard cells              40,356  560,570    4,565
 memories                    8       878,352
 ==========================  ======  =========  =========
 
-The plan sized the block for 32,000 cells. synth-2, at the planned two
+The plan's first estimate was 32,000 cells. synth-2, at the planned two
 notches, came to 73,768 cells, and place-2 filled the planned outline to
 74.8% (revision A) and 82.9% (revision B) against 50% and 55%. The choice of
 ``NOTCHES`` rests on these synthesized sizes:
@@ -94,8 +94,9 @@ netlist                               cells         basis
 ``NOTCHES = 1``                       40,059        synth-1
 ====================================  ============  ==========================
 
-``NOTCHES = 1`` is the nearest to 32,000 of the values that the requirements
-accept, so the block is built with one notch. The residue projection added
+``NOTCHES = 1`` is the nearest to that estimate of the values that the
+requirements accept, so the block is built with one notch, and the plan now
+gives its synthesized size, about 40,400 cells, as the planned size. The residue projection added
 305 cells to the synth-1 netlist, and ``u_notch_bank`` grew by 333. Scan, ties,
 port buffers, the clock tree and repair bring synth-frozen to 48,710 cells and
 692,185 um2 of standard cells in revision A after routing, and to 48,480 cells
@@ -832,6 +833,72 @@ The memories may move in revision B, and only the north row does, by whole
 rows, to stay flush with the lower north core edge. The supply straps count
 from the south core edge in both revisions, so they do not keep their place
 against the north-west corner.
+
+ECO of release 1.1
+------------------
+
+Release 1.1 adds the ``cir_saturated`` flag as an ECO on the routed databases
+of release 1.0. The frozen RTL, netlist and flow stay as they are, so ``make``
+still rebuilds release 1.0, and ``make eco-layout VARIANT=reva`` (or
+``revb``) then patches a copy of that revision's final database under
+``build/eco/layout/<revision>``. The steps are:
+
+1. Synthesis of the patched RTL (``make eco-synth``), with the frozen
+   synthesis script.
+2. A connectivity dump of the release database and of the new netlist
+   (``flow/eco_dump.tcl``).
+3. The patch (``scripts/eco_patch.py``). Both netlists are simulated with
+   65,536 random patterns from their registers, memory outputs and inputs,
+   so every net has a signature. A register input or output port whose
+   signature differs is changed, and a register that the database lacks is
+   new. Each changed input is rebuilt from the new netlist's cells, copied
+   only until a net reaches a signature that the database already carries.
+   The copy then takes a database net, never a port net, and keeps it within
+   the fanout limit of 8, or adds a buffer that takes over one load of a
+   full net. New registers become scan flops and join the chain of their
+   clock ahead of the nearest flop of that chain, and the chain list is
+   written anew.
+4. The ECO stage (``flow/eco.tcl``). It removes the fill, starts an
+   incremental global route, applies the patch and removes the logic that the
+   change leaves without loads. Each new register is placed at the logic that
+   drives it, and the new cells are legalized with every other cell locked.
+   With every start cell and net held dont_touch, the new nets are repaired
+   for slew, load and timing. The wires of every net whose pins changed are
+   removed, the incremental global route gives them new guides, and the
+   detailed router routes them. Antennas are checked, and repaired with
+   diodes only if needed.
+5. The flow's own finishing stage (fill, extraction, final timing), the GDS
+   and the picture, then ``make eco-checks``, ``make eco-handoff`` and ``make
+   eco-compare-views``.
+
+The patch is found by simulation, not by proof. Sign-off's ``equiv`` check
+then proves the ECO netlist equal to the synthesized patched RTL, and its
+``frozen`` check holds ports, pins, pin order, outline, placement and clock
+tree to release 1.0, with the new registers and the removed gates listed in
+``signoff/nbis_eco.toml``.
+
+==============================  ===============  ===============
+figure (ECO stage)              revision A       revision B
+==============================  ===============  ===============
+registers added                 10               10
+gates added (cir_accum, cdc,    33, 8, 16        33, 8, 16
+regs)
+fanout buffers added            0                2
+cells removed                   6                6
+cells moved or resized          0                0
+nets routed again               163              157
+router and antenna violations   0 and 0          0 and 0
+cells after the ECO (flow)      48,761           48,533
+setup, slow corner (flow)       +0.611 ns        +0.904 ns
+==============================  ===============  ===============
+
+The six removed gates are those of the old ``irq`` and ``ahb_hrdata[6]``
+cones in ``u_regs``. The size of the patch depends on how synthesis maps the
+patched RTL: the unchanged units can come out mapped differently, and the
+copy reaches deeper into the lane adders where the new netlist's nets have no
+counterpart. Over the three versions of the change that were laid out, the
+patch added 49 to 77 cells. The stage takes about 10 s of router time on
+each revision, most of it in the detailed route.
 
 Results
 -------

@@ -20,8 +20,16 @@ Sizing parameter
 
 ``NOTCHES`` sets the number of notches (1 to 3). The specification is written
 for any value in that range. The built design uses ``NOTCHES = 1``, because the
-first synthesis at two notches gave 73,768 cells, far over the planned 32,000
-(see :doc:`physical`, Design size).
+first synthesis at two notches gave 73,768 cells, far over the first estimate
+of 32,000.
+
+The planned size is therefore that of trial synthesis at one notch: about
+40,400 cells and 560,600 um2 of standard cells, besides the eight memories.
+Its basis is the synthesis of the frozen RTL (commit 440e2e5) at the slow
+corner, with every register kept, which gave 40,356 cells, 4,565 of them
+registers. Scan, ties, port buffers, the clock tree and repair then bring
+the routed layout to about 48,700 cells (see :doc:`physical`, Design size).
+Release 1.1 adds 10 registers and about 50 other cells to that layout.
 
 Number formats
 --------------

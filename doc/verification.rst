@@ -318,6 +318,107 @@ mutant    why no allowed input shows it
           index read is always 0.
 ========  =================================================================
 
+Release 1.1
+-----------
+
+Release 1.1 adds the sticky ``cir_saturated`` flag (:doc:`interface`, *CIR
+saturation flag*). The frozen testbench and RTL stay as they are, and the
+changes are patches in ``eco/``: ``rtl.patch``, ``tb.patch`` and
+``reset.patch``, which ``make eco-src`` applies to a copy under
+``build/eco/src``. ``eco/design.json`` describes the patched design, and
+``signoff/nbis_eco.toml`` runs the sign-off checks on it.
+
+The bench of release 1.1 reads bit 6 of ``STATUS`` and ``IRQ_ENABLE``
+wherever the frozen bench reads those registers, and keeps twelve runs, the
+most that sign-off takes: ``update`` and ``offsets`` run together, and the
+vector case ``saturation`` runs with ``fixed,abort``. The new runs are:
+
+==========================  ====================================================  ==============
+run                         what it shows                                         review finding
+==========================  ====================================================  ==============
+``test=saturation``         every tap at the rails without a set (period 0 and    T6, V1 to V9,
+                            invalid words included), one clipping add in each     V13
+                            lane, in I and in Q, each way, timed from the
+                            sampling edge, ``irq`` one fabric cycle behind the
+                            bit, W1C swept across a landing, a fabric reset
+                            and a core reset alone in mid-window with reads
+                            across the reset edge and in the first cycle
+                            after it, an abort on the last word added and one
+                            word later, and an all-ones ``IRQ_ENABLE``
+``test=vectors,case=``      a 260-period window from the model with two lanes     T6
+``fixed,abort,saturation``  clipping and two W1C writes, compared with bit 6
+==========================  ====================================================  ==============
+
+The saturation test measured these delays, with the same result in the
+simulator and in Verilator:
+
+===============================================  ========  ========
+delay                                            longest   limit
+===============================================  ========  ========
+sampling edge to ``STATUS`` bit 6 (26 adds)      212.4 ns  239.4 ns
+``STATUS`` bit 6 to ``irq``                      1 cycle   1 cycle
+``cir_busy`` read as 0 to bit 6, after an abort  117.2 ns  130.2 ns
+``fab_rst_n`` rising to bit 6                    233.4 ns  330.5 ns
+===============================================  ========  ========
+
+``make eco-sim`` runs the twelve runs on the patched copy, and ``make
+eco-sim-frozen`` runs the two that name ``saturation`` on the frozen RTL,
+where each must fail. Both pass in CI: on the frozen RTL the saturation test
+gave 160 misses and the vector case 2. The four-state reset simulation of
+release 1.1 (``reset.patch``) also reads ``STATUS`` and ``IRQ_ENABLE`` after
+the reset and fails on an unknown bit or a set bit 6.
+
+The extended saturation test first failed on the patched RTL in all four
+core reset phases: ``irq`` fell two fabric cycles after ``STATUS`` first read
+bit 6 as 0. The flag's term of ``irq`` was then gated with ``core_ready``
+(review row V13), and all twelve runs pass.
+
+Sign-off's mutant check on the patched design draws the same mutants as on
+release 1.0, none of them in the new logic, and gives the same five survivors
+(6, 8, 11, 22 and 94, see *Mutants*). Three further draws (``--seed`` 1, 2
+and 3, ``--only mutants``) were run on the patched design as a probe. Seed 2
+drew two mutants in the new logic, ``overflow[3]`` inverted and
+``irq_enable_saturated`` stuck at 1, and ``test=saturation`` caught both. The
+probe also found survivors in logic of release 1.0 that the default draw
+misses, and seed 3 stayed under the bar:
+
+====  ==========================  ===========================================================
+seed  caught                      survivors
+====  ==========================  ===========================================================
+1     27 of 30, 19 of 20          ``sample_in`` rise and the fabric reset synchronizer's
+                                  last stage never reset, a bit of the regenerator's
+                                  saturation compare, ``period != 0`` in the abandon of a
+                                  regeneration (control)
+2     29 of 30, 17 of 20          a bit of the refined peak's root, ``reading`` of the peak
+                                  search never reset, ``acquire`` inverted in the load of
+                                  ``period_limit``, a power compare in the peak search
+                                  (the last three control)
+3     23 of 30 (under 85%),       ``configured`` in the notch's symbol logic, ``divide_done``
+      19 of 20                    in the refinement, ``mid_data`` never reset, the fabric
+                                  reset synchronizer, ``settled`` in the configuration
+                                  send, the snapshot memory's read issue, a bit of the
+                                  peak search's previous power, ``last_popped`` in the end
+                                  of a regeneration (control)
+====  ==========================  ===========================================================
+
+None of these survivors lies in the logic of release 1.1, and none was
+analysed further or given a better test in this release. They are open
+weaknesses of the bench of release 1.0, listed under *Known weaknesses*.
+
+Weaknesses of these tests:
+
+* The rails, invalid-word and period-0 steps catch only a flag that sets when
+  it must not, so they pass on the frozen RTL too.
+* ``core_ready`` falls with the reset in RTL simulation, so the four reset
+  phases differ little, and metastability is not modelled.
+* Only one of the three abort-boundary windows gave the late case (117.2 ns
+  from ``cir_busy`` to bit 6).
+* The W1C sweep times its attempts through ``irq``, not through reads, and
+  the fall of ``irq`` after a W1C is checked once.
+* Two checks write 1 to bits without a field, which the specification now
+  asks software not to do.
+* The vector case does not time the flag.
+
 Not run
 -------
 
@@ -338,7 +439,8 @@ Known weaknesses
   the beat at which a stream is abandoned.
 * The residue projection (:doc:`plan`, *Residue projection*) has limits that
   no bench run shows: notches that overlap when ``NOTCHES`` is 2 or 3 (review
-  case T3), a window whose taps saturate (T6), and the preamble's own content
+  case T3), the residue of a window whose taps saturate (T6, which release 1.1
+  flags but does not correct), and the preamble's own content
   at the notch frequency, which goes with the tone (T2). The model check
   *residue of a toneless window is its own projection* sizes the last on one
   window, and the leading-edge detector's threshold must allow for it.
@@ -347,6 +449,10 @@ Known weaknesses
   offgrid-long``, outside sign-off.
 * With one notch, no case can show the second-notch behaviour of R2 and R12,
   as :doc:`model` (*Cases*) explains.
+* Mutant draws other than sign-off's default (``--seed`` 1 to 3) leave 15
+  survivors in logic of release 1.0, and seed 3 catches only 23 of 30 over
+  all modules (see *Release 1.1*). The default draw, which sign-off judges,
+  passes. No better tests were written for these survivors.
 * The floorplan check finds a flop's clock by tracing its clock net through
   repeaters only, so a gated or muxed clock after the clock tree reads as
   unknown.
