@@ -20,3 +20,9 @@ clean_signoff,reva,2640x880,signoff,0.549,0.000,0.085,0,0,692206,50.5,080611c,20
 clean_signoff,revb,2640x827.08,signoff,0.679,0.000,0.069,0,0,693115,56.3,080611c,2026-12-21
 release_1_0,reva,2640x880,signoff,0.549,0.000,0.085,0,0,692206,50.5,bdb9a95,2026-12-21
 release_1_0,revb,2640x827.08,signoff,0.679,0.000,0.069,0,0,693115,56.3,bdb9a95,2026-12-21
+eco_first,reva,2640x880,eco,0.611,0.000,0.085,NA,NA,NA,NA,unlanded,2026-12-21
+eco_first,revb,2640x827.08,eco,0.904,0.000,0.095,NA,NA,NA,NA,unlanded,2026-12-21
+eco_slack,reva,2640x880,eco,0.147,0.000,0.096,NA,NA,NA,NA,unlanded,2026-12-21
+eco_slack,revb,2640x827.08,eco,0.904,0.000,0.097,NA,NA,NA,NA,unlanded,2026-12-21
+eco_record,reva,2640x880,signoff,0.549,0.000,0.086,NA,0,693255,50.6,unlanded,2026-12-21
+eco_record,revb,2640x827.08,signoff,0.679,0.000,0.069,NA,0,694180,56.4,unlanded,2026-12-21

@@ -1,4 +1,100 @@
 name,figure,value
+nbis-eco-reva,bench_abort_stream_end_ns,357949
+nbis-eco-reva,bench_abort_stream_start_ns,272356
+nbis-eco-reva,bench_ampwrite_stream_end_ns,66328.3
+nbis-eco-reva,bench_ampwrite_stream_start_ns,1085.6
+nbis-eco-reva,bench_busy_stream_end_ns,128477
+nbis-eco-reva,bench_busy_stream_start_ns,1165.7
+nbis-eco-reva,bench_cycles,34991
+nbis-eco-reva,bench_fixed_stream_end_ns,268038
+nbis-eco-reva,bench_fixed_stream_start_ns,1085.6
+nbis-eco-reva,bench_leakage_stream_end_ns,118326
+nbis-eco-reva,bench_leakage_stream_start_ns,1189.8
+nbis-eco-reva,bench_midsymbol_stream_end_ns,95139.5
+nbis-eco-reva,bench_midsymbol_stream_start_ns,78737.9
+nbis-eco-reva,bench_notch_update_cycles,5
+nbis-eco-reva,bench_notched_samples_per_cycle,4
+nbis-eco-reva,bench_offgrid_stream_end_ns,415179
+nbis-eco-reva,bench_offgrid_stream_start_ns,99465
+nbis-eco-reva,bench_offsets_stream_end_ns,331429
+nbis-eco-reva,bench_offsets_stream_start_ns,26051
+nbis-eco-reva,bench_overrun_stream_end_ns,45977.9
+nbis-eco-reva,bench_overrun_stream_start_ns,1085.6
+nbis-eco-reva,bench_residue_stream_end_ns,74468.5
+nbis-eco-reva,bench_residue_stream_start_ns,1085.6
+nbis-eco-reva,bench_saturation_abort_gap_ns,117.2
+nbis-eco-reva,bench_saturation_fabric_reset_ns,233.4
+nbis-eco-reva,bench_saturation_irq_ns,226.4
+nbis-eco-reva,bench_saturation_status_ns,212.4
+nbis-eco-reva,bench_saturation_stream_end_ns,632248
+nbis-eco-reva,bench_saturation_stream_start_ns,362170
+nbis-eco-reva,bench_spectrum_cycles,10651
+nbis-eco-reva,bench_taps_per_cycle,1
+nbis-eco-reva,bench_update_stream_end_ns,21621.4
+nbis-eco-reva,bench_update_stream_start_ns,1149.7
+nbis-eco-reva,bench_workload_stream_end_ns,276956
+nbis-eco-reva,bench_workload_stream_start_ns,1302
+nbis-eco-reva,cell_area_um2,693255
+nbis-eco-reva,core_area_um2,2.24798e+06
+nbis-eco-reva,die_area_um2,2.3232e+06
+nbis-eco-reva,excepted_endpoints,5578
+nbis-eco-reva,exceptions,10
+nbis-eco-reva,hold_slack_ns,0.085504
+nbis-eco-reva,max_delays_ns,48.0128
+nbis-eco-reva,period_ns,8.0128
+nbis-eco-reva,power_mw,58.0508
+nbis-eco-reva,setup_slack_ns,0.548552
+nbis-eco-reva,synth_cells,40471
+nbis-eco-reva,timed_endpoints,24200
+nbis-eco-reva,wire_length_um,2.46643e+06
+nbis-eco-revb,bench_abort_stream_end_ns,357949
+nbis-eco-revb,bench_abort_stream_start_ns,272356
+nbis-eco-revb,bench_ampwrite_stream_end_ns,66328.3
+nbis-eco-revb,bench_ampwrite_stream_start_ns,1085.6
+nbis-eco-revb,bench_busy_stream_end_ns,128477
+nbis-eco-revb,bench_busy_stream_start_ns,1165.7
+nbis-eco-revb,bench_cycles,34991
+nbis-eco-revb,bench_fixed_stream_end_ns,268038
+nbis-eco-revb,bench_fixed_stream_start_ns,1085.6
+nbis-eco-revb,bench_leakage_stream_end_ns,118326
+nbis-eco-revb,bench_leakage_stream_start_ns,1189.8
+nbis-eco-revb,bench_midsymbol_stream_end_ns,95139.5
+nbis-eco-revb,bench_midsymbol_stream_start_ns,78737.9
+nbis-eco-revb,bench_notch_update_cycles,5
+nbis-eco-revb,bench_notched_samples_per_cycle,4
+nbis-eco-revb,bench_offgrid_stream_end_ns,415179
+nbis-eco-revb,bench_offgrid_stream_start_ns,99465
+nbis-eco-revb,bench_offsets_stream_end_ns,331429
+nbis-eco-revb,bench_offsets_stream_start_ns,26051
+nbis-eco-revb,bench_overrun_stream_end_ns,45977.9
+nbis-eco-revb,bench_overrun_stream_start_ns,1085.6
+nbis-eco-revb,bench_residue_stream_end_ns,74468.5
+nbis-eco-revb,bench_residue_stream_start_ns,1085.6
+nbis-eco-revb,bench_saturation_abort_gap_ns,117.2
+nbis-eco-revb,bench_saturation_fabric_reset_ns,233.4
+nbis-eco-revb,bench_saturation_irq_ns,226.4
+nbis-eco-revb,bench_saturation_status_ns,212.4
+nbis-eco-revb,bench_saturation_stream_end_ns,632248
+nbis-eco-revb,bench_saturation_stream_start_ns,362170
+nbis-eco-revb,bench_spectrum_cycles,10651
+nbis-eco-revb,bench_taps_per_cycle,1
+nbis-eco-revb,bench_update_stream_end_ns,21621.4
+nbis-eco-revb,bench_update_stream_start_ns,1149.7
+nbis-eco-revb,bench_workload_stream_end_ns,276956
+nbis-eco-revb,bench_workload_stream_start_ns,1302
+nbis-eco-revb,cell_area_um2,694180
+nbis-eco-revb,core_area_um2,2.10934e+06
+nbis-eco-revb,die_area_um2,2.18349e+06
+nbis-eco-revb,excepted_endpoints,5582
+nbis-eco-revb,exceptions,10
+nbis-eco-revb,hold_slack_ns,0.069106
+nbis-eco-revb,max_delays_ns,48.0128
+nbis-eco-revb,period_ns,8.0128
+nbis-eco-revb,power_mw,58.2071
+nbis-eco-revb,setup_slack_ns,0.678548
+nbis-eco-revb,synth_cells,40471
+nbis-eco-revb,timed_endpoints,24202
+nbis-eco-revb,wire_length_um,2.36647e+06
 nbis-reva,bench_abort_stream_end_ns,357949
 nbis-reva,bench_abort_stream_start_ns,272356
 nbis-reva,bench_ampwrite_stream_end_ns,66328.3

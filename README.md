@@ -11,110 +11,119 @@ the 76.8 MHz fabric clock.
 
 The block is implemented flat on IHP SG13G2 with eight SRAM macros, as a 3:1
 strip in two outlines (revision A, and revision B without the south 6%) built
-from one frozen netlist.
+from one frozen netlist. Release 1.1 adds a sticky CIR saturation flag to both
+revisions as an ECO on their routed layouts.
 
-![Revision A, routed](runs/reva_routed.png)
+![Revision A of release 1.1, routed](runs/reva_release_1_1.png)
 
-*Revision A after routing, Metal2 to Metal5, from `make signoff` in a fresh
-clone of commit 080611c (run `clean_signoff`; see
-[runs/clean_signoff.rst](runs/clean_signoff.rst)). Revision B is in
-[runs/revb_routed.png](runs/revb_routed.png).*
+*Revision A of release 1.1 after routing, Metal2 to Metal5, from the ECO
+layout of run `eco_record` (see [runs/release_1_1.rst](runs/release_1_1.rst)).
+Its added cells are marked in
+[runs/reva_release_1_1_eco.png](runs/reva_release_1_1_eco.png).*
 
 ## Targets and results
 
-Revision A and revision B are built from the netlist of the RTL frozen at
-commit `440e2e5`, with the layout flow of commit `ebb980f`. Every figure comes
-from one command, `make signoff`, run in a fresh clone of commit `080611c`
-(run `clean_signoff`): from its whole sign-off runs `nbis-reva` and
-`nbis-revb` (rows in [runs/signoff.csv](runs/signoff.csv)), their testbench
-runs, and the project's own checks on the same layouts, as the last column
-says.
+Release 1.1 is release 1.0, built from the netlist of the RTL frozen at
+commit `440e2e5` with the layout flow of commit `ebb980f`, with the ECO of
+`eco/` applied to each revision's routed database. The figures of the ECO
+layouts come from their whole sign-off runs `nbis-eco-reva` and
+`nbis-eco-revb` of run `eco_record` (rows in [runs/signoff.csv](runs/signoff.csv)),
+from the release 1.1 testbench, and from the project's own checks, as the
+last column says. Figures that the ECO leaves as they were come from release
+1.0 (run `clean_signoff`).
 
 | target | specification | revision A | revision B | from |
 |---|---|---|---|---|
-| core clock, setup at the slow corner (5% OCV, 240 ps) | 8.0128 ns, slack >= 0 | +0.549 ns | +0.679 ns | sign-off slack |
-| fabric clock and scan shift | 13.0208 ns and 40 ns, slack >= 0 | met | met | sign-off slack |
-| hold, slow and fast corners (50 ps) | slack >= 0 | +0.085 ns | +0.069 ns | sign-off slack |
-| port budgets (adc 3.2 ns, cor 3.6 ns, ahb 6.5 ns) | as stated | met | met | sign-off sdc, slack |
-| static IR drop per rail | 3% | 0.53% (6.4 mV) | 0.52% (6.2 mV) | sign-off ir |
-| utilization (cells over core less macros) | 50% (A), about 55% (B) | 50.5% | 56.3% | flow, final database |
-| outline (3:1) | strip, B without the south 6%; die at most 2,323,200 um2 | 2,640 x 880 um | 2,640 x 827.08 um | flow, sign-off goals |
-| cells | about 32,000 (ceiling 64,000) | 40,356 synthesized, 48,710 placed | 48,480 placed | synthesis, flow |
-| notched samples per cycle | at least 4 | 4 | same netlist | bench workload |
-| CIR taps per cycle | at least 1 | 1 | same netlist | bench workload |
-| notch update after a symbol's last sample | at most 8 cycles | 5 | same netlist | bench update, workload |
-| spectrum | about 10,000 cycles | 10,651 | same netlist | bench workload |
-| tone left after the residue correction, 0 to 64 LSB off the notch | at most 5% of amplitude times periods | 0.39% to 1.04% at 48 periods, 0.09% to 0.14% at 1,024 | same netlist | bench offgrid, `make offgrid-long` |
-| SRAM clock lead, slow corner | 0.8 to 1.0 ns (plan) | 0.905 to 0.936 ns | 0.957 to 0.986 ns | clock report |
-| pins by edge, B pins as in A | plan | pass | pass | floorplan check |
-| scan chains (7 on core_clk, 1 on fab_clk) | every flop | 8 of 8 shift | 8 of 8 shift | scan shift simulation |
-| global-route overflow before detailed routing | none | 0 | 0 | flow |
-| DRC, LVS, antennas | clean | 0 markers, LVS and antennas pass | 0 markers, LVS and antennas pass | sign-off drc, lvs, antenna |
-| power on the workload | (none) | 58.0 mW | 58.1 mW | sign-off power |
+| core clock, setup at the slow corner (5% OCV, 240 ps) | 8.0128 ns, slack >= 0 | +0.549 ns | +0.679 ns | ECO sign-off slack |
+| fabric clock and scan shift | 13.0208 ns and 40 ns, slack >= 0 | met | met | ECO sign-off slack |
+| hold, slow and fast corners (50 ps) | slack >= 0 | +0.086 ns | +0.069 ns | ECO sign-off slack |
+| port budgets (adc 3.2 ns, cor 3.6 ns, ahb 6.5 ns) | as stated | met | met | ECO sign-off sdc, slack |
+| static IR drop per rail | 3% | 0.53% (6.4 mV) | 0.52% (6.2 mV) | ECO sign-off ir |
+| utilization (cells over core less macros) | 50% (A), about 55% (B) | 50.6% | 56.4% | flow, ECO final database |
+| outline (3:1) | strip, B without the south 6%; die at most 2,323,200 um2 | 2,640 x 880 um | 2,640 x 827.08 um | flow, ECO sign-off goals |
+| cells | about 40,400 synthesized at one notch (ceiling 64,000) | 40,471 synthesized, 48,761 placed | 48,533 placed | ECO sign-off, flow |
+| ECO size, set before the run | at most 90 cells added, none moved, 250 nets rerouted | 57 added, 6 removed, 0 moved, 191 nets | 59 added, 6 removed, 0 moved, 186 nets | ECO sign-off frozen, goals |
+| abstract and pins against release 1.0 | unchanged | same pin file and LEF | same pin file and LEF | `make eco-compare-views` |
+| notched samples per cycle | at least 4 | 4 | same netlist | release 1.1 bench, workload |
+| CIR taps per cycle | at least 1 | 1 | same netlist | release 1.1 bench, workload |
+| notch update after a symbol's last sample | at most 8 cycles | 5 | same netlist | release 1.1 bench, update and workload |
+| spectrum | about 10,000 cycles | 10,651 | same netlist | release 1.1 bench, workload |
+| CIR saturation flag, sampling edge to `STATUS` bit 6 | at most 12 core plus 11 fabric cycles (239.4 ns) | 212.4 ns | same netlist | release 1.1 bench, saturation |
+| tone left after the residue correction, 0 to 64 LSB off the notch | at most 5% of amplitude times periods | 0.39% to 1.04% at 48 periods, 0.09% to 0.14% at 1,024 | same netlist | bench offgrid, `make offgrid-long` (release 1.0 RTL; the ECO does not touch the residue logic) |
+| SRAM clock lead, slow corner | 0.8 to 1.0 ns (plan) | 0.905 to 0.936 ns | 0.957 to 0.986 ns | clock report of release 1.0 (the ECO adds only register sinks) |
+| pins by edge, B pins as in A | plan | pass | pass | floorplan check of release 1.0, pin files unchanged |
+| scan chains (7 on core_clk, 1 on fab_clk) | every flop | 8 of 8 shift | 8 of 8 shift | scan shift simulation of the ECO layouts |
+| routing | no global-route overflow, no violations | 0 violations | 0 violations | flow (overflow of release 1.0: 0; the ECO's incremental route reports none) |
+| DRC, LVS, antennas | clean | 0 markers, LVS and antennas pass | 0 markers, LVS and antennas pass | ECO sign-off drc, lvs, antenna |
+| power on the workload | (none) | 58.05 mW | 58.21 mW | ECO sign-off power |
 
 ## Status
 
-**Release 1.0**, commit `bdb9a95` (tag `v1.0`). Both revisions are signed
-off. `make signoff SIGNOFF_FLAGS=--release`, run as one command in a fresh
-clone of that commit, rebuilt both layouts, passed every one of the
-project's own checks, and ended the release runs `nbis-reva` and `nbis-revb`
-in `SIGNOFF PASS` (30 checks passed each, the record check among them;
-frozen, rebuilt, levels and faults not applicable), in 33 minutes on 15
-cores ([runs/release_1_0.rst](runs/release_1_0.rst)). The figures above come
-from the recorded run of `080611c` (`clean_signoff`, 29 checks passed each,
-with the kit's extra DRC rules, which a release run of this size leaves
-out), whose DEF files, netlists and parasitics are the same files as the
-release's. The RTL is
-frozen at `440e2e5` (see [doc/plan.rst](doc/plan.rst), *RTL freeze*).
+**Release 1.1 candidate** at this commit. Both ECO layouts ended their
+whole sign-off runs in `SIGNOFF PASS` in run `eco_record`
+([runs/release_1_1.rst](runs/release_1_1.rst)), made from a working tree
+whose commits did not land; the release run of this commit, `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone, is recorded there once it has
+ended. Release 1.0 stays commit `bdb9a95`.
 
-Closed: the specification and its four reviews, the reference model and
-testbench (twelve runs, the offgrid case among them, with coverage and
-mutants), synthesis, scan, floorplan, power grid, clock tree with early SRAM
-clocks, routing with no global-route overflow, GDS of both revisions,
-equivalence of the final netlists, the project's own checks (floorplan and
-scan, scan shift, four-state reset, clock report, cell growth) and the
-hand-off views (`make handoff`). Review case S2 (a tone between oscillator
-steps) is fixed at its cause by the residue projection
-([runs/residue_projection.rst](runs/residue_projection.rst)).
+What changed from release 1.0:
+
+- `STATUS` bit 6 `cir_saturated` (W1C) and its enable, `IRQ_ENABLE` bit 6,
+  set when an add of the accumulating CIR window saturates
+  ([doc/interface.rst](doc/interface.rst), *CIR saturation flag*). This
+  answers review case T6 by flagging the window; its residue is still not
+  corrected.
+- Made as an ECO on each revision's routed database: 57 (A) and 59 (B) cells
+  added, 6 removed, none moved or resized, the clock tree's cells and places
+  unchanged with 10 new sinks, and the same abstract and pin file
+  ([doc/integration.rst](doc/integration.rst), *Release 1.1*).
+- The RTL and bench changes are patches in `eco/`, so `make` still rebuilds
+  release 1.0, and `make release-sums` holds its layouts to the sums of its
+  release run. The fifth review (V1 to V13 in
+  [doc/design_review.rst](doc/design_review.rst)) led to two gates of the
+  flag with `core_ready` and to the specification's present text.
 
 Open:
 
-- The block has one notch, not the plan's two. At two notches the netlist
-  had 73,768 cells, about 58,000 after the notch bank was made smaller, so
-  `NOTCHES = 1` (40,356 cells) came nearest the planned 32,000. The design is
-  still about a quarter above that size. Sharing the 4,197 tie cells, about
-  1,800 cells fewer, is the first area-recovery step
-  ([runs/cell_growth.rst](runs/cell_growth.rst)).
-- Revision B ends at 56.3% after routing, 1.3 points above the plan's
-  "about 55%", because its repairs add more area than revision A's.
+- The block has one notch, not the plan's two, and the planned size is now
+  that of trial synthesis at one notch, about 40,400 cells, against a first
+  estimate of 32,000. Sharing the 4,197 tie cells, about 1,800 cells fewer,
+  is the first area-recovery step ([runs/cell_growth.rst](runs/cell_growth.rst)).
+- Revision B ends at 56.4% after routing, 1.4 points above the plan's
+  "about 55%".
 - With one notch, the second-notch parts of review findings R2 and R12, and
-  the two-notch limits of the residue projection (review cases T3 and U5),
-  can't be shown by a test.
-- The residue projection has limits that no bench run shows: a window whose
-  taps saturate (T6) and the preamble's own content at the notch frequency
-  (T2). Its lane rotation is exact only when `CIR_SYMBOLS.count + 1` is a
-  multiple of 4 (U1), which software must keep, as the register map says.
-- No case ends a one-period window while the previous window still streams
-  (review case U4).
-- Metal fill and the density rules are left to the chip, and the memories
-  are the kit's black boxes in DRC and LVS
-  ([doc/integration.rst](doc/integration.rst)).
-- The sign-off rtl check is not a full proof: 422 (A) and 416 (B) of its
-  16,274 compare points, in the butterfly's multiplier, rest on random
-  cycles ([doc/verification.rst](doc/verification.rst)).
-- At the slow corner the register clock pins of revision A spread by
-  0.105 ns in the clock report, 5 ps above the 0.10 ns that the timing
-  budget allows for skew ([doc/physical.rst](doc/physical.rst), *Timing
-  budgets*). Sign-off setup slack covers it.
+  the two-notch limits of the residue projection (T3 and U5), can't be shown
+  by a test. The preamble's own content at the notch frequency (T2) has no
+  bench run, and no case ends a one-period window while the previous window
+  still streams (U4). A saturated window is flagged but its residue is not
+  corrected (T6).
+- The residue projection's lane rotation is exact only when
+  `CIR_SYMBOLS.count + 1` is a multiple of 4 (U1), which software must keep.
+- Mutant draws other than sign-off's default leave 15 survivors in logic of
+  release 1.0, and one of three such draws caught 23 of 30; no better tests
+  were written for them ([doc/verification.rst](doc/verification.rst),
+  *Release 1.1*).
+- The ECO patch is found by random simulation and then proved by sign-off's
+  equivalence check. Its size depends on how synthesis maps the patched RTL
+  (49 to 77 cells over the versions of the change).
+- Metal fill and the density rules are left to the chip, and the memories are
+  the kit's black boxes in DRC and LVS.
+- The sign-off rtl check is not a full proof: 421 (A) and 418 (B) registers,
+  in the butterfly's multiplier, rest on random cycles.
+- At the slow corner the register clock pins of revision A spread by 0.105 ns
+  in release 1.0's clock report, 5 ps above the 0.10 ns skew budget. Sign-off
+  setup slack covers it. The clock report was not run on the ECO layouts.
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the long residue test (`make offgrid-long`), synthesis, the layout
-flow through placement, the equivalence check of the placed netlist against
-the RTL, the early sign-off of the constraints on the placed design, and the
-floorplan and scan check. It took 8 to 12 minutes on 15 cores.
+checks on release 1.0 and on the patched design of release 1.1, the two
+release 1.1 runs that must fail on the frozen RTL, the long residue test
+(`make offgrid-long`), synthesis, the layout flow through placement, the
+equivalence check of the placed netlist against the RTL, the early sign-off of
+the constraints on the placed design, and the floorplan and scan check. Its time
+in a clean clone of release 1.1 is recorded here once it has run.
 
 | target | what it does |
 |---|---|
@@ -125,7 +134,11 @@ floorplan and scan check. It took 8 to 12 minutes on 15 cores.
 | `make cases` | the test vectors from the reference model |
 | `make scan-sim`, `make reset-sim`, `make clock-report`, `make floorplan-check`, `make cell-growth` | the project's own checks of a layout |
 | `make density VARIANT=reva` | the kit's density rules on a revision's GDS view (fill is left to the chip) |
-| `make signoff` | both revisions from a clean checkout to GDS, the project's own checks, the hand-off views, both whole sign-off runs, the long residue test and the density of both views; `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off runs |
+| `make eco-sim`, `make eco-sim-frozen` | the release 1.1 testbench on the patched RTL, and its saturation runs on the frozen RTL, where they must fail |
+| `make eco-layout VARIANT=reva` | the ECO of release 1.1 on a copy of the revision's release 1.0 database, to GDS, under `build/eco/layout/<revision>/` |
+| `make eco-checks`, `make eco-handoff`, `make eco-compare-views` | scan shift and reset simulations, hand-off views under `build/eco/views/<revision>/`, and the views held to release 1.0's |
+| `make release-sums` | release 1.0's rebuilt layouts held to the checkpoint sums of its release run |
+| `make signoff` | release 1.0 from a clean checkout to GDS with the project's own checks, hand-off views, both whole sign-off runs, the long residue test and the density of both views, then the ECO of release 1.1 with its checks, views and both ECO sign-off runs; `SIGNOFF_FLAGS=--record` or `--release` is passed to all four sign-off runs |
 
 `build/` is a link to a folder under `/var/cache` on the team's machines, and
 a plain folder elsewhere.
