@@ -88,9 +88,9 @@ figure                             revision A           revision B
 setup, func, slow / typ / fast     unchanged, +0.549 /  unchanged, +0.679 /
                                    +2.787 / +3.278 ns   +2.805 / +3.300 ns
 setup, shift, slow                 +5.081 / +5.081 ns   +4.775 / +4.775 ns
-hold, slow / typ / fast            +0.229 / +0.180 /    +0.255 / +0.166 /
+hold, slow / typ / fast            +0.229 / +0.176 /    +0.255 / +0.166 /
 (release 1.0)                      +0.085 ns            +0.069 ns
-hold, slow / typ / fast            +0.226 / +0.180 /    +0.259 / +0.166 /
+hold, slow / typ / fast            +0.226 / +0.176 /    +0.259 / +0.166 /
 (release 1.1)                      +0.086 ns            +0.069 ns
 static drop VDD / VSS              unchanged, 6.41 /    unchanged, 6.22 /
                                    4.27 mV              4.93 mV

@@ -150,7 +150,7 @@ setup shift, slow                   +5.081 / +5.081 ns    +4.775 / +4.775 ns
 setup shift, typ                    +6.301 / +6.301 ns    +6.168 / +6.168 ns
 setup shift, fast                   +6.950 / +6.950 ns    +6.855 / +6.855 ns
 hold func and shift, slow           +0.229 / +0.226 ns    +0.255 / +0.259 ns
-hold func and shift, typ            +0.180 / +0.180 ns    +0.166 / +0.166 ns
+hold func and shift, typ            +0.176 / +0.176 ns    +0.166 / +0.166 ns
 hold func and shift, fast           +0.085 / +0.086 ns    +0.069 / +0.069 ns
 static drop VDD                     6.41 / 6.41 mV        6.22 / 6.22 mV
 static drop VSS                     4.27 / 4.27 mV        4.93 / 4.93 mV
@@ -190,4 +190,53 @@ Not checked
 Release run
 -----------
 
-The release run of the committed change is recorded here once it has ended.
+Release 1.1 is commit ``2ca0046``. It was cloned into an empty folder beside
+the lock, with ``build`` a link to an empty folder under ``/var/cache`` and an
+empty ``HOME``, on a machine with no build of the project, and built by one
+command::
+
+    make signoff THREADS=6 SIGNOFF_FLAGS=--release
+
+It rebuilt release 1.0, applied the ECO and signed off all four runs, with
+every part passing, in 55 minutes 17 seconds on 15 cores:
+
+.. code-block:: text
+
+   == release-sums passed in 3 s
+   SIGNOFF PASS nbis-reva: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS nbis-revb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS nbis-eco-reva: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS nbis-eco-revb: 31 passed; not applicable: rebuilt, levels, faults
+   make signoff: 0 of 6 parts failed
+
+Release 1.0 rebuilt unchanged: ``make release-sums`` found all 16
+checkpoints of both revisions (``2_4_pdn.def`` to ``final.spef``) equal to
+the sums of release 1.0's release run in ``runs/release_1_0.md5``, and the
+release runs of ``nbis-reva`` and ``nbis-revb`` passed their record checks
+(44 of 44 items). The ECO layouts of the release run are the files of
+eco_record: the final DEF, netlist and SPEF of both revisions have the six
+MD5 sums given above. Both ECO release runs passed their record checks (50
+of 50 items), ``frozen`` (7 of 7, no change to ports, pins, pin order,
+outline, placement or clock tree outside the listed cells), ``equiv`` (4,575
+of 4,575 registers, 135 outputs and 2,444 memory inputs proved equal to the
+synthesized patched RTL) and ``goals``:
+
+.. code-block:: text
+
+   nbis-eco-reva goals: 57 (at most 90); 0 (at most 0); 191 (at most 250)
+   nbis-eco-revb goals: 59 (at most 90); 0 (at most 0); 186 (at most 250)
+   nbis-eco-reva lvs: compared 106642 instances, 49418 nets and 288 ports
+   nbis-eco-revb lvs: compared 94567 instances, 49190 nets and 288 ports
+
+Also passed: the project's own checks of both releases, the twelve bench
+runs of release 1.1 in the simulator and the two that must fail on the
+frozen RTL, ``make offgrid-long`` and ``make density`` on both views of
+release 1.0 (52 and 45 markers of 12 rules, left to the chip's fill).
+
+As in release 1.0, the release runs' DRC ran the kit's 590 main rules, which
+sign-off keeps to for a release of this size, with 0 markers. The extra
+rules (862 in all) ran with 0 markers in the whole runs of eco_record on the
+same layouts.
+
+CI (``.ci/run`` with an empty ``HOME``) passed in 20 minutes 44 seconds in
+another clean clone of ``2ca0046``, beside the release run.

@@ -26,3 +26,5 @@ eco_slack,reva,2640x880,eco,0.147,0.000,0.096,NA,NA,NA,NA,unlanded,2026-12-21
 eco_slack,revb,2640x827.08,eco,0.904,0.000,0.097,NA,NA,NA,NA,unlanded,2026-12-21
 eco_record,reva,2640x880,signoff,0.549,0.000,0.086,NA,0,693255,50.6,unlanded,2026-12-21
 eco_record,revb,2640x827.08,signoff,0.679,0.000,0.069,NA,0,694180,56.4,unlanded,2026-12-21
+release_1_1,reva,2640x880,signoff,0.549,0.000,0.086,NA,0,693255,50.6,2ca0046,2026-12-21
+release_1_1,revb,2640x827.08,signoff,0.679,0.000,0.069,NA,0,694180,56.4,2ca0046,2026-12-21

@@ -59,12 +59,18 @@ last column says. Figures that the ECO leaves as they were come from release
 
 ## Status
 
-**Release 1.1 candidate** at this commit. Both ECO layouts ended their
-whole sign-off runs in `SIGNOFF PASS` in run `eco_record`
-([runs/release_1_1.rst](runs/release_1_1.rst)), made from a working tree
-whose commits did not land; the release run of this commit, `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone, is recorded there once it has
-ended. Release 1.0 stays commit `bdb9a95`.
+**Release 1.1**, commit `2ca0046`. Both revisions are signed off.
+`make signoff SIGNOFF_FLAGS=--release`, run as one command in a fresh clone
+of that commit on a machine with no earlier build, rebuilt release 1.0 with
+every checkpoint equal to its release run, applied the ECO, passed every one
+of the project's own checks, and ended all four release runs in `SIGNOFF
+PASS`: `nbis-reva` and `nbis-revb` of release 1.0 (30 checks passed each)
+and `nbis-eco-reva` and `nbis-eco-revb` of release 1.1 (31 each, with
+`frozen`, the ECO goals and the record check among them), in 55 minutes on
+15 cores ([runs/release_1_1.rst](runs/release_1_1.rst)). The figures above
+come from the recorded run `eco_record`, whose layouts have the same MD5
+sums as the release's. The commits after `2ca0046` add only that record, the
+README's status and the CI time. Release 1.0 stays commit `bdb9a95`.
 
 What changed from release 1.0:
 
@@ -122,8 +128,9 @@ checks on release 1.0 and on the patched design of release 1.1, the two
 release 1.1 runs that must fail on the frozen RTL, the long residue test
 (`make offgrid-long`), synthesis, the layout flow through placement, the
 equivalence check of the placed netlist against the RTL, the early sign-off of
-the constraints on the placed design, and the floorplan and scan check. Its time
-in a clean clone of release 1.1 is recorded here once it has run.
+the constraints on the placed design, and the floorplan and scan check. It
+took 21 minutes on 15 cores in a clean clone of `2ca0046`, beside the
+release run.
 
 | target | what it does |
 |---|---|
