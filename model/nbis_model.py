@@ -254,6 +254,31 @@ LOOP_TURN_CYCLES = 18
 STALL_WAITING = 7
 
 
+def residue_of(projection):
+    """C of one notch from its projection X."""
+    xi, xq = projection
+    return (sat(rshr(RESIDUE_GAIN * xi, RESIDUE_SHIFT), 24), sat(rshr(RESIDUE_GAIN * xq, RESIDUE_SHIFT), 24))
+
+
+def regenerate(window, residue, freqs, actives):
+    """Beats of a window in symbol order, each tap less the residue of every active notch."""
+    beats = []
+    for b in range(TAPS):
+        n = (b + TAPS - 4 * D) % TAPS
+        value_i, value_q = window[n]
+        for k, active in enumerate(actives):
+            if not active:
+                continue
+            ci, cq = residue[k]
+            qc, qs = phasor(n * freqs[k])
+            value_i -= rshr(ci * qc - cq * qs, 16)
+            value_q -= rshr(ci * qs + cq * qc, 16)
+        value_i = sat(value_i, 16)
+        value_q = sat(value_q, 16)
+        beats.append(((value_q & 0xFFFF) << 16) | (value_i & 0xFFFF))
+    return beats
+
+
 class Settings:
     def __init__(self, notches):
         self.hunt_start = False
@@ -452,20 +477,7 @@ class NbisModel:
         return times
 
     def start_regen(self, accum, cycle):
-        beats = []
-        for b in range(TAPS):
-            n = (b + TAPS - 4 * D) % TAPS
-            value_i, value_q = accum.window[n]
-            for k in range(self.notches):
-                if not accum.actives[k]:
-                    continue
-                ci, cq = accum.residue[k]
-                qc, qs = phasor(n * accum.freqs[k])
-                value_i -= rshr(ci * qc - cq * qs, 16)
-                value_q -= rshr(ci * qs + cq * qc, 16)
-            value_i = sat(value_i, 16)
-            value_q = sat(value_q, 16)
-            beats.append(((value_q & 0xFFFF) << 16) | (value_i & 0xFFFF))
+        beats = regenerate(accum.window, accum.residue, accum.freqs, accum.actives)
         times = self.takes(cycle + self.timing.regen, TAPS)
         self.finish_regen()
         self.regen = Regeneration(beats, times, self.timing)
@@ -473,7 +485,8 @@ class NbisModel:
         raw = [accum.window[(b + TAPS - 4 * D) % TAPS] for b in range(TAPS)]
         self.result.streams.append({"raw": [tuple(tap) for tap in raw], "beats": beats,
                                     "residue": accum.residue, "freqs": accum.freqs,
-                                    "actives": accum.actives, "start": cycle, "res_done": accum.res_done})
+                                    "actives": accum.actives, "start": cycle, "res_done": accum.res_done,
+                                    "projection": [tuple(x) for x in accum.projection]})
         self.result.notes.append((cycle, "regeneration starts"))
 
     def finish_regen(self):
@@ -513,9 +526,7 @@ class NbisModel:
         accum.freqs = [notch.freq for notch in self.bank]
         accum.actives = [notch.active for notch in self.bank]
         for k in range(self.notches):
-            xi, xq = accum.projection[k] if accum.actives[k] else (0, 0)
-            accum.residue.append((sat(rshr(RESIDUE_GAIN * xi, RESIDUE_SHIFT), 24),
-                                  sat(rshr(RESIDUE_GAIN * xq, RESIDUE_SHIFT), 24)))
+            accum.residue.append(residue_of(accum.projection[k]) if accum.actives[k] else (0, 0))
         accum.res_done = cycle
         accum.res_ready = cycle + SETTLE
         self.accum = None
