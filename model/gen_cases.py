@@ -626,6 +626,82 @@ def case_offsets():
                 title="offsets: tones at 0, 0.25 and 0.5 bin from a bin centre")
 
 
+def case_oneperiod():
+    words = symbol_word(18)
+    stream = Stream(words, seed=23)
+    stream.symbols()
+    notch = freq_word(77.37)
+    tone_bins = notch / 2048.0
+    stream.tone(tone_bins, 40, phase=0.9)
+    stream.preamble(12)
+    stream.noise(1.5)
+    config = [(nm.ADDR_CIR_SYMBOLS, 3),
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, fixed=True, adapt=True, mu=11)),
+              (nm.notch_freq_addr(0), notch)]
+    # window 1: four periods, SFD in the last
+    stream.level(ACQ, symbol_word(0) + 20, symbol_word(5) + 50)
+    stream.level(SFD, symbol_word(4) + 40, symbol_word(5) + 50)
+    # window 2: acquired once window 1 streams, and ended by cor_sfd in its period 0
+    stream.level(ACQ, symbol_word(5) + 60, symbol_word(7) + 50)
+    stream.level(SFD, symbol_word(6) + 40, symbol_word(7) + 50)
+    # window 3: acquired once window 2 streams, again one period
+    stream.level(ACQ, symbol_word(10) + 20, symbol_word(12) + 50)
+    stream.level(SFD, symbol_word(11) + 40, symbol_word(12) + 50)
+    firsts = (1, 6, 11)
+
+    def info(stim, result):
+        streams = result.streams
+        lines = ["Tone at the notch frequency F = 0x%05x (bin %.4f), amplitude 40 LSB, with the" % (notch, tone_bins),
+                 "preamble code and noise. Notch 0 is loaded at the first symbol word, adapts with",
+                 "mu = 11 and converges slowly, so each window holds a residue of its own.",
+                 "CIR_SYMBOLS = 3. Window 1 accumulates 4 periods from symbol word %d. Windows 2 and 3" %
+                 symbol_word(1),
+                 "are acquired while the window before them streams and are ended by cor_sfd in their",
+                 "period 0, so each ends while the previous window streams and none abandons it.",
+                 "",
+                 "  window  periods from  amplitude        C               C ready  stream starts"]
+        for index, (first, data) in enumerate(zip(firsts, streams)):
+            amp = amplitude_at(result, 0, symbol_word(first))
+            lines.append("  %6d  %12d  %-15s  %-14s  %7d  %13d" % (
+                index + 1, symbol_word(first), "(%d, %d)" % amp, "(%d, %d)" % data["residue"][0],
+                data["res_done"] + nm.SETTLE, data["start"]))
+        lines.append("")
+        mixed_counts = []
+        kept_counts = []
+        for index in (1, 2):
+            before = streams[index - 1]
+            data = streams[index]
+            clear = symbol_word(firsts[index]) + nm.D
+            ready = data["res_done"] + nm.SETTLE
+            first_beat = before["start"] + nm.EARLY.regen
+            lines.append("Window %d clears the sums at cycle %d (beat %d of stream %d), and its C is ready at" %
+                         (index + 1, clear, clear - first_beat, index))
+            lines.append("cycle %d (beat %d)." % (ready, ready - first_beat))
+
+            # the stream before, with this window's C from the beat at which it is ready
+            beat = ready - first_beat
+            mixed = nm.regenerate(before["raw"], data["residue"], before["freqs"], before["actives"])
+            mixed_counts.append((sum(1 for b in range(beat, nm.TAPS) if mixed[b] != before["beats"][b]),
+                                 nm.TAPS - beat, index))
+
+            # this window, from sums that kept the window before
+            kept = [tuple(a + b for a, b in zip(x, y)) for x, y in zip(before["projection"], data["projection"])]
+            residue = [nm.residue_of(x) for x in kept]
+            uncleared = nm.regenerate(data["raw"], residue, data["freqs"], data["actives"])
+            kept_counts.append((sum(1 for b in range(nm.TAPS) if uncleared[b] != data["beats"][b]), index + 1))
+        lines += ["The beat numbers take the earliest first beat that the model allows.",
+                  "",
+                  "Every beat is compared exactly. Beats that would differ in a design that:",
+                  "  takes a new C into a running stream: %s" %
+                  ", ".join("%d of the last %d of stream %d" % item for item in mixed_counts),
+                  "  keeps the sums of the window before: %s" %
+                  ", ".join("%d of the 508 of stream %d" % item for item in kept_counts)]
+        return lines
+
+    return dict(config=config, stream=stream, writes=[], info=info, release="1.1",
+                title="oneperiod: one-period windows that end while the window before streams")
+
+
 OFFGRID_OFFSETS = (0.0, 0.5, 4.0, 16.0, 64.0)
 
 
@@ -793,6 +869,7 @@ CASES = {
     "abort": case_abort,
     "offgrid": case_offgrid,
     "saturation": case_saturation,
+    "oneperiod": case_oneperiod,
 }
 
 # generated at test time into build/, not kept under tests/cases
