@@ -71,7 +71,7 @@
       "+test=vectors +case=update,offsets",
       "+test=vectors +case=leakage",
       "+test=vectors +case=busy",
-      "+test=vectors +case=residue,midsymbol,offgrid",
+      "+test=vectors +case=residue,midsymbol,offgrid,oneperiod",
       "+test=vectors +case=overrun",
       "+test=vectors +case=ampwrite",
       "+test=vectors +case=fixed,abort,saturation",
