@@ -320,7 +320,9 @@ the scale ``2^-9``.
      - minor
      - The specification states that the sums clear at period 0 and that the
        regenerator takes ``C`` when it starts.
-     - open; no case ends a one-period window while the previous one streams
+     - ``oneperiod`` in the release 1.1 run
+       ``test=vectors,case=residue,midsymbol,offgrid,oneperiod``: two
+       one-period windows, each ending while the window before streams
    * - U5
      - The two-notch limit was understated: it is the other notch's residue
        times the phasors' overlap, 0.3 still at 13,000 LSBs apart.

@@ -176,13 +176,26 @@ saturation  33,284   508    Release 1.1. A window of 260 periods in which lane 3
                             period 258. ``STATUS`` is cleared with bit 6 before any add
                             clips and again between two clipping periods, so
                             ``cir_saturated`` reads 1 at the end, with ``irq`` high.
+oneperiod   2,296    1,524  Release 1.1. A window of 4 periods streams while the next
+                            window, acquired after the stream started and ended by
+                            ``cor_sfd`` in its period 0, accumulates and ends. A third
+                            window of one period then ends while the second streams.
+                            The notch converges slowly, so the three windows have their
+                            own C: (1398, 666), (1410, 4120) and (3505, 646). The
+                            second window clears the sums about 93 beats into the first
+                            stream, and its C is ready about 252 beats in. A regenerator
+                            that took that C when it was ready would change each of the
+                            first stream's later beats, and sums kept from the window
+                            before would change all 508 beats of the second and of the
+                            third window.
 ==========  =======  =====  ===========================================================
 
 The model follows release 1.1 by default (``release="1.1"``), with
 ``cir_saturated`` set by every written add that clips. The twelve cases of
 release 1.0 are generated as release 1.0 cases and compare ``STATUS`` and
 ``IRQ_ENABLE`` under the masks of that release (0x3F and 0x0A), so their files
-did not change. Only ``saturation`` compares bit 6 (masks 0x7F and 0x4A).
+did not change. The cases added in release 1.1, ``saturation`` and
+``oneperiod``, compare bit 6 (masks 0x7F and 0x4A).
 
 With one notch the cases can no longer show a second notch left free next to a
 strong tone (``leakage``), a pick given to a second notch while the first keeps
