@@ -137,7 +137,7 @@ update      2,550    0      Three ``NOTCH_AMP`` writes on zero input, each first
 ampwrite    8,138    0      Amplitude writes inside symbols, two in one symbol applied
                             once with the later value, with the loop on. Suppression
                             16.1 dB over symbols 16 to 24, 36.2 dB over the last 8.
-overrun     4,836    715    ``cor_tap_ready`` pulsed for 200 beats, then low across the
+overrun     5,598    715    ``cor_tap_ready`` pulsed for 200 beats, then low across the
                             next acquisition. The stream is abandoned at 207 beats and
                             ``overrun`` is set. The next packet streams 508 beats.
 residue     9,154    508    Notch converging during 64 periods, period 0 with zero

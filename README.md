@@ -100,8 +100,7 @@ Open:
 - With one notch, the second-notch parts of review findings R2 and R12, and
   the two-notch limits of the residue projection (T3 and U5), can't be shown
   by a test. The preamble's own content at the notch frequency (T2) has no
-  bench run, and no case ends a one-period window while the previous window
-  still streams (U4). A saturated window is flagged but its residue is not
+  bench run. A saturated window is flagged but its residue is not
   corrected (T6).
 - The residue projection's lane rotation is exact only when
   `CIR_SYMBOLS.count + 1` is a multiple of 4 (U1), which software must keep.
