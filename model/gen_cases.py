@@ -2,6 +2,7 @@
 """Test vector generator for the nbis testbench"""
 
 import argparse
+import math
 import os
 import sys
 import time
@@ -509,6 +510,42 @@ def case_leakage():
                 title="leakage: one strong tone between two bins")
 
 
+def case_peaks():
+    # The search meets bin 511 first, in the window of pairs 255 and 0, and every
+    # later candidate has a lower bin, so the strongest peak sits there.
+    words = symbol_word(115)
+    stream = Stream(words, seed=23)
+    stream.symbols()
+    strong_bins = 510.6
+    weak_bins = 100.0
+    stream.tone(strong_bins, 20, phase=0.3)
+    stream.tone(weak_bins, 12, phase=1.3)
+    threshold = 20000
+    config = [(nm.ADDR_THRESHOLD, threshold)]
+    writes = [(20, nm.ADDR_COMMAND, 1)]
+
+    def info(stim, result):
+        spectrum = result.spectra[0]
+        power = spectrum["power"]
+        candidates = nm.peak_search(power, threshold, [], 512)
+        k = candidates[0][0]
+        root_peak = math.isqrt(power[k])
+        root_side = math.isqrt(power[(k - 1) % 512])
+        lines = ["Tones at bin %.1f (20 LSB) and bin %.1f (12 LSB), no noise. THRESHOLD = %d." %
+                 (strong_bins, weak_bins, threshold),
+                 "Candidates, strongest first: %s." % ", ".join("bin %d (%d)" % (c, p)
+                                                                for c, p, _ in candidates),
+                 "The strongest lies in bin 511, which the search meets first; the weaker one at",
+                 "bin %d has a lower bin and must not replace it." % candidates[1][0],
+                 "Refinement: isqrt(P[%d]) = %d, isqrt(P[%d]) = %d, delta = %d." %
+                 (k, root_peak, (k - 1) % 512, root_side, 128 * root_side // (root_peak + root_side))]
+        lines += pick_lines(spectrum)
+        return lines
+
+    return dict(config=config, stream=stream, writes=writes, info=info,
+                title="peaks: the strongest peak in bin 511 and a weaker one below it")
+
+
 def case_fixed():
     words = symbol_word(262) + 30
     stream = Stream(words, seed=19)
@@ -785,6 +822,7 @@ CASES = {
     "overrun": case_overrun,
     "offsets": case_offsets,
     "leakage": case_leakage,
+    "peaks": case_peaks,
     "busy": case_busy,
     "residue": case_residue,
     "midsymbol": case_midsymbol,
