@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=vectors +case=workload",
       "+test=vectors +case=update,offsets",
-      "+test=vectors +case=leakage",
+      "+test=vectors +case=leakage,peaks",
       "+test=vectors +case=busy",
       "+test=vectors +case=residue,midsymbol,offgrid",
       "+test=vectors +case=overrun",
