@@ -379,31 +379,111 @@ release 1.0, none of them in the new logic, and gives the same five survivors
 and 3, ``--only mutants``) were run on the patched design as a probe. Seed 2
 drew two mutants in the new logic, ``overflow[3]`` inverted and
 ``irq_enable_saturated`` stuck at 1, and ``test=saturation`` caught both. The
-probe also found survivors in logic of release 1.0 that the default draw
-misses, and seed 3 stayed under the bar:
+probe also found 15 survivors in logic of release 1.0 that the default draw
+misses, and seed 3 stayed under the bar. The bench was then extended for
+them, and the four draws were run again. The draw depends on the RTL alone,
+so each draw took the same mutants both times:
 
-====  ==========================  ===========================================================
-seed  caught                      survivors
-====  ==========================  ===========================================================
-1     27 of 30, 19 of 20          ``sample_in`` rise and the fabric reset synchronizer's
-                                  last stage never reset, a bit of the regenerator's
-                                  saturation compare, ``period != 0`` in the abandon of a
-                                  regeneration (control)
-2     29 of 30, 17 of 20          a bit of the refined peak's root, ``reading`` of the peak
-                                  search never reset, ``acquire`` inverted in the load of
-                                  ``period_limit``, a power compare in the peak search
-                                  (the last three control)
-3     23 of 30 (under 85%),       ``configured`` in the notch's symbol logic, ``divide_done``
-      19 of 20                    in the refinement, ``mid_data`` never reset, the fabric
-                                  reset synchronizer, ``settled`` in the configuration
-                                  send, the snapshot memory's read issue, a bit of the
-                                  peak search's previous power, ``last_popped`` in the end
-                                  of a regeneration (control)
-====  ==========================  ===========================================================
+========  ==================  ==================
+draw      caught before       caught after
+========  ==================  ==================
+default   26 of 30, 19 of 20  26 of 30, 19 of 20
+seed 1    27 of 30, 19 of 20  29 of 30, 19 of 20
+seed 2    29 of 30, 17 of 20  29 of 30, 19 of 20
+seed 3    23 of 30, 19 of 20  26 of 30, 20 of 20
+========  ==================  ==================
 
-None of these survivors lies in the logic of release 1.1, and none was
-analysed further or given a better test in this release. They are open
-weaknesses of the bench of release 1.0, listed under *Known weaknesses*.
+Seven of the 15 survivors are caught by the new checks. The other eight
+change no output under any input that the specification allows, for the
+reasons given below. The table names each mutant by its seed and number in
+``mutants/mutants.csv``, and marks control-logic mutants with (c).
+
+==========  ==========================================  ==========================================
+mutant      change                                      outcome
+==========  ==========================================  ==========================================
+1/0         The last stage of the delay of              Caught by ``test=resets``. A ``cor_acq``
+            ``cor_hunt``, ``cor_acq`` and ``cor_sfd``   rise that has reached the end of its delay
+            in ``sample_in`` has no reset.              when a test-mode reset pulses must start
+                                                        no window.
+1/26, 3/19  The last flop of the core reset             Caught by ``test=saturation``. In each of
+            synchronizer on ``fab_clk`` has no reset,   the four core reset phases, the first
+            so ``core_ready`` falls one fabric cycle    ``STATUS`` read that ends after
+            late.                                       ``core_rst_n`` falls must show
+                                                        ``core_ready`` 0.
+2/98 (c)    ``acquire`` inverted in the load of         Caught by ``test=resets``. ``CIR_SYMBOLS``
+            ``period_limit``, so a window follows a     is written during period 0 of a window of
+            ``CIR_SYMBOLS`` write made during it.       four periods, and its 508 beats are
+                                                        compared with the sums of the synthetic
+                                                        source.
+2/99 (c)    ``==`` of the powers inverted in the peak   Caught by the run
+            list, so a weaker candidate at a lower      ``test=vectors,case=leakage,peaks``. The
+            bin replaces the kept one.                  new model case ``peaks`` puts the
+                                                        strongest peak in bin 511, which the
+                                                        search meets first, and a weaker one at
+                                                        bin 100.
+3/18        ``mid_data`` has no reset.                  Caught by ``test=resets``. The first three
+                                                        notched outputs after the test-mode reset
+                                                        pulse must be zero.
+3/23        ``settled`` stuck at 1 in the               Caught by ``test=resets``.
+            configuration sender, so it sends at once   ``config_pending`` must read 1 in the
+            after a fabric reset.                       first seven reads after a fabric reset,
+                                                        while the sender stays idle.
+3/93 (c)    ``~last_popped`` stuck at 1, so a           Caught by ``test=resets``. ``cir_busy``
+            regeneration ends when the regenerator's    must read 1 while the last beats wait on
+            buffer empties.                             the link with ``cor_tap_ready`` low.
+1/29        Bit 5 of the beat held at 1 in the compare  Not observable. Setting bit 5 leaves the
+            ``value < -32768`` of the regenerator's     sign and adds at most 32, and every value
+            saturation.                                 from -32800 to -32769 has bit 5 set
+                                                        already, so the compare never changes
+                                                        (checked for every 21-bit value).
+1/112 (c)   ``period != 0`` stuck at 0 where            Not observable. The first abandon has
+            ``abandoned`` is set, so a regeneration is  stopped the reads, and a later one changes
+            abandoned again at every later period.      neither the reads nor ``overrun``, which
+                                                        is set only while reading.
+2/13        Bit 2 of the peak's root inverted at the    Not observable. The hold path feeds the
+            flop's output.                              inverted bit back, so it toggles in every
+                                                        cycle, and the divider reads the root a
+                                                        fixed number of cycles after it was
+                                                        stored, when the bit is back at its true
+                                                        value. A copy of the RTL with this change
+                                                        passes the ``peaks`` case, in which a
+                                                        wrong bit 2 (235 for 239) would give a
+                                                        delta of 51 instead of 50.
+2/92 (c)    ``reading`` of the peak search has no       Not observable. A search cut by a core
+            reset.                                      reset runs on to its end after the
+                                                        release. It only reads the power spectrum
+                                                        and fills the peak list, which the next
+                                                        spectrum clears before its own search, and
+                                                        no spectrum can reach its power writes
+                                                        within those 257 cycles.
+3/0         ``configured`` stuck at 1 in the notch's    Not observable, as mutant 6 of the default
+            symbol logic.                               draw (see *Mutants*).
+3/9         ``divide_done`` stuck at 1 in the write of  Not observable. The last write still comes
+            the refined frequency, so it is written in  with ``divide_done`` and the final
+            every cycle of the refinement.              quotient, the index then moves on, and a
+                                                        peak that is not valid publishes zero.
+3/27        ``~we`` stuck at 1 in ``read_issued`` of    Not observable. Writes happen only during
+            the snapshot buffer, so its read register   the capture, and the first read after it
+            also loads after writes.                    replaces the register before the butterfly
+                                                        uses it.
+3/29        Bit 21 of the peak search's                 Not observable. It holds only between
+            ``previous_low`` cleared while it holds.    searches, a search reads its 257 pairs
+                                                        back to back, and the first window of a
+                                                        search, the only one that sees the held
+                                                        value, gives no candidate.
+==========  ==========================================  ==========================================
+
+The new checks sit in existing runs, so the bench keeps twelve runs. The
+``peaks`` case runs with ``leakage``, and the other checks are steps of
+``test=resets`` and of the core reset step of ``test=saturation``. The new
+``test=resets`` steps write a window count during a window, stall the last
+beats of its stream, read ``STATUS`` back to back after a fabric reset, and
+pulse the core reset in test mode as a ``cor_acq`` rise leaves its delay. The
+existing test-mode pulse now also checks the notched outputs. Each check was
+first run by hand on the mutant that it targets, in Verilator, and failed
+there. All twelve runs pass on the patched RTL in the simulator (``make
+eco-sim``) and in sign-off's Verilator bench, where the longest run
+(``test=saturation``) took 1.5 s, and ``make eco-sim-frozen`` still passes.
 
 Weaknesses of these tests:
 
@@ -449,10 +529,14 @@ Known weaknesses
   offgrid-long``, outside sign-off.
 * With one notch, no case can show the second-notch behaviour of R2 and R12,
   as :doc:`model` (*Cases*) explains.
-* Mutant draws other than sign-off's default (``--seed`` 1 to 3) leave 15
-  survivors in logic of release 1.0, and seed 3 catches only 23 of 30 over
-  all modules (see *Release 1.1*). The default draw, which sign-off judges,
-  passes. No better tests were written for these survivors.
+* Mutant draws other than sign-off's default (``--seed`` 1 to 3) left 15
+  survivors in logic of release 1.0. The bench of release 1.1 now catches 7
+  of them, and the other 8 change no output under any allowed input (see
+  *Release 1.1*). Seed 3 catches 26 of 30 over all modules, just over the
+  bar, so another draw can still fall under it. Two of the new checks need a
+  core reset pulse in test mode, which normal operation never applies, and
+  the ``config_pending`` check rests on the 7 idle fabric cycles of the
+  sender. None of the new checks ran on a netlist.
 * The floorplan check finds a flop's clock by tracing its clock net through
   repeaters only, so a gated or muxed clock after the clock tree reads as
   unknown.
