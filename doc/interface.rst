@@ -137,7 +137,7 @@ bit   name             access  meaning
 3     overrun          W1C     a regeneration was abandoned
 4     core_ready       RO      the core is out of reset and its configuration
                                has landed
-5     config_pending   RO      written configuration has not yet landed
+5     config_pending   RO      written configuration waits to cross
 6     cir_saturated    W1C     an add of the accumulating window saturated
                                (from release 1.1)
 ====  ===============  ======  ==================================================

@@ -188,14 +188,19 @@ oneperiod   2,296    1,524  Release 1.1. A window of 4 periods streams while the
                             first stream's later beats, and sums kept from the window
                             before would change all 508 beats of the second and of the
                             third window.
+peaks       14,615   0      Release 1.1 bench. Tones at bin 510.6 (20 LSB) and bin 100
+                            (12 LSB) with ``THRESHOLD`` 20,000. The strongest peak lies
+                            in bin 511, which the search meets first, and the weaker one
+                            at the lower bin must not replace it. Refined bin 510.609.
 ==========  =======  =====  ===========================================================
 
 The model follows release 1.1 by default (``release="1.1"``), with
 ``cir_saturated`` set by every written add that clips. The twelve cases of
 release 1.0 are generated as release 1.0 cases and compare ``STATUS`` and
 ``IRQ_ENABLE`` under the masks of that release (0x3F and 0x0A), so their files
-did not change. The cases added in release 1.1, ``saturation`` and
-``oneperiod``, compare bit 6 (masks 0x7F and 0x4A).
+did not change. Of the cases added in release 1.1, ``saturation`` and
+``oneperiod`` compare bit 6 (masks 0x7F and 0x4A), and ``peaks`` is generated
+as a release 1.0 case.
 
 With one notch the cases can no longer show a second notch left free next to a
 strong tone (``leakage``), a pick given to a second notch while the first keeps

@@ -330,8 +330,10 @@ changes are patches in ``eco/``: ``rtl.patch``, ``tb.patch`` and
 
 The bench of release 1.1 reads bit 6 of ``STATUS`` and ``IRQ_ENABLE``
 wherever the frozen bench reads those registers, and keeps twelve runs, the
-most that sign-off takes: ``update`` and ``offsets`` run together, and the
-vector case ``saturation`` runs with ``fixed,abort``. The new runs are:
+most that sign-off takes: ``update`` and ``offsets`` run together, the
+vector case ``saturation`` runs with ``fixed,abort``, ``oneperiod`` with
+``residue,midsymbol,offgrid`` and ``peaks`` with ``leakage``. The new and
+extended runs are:
 
 ==========================  ====================================================  ==============
 run                         what it shows                                         review finding
@@ -347,7 +349,20 @@ run                         what it shows                                       
                             word later, and an all-ones ``IRQ_ENABLE``
 ``test=vectors,case=``      a 260-period window from the model with two lanes     T6
 ``fixed,abort,saturation``  clipping and two W1C writes, compared with bit 6
+``test=vectors,case=``      two one-period windows, each acquired while the       U4
+``residue,midsymbol,``      window before streams and ended by ``cor_sfd`` in
+``offgrid,oneperiod``       its period 0, so each window's C and the clearing
+                            of the sums at period 0 are compared in every beat
+``test=vectors,case=``      the strongest peak in bin 511 and a weaker one at a   probe mutants
+``leakage,peaks``           lower bin, which must not replace it                  (see below)
 ==========================  ====================================================  ==============
+
+The ``oneperiod`` case was seen to fail on three bad inputs, run by hand: a
+copy of the case with one tap changed, a copy of the RTL whose regenerator
+takes C during a stream (which only this case catches), and a copy that keeps
+the sums while a stream runs (which ``overrun`` also catches). A copy that
+clears the sums when a stream ends passes, because the regenerator takes C
+one cycle before that clear reaches it, so no input can show it.
 
 The saturation test measured these delays, with the same result in the
 simulator and in Verilator:
