@@ -183,7 +183,8 @@ revision_steps = layout:VARIANT=$(1) floorplan-check:VARIANT=$(1) scan-sim:VARIA
 signoff-prepare:
 	$(call run_steps,synth $(call revision_steps,reva) $(call revision_steps,revb) release-sums)
 
-eco_steps = eco-layout:VARIANT=$(1) eco-checks:VARIANT=$(1) eco-handoff:VARIANT=$(1) eco-compare-views:VARIANT=$(1)
+eco_steps = eco-layout:VARIANT=$(1) eco-checks:VARIANT=$(1) eco-handoff:VARIANT=$(1) eco-compare-views:VARIANT=$(1) \
+	eco-clock-report:VARIANT=$(1) eco-density:VARIANT=$(1)
 
 .PHONY: signoff-run-eco
 signoff-run-eco:

@@ -171,6 +171,17 @@ $(ECO_VIEWS_DIR)/views.done: $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final
 		VIEWS_DIR=$(ECO_VIEWS_DIR)
 	@touch $@
 
+# Clock tree figures and density of the ECO layout
+# Both run the frozen design's targets on the ECO layout and its views.
+.PHONY: eco-clock-report eco-density
+eco-clock-report: $(ECO_VIEWS_DIR)/views.done
+	$(MAKE) --no-print-directory $(ECO_KEEP) clock-report VARIANT=$(VARIANT) LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
+		VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+eco-density: $(ECO_VIEWS_DIR)/views.done
+	$(MAKE) --no-print-directory $(ECO_KEEP) density VARIANT=$(VARIANT) LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
+		VIEWS_DIR=$(ECO_VIEWS_DIR)
+
 # Everything of the ECO for one revision
 eco:
 	$(call run_steps,eco-src eco-sim eco-synth eco-layout:VARIANT=$(VARIANT) \
