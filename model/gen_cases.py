@@ -73,17 +73,18 @@ class Stream:
         count = len(self.samples)
         self.samples += sigma * (self.rng.standard_normal(count) + 1j * self.rng.standard_normal(count))
 
-    def preamble(self, amplitude, start=0, end=None):
+    def preamble(self, amplitude, start=0, end=None, echo=0.4 - 0.3j):
         """A ternary code with a two-path channel, repeated on every symbol word."""
         end = self.words if end is None else end
         code = np.zeros(nm.TAPS, dtype=complex)
         signs = self.rng.choice([-1, 1], size=31)
         for index, sign in enumerate(signs):
             code[16 * index] += sign * amplitude
-            code[16 * index + 3] += sign * amplitude * (0.4 - 0.3j)
+            code[16 * index + 3] += sign * amplitude * echo
         for word in np.nonzero(self.flags & SYM)[0]:
             if start <= word and word + nm.SYMBOL_WORDS <= end:
                 self.samples[4 * word:4 * word + nm.TAPS] += code
+        return code
 
     def level(self, bit, start, end=None):
         end = self.words if end is None else end
@@ -739,6 +740,80 @@ def case_oneperiod():
                 title="oneperiod: one-period windows that end while the window before streams")
 
 
+OWN_PATH = 60
+OWN_PERIODS = 8
+
+
+def case_owncontent():
+    periods = OWN_PERIODS
+    words = symbol_word(periods + 6)
+    stream = Stream(words, seed=24)
+    stream.symbols()
+    # one path and nothing else, so the window's content at the notch is the code's alone
+    code = stream.preamble(OWN_PATH, echo=0)
+    notch = freq_word(213.1)
+    config = [(nm.ADDR_CIR_SYMBOLS, periods - 1),
+              (nm.notch_ctrl_addr(0), notch_ctrl(enable=True, fixed=True, adapt=False)),
+              (nm.notch_freq_addr(0), notch)]
+    stream.level(ACQ, symbol_word(0) + 20, symbol_word(periods + 2))
+    stream.level(SFD, symbol_word(periods) + 40, symbol_word(periods + 2))
+
+    def info(stim, result):
+        data = result.streams[0]
+        n = (np.arange(nm.TAPS) + nm.TAPS - 4 * nm.D) % nm.TAPS
+        raw = np.array([complex(i, q) for i, q in data["raw"]])
+        beats = np.array([complex(nm.signed(b, 16), nm.signed(b >> 16, 16)) for b in data["beats"]])
+        removed = np.abs(raw - beats)
+        path = periods * OWN_PATH
+
+        # S(F) of the code from the symbol word, and from word D as the window holds it
+        frequency = notch / 2.0 ** 20
+        kernel = np.exp(-2j * np.pi * frequency * np.arange(nm.TAPS))
+        sent = abs(np.sum(code / OWN_PATH * kernel))
+        held = abs(np.sum(np.roll(code, -4 * nm.D) / OWN_PATH * kernel))
+        formula_sent = path * sent / nm.TAPS
+        formula_held = path * held / nm.TAPS
+
+        ci, cq = data["residue"][0]
+        size = abs(complex(ci, cq)) * 511 / 2 ** 16
+        unchanged = nm.regenerate(data["raw"], [(0, 0)], data["freqs"], data["actives"])
+        differ = sum(1 for b in range(nm.TAPS) if unchanged[b] != data["beats"][b])
+        return ["A preamble-like path alone: a ternary code of 31 pulses 16 samples apart, chip",
+                "amplitude h = %d LSB, one path in lane 0, on every symbol word. No tone, no noise." % OWN_PATH,
+                "Notch 0 is enabled and fixed at F = 0x%05x (bin %.4f, %.2f cycles per symbol) with" %
+                (notch, notch / 2048.0, frequency * nm.TAPS),
+                "adaptation off, so its amplitude stays 0 and the notched samples are the input samples.",
+                "%d periods from symbol word %d (CIR_SYMBOLS = %d), SFD in the last period, 508 beats." %
+                (periods, symbol_word(1), periods - 1),
+                "The path's tap in the window is N h = %d LSB." % path,
+                "",
+                "The code's |S(F)| over 508 samples (sqrt(31) = %.2f is the rms over F of both):" %
+                math.sqrt(31),
+                "  %-50s %.2f" % ("from the symbol word, the code as sent", sent),
+                "  %-50s %.2f" % ("from word D, the code as the window holds it", held),
+                "F is not a whole number of cycles per symbol, so |S(F)| depends on where the window",
+                "starts against the path.",
+                "",
+                "Change of every tap, in LSB:",
+                "  %-50s %.2f (98.6%%: %.2f)" % ("N h |S(F)| / 508, S(F) from the symbol word", formula_sent,
+                                                  0.986 * formula_sent),
+                "  %-50s %.2f (98.6%%: %.2f)" % ("N h |S(F)| / 508, S(F) from word D", formula_held,
+                                                  0.986 * formula_held),
+                "  %-50s %.2f" % ("model, |C| 511 / 2^16 with C = (%d, %d)" % (ci, cq), size),
+                "  %-50s %.2f (%.2f to %.2f), %.2f%% of N h" %
+                ("model, raw sum less beat, mean (least to most)", np.mean(removed), np.min(removed),
+                 np.max(removed), 100 * np.mean(removed) / path),
+                "The model's |C| is %.1f%% of the formula with S(F) from word D and %.1f%% of it with" %
+                (100 * size / formula_held, 100 * size / formula_sent),
+                "S(F) from the symbol word.",
+                "",
+                "Every beat is compared exactly. A design that took C = 0 would send the raw sums,",
+                "which differ in %d of the 508 beats." % differ]
+
+    return dict(config=config, stream=stream, writes=[], info=info, release="1.1",
+                title="owncontent: the window's own content at the notch frequency, no tone")
+
+
 OFFGRID_OFFSETS = (0.0, 0.5, 4.0, 16.0, 64.0)
 
 
@@ -908,6 +983,7 @@ CASES = {
     "offgrid": case_offgrid,
     "saturation": case_saturation,
     "oneperiod": case_oneperiod,
+    "owncontent": case_owncontent,
 }
 
 # generated at test time into build/, not kept under tests/cases
