@@ -70,7 +70,7 @@
       "+test=vectors +case=workload",
       "+test=vectors +case=update,offsets",
       "+test=vectors +case=leakage,peaks",
-      "+test=vectors +case=busy",
+      "+test=vectors +case=busy,owncontent",
       "+test=vectors +case=residue,midsymbol,offgrid,oneperiod",
       "+test=vectors +case=overrun",
       "+test=vectors +case=ampwrite",
