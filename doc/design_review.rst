@@ -209,8 +209,11 @@ which forms the projection while the window is written.
        leading-edge detector's threshold must allow for it, as it must for
        the content that a converged notch removes. The integration notes
        repeat it.
-     - the model check *residue of a toneless window is its own projection*
-       (a notch on a window with no tone)
+     - ``owncontent`` in the release 1.1 run
+       ``test=vectors,case=busy,owncontent``: a lone preamble path under a
+       fixed notch with no tone, so every beat differs from its raw sum by
+       the window's own projection (8.38 LSB over 8 periods); the model check
+       *residue of a toneless window is its own projection*
    * - T3
      - Each notch is projected alone. Notches closer than about 13,000
        frequency LSBs (6.5 bins) overlap, so a residue is taken out twice:

@@ -192,15 +192,24 @@ peaks       14,615   0      Release 1.1 bench. Tones at bin 510.6 (20 LSB) and b
                             (12 LSB) with ``THRESHOLD`` 20,000. The strongest peak lies
                             in bin 511, which the search meets first, and the weaker one
                             at the lower bin must not replace it. Refined bin 510.609.
+owncontent  1,788    508    Release 1.1. A lone preamble path (31 pulses of 60 LSB in
+                            lane 0) under a notch fixed at bin 213.1 with adaptation
+                            off, and no tone or noise. Over 8 periods the projection
+                            takes C = (688, 825) from the window's own content, so every
+                            beat differs from its raw sum by 7.8 to 8.9 LSB, 1.7% of the
+                            path's 480 LSB tap. ``|C| 511 / 2^16`` = 8.38 LSB is 98.5% of
+                            ``N h |S(F)| / 508`` (8.50 LSB) with ``S(F)`` taken from word
+                            D of the symbol, where the window starts, and 81.5% of it
+                            (10.27 LSB) with ``S(F)`` taken from the symbol word.
 ==========  =======  =====  ===========================================================
 
 The model follows release 1.1 by default (``release="1.1"``), with
 ``cir_saturated`` set by every written add that clips. The twelve cases of
 release 1.0 are generated as release 1.0 cases and compare ``STATUS`` and
 ``IRQ_ENABLE`` under the masks of that release (0x3F and 0x0A), so their files
-did not change. Of the cases added in release 1.1, ``saturation`` and
-``oneperiod`` compare bit 6 (masks 0x7F and 0x4A), and ``peaks`` is generated
-as a release 1.0 case.
+did not change. Of the cases added in release 1.1, ``saturation``,
+``oneperiod`` and ``owncontent`` compare bit 6 (masks 0x7F and 0x4A), and
+``peaks`` is generated as a release 1.0 case.
 
 With one notch the cases can no longer show a second notch left free next to a
 strong tone (``leakage``), a pick given to a second notch while the first keeps

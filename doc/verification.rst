@@ -355,6 +355,12 @@ run                         what it shows                                       
                             of the sums at period 0 are compared in every beat
 ``test=vectors,case=``      the strongest peak in bin 511 and a weaker one at a   probe mutants
 ``leakage,peaks``           lower bin, which must not replace it                  (see below)
+``test=vectors,case=``      a lone preamble path under a notch fixed by software  T2
+``busy,owncontent``         with no tone, so every beat differs from its raw sum
+                            by the window's own projection at the notch
+                            frequency (7.8 to 8.9 LSB over 8 periods). A copy
+                            of the case with one tap changed and a copy of the
+                            RTL whose regenerator takes C = 0 fail it
 ==========================  ====================================================  ==============
 
 The ``oneperiod`` case was seen to fail on three bad inputs, run by hand: a
@@ -534,11 +540,18 @@ Known weaknesses
   the beat at which a stream is abandoned.
 * The residue projection (:doc:`plan`, *Residue projection*) has limits that
   no bench run shows: notches that overlap when ``NOTCHES`` is 2 or 3 (review
-  case T3), the residue of a window whose taps saturate (T6, which release 1.1
-  flags but does not correct), and the preamble's own content
-  at the notch frequency, which goes with the tone (T2). The model check
-  *residue of a toneless window is its own projection* sizes the last on one
-  window, and the leading-edge detector's threshold must allow for it.
+  case T3), and the residue of a window whose taps saturate (T6, which release
+  1.1 flags but does not correct). The preamble's own content at the notch
+  frequency, which goes with the tone (T2), is compared in the release 1.1
+  case ``owncontent`` on one short window only: one path, one notch
+  frequency and 8 periods. The leading-edge detector's threshold must still
+  allow for it. The formula of that limit, ``h |S(F)| / 508`` per period,
+  matches the model only when ``S(F)`` is taken over the window as it starts,
+  at word D of the symbol. In ``owncontent`` the model's change is 98.5% of
+  that figure, but 81.5% of the figure with ``S(F)`` taken from the symbol
+  word, because the notch frequency is not a whole number of cycles per
+  symbol and ``|S(F)|`` then depends on where the window starts against the
+  path.
 * The offgrid case runs 48 periods in the sign-off bench, which must stay
   short. The longest accumulation (1,024 periods) runs only in ``make
   offgrid-long``, outside sign-off.
