@@ -335,9 +335,12 @@ the scale ``2^-9``.
    * - U6
      - The window's own content and saturation lacked figures.
      - note
-     - The specification gives them (about 1,000 LSB rms per tap for a
-       30 LSB path over 1,024 periods).
-     - the model check *residue of a toneless window is its own projection*
+     - The specification gives them. Its first figure for a 30 LSB path
+       over 1,024 periods, about 1,000 LSB rms per tap, was three times too
+       high and now reads about 340 LSB rms, with ``S(F)`` taken from word
+       ``S_i + D``.
+     - the model check *residue of a toneless window is its own projection*;
+       ``owncontent`` in the release 1.1 bench (8 periods)
    * - U7
      - The scale ``2^-9`` leaves 1.4%. ``X + (X >> 6)`` would leave 0.2% for
        one adder.

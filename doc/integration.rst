@@ -531,5 +531,7 @@ registers exist for ``k = 0`` only. The residue correction is exact for a
 window of whole groups of four periods, so software must program
 ``CIR_SYMBOLS.count + 1`` as a multiple of 4 (see :doc:`interface`). Its
 limits for a window whose taps saturate, and for the preamble's own content
-at the notch frequency, are in :doc:`plan` (*Residue projection*) and are not
-covered by a test.
+at the notch frequency, are in :doc:`plan` (*Residue projection*). Release 1.1
+flags a window whose taps saturate but does not correct its residue, and one
+short bench case (``owncontent``, one path over 8 periods) compares the own
+content's effect with the model.

@@ -456,9 +456,14 @@ limits apply:
 * The window's own content at the notch frequency goes with the tone: every
   tap loses ``1/508`` of the window's projection on ``q``. The window holds
   the accumulated preamble symbol, so a path of chip amplitude ``h`` changes
-  every tap by ``h |S(F)| / 508`` per period, with ``S(F)`` the preamble
-  code's spectrum at the notch frequency. A path of 30 LSB over 1,024 periods
-  changes the taps by about 1,000 LSB rms, against about 45 LSB of noise. A
+  every tap by ``h |S(F)| / 508`` per period, with ``S(F)`` the spectrum at
+  the notch frequency of the preamble code as the period holds it, from word
+  ``S_i + D``. Where the notch frequency is not a whole number of cycles per
+  symbol, ``|S(F)|`` taken from the symbol word differs. Over notch
+  frequencies ``|S(F)|`` has an rms of the square root of the code's pulse
+  count, so a path of 30 LSB over 1,024 periods with a code of 31 pulses
+  changes the taps by about 340 LSB rms, about 1% of its tap, against about
+  45 LSB of noise. A
   converged notch takes out the same content from the samples, and the
   leading-edge detector's threshold must allow for it.
 * The CIR's ``sat_16`` is not followed. A window whose taps saturate gets a

@@ -332,7 +332,8 @@ The bench of release 1.1 reads bit 6 of ``STATUS`` and ``IRQ_ENABLE``
 wherever the frozen bench reads those registers, and keeps twelve runs, the
 most that sign-off takes: ``update`` and ``offsets`` run together, the
 vector case ``saturation`` runs with ``fixed,abort``, ``oneperiod`` with
-``residue,midsymbol,offgrid`` and ``peaks`` with ``leakage``. The new and
+``residue,midsymbol,offgrid``, ``peaks`` with ``leakage`` and ``owncontent``
+with ``busy``. The new and
 extended runs are:
 
 ==========================  ====================================================  ==============
@@ -545,13 +546,14 @@ Known weaknesses
   frequency, which goes with the tone (T2), is compared in the release 1.1
   case ``owncontent`` on one short window only: one path, one notch
   frequency and 8 periods. The leading-edge detector's threshold must still
-  allow for it. The formula of that limit, ``h |S(F)| / 508`` per period,
-  matches the model only when ``S(F)`` is taken over the window as it starts,
-  at word D of the symbol. In ``owncontent`` the model's change is 98.5% of
-  that figure, but 81.5% of the figure with ``S(F)`` taken from the symbol
-  word, because the notch frequency is not a whole number of cycles per
-  symbol and ``|S(F)|`` then depends on where the window starts against the
-  path.
+  allow for it. In ``owncontent`` the model's change is 98.5% of the
+  specification's ``h |S(F)| / 508`` per period with ``S(F)`` taken from word
+  ``S_i + D``, as the specification now states, and 81.5% of it with ``S(F)``
+  taken from the symbol word, because the notch frequency is not a whole
+  number of cycles per symbol. The specification's example figure for a
+  30 LSB path over 1,024 periods was about three times too high (1,000 LSB
+  rms) and now reads about 340 LSB rms, from the formula; no bench case runs
+  1,024 periods of a path.
 * The offgrid case runs 48 periods in the sign-off bench, which must stay
   short. The longest accumulation (1,024 periods) runs only in ``make
   offgrid-long``, outside sign-off.

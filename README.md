@@ -69,8 +69,18 @@ and `nbis-eco-reva` and `nbis-eco-revb` of release 1.1 (31 each, with
 `frozen`, the ECO goals and the record check among them), in 55 minutes on
 15 cores ([runs/release_1_1.rst](runs/release_1_1.rst)). The figures above
 come from the recorded run `eco_record`, whose layouts have the same MD5
-sums as the release's. The commits after `2ca0046` add only that record, the
-README's status and the CI time. Release 1.0 stays commit `bdb9a95`.
+sums as the release's. Release 1.0 stays commit `bdb9a95`.
+
+Since release 1.1 the design and layouts are unchanged, and the commits after
+`2ca0046` add tests and checks: the release 1.1 testbench has three more
+model cases (`oneperiod` for review finding U4, `owncontent` for T2 and
+`peaks`) and more steps in its reset and saturation tests, written for the
+mutants that extra draws left alive, and `make signoff` also runs the clock
+report and the density rules on both ECO layouts. The specification's
+figure for the preamble's own content at the notch frequency was corrected
+(about 340 LSB rms, not 1,000, for a 30 LSB path over 1,024 periods). The
+ECO sign-off runs with this testbench are recorded in
+[runs/release_1_1_bench.rst](runs/release_1_1_bench.rst) once they have run.
 
 What changed from release 1.0:
 
@@ -99,15 +109,16 @@ Open:
   "about 55%".
 - With one notch, the second-notch parts of review findings R2 and R12, and
   the two-notch limits of the residue projection (T3 and U5), can't be shown
-  by a test. The preamble's own content at the notch frequency (T2) has no
-  bench run. A saturated window is flagged but its residue is not
-  corrected (T6).
+  by a test. The preamble's own content at the notch frequency (T2) is
+  compared in one short bench case only (one path, 8 periods). A saturated
+  window is flagged but its residue is not corrected (T6).
 - The residue projection's lane rotation is exact only when
   `CIR_SYMBOLS.count + 1` is a multiple of 4 (U1), which software must keep.
-- Mutant draws other than sign-off's default leave 15 survivors in logic of
-  release 1.0, and one of three such draws caught 23 of 30; no better tests
-  were written for them ([doc/verification.rst](doc/verification.rst),
-  *Release 1.1*).
+- Mutant draws other than sign-off's default (seeds 1 to 3) left 15
+  survivors in logic of release 1.0. The release 1.1 testbench now catches 7,
+  the other 8 change no output under any allowed input, and seed 3 catches
+  26 of 30, just over the bar. Two of the new checks need a core reset pulse
+  in test mode ([doc/verification.rst](doc/verification.rst), *Release 1.1*).
 - The ECO patch is found by random simulation and then proved by sign-off's
   equivalence check. Its size depends on how synthesis maps the patched RTL
   (49 to 77 cells over the versions of the change).
@@ -143,8 +154,9 @@ release run.
 | `make eco-sim`, `make eco-sim-frozen` | the release 1.1 testbench on the patched RTL, and its saturation runs on the frozen RTL, where they must fail |
 | `make eco-layout VARIANT=reva` | the ECO of release 1.1 on a copy of the revision's release 1.0 database, to GDS, under `build/eco/layout/<revision>/` |
 | `make eco-checks`, `make eco-handoff`, `make eco-compare-views` | scan shift and reset simulations, hand-off views under `build/eco/views/<revision>/`, and the views held to release 1.0's |
+| `make eco-clock-report`, `make eco-density` | the clock report and the density rules on a revision's ECO layout and views |
 | `make release-sums` | release 1.0's rebuilt layouts held to the checkpoint sums of its release run |
-| `make signoff` | release 1.0 from a clean checkout to GDS with the project's own checks, hand-off views, both whole sign-off runs, the long residue test and the density of both views, then the ECO of release 1.1 with its checks, views and both ECO sign-off runs; `SIGNOFF_FLAGS=--record` or `--release` is passed to all four sign-off runs |
+| `make signoff` | release 1.0 from a clean checkout to GDS with the project's own checks, hand-off views, both whole sign-off runs, the long residue test and the density of both views, then the ECO of release 1.1 with its checks, views, clock report and density and both ECO sign-off runs; `SIGNOFF_FLAGS=--record` or `--release` is passed to all four sign-off runs |
 
 `build/` is a link to a folder under `/var/cache` on the team's machines, and
 a plain folder elsewhere.
