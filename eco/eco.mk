@@ -172,11 +172,14 @@ $(ECO_VIEWS_DIR)/views.done: $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final
 	@touch $@
 
 # Clock tree figures and density of the ECO layout
-# Both run the frozen design's targets on the ECO layout and its views.
+# Both run the frozen design's targets on the ECO layout and its views. The
+# corners are named here, because make passes no -o to a deeper make, and
+# the flow's clock-report target would then rebuild the release flow into
+# the ECO folder.
 .PHONY: eco-clock-report eco-density
 eco-clock-report: $(ECO_VIEWS_DIR)/views.done
-	$(MAKE) --no-print-directory $(ECO_KEEP) clock-report VARIANT=$(VARIANT) LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
-		VIEWS_DIR=$(ECO_VIEWS_DIR)
+	$(MAKE) --no-print-directory $(ECO_KEEP) $(foreach corner,$(VIEW_CORNERS),clock-report-$(corner)) \
+		VARIANT=$(VARIANT) LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)
 
 eco-density: $(ECO_VIEWS_DIR)/views.done
 	$(MAKE) --no-print-directory $(ECO_KEEP) density VARIANT=$(VARIANT) LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
