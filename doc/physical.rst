@@ -868,8 +868,8 @@ still rebuilds release 1.0, and ``make eco-layout VARIANT=reva`` (or
    detailed router routes them. Antennas are checked, and repaired with
    diodes only if needed.
 5. The flow's own finishing stage (fill, extraction, final timing), the GDS
-   and the picture, then ``make eco-checks``, ``make eco-handoff`` and ``make
-   eco-compare-views``.
+   and the picture, then ``make eco-checks``, ``make eco-handoff``, ``make
+   eco-compare-views``, ``make eco-clock-report`` and ``make eco-density``.
 
 The patch is found by simulation, not by proof. Sign-off's ``equiv`` check
 then proves the ECO netlist equal to the synthesized patched RTL, and its

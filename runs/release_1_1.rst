@@ -181,11 +181,15 @@ Not checked
 * Sign-off's default mutant draw has no mutant in the new logic. Three more
   draws were run as a probe (the verification page, *Release 1.1*): two new
   mutants were caught, but 15 survivors in logic of release 1.0 are left
-  open, and seed 3 caught 23 of 30.
+  open, and seed 3 caught 23 of 30. After the release, the testbench was
+  extended for them (run record *Release 1.1: the extended testbench and the
+  ECO layouts' own checks*).
 * The clock report and the cell growth record were not run on the ECO
   layouts. The clock tree gained only the 10 new sinks, on leaves with room.
+  The clock report was run on them after the release, in run eco_bench.
 * The density rules were not run on the ECO layouts' GDS. Fill is left to the
-  chip, as in release 1.0.
+  chip, as in release 1.0. They were run after the release, in run
+  eco_bench.
 
 Release run
 -----------

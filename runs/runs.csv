@@ -28,3 +28,5 @@ eco_record,reva,2640x880,signoff,0.549,0.000,0.086,NA,0,693255,50.6,unlanded,202
 eco_record,revb,2640x827.08,signoff,0.679,0.000,0.069,NA,0,694180,56.4,unlanded,2026-12-21
 release_1_1,reva,2640x880,signoff,0.549,0.000,0.086,NA,0,693255,50.6,2ca0046,2026-12-21
 release_1_1,revb,2640x827.08,signoff,0.679,0.000,0.069,NA,0,694180,56.4,2ca0046,2026-12-21
+eco_bench,reva,2640x880,signoff,0.549,0.000,0.086,NA,0,693255,50.6,021bb0e,2026-12-22
+eco_bench,revb,2640x827.08,signoff,0.679,0.000,0.069,NA,0,694180,56.4,021bb0e,2026-12-22

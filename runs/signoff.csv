@@ -18,8 +18,14 @@ nbis-eco-reva,bench_offgrid_stream_end_ns,415179
 nbis-eco-reva,bench_offgrid_stream_start_ns,99465
 nbis-eco-reva,bench_offsets_stream_end_ns,331429
 nbis-eco-reva,bench_offsets_stream_start_ns,26051
+nbis-eco-reva,bench_oneperiod_stream_end_ns,437933
+nbis-eco-reva,bench_oneperiod_stream_start_ns,419496
 nbis-eco-reva,bench_overrun_stream_end_ns,45977.9
 nbis-eco-reva,bench_overrun_stream_start_ns,1085.6
+nbis-eco-reva,bench_owncontent_stream_end_ns,147161
+nbis-eco-reva,bench_owncontent_stream_start_ns,132795
+nbis-eco-reva,bench_peaks_stream_end_ns,239652
+nbis-eco-reva,bench_peaks_stream_start_ns,122516
 nbis-eco-reva,bench_residue_stream_end_ns,74468.5
 nbis-eco-reva,bench_residue_stream_start_ns,1085.6
 nbis-eco-reva,bench_saturation_abort_gap_ns,117.2
@@ -66,8 +72,14 @@ nbis-eco-revb,bench_offgrid_stream_end_ns,415179
 nbis-eco-revb,bench_offgrid_stream_start_ns,99465
 nbis-eco-revb,bench_offsets_stream_end_ns,331429
 nbis-eco-revb,bench_offsets_stream_start_ns,26051
+nbis-eco-revb,bench_oneperiod_stream_end_ns,437933
+nbis-eco-revb,bench_oneperiod_stream_start_ns,419496
 nbis-eco-revb,bench_overrun_stream_end_ns,45977.9
 nbis-eco-revb,bench_overrun_stream_start_ns,1085.6
+nbis-eco-revb,bench_owncontent_stream_end_ns,147161
+nbis-eco-revb,bench_owncontent_stream_start_ns,132795
+nbis-eco-revb,bench_peaks_stream_end_ns,239652
+nbis-eco-revb,bench_peaks_stream_start_ns,122516
 nbis-eco-revb,bench_residue_stream_end_ns,74468.5
 nbis-eco-revb,bench_residue_stream_start_ns,1085.6
 nbis-eco-revb,bench_saturation_abort_gap_ns,117.2

@@ -50,7 +50,7 @@ last column says. Figures that the ECO leaves as they were come from release
 | spectrum | about 10,000 cycles | 10,651 | same netlist | release 1.1 bench, workload |
 | CIR saturation flag, sampling edge to `STATUS` bit 6 | at most 12 core plus 11 fabric cycles (239.4 ns) | 212.4 ns | same netlist | release 1.1 bench, saturation |
 | tone left after the residue correction, 0 to 64 LSB off the notch | at most 5% of amplitude times periods | 0.39% to 1.04% at 48 periods, 0.09% to 0.14% at 1,024 | same netlist | bench offgrid, `make offgrid-long` (release 1.0 RTL; the ECO does not touch the residue logic) |
-| SRAM clock lead, slow corner | 0.8 to 1.0 ns (plan) | 0.905 to 0.936 ns | 0.957 to 0.986 ns | clock report of release 1.0 (the ECO adds only register sinks) |
+| SRAM clock lead, slow corner | 0.8 to 1.0 ns (plan) | 0.900 to 0.936 ns | 0.958 to 0.986 ns | clock report of the ECO layouts (run eco_bench) |
 | pins by edge, B pins as in A | plan | pass | pass | floorplan check of release 1.0, pin files unchanged |
 | scan chains (7 on core_clk, 1 on fab_clk) | every flop | 8 of 8 shift | 8 of 8 shift | scan shift simulation of the ECO layouts |
 | routing | no global-route overflow, no violations | 0 violations | 0 violations | flow (overflow of release 1.0: 0; the ECO's incremental route reports none) |
@@ -79,8 +79,10 @@ mutants that extra draws left alive, and `make signoff` also runs the clock
 report and the density rules on both ECO layouts. The specification's
 figure for the preamble's own content at the notch frequency was corrected
 (about 340 LSB rms, not 1,000, for a 30 LSB path over 1,024 periods). The
-ECO sign-off runs with this testbench are recorded in
-[runs/release_1_1_bench.rst](runs/release_1_1_bench.rst) once they have run.
+whole `make signoff SIGNOFF_FLAGS=--record` of commit `021bb0e`, in a fresh
+clone, ended all four sign-off runs in `SIGNOFF PASS` with the ECO layouts
+unchanged (the same MD5 sums), in 2 hours 9 minutes
+([runs/release_1_1_bench.rst](runs/release_1_1_bench.rst)).
 
 What changed from release 1.0:
 
@@ -127,8 +129,8 @@ Open:
 - The sign-off rtl check is not a full proof: 421 (A) and 418 (B) registers,
   in the butterfly's multiplier, rest on random cycles.
 - At the slow corner the register clock pins of revision A spread by 0.105 ns
-  in release 1.0's clock report, 5 ps above the 0.10 ns skew budget. Sign-off
-  setup slack covers it. The clock report was not run on the ECO layouts.
+  in release 1.0's clock report and 0.106 ns in the ECO layout's, 5 to 6 ps
+  above the 0.10 ns skew budget. Sign-off setup slack covers it.
 
 ## Using the repository
 
@@ -139,8 +141,8 @@ release 1.1 runs that must fail on the frozen RTL, the long residue test
 (`make offgrid-long`), synthesis, the layout flow through placement, the
 equivalence check of the placed netlist against the RTL, the early sign-off of
 the constraints on the placed design, and the floorplan and scan check. It
-took 21 minutes on 15 cores in a clean clone of `2ca0046`, beside the
-release run.
+took 21 minutes on 15 cores in a clean clone of `2ca0046` and 17 in one of
+`021bb0e`, each beside a sign-off run.
 
 | target | what it does |
 |---|---|
