@@ -107,6 +107,17 @@ few ps, with the coupling of the new wires that pass them. The timing models and
 differ from release 1.0's only on the paths through the changed logic, but
 take them whole.
 
+The clock report and the density rules also ran on the ECO layouts (run
+eco_bench, see the run record *Release 1.1: the extended testbench and the
+ECO layouts' own checks*). At the slow corner the memories lead the register
+mean by 0.900 to 0.936 ns (A) and 0.958 to 0.986 ns (B), and the register
+mean of ``core_clk`` moved by 1 ps at most (1.572 ns in A, 1.556 to 1.557 ns
+in B). The spread of
+``fab_clk`` in revision B rose from 0.022 to 0.051 ns with its three new
+sinks. The global densities of the ECO views are within 0.04 points of
+release 1.0's, so the table under *Metal fill and density* holds for both
+releases.
+
 Views
 -----
 

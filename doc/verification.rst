@@ -566,7 +566,8 @@ Known weaknesses
   bar, so another draw can still fall under it. Two of the new checks need a
   core reset pulse in test mode, which normal operation never applies, and
   the ``config_pending`` check rests on the 7 idle fabric cycles of the
-  sender. None of the new checks ran on a netlist.
+  sender. The new checks also ran on the final netlists of both ECO layouts,
+  in sign-off's gate-level simulation of run eco_bench (24 of 24 items).
 * The floorplan check finds a flop's clock by tracing its clock net through
   repeaters only, so a gated or muxed clock after the clock tree reads as
   unknown.
