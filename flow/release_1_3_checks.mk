@@ -1,0 +1,55 @@
+# Release 1.3 checks
+# Release 1.3 is a metal-only change on release 1.2's routed layouts, so its
+# GDS may differ from release 1.2's on the drawing layers of Metal1 to Metal4
+# and Via1 to Via3 only. Their pin and text datatypes hold the block's own
+# ports and the kit cells' pins, which the change must not move.
+
+R13_DIR := build/release_1_3
+MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+MASK_LAYERS := Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+# A comparison of one revision takes about 3.5 minutes on 4 threads.
+MASK_TIMEOUT := 900
+COMPARE_MASKS = timeout $(MASK_TIMEOUT) $(MASK_PYTHON) scripts/compare_masks.py --allow $(MASK_LAYERS) \
+	--threads $(THREADS)
+
+.PHONY: r13-masks mask-compare-fault
+
+# Compare release 1.3's masks with release 1.2's
+r13-masks:
+	@rm -f $(R13_DIR)/layout/$(VARIANT)/masks.rpt
+	$(COMPARE_MASKS) build/release_1_2/layout/$(VARIANT)/final.gds $(R13_DIR)/layout/$(VARIANT)/final.gds \
+		--report $(R13_DIR)/layout/$(VARIANT)/masks.rpt
+
+# Show the comparison failing on a base layer and passing on Metal2
+# Each case is release 1.2's GDS with one box of 2 x 2 um added near the
+# die's south-west corner, where neither layer holds shapes. Exit status 1
+# alone would also cover a crash, so the failing case must also write its
+# report and name Activ as the only layer that may not change.
+MASK_FAULT_DIR = $(R13_DIR)/mask_faults/$(VARIANT)
+MASK_FAULT_BOX := 2 2 4 4
+
+mask-compare-fault:
+	@rm -rf $(MASK_FAULT_DIR) && mkdir -p $(MASK_FAULT_DIR)
+
+	@echo "== mask fault $(VARIANT): a box on Activ must fail"
+	$(MASK_PYTHON) tests/masks/add_shape.py build/release_1_2/layout/$(VARIANT)/final.gds \
+		$(MASK_FAULT_DIR)/activ.gds --layer 1/0 --box $(MASK_FAULT_BOX)
+	status=0; $(COMPARE_MASKS) build/release_1_2/layout/$(VARIANT)/final.gds $(MASK_FAULT_DIR)/activ.gds \
+		--report $(MASK_FAULT_DIR)/activ.rpt > $(MASK_FAULT_DIR)/activ.log 2>&1 || status=$$?; \
+	tail -n 3 $(MASK_FAULT_DIR)/activ.log; \
+	test $$status -eq 1 || { echo "mask fault: FAIL, the comparison ended with status $$status, not 1"; exit 1; }
+	grep -Eq '^Activ +1/0 .* changed no$$' $(MASK_FAULT_DIR)/activ.rpt
+	grep -Fxq 'compare masks: FAIL, Activ changed and may not' $(MASK_FAULT_DIR)/activ.rpt
+	@echo "mask fault: Activ case failed as it must"
+
+	@echo "== mask fault $(VARIANT): a box on Metal2 must pass"
+	$(MASK_PYTHON) tests/masks/add_shape.py build/release_1_2/layout/$(VARIANT)/final.gds \
+		$(MASK_FAULT_DIR)/metal2.gds --layer 10/0 --box $(MASK_FAULT_BOX)
+	$(COMPARE_MASKS) build/release_1_2/layout/$(VARIANT)/final.gds $(MASK_FAULT_DIR)/metal2.gds \
+		--report $(MASK_FAULT_DIR)/metal2.rpt > $(MASK_FAULT_DIR)/metal2.log 2>&1 \
+		|| { tail -n 3 $(MASK_FAULT_DIR)/metal2.log; exit 1; }
+	tail -n 3 $(MASK_FAULT_DIR)/metal2.log
+	grep -Eq '^Metal2 +10/0 .* 4.0000 +changed yes$$' $(MASK_FAULT_DIR)/metal2.rpt
+	grep -Fxq 'compare masks: PASS, changed within the allowed layers: Metal2' $(MASK_FAULT_DIR)/metal2.rpt
+	@echo "mask fault: Metal2 case passed with Metal2 changed, as it must"
+
