@@ -61,7 +61,7 @@ $(VIEWS_DIR)/nbis.gds: $(VIEWS_GDS)
 # them.
 $(VIEWS_DIR)/nbis_spares.txt: $(VIEWS_DB:.odb=.def) scripts/spare_map.py
 	@mkdir -p $(VIEWS_DIR)
-	$(PYTHON) scripts/spare_map.py $< $@
+	$(PYTHON) scripts/spare_map.py $(SPARE_MAP_FLAGS) $< $@
 
 reva-handoff:
 	$(MAKE) --no-print-directory handoff VARIANT=reva

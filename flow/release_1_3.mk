@@ -1,0 +1,128 @@
+# Release 1.3
+# STATUS bit 7 made on the metal layers alone, from two spare cells of each
+# release 1.2 layout. The change starts from release 1.2's final database of
+# the revision, which must carry the checkpoint sums of release 1.2's run, and
+# keeps release 1.2's flow settings. Every result lies under build/release_1_3.
+
+R13_DIR := build/release_1_3
+R13_LAYOUT_DIR = $(R13_DIR)/layout/$(VARIANT)
+R13_VIEWS_DIR = $(R13_DIR)/views/$(VARIANT)
+R13_SYNTH_NETLIST := $(R13_DIR)/synth/nbis.v
+R12_LAYOUT_DIR = build/release_1_2/layout/$(VARIANT)
+R13_ENV = VARIANT=$(VARIANT) LAYOUT_DIR=$(R13_LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) SDC=$(FUNC_SDC) RELEASE=1.2
+R13_STD_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SIGNOFF_R13 = signoff run signoff/nbis_r13_$(1).toml -j $(THREADS)
+
+.PHONY: r13-layout r13-checks r13-handoff r13-scan-sim r13-reset-sim r13-clock-report r13-compare-views \
+	r13-routes release-1.3 signoff-r13-reva signoff-r13-revb
+
+signoff-r13-reva signoff-r13-revb: signoff-r13-%:
+	$(call SIGNOFF_R13,$*) $(SIGNOFF_FLAGS) --out build/signoff/nbis-r13-$*
+
+r13-layout: $(R13_LAYOUT_DIR)/final.gds $(R13_LAYOUT_DIR)/route.png $(R13_LAYOUT_DIR)/change.png \
+	$(R13_LAYOUT_DIR)/routes.rpt
+
+# Start from release 1.2's final database
+# The DEF must match the checkpoint sum of release 1.2's run, so that the
+# change is made on the layout that was signed off.
+$(R13_LAYOUT_DIR)/6_0_start.odb: $(R12_LAYOUT_DIR)/final.odb $(R12_LAYOUT_DIR)/final.def runs/release_1_2.md5
+	@mkdir -p $(R13_LAYOUT_DIR)
+	grep ' $(R12_LAYOUT_DIR)/final.def$$' runs/release_1_2.md5 | md5sum -c
+	cp $(R12_LAYOUT_DIR)/final.def $(R13_LAYOUT_DIR)/6_0_start.def
+	cp $(R12_LAYOUT_DIR)/chains.txt $(R13_LAYOUT_DIR)/chains.txt
+	cp $< $@
+
+$(R13_LAYOUT_DIR)/start_dump.txt: $(R13_LAYOUT_DIR)/6_0_start.odb flow/eco_dump.tcl flow/views.tcl
+	DATABASE=$< DUMP=$@ $(PNR) flow/eco_dump.tcl > $(R13_LAYOUT_DIR)/start_dump.log 2>&1 \
+		|| { tail -n 20 $(R13_LAYOUT_DIR)/start_dump.log; exit 1; }
+	@tail -n 1 $(R13_LAYOUT_DIR)/start_dump.log
+
+# Find the nets and the nearest free spares, and write the edits
+$(R13_LAYOUT_DIR)/patch.tcl $(R13_LAYOUT_DIR)/used.txt $(R13_LAYOUT_DIR)/plan.rpt &: \
+		$(R13_LAYOUT_DIR)/start_dump.txt scripts/spare_eco.py scripts/eco_patch.py
+	$(PYTHON) scripts/spare_eco.py --liberty $(R13_STD_LIB) --database $< --def $(R13_LAYOUT_DIR)/6_0_start.def \
+		--max-fanout $(ECO_MAX_FANOUT) --patch $(R13_LAYOUT_DIR)/patch.tcl --used $(R13_LAYOUT_DIR)/used.txt \
+		--report $(R13_LAYOUT_DIR)/plan.rpt
+
+# Rewire, route and time the change, one checkpoint a step
+define r13_step
+	@echo "== release 1.3 $(VARIANT): $(1)"
+	$(R13_ENV) STEP=$(1) PATCH=$(R13_LAYOUT_DIR)/patch.tcl USED=$(R13_LAYOUT_DIR)/used.txt \
+		$(PNR) flow/spare_eco.tcl 2>&1 | tee $(R13_LAYOUT_DIR)/$(2).log
+endef
+
+$(R13_LAYOUT_DIR)/6_1_rewire.odb: $(R13_LAYOUT_DIR)/6_0_start.odb $(R13_LAYOUT_DIR)/patch.tcl flow/spare_eco.tcl \
+		$(TIMING_SCRIPTS)
+	$(call r13_step,rewire,6_1_rewire)
+
+$(R13_LAYOUT_DIR)/6_2_route.odb: $(R13_LAYOUT_DIR)/6_1_rewire.odb flow/spare_eco.tcl $(TIMING_SCRIPTS)
+	$(call r13_step,route,6_2_route)
+
+$(R13_LAYOUT_DIR)/final.odb $(R13_LAYOUT_DIR)/final.def $(R13_LAYOUT_DIR)/final.v &: \
+		$(R13_LAYOUT_DIR)/6_2_route.odb $(R13_LAYOUT_DIR)/used.txt flow/spare_eco.tcl $(TIMING_SCRIPTS)
+	$(call r13_step,final,final)
+
+$(R13_LAYOUT_DIR)/final.gds: $(R13_LAYOUT_DIR)/final.def flow/gds.py
+	@echo "== release 1.3 $(VARIANT): gds"
+	klayout -b -zz -r flow/gds.py -rd def=$< -rd gds=$@ \
+		-rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd kit=$(PDK_ROOT)/ihp-sg13g2/libs.ref \
+		2>&1 | tee $(R13_LAYOUT_DIR)/final_gds.log
+	@test -s $@ || { echo "no GDS written"; exit 1; }
+
+# Nets routed again and the wire that they gained, against release 1.2
+$(R13_LAYOUT_DIR)/routes.rpt: $(R13_LAYOUT_DIR)/6_0_start.def $(R13_LAYOUT_DIR)/final.def scripts/route_changes.py
+	$(PYTHON) scripts/route_changes.py --old $(R13_LAYOUT_DIR)/6_0_start.def --new $(R13_LAYOUT_DIR)/final.def \
+		--report $@
+
+# Pictures: the routed layout, and the change with its spares and nets marked
+$(R13_LAYOUT_DIR)/route.png: $(R13_LAYOUT_DIR)/final.def flow/picture.tcl flow/views.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) LAYERS="$(ROUTE_PICTURE_LAYERS)" \
+		openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(R13_LAYOUT_DIR)/route_picture.log 2>&1 || { tail -n 20 $(R13_LAYOUT_DIR)/route_picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; exit 1; }
+
+$(R13_LAYOUT_DIR)/change.png: $(R13_LAYOUT_DIR)/final.def $(R13_LAYOUT_DIR)/routes.rpt $(R13_LAYOUT_DIR)/used.txt \
+		flow/picture.tcl flow/views.tcl
+	grep -v '^#' $(R13_LAYOUT_DIR)/used.txt | cut -f1 | sort -u > $(R13_LAYOUT_DIR)/change_cells.txt
+	grep '^rerouted ' $(R13_LAYOUT_DIR)/routes.rpt | cut -d' ' -f2 > $(R13_LAYOUT_DIR)/change_nets.txt
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) LAYERS="Metal2 Metal3 Metal4" \
+		HIGHLIGHT=$(R13_LAYOUT_DIR)/change_cells.txt HIGHLIGHT_NETS=$(R13_LAYOUT_DIR)/change_nets.txt \
+		ZOOM_CELLS=$(R13_LAYOUT_DIR)/change_cells.txt ZOOM_MARGIN=120 \
+		openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(R13_LAYOUT_DIR)/change_picture.log 2>&1 || { tail -n 20 $(R13_LAYOUT_DIR)/change_picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; exit 1; }
+
+# Checks of one revision, on release 1.2's targets
+# The final files are marked old, so that the deeper make takes the layout
+# as it stands and never rebuilds it from a netlist. It runs with release
+# 1.2's flow settings, which the change keeps.
+R13_KEEP = -o $(R13_LAYOUT_DIR)/final.odb -o $(R13_LAYOUT_DIR)/final.def -o $(R13_LAYOUT_DIR)/final.gds \
+	-o $(R13_LAYOUT_DIR)/final.v
+R13_SUBMAKE = $(MAKE) --no-print-directory $(R13_KEEP) VARIANT=$(VARIANT) RELEASE=1.2 LAYOUT_DIR=$(R13_LAYOUT_DIR) \
+	VIEWS_DIR=$(R13_VIEWS_DIR)
+
+r13-checks: $(R13_LAYOUT_DIR)/final.v
+	$(call run_steps,r13-scan-sim:VARIANT=$(VARIANT) r13-reset-sim:VARIANT=$(VARIANT) \
+		r13-handoff:VARIANT=$(VARIANT) r13-clock-report:VARIANT=$(VARIANT) r13-compare-views:VARIANT=$(VARIANT))
+
+r13-scan-sim:
+	$(R13_SUBMAKE) scan-sim SCAN_DIR=$(R13_DIR)/gatesim/scan-$(VARIANT)
+
+r13-reset-sim: $(R13_SRC)/applied
+	$(R13_SUBMAKE) reset-sim RESET_NETLISTS="$(R13_SYNTH_NETLIST) $(R13_LAYOUT_DIR)/final.v" \
+		RESET_BENCH=$(R13_SRC)/tests/reset/reset_x_tb.sv RESET_DIR=$(R13_DIR)/gatesim/reset-$(VARIANT)
+
+# Hand-off views, with the used spares marked in the spare-cell map
+r13-handoff: $(R13_VIEWS_DIR)/views.done
+
+$(R13_VIEWS_DIR)/views.done: $(R13_LAYOUT_DIR)/final.odb $(R13_LAYOUT_DIR)/final.gds $(R13_LAYOUT_DIR)/used.txt
+	rm -rf $(R13_VIEWS_DIR)
+	$(R13_SUBMAKE) handoff SPARE_MAP_FLAGS="--used $(R13_LAYOUT_DIR)/used.txt"
+	@touch $@
+
+r13-clock-report: $(R13_VIEWS_DIR)/views.done
+	$(R13_SUBMAKE) $(foreach corner,$(VIEW_CORNERS),clock-report-$(corner))
+
+# Hold the views to release 1.2's
+r13-compare-views: $(R13_VIEWS_DIR)/views.done
+	$(PYTHON) scripts/compare_views.py --old build/release_1_2/views/$(VARIANT) --new $(R13_VIEWS_DIR)
