@@ -246,6 +246,9 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 # Release 1.2, release 1.1's function laid out anew
 -include flow/release_1_2.mk
 
+# Release 1.3, STATUS bit 7 on release 1.1's function
+-include release_1_3/sources.mk
+
 clean:
 	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim build/eco \
-		build/release_1_2
+		build/release_1_2 build/release_1_3
