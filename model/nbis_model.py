@@ -22,9 +22,11 @@ ADDR_CIR_SYMBOLS = 0x018
 ADDR_LOOP = 0x01C
 
 # STATUS and IRQ_ENABLE bits by release, cir_saturated (bit 6) from release 1.1
+# and cir_count_unaligned (bit 7, no enable) from release 1.3
 STATUS_SATURATED = 0x40
-STATUS_MASK = {"1.0": 0x3F, "1.1": 0x7F}
-IRQ_ENABLE_MASK = {"1.0": 0xA, "1.1": 0x4A}
+STATUS_COUNT_UNALIGNED = 0x80
+STATUS_MASK = {"1.0": 0x3F, "1.1": 0x7F, "1.3": 0xFF}
+IRQ_ENABLE_MASK = {"1.0": 0xA, "1.1": 0x4A, "1.3": 0x4A}
 RELEASE = "1.1"
 
 
@@ -917,6 +919,8 @@ class NbisModel:
         status |= 16
         if self.saturated_flag:
             status |= STATUS_SATURATED
+        if self.cfg.cir_symbols & 3 != 3:
+            status |= STATUS_COUNT_UNALIGNED
         status &= STATUS_MASK[self.release]
         regs.append((ADDR_ID, 0x4E424953, 0xFFFFFFFF))
         regs.append((ADDR_STATUS, status, STATUS_MASK[self.release]))

@@ -444,6 +444,23 @@ def lane_rotation_matches_all_lanes_on_whole_groups_of_four():
         if periods % 4 == 0:
             assert abs(rotated - exact * 0.986) <= 0.01 * abs(exact) + 8, (periods, rotated, exact)
 
+@check
+def count_flag_follows_the_low_count_bits_from_release_1_3():
+    stim = tone_stim(4 * nm.SYMBOL_WORDS, 40.2, 20)
+    for count in (0, 1, 2, 3, 60, 63, 0x3FD, 0x3FF):
+        for release in ("1.0", "1.1", "1.3"):
+            config = [(nm.ADDR_CIR_SYMBOLS, count), (nm.ADDR_IRQ_ENABLE, 0xFFFFFFFF),
+                      (nm.ADDR_STATUS, nm.STATUS_COUNT_UNALIGNED)]
+            regs = dict((addr, (data, mask)) for addr, data, mask in
+                        nm.NbisModel(release=release).run(config, stim, tail=10).regs)
+            status, status_mask = regs[nm.ADDR_STATUS]
+            enable, _ = regs[nm.ADDR_IRQ_ENABLE]
+            flag = release == "1.3" and count & 3 != 3
+            assert bool(status & nm.STATUS_COUNT_UNALIGNED) == flag, (release, count, status)
+            assert bool(status_mask & nm.STATUS_COUNT_UNALIGNED) == (release == "1.3"), (release, status_mask)
+            assert status & 0x7F == 0x10, (release, count, status)
+            assert not enable & nm.STATUS_COUNT_UNALIGNED, (release, enable)
+
 
 def main():
     passed = 0
