@@ -297,10 +297,13 @@ the scale ``2^-9``.
        specification and the register map say so, with the error of a
        window that ``cor_sfd`` ends early. All four lanes in every word
        would cost about 5,600 cells, beyond what the fixed outline holds at
-       the planned utilization.
+       the planned utilization. From release 1.3, ``STATUS`` bit 7
+       (``cir_count_unaligned``) gives software the sign: it reads 1 while
+       the count breaks the rule.
      - the model check *lane rotation matches all lanes on whole groups of
        four* (4 and 8 periods, and the ratios at 1, 2, 3 and 5); every bench
-       case uses a multiple of 4
+       case uses a multiple of 4; from release 1.3, the ``STATUS`` bit 7
+       cases of ``test=ahb`` and ``test=resets``
    * - U2
      - A symbol word inside a period other than the last was undefined. The
        model cuts the period and drops its partial projection, which leaves

@@ -9,7 +9,8 @@ away. It has the same netlist, and its west, east and north pins keep their
 places against the north-west corner. Both revisions are built from the RTL
 frozen at commit 440e2e5 with the layout flow of commit ebb980f, and both are
 signed off. Release 1.1 adds one register bit to both by an ECO (see *Release
-1.1* below), and release 1.2 lays that function out anew (see *Release 1.2*). The function is in :doc:`plan`, the ports and registers in
+1.1* below), release 1.2 lays that function out anew (see *Release 1.2*), and
+release 1.3 adds a status bit for the window count (see *Release 1.3*). The function is in :doc:`plan`, the ports and registers in
 :doc:`interface`, and the floorplan in :doc:`physical`.
 
 Every measured figure on this page comes from ``make signoff`` run as one
@@ -235,6 +236,44 @@ away, and 0.82 to 0.87 ns from one 252 to 300 um away
 (``make spare-trial``, see :doc:`physical`, *Metal-only changes*). Every
 change must pass sign-off again. Spares serve small changes, about one flop
 and a few gates at a place, and none is on ``fab_clk``.
+
+Release 1.3
+-----------
+
+Release 1.3 adds one read-only bit to release 1.1's function. It is meant as a
+metal-only change on release 1.2's layouts, made with the spare cells, so that
+the base masks stay. So far the change exists as RTL, testbench and model
+(``make r13-src``, ``make r13-sim`` and ``make r13-synth``). Its layouts and
+views are not built yet, so take release 1.2's views until they are.
+
+==========  ===  ======  ===================================================
+register    bit  access  meaning
+==========  ===  ======  ===================================================
+``STATUS``  7    RO      ``cir_count_unaligned``: ``CIR_SYMBOLS.count + 1``
+                         is not a multiple of 4
+==========  ===  ======  ===================================================
+
+The residue that the regenerator takes out is exact only when
+``CIR_SYMBOLS.count + 1`` is a multiple of 4 (:doc:`interface`, *Register
+map*). Up to release 1.2 the block accepted any count and gave no sign of
+one that breaks this rule. From release 1.3 you can check it:
+
+* Write ``CIR_SYMBOLS``, then read ``STATUS`` before you start a capture
+  (before ``cor_acq`` rises). Bit 7 reads 1 while the count breaks the rule.
+  The bit follows the written value at once, so the read may come in the
+  transfer right after the write, and it reads the same while the core is in
+  reset.
+* Treat bit 7 at 1 as a driver fault and write a count whose two low bits are
+  ones (3, 7, 11 and so on) before the capture.
+* Do not enable it as an interrupt. Bit 7 has no enable, and ``IRQ_ENABLE``
+  bit 7 stays reserved and reads 0.
+* Writes to ``STATUS`` bit 7 are ignored, so a W1C write that clears bits 1,
+  3 or 6 may carry bit 7 at either value. A driver that masks ``STATUS`` with
+  ``0x7F`` sees what it saw before.
+
+Nothing else of the function changes. A window whose count breaks the rule
+still accumulates and streams as before, with the residue error that
+:doc:`plan` (*Residue projection*) gives.
 
 Views
 -----

@@ -124,23 +124,27 @@ NOTCH_STATE(k)       0x10C+32k   RO      [0] active
 
 Program ``CIR_SYMBOLS`` so that the window ends before the SFD and ``count +
 1`` is a multiple of 4. The residue is exact only for such counts (see
-:doc:`plan`, *Residue projection*).
+:doc:`plan`, *Residue projection*). From release 1.3, ``STATUS`` bit 7 reads 1
+while the count breaks this rule.
 
 STATUS fields:
 
-====  ===============  ======  ==================================================
-bit   name             access  meaning
-====  ===============  ======  ==================================================
-0     spectrum_busy    RO      a spectrum runs
-1     spectrum_done    W1C     a spectrum has published its results
-2     cir_busy         RO      a window accumulates, waits or regenerates
-3     overrun          W1C     a regeneration was abandoned
-4     core_ready       RO      the core is out of reset and its configuration
-                               has landed
-5     config_pending   RO      written configuration waits to cross
-6     cir_saturated    W1C     an add of the accumulating window saturated
-                               (from release 1.1)
-====  ===============  ======  ==================================================
+====  ===================  ======  ==================================================
+bit   name                 access  meaning
+====  ===================  ======  ==================================================
+0     spectrum_busy        RO      a spectrum runs
+1     spectrum_done        W1C     a spectrum has published its results
+2     cir_busy             RO      a window accumulates, waits or regenerates
+3     overrun              W1C     a regeneration was abandoned
+4     core_ready           RO      the core is out of reset and its configuration
+                                   has landed
+5     config_pending       RO      written configuration waits to cross
+6     cir_saturated        W1C     an add of the accumulating window saturated
+                                   (from release 1.1)
+7     cir_count_unaligned  RO      ``CIR_SYMBOLS.count[1:0]`` is not ``2'b11``, so
+                                   ``count + 1`` is not a multiple of 4 (from
+                                   release 1.3)
+====  ===================  ======  ==================================================
 
 ``irq`` is high while ``STATUS & IRQ_ENABLE`` has a bit set. Peak registers
 hold the results of the last spectrum, with ``valid`` clear for peaks that were
@@ -150,6 +154,15 @@ status transfer, a few fabric cycles. They read as zero while ``core_ready`` is
 low, and the sticky bits are cleared then. Bits 1 and 3 are cleared at the
 first fabric edge after ``core_ready`` falls, so a read in that one cycle can
 still return them set.
+
+Bit 7 is decoded in the fabric domain from the ``CIR_SYMBOLS`` register
+itself, not from the value that has crossed to the core. A ``STATUS`` read
+whose data phase follows the data phase of a ``CIR_SYMBOLS`` write already
+returns the bit for the new count, and the bit reads the same while
+``core_ready`` is low. Writes to bit 7 are ignored, so a W1C write of other
+bits may carry it at either value. Bit 7 is not an interrupt source.
+``IRQ_ENABLE`` bit 7 stays reserved and reads 0, whatever is written to it.
+A fabric reset returns ``CIR_SYMBOLS`` to 63, so bit 7 reads 0 after it.
 
 CIR saturation flag
 -------------------
@@ -235,6 +248,9 @@ Configuration write while              Stored, and sent once the core is ready.
 ``STATUS`` write of 1 to bit 6 and a   The bit stays set.
 saturation landing in the same cycle
 (from release 1.1)
+``CIR_SYMBOLS`` write and a            The read returns bit 7 for the written
+``STATUS`` read in the next transfer   count.
+(from release 1.3)
 Saturation and ``cor_hunt`` in the     The saturation sets the bit, and the
 same window                            window is dropped.
 Fabric reset                           The core keeps running with its last

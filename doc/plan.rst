@@ -447,7 +447,8 @@ onto the lanes with a quarter turn between them. The four lanes enter ``X``
 equally only when the window's count of periods is a multiple of 4, and then
 ``X`` equals the projection of all four lanes. Software must therefore
 program ``CIR_SYMBOLS.count + 1`` as a multiple of 4, as it must program a
-count that ends before the SFD. A window that ``cor_sfd`` ends early weighs
+count that ends before the SFD. From release 1.3, ``STATUS`` bit 7 shows a
+count that breaks this rule. A window that ``cor_sfd`` ends early weighs
 its lanes unevenly: with 1, 2, 3 and 5 periods such content enters ``C`` up to
 4, 2, 1.33 and 1.6 times its share, and the error falls as ``4 / N`` for
 ``N`` periods. Noise is averaged over a quarter of the samples. Three more
@@ -530,6 +531,12 @@ way. The held data of both directions is kept in flip-flops without reset,
 loaded only while request and acknowledge are both low, so that a reset of the
 sending domain can't change data that the receiving domain is capturing.
 ``irq`` leaves a fabric flip-flop.
+
+From release 1.3, ``STATUS`` bit 7 (``cir_count_unaligned``) is read-only and
+reads 1 while ``CIR_SYMBOLS.count[1:0]`` is not ``2'b11``. It is decoded from
+the fabric's own ``CIR_SYMBOLS`` register, so it follows a write at once and
+is not masked by ``core_ready``. It has no interrupt enable, and
+``IRQ_ENABLE`` bit 7 stays reserved. Nothing else of the function changes.
 
 Writes made before the next configuration transfer merge into one bundle, so
 two ``COMMAND`` writes start one spectrum. After its own reset, each side of a

@@ -146,10 +146,14 @@ vectors  fixed,abort     matched and fixed notches keep their      R12, S3, S1
                          state, a fixed notch's bins are skipped;
                          a false acquisition aborted by
                          ``cor_hunt``
-resets                   each reset alone, in mid-traffic, an      R5, R6, R7, S6
-                         access right after it, and a core reset
-                         in test mode during a stream
-ahb                      the register map and AHB-Lite responses   none
+resets                   each reset alone, in mid-traffic, an      R5, R6, R7, S6,
+                         access right after it, and a core reset   U1
+                         in test mode during a stream; from
+                         release 1.3, ``STATUS`` bit 7 around a
+                         core reset
+ahb                      the register map and AHB-Lite responses;  U1
+                         from release 1.3, ``STATUS`` bit 7 at
+                         reset
 stalls   residue, seed   random ``cor_tap_ready`` stalls over a    S5
          7               full stream
 vectors  offgrid_long    the same five tones over 1,024 periods,   S2
@@ -575,6 +579,101 @@ The spare trial picks one register per revision, in the notch bank, whose
 D net has room for a load. A D net already at 8 loads was not tried. The
 trial's change keeps the function (the mux's select stays on its tie), and no
 equivalence check was run on it.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``STATUS`` bit 7, ``cir_count_unaligned`` (:doc:`interface`,
+*Register map*). Its RTL change and its bench cases are patches of their own,
+applied after release 1.1's to a copy under ``build/release_1_3/src`` by
+``make r13-src``. The cases are in ``tb/nbis_tb_status.sv``, a module of
+tasks that ``nbis_tb`` instantiates and calls. They run inside two of the
+twelve runs, so the bench keeps release 1.1's runs and no more:
+
+=================  ==========================================================
+run                what the new cases do
+=================  ==========================================================
+``test=ahb``       Right after both resets, with the core ready: ``STATUS``
+                   reads ``0x10`` and ``CIR_SYMBOLS`` 63. Then the sweep
+                   below, and the interrupt checks.
+``test=resets``    After the run's last core reset, a second core reset with
+                   the fabric running. The sweep runs while the core is in
+                   reset, with ``STATUS`` bits 0 to 6 at ``0x20``, and again
+                   once the core is ready. Then a window of four periods
+                   from the synthetic source is compared beat by beat.
+=================  ==========================================================
+
+The sweep writes ``CIR_SYMBOLS`` with every value of ``count[1:0]`` under
+four samples of the upper bits (0x000, 0x07C, 0x2A8 and 0x3FC), then with
+``0xFFFFFC01`` and with 63, 18 writes in all. Each write is followed back to
+back by reads of ``STATUS``, ``CIR_SYMBOLS``, ``STATUS`` and ``IRQ_ENABLE``,
+so the first ``STATUS`` read has its data phase in the cycle right after the
+write's. Bit 7 must read 1 exactly when ``count[1:0]`` is not ``2'b11``, in
+both reads. ``STATUS`` bits 0 to 4 and 6 must keep the value that they had
+before the sweep, and bits 8 to 31 must read 0. Bit 5 is left out, because a
+configuration write sets ``config_pending`` until it crosses. ``CIR_SYMBOLS``
+must read the written count, and ``IRQ_ENABLE`` bit 7 must read 0. A write of
+``0x80`` to ``STATUS`` follows, which must change no bit, and ``irq`` must
+hold the value that it had before the sweep.
+
+The interrupt checks write all ones to ``IRQ_ENABLE``, which must read
+``0x4A``, then ``0x80``, which must read 0. With bit 7 at 1 and no event set,
+``irq`` must stay low, and with every source enabled it must follow bits 1, 3
+and 6 alone. The window of four periods is taken with ``CIR_SYMBOLS`` at 3
+after the sweep, and its 508 beats must equal the sums of the synthetic
+source. Both runs end with ``CIR_SYMBOLS`` at 63 and bit 7 at 0.
+
+Three targets run the cases:
+
+* ``make r13-sim`` runs the twelve runs of ``release_1_3/design.json`` on the
+  patched RTL in the simulator. Each must end in ``BENCH PASS``.
+* ``make r13-sim-old`` runs ``test=ahb`` and ``test=resets`` with the release
+  1.3 bench on release 1.2's RTL (release 1.1's patched copy under
+  ``build/eco/src``), which has no bit 7. Each run must end in ``BENCH
+  FAIL``, and a run with ``BENCH PASS`` or no verdict fails the target. The
+  logs stay under ``build/release_1_3/old``.
+* ``make r13-mutant`` copies the patched ``regs.sv`` to
+  ``build/release_1_3/mutant`` with the flag taken from ``count[0]`` alone
+  (``~cir_symbols[0]``, so counts 1, 5 and so on read 0), and runs the same
+  two runs, which must both end in ``BENCH FAIL``. The target also fails if
+  the edit changed nothing.
+
+Results in the simulator:
+
+=====================  ============================================  ==========
+target                 result                                        wall time
+=====================  ============================================  ==========
+``make r13-sim``       12 of 12 runs pass                            22.2 s
+``make r13-sim-old``   both runs miss: ``test=ahb`` 40 misses,       3.7 s
+                       ``test=resets`` 80 misses, ``r13-sim-old: 0
+                       run(s) did not miss``
+``make r13-mutant``    both runs miss: ``test=ahb`` 16 misses,       4.0 s
+                       ``test=resets`` 31 misses, ``r13-mutant: 0
+                       run(s) did not miss``
+``make eco-sim``       12 of 12 release 1.1 runs pass on release     14.5 s
+                       1.1's patched copy, unchanged
+``make r13-synth``     40,484 cells, 4,575 registers (release 1.1's  12.0 s
+                       copy: 40,479 and 4,575, ``make eco-synth``)
+=====================  ============================================  ==========
+
+The miss counts are those that the bench prints, of which it lists the first
+40. The new cases add about 4 us of simulated time to ``test=ahb`` and 20 us
+to ``test=resets`` (29,971 core cycles), against the 2,000 us watchdog.
+``python3 model/test_model.py`` runs 26 self-checks, the new one holding the
+model's bit 7 for release 1.3 and its absence in releases 1.0 and 1.1.
+
+Weaknesses of these tests:
+
+* The mutant of ``make r13-mutant`` is one of several. A flag masked by
+  ``core_ready`` is caught only by ``test=resets``, whose sweep runs while
+  the core is in reset. It was run once by hand, outside any target, with the
+  same edit ending in ``& core_ready``: ``test=resets`` gave 39 misses and
+  ``BENCH FAIL``, and ``test=ahb`` passed.
+* The cases were not run in sign-off's Verilator bench, nor on a netlist,
+  and no layout of release 1.3 exists yet.
+* The read right after the write is checked with the bench's fixed clock
+  offset only, one phase of ``fab_clk`` against ``core_clk``. The bit is a
+  fabric value, so the phase should not matter.
 
 Not run
 -------
