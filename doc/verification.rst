@@ -669,8 +669,11 @@ Weaknesses of these tests:
   the core is in reset. It was run once by hand, outside any target, with the
   same edit ending in ``& core_ready``: ``test=resets`` gave 39 misses and
   ``BENCH FAIL``, and ``test=ahb`` passed.
-* The cases were not run in sign-off's Verilator bench, nor on a netlist,
-  and no layout of release 1.3 exists yet.
+* The cases were not run in sign-off's bench, nor on a netlist, and no
+  layout of release 1.3 exists yet. A Verilator build of the release 1.3
+  bench made by hand (``--binary --timing``) passed ``test=ahb`` in 0.10 s
+  and ``test=resets`` in 0.15 s, so the module's calls into ``nbis_tb`` build
+  there too, but the twelve runs were not timed together in Verilator.
 * The read right after the write is checked with the bench's fixed clock
   offset only, one phase of ``fab_clk`` against ``core_clk``. The bit is a
   fabric value, so the phase should not matter.
