@@ -1212,3 +1212,135 @@ and a few gates at a place. A change the size of release 1.1's, with ten
 flops in three units, and any change on ``fab_clk`` still need the base
 layers (row W4).
 
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``STATUS`` bit 7, ``cir_count_unaligned`` (:doc:`interface`,
+*Register map*), to both release 1.2 layouts by a metal-only change: two
+spare cells of one cluster are wired in, and no cell is added, removed, moved
+or resized. The change starts from release 1.2's final database of each
+revision, which must carry the checkpoint sum of release 1.2's run
+(``runs/release_1_2.md5``), and runs under ``build/release_1_3`` with release
+1.2's flow settings, so the flow without it still rebuilds releases 1.0 to
+1.2. The RTL gets the same bit from its own patch set (``release_1_3/``),
+applied after release 1.1's, and the equivalence check of each final netlist
+is against that RTL resynthesized.
+
+This plan was written before the layouts of record were made. Trial layouts
+of the same change, by the same scripts, had been made in an earlier session
+before the plan existed, so for those the order was missed; the figures below
+come from the release 1.2 database and the spare trial, not from them.
+
+The logic
+~~~~~~~~~
+
+In release 1.2, bit 7 of the read data reads 0 at the ``STATUS`` address,
+since ``status_word`` has no bit 7. The change puts a 2:1 mux in front of
+the output buffer of ``ahb_hrdata[7]``::
+
+    cir_count_unaligned = ~(cir_symbols[0] & cir_symbols[1])     spare NAND2
+    read_bit7 = status_read ? cir_count_unaligned : old bit 7     spare mux2
+
+where ``status_read`` is the existing decode of ``data_addr == 0x003`` (the
+registered data-phase address). Everywhere but ``STATUS`` the mux passes the
+old bit; at ``STATUS`` the old bit is 0, so the mux gives the flag. The
+planning script (``scripts/spare_eco.py``) finds each net by its function, not
+its name: it evaluates the netlist of the routed database over every
+combination of the ten address bits and the two count bits, with every other
+source random, finds the nets that equal the ``STATUS`` decode, checks that
+the read-data net in front of the buffer is 0 wherever the decode is 1, and
+checks the mux and NAND together against the old bit OR'd with the flag at
+the ``STATUS`` address. It refuses a decode or count net already at the
+fanout limit of 8.
+
+Nets cut and made
+~~~~~~~~~~~~~~~~~
+
+Net names are those of each revision's routed database. The decode and
+count nets come from synthesis and are the same in both; the read-data net
+and its output buffer come from the flow's port buffering and differ.
+
+======================================  ==========================  ==========================
+net                                     revision A                  revision B
+======================================  ==========================  ==========================
+read-data bit 7, cut at the buffer      ``net9751`` (into           ``net9690`` (into
+                                        ``output9751``)             ``output9690``)
+``STATUS`` decode, gains mux S          ``u_regs._0067_``           ``u_regs._0067_``
+``CIR_SYMBOLS.count[0]``, gains NAND A  ``u_regs._0005_``           ``u_regs._0005_``
+``CIR_SYMBOLS.count[1]``, gains NAND B  ``u_regs._0006_``           ``u_regs._0006_``
+new: NAND Y to mux A1                   ``u_regs.cir_count_unaligned``
+new: mux X to the buffer's A            ``u_regs.read_bit7``
+======================================  ==========================  ==========================
+
+The old read-data net keeps its driver, loses the buffer and gains the mux's
+A0. The buffer stays where it is and keeps its output net to the port. The
+mux's A0, A1 and S and the NAND's A and B leave their cluster's tie nets; the
+tie cells stay and keep the cluster's other spares' inputs, so the freed ties
+only lose loads.
+
+Spares used
+~~~~~~~~~~~
+
+The script takes the cluster with a free NAND2 and a free mux2 whose pins
+are nearest, summed, to the buffer, the old bit's driver, the decode's
+driver and the two count registers. Distances are Manhattan, from the mux
+(cell origins), on the release 1.2 databases, as the script's plan report
+gives them. The touched nets before the change are the four above and the
+two tie nets of the cluster; none had wire on Via4 or above.
+
+============================  ======================  ======================
+                              revision A              revision B
+============================  ======================  ======================
+cluster                       ``spare_c12_r05``       ``spare_c12_r04``
+cells                         ``_nand2``, ``_mux2``   ``_nand2``, ``_mux2``
+to the output buffer          18.1 um                 100.8 um
+to the old bit's driver       14.7 um                 82.7 um
+to the decode's driver        59.5 um                 153.1 um
+to the count registers        128.5 and 169.0 um      158.0 and 145.1 um
+============================  ======================  ======================
+
+Layers
+~~~~~~
+
+The touched nets' wires are removed and routed again incrementally, with
+the rest of the routing fixed. The change may alter Metal1 to Metal4 and
+Via1 to Via3 only; Via4, Metal5 and the TopMetal layers, with the power grid
+on them, must stay as they were. The planning script therefore refuses a
+touched net that had wire on Via4 or above before the change, and the new
+routes are held to Metal4 and below. Three checks hold it afterwards: the
+route comparison of the DEFs (``scripts/route_changes.py``), sign-off's
+``[frozen]`` section with Via4 to TopMetal2 under ``layers``, and the mask
+comparison of the release 1.2 and 1.3 GDS, layer by layer
+(``make r13-masks``), which fails on any change outside those seven layers.
+Repair, if a check needs it, is by rewiring only.
+
+Expected cost
+~~~~~~~~~~~~~
+
+The new paths run from the ``fab_clk`` address and count registers through
+the decode or the NAND, the mux and the output buffer to ``ahb_hrdata[7]``,
+which is budgeted 6.5 ns outside the block, so the block has 6.52 ns of the
+13.02 ns period from the mean ``fab_clk`` edge. The old bit's paths to the
+port gain the mux and the wire to it. In the spare trial a mux and its wire
+cost 0.33 to 0.50 ns at the slow corner with a cluster 73 to 116 um away, and
+0.82 to 0.87 ns at about 250 to 300 um; the mux alone took 0.25 to 0.47 ns.
+So the change should cost the port paths of bit 7 about 0.4 ns in A
+(cluster 18 um from the buffer) and about 0.6 ns in B (101 um), at most 0.9
+ns, against port paths that only need to fit in about 6.5 ns less the clock
+latency and clock-to-output. Neither count register nor the decode drives a
+core path that the change lengthens; each gains one input pin and some
+wire, a few picoseconds on their other loads.
+
+Hold at the fast corner can only improve on the old paths, since the mux adds
+delay. The new paths end on a port with no minimum delay outside the block,
+so their hold is the clock latency, clock-to-output, NAND or decode, mux and
+buffer, about 0.3 ns or more. The trial saw no hold loss.
+
+Neither spare is a flop, so scan chains, shift timing and the clock tree do
+not change. In the four-state reset simulation the two count registers reset
+to 1 (``CIR_SYMBOLS`` resets to 63), so the NAND reads 0 from reset and the
+mux passes a known value. The two cells were placed and tied in release 1.2,
+so their leakage is already counted; they switch only when ``CIR_SYMBOLS`` is
+written or the read address changes, well under 0.01 mW on the workload, so
+power and IR drop are expected to stay at release 1.2's.
