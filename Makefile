@@ -252,6 +252,9 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 # Release 1.3, a metal-only change of release 1.2 through its spare cells
 -include flow/release_1_3.mk
 
+# Release 1.3's mask comparison and its own fault cases
+-include flow/release_1_3_checks.mk
+
 clean:
 	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim build/eco \
 		build/release_1_2 build/release_1_3

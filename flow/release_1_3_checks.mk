@@ -53,3 +53,27 @@ mask-compare-fault:
 	grep -Fxq 'compare masks: PASS, changed within the allowed layers: Metal2' $(MASK_FAULT_DIR)/metal2.rpt
 	@echo "mask fault: Metal2 case passed with Metal2 changed, as it must"
 
+
+# Show the spare-cell map refusing a used pin that the layout doesn't have
+# The bad list moves the mux's select onto the old read-data net, and names a
+# spare cell that the layout lacks.
+SPARE_FAULT_DIR = $(R13_DIR)/spare_faults/$(VARIANT)
+
+.PHONY: spare-map-fault
+spare-map-fault: $(R13_DIR)/layout/$(VARIANT)/final.def $(R13_DIR)/layout/$(VARIANT)/used.txt
+	@rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)
+	@echo "== spare map fault $(VARIANT): the layout's own list must pass"
+	$(PYTHON) scripts/spare_map.py --used $(R13_DIR)/layout/$(VARIANT)/used.txt $< $(SPARE_FAULT_DIR)/good.txt
+	@echo "== spare map fault $(VARIANT): a select on the wrong net and an unknown cell must fail"
+	awk -F'\t' 'BEGIN { OFS = "\t" } /^#/ { print; next } $$2 == "A0" { a0 = $$3 } { rows[NR] = $$0; pins[NR] = $$2 } \
+		END { for (i = 1; i <= NR; i++) { if (pins[i] == "S") { split(rows[i], f, "\t"); print f[1], "S", a0 } \
+		else if (rows[i] !~ /^#/) print rows[i] } print "spare_c99_r99_mux2", "S", a0 }' \
+		$(R13_DIR)/layout/$(VARIANT)/used.txt > $(SPARE_FAULT_DIR)/bad_used.txt
+	status=0; $(PYTHON) scripts/spare_map.py --used $(SPARE_FAULT_DIR)/bad_used.txt $< $(SPARE_FAULT_DIR)/bad.txt \
+		> $(SPARE_FAULT_DIR)/bad.log 2>&1 || status=$$?; \
+	cat $(SPARE_FAULT_DIR)/bad.log; \
+	test $$status -eq 1 || { echo "spare map fault: FAIL, the map ended with status $$status, not 1"; exit 1; }
+	grep -q '/S should serve .*, the DEF has it on ' $(SPARE_FAULT_DIR)/bad.log
+	grep -q 'spare_c99_r99_mux2 is not a spare cell of the DEF' $(SPARE_FAULT_DIR)/bad.log
+	grep -q 'spare map: FAIL: 2 used pins disagree' $(SPARE_FAULT_DIR)/bad.log
+	@echo "spare map fault: the bad list failed as it must"
