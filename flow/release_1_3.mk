@@ -126,3 +126,48 @@ r13-clock-report: $(R13_VIEWS_DIR)/views.done
 # Hold the views to release 1.2's
 r13-compare-views: $(R13_VIEWS_DIR)/views.done
 	$(PYTHON) scripts/compare_views.py --old build/release_1_2/views/$(VARIANT) --new $(R13_VIEWS_DIR)
+
+# Build release 1.3 and sign it off, with releases 1.0 to 1.2 beside it
+# Release 1.2's two layouts and the rebuild of releases 1.0 and 1.1 run side
+# by side and must meet their checkpoint sums. Then each revision's change,
+# its own checks, the mask comparison and both fault cases run, and last
+# both release 1.3 sign-off runs. Each part is logged under build/logs.
+r13_steps = r13-layout:VARIANT=$(1) r13-checks:VARIANT=$(1) r13-masks:VARIANT=$(1) \
+	mask-compare-fault:VARIANT=$(1) spare-map-fault:VARIANT=$(1)
+
+.PHONY: r13-run-sources r13-run-reva r13-run-revb r13-run-signoff-reva r13-run-signoff-revb
+r13-run-sources:
+	$(call run_steps,synth eco-src eco-synth r13-src r13-sim r13-sim-old r13-mutant r13-synth)
+
+r13-run-reva r13-run-revb: r13-run-%:
+	$(call run_steps,$(call r13_steps,$*))
+
+r13-run-signoff-reva r13-run-signoff-revb: r13-run-signoff-%:
+	$(call run_steps,signoff-r13-$*)
+
+define r13_branches
+	failed=0; \
+	for branch in $(1); do \
+		$(MAKE) --no-print-directory $$branch > build/logs/$$branch.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || failed=$$((failed + 1)); done; \
+	for branch in $(1); do \
+		echo "== $$branch, build/logs/$$branch.log"; \
+		grep -E '^(== |[0-9]+ passed|SIGNOFF |compare masks: |r13-sim: |r13-.*did not miss)' build/logs/$$branch.log || true; \
+	done; \
+	exit $$failed
+endef
+
+release-1.3:
+	@mkdir -p build/logs
+	@start=$$(date +%s); failed=0; \
+	$(MAKE) --no-print-directory r13-run-sources > build/logs/r13-run-sources.log 2>&1 || failed=$$((failed + 1)); \
+	grep -E '^(== |[0-9]+ passed)' build/logs/r13-run-sources.log || true; \
+	( $(call r13_branches,r12-run-reva r12-run-revb r12-run-release) ) || failed=$$((failed + $$?)); \
+	md5sum -c runs/release_1_0.md5 runs/release_1_1.md5 runs/release_1_2.md5 > build/logs/r13-sums.log 2>&1 \
+		|| { grep -v ': OK$$' build/logs/r13-sums.log; failed=$$((failed + 1)); }; \
+	echo "checkpoint sums of releases 1.0 to 1.2: $$(grep -c ': OK$$' build/logs/r13-sums.log) OK"; \
+	( $(call r13_branches,r13-run-reva r13-run-revb) ) || failed=$$((failed + $$?)); \
+	( $(call r13_branches,r13-run-signoff-reva r13-run-signoff-revb) ) || failed=$$((failed + $$?)); \
+	echo "make release-1.3: $$failed parts failed in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	test $$failed -eq 0
