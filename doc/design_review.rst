@@ -755,3 +755,120 @@ last TopMetal2 VDD strap, 82 um from the north core edge in A, add about
      - The integration notes give the chains of release 1.2 (600 or 601 core
        flops each, 373 fabric flops).
      - scan shift simulation on both release 1.2 layouts, 8 of 8 chains
+
+Seventh review
+--------------
+
+The change under review was the *Release 1.3* section of the physical design
+guide as first written, a metal-only change that adds ``STATUS`` bit 7
+through spare cells, with the requirements, the register map, the
+integration notes, the plan and the RTL patch. The cases were worked by
+reading and arithmetic, from release 1.2's final netlists, layouts,
+parasitics and timing reports and the kit's slow and fast cell libraries,
+with the read-data logic of the final netlists evaluated from the cells'
+Liberty functions. No layout, timing run, simulation or equivalence check was
+made for the review, so every delay, slew and capacitance of the change below
+is an estimate; the release 1.2 figures are read from its reports. The
+planning script itself was not read for the review.
+
+Some cases held. A ``STATUS`` read in the transfer right after a
+``CIR_SYMBOLS`` write sees the new count in the gate change as in the RTL,
+because both read the same ``cir_symbols`` and ``data_addr`` registers through
+logic without a register. The ``STATUS`` decode (``u_regs._0067_``) equals
+``data_addr == 3`` at all 1,024 word addresses, and the old bit 7 is 0 there
+and equals the RTL's bit 7 at every other address. The read path of bit 7
+keeps about +2.7 ns of setup at the slow corner in both revisions, and hold
+at the fast corner stays about +0.37 ns on the new paths. The spares are not
+flops, so no chain changes; the count nets are chain links, and the longer
+wire only helps shift hold. After a fabric reset every new node is known.
+The cluster's tie cells drop from 8 and 7 loads to 4 and 5, and no spare
+input is left open. The touched nets end with at most 6 loads against the
+limit of 8. The decode toggles at most once a transfer, a few microwatts.
+Glitches on ``ahb_hrdata[7]`` while ``ahb_hready`` is low fall outside any
+data phase that a master samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The planned NAND2 makes bit 7 from inverted count bits. Bits 0 to 5
+       of ``CIR_SYMBOLS`` reset to 1 and ``sg13g2_sdfrbpq_1`` has only a
+       clear, so synthesis stores them inverted: in both revisions'
+       release 1.2 netlists ``u_regs._0005_`` and ``u_regs._0006_`` carry
+       ``~count[0]`` and ``~count[1]``, and the read-back and the D logic
+       invert them again. The NAND2 of these nets is ``count[0] |
+       count[1]``. A write of 63 and a ``STATUS`` read return bit 7 at 1
+       where the RTL returns 0, a write of 64 returns 0 where the RTL
+       returns 1, and after every fabric reset the bit reads 1 against the
+       specified 0. The planning script's check works on the nets it chose,
+       so it passes, and the four-state simulation sees a known value.
+     - serious
+     - The flag is made as ``~(q0 | q1)`` by the cluster's NOR2, inverted by
+       its ``inv0`` into mux A1: the same nets, three spares. The script
+       tells each register's polarity from the ``CIR_SYMBOLS`` read-back and
+       its reset value, and evaluates the chosen spares from their Liberty
+       functions against ``~&count[1:0]`` on the register values. A NAND2 of
+       the existing inverters' outputs was not taken, since one of them has
+       Metal5 wire in revision A.
+     - ``make spare-eco-fault`` (the first plan fails on the flag); the
+       equivalence check of both final netlists against the release 1.3 RTL
+       and the gate-level bench runs in the release 1.3 sign-off runs
+   * - X2
+     - The section says that the decode and the count nets lose only a few
+       picoseconds. In revision B the decode's ``sg13g2_nor3_1`` gains about
+       150 um of wire and the mux S pin: its load goes from about 25 to 55 to
+       62 fF at the slow corner, its rising delay from 0.54 to 0.96 to
+       1.05 ns and its rising slew from 0.54 to 1.10 to 1.23 ns, against the
+       1.2 ns edge bound of the release 1.2 flow. In A the slew is 0.76 to
+       0.81 ns. The count registers' clock-to-output grows from about 0.37
+       to 0.47 to 0.49 ns. The decode also feeds the read of ``STATUS`` bits
+       1, 3 and 6 and the clear decodes, which keep about 2.9 ns.
+     - minor
+     - The section gives the added load, delay and slew, and states that
+       sign-off holds the touched nets to the library's limit while the flow's
+       1.2 ns bound, which rewiring cannot meet by sizing, is reported but not
+       enforced. No nearer cluster exists in B; the next lies 233 um from the
+       decode's driver.
+     - sign-off's slew, capacitance and fanout checks and slow setup on both
+       release 1.3 layouts
+   * - X3
+     - The port budget of the section is wrong: with 0.39 ns of setup
+       uncertainty the block keeps 13.0208 - 6.5 - 0.39 = 6.13 ns from the
+       mean ``fab_clk`` arrival, as the integration notes give, not 6.52 ns.
+       Port delays count from the mean register clock arrival, so the clock
+       latency neither comes off the budget nor adds to the new paths' hold,
+       which is the launching register's offset from the mean, its
+       clock-to-output and the logic, less 0.05 ns: about +0.37 ns at the
+       fast corner.
+     - minor
+     - The section gives 6.13 ns and the expected slack of bit 7 from release
+       1.2's +2.974 ns (A) and +3.266 ns (B) less about 0.26 ns (A) and 0.40
+       to 0.50 ns (B).
+     - sign-off's port budgets, slow setup and fast hold on both release 1.3
+       layouts
+   * - X4
+     - The section names three layer checks but not the antenna check of the
+       new branches. The clusters hold no diode, so a fault can only be
+       repaired by rewiring within Metal4. The longest new branch (to
+       ``count[1]``, about 170 um in A) at 0.2 um width is about 34 um2 of
+       metal, against 200 times the gate area of the input it reaches.
+     - note
+     - The section names the antenna check and rewiring to Metal4 near the gate
+       as the only repair.
+     - sign-off's antenna check on both release 1.3 layouts
+   * - X5
+     - The section does not say which views change. The pin file and the LEF
+       should stay, since the net from the output buffer to the port is
+       unchanged; the netlist, parasitics, GDS and timing models change, and
+       the slow ``ahb_hrdata[7]`` arc grows by about 0.26 ns (A) and 0.4 to
+       0.5 ns (B).
+     - note
+     - The section lists the views that change, and the views are compared
+       with release 1.2's.
+     - ``make r13-compare-views`` on both revisions

@@ -1239,20 +1239,41 @@ In release 1.2, bit 7 of the read data reads 0 at the ``STATUS`` address,
 since ``status_word`` has no bit 7. The change puts a 2:1 mux in front of
 the output buffer of ``ahb_hrdata[7]``::
 
-    cir_count_unaligned = ~(cir_symbols[0] & cir_symbols[1])     spare NAND2
     read_bit7 = status_read ? cir_count_unaligned : old bit 7     spare mux2
 
 where ``status_read`` is the existing decode of ``data_addr == 0x003`` (the
 registered data-phase address). Everywhere but ``STATUS`` the mux passes the
-old bit; at ``STATUS`` the old bit is 0, so the mux gives the flag. The
-planning script (``scripts/spare_eco.py``) finds each net by its function, not
-its name: it evaluates the netlist of the routed database over every
-combination of the ten address bits and the two count bits, with every other
-source random, finds the nets that equal the ``STATUS`` decode, checks that
-the read-data net in front of the buffer is 0 wherever the decode is 1, and
-checks the mux and NAND together against the old bit OR'd with the flag at
-the ``STATUS`` address. It refuses a decode or count net already at the
-fanout limit of 8.
+old bit; at ``STATUS`` the old bit is 0, so the mux gives the flag.
+
+``CIR_SYMBOLS.count[5:0]`` resets to 1 and the kit's scan flop has only a
+clear, so synthesis stores those bits inverted: the count registers' output
+nets carry ``~count[0]`` and ``~count[1]``, and an inverter follows each of
+them. The flag ``~(count[0] & count[1])`` is therefore the OR of the two
+register nets, made from a spare NOR2 and a spare inverter::
+
+    cir_count_aligned   = ~(q0 | q1)                              spare NOR2
+    cir_count_unaligned = ~cir_count_aligned                      spare inverter
+
+The plan first took the register nets as the bits and made the flag from
+one NAND2. That gives ``count[0] | count[1]``: bit 7 would read 1 after every
+fabric reset and for a count of 63, and 0 for a count of 64 (review row X1).
+A NAND2 of the existing inverters' outputs would be right too, but one of
+them has wire on Metal5 in revision A.
+
+The planning script (``scripts/spare_eco.py``) finds each net by its
+function, not its name. It evaluates the netlist of the routed database over
+every combination of the ten address bits and the two count registers, with
+every other source random. It tells whether each count register holds its
+bit or its inverse from the read-back of ``CIR_SYMBOLS`` (read-data bits 0 and
+1 at its address), and requires the register's reset value to say the same.
+It finds the nets that equal the ``STATUS`` decode, checks that the read-data
+net in front of the buffer is 0 wherever the decode is 1, and evaluates the
+chosen spares from their Liberty functions: the flag must equal
+``~&count[1:0]`` on the register values, and the mux output the old bit OR'd
+with the flag at the ``STATUS`` address. It refuses a decode or count net
+already at the fanout limit of 8. ``make spare-eco-fault`` runs it with the
+register nets taken as the bits, the plan of row X1, and it must fail on the
+flag.
 
 Nets cut and made
 ~~~~~~~~~~~~~~~~~
@@ -1267,33 +1288,37 @@ net                                     revision A                  revision B
 read-data bit 7, cut at the buffer      ``net9751`` (into           ``net9690`` (into
                                         ``output9751``)             ``output9690``)
 ``STATUS`` decode, gains mux S          ``u_regs._0067_``           ``u_regs._0067_``
-``CIR_SYMBOLS.count[0]``, gains NAND A  ``u_regs._0005_``           ``u_regs._0005_``
-``CIR_SYMBOLS.count[1]``, gains NAND B  ``u_regs._0006_``           ``u_regs._0006_``
-new: NAND Y to mux A1                   ``u_regs.cir_count_unaligned``
+``~count[0]``, gains NOR2 A             ``u_regs._0005_``           ``u_regs._0005_``
+``~count[1]``, gains NOR2 B             ``u_regs._0006_``           ``u_regs._0006_``
+new: NOR2 Y to the inverter's A         ``u_regs.cir_count_aligned``
+new: inverter Y to mux A1               ``u_regs.cir_count_unaligned``
 new: mux X to the buffer's A            ``u_regs.read_bit7``
 ======================================  ==========================  ==========================
 
 The old read-data net keeps its driver, loses the buffer and gains the mux's
 A0. The buffer stays where it is and keeps its output net to the port. The
-mux's A0, A1 and S and the NAND's A and B leave their cluster's tie nets; the
-tie cells stay and keep the cluster's other spares' inputs, so the freed ties
-only lose loads.
+mux's A0, A1 and S, the NOR2's A and B and the inverter's A leave their
+cluster's tie nets; the two tie cells stay and keep the cluster's other
+spares' inputs, so the freed ties only lose loads (8 and 7 loads before, 4
+and 5 after, by the review's count).
 
 Spares used
 ~~~~~~~~~~~
 
-The script takes the cluster with a free NAND2 and a free mux2 whose pins
+The script takes the cluster with a free NOR2, inverter and mux2 whose pins
 are nearest, summed, to the buffer, the old bit's driver, the decode's
-driver and the two count registers. Distances are Manhattan, from the mux
-(cell origins), on the release 1.2 databases, as the script's plan report
-gives them. The touched nets before the change are the four above and the
-two tie nets of the cluster; none had wire on Via4 or above.
+driver and the two count registers, with the three spares chained.
+Distances are Manhattan, from the mux (cell origins), on the release 1.2
+databases, as the script's plan report gives them. The touched nets before
+the change are the four above and the two tie nets of the cluster; none had
+wire on Via4 or above.
 
 ============================  ======================  ======================
                               revision A              revision B
 ============================  ======================  ======================
 cluster                       ``spare_c12_r05``       ``spare_c12_r04``
-cells                         ``_nand2``, ``_mux2``   ``_nand2``, ``_mux2``
+cells                         ``_nor2``, ``_inv0``,   ``_nor2``, ``_inv0``,
+                              ``_mux2``               ``_mux2``
 to the output buffer          18.1 um                 100.8 um
 to the old bit's driver       14.7 um                 82.7 um
 to the decode's driver        59.5 um                 153.1 um
@@ -1313,34 +1338,63 @@ route comparison of the DEFs (``scripts/route_changes.py``), sign-off's
 ``[frozen]`` section with Via4 to TopMetal2 under ``layers``, and the mask
 comparison of the release 1.2 and 1.3 GDS, layer by layer
 (``make r13-masks``), which fails on any change outside those seven layers.
-Repair, if a check needs it, is by rewiring only.
+The clusters hold no diode, so an antenna fault on a new branch (the longest,
+to ``count[1]`` in A, is about 170 um) can only be repaired by rewiring, with
+a jump to Metal4 near the gate; sign-off's antenna check judges it (row X4).
+Any repair is by rewiring only.
 
 Expected cost
 ~~~~~~~~~~~~~
 
 The new paths run from the ``fab_clk`` address and count registers through
-the decode or the NAND, the mux and the output buffer to ``ahb_hrdata[7]``,
-which is budgeted 6.5 ns outside the block, so the block has 6.52 ns of the
-13.02 ns period from the mean ``fab_clk`` edge. The old bit's paths to the
-port gain the mux and the wire to it. In the spare trial a mux and its wire
-cost 0.33 to 0.50 ns at the slow corner with a cluster 73 to 116 um away, and
-0.82 to 0.87 ns at about 250 to 300 um; the mux alone took 0.25 to 0.47 ns.
-So the change should cost the port paths of bit 7 about 0.4 ns in A
-(cluster 18 um from the buffer) and about 0.6 ns in B (101 um), at most 0.9
-ns, against port paths that only need to fit in about 6.5 ns less the clock
-latency and clock-to-output. Neither count register nor the decode drives a
-core path that the change lengthens; each gains one input pin and some
-wire, a few picoseconds on their other loads.
+the decode or the NOR2 and inverter, the mux and the output buffer to
+``ahb_hrdata[7]``. Port delays count from the mean ``fab_clk`` register
+arrival, so with 6.5 ns outside the block and 0.39 ns of setup uncertainty
+the block has 13.0208 - 6.5 - 0.39 = 6.13 ns (:doc:`integration`, *Port
+budgets*). In release 1.2 the slowest path to ``ahb_hrdata[7]`` has +2.974 ns
+(A) and +3.266 ns (B) at the slow corner in the flow's final report. The old
+bit's paths gain the mux and the wire to it. In the spare trial a mux and its
+wire cost 0.33 to 0.50 ns at the slow corner with a cluster 73 to 116 um
+away, and 0.82 to 0.87 ns at about 250 to 300 um; the mux alone took 0.25 to
+0.47 ns. The review's estimate from the Liberty tables is 0.26 ns in A and
+0.40 to 0.50 ns in B, so bit 7 should keep about +2.7 ns in both, and the
+paths from the count registers, with two gates more but no decode, about
++4.9 ns.
+
+The touched nets gain wire and one input each. In revision B the decode's
+driver, an ``sg13g2_nor3_1``, gains about 150 um: its load rises from about
+25 fF to 55 to 62 fF at the slow corner, its rising delay from 0.54 to about
+1.0 ns and its rising slew from 0.54 to 1.1 to 1.23 ns, by the review's
+estimate. In A the slew is about 0.8 ns. The count registers' clock-to-output
+grows from about 0.37 to 0.48 ns. The decode also feeds the read of
+``STATUS`` bits 1, 3 and 6 and the interrupt clear decodes, which keep about
+2.9 ns. Sign-off holds every pin to the library's limit (2.507 ns at the slow
+corner). The release 1.2 flow's own 1.2 ns edge bound, which a change made by
+rewiring cannot meet by sizing, is reported for the touched nets but not
+enforced (row X2).
 
 Hold at the fast corner can only improve on the old paths, since the mux adds
 delay. The new paths end on a port with no minimum delay outside the block,
-so their hold is the clock latency, clock-to-output, NAND or decode, mux and
-buffer, about 0.3 ns or more. The trial saw no hold loss.
+and port delays count from the mean register clock arrival, so their hold is
+the launching register's offset from the mean, its clock-to-output and the
+gates to the port, less 0.05 ns of hold uncertainty: about +0.37 ns.
 
 Neither spare is a flop, so scan chains, shift timing and the clock tree do
-not change. In the four-state reset simulation the two count registers reset
-to 1 (``CIR_SYMBOLS`` resets to 63), so the NAND reads 0 from reset and the
-mux passes a known value. The two cells were placed and tied in release 1.2,
-so their leakage is already counted; they switch only when ``CIR_SYMBOLS`` is
-written or the read address changes, well under 0.01 mW on the workload, so
-power and IR drop are expected to stay at release 1.2's.
+not change. The count nets are links of the scan chains, and the longer wire
+only delays them, which helps hold in shift. In the four-state reset
+simulation both count registers clear, the NOR2 reads 0 and the inverter 1,
+and the mux passes a known value; bit 7 reads 0 after a fabric reset because
+the registers hold the inverse of 63's low bits. The three cells were placed
+and tied in release 1.2, so their leakage is already counted; they switch
+only when ``CIR_SYMBOLS`` is written or the read address changes, a few
+microwatts on the workload, so power and IR drop are expected to stay at
+release 1.2's.
+
+Views
+~~~~~
+
+The net from the output buffer to the port does not change, so the pin file
+and the LEF abstract are expected to stay as in release 1.2. The netlist,
+parasitics, GDS and timing models change, and the slow ``ahb_hrdata[7]`` arc
+grows by about 0.26 ns (A) and 0.4 to 0.5 ns (B) (row X5). The views are
+compared with release 1.2's by ``make r13-compare-views``.

@@ -133,7 +133,7 @@ r13-compare-views: $(R13_VIEWS_DIR)/views.done
 # its own checks, the mask comparison and both fault cases run, and last
 # both release 1.3 sign-off runs. Each part is logged under build/logs.
 r13_steps = r13-layout:VARIANT=$(1) r13-checks:VARIANT=$(1) r13-masks:VARIANT=$(1) \
-	mask-compare-fault:VARIANT=$(1) spare-map-fault:VARIANT=$(1)
+	mask-compare-fault:VARIANT=$(1) spare-map-fault:VARIANT=$(1) spare-eco-fault:VARIANT=$(1)
 
 .PHONY: r13-run-sources r13-run-reva r13-run-revb r13-run-signoff-reva r13-run-signoff-revb
 r13-run-sources:

@@ -77,3 +77,23 @@ spare-map-fault: $(R13_DIR)/layout/$(VARIANT)/final.def $(R13_DIR)/layout/$(VARI
 	grep -q 'spare_c99_r99_mux2 is not a spare cell of the DEF' $(SPARE_FAULT_DIR)/bad.log
 	grep -q 'spare map: FAIL: 2 used pins disagree' $(SPARE_FAULT_DIR)/bad.log
 	@echo "spare map fault: the bad list failed as it must"
+
+# Show the change's own function check failing on the plan that took the
+# count registers' nets as the bits
+# Those registers reset to 1 on flops with only a clear, so they hold the
+# inverse, and a NAND2 of their nets gives count[0] | count[1], not the flag.
+SPARE_ECO_FAULT_DIR = $(R13_DIR)/spare_eco_fault/$(VARIANT)
+
+.PHONY: spare-eco-fault
+spare-eco-fault: $(R13_DIR)/layout/$(VARIANT)/start_dump.txt scripts/spare_eco.py
+	@rm -rf $(SPARE_ECO_FAULT_DIR) && mkdir -p $(SPARE_ECO_FAULT_DIR)
+	status=0; $(PYTHON) scripts/spare_eco.py --liberty $(R13_STD_LIB) --database $< \
+		--def $(R13_DIR)/layout/$(VARIANT)/6_0_start.def --max-fanout $(ECO_MAX_FANOUT) --assume-true-count \
+		--patch $(SPARE_ECO_FAULT_DIR)/patch.tcl --used $(SPARE_ECO_FAULT_DIR)/used.txt \
+		--report $(SPARE_ECO_FAULT_DIR)/plan.rpt > $(SPARE_ECO_FAULT_DIR)/plan.log 2>&1 || status=$$?; \
+	tail -n 2 $(SPARE_ECO_FAULT_DIR)/plan.log; \
+	test $$status -eq 1 || { echo "spare eco fault: FAIL, the plan ended with status $$status, not 1"; exit 1; }
+	grep -Fxq 'spare eco: FAIL: the flag from the spares differs from ~&count[1:0] on the register values' \
+		$(SPARE_ECO_FAULT_DIR)/plan.log
+	@test ! -e $(SPARE_ECO_FAULT_DIR)/patch.tcl || { echo "spare eco fault: FAIL, a patch was written"; exit 1; }
+	@echo "spare eco fault: the plan on the count nets as bits failed as it must"

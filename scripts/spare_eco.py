@@ -14,6 +14,7 @@ ADDRESS_BITS = 10
 PATTERNS = 1 << (ADDRESS_BITS + 2)
 MASK = (1 << PATTERNS) - 1
 ADDR_STATUS = 0x003
+ADDR_CIR_SYMBOLS = 0x006
 READ_BIT = 7
 SPARE_NAME = re.compile(r"^(spare_c\d+_r\d+)_([a-z0-9]+)$")
 
@@ -93,6 +94,29 @@ class Logic:
         return self.values[net]
 
 
+# Value of a cell's output from its Liberty function and its input values
+def cell_output(library, master, pin, inputs):
+    function = library[master]["pins"][pin]["function"]
+    if function is None:
+        fail(f"{master} pin {pin} has no function")
+    return eval(compile_function(function), {}, dict(inputs)) & MASK
+
+
+# Read-data net of a bit, the input of the buffer in front of its port
+def read_data_net(netlist, library, bit):
+    port = f"ahb_hrdata[{bit}]"
+    if port not in netlist.ports:
+        fail(f"no port {port}")
+    driver = netlist.driver.get(netlist.ports[port][1])
+    if driver is None or driver[0] != "cell":
+        fail(f"{port} has no driving cell")
+    buffer = driver[1]
+    master = netlist.cells[buffer]["master"]
+    if library.get(master, {}).get("pins", {}).get(driver[2], {}).get("function") != "A":
+        fail(f"{buffer} ({master}) in front of {port} is no buffer")
+    return port, buffer, master, netlist.pins[buffer]["A"][1]
+
+
 def place(netlist, cell):
     entry = netlist.cells[cell]
     return entry["x"], entry["y"]
@@ -115,6 +139,8 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--used", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--assume-true-count", action="store_true",
+                        help="fault case: take the count nets as the bits, whatever the read-back says")
     args = parser.parse_args()
 
     netlist = Netlist(args.database)
@@ -132,15 +158,45 @@ def main():
         cell, net = register_output(netlist, f"u_regs.data_addr\\[{bit}\\]")
         fixed[net] = pattern(bit)
         address.append(pattern(bit))
-    count = []
+    stored = []
     count_nets = []
     for bit in range(2):
         cell, net = register_output(netlist, f"u_regs.cir_symbols\\[{bit}\\]")
         fixed[net] = pattern(ADDRESS_BITS + bit)
-        count.append(pattern(ADDRESS_BITS + bit))
+        stored.append(pattern(ADDRESS_BITS + bit))
         count_nets.append((cell, net))
-        note(f"count bit {bit}: net {net} from {cell}")
     logic = Logic(netlist, library, fixed)
+
+    # Tell whether each count register holds its bit or its inverse
+    # A register that resets to 1 on a flop with only a clear holds the
+    # inverse. The read-back of CIR_SYMBOLS must show the same: at its
+    # address, read-data bit k equals the register's net or its inverse.
+    readback = MASK
+    for bit in range(ADDRESS_BITS):
+        readback &= address[bit] if (ADDR_CIR_SYMBOLS >> bit) & 1 else ~address[bit] & MASK
+    count = []
+    inverted = []
+    for bit, (cell, net) in enumerate(count_nets):
+        _, _, _, data_net = read_data_net(netlist, library, bit)
+        value = logic.value(data_net) & readback
+        if value == stored[bit] & readback:
+            by_readback = False
+        elif value == ~stored[bit] & readback:
+            by_readback = True
+        else:
+            fail(f"read-data bit {bit} at the CIR_SYMBOLS address is neither {net} nor its inverse")
+        by_reset = cell.split("$", 1)[-1].startswith("_DFFE_PN1") or cell.split("$", 1)[-1].startswith("_DFF_PN1")
+        if by_readback != by_reset:
+            fail(f"{cell}: the read-back says {'inverted' if by_readback else 'true'}, "
+                 f"the reset value says {'inverted' if by_reset else 'true'}")
+        inverted.append(by_readback)
+        count.append(~stored[bit] & MASK if by_readback else stored[bit])
+        note(f"count bit {bit}: net {net} from {cell}, holding {'the inverse of ' if by_readback else ''}the bit")
+    if args.assume_true_count:
+        note("fault case: the count nets are taken to hold the bits, whatever the read-back says")
+        inverted = [False, False]
+    if inverted[0] != inverted[1]:
+        fail("one count register holds its bit and the other its inverse")
 
     # Find the STATUS read decode
     status = MASK
@@ -156,28 +212,15 @@ def main():
         fail("no net of the database decodes the STATUS address")
 
     # Find the read-data bit in front of its output buffer
-    port = f"ahb_hrdata[{READ_BIT}]"
-    if port not in netlist.ports:
-        fail(f"no port {port}")
-    driver = netlist.driver.get(netlist.ports[port][1])
-    if driver is None or driver[0] != "cell":
-        fail(f"{port} has no driving cell")
-    buffer = driver[1]
-    buffer_master = netlist.cells[buffer]["master"]
-    if library.get(buffer_master, {}).get("pins", {}).get(driver[2], {}).get("function") != "A":
-        fail(f"{buffer} ({buffer_master}) in front of {port} is no buffer")
-    read_net = netlist.pins[buffer]["A"][1]
+    port, buffer, buffer_master, read_net = read_data_net(netlist, library, READ_BIT)
     if logic.value(read_net) & status:
         fail(f"{read_net} does not read 0 at the STATUS address, so the bit is in use")
     note(f"read-data bit {READ_BIT}: net {read_net}, into {buffer} ({buffer_master}) in front of {port}")
 
-    # Take the decode nearest the buffer that can take one more load
-    candidates.sort(key=lambda net: distance(place(netlist, netlist.driver[net][1]), place(netlist, buffer)))
-    candidates = [net for net in candidates if loads(netlist, net) < args.max_fanout]
+    # Decodes that can take one more load
+    candidates = sorted(net for net in candidates if loads(netlist, net) < args.max_fanout)
     if not candidates:
         fail("every STATUS decode net is at the fanout limit")
-    status_net = candidates[0]
-    note(f"STATUS decode: net {status_net} from {netlist.driver[status_net][1]}, {loads(netlist, status_net)} loads")
     for _, net in count_nets:
         if loads(netlist, net) >= args.max_fanout:
             fail(f"count bit net {net} is at the fanout limit")
@@ -201,39 +244,74 @@ def main():
             if inputs_tied and output_open:
                 free.setdefault(cluster, set()).add(kind)
 
-    # Choose the cluster with the least wire
-    # The mux joins the buffer, the old bit's driver and the decode, and the
-    # NAND joins both count registers and the mux.
+    # The flag's gates
+    # Registers that hold their bits give the flag from one NAND2. Registers
+    # that hold the inverses give ~(c0 & c1) = q0 | q1, a NOR2 and an
+    # inverter.
+    unaligned_net = "u_regs.cir_count_unaligned"
+    read_new_net = f"u_regs.read_bit{READ_BIT}"
+    if inverted[0]:
+        aligned_net = "u_regs.cir_count_aligned"
+        flag_cells = [("nor2", {"A": count_nets[0][1], "B": count_nets[1][1], "Y": aligned_net}),
+                      ("inv", {"A": aligned_net, "Y": unaligned_net})]
+    else:
+        flag_cells = [("nand2", {"A": count_nets[0][1], "B": count_nets[1][1], "Y": unaligned_net})]
+
+    # Choose the cluster and decode with the least wire
+    # The mux joins the buffer, the old bit's driver and the decode, the first
+    # flag gate joins both count registers, and each flag gate the next one or
+    # the mux.
     buffer_place = place(netlist, buffer)
     read_place = place(netlist, netlist.driver[read_net][1])
-    status_place = place(netlist, netlist.driver[status_net][1])
     count_places = [place(netlist, cell) for cell, _ in count_nets]
     best = None
-    for cluster, kinds in free.items():
-        if not {"nand2", "mux2"} <= kinds:
-            continue
-        mux_place = place(netlist, clusters[cluster]["mux2"])
-        nand_place = place(netlist, clusters[cluster]["nand2"])
-        wire = (distance(mux_place, buffer_place) + distance(mux_place, read_place)
-                + distance(mux_place, status_place) + distance(nand_place, mux_place)
-                + sum(distance(nand_place, point) for point in count_places))
-        if best is None or wire < best[0]:
-            best = (wire, cluster)
+    for cluster, kinds in sorted(free.items()):
+        chosen = {}
+        for kind, _ in flag_cells + [("mux2", None)]:
+            options = sorted(k for k in kinds if k == kind or (kind == "inv" and re.fullmatch(r"inv\d+", k)))
+            if not options:
+                break
+            chosen[kind] = clusters[cluster][options[0]]
+        else:
+            mux_place = place(netlist, chosen["mux2"])
+            gates = [place(netlist, chosen[kind]) for kind, _ in flag_cells]
+            wire = (distance(mux_place, buffer_place) + distance(mux_place, read_place)
+                    + sum(distance(gates[0], point) for point in count_places)
+                    + sum(distance(a, b) for a, b in zip(gates, gates[1:] + [mux_place])))
+            for status_net in candidates:
+                total = wire + distance(mux_place, place(netlist, netlist.driver[status_net][1]))
+                if best is None or total < best[0]:
+                    best = (total, cluster, chosen, status_net)
     if best is None:
-        fail("no cluster has a free NAND and a free mux")
-    cluster = best[1]
-    nand = clusters[cluster]["nand2"]
-    mux = clusters[cluster]["mux2"]
+        fail(f"no cluster has a free {', '.join(kind for kind, _ in flag_cells)} and mux2")
+    _, cluster, chosen, status_net = best
+    mux = chosen["mux2"]
+    status_driver = netlist.driver[status_net][1]
+    note(f"STATUS decode: net {status_net} from {status_driver} ({netlist.cells[status_driver]['master']}), "
+         f"{loads(netlist, status_net)} loads")
     units = 1000.0
-    note(f"cluster {cluster}: {nand} and {mux}, {best[0] / units:.1f} um of pin-to-pin distance")
+    note(f"cluster {cluster}: {', '.join(chosen[kind] for kind, _ in flag_cells)} and {mux}, "
+         f"{best[0] / units:.1f} um of pin-to-pin distance")
     for label, point in (("buffer", buffer_place), ("read-data driver", read_place),
-                         ("STATUS decode driver", status_place), ("count bit 0", count_places[0]),
+                         ("STATUS decode driver", place(netlist, status_driver)), ("count bit 0", count_places[0]),
                          ("count bit 1", count_places[1])):
         note(f"distance from the mux to the {label}: {distance(place(netlist, mux), point) / units:.1f} um")
 
     # Check the new function before writing it
+    # The spares are evaluated from their Liberty functions on the count
+    # registers' nets, and the result is held to the specified flag on the
+    # register values, ~&count[1:0], and to the old bit elsewhere.
+    values = {count_nets[0][1]: stored[0], count_nets[1][1]: stored[1]}
+    for kind, pins in flag_cells:
+        master = netlist.cells[chosen[kind]]["master"]
+        inputs = {pin: values[net] for pin, net in pins.items() if pin != "Y"}
+        values[pins["Y"]] = cell_output(library, master, "Y", inputs)
     unaligned = ~(count[0] & count[1]) & MASK
-    new_bit = (status & unaligned) | (~status & MASK & logic.value(read_net))
+    if values[unaligned_net] != unaligned:
+        fail("the flag from the spares differs from ~&count[1:0] on the register values")
+    mux_master = netlist.cells[mux]["master"]
+    new_bit = cell_output(library, mux_master, "X", {"A0": logic.value(read_net), "A1": values[unaligned_net],
+                                                     "S": logic.value(status_net)})
     expected = logic.value(read_net) | (status & unaligned)
     if new_bit != expected:
         fail("the mux does not give the old bit or the new flag")
@@ -241,8 +319,9 @@ def main():
     # Keep the nets that are routed again off Via4 and above
     # Their wires are taken out and routed anew on Metal2 to Metal4, so a net
     # with wire on an upper layer would change that layer's mask.
+    used_cells = [chosen[kind] for kind, _ in flag_cells] + [mux]
     touched = {count_nets[0][1], count_nets[1][1], read_net, status_net}
-    touched |= {netlist.pins[cell][pin][1] for cell in (nand, mux) for pin, (direction, net)
+    touched |= {netlist.pins[cell][pin][1] for cell in used_cells for pin, (direction, net)
                 in netlist.pins[cell].items() if direction == "INPUT"}
     upper = re.compile(r"^(Via[4-9]|Metal[5-9]|TopVia|TopMetal)")
     found = set()
@@ -276,32 +355,24 @@ def main():
     note(f"{len(touched)} nets to route again, each on Metal1 to Metal4 before the change")
 
     # Write the patch
-    unaligned_net = "u_regs.cir_count_unaligned"
-    read_new_net = f"u_regs.read_bit{READ_BIT}"
-    for name in (unaligned_net, read_new_net):
+    for name in [pins["Y"] for _, pins in flag_cells] + [read_new_net]:
         if name in netlist.driver or name in netlist.loads:
             fail(f"net {name} exists already")
-    lines = [
-        f"spare_net {unaligned_net}",
-        f"spare_net {read_new_net}",
-        f"spare_rewire {nand} A {count_nets[0][1]}",
-        f"spare_rewire {nand} B {count_nets[1][1]}",
-        f"spare_rewire {nand} Y {unaligned_net}",
-        f"spare_rewire {mux} A0 {read_net}",
-        f"spare_rewire {mux} A1 {unaligned_net}",
-        f"spare_rewire {mux} S {status_net}",
-        f"spare_rewire {mux} X {read_new_net}",
-        f"spare_rewire {buffer} A {read_new_net}",
-    ]
+    wiring = []
+    for kind, pins in flag_cells:
+        for pin, net in pins.items():
+            wiring.append((chosen[kind], pin, net))
+    wiring += [(mux, "A0", read_net), (mux, "A1", unaligned_net), (mux, "S", status_net), (mux, "X", read_new_net)]
+    lines = [f"spare_net {pins['Y']}" for _, pins in flag_cells] + [f"spare_net {read_new_net}"]
+    lines += [f"spare_rewire {cell} {pin} {net}" for cell, pin, net in wiring]
+    lines.append(f"spare_rewire {buffer} A {read_new_net}")
     with open(args.patch, "w") as handle:
         handle.write("# Generated by scripts/spare_eco.py from the routed database\n")
         for line in lines:
             handle.write(" ".join("{" + word + "}" for word in line.split()) + "\n")
     with open(args.used, "w") as handle:
         handle.write("# Generated by scripts/spare_eco.py: spare pins of release 1.3 and their nets\n")
-        for cell, pin, net in ((nand, "A", count_nets[0][1]), (nand, "B", count_nets[1][1]),
-                               (nand, "Y", unaligned_net), (mux, "A0", read_net), (mux, "A1", unaligned_net),
-                               (mux, "S", status_net), (mux, "X", read_new_net)):
+        for cell, pin, net in wiring:
             handle.write(f"{cell}\t{pin}\t{net}\n")
     with open(args.report, "w") as handle:
         handle.write("# Generated by scripts/spare_eco.py\n")
