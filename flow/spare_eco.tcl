@@ -97,6 +97,22 @@ if {$step eq "route"} {
     load_clocked_constraints
     use_lef_cut_resistance
     set_routing_layers -signal $signal_layers
+
+    # Hold the touched nets to Metal2 to Metal4
+    # The detailed router may leave its guides; with only the design's
+    # layers it took Metal5 and Via4 for the longer count and decode nets.
+    # Its own top layer can't serve, since every net with wire above it is
+    # then routed anew, so the touched nets get their layers alone.
+    set block [ord::get_db_block]
+    set in [open $layout_dir/6_1_touched.txt]
+    set touched_nets {}
+    foreach name [split [string trim [read $in]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "spare eco: no touched net $name" }
+        lappend touched_nets [get_nets -quiet $name]
+    }
+    close $in
+    set_net_routing -layers $eco_layers $touched_nets
     timed detailed_route {
         detailed_route -output_drc $layout_dir/6_2_route_drc.rpt -droute_end_iter 64 -skip_antennas -verbose 1
     }
