@@ -75,6 +75,8 @@ $(R13_LAYOUT_DIR)/routes.rpt: $(R13_LAYOUT_DIR)/6_0_start.def $(R13_LAYOUT_DIR)/
 		--report $@
 
 # Pictures: the routed layout, and the change with its spares and nets marked
+# The change is drawn over the cell rows alone, since Metal2 to Metal4 hide
+# the few nets that it routes again.
 $(R13_LAYOUT_DIR)/route.png: $(R13_LAYOUT_DIR)/final.def flow/picture.tcl flow/views.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) LAYERS="$(ROUTE_PICTURE_LAYERS)" \
 		openroad -no_init -no_splash -exit flow/picture.tcl \
@@ -85,7 +87,7 @@ $(R13_LAYOUT_DIR)/change.png: $(R13_LAYOUT_DIR)/final.def $(R13_LAYOUT_DIR)/rout
 		flow/picture.tcl flow/views.tcl
 	grep -v '^#' $(R13_LAYOUT_DIR)/used.txt | cut -f1 | sort -u > $(R13_LAYOUT_DIR)/change_cells.txt
 	grep '^rerouted ' $(R13_LAYOUT_DIR)/routes.rpt | cut -d' ' -f2 > $(R13_LAYOUT_DIR)/change_nets.txt
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) LAYERS="Metal2 Metal3 Metal4" \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) LAYERS="Metal1" \
 		HIGHLIGHT=$(R13_LAYOUT_DIR)/change_cells.txt HIGHLIGHT_NETS=$(R13_LAYOUT_DIR)/change_nets.txt \
 		ZOOM_CELLS=$(R13_LAYOUT_DIR)/change_cells.txt ZOOM_MARGIN=120 \
 		openroad -no_init -no_splash -exit flow/picture.tcl \
