@@ -105,7 +105,33 @@ R13_SUBMAKE = $(MAKE) --no-print-directory $(R13_KEEP) VARIANT=$(VARIANT) RELEAS
 
 r13-checks: $(R13_LAYOUT_DIR)/final.v
 	$(call run_steps,r13-scan-sim:VARIANT=$(VARIANT) r13-reset-sim:VARIANT=$(VARIANT) \
-		r13-handoff:VARIANT=$(VARIANT) r13-clock-report:VARIANT=$(VARIANT) r13-compare-views:VARIANT=$(VARIANT))
+		r13-handoff:VARIANT=$(VARIANT) r13-clock-report:VARIANT=$(VARIANT) r13-compare-views:VARIANT=$(VARIANT) \
+		r13-new-paths:VARIANT=$(VARIANT) new-paths-fault:VARIANT=$(VARIANT))
+
+# Slack of the new logic in each mode and corner, one session each, on the
+# views' parasitics
+R13_NEW_PATHS = DATABASE=$(R13_LAYOUT_DIR)/final.odb USED=$(R13_LAYOUT_DIR)/used.txt $(PNR) scripts/new_paths.tcl
+
+.PHONY: r13-new-paths new-paths-fault
+r13-new-paths: $(R13_VIEWS_DIR)/views.done
+	@failed=0; \
+	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+		SPEF=$(R13_VIEWS_DIR)/nbis_$$corner.spef SDC=constraints/$$mode.sdc CORNER=$$corner MODE=$$mode \
+			$(R13_NEW_PATHS) > $(R13_VIEWS_DIR)/new_paths_$${mode}_$$corner.rpt 2>&1 || failed=$$((failed + 1)); \
+		grep '^new paths: ' $(R13_VIEWS_DIR)/new_paths_$${mode}_$$corner.rpt \
+			|| { echo "new paths: FAIL $$mode $$corner wrote no result"; failed=$$((failed + 1)); }; \
+	done; done; \
+	echo "r13-new-paths: $$failed of 6 runs failed"; \
+	test $$failed -eq 0
+
+# The same report must fail with ahb_hrdata[7] due 12.5 ns outside the block
+new-paths-fault: $(R13_VIEWS_DIR)/views.done
+	status=0; SPEF=$(R13_VIEWS_DIR)/nbis_slow.spef SDC=tests/new_paths/late_port.sdc CORNER=slow MODE=func \
+		$(R13_NEW_PATHS) > $(R13_VIEWS_DIR)/new_paths_fault.rpt 2>&1 || status=$$?; \
+	grep '^new paths: ' $(R13_VIEWS_DIR)/new_paths_fault.rpt | grep -v ' slew '; \
+	test $$status -eq 1 || { echo "new paths fault: FAIL, the report ended with status $$status, not 1"; exit 1; }
+	grep -q '^new paths: FAIL func slow setup through .*mux2/X to ahb_hrdata\[7\], slack -' $(R13_VIEWS_DIR)/new_paths_fault.rpt
+	@echo "new paths fault: the late port failed as it must"
 
 r13-scan-sim:
 	$(R13_SUBMAKE) scan-sim SCAN_DIR=$(R13_DIR)/gatesim/scan-$(VARIANT)
