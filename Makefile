@@ -151,7 +151,8 @@ endef
 # Checks of every landing
 CHECKS := bench-signoff eco-bench-signoff eco-sim-frozen offgrid-long synth place equiv early floorplan-check \
 	place:VARIANT=reva:RELEASE=1.2 place:VARIANT=revb:RELEASE=1.2 floorplan-check:VARIANT=reva:RELEASE=1.2 \
-	floorplan-check:VARIANT=revb:RELEASE=1.2 floorplan-faults:VARIANT=reva:RELEASE=1.2
+	floorplan-check:VARIANT=revb:RELEASE=1.2 floorplan-faults:VARIANT=reva:RELEASE=1.2 \
+	r13-sim r13-sim-old r13-mutant
 
 check:
 	$(call run_steps,$(CHECKS))
