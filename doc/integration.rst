@@ -240,11 +240,13 @@ and a few gates at a place, and none is on ``fab_clk``.
 Release 1.3
 -----------
 
-Release 1.3 adds one read-only bit to release 1.1's function. It is meant as a
-metal-only change on release 1.2's layouts, made with the spare cells, so that
-the base masks stay. So far the change exists as RTL, testbench and model
-(``make r13-src``, ``make r13-sim`` and ``make r13-synth``). Its layouts and
-views are not built yet, so take release 1.2's views until they are.
+Release 1.3 adds one read-only bit to release 1.1's function. It is a
+metal-only change on release 1.2's layouts, made with three spare cells of
+each revision, so that the base masks stay: only Metal2 to Metal4 and Via1 to
+Via3 differ from release 1.2's GDS (:doc:`physical`, *Release 1.3*). It
+replaces release 1.2 as a drop-in: ports, pin shapes, pin order, outline and
+the pin file are the same, and the view comparison finds the abstract the
+same as release 1.2's, antenna figures of the pins included.
 
 ==========  ===  ======  ===================================================
 register    bit  access  meaning
@@ -274,6 +276,33 @@ one that breaks this rule. From release 1.3 you can check it:
 Nothing else of the function changes. A window whose count breaks the rule
 still accumulates and streams as before, with the residue error that
 :doc:`plan` (*Residue projection*) gives.
+
+The timing models change on one arc: ``ahb_hrdata[7]`` now goes through the
+new mux, and its slow clock-to-output is longer. The block still meets the
+6.13 ns budget of the bus outputs with +2.800 ns (A) and +2.860 ns (B) of
+slack at the slow corner on that pin. Take release 1.3's views whole.
+
+Three spares of one cluster are used in each revision and are gone for later
+changes. The spare-cell map (``nbis_spares.txt``) marks them ``used`` with the
+nets they now serve, lists every other spare as ``free``, and ends with the
+free count by master (669 cells left in A, 597 in B):
+
+==========  ================================  ================================
+revision    used spares                       nets served
+==========  ================================  ================================
+A           ``spare_c12_r05_nor2``,           ``u_regs._0005_``,
+            ``spare_c12_r05_inv0``,           ``u_regs._0006_``,
+            ``spare_c12_r05_mux2``            ``u_regs._0067_``, ``net9751``
+                                              and the new nets
+B           ``spare_c12_r04_nor2``,           ``u_regs._0005_``,
+            ``spare_c12_r04_inv0``,           ``u_regs._0006_``,
+            ``spare_c12_r04_mux2``            ``u_regs._0067_``, ``net9690``
+                                              and the new nets
+==========  ================================  ================================
+
+The new nets are ``u_regs.cir_count_aligned``, ``u_regs.cir_count_unaligned``
+and ``u_regs.read_bit7``. The rest of those two clusters (the NAND2, XOR2,
+second inverter, buffers, flop and tie-high) stays free, on the same ties.
 
 Views
 -----

@@ -1398,3 +1398,49 @@ and the LEF abstract are expected to stay as in release 1.2. The netlist,
 parasitics, GDS and timing models change, and the slow ``ahb_hrdata[7]`` arc
 grows by about 0.26 ns (A) and 0.4 to 0.5 ns (B) (row X5). The views are
 compared with release 1.2's by ``make r13-compare-views``.
+
+Results
+~~~~~~~
+
+The figures come from the whole sign-off runs of run r13_record and the
+project's own checks on the same layouts (run record *Release 1.3*). Both
+revisions are as planned: the three spares of the table above, the nets of
+the net table, and nothing else but one neighbour in revision A.
+
+==================================  ======================  ======================
+figure                              revision A              revision B
+==================================  ======================  ======================
+cells added, removed, moved,        0, 0, 0, 0              0, 0, 0, 0
+resized (sign-off)
+nets routed again                   10                      9
+wire added                          +336.4 um               +542.3 um
+masks changed                       Metal2 to Metal4,       Metal2 to Metal4,
+                                    Via1 to Via3            Via1 to Via3
+new logic, slow setup, ``func``     +2.800 ns (mux),        +2.860 ns (mux),
+                                    +4.964 ns (NOR2)        +4.858 ns (NOR2)
+new logic, fast hold, ``func``      +0.304 ns               +0.334 ns
+decode slew, slow                   0.766 ns                1.016 ns
+design slow setup, ``func``         +0.389 ns, as 1.2       +0.304 ns, as 1.2
+design fast hold                    +0.069 ns, as 1.2       +0.097 ns (1.2:
+                                                            +0.0967)
+==================================  ======================  ======================
+
+The cost came in under the plan's estimate. The mux path of bit 7 was the
+slowest path to ``ahb_hrdata[7]`` in both revisions, and its slack fell from
+the +2.974 ns (A) and +3.266 ns (B) of release 1.2's flow report to +2.800
+and +2.860 ns, a loss of 0.17 and 0.41 ns against the estimated 0.26 and 0.40
+to 0.50 ns. The new paths' hold at the fast corner is +0.304 and +0.334 ns,
+against the estimated +0.37 ns. The decode's slew in B stayed under the flow's
+1.2 ns bound (row X2).
+
+In revision A the detailed router moved one wire of a neighbouring net,
+``_0460_``, on Metal2 (+0.97 um) to clear the spacing of the new routes. No
+other net outside the touched nets changed.
+
+The first route of the change, with the design's layers open to Metal5, put
+66 um of Metal5 and two Via4 cuts on ``u_regs._0005_`` in A, and Metal5 on
+the count and decode nets in B, though the global route had kept their
+guides on Metal1 to Metal4. Limiting the whole detailed route to Metal4
+instead made the router route anew the 4,655 nets that have wire above it.
+The route step now gives the touched nets alone the layers Metal2 to Metal4,
+and the router then keeps to them.
