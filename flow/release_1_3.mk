@@ -159,7 +159,8 @@ r13-compare-views: $(R13_VIEWS_DIR)/views.done
 # Release 1.2's two layouts and the rebuild of releases 1.0 and 1.1 run side
 # by side and must meet their checkpoint sums. Then each revision's change,
 # its own checks, the mask comparison and both fault cases run, and last
-# both release 1.3 sign-off runs. Each part is logged under build/logs.
+# both release 1.3 sign-off runs. The release 1.3 layouts must meet the sums of
+# run r13_record. Each part is logged under build/logs.
 r13_steps = r13-layout:VARIANT=$(1) r13-checks:VARIANT=$(1) r13-masks:VARIANT=$(1) \
 	mask-compare-fault:VARIANT=$(1) spare-map-fault:VARIANT=$(1) spare-eco-fault:VARIANT=$(1)
 
@@ -196,6 +197,7 @@ release-1.3:
 		|| { grep -v ': OK$$' build/logs/r13-sums.log; failed=$$((failed + 1)); }; \
 	echo "checkpoint sums of releases 1.0 to 1.2: $$(grep -c ': OK$$' build/logs/r13-sums.log) OK"; \
 	( $(call r13_branches,r13-run-reva r13-run-revb) ) || failed=$$((failed + $$?)); \
+	md5sum -c runs/release_1_3.md5 || failed=$$((failed + 1)); \
 	( $(call r13_branches,r13-run-signoff-reva r13-run-signoff-revb) ) || failed=$$((failed + $$?)); \
 	echo "make release-1.3: $$failed parts failed in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	test $$failed -eq 0
