@@ -669,11 +669,16 @@ Weaknesses of these tests:
   the core is in reset. It was run once by hand, outside any target, with the
   same edit ending in ``& core_ready``: ``test=resets`` gave 39 misses and
   ``BENCH FAIL``, and ``test=ahb`` passed.
-* The cases were not run in sign-off's bench, nor on a netlist, and no
-  layout of release 1.3 exists yet. A Verilator build of the release 1.3
-  bench made by hand (``--binary --timing``) passed ``test=ahb`` in 0.10 s
-  and ``test=resets`` in 0.15 s, so the module's calls into ``nbis_tb`` build
-  there too, but the twelve runs were not timed together in Verilator.
+* Sign-off's bench and gate-level simulation ran the twelve runs of
+  ``release_1_3/design.json`` in the whole runs of r13_record (runs record
+  *Release 1.3*): 16 of 16 bench items and 24 of 24 gate-level items in each
+  revision, the twelve runs on the resynthesized release 1.3 netlist and on
+  the final netlist, each from four start states. ``test=ahb`` and
+  ``test=resets`` passed on both final netlists. The flag built first from
+  the count registers' nets (design review, row X1) would have failed them,
+  but it was caught by the review and by the planning script's own check
+  before any netlist had it, so no run shows the bench catching it on a
+  netlist.
 * The read right after the write is checked with the bench's fixed clock
   offset only, one phase of ``fab_clk`` against ``core_clk``. The bit is a
   fabric value, so the phase should not matter.
