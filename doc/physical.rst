@@ -1382,7 +1382,7 @@ gates to the port, less 0.05 ns of hold uncertainty: about +0.37 ns.
 Neither spare is a flop, so scan chains, shift timing and the clock tree do
 not change. The count nets are links of the scan chains, and the longer wire
 only delays them, which helps hold in shift. In the four-state reset
-simulation both count registers clear, the NOR2 reads 0 and the inverter 1,
+simulation both count registers clear, the NOR2 reads 1 and the inverter 0,
 and the mux passes a known value; bit 7 reads 0 after a fabric reset because
 the registers hold the inverse of 63's low bits. The three cells were placed
 and tied in release 1.2, so their leakage is already counted; they switch
