@@ -84,8 +84,8 @@ them::
     rerouted u_regs._0005_ changed 27.30 um to 135.54 um, layers Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
 
 Limiting the whole detailed route to Metal4 made the router route anew every
-net with wire above it (``4655 nets have wire above the top routing layer``),
-with 73 violations and 101 antenna faults left. The route step now gives only
+net with wire above it, 4,655 nets in revision A, and left 73 violations and
+101 antenna faults. The route step now gives only
 the touched nets the layers Metal2 to Metal4; both revisions then route with
 no violation and no antenna fault, and only Metal2 to Metal4 and Via1 to Via3
 change.
