@@ -1,6 +1,6 @@
 # Narrowband-interference suppressor, release 1.3: STATUS bit 7 added to
-# release 1.2's routed layouts by a metal-only change through two spare
-# cells, revisions A and B
+# release 1.2's routed layouts by a metal-only change through three spare
+# cells (a NOR2, an inverter and a mux), revisions A and B
 
 name = "nbis-r13-$variant"
 design = "release_1_3/design.json"
