@@ -419,7 +419,10 @@ Clocks
 west edge to the output registers at the east edge 2,620 um away. ``fab_clk``
 (13.0208 ns) enters at the west end of the north pins and clocks only
 ``u_regs`` and the fabric side of ``u_cdc`` (370 flops), in the north-east
-corner. The two trees share nothing, and no flop has a clock gate.
+corner. The two trees share nothing. Up to release 1.3 no flop has a clock
+gate. From release 1.4, 42 gates stand in front of the register groups that
+load rarely, 38 on ``core_clk`` and 4 on ``fab_clk``, each inside the
+register tree of its clock (see *Release 1.4*).
 
 The memories are slow against the period. The kit's memory views give, at the
 slow corner (1.08 V, 125 C):
@@ -1444,3 +1447,354 @@ guides on Metal1 to Metal4. Limiting the whole detailed route to Metal4
 instead made the router route anew the 4,655 nets that have wire above it.
 The route step now gives the touched nets alone the layers Metal2 to Metal4,
 and the router then keeps to them.
+
+Release 1.4
+-----------
+
+Release 1.4 lays out release 1.3's function anew in both outlines with clock
+gates in front of the register groups that load rarely, to cut the power on
+the workload. At the chip it replaces release 1.3 as a drop-in: the ports,
+pins, pin order, outline, registers and function are release 1.3's, cycle for
+cycle. The RTL change is a patch set of its own (``release_1_4/``), applied
+after release 1.1's and release 1.3's, and the layouts are made by the flow
+variant ``RELEASE=1.4`` under ``build/release_1_4``, which starts from release
+1.2's floorplan, grid, edge straps, shared ties, spare clusters and pins and
+keeps the routed repair stage.
+
+This plan was written from the power breakdown of release 1.3 (run record
+*Release 1.4*, *Breakdown*) before any RTL or layout of release 1.4 was made.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check of release 1.3 (run r13_record, typical corner,
+workload run ``test=vectors,case=workload``) gives:
+
+===========================  ============  ============
+group (mW)                   revision A    revision B
+===========================  ============  ============
+clock network                8.70          7.90
+sequential                   27.78         27.86
+combinational                10.23         10.24
+memories                     11.63         11.63
+leakage                      0.01          0.01
+total                        58.34         57.63
+===========================  ============  ============
+
+The registers take almost half. A core flop whose value never changes still
+draws about 5.6 uW at the typical corner (``u_cdc.cfg_threshold``: 32 bits,
+0.180 mW, no toggle on the workload), and a fabric flop about 3.3 uW, all of
+it in the clock pin. The clock network's share lies mostly in the leaf nets
+and the cells that drive them.
+
+Of the 4,195 core and 370 fabric flops, 2,401 bits (10.2 mW) have a load
+enable in the RTL, and most of them load in well under 5% of the workload's
+cycles: configuration copies, crossing words, peak and refinement results,
+the regenerator's queue and coefficients, and the memory read-data captures.
+The other 2,164 bits (17.6 mW) are free-running pipelines of the notch bank,
+the sample input, the CIR accumulator and the FFT butterfly, which load in
+every cycle whatever their data, so that a gate in front of them would change
+their contents between valid samples. They keep their clocks. The memories
+are already disabled in every cycle without an access (each wrapper drives
+the macro's enables from the access), and their 11.6 mW is access power.
+
+Gate cell
+~~~~~~~~~
+
+Every gate is the kit's latch-based integrated clock gate with a test enable,
+``sg13g2_slgcp_1`` (``GCLK = CLK & (GATE | SCE)``, with ``GATE | SCE``
+latched while ``CLK`` is low), behind the wrapper module ``clock_gate``
+(ports ``clock``, ``enable``, ``test_enable``, ``gated_clock``), one
+instance for each register group, named ``u_gate_<group>`` inside its unit.
+The gates stand in the RTL, and not as the synthesis tool's own gating of
+the RTL's enables, for three reasons:
+
+* Clock gates stand behind wrappers in the RTL, like the memories and the
+  synchronizers, so each gate has a name, an enable and a test that finds it.
+* A trial synthesis of release 1.3's RTL with the tool's own gating, run for
+  this plan, gated only 554 bits: none inside the units that synthesis keeps
+  apart, and none behind the crossing words, whose paths carry exceptions.
+* The tool ties the gate's test enable low, so scan would need a later edit
+  of every gate.
+
+The wrapper's ``test_enable`` is the ``scan_en`` port, so every gate is open
+while the chains shift and the scan flops see every shift clock. In capture
+(``scan_en`` low) a gate follows its functional enable.
+
+Gated register groups
+~~~~~~~~~~~~~~~~~~~~~
+
+A group gets a gate when it holds 8 bits or more under one load enable of
+the RTL, or joins a group with the same enable, and loads in under half of
+the workload's cycles. Where a gate serves registers of exactly one enable,
+the registers lose their own enable and load at every gated edge, and their
+hold multiplexers go. Where a gate's enable is the OR of several registers'
+enables, each register keeps its own. Either way each register loads in
+exactly the cycles in which it loaded in release 1.3, so the registers stay
+equal one by one.
+
+The gates and their enables, by unit (bits and power are release 1.3's on
+the workload, from sign-off's per-instance table of run r13_record,
+revision A; the load fraction is the share of the workload's core or
+fabric cycles in which the enable is true, estimated from the workload's
+schedule, about 35,000 core cycles with two spectra, two accumulations and
+two streams):
+
+=============================  ==========================  ======================================  =====  ======  ========
+unit                           gate (``u_gate_...``)       enable, as the RTL writes it            bits   mW      loads
+=============================  ==========================  ======================================  =====  ======  ========
+``u_regenerator``              ``coef``                    ``rg_start``                            93     0.422   2 loads
+``u_regenerator``              ``stream``                  ``rg_start | issue``                    38     0.185   0.029
+``u_regenerator``              ``slot0`` to ``slot4``      ``beat_valid & write_slot[i]``          160    0.746   0.006 each
+``u_regenerator.u_link``       ``out``                     ``out_free & (skid_valid | take)``      32     0.153   0.029
+``u_regenerator.u_link``       ``skid``                    ``~out_free & take``                    33     0.177   rare
+``u_cir_accum``                ``period``                  ``acquire | start``                     20     0.095   0.004
+``u_snap``                     ``rdata``                   ``read_issued``                         64     0.303   0.029
+``u_psd``                      ``a_rdata``, ``b_rdata``    ``a_read_issued``, ``b_read_issued``    64     0.269   0.10, 0.015
+``u_fft0``, ``u_fft1``         ``a_rdata``                 ``a_read_issued``                       64     0.396   0.47
+``u_cir0`` to ``u_cir3``       ``a_rdata``                 ``a_read_issued``                       128    0.914   0.49
+``u_detector``                 ``peaks``                   ``finish``                              55     0.282   2 loads
+``u_detector.u_schedule``      ``power_count``             ``bfly_end | (~power_end & power_...``  9      0.045   0.10
+``u_detector.u_butterfly``     ``hold_a``, ``hold_b``      first-lane reads of each pass           80     0.363   0.015
+``u_detector.u_search``        ``read``                    ``go | reading``                        20     0.103   0.015
+``u_detector.u_search``        ``previous``                ``pipe_valid[2]``                       51     0.269   0.015
+``u_detector.u_search``        ``entry``                   ``accept & beats[0]``                   60     0.304   rare
+``u_detector.u_refine``        ``result``                  root or divide done at its step         33     0.164   4 loads
+``...u_refine.u_root``         ``root``                    ``start | running``                     58     0.296   0.002
+``...u_refine.u_divide``       ``divide``                  ``start | running``                     39     0.197   0.0005
+``u_notch_bank``               ``held``                    ``freq_wr[0] | amp_wr[0]``              52     0.282   writes
+``...g_notch.u_channel``       ``symbol``                  ``symbol``                              25     0.129   0.008
+``...g_notch.u_channel``       ``amp_prev``                ``go_update & ~go_zero & ~go_write``    32     0.136   0.008
+``...g_notch.u_channel``       ``turn``                    update or turn running                  38     0.191   0.09
+``...g_notch.u_residue``       ``phasor``                  ``res_add``                             22     0.100   0.004
+``...g_notch.u_residue``       ``multiply``                ``res_last | word end | running``       65     0.293   0.08
+``...g_notch.u_residue``       ``total``                   ``res_first | running``                 72     0.306   0.073
+``...g_notch.u_residue``       ``period``                  ``word_on``                             50     0.270   0.46
+``u_cdc``, core side           ``status``                  ``taken`` of the status sender          113    0.546   0.08
+``u_cdc``, core side           ``config``                  ``cfg_land``                            111    0.60    rare
+``u_cdc``, fabric side         ``config``                  ``taken`` of the configuration sender   113    0.374   rare
+``u_cdc``, fabric side         ``status``                  ``status_land``                         110    0.33    0.08
+``u_regs``                     ``address``                 ``start`` (an AHB transfer)             10     0.032   0.026
+``u_regs``                     ``config``                  ``write_phase``                         113    0.371   writes
+=============================  ==========================  ======================================  =====  ======  ========
+
+That is 42 gates (38 on ``core_clk``, 4 on ``fab_clk``) in front of about
+2,160 of the 4,565 flops (47%), which drew 9.7 mW on the workload. The
+crossing's words are gated where they are loaded, never at the synchronizer
+flops or the request and acknowledge flops, and a capture word's gate opens
+on the synchronized request, which sign-off's crossing check accepts for
+held data.
+
+Not gated: the free-running pipelines above; registers of under 8 bits with
+an enable of their own (169 bits, 0.78 mW); the counters that step in most
+cycles while their unit works (``u_detector.tick``,
+``u_detector.u_schedule.bfly_count``, ``u_cir_accum.word_t``); the reset
+synchronizers, the crossing synchronizers and the handshake flops of
+``u_cdc``; and the memories' clock pins (see *Memory branch* below).
+
+Enables and their timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each enable is the RTL's own load condition, or an OR of such conditions,
+made in the cycle before the capture. Most come from registers of the same
+unit through one to six levels of logic. The latch of the gate samples the
+enable while ``CLK`` is low, so it must be stable by the rising edge at the
+gate's ``CLK`` pin, which comes earlier than the flops' edge by the gate's
+own delay and its subtree. At the slow corner (1.08 V, 125 C) that is about
+0.20 ns for the gate and 0.25 to 0.35 ns for one or two buffer levels below
+it. With the 0.24 ns setup uncertainty, 5% OCV on the launch and capture
+paths (about 0.08 ns at a 1.65 ns insertion), the gate's setup (0.10 to
+0.15 ns) and a launching clock-to-output of about 0.45 ns, the logic in
+front of a gate has::
+
+    8.013 - 0.24 - 0.08 - 0.55 - 0.15 - 0.45 = 6.54 ns
+
+against the 7.09 ns that a flop's data input has with the same launch. The
+latest enables are these:
+
+* ``u_detector.u_search`` ``entry``: two 25-bit compares, a 9-bit compare
+  and subtract and the threshold, 12 to 14 levels, about 3.5 ns.
+* ``u_regenerator`` ``stream``: ``issue``, about 8 levels.
+* ``u_regenerator.u_link`` ``out`` and ``skid``: from the input
+  ``cor_tap_ready``, whose 3.6 ns budget outside the block leaves
+  8.013 - 3.6 - 0.24 - 0.55 - 0.15 = 3.47 ns for about 4 levels.
+* ``u_regs`` ``address``: from the AHB inputs, 13.021 - 6.5 - 0.39 - 0.45
+  - 0.15 = 5.53 ns for one level.
+
+The notch channel's frequency register loads on ``restart | loop_now``,
+which passes the pick logic and a 20-bit compare, so its gate opens on
+``symbol``, which both terms contain, and the register keeps its own
+enable. Sign-off times every gate as a setup and hold check on its ``GATE``
+pin.
+
+An enable that changes in the cycle before a capture opens the gate for
+exactly that capture: the latch holds the value it saw before the edge,
+and the register takes its data at the same edge as in release 1.3.
+
+Register tree through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gates are placed by the placer with their groups, as ordinary cells.
+The tree builder then takes each gate as a branch point: it drives the
+gate's ``CLK`` from the register tree and builds a subtree from its
+``GCLK`` to the group's flops, with leaves of 8 sinks at most (the
+library's fanout limit) and the register tree's skew bound of 0.08 ns over
+gated and free sinks alike. The gates' delay sits inside the register tree,
+so the gated flops are balanced against the free ones by the tree builder
+and again by the routed balance of the repair stage. The bound of 0.10 ns on
+the register clock spread after routing stays, and is a goal in both
+revisions (release 1.2's open target in revision B).
+
+Memory branch
+~~~~~~~~~~~~~
+
+The memory clock pins keep their own branch from the ``core_clk`` port and
+their lead of 0.8 to 1.0 ns over the register mean at the slow corner,
+tuned by the delay chain in front of the register tree as before. The gates
+add their delay to the gated flops' arrival, and the chain takes up the
+change. No memory clock is gated: the macros are disabled in every cycle
+without an access already, and a gate on their branch would move their
+lead by its own delay at each corner.
+
+Spare flops
+~~~~~~~~~~~
+
+Each spare cluster gains one ``sg13g2_lgcp_1`` gate (no test enable, since
+the spare flops are outside the chains), with ``GATE`` on the cluster's tie
+cell ``tie1`` and ``GCLK`` on the cluster's flop. The gate's ``CLK`` is a
+sink of the register tree in place of the flop. A metal-only change that
+uses the spare flop reties ``GATE`` to the cluster's ``high`` tie cell, or to
+an enable of its own, and reroutes the gate's net only. The gate draws about
+2.9 uW on a running clock (16 fJ a cycle in its clock pin and 5 fF of pin
+load), against about 5.6 uW for the flop, so the 56 (A) and 50 (B) clusters
+save about 0.15 mW between them, and take about 1,500 um2.
+
+Fabric domain
+~~~~~~~~~~~~~
+
+``fab_clk`` clocks ``u_regs`` and the fabric half of ``u_cdc`` (370 flops).
+The register file's configuration words load on a write to their address,
+and the crossing's fabric words on a handshake, so they get gates on
+``fab_clk`` by the same rules. The fabric tree stays separate from the core
+tree.
+
+Scan and reset
+~~~~~~~~~~~~~~
+
+In shift mode ``scan_en`` is held at 1 by the constraints, so every gate
+passes the tester clock and every chain shifts, which the scan shift
+simulation checks through all eight chains. In capture mode the gates
+follow their enables, which come from scan flops themselves.
+
+Every gated register with a reset has an asynchronous one, so a closed gate
+does not hold off a reset. No register of the design is loaded
+synchronously under reset. After a core reset, the core-side gates' enables
+are made from registers that the reset clears, so the gates are closed until
+the first load. The fabric keeps running through a core reset, and its
+gates follow its own enables. A transfer in the first cycle after either
+reset opens its gate as any other. In the four-state reset simulation an
+enable that is unknown leaves its gate's clock unknown until the reset
+holds; the registers behind it are cleared by their reset pins, and the
+simulation requires no control output to be unknown after reset.
+
+Equivalence and tests
+~~~~~~~~~~~~~~~~~~~~~
+
+Because each register loads in the same cycles as before, the equivalence
+checker proves release 1.4's synthesized netlist equal to release 1.3's RTL
+register by register, with each gate taken as an enable. Sign-off's
+equivalence check of each final netlist is against release 1.3's synthesized
+netlist, and its RTL check against release 1.4's RTL.
+
+A gate that never closes changes no function, so a bench of its own
+(``tests/gates``) watches every gate during a workload run: each must close
+while its group is idle and open in every cycle in which its group loads. It
+fails on a copy of the patch set with one enable held high.
+
+Expected saving and cost
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The saving of each measure is estimated from sign-off's per-instance power of
+release 1.3 in revision A (revision B's registers and memories are the same,
+and its clock network is 9% smaller). A flop behind a closed gate draws
+nothing in its clock pin, so it saves its power times the share of cycles
+in which its gate is closed. The leaf level of the register tree (the
+cells that drive the flops and the nets to their clock pins) takes about
+three quarters of the clock network's power, and 44% of its sinks lie
+behind gates closed for most of the workload.
+
+=============================================  ==================  ========================
+measure                                        power (mW)          area (um2)
+=============================================  ==================  ========================
+gates on groups that load rarely (1,480 bits)  -6.0                gates +1,000
+gates on the memory read captures and the      -0.8                gates +300
+residue periods (300 bits, closed about half)
+gates on the crossing's words (447 bits)       -1.8                gates +120
+leaf clock cells and nets behind closed gates  -2.0 to -2.9        fewer leaf cells
+spare flop gates                               -0.15               +1,520
+the gates' own clock pins                      +0.17
+balance of the free branches against the       0 to +1.0           delay cells
+gates' delay
+hold multiplexers removed (about 1,600)        -0.1 to -0.3        about -29,000
+total                                          -9.9 to -11.6       about -26,000
+=============================================  ==================  ========================
+
+That puts the workload at about 46.8 to 48.4 mW in revision A and 46.2 to
+47.8 mW in B, 17 to 20% below release 1.3, and the clock network at about
+6.1 to 7.1 mW in A. The largest unknowns are the tree's balance of gated
+against free branches and the leaf share, so the goals below allow 2 mW
+more than the upper estimate.
+
+Timing changes little. The gated registers' data paths lose their
+multiplexer, the enables get the gating checks derived above, and the
+register tree gains one cell in each gated branch, which the tree builder
+balances. Hold between gated and free flops at the fast corner is held by
+the same skew bound and repaired as before. Utilization falls by about 3.5
+points with the multiplexers gone, which eases routing.
+
+In the operating states that the project's own script measures (run record
+*Release 1.4*, *Breakdown*), release 1.3 draws 20.9 mW (A) with clocks
+running, ``adc_valid`` low and nothing enabled, all of it in the clock
+network (8.8 mW) and the flops' clock pins (12.0 mW). The gates stop about
+47% of the flops and most of the leaf clock power behind them, so that
+state is expected at about 14 to 15 mW, about 70% of release 1.3's. Half of
+release 1.3's would need the free-running pipelines gated as well, which
+would change their contents between valid samples and the ``cor_smp_data``
+that they pass to the correlator while ``adc_valid`` is low, so release 1.4
+does not reach it and lists it as open.
+
+Power recovery on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 setup repair grew the cell area by about 10,300 um2 (A) and
+13,700 um2 (B), and area recovery at global route took back what slack
+allowed. Downsizing on the routed database would act only on combinational
+cells, 10.2 mW in all, and the cells that repair upsized are on the slowest
+paths, so it could take perhaps 0.2 to 0.3 mW at the cost of a second routed
+repair and of setup margin. Release 1.4 does not add it. The gates, at
+about a tenth of the total, are the measure worth taking, and the routed
+repair stage keeps its margins of release 1.2.
+
+Goals
+~~~~~
+
+Each revision's sign-off configuration holds these goals, set from this
+plan before the layout run:
+
+===================================  ==============  ==============  ==========================================
+figure                               revision A      revision B      reason
+===================================  ==============  ==============  ==========================================
+``power_mw``                         at most 50.5    at most 49.8    the plan's upper estimate plus 2 mW, and
+                                                                     8% below release 1.3 (53.67 and 53.02)
+``clock_power_mw``                   at most 7.5     at most 6.8     the plan's upper estimate, B scaled by
+                                                                     its smaller tree
+slow setup slack in ``func``         at least +0.2   at least +0.2   room for metal-only changes, as in
+                                                                     release 1.2
+``clock_skew_ns``                    at most 0.10    at most 0.10    the register spread budget, open in B
+                                                                     since release 1.2
+``ir_drop_pct``                      at most 0.3753  at most 0.4019  release 1.3's
+``die_area_um2``                     2,323,200       2,183,491.2     a drop-in for release 1.3
+===================================  ==============  ==============  ==========================================
+
+A goal that is missed after three well-founded attempts goes into
+``signoff/pending`` with its figure and reason.

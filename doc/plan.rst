@@ -77,6 +77,13 @@ transfer in the first cycle after its release is taken.
 In scan shift mode both clock ports carry the 25 MHz tester clock, and
 ``scan_mode`` bypasses the reset synchronizer.
 
+From release 1.4, register groups that load in few cycles are clocked
+through clock gates, each with the group's own load condition as its
+enable, so every register loads in the same cycles as before. Every gate
+has a test enable on ``scan_en``, so all gates are open while the chains
+shift. The memories' clocks are not gated. The gates, their enables and
+their place in the clock trees are given in :doc:`physical`, *Release 1.4*.
+
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
