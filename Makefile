@@ -256,6 +256,12 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 # Release 1.3's mask comparison and its own fault cases
 -include flow/release_1_3_checks.mk
 
+# Power by operating state of a laid-out release
+-include flow/release_1_4_states.mk
+
+# Release 1.4, release 1.3's function with clock gates
+-include release_1_4/sources.mk
+
 clean:
 	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim build/eco \
-		build/release_1_2 build/release_1_3
+		build/release_1_2 build/release_1_3 build/release_1_4
