@@ -23,7 +23,7 @@ foreach iterm $memory_pins { $iterm disconnect }
 # because the bound takes in what routing adds and the register clock pins
 # must spread over no more than 0.10 ns after routing.
 set register_skew 0.15
-if {$release eq "1.2"} { set register_skew $register_skew_limit }
+if {$release in {1.2 1.4}} { set register_skew $register_skew_limit }
 timed register_tree {
     clock_tree_synthesis -sink_clustering_size 8 -max_skew $register_skew
 }

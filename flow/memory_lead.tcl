@@ -9,7 +9,7 @@ set offset_low 0.80
 set offset_high 1.00
 set offset_aim 0.90
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-if {$release eq "1.2"} { lappend delay_cells sg13g2_buf_4 sg13g2_buf_8 }
+if {$release in {1.2 1.4}} { lappend delay_cells sg13g2_buf_4 sg13g2_buf_8 }
 
 # Measure how far the memories lead the registers at a corner
 proc memory_offset {corner} {

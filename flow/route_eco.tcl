@@ -5,7 +5,7 @@ source flow/corners.tcl
 source flow/memory_lead.tcl
 load_corners 5_route
 load_clocked_constraints
-if {$release eq "1.2"} { set_max_transition $flow_max_transition [current_design] }
+if {$release in {1.2 1.4}} { set_max_transition $flow_max_transition [current_design] }
 use_lef_cut_resistance
 
 set block [ord::get_db_block]

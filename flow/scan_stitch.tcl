@@ -19,6 +19,7 @@ set flops [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match spare_* [$inst getName]]} continue
+    if {[$inst findITerm GCLK] ne "NULL"} continue
     if {[$master isSequential] && ![$master isBlock]} {
         dict set flops [$inst getName] $inst
     }

@@ -74,7 +74,10 @@ dict for {master count} $others {
 }
 
 # Check that no plain flop is left and every scan enable is tied
+# A clock gate's test enable must be on scan_en too, so that the flops behind
+# it shift.
 set flops 0
+set gates 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock]} continue
@@ -82,8 +85,8 @@ foreach inst [$block getInsts] {
     set enable [$inst findITerm SCE]
     if {$enable eq "NULL"} continue
     if {[$enable getNet] ne $scan_enable} { error "scan: [$inst getName] SCE is not on scan_en" }
-    incr flops
+    if {[$inst findITerm GCLK] ne "NULL"} { incr gates } else { incr flops }
 }
-puts "scan: $flops scan flops, every SCE on scan_en, chains not stitched"
+puts "scan: $flops scan flops and $gates clock gates, every SCE on scan_en, chains not stitched"
 
 save_stage 2_3_scan

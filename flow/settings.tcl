@@ -142,10 +142,12 @@ set read_capture_rows 3
 set routed_stage 5_route
 
 # Release of the flow
-# RELEASE=1.2 from make adds release 1.2's settings to those above.
+# RELEASE=1.2 from make adds release 1.2's settings to those above, and
+# RELEASE=1.4 adds release 1.4's to those of release 1.2.
 set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.0"}]
-if {$release eq "1.2"} {
+if {$release in {1.2 1.4}} {
     source flow/release_1_2.tcl
+    if {$release eq "1.4"} { source flow/release_1_4.tcl }
 } elseif {$release ne "1.0"} {
     error "release $release has no flow settings"
 }

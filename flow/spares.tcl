@@ -112,12 +112,20 @@ for {set node_x [expr {[$core xMin] + $pitch_x / 2}]} {$node_x < [$core xMax]} {
             }
             $net setDoNotTouch 1
         }
-        [[dict get $cells flop] findITerm CLK] connect $core_clock
+        if {[dict exists $cells gate]} {
+            set gated_clock [odb::dbNet_create $block ${prefix}_clock]
+            $gated_clock setSigType CLOCK
+            [[dict get $cells gate] findITerm CLK] connect $core_clock
+            [[dict get $cells gate] findITerm GCLK] connect $gated_clock
+            [[dict get $cells flop] findITerm CLK] connect $gated_clock
+        } else {
+            [[dict get $cells flop] findITerm CLK] connect $core_clock
+        }
 
-        # Keep every cell but the flop as it is
-        # The tree builder must be free to take the flop as a sink.
+        # Keep every cell but the flop and its gate as it is
+        # The tree builder must be free to take them into the tree.
         dict for {kind inst} $cells {
-            if {$kind ne "flop"} { $inst setDoNotTouch 1 }
+            if {$kind ni {flop gate}} { $inst setDoNotTouch 1 }
         }
         incr clusters
         set start [lindex [[dict get $cells inv0] getLocation] 0]
