@@ -872,3 +872,139 @@ data phase that a master samples.
      - The section lists the views that change, and the views are compared
        with release 1.2's.
      - ``make r13-compare-views`` on both revisions
+
+Eighth review
+-------------
+
+The change under review was the *Release 1.4* section of the physical design
+guide as first written (clock gates in front of the register groups that load
+rarely, with the spare flops behind gates of their own), with the
+requirements, the specification, the register map, the clock tree and spare
+scripts of the flow, the constraints, release 1.3's RTL and the kit's cell
+libraries and models. The cases were worked by reading and arithmetic; no
+tree, layout, simulation or equivalence check was run for the review.
+
+Some cases held. An enable that changes in the cycle before a capture opens
+the gate for exactly that capture, because the latch holds what it saw while
+the clock was low. A core reset with the fabric running leaves the crossing's
+words in their asynchronous resets, and a transfer in the first cycle after
+the reset opens its gate as any other. The memory wrappers' ``read_issued``
+flops have no reset, but they are known after the first clock edge in reset,
+before any gate behind them matters. The ping-pong switch of the CIR banks
+changes only which bank's capture gate opens. The crossing's capture words,
+gated on the synchronized request, fit sign-off's qualified scheme. The
+enables checked against the RTL (notch ``held``, search ``entry`` and
+``previous``, regenerator ``coef``, CIR ``period``) cover every load of
+their registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - Revision B's memory lead can't take up the gates' delay. The delay
+       chain in front of the register tree is one ``sg13g2_dlygate4sd1_1``
+       (about 0.33 ns at the slow corner) and the lead after the tree is
+       0.902 ns, so without the chain it is about 0.57 ns. If the tree
+       delays the free flops to match the gated ones by 0.45 to 0.55 ns, the
+       lead starts at 1.02 to 1.12 ns before any chain cell. The chain can
+       only delay the registers, and the tree stage stops above 1.0 ns.
+     - serious
+     - The tree stage of release 1.4 delays the memory branch as well: where
+       the lead without a chain lies above the aim, delay cells go between the
+       port and the memory branch's root, the one that comes nearest 0.90 ns
+       at each step, before the lead is checked against its window.
+     - the tree stage's lead check and the clock report in both revisions
+   * - Y2
+     - The plan relies on the tree builder to hold gated and free flops
+       within its 0.08 ns bound. The gate's ``GCLK`` takes 0.22 to 0.29 ns
+       at the slow corner and 0.10 to 0.15 ns at the fast one, so a tree
+       balanced at one corner is off at the other, and the project's notes
+       on the tools report gated branches balanced to 133 ps on a small
+       block and 270 to 330 ps at 17,000 cells. Release 1.3 already sits at
+       0.090 to 0.106 ns. The same offset would hurt the port registers
+       behind ``u_gate_out`` and hold on scan paths from a free flop into a
+       gated one at the fast corner.
+     - serious
+     - The tree stage reports the register spread with the gates in place,
+       and the layout is judged there before routing. If the spread exceeds
+       the bound, the tree builder is allowed to copy the gates so that each
+       copy drives one leaf cluster of at most 8 flops, which makes a gate
+       stand where a leaf buffer stood. The routed balance of release 1.2
+       then works on gated and free sinks alike.
+     - the tree stage's clock report; sign-off's clock skew, port skew and
+       hold in ``shift``; the scan shift simulation
+   * - Y3
+     - A spare flop behind its own gate sits one ``sg13g2_lgcp_1`` delay
+       (about 0.18 ns at the slow corner) behind the tree point that is
+       balanced, if the tree takes the gate's ``CLK`` as its sink. The 56
+       (A) and 50 (B) spare flops count among the registers of the clock
+       report and of sign-off's skew, so that alone would break 0.10 ns, and
+       a later metal-only change would inherit the offset. ``tie1`` now
+       drives exactly 8 loads, the fanout limit.
+     - serious
+     - The tree stage's clock report gives the spare flops' arrivals apart.
+       If they lie outside the register spread, the spare gates are dropped
+       and the spare flops are clocked from the register tree as in release
+       1.2. A metal-only change that opens a gate removes a load from
+       ``tie1``.
+     - the tree stage's clock report; sign-off's clock skew
+   * - Y4
+     - The enable budget takes the gate's setup as 0.10 to 0.15 ns and OCV as
+       0.08 ns. The slow Liberty gives 0.15 to 0.25 ns of setup at the
+       expected slews, and 5% on both the launch and the capture path up to
+       0.14 ns. The ``cor_tap_ready`` figure leaves OCV out (3.23 ns, not
+       3.47), and the AHB figure takes a clock-to-output where an input has
+       none, while ``fab_clk``'s whole tree is only 0.43 to 0.53 ns deep.
+     - minor
+     - The budgets are given with the Liberty figures and two-sided OCV. The
+       tap link's gates open on registered terms only (``skid_valid |
+       take`` and ``take``), and the registers keep their own enables, so no
+       port path ends on a gate.
+     - sign-off's gating checks at the slow corner and the port budgets
+   * - Y5
+     - The clock network goal of 7.5 mW in A is below what the plan's own
+       table allows: 8.70 - 2.0 + 0.17 + 1.0 = 7.87 mW, and about 8.0 mW
+       with the spare gates, which fall in the clock network. The saving
+       table also adds to -11.78 mW at best, not -11.6.
+     - moderate
+     - The goals are taken from the table: the clock network at most 8.0 mW
+       (A) and 7.3 mW (B), the workload at most 50.7 mW (A) and 50.1 mW (B).
+     - sign-off's power by group on the workload
+   * - Y6
+     - No model of the gate is planned for lint and simulation. The kit's
+       Verilog model of ``sg13g2_slgcp_1`` drives its ``delayed_*`` nets only
+       from its specify block, which the project's simulations switch off,
+       and the lint run has no view of the cell. Synthesis must also keep an
+       instantiated cell that the kit marks ``dont_use``.
+     - moderate
+     - A behavioural model of the cell of the project's own (a latch open
+       while the clock is low and an AND) stands in for the kit's model in
+       the RTL simulations and in lint; the netlist simulations take it too.
+       Synthesis keeps the instantiated cells with a warning, and the
+       synthesized netlist is checked to hold every ``u_gate_*`` cell.
+     - the release 1.4 bench runs, the gate checks, lint and the netlist's
+       gate count
+   * - Y7
+     - The counts disagree. The gate table holds 43 gates, not 42, in front of
+       2,027 bits (44% of the flops), not about 2,160, and the saving table's
+       bit counts do not match it. Without the hold multiplexers utilization
+       falls about 1.9 points (A) and 2.1 (B), not 3.5.
+     - minor
+     - The counts are corrected.
+     - the synthesized netlist's counts
+   * - Y8
+     - The CIR, FFT and residue groups load in 0.46 to 0.49 of the workload's
+       cycles by estimate, against a rule of under half, and a longer
+       accumulation would leave them open in most cycles.
+     - minor
+     - They keep their gates. A gate open in 90% of cycles still saves 32 x
+       5.6 uW x 0.1 = 18 uW against its own 3 to 4 uW, so none costs power
+       unless it never closes. The load fractions are measured on the
+       workload by the breakdown.
+     - the breakdown's load fractions; sign-off's power on the workload

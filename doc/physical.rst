@@ -420,8 +420,8 @@ west edge to the output registers at the east edge 2,620 um away. ``fab_clk``
 (13.0208 ns) enters at the west end of the north pins and clocks only
 ``u_regs`` and the fabric side of ``u_cdc`` (370 flops), in the north-east
 corner. The two trees share nothing. Up to release 1.3 no flop has a clock
-gate. From release 1.4, 42 gates stand in front of the register groups that
-load rarely, 38 on ``core_clk`` and 4 on ``fab_clk``, each inside the
+gate. From release 1.4, 43 gates stand in front of the register groups that
+load rarely, 39 on ``core_clk`` and 4 on ``fab_clk``, each inside the
 register tree of its clock (see *Release 1.4*).
 
 The memories are slow against the period. The kit's memory views give, at the
@@ -1546,8 +1546,8 @@ unit                           gate (``u_gate_...``)       enable, as the RTL wr
 ``u_regenerator``              ``coef``                    ``rg_start``                            93     0.422   2 loads
 ``u_regenerator``              ``stream``                  ``rg_start | issue``                    38     0.185   0.029
 ``u_regenerator``              ``slot0`` to ``slot4``      ``beat_valid & write_slot[i]``          160    0.746   0.006 each
-``u_regenerator.u_link``       ``out``                     ``out_free & (skid_valid | take)``      32     0.153   0.029
-``u_regenerator.u_link``       ``skid``                    ``~out_free & take``                    33     0.177   rare
+``u_regenerator.u_link``       ``out``                     ``skid_valid | take``                   32     0.153   0.029
+``u_regenerator.u_link``       ``skid``                    ``take``                                33     0.177   0.029
 ``u_cir_accum``                ``period``                  ``acquire | start``                     20     0.095   0.004
 ``u_snap``                     ``rdata``                   ``read_issued``                         64     0.303   0.029
 ``u_psd``                      ``a_rdata``, ``b_rdata``    ``a_read_issued``, ``b_read_issued``    64     0.269   0.10, 0.015
@@ -1578,8 +1578,11 @@ unit                           gate (``u_gate_...``)       enable, as the RTL wr
 ``u_regs``                     ``config``                  ``write_phase``                         113    0.371   writes
 =============================  ==========================  ======================================  =====  ======  ========
 
-That is 42 gates (38 on ``core_clk``, 4 on ``fab_clk``) in front of about
-2,160 of the 4,565 flops (47%), which drew 9.7 mW on the workload. The
+That is 43 gates (39 on ``core_clk``, 4 on ``fab_clk``) in front of about
+2,030 of the 4,565 flops (44%), which drew 9.7 mW on the workload. The tap
+link's two gates open on its registered terms only, and its registers keep
+their own enables, which also take the ready input ``cor_tap_ready``, so no
+port path ends on a gate (review row Y4). The
 crossing's words are gated where they are loaded, never at the synchronizer
 flops or the request and acknowledge flops, and a capture word's gate opens
 on the synchronized request, which sign-off's crossing check accepts for
@@ -1603,11 +1606,11 @@ gate's ``CLK`` pin, which comes earlier than the flops' edge by the gate's
 own delay and its subtree. At the slow corner (1.08 V, 125 C) that is about
 0.20 ns for the gate and 0.25 to 0.35 ns for one or two buffer levels below
 it. With the 0.24 ns setup uncertainty, 5% OCV on the launch and capture
-paths (about 0.08 ns at a 1.65 ns insertion), the gate's setup (0.10 to
-0.15 ns) and a launching clock-to-output of about 0.45 ns, the logic in
-front of a gate has::
+paths (up to 0.14 ns), the gate's setup from the slow Liberty (0.15 to
+0.25 ns at the expected slews) and a launching clock-to-output of about
+0.45 ns, the logic in front of a gate has::
 
-    8.013 - 0.24 - 0.08 - 0.55 - 0.15 - 0.45 = 6.54 ns
+    8.013 - 0.24 - 0.14 - 0.55 - 0.25 - 0.45 = 6.38 ns
 
 against the 7.09 ns that a flop's data input has with the same launch. The
 latest enables are these:
@@ -1615,11 +1618,9 @@ latest enables are these:
 * ``u_detector.u_search`` ``entry``: two 25-bit compares, a 9-bit compare
   and subtract and the threshold, 12 to 14 levels, about 3.5 ns.
 * ``u_regenerator`` ``stream``: ``issue``, about 8 levels.
-* ``u_regenerator.u_link`` ``out`` and ``skid``: from the input
-  ``cor_tap_ready``, whose 3.6 ns budget outside the block leaves
-  8.013 - 3.6 - 0.24 - 0.55 - 0.15 = 3.47 ns for about 4 levels.
-* ``u_regs`` ``address``: from the AHB inputs, 13.021 - 6.5 - 0.39 - 0.45
-  - 0.15 = 5.53 ns for one level.
+* ``u_regs`` ``address``: from the AHB inputs through one level. The fabric
+  tree is only 0.43 to 0.53 ns deep, so the gate leads its flops by at most
+  that, and 13.021 - 6.5 - 0.39 - 0.53 - 0.25 = 5.35 ns are left.
 
 The notch channel's frequency register loads on ``restart | loop_now``,
 which passes the pick logic and a 20-bit compare, so its gate opens on
@@ -1645,14 +1646,27 @@ and again by the routed balance of the repair stage. The bound of 0.10 ns on
 the register clock spread after routing stays, and is a goal in both
 revisions (release 1.2's open target in revision B).
 
+The gate's own delay (0.22 to 0.29 ns at the slow corner, 0.10 to 0.15 ns
+at the fast one) scales unlike a buffer's, so a tree balanced at one corner
+can be off at the other (review row Y2). The tree stage therefore reports
+the register spread with the gates in place, and the layout is judged there
+before routing. If the spread exceeds the bound, the tree builder is let copy
+the gates, so that each copy drives one leaf cluster of at most 8 flops and
+stands where a leaf buffer stood.
+
 Memory branch
 ~~~~~~~~~~~~~
 
 The memory clock pins keep their own branch from the ``core_clk`` port and
 their lead of 0.8 to 1.0 ns over the register mean at the slow corner,
 tuned by the delay chain in front of the register tree as before. The gates
-add their delay to the gated flops' arrival, and the chain takes up the
-change. No memory clock is gated: the macros are disabled in every cycle
+add their delay to the register tree, and the chain takes up the change
+where it can. In revision B the chain was one delay cell (about 0.33 ns), and
+a register tree later by 0.45 to 0.55 ns would put the lead above 1.0 ns
+before any chain cell (review row Y1). Where the lead without a chain lies
+above the aim, the tree stage puts delay cells between the port and the
+memory branch's root instead, the one that comes nearest 0.90 ns at each
+step, and then checks the lead against its window as before. No memory clock is gated: the macros are disabled in every cycle
 without an access already, and a gate on their branch would move their
 lead by its own delay at each corner.
 
@@ -1667,7 +1681,15 @@ uses the spare flop reties ``GATE`` to the cluster's ``high`` tie cell, or to
 an enable of its own, and reroutes the gate's net only. The gate draws about
 2.9 uW on a running clock (16 fJ a cycle in its clock pin and 5 fF of pin
 load), against about 5.6 uW for the flop, so the 56 (A) and 50 (B) clusters
-save about 0.15 mW between them, and take about 1,500 um2.
+save about 0.15 mW between them, and take about 1,500 um2. ``tie1`` then
+drives 8 loads, the fanout limit.
+
+The spare flops count among the registers of the clock report and of
+sign-off's skew. If the tree takes the gate's ``CLK`` as its sink, each spare
+flop sits one gate delay (about 0.18 ns) behind it (review row Y3). The
+tree stage's clock report gives the spare flops' arrivals apart; if they lie
+outside the register spread, the spare gates are dropped and the spare flops
+are clocked from the register tree as in release 1.2.
 
 Fabric domain
 ~~~~~~~~~~~~~
@@ -1706,6 +1728,14 @@ register by register, with each gate taken as an enable. Sign-off's
 equivalence check of each final netlist is against release 1.3's synthesized
 netlist, and its RTL check against release 1.4's RTL.
 
+The kit's simulation model of the gate drives its inner nets only from its
+timing block, which the project's simulations leave out, so a behavioural
+model of the project's own stands in for it in the RTL and netlist
+simulations and in lint: a latch that is open while the clock is low, and
+an AND (review row Y6). Synthesis keeps the instantiated cells, which the
+kit marks as not for use, with a warning, and the synthesized netlist must
+hold every ``u_gate_*`` cell.
+
 A gate that never closes changes no function, so a bench of its own
 (``tests/gates``) watches every gate during a workload run: each must close
 while its group is idle and open in every cycle in which its group loads. It
@@ -1728,29 +1758,32 @@ measure                                        power (mW)          area (um2)
 =============================================  ==================  ========================
 gates on groups that load rarely (1,480 bits)  -6.0                gates +1,000
 gates on the memory read captures and the      -0.8                gates +300
-residue periods (300 bits, closed about half)
+residue periods (242 bits, closed about half)
 gates on the crossing's words (447 bits)       -1.8                gates +120
 leaf clock cells and nets behind closed gates  -2.0 to -2.9        fewer leaf cells
-spare flop gates                               -0.15               +1,520
-the gates' own clock pins                      +0.17
+spare flops behind their gates                 -0.31               +1,520
+the functional gates' own clock pins           +0.17
+the spare gates' clock pins                    +0.16
 balance of the free branches against the       0 to +1.0           delay cells
 gates' delay
 hold multiplexers removed (about 1,600)        -0.1 to -0.3        about -29,000
-total                                          -9.9 to -11.6       about -26,000
+total                                          -9.7 to -11.8       about -26,000
 =============================================  ==================  ========================
 
-That puts the workload at about 46.8 to 48.4 mW in revision A and 46.2 to
-47.8 mW in B, 17 to 20% below release 1.3, and the clock network at about
-6.1 to 7.1 mW in A. The largest unknowns are the tree's balance of gated
-against free branches and the leaf share, so the goals below allow 2 mW
-more than the upper estimate.
+That puts the workload at about 46.5 to 48.6 mW in revision A and 46.1 to
+48.1 mW in B, 17 to 20% below release 1.3. The clock network, where the
+gates' own clock pins are counted, comes to about 6.1 to 8.0 mW in A and 5.5
+to 7.3 mW in B. The largest unknowns are the tree's balance of gated against
+free branches and the leaf share, so the goal on the total allows 2 mW more
+than the upper estimate.
 
 Timing changes little. The gated registers' data paths lose their
 multiplexer, the enables get the gating checks derived above, and the
 register tree gains one cell in each gated branch, which the tree builder
 balances. Hold between gated and free flops at the fast corner is held by
-the same skew bound and repaired as before. Utilization falls by about 3.5
-points with the multiplexers gone, which eases routing.
+the same skew bound and repaired as before. Utilization falls by about 1.9
+points (A) and 2.1 points (B) with the multiplexers gone, which eases
+routing.
 
 In the operating states that the project's own script measures (run record
 *Release 1.4*, *Breakdown*), release 1.3 draws 20.9 mW (A) with clocks
@@ -1784,10 +1817,10 @@ plan before the layout run:
 ===================================  ==============  ==============  ==========================================
 figure                               revision A      revision B      reason
 ===================================  ==============  ==============  ==========================================
-``power_mw``                         at most 50.5    at most 49.8    the plan's upper estimate plus 2 mW, and
+``power_mw``                         at most 50.7    at most 50.1    the plan's upper estimate plus 2 mW, and
                                                                      8% below release 1.3 (53.67 and 53.02)
-``clock_power_mw``                   at most 7.5     at most 6.8     the plan's upper estimate, B scaled by
-                                                                     its smaller tree
+``clock_power_mw``                   at most 8.0     at most 7.3     the plan's upper estimate, with the
+                                                                     gates' own clock pins
 slow setup slack in ``func``         at least +0.2   at least +0.2   room for metal-only changes, as in
                                                                      release 1.2
 ``clock_skew_ns``                    at most 0.10    at most 0.10    the register spread budget, open in B
