@@ -983,9 +983,11 @@ their registers.
        and the lint run has no view of the cell. Synthesis must also keep an
        instantiated cell that the kit marks ``dont_use``.
      - moderate
-     - A behavioural model of the cell of the project's own (a latch open
-       while the clock is low and an AND) stands in for the kit's model in
-       the RTL simulations and in lint; the netlist simulations take it too.
+     - The project's simulator, run with the timing blocks off, connects the
+       kit model's ``delayed_*`` nets to the pins, so the kit's model serves
+       the RTL and netlist simulations as it stands: a trial with the enable
+       and the test enable raised in turn passed exactly the clock edges of
+       the open cycles. The lint run gets a port shell of the cell.
        Synthesis keeps the instantiated cells with a warning, and the
        synthesized netlist is checked to hold every ``u_gate_*`` cell.
      - the release 1.4 bench runs, the gate checks, lint and the netlist's

@@ -1728,11 +1728,11 @@ register by register, with each gate taken as an enable. Sign-off's
 equivalence check of each final netlist is against release 1.3's synthesized
 netlist, and its RTL check against release 1.4's RTL.
 
-The kit's simulation model of the gate drives its inner nets only from its
-timing block, which the project's simulations leave out, so a behavioural
-model of the project's own stands in for it in the RTL and netlist
-simulations and in lint: a latch that is open while the clock is low, and
-an AND (review row Y6). Synthesis keeps the instantiated cells, which the
+The kit's simulation model of the gate drives its inner nets from its
+timing block, which the project's simulations switch off. The simulator then
+connects those nets to the pins, so the kit's model serves the RTL and
+netlist simulations, and the lint run gets a port shell of the cell (review
+row Y6). Synthesis keeps the instantiated cells, which the
 kit marks as not for use, with a warning, and the synthesized netlist must
 hold every ``u_gate_*`` cell.
 
