@@ -51,6 +51,17 @@ proc add_delay_cell {cell} {
     return [$block findInst [get_full_name $inst]]
 }
 
+# Put a delay cell between the core clock port and the memory branch's root
+proc add_memory_delay_cell {cell} {
+    set block [ord::get_db_block]
+    set memory_root [$block findInst memory_clock_root]
+    set location [$memory_root getLocation]
+    set inst [insert_buffer -buffer_cell $cell -load_pins [list [iterm_name [$memory_root findITerm A]]] \
+        -buffer_name memory_clock_delay -net_name memory_clock_delayed \
+        -location [list [um [lindex $location 0]] [um [lindex $location 1]]]]
+    return [$block findInst [get_full_name $inst]]
+}
+
 # Delay the register tree until the memories lead it by the aim
 # The chain sits between the core clock port and the register tree's root,
 # beside the memory branch. Each step tries every delay cell and keeps the one
@@ -60,6 +71,28 @@ proc tune_memory_lead {} {
     set chain {}
     set offset [memory_offset slow]
     puts [format "clock: memories lead the registers by %.3f ns at the slow corner" $offset]
+
+    # Delay the memory branch where the register tree alone passes the aim
+    # From release 1.4 the clock gates can make the register tree later than
+    # the aim before any delay cell, and then only the memories can move.
+    while {$::release eq "1.4" && $offset > $offset_aim + 0.05} {
+        set best_cell ""
+        set best_offset $offset
+        foreach cell $delay_cells {
+            set inst [add_memory_delay_cell $cell]
+            set trial [memory_offset slow]
+            puts [format "clock: %-22s on the memory branch would give %.3f ns" $cell $trial]
+            remove_delay_cell $inst
+            if {$trial >= $offset_aim && $trial < $best_offset} {
+                set best_cell $cell
+                set best_offset $trial
+            }
+        }
+        if {$best_cell eq ""} break
+        lappend chain [add_memory_delay_cell $best_cell]
+        set offset [memory_offset slow]
+        puts [format "clock: %-22s added on the memory branch, offset %.3f ns" $best_cell $offset]
+    }
     while {$offset < $offset_aim - 0.05} {
         set best_cell ""
         set best_offset $offset

@@ -95,14 +95,15 @@ set same_width {
 }
 if {$lead < [lindex $lead_band 0] || $lead > [lindex $lead_band 1]} {
     set chain [lsort [lmap inst [$block getInsts] {
-        expr {[string match register_clock_delay* [$inst getName]] ? $inst : [continue]}
+        expr {[string match register_clock_delay* [$inst getName]] || [string match memory_clock_delay* [$inst getName]] \
+            ? $inst : [continue]}
     }]]
     set best [list [expr {abs($lead - $lead_aim)}] none {} $lead]
     foreach inst $chain {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
         set delay [expr {[clock_arrival [get_pins $name/X] core_clk slow] - [clock_arrival [get_pins $name/A] core_clk slow]}]
-        set trial [expr {$lead - $delay}]
+        set trial [expr {[string match memory_* $name] ? $lead + $delay : $lead - $delay}]
         puts [format "eco: removing %s (%s) would give %.3f ns" $name $master $trial]
         if {abs($trial - $lead_aim) < [lindex $best 0]} { set best [list [expr {abs($trial - $lead_aim)}] remove $inst $trial] }
         foreach group $same_width {

@@ -163,6 +163,43 @@ foreach clock [all_clocks] {
     }
 }
 
+# Report each clock gate
+# Each gate's delay, its flops and their arrivals, and the spare flops apart,
+# for layouts with clock gates.
+set gates [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_1" *]
+if {[llength $gates]} {
+    puts [format "\n%-58s %8s %8s %6s %8s %8s" gate clk_ns gclk_ns flops min_ns max_ns]
+    set gated {}
+    set spares {}
+    foreach gate $gates {
+        set gate_name [get_full_name $gate]
+        set clock_pin [get_pins $gate_name/CLK]
+        set clock_name [get_name [lindex [get_property $clock_pin clocks] 0]]
+        set gclk_time [arrival [get_pins $gate_name/GCLK] $clock_name]
+        set flops [get_fanout -from [get_pins $gate_name/GCLK] -flat -only_cells -endpoints_only]
+        set times {}
+        foreach flop $flops {
+            set pin [get_pins -quiet [get_full_name $flop]/CLK]
+            if {![llength $pin]} continue
+            set time [arrival $pin $clock_name]
+            if {$time eq ""} continue
+            lappend times $time
+            if {[string match spare_* $gate_name]} { lappend spares $time } else { lappend gated $time }
+        }
+        if {![llength $times]} {
+            puts [format "%-58s no flop behind the gate" $gate_name]
+            continue
+        }
+        puts [format "%-58s %8.3f %8.3f %6d %8.3f %8.3f" $gate_name [arrival $clock_pin $clock_name] $gclk_time \
+            [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    foreach {label values} [list "flops behind functional gates" $gated "spare flops" $spares] {
+        if {![llength $values]} continue
+        puts [format "%-30s %6d %8.3f %8.3f %8.3f" $label [llength $values] [tcl::mathfunc::min {*}$values] \
+            [mean $values] [tcl::mathfunc::max {*}$values]]
+    }
+}
+
 # Judge the targets
 puts ""
 foreach check $checks { judge {*}$check }
