@@ -259,8 +259,13 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 # Power by operating state of a laid-out release
 -include flow/release_1_4_states.mk
 
+# Power breakdown of release 1.3 by group, unit and register group
+-include flow/release_1_4_power.mk
+
 # Release 1.4, release 1.3's function with clock gates
 -include release_1_4/sources.mk
+-include release_1_4/checks.mk
+-include flow/release_1_4.mk
 
 clean:
 	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim build/eco \
