@@ -134,7 +134,8 @@ $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/views.tcl
 
 # Picture of the spare cells, marked over the placed rows and the top straps
 $(LAYOUT_DIR)/spares.png: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/views.tcl
-	grep -oE '^ +- spare_c[0-9]+_r[0-9]+_[a-z0-9]+ ' $< | awk '{print $$2}' > $(LAYOUT_DIR)/spares.txt
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $< | grep -oE '^ +- spare_c[0-9]+_r[0-9]+_[a-z0-9]+ ' \
+		| awk '{print $$2}' > $(LAYOUT_DIR)/spares.txt
 	@test -s $(LAYOUT_DIR)/spares.txt || { echo "no spare cells in $<"; exit 1; }
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) LAYERS=TopMetal1 \
 		HIGHLIGHT=$(LAYOUT_DIR)/spares.txt openroad -no_init -no_splash -exit flow/picture.tcl \

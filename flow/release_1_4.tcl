@@ -6,3 +6,4 @@
 # GATE to the cluster's high tie.
 lappend spare_cells gate sg13g2_lgcp_1
 dict lappend spare_ties tie1 gate/GATE
+

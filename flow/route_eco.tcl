@@ -120,8 +120,37 @@ if {$lead < [lindex $lead_band 0] || $lead > [lindex $lead_band 1]} {
             }
         }
     }
+
+    # Try a delay cell on the memory branch as well
+    # From release 1.4 the gates can leave the lead above the band with no
+    # chain cell that brings it down.
+    if {$release eq "1.4" && $lead > [lindex $lead_band 1]} {
+        foreach cell $delay_cells {
+            set inst [add_memory_delay_cell $cell]
+            set trial [lindex [routed_lead] 0]
+            remove_delay_cell $inst
+            puts [format "eco: adding %s on the memory branch would give %.3f ns" $cell $trial]
+            if {abs($trial - $lead_aim) < [lindex $best 0]} { set best [list [expr {abs($trial - $lead_aim)}] add $cell $trial] }
+        }
+    }
     lassign $best - change inst trial
     foreach cell $chain { $cell setDoNotTouch 0 }
+    if {$change eq "add"} {
+        set cell $inst
+        set inst [add_memory_delay_cell $cell]
+        set locked {}
+        foreach other [$block getInsts] {
+            if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+                $other setPlacementStatus LOCKED
+                lappend locked $other
+            }
+        }
+        detailed_placement
+        foreach other $locked { $other setPlacementStatus PLACED }
+        lappend chain $inst
+        timed lead_reroute { reroute_nets [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] }
+        puts [format "eco: %s added on the memory branch, lead expected at %.3f ns" $cell $trial]
+    }
     if {$change eq "remove"} {
         set name [$inst getName]
         set input [[$inst findITerm A] getNet]
@@ -129,7 +158,7 @@ if {$lead < [lindex $lead_band 0] || $lead > [lindex $lead_band 1]} {
         set chain [lsearch -all -inline -not -exact $chain $inst]
         timed lead_reroute { reroute_nets [list $input] }
         puts [format "eco: %s removed, lead expected at %.3f ns" $name $trial]
-    } elseif {$change ne "none"} {
+    } elseif {$change ni {none add}} {
         $inst swapMaster [[ord::get_db] findMaster $change]
         timed lead_reroute { reroute_nets [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] }
         puts [format "eco: %s swapped for %s, lead expected at %.3f ns" [$inst getName] $change $trial]

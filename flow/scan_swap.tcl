@@ -73,6 +73,56 @@ dict for {master count} $others {
     puts [format "scan: %6d %-18s left as it is" $count $master]
 }
 
+# Take the clock gates' test enables straight from scan_en
+# Synthesis distributes scan_en to the gates through buffers and inverter
+# pairs. Each is traced back to the port, and the gate joins scan_en itself,
+# so that it shares the scan enable tree that layout builds for the flops.
+proc driver_cell {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+set distribution {}
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SCE]
+    if {$enable eq "NULL" || [$inst findITerm GCLK] eq "NULL"} continue
+    set net [$enable getNet]
+    set inverted 0
+    while {$net ne $scan_enable} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [driver_cell $net]}]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$driver getMaster] getName] -> kind]} {
+            error "scan: [$inst getName] SCE does not come from scan_en through buffers"
+        }
+        if {$kind eq "inv"} { set inverted [expr {!$inverted}] }
+        lappend distribution $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$inverted} { error "scan: [$inst getName] SCE takes scan_en inverted" }
+    $enable disconnect
+    $enable connect $scan_enable
+}
+
+# Remove the distribution cells that drive nothing now
+set names [lsort -unique [lmap driver $distribution { $driver getName }]]
+set removed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach name $names {
+        set driver [$block findInst $name]
+        if {$driver eq "NULL"} continue
+        set net [[$driver findITerm [expr {[$driver findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+        odb::dbInst_destroy $driver
+        if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+        incr removed
+        set changed 1
+    }
+}
+puts "scan: clock gates' test enables joined to scan_en, $removed distribution cells removed"
+
 # Check that no plain flop is left and every scan enable is tied
 # A clock gate's test enable must be on scan_en too, so that the flops behind
 # it shift.
