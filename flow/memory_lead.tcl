@@ -51,12 +51,21 @@ proc add_delay_cell {cell} {
     return [$block findInst [get_full_name $inst]]
 }
 
-# Put a delay cell between the core clock port and the memory branch's root
+# Put a delay cell between the core clock port and the memory branch
+# The cell goes in front of the branch's first cell on the port's net, its
+# root or an earlier delay cell. That cell's hold is lifted, and the caller
+# sets it again.
 proc add_memory_delay_cell {cell} {
     set block [ord::get_db_block]
-    set memory_root [$block findInst memory_clock_root]
-    set location [$memory_root getLocation]
-    set inst [insert_buffer -buffer_cell $cell -load_pins [list [iterm_name [$memory_root findITerm A]]] \
+    set first NULL
+    foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [string match memory_clock_* [[$iterm getInst] getName]]} { set first $iterm }
+    }
+    if {$first eq "NULL"} { error "clock: no memory branch on the core clock port's net" }
+    set head [$first getInst]
+    $head setDoNotTouch 0
+    set location [$head getLocation]
+    set inst [insert_buffer -buffer_cell $cell -load_pins [list [iterm_name $first]] \
         -buffer_name memory_clock_delay -net_name memory_clock_delayed \
         -location [list [um [lindex $location 0]] [um [lindex $location 1]]]]
     return [$block findInst [get_full_name $inst]]

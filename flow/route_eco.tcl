@@ -124,7 +124,9 @@ if {$lead < [lindex $lead_band 0] || $lead > [lindex $lead_band 1]} {
     # Try a delay cell on the memory branch as well
     # From release 1.4 the gates can leave the lead above the band with no
     # chain cell that brings it down.
-    if {$release eq "1.4" && $lead > [lindex $lead_band 1]} {
+    set port_net [[$block findBTerm core_clk] getNet]
+    set tried_memory_side [expr {$release eq "1.4" && $lead > [lindex $lead_band 1]}]
+    if {$tried_memory_side} {
         foreach cell $delay_cells {
             set inst [add_memory_delay_cell $cell]
             set trial [lindex [routed_lead] 0]
@@ -150,7 +152,11 @@ if {$lead < [lindex $lead_band 0] || $lead > [lindex $lead_band 1]} {
         lappend chain $inst
         timed lead_reroute { reroute_nets [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] }
         puts [format "eco: %s added on the memory branch, lead expected at %.3f ns" $cell $trial]
+    } elseif {$tried_memory_side} {
+        # The trials took the port net's wires away
+        timed lead_reroute { reroute_nets [list $port_net] }
     }
+    [$block findInst memory_clock_root] setDoNotTouch 1
     if {$change eq "remove"} {
         set name [$inst getName]
         set input [[$inst findITerm A] getNet]

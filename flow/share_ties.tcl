@@ -107,6 +107,14 @@ dict for {kind entries} $loads {
         }]] 0 1]
         lassign [lindex $entries $keeper_member] keeper_iterm keeper
         set keeper_net [$keeper_iterm getNet]
+
+        # Leave a group whose tie already keeps an earlier one
+        # A tie with loads far apart can come up as the keeper twice, and
+        # its net is then held and full.
+        if {[$keeper_net isDoNotTouch]} {
+            foreach member $group { dict set done $member 1 }
+            continue
+        }
         set held [dict exists $capture_ties $keeper]
         if {$held} {
             set output [expr {[[$keeper getMaster] getName] eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]
