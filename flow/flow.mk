@@ -168,7 +168,7 @@ FLOORPLAN_REFERENCE := $(if $(filter revb,$(VARIANT)),$(subst /revb,/reva,$(LAYO
 
 floorplan-check: $(LAYOUT_DIR)/3_place.def $(FLOORPLAN_REFERENCE)
 	$(PYTHON) scripts/check_floorplan.py --def $< --variant $(VARIANT) --settings flow \
-		$(if $(FLOORPLAN_REFERENCE),--reference $(FLOORPLAN_REFERENCE)) $(if $(filter 1.2 1.4,$(RELEASE)),--release 1.2)
+		$(if $(FLOORPLAN_REFERENCE),--reference $(FLOORPLAN_REFERENCE)) $(if $(filter 1.2 1.4,$(RELEASE)),--release $(RELEASE))
 
 ifeq ($(VARIANT),revb)
 $(FLOORPLAN_REFERENCE):
