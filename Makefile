@@ -152,7 +152,9 @@ endef
 CHECKS := bench-signoff eco-bench-signoff eco-sim-frozen offgrid-long synth place equiv early floorplan-check \
 	place:VARIANT=reva:RELEASE=1.2 place:VARIANT=revb:RELEASE=1.2 floorplan-check:VARIANT=reva:RELEASE=1.2 \
 	floorplan-check:VARIANT=revb:RELEASE=1.2 floorplan-faults:VARIANT=reva:RELEASE=1.2 \
-	r13-sim r13-sim-old r13-mutant
+	r13-sim r13-sim-old r13-mutant \
+	r14-sim r14-gates r14-gates-mutant r14-synth place:VARIANT=reva:RELEASE=1.4 place:VARIANT=revb:RELEASE=1.4 \
+	floorplan-check:VARIANT=reva:RELEASE=1.4 floorplan-check:VARIANT=revb:RELEASE=1.4 r14-equiv-placed:VARIANT=reva
 
 check:
 	$(call run_steps,$(CHECKS))

@@ -18,6 +18,34 @@ signoff-r14-reva signoff-r14-revb: signoff-r14-%:
 r14-compare-views:
 	$(PYTHON) scripts/compare_views.py --old build/release_1_3/views/$(VARIANT) --new $(R14_VIEWS_DIR)
 
+# Prove the placed netlist of a revision equal to release 1.4's RTL
+# The checker refuses linked paths and inputs in its own folder, so it runs in
+# the real folder with its inputs one level below.
+R14_PLACED_EQUIV_DIR = $(R14_DIR)/equiv_placed/$(VARIANT)
+
+.PHONY: r14-equiv-placed
+r14-equiv-placed: $(R14_LAYOUT_DIR)/3_place.v $(R14_SYNTH_NETLIST) scripts/strip_scan_out.py
+	@rm -rf $(R14_PLACED_EQUIV_DIR) && mkdir -p $(R14_PLACED_EQUIV_DIR)/in
+	$(call EQUIV_REF,$(R14_PLACED_EQUIV_DIR)/in/ref.v,$(R14_RTL))
+	$(PYTHON) scripts/strip_scan_out.py $(R14_LAYOUT_DIR)/3_place.v $(R14_PLACED_EQUIV_DIR)/in/net.v
+	@cp -r $(R14_SYNTH_DIR)/stages $(R14_PLACED_EQUIV_DIR)/in/stages
+	@sed -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,\]|]|" $(EQUIV_JOB) > $(R14_PLACED_EQUIV_DIR)/job.yaml
+	cd $$(readlink -f $(R14_PLACED_EQUIV_DIR)) && $(EQUIV) job.yaml
+
+# Picture of the clock gates, marked over the placed rows and the top straps
+.PHONY: r14-gates-picture
+r14-gates-picture: $(R14_LAYOUT_DIR)/gates.png
+
+$(R14_LAYOUT_DIR)/gates.png: $(R14_LAYOUT_DIR)/final.def flow/picture.tcl flow/views.tcl
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $< | grep -E ' (sg13g2_slgcp_1|sg13g2_lgcp_1) ' \
+		| awk '{print $$2}' > $(R14_LAYOUT_DIR)/gates.txt
+	@test -s $(R14_LAYOUT_DIR)/gates.txt || { echo "no clock gates in $<"; exit 1; }
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) LAYERS=TopMetal1 \
+		HIGHLIGHT=$(R14_LAYOUT_DIR)/gates.txt openroad -no_init -no_splash -exit flow/picture.tcl \
+		> $(R14_LAYOUT_DIR)/gates_picture.log 2>&1 || { tail -n 20 $(R14_LAYOUT_DIR)/gates_picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; exit 1; }
+	@echo "picture: $@ ($$(wc -l < $(R14_LAYOUT_DIR)/gates.txt) gates)"
+
 # Power by operating state, release 1.3 and release 1.4
 r13-states:
 	$(MAKE) --no-print-directory state-power LAYOUT=build/release_1_3/layout/$(VARIANT) \
