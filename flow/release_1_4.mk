@@ -62,7 +62,8 @@ r13-density: $(R13_VIEWS_DIR)/views.done
 r14_steps = layout:VARIANT=$(1):RELEASE=1.4 floorplan-check:VARIANT=$(1):RELEASE=1.4 \
 	scan-sim:VARIANT=$(1):RELEASE=1.4 reset-sim:VARIANT=$(1):RELEASE=1.4 handoff:VARIANT=$(1):RELEASE=1.4 \
 	clock-report:VARIANT=$(1):RELEASE=1.4 r14-compare-views:VARIANT=$(1) density:VARIANT=$(1):RELEASE=1.4 \
-	r14-states:VARIANT=$(1)
+	r14-states:VARIANT=$(1) r14-gates-picture:VARIANT=$(1) \
+	r14-gates-netlist:GATE_NETLIST=$(R14_DIR)/layout/$(1)/final.v:GATE_NETLIST_DIR=$(R14_DIR)/gates_netlist/$(1)
 
 # Release 1.3's layouts, their checks and views, on release 1.2's
 r13_rebuild_steps = r13-layout:VARIANT=$(1) r13-checks:VARIANT=$(1) r13-density:VARIANT=$(1) r13-states:VARIANT=$(1)
@@ -71,7 +72,7 @@ r13_rebuild_steps = r13-layout:VARIANT=$(1) r13-checks:VARIANT=$(1) r13-density:
 	r14-run-signoff-reva r14-run-signoff-revb
 r14-run-sources:
 	$(call run_steps,synth eco-src eco-synth r13-src r13-synth r14-src r14-sim r14-gates r14-gates-mutant \
-		r14-synth r14-equiv)
+		r14-synth r14-gates-netlist r14-equiv)
 
 r14-run-reva r14-run-revb: r14-run-%:
 	$(call run_steps,$(call r14_steps,$*))

@@ -76,3 +76,25 @@ R14_EQUIV_JOB := $(EQUIV_JOB:.yaml=_r14.yaml)
 r14-equiv: $(R14_SYNTH_NETLIST) $(R13_RTL) scripts/strip_scan_out.py $(R14_EQUIV_JOB)
 	$(call r14_equiv,$(R14_EQUIV_DIR),$(R14_SYNTH_NETLIST),$(R14_SYNTH_DIR)/stages)
 	@test "$$(cat $(R14_EQUIV_DIR)/exit_code)" = 0
+
+# Run every bench run on a netlist with a monitor in each gate cell, then judge the gates
+# The synthesized netlist by default; GATE_NETLIST takes a final one.
+GATE_NETLIST ?= $(R14_SYNTH_NETLIST)
+GATE_NETLIST_DIR ?= $(R14_DIR)/gates_netlist/synth
+GATE_CELL_MONITOR := tests/gates/gate_monitor.sv tests/gates/gate_bind_cells.sv
+
+.PHONY: r14-gates-netlist
+r14-gates-netlist: $(CELL_MODELS) $(R14_BENCH)
+	@test -s $(GATE_NETLIST) || { echo "gates: no netlist $(GATE_NETLIST)"; exit 1; }
+	@rm -rf $(GATE_NETLIST_DIR) && mkdir -p $(GATE_NETLIST_DIR)
+	@$(PYTHON) -c 'import json; [print(p) for p in json.load(open("$(R14_DESIGN)"))["bench"]["plusargs"]]' > $(GATE_NETLIST_DIR)/runs.txt
+	@logs=""; \
+	while read -r args; do \
+		log=$(GATE_NETLIST_DIR)/$$(echo "$$args" | tr -c 'a-z0-9\n' '_' | sed 's/^_*//').log; \
+		logs="$$logs $$log"; \
+		echo "== $$args on $(GATE_NETLIST)"; \
+		{ $(call NETLIST_SIM,$(BENCH_TOP),$(MACRO_MODELS) $(CELL_MODELS) $(GATE_NETLIST) $(R14_BENCH) $(GATE_CELL_MONITOR),$$args +period_ns=$(CORE_PERIOD)) \
+			2>&1 || echo "simulator exit $$?"; } > $$log; \
+		grep -E '^(BENCH (PASS|FAIL)|simulator exit)' $$log || echo "no verdict in $$log"; \
+	done < $(GATE_NETLIST_DIR)/runs.txt; \
+	$(PYTHON) tests/gates/gate_report.py --netlist $(GATE_NETLIST) --logs $$logs | tee $(GATE_NETLIST_DIR)/report.txt

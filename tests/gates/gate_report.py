@@ -240,16 +240,30 @@ def read_log(path):
         if match is None:
             faults.append(f"{path}: unparsed line '{line.rstrip()}'")
             continue
-        gate = match.group("path")
+        gate = match.group("path").replace("\\", "")
         if gate in counts:
             faults.append(f"{path}: {gate} reported twice")
         counts[gate] = {key: int(value) for key, value in match.groupdict().items() if key != "path"}
     return counts, faults
 
 
+# Gate cells with a test enable in a flat netlist
+# Escaped names lose their backslash and closing blank, as the monitors
+# print them.
+def list_cells(path, root):
+    cells = []
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^\s*sg13g2_slgcp_\d+\s+(\\\S+|\S+)\s*\(", line)
+        if match:
+            cells.append(f"{root}.{match.group(1).lstrip(chr(92))}")
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--rtl", nargs="+", required=True, help="RTL files")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--rtl", nargs="+", help="RTL files")
+    source.add_argument("--netlist", help="a flat netlist, whose gate cells are the gates")
     parser.add_argument("--top", default="nbis")
     parser.add_argument("--root", default="nbis_tb.dut", help="path of the top in the bench")
     parser.add_argument("--expect-fail", metavar="GATE",
@@ -257,14 +271,22 @@ def main():
     parser.add_argument("--logs", nargs="+", required=True, help="one log for each run")
     args = parser.parse_args()
 
-    # list the gates of the RTL
-    print(f"gates: listing {GATE_MODULE} instances under {args.top}", flush=True)
+    # list the gates of the RTL or the netlist
     faults = []
-    try:
-        expected = list_gates(args.rtl, args.top, args.root)
-    except (ListError, OSError, ValueError, IndexError) as error:
-        expected = []
-        faults.append(f"gate list: {error}")
+    if args.netlist:
+        print(f"gates: listing the gate cells of {args.netlist}", flush=True)
+        try:
+            expected = list_cells(args.netlist, args.root)
+        except OSError as error:
+            expected = []
+            faults.append(f"gate list: {error}")
+    else:
+        print(f"gates: listing {GATE_MODULE} instances under {args.top}", flush=True)
+        try:
+            expected = list_gates(args.rtl, args.top, args.root)
+        except (ListError, OSError, ValueError, IndexError) as error:
+            expected = []
+            faults.append(f"gate list: {error}")
     if not expected:
         faults.append("gate list: no gate found in the RTL")
     print(f"gates: {len(expected)} in the RTL, {len(args.logs)} run logs", flush=True)
