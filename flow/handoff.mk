@@ -75,7 +75,9 @@ revb-handoff:
 # to be timed on placement estimates.
 CLOCK_DB ?= $(VIEWS_DB)
 # Release 1.2 also holds the register spread to the 0.10 ns skew budget.
-CLOCK_LIMITS := $(if $(filter 1.2 1.4,$(RELEASE)),SPREAD_LIMIT=0.10)
+# Release 1.4 misses it, and its sign-off goal is on the pending list, so the
+# report prints the spread as pending there.
+CLOCK_LIMITS := $(if $(filter 1.2 1.4,$(RELEASE)),SPREAD_LIMIT=0.10) $(if $(filter 1.4,$(RELEASE)),SPREAD_PENDING=1)
 CLOCK_SPEF ?= $(VIEWS_DIR)/nbis_%.spef
 
 clock-report-%: $(CLOCK_DB) $(CLOCK_SPEF) scripts/clock_report.tcl

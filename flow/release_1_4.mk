@@ -61,18 +61,25 @@ r13-density: $(R13_VIEWS_DIR)/views.done
 # Layout and own checks of one revision
 r14_steps = layout:VARIANT=$(1):RELEASE=1.4 floorplan-check:VARIANT=$(1):RELEASE=1.4 \
 	scan-sim:VARIANT=$(1):RELEASE=1.4 reset-sim:VARIANT=$(1):RELEASE=1.4 handoff:VARIANT=$(1):RELEASE=1.4 \
-	clock-report:VARIANT=$(1):RELEASE=1.4 r14-compare-views:VARIANT=$(1) density:VARIANT=$(1):RELEASE=1.4 \
+	clock-report:VARIANT=$(1):RELEASE=1.4 density:VARIANT=$(1):RELEASE=1.4 \
 	r14-states:VARIANT=$(1) r14-gates-picture:VARIANT=$(1) \
 	r14-gates-netlist:GATE_NETLIST=$(R14_DIR)/layout/$(1)/final.v:GATE_NETLIST_DIR=$(R14_DIR)/gates_netlist/$(1)
 
-# Release 1.3's layouts, their checks and views, on release 1.2's
-r13_rebuild_steps = r13-layout:VARIANT=$(1) r13-checks:VARIANT=$(1) r13-density:VARIANT=$(1) r13-states:VARIANT=$(1)
+# Release 1.3's layouts, their checks and views, on release 1.2's, and release
+# 1.4's views held to them
+r13_rebuild_steps = r13-layout:VARIANT=$(1) r13-checks:VARIANT=$(1) r13-density:VARIANT=$(1) r13-states:VARIANT=$(1) \
+	r14-compare-views:VARIANT=$(1)
 
 .PHONY: r14-run-sources r14-run-reva r14-run-revb r14-run-r13-reva r14-run-r13-revb \
-	r14-run-signoff-reva r14-run-signoff-revb
+	r14-run-signoff-reva r14-run-signoff-revb r14-run-proof
 r14-run-sources:
 	$(call run_steps,synth eco-src eco-synth r13-src r13-synth r14-src r14-sim r14-gates r14-gates-mutant \
-		r14-synth r14-gates-netlist r14-equiv)
+		r14-synth r14-gates-netlist)
+
+# The proof against release 1.3's RTL runs beside the sign-off runs, since it
+# may take its whole budget.
+r14-run-proof:
+	$(call run_steps,r14-equiv r14-equiv-placed:VARIANT=reva r14-equiv-placed:VARIANT=revb)
 
 r14-run-reva r14-run-revb: r14-run-%:
 	$(call run_steps,$(call r14_steps,$*))
@@ -91,18 +98,18 @@ define r14_branches
 	for job in $$(jobs -p); do wait $$job || failed=$$((failed + 1)); done; \
 	for branch in $(1); do \
 		echo "== $$branch, build/logs/$$branch.log"; \
-		grep -E '^(== |[0-9]+ passed|SIGNOFF |r14-.*: |state power|density: )' build/logs/$$branch.log || true; \
+		grep -E '^(== |[0-9]+ passed|SIGNOFF |r14-.*: |state power|density: |GATES |equivalence: )' build/logs/$$branch.log || true; \
 	done; \
 	exit $$failed
 endef
 
 # Build release 1.4 and sign it off, with releases 1.0 to 1.3 beside it
-# The sources, bench runs, gate checks and equivalence come first. Both
+# The sources, bench runs and gate checks come first. Both
 # release 1.4 layouts with their checks then run beside release 1.2's layouts
 # and the rebuild of releases 1.0 and 1.1, which must meet their checkpoint
 # sums; release 1.3's change follows on release 1.2's layouts and must meet
-# its sums, and last both release 1.4 sign-off runs. Each part is logged
-# under build/logs.
+# its sums, and last both release 1.4 sign-off runs beside the equivalence
+# proofs. Each part is logged under build/logs.
 release-1.4:
 	@mkdir -p build/logs
 	@start=$$(date +%s); failed=0; \
@@ -115,6 +122,6 @@ release-1.4:
 	( $(call r14_branches,r14-run-r13-reva r14-run-r13-revb) ) || failed=$$((failed + $$?)); \
 	md5sum -c runs/release_1_3.md5 || failed=$$((failed + 1)); \
 	$(if $(wildcard runs/release_1_4.md5),md5sum -c runs/release_1_4.md5 || failed=$$((failed + 1));) \
-	( $(call r14_branches,r14-run-signoff-reva r14-run-signoff-revb) ) || failed=$$((failed + $$?)); \
+	( $(call r14_branches,r14-run-signoff-reva r14-run-signoff-revb r14-run-proof) ) || failed=$$((failed + $$?)); \
 	echo "make release-1.4: $$failed parts failed in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	test $$failed -eq 0
