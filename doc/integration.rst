@@ -304,6 +304,85 @@ The new nets are ``u_regs.cir_count_aligned``, ``u_regs.cir_count_unaligned``
 and ``u_regs.read_bit7``. The rest of those two clusters (the NAND2, XOR2,
 second inverter, buffers, flop and tie-high) stays free, on the same ties.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function laid out anew in both outlines with 43
+clock gates in front of the register groups that load rarely (:doc:`physical`,
+*Release 1.4*). It replaces release 1.3 as a drop-in: ports, pin shapes, pin
+order, outline, registers and function are release 1.3's, and the view
+comparison finds the pin file and the abstract the same but for the pins'
+antenna figures. Take release 1.4's views whole, since every cell moved.
+Software sees no change.
+
+Power
+~~~~~
+
+The block draws power in proportion to what it does, so the state that you
+leave it in between packets counts. The table gives each operating state of
+release 1.3 and release 1.4 in revision A, measured by ``make r13-states``
+and ``make r14-states`` at the typical corner (1.20 V, 25 C) on the final
+netlists with their parasitics and the activity of a netlist simulation of
+each state (revision B lies 0.4 to 0.7 mW lower in every state):
+
+==========================================  =============  =============
+state (revision A, mW)                      release 1.3    release 1.4
+==========================================  =============  =============
+idle: clocks running, ``adc_valid`` low,    20.9           14.0
+nothing enabled
+hunting with the spectrum running           45.1           38.7
+the notch alone                             37.0           30.6
+preamble accumulation                       60.9           55.2
+SFD streaming                               42.6           37.1
+==========================================  =============  =============
+
+These figures come from the project's own script, which reads 17% below
+sign-off's power check on the same workload because it counts less
+internal power in the scan flops. Compare states with each other, and take
+the workload figure from sign-off: 48.72 mW (A) and 48.23 mW (B) in run
+r14_record, against 58.34 and 57.63 mW for release 1.3.
+
+In idle the clock trees and the clock pins of the free-running pipelines
+draw almost all of it. The gates close while their groups hold, so a state
+costs what its units move. What software can do:
+
+* Stop ``core_clk`` at the chip's clock controller whenever the receiver is
+  off. The core keeps its configuration while its clock stands, and a
+  configuration that the fabric writes meanwhile waits in the crossing's
+  handshake until the clock runs again.
+* Keep ``adc_valid`` low and the notch disabled between packets. The
+  notch's pipelines then hold still, and only their clocks draw power.
+* Start a spectrum only when you need a new pick. Hunting with the spectrum
+  running takes about 25 mW more than idle.
+* Keep ``CIR_SYMBOLS`` no larger than the ranging exchange needs. Each
+  accumulation period reads and writes a CIR bank in every cycle, the most
+  costly state.
+* Poll ``STATUS`` no more often than you need. Each read starts a transfer on
+  ``fab_clk``, though the register file's gates keep its cost small.
+
+Clocks
+~~~~~~
+
+The gates sit inside the register trees, so the block's clock pins are as
+before, and every timing arc of the views is timed through the gates. The
+register clock skew is above the 0.10 ns budget in both revisions
+(0.152 ns in A and 0.120 ns in B in run r14_record), which the chip's timing closure must allow for at the
+ports' registers. The memory clock pins still lead the register mean by 0.8
+to 1.0 ns at the slow corner. Every gate has its test enable on ``scan_en``,
+so the chains shift as before.
+
+Spare flops
+~~~~~~~~~~~
+
+Each spare cluster holds one more cell, a clock gate without a test enable
+(``sg13g2_lgcp_1``, kind ``gate``), whose ``GCLK`` clocks the cluster's flop
+and whose ``GATE`` is on the cluster's tie ``tie1``, so the spare flop's
+clock is stopped. To use a spare flop in a metal-only change, move ``GATE``
+to the cluster's ``high`` tie (or to an enable of your own) and route the
+gate's and the flop's nets; the flop is then clocked one gate delay after
+the gate's ``CLK``, which sits on the register tree. The spare-cell map
+lists the gates with the rest.
+
 Views
 -----
 

@@ -1831,3 +1831,52 @@ slow setup slack in ``func``         at least +0.2   at least +0.2   room for me
 
 A goal that is missed after three well-founded attempts goes into
 ``signoff/pending`` with its figure and reason.
+
+Results
+~~~~~~~
+
+The figures come from the whole sign-off runs of run r14_record and the
+project's own checks on the same layouts (run record *Release 1.4*).
+
+==================================  ======================  ======================
+figure                              revision A              revision B
+==================================  ======================  ======================
+power on the workload               48.72 mW (-16.5%)       48.23 mW (-16.3%)
+clock network                       7.16 mW                 6.50 mW
+sequential                          19.37 mW                19.43 mW
+clock gates, flops behind them      43, 1,997 (44%)         43, 1,997 (44%)
+cell area                           661,851 um2 (-18,351)   658,992 um2 (-16,877)
+slow setup, ``func``                +0.279 ns               +0.373 ns
+fast hold                           +0.092 ns               +0.091 ns
+gating checks, slow setup / fast    +1.51 / +0.29 ns        +1.05 / +0.28 ns
+hold (flow)
+register clock skew                 0.152 ns, **open**      0.120 ns, **open**
+memory lead, slow (clock report)    0.890 to 0.913 ns       0.897 to 0.917 ns
+static IR drop                      0.314%                  0.390%
+==================================  ======================  ======================
+
+The saving came in at 9.6 mW (A) and 9.4 mW (B), at the low end of the
+plan's 9.7 to 11.8 mW. The flops behind closed gates saved what the plan
+expected (sequential power fell by 8.4 mW), but the clock network fell by
+only 1.5 mW (A) and 1.4 mW (B), against 2.0 to 2.9 mW, because the tree
+builder balanced the gated branches with about 430 (A) and 200 (B) more
+clock cells than release 1.3's tree. Combinational power rose by 0.3 to
+0.4 mW with the enable logic of the gates and the longer tree.
+
+The register clock skew misses its goal in both revisions. The tree builder
+balanced the tree with the gates to about 0.1 ns at the tree stage, against
+0.04 to 0.07 ns without them, and routing added 0.06 to 0.15 ns, which the
+routed balance took back only in part. Neither letting the tree builder copy
+the gates, a buffer beside each gate, nor copies of each gate at its leaves
+brought it under 0.10 ns; the run record gives each attempt. The memory lead
+needed the new delay on the memory branch in revision B (review row Y1), and
+the spare flops, whose gates are closed by a tie, are unclocked in timing,
+so they do not count in the skew (review row Y3).
+
+The equivalence checker proved each netlist equal to release 1.4's RTL, but
+not release 1.4's synthesized netlist equal to release 1.3's RTL: the proof
+ended undecided in every form tried, since the checker found no partner for
+the gate latches, for the regenerator's slots (a memory in release 1.3's RTL
+and a packed word in release 1.4's) and for the constant bits that each
+synthesis kept or dropped. The function rests on release 1.3's locked bench,
+which passes on release 1.4's RTL and netlists, and on the gate checks.

@@ -683,6 +683,57 @@ Weaknesses of these tests:
   offset only, one phase of ``fab_clk`` against ``core_clk``. The bit is a
   fabric value, so the phase should not matter.
 
+Release 1.4
+-----------
+
+Release 1.4 changes no function, so its bench is release 1.3's, unchanged, on
+the RTL of ``release_1_4/`` (applied after release 1.1's and release 1.3's
+patches by ``make r14-src``). A gate that never closes changes no function,
+so the gates have checks of their own in ``tests/gates``. A monitor bound to
+every ``clock_gate`` instance of the RTL, or to every ``sg13g2_slgcp_1`` cell
+of a netlist, counts at each rising clock edge whether the gate is open
+(enable or test enable latched high) or closed, and the edges that pass to
+its registers. ``tests/gates/gate_report.py`` reads the logs of all twelve
+runs and fails a gate that never opens, never closes out of reset, passes an
+edge while closed, or is missing from a log, and fails the whole check on a
+run without ``BENCH PASS`` or an unparsed line.
+
+=============================  ==========================================  ==========
+target                         result                                      time
+=============================  ==========================================  ==========
+``make r14-sim``               12 of 12 runs pass                          about 30 s
+``make r14-gates``             43 of 43 gates open and close, no edge      32 s
+                               through a closed gate
+``make r14-gates-mutant``      the register file's configuration gate      36 s
+                               held open: the check fails on it alone, as
+                               it must, and every run still passes
+``make r14-gates-netlist``     43 of 43 on the synthesized netlist and on  1.5 min
+                               each final netlist                          each
+=============================  ==========================================  ==========
+
+The gates are open in 0.004% (the regenerator's coefficients) to 67.8% (the
+CIR read captures) of their clock's edges over the twelve runs. Sign-off's
+mutant check drew 30 mutants over all modules and 21 in control logic on
+release 1.4's RTL: 28 of 30 and 18 of 20 caught, one proved equivalent. Two
+of the drawn mutants lay in the new logic, the register file's gate enable
+held at 0 and the refinement's gate enable inverted, and the bench caught
+both. The survivors are 6, 8 and 94, explained under *Mutants*, and 101,
+``cfg_auto_pick`` held at 1 in the crossing's configuration copy.
+
+Weaknesses of these tests:
+
+* Survivor 101 has no better test. The bench has no run in which a spectrum
+  ends with an automatic pick switched off, and the bench is locked; no new
+  bench was written for it.
+* The gate checks see whether a gate opens and closes, not whether it opens
+  in exactly the cycles in which its registers load. That is left to the
+  equivalence proofs (:doc:`physical`, *Release 1.4*) and to the bench, which
+  sees a gate that opens too seldom.
+* The mutant of ``make r14-gates-mutant`` is one gate of 43. A gate whose
+  registers keep their own enables changes no function when held open, which
+  is why it was chosen; a gate of exact registers held open changes their
+  contents, which the bench sees as well.
+
 Not run
 -------
 

@@ -18,71 +18,77 @@ area recovery, a register tree balanced on the routed wires and a VDD strap
 inside each core edge, and replaces release 1.1 at the chip as a drop-in.
 Release 1.3 adds `STATUS` bit 7, `cir_count_unaligned`, to both release 1.2
 layouts by a metal-only change through three spare cells of each revision.
+Release 1.4 lays out release 1.3's function anew in both outlines with 43 clock
+gates in front of the register groups that load rarely, 16% below release
+1.3's power on the workload, and replaces release 1.3 at the chip as a
+drop-in.
 
-![Revision A of release 1.2, routed](runs/reva_release_1_2.png)
+![Revision A of release 1.4, clock gates marked](runs/reva_release_1_4_gates.png)
 
-*Revision A of release 1.2 after routing, Metal2 to Metal5, from the layout
-of run `r12_record` (see [runs/release_1_2.rst](runs/release_1_2.rst)). Its
-spare cells are marked in
-[runs/reva_release_1_2_spares.png](runs/reva_release_1_2_spares.png) and
-[runs/revb_release_1_2_spares.png](runs/revb_release_1_2_spares.png).*
+*Revision A of release 1.4 from the layout of run `r14_record`, with its 43
+clock gates and 56 spare gates in green over the rows and the TopMetal1
+straps (see [runs/release_1_4.rst](runs/release_1_4.rst)). The routed layout
+of release 1.2 is in [runs/reva_release_1_2.png](runs/reva_release_1_2.png).*
 
 ## Targets and results
 
-Release 1.3 is release 1.2's layouts with the metal-only change of
-`flow/release_1_3.mk`, from the RTL frozen at commit `440e2e5` with the
-patches of `eco/` and then of `release_1_3/`. Its figures come from the whole
-sign-off runs `nbis-r13-reva` and `nbis-r13-revb` of run `r13_record` (rows
-in [runs/signoff.csv](runs/signoff.csv)), which the release run
-`r13_release` rebuilt to the same layouts, and from the project's own checks
-on those layouts, as the last column says. Bench figures are those of the
-release 1.3 testbench on the patched RTL. Release 1.2's figures, where they
-differ, are in [runs/release_1_3.rst](runs/release_1_3.rst).
+Release 1.4 is release 1.3's RTL with the patch set of `release_1_4/` (43
+clock gates), laid out anew by the flow variant `RELEASE=1.4`. Its figures
+come from the whole sign-off runs `nbis-r14-reva` and `nbis-r14-revb` of run
+`r14_record` (rows in [runs/signoff.csv](runs/signoff.csv)) and from the
+project's own checks on those layouts, as the last column says. Release
+1.3's figures are in [runs/release_1_4.rst](runs/release_1_4.rst), beside
+release 1.4's.
 
 | target | specification | revision A | revision B | from |
 |---|---|---|---|---|
-| core clock, setup at the slow corner in func (5% OCV, 240 ps) | 8.0128 ns, slack >= 0; from release 1.2: >= +0.2 ns | +0.389 ns | +0.304 ns | r13_record slack, goal |
-| fabric clock and scan shift | 13.0208 ns and 40 ns, slack >= 0 | met | met | r13_record slack |
-| hold, every mode and corner (50 ps) | slack >= 0 | +0.069 ns | +0.097 ns | r13_record slack |
-| port budgets (adc 3.2 ns, cor 3.6 ns, ahb 6.5 ns) | as stated | met | met | r13_record sdc, slack |
-| `STATUS` bit 7 logic, every mode and corner | met, slack named | slow setup +2.800 ns, fast hold +0.304 ns | +2.860 ns, +0.334 ns | new-path report on r13_record's layouts |
-| metal-only change | no cell added, removed, moved or resized; only Metal1 to Metal4 and Via1 to Via3 change | 0 cells; Metal2 to Metal4, Via1 to Via3; 10 nets, +336 um | 0 cells; same layers; 9 nets, +542 um | r13_record frozen, goals; `make r13-masks` |
-| static IR drop | 3%; release 1.3: release 1.2's + 0.001 points | 0.38% (4.5 mV) | 0.40% (4.8 mV) | r13_record ir, goal |
-| power on the workload | release 1.2: at or below release 1.1's (58.05, 58.21 mW); release 1.3: release 1.2's + 0.01 mW | 58.34 mW, **open** against release 1.1 | 57.63 mW | r13_record power, goal |
-| utilization after routing, spares included | 50% (A), about 55% (B); release 1.2: B at most 55.5% | 49.7% (49.0% without the spares' 9,043 um2) | 54.9% (54.2% without the spares' 8,074 um2) | flow, final database |
-| register clock spread at the slow corner | release 1.2: at most 0.10 ns | 0.088 ns (sign-off's skew 0.090) | 0.099 ns (sign-off's skew 0.106, **open**) | clock report; r13_record clocks |
-| SRAM clock lead, slow corner | 0.8 to 1.0 ns (plan) | 0.920 to 0.942 ns | 0.862 to 0.883 ns | clock report |
+| core clock, setup at the slow corner in func (5% OCV, 240 ps) | 8.0128 ns, slack >= 0; from release 1.2: >= +0.2 ns | +0.279 ns | +0.373 ns | r14_record slack, goal |
+| fabric clock and scan shift | 13.0208 ns and 40 ns, slack >= 0 | met | met | r14_record slack |
+| hold, every mode and corner (50 ps) | slack >= 0 | +0.092 ns | +0.091 ns | r14_record slack |
+| port budgets (adc 3.2 ns, cor 3.6 ns, ahb 6.5 ns) | as stated | met | met | r14_record sdc, slack |
+| clock gating checks | met | slow setup +1.51 ns, fast hold +0.29 ns | +1.05 ns, +0.28 ns | flow, final database |
+| power on the workload | release 1.4: at most the plan's 50.7 and 50.1 mW, 8% below release 1.3 | 48.72 mW (-16.5%) | 48.23 mW (-16.3%) | r14_record power, goal |
+| clock network power | release 1.4: at most 8.0 and 7.3 mW | 7.16 mW | 6.50 mW | r14_record power, goal |
+| power with clocks running, `adc_valid` low | release 1.4: at most half of release 1.3's | 13.97 mW against 20.89 mW, **open** | 13.28 against 20.03 mW, **open** | `make r14-states`, `make r13-states` |
+| static IR drop | 3%; release 1.4: at most release 1.3's | 0.31% (3.8 mV) | 0.39% (4.7 mV) | r14_record ir, goal |
+| utilization after routing, spares included | 50% (A), about 55% (B) | 48.3%, **open** (release 1.3's outline) | 53.5%, **open** | flow, final database |
+| register clock skew | release 1.2: at most 0.10 ns | 0.152 ns, **open** (flow spread 0.145 ns) | 0.120 ns, **open** (0.111 ns) | r14_record clocks, goal; clock report |
+| SRAM clock lead, slow corner | 0.8 to 1.0 ns (plan) | 0.890 to 0.913 ns | 0.897 to 0.917 ns | clock report |
+| clock gates | release 1.4: every register group of 8 bits or more under one load enable | 43 gates, 1,997 of 4,575 flops (44%) | same netlist | clock report, `make r14-gates` |
 | rows at the core edges within half a strap pitch (151.2 um) of each net | release 1.2 | 100.8 um (VDD), 105.6 um (VSS) | same | floorplan check |
-| spare cells | clusters on a grid, fixed, tied, mapped | 56 clusters of 12 cells, 3 used, 669 free | 50 clusters, 3 used, 597 free | `nbis_spares.txt` of the release 1.3 views |
-| ports, pins, pin order, outline, clock tree against release 1.2 | unchanged | unchanged | unchanged | r13_record frozen; `make r13-compare-views` |
-| outline (3:1) | strip, B without the south 6% | 2,640 x 880 um | 2,640 x 827.08 um | r13_record goals |
-| cells | about 40,400 synthesized (ceiling 64,000); release 1.3: placed cells as release 1.2 | 40,476 synthesized, 46,634 placed | 46,260 placed | r13_record size, goals |
-| notched samples per cycle, CIR taps per cycle | at least 4, at least 1 | 4, 1 | same netlist | release 1.3 bench, workload |
-| notch update after a symbol's last sample | at most 8 cycles | 5 | same netlist | release 1.3 bench |
-| CIR saturation flag, sampling edge to `STATUS` bit 6 | at most 239.4 ns | 212.4 ns | same netlist | release 1.3 bench, saturation |
+| spare cells | clusters on a grid, fixed, tied, mapped; release 1.4: flop behind a closed gate | 56 clusters of 13 cells | 50 clusters | floorplan check, `nbis_spares.txt` |
+| ports, pins, pin order, outline against release 1.3 | unchanged | unchanged | unchanged | r14_record frozen; `make r14-compare-views` |
+| outline (3:1) | strip, B without the south 6% | 2,640 x 880 um | 2,640 x 827.08 um | r14_record goals |
+| cells | about 40,400 synthesized (ceiling 64,000) | 37,155 synthesized, 44,201 placed | 43,576 placed | r14_record size |
+| notched samples per cycle, CIR taps per cycle | at least 4, at least 1 | 4, 1 | same netlist | release 1.4 bench, workload (r14_record) |
+| notch update after a symbol's last sample | at most 8 cycles | 5 | same netlist | release 1.4 bench (r14_record) |
+| CIR saturation flag, sampling edge to `STATUS` bit 6 | at most 239.4 ns | 212.4 ns | same netlist | release 1.4 bench, saturation (r14_record) |
 | scan chains (7 on core_clk, 1 on fab_clk) | every flop but the spares | 8 of 8 shift | 8 of 8 shift | scan shift simulation |
-| routing | no overflow, no violations | 0 | 0 | flow, r13_record routing |
-| DRC, LVS, antennas | clean | 0 markers (862 rules), pass, 0 | same | r13_record drc, lvs, antenna |
+| routing | no overflow, no violations | 0 | 0 | flow, r14_record routing |
+| DRC, LVS, antennas | clean | 0 markers, pass, 0 | same | r14_record drc, lvs, antenna |
 
 ## Status
 
-**Release 1.3**, commit `de46903` (built by the release run; its record and these notes landed after it). Both revisions are signed off. `make release-1.3 THREADS=6 SIGNOFF_FLAGS=--release`, run as one command in a fresh clone with an empty build folder and HOME, synthesized and simulated release 1.3's RTL (12 of 12 bench runs pass, and the new cases miss on release 1.2's RTL and on the mutant), rebuilt releases 1.0, 1.1 and 1.2 to all 28 checkpoint sums of their release runs, built both release 1.3 layouts (MD5-identical to those of run `r13_record`, `runs/release_1_3.md5`), passed every one of the project's own release 1.3 checks (scan shift 8 of 8 chains, four-state reset 2 of 2, views, clock report, view comparison, new-path report at every mode and corner, mask comparison and the four fault cases), and ended both release runs `nbis-r13-reva` and `nbis-r13-revb` in `SIGNOFF PASS` (30 checks passed each, goals 15 of 15 and record 56 of 56 among them), in 23 minutes 39 seconds on 15 cores; its clone stood outside the project's workspace, so sign-off's lock check had nothing to compare there (N/A), and it passed in run `r13_record` ([runs/release_1_3.rst](runs/release_1_3.rst)). Release 1.2 stays commit `7119796`, release 1.1 commit `2ca0046` and release 1.0 commit `bdb9a95`; all three rebuild to the checkpoint sums of their release runs inside `make release-1.3` (release 1.2's two layouts with their checks, 3 minutes side by side; releases 1.0 and 1.1, 3.5 minutes beside them), and releases 1.0 and 1.1 alone in about 10 minutes (`make rebuild-releases`).
+**Release 1.4**, commit `36af2c1` (built by the release run; its record and these notes landed after it). Neither revision is signed off: both whole runs of record end `SIGNOFF OPEN` with the register clock skew goal pending, and both release runs `SIGNOFF FAIL` on that goal alone (30 checks passed each, lock and record 56 of 56 among them). `make release-1.4 THREADS=6 SIGNOFF_FLAGS=--release`, run as one command in a fresh clone beside the checkout with an empty build folder and HOME, synthesized and simulated release 1.4's RTL (12 of 12 bench runs, the gate checks 43 of 43 on the RTL and the synthesized netlist, the held-open gate caught), built both release 1.4 layouts (MD5-identical to those of run `r14_record`, `runs/release_1_4.md5`) with every one of their own checks passing, rebuilt releases 1.0 to 1.3 to all 34 checkpoint sums of their release runs, proved both placed netlists against release 1.4's RTL, and ended with 3 parts failed (the two sign-off runs on the skew goal and the undecided proof against release 1.3's RTL) in 35 minutes 57 seconds on 15 cores ([runs/release_1_4.rst](runs/release_1_4.rst)). Release 1.3 stays commit `de46903`, release 1.2 `7119796`, release 1.1 `2ca0046` and release 1.0 `bdb9a95`. Inside `make release-1.4`, release 1.2's layouts with their checks take 3.5 minutes, releases 1.0 and 1.1 3.5 minutes beside them, and release 1.3's change with its checks 3 minutes (8.5 with its density rules and state power); `make release-1.3` alone takes 24 minutes and `make rebuild-releases` (releases 1.0 and 1.1) about 10.
 
-What changed from release 1.2 (ports, pins, pin order, outline, the clock tree and every cell did not):
+What changed from release 1.3 (ports, pins, pin order, outline, registers and function did not):
 
-- `STATUS` bit 7, `cir_count_unaligned`, read-only: 1 while `CIR_SYMBOLS.count[1:0]` is not `2'b11`, at once after the write and whatever `core_ready` is; no interrupt, and `IRQ_ENABLE` bit 7 stays reserved ([doc/interface.rst](doc/interface.rst), *Register map*; how software uses it in [doc/integration.rst](doc/integration.rst), *Release 1.3*).
-- In the RTL, the patch set of `release_1_3/`, applied after release 1.1's; the locked `eco/*.patch` files are as they were. New bench cases in `test=ahb` and `test=resets` pass on it and miss on release 1.2's RTL and on a mutant of the flag.
-- In the layouts, a NOR2, an inverter and a 2:1 mux of one spare cluster (`spare_c12_r05` in A, `spare_c12_r04` in B) rewired in front of the output buffer of `ahb_hrdata[7]`, on Metal2 to Metal4 and Via1 to Via3 only: 10 nets routed again and +336 um of wire in A, 9 nets and +542 um in B. The STATUS bit 7 paths meet every mode and corner, with +2.800 ns (A) and +2.860 ns (B) of slow setup and +0.304 and +0.334 ns of fast hold; every other sign-off figure is release 1.2's or within 0.001 ns and 0.001 mW of it.
-- The plan, the seventh review (X1 to X5 in [doc/design_review.rst](doc/design_review.rst)) and the results are in [doc/physical.rst](doc/physical.rst), *Release 1.3*. Review row X1 found the planned NAND2 wrong (the count registers are stored inverted); the change was built as planned after the fix.
+- In the RTL, the patch set of `release_1_4/`, applied after release 1.1's and release 1.3's: 43 clock gates (`clock_gate`, a wrapper on the kit's `sg13g2_slgcp_1`) in front of the register groups of 8 bits or more that load under one enable, 39 on `core_clk` and 4 on `fab_clk`, 1,997 of the 4,575 flops. Each gate opens on its registers' own load condition and has its test enable on `scan_en`; every register keeps its name, reset and load cycles. The regenerator's five beat slots became one packed word.
+- The layouts are new (flow variant `RELEASE=1.4`), on release 1.2's floorplan, grid, straps, ties and pins; each spare cluster gained a gate that holds the spare flop's clock stopped. The memory branch may now be delayed as well, where the register tree with the gates passes the memory lead's aim.
+- Power on the workload fell from 58.34 to 48.72 mW (A) and from 57.63 to 48.23 mW (B), all other sign-off figures met but the register clock skew; the power of each operating state and what software can do to lower it are in [doc/integration.rst](doc/integration.rst), *Release 1.4*.
+- The breakdown of release 1.3's power, the plan, the eighth review (Y1 to Y8 in [doc/design_review.rst](doc/design_review.rst)) and the results are in [runs/release_1_4.rst](runs/release_1_4.rst) and [doc/physical.rst](doc/physical.rst), *Release 1.4*.
 
 Open:
 
-- Release 1.2's two open targets stay: revision A's power on the workload is 58.34 mW, over release 1.1's 58.05 mW (the 56 clocked spare flops take 0.375 mW), and revision B's register clock skew in sign-off's reading is 0.106 ns, over the 0.10 ns budget (the clock report reads 0.099 ns). Release 1.3 changes neither, and neither has a goal in release 1.3's configurations, since the issue for it asked for the goals listed there.
-- In revision A the router moved 0.97 um of one neighbouring net, `_0460_`, on Metal2, beside the touched nets.
-- The density rules were not run on the release 1.3 views (fill is left to the chip, as before), and glitches on `ahb_hrdata[7]` outside a sampled data phase are judged by no check.
-- Two places of the core stay farther than half a strap pitch from a strap (171.4 um to VDD, 223.7 um to VSS), where straps end over memories.
-- The spares serve small changes (about one flop and a few gates at a place), none is on `fab_clk`, and a used spare flop is outside the scan chains. 669 (A) and 597 (B) spares stay free.
-- As before: the block has one notch, not the plan's two (R2, R12, T3 and U5 can't be tested); T2 is compared in one short case; T6's residue is flagged, not corrected; U1 is a software rule, which `STATUS` bit 7 now lets software check; seed 3 of the mutant draws is just over the bar, and sign-off's default draw leaves five survivors explained in [doc/verification.rst](doc/verification.rst), *Mutants*; the rtl check rests on random cycles for 431 (A) and 435 (B) multiplier registers; fill and density are left to the chip and the memories are black boxes in DRC and LVS.
+- The register clock skew is 0.152 ns (A) and 0.120 ns (B) against the 0.10 ns goal, listed in `signoff/pending`, so the whole runs end `SIGNOFF OPEN` and the release runs cannot pass. The tree builder balances the gated branches to about 0.1 ns before routing, and routing adds more than the routed balance takes back; five attempts are in the run record.
+- Idle power (clocks running, `adc_valid` low) is 67% (A) and 66% (B) of release 1.3's, not half: the free-running pipelines keep their clocks, as the plan said.
+- Utilization is 48.3% (A) and 53.5% (B) after routing, under the outline's 50% and about 55%, because release 1.3's outline is kept for the drop-in and the gates took the place of about 1,600 multiplexers (`floorplan-utilization-r14` in `signoff/pending`).
+- The equivalence checker did not decide release 1.4's synthesized netlist against release 1.3's RTL (`make r14-equiv` ends INCONCLUSIVE): it finds no partner for the gate latches, the regenerator's slots and the constant bits that each synthesis kept or dropped. Both netlists are proved against release 1.4's RTL, which passes every run of release 1.3's locked bench; no proof ties the two RTLs.
+- The project's state-power script reads 17% below sign-off on the whole workload (sequential internal power), for a cause not found; its states compare with each other only.
+- Sign-off's default mutant draw on release 1.4's RTL leaves survivor 101, `cfg_auto_pick` held at 1, with no case in the locked bench; survivors 6, 8 and 94 are as explained before.
+- As before: the block has one notch, not the plan's two (R2, R12, T3 and U5 can't be tested); T2 is compared in one short case; T6's residue is flagged, not corrected; the RTL check rests on random cycles for 408 (A) and 404 (B) multiplier compare points; fill and density are left to the chip (every global density lies under the kit's minimum on the release 1.3 and 1.4 views) and the memories are black boxes in DRC and LVS; two places of the core stay farther than half a strap pitch from a strap.
+
+Release 1.3 (commit `de46903`) added `STATUS` bit 7 to release 1.2's layouts by a metal-only change through three spare cells ([runs/release_1_3.rst](runs/release_1_3.rst)). Release 1.2's two open targets, revision A's power against release 1.1 and revision B's clock skew, stayed open in it; release 1.4 takes A's power 9.6 mW under release 1.1's and leaves the skew open in both revisions.
 
 Release 1.2 (commit `7119796`) laid out release 1.1's function anew with shared ties, spare-cell clusters, area recovery, a routed register-tree balance and edge VDD straps ([runs/release_1_2.rst](runs/release_1_2.rst)).
 
@@ -100,7 +106,14 @@ release 1.1 runs that must fail on the frozen RTL, the long residue test
 equivalence check of the placed netlist against the RTL, the early sign-off of
 the constraints on the placed design, the floorplan and scan check, and the
 release 1.2 placement of both revisions with its floorplan check and the
-check's fault copies, and the release 1.3 bench with its runs that must miss. It took 12 minutes 26 seconds on 15 cores in a clean clone of `de46903` with an empty HOME, beside the release run of release 1.3.
+check's fault copies, the release 1.3 bench with its runs that must miss, and
+release 1.4's bench, gate checks with their failing copy, synthesis,
+placement of both revisions with the floorplan check, and the equivalence of
+revision A's placed netlist with release 1.4's RTL. It took 15 minutes 12
+seconds on 15 cores in a clean clone of `36af2c1` with an empty HOME, beside
+the release run of release 1.4. It leaves to the release targets the routed
+layouts, their own checks and views, the proof against release 1.3's RTL, the
+rebuild of the earlier releases and the sign-off runs.
 
 | target | what it does |
 |---|---|
@@ -121,6 +134,11 @@ check's fault copies, and the release 1.3 bench with its runs that must miss. It
 | `make r13-layout VARIANT=reva`, `make r13-checks VARIANT=reva` | the metal-only change of release 1.3 on the revision's release 1.2 database, under `build/release_1_3/layout/<revision>/`, and its scan, reset, views, clock, view-comparison and new-path checks |
 | `make r13-sim`, `make r13-sim-old`, `make r13-mutant`, `make r13-synth` | the release 1.3 bench on its patched RTL, its new cases on release 1.2's RTL and on a mutant (both must miss), and synthesis of the patched RTL |
 | `make r13-masks`, `make mask-compare-fault`, `make spare-map-fault`, `make spare-eco-fault`, `make new-paths-fault` | release 1.3's GDS against release 1.2's layer by layer, and the failing cases of the project's own release 1.3 checks |
+| `make release-1.4` | release 1.4 as one command: its sources, bench runs, gate checks and equivalence proofs, both release 1.4 layouts with their own checks, views, density and state power beside the rebuild of releases 1.0 to 1.2 against their checkpoint sums, release 1.3's change with its checks, density and state power and its sums, and both release 1.4 sign-off runs; `SIGNOFF_FLAGS=--release` or `--record` is passed to both (36 minutes on 15 cores with `THREADS=6`) |
+| `make layout VARIANT=reva RELEASE=1.4`, `make r14-run-reva` | one release 1.4 layout from its synthesized netlist, under `build/release_1_4/layout/<revision>/`, and the same with its own checks (floorplan, scan shift, reset, views, clock report, view comparison with release 1.3, density, state power) |
+| `make r14-sim`, `make r14-gates`, `make r14-gates-mutant`, `make r14-synth` | the release 1.4 bench on its patched RTL, the gate checks on it and on a copy with one gate held open (which must fail), and synthesis of the patched RTL |
+| `make r14-equiv`, `make r14-equiv-placed VARIANT=reva` | release 1.4's synthesized netlist against release 1.3's RTL, and a placed release 1.4 netlist against release 1.4's RTL |
+| `make r14-breakdown`, `make r13-states VARIANT=reva`, `make r14-states VARIANT=reva` | release 1.3's power by group, unit and register group with the load fractions of the workload (about half an hour), and the power of each operating state of release 1.3 and release 1.4 |
 | `make layout VARIANT=reva RELEASE=1.2` | one release 1.2 layout, under `build/release_1_2/layout/<revision>/`; every layout target takes `RELEASE=1.2` |
 | `make rebuild-releases` | releases 1.0 and 1.1 rebuilt and held to `runs/release_1_0.md5` and `runs/release_1_1.md5` (about 10 minutes) |
 | `make spare-trial`, `make spare-trial-fault`, `make floorplan-faults`, `make r12-compare-views` | the trial metal-only change, its failing case, the floorplan check's fault copies and the views held to release 1.1's |
