@@ -336,6 +336,10 @@ Each ran on the layouts of r14_record:
   13 of 14 (B) pass, and the utilization, 46.9% (A) and 51.9% (B) at
   placement against the outline's 50% and 55.5%, is listed as pending,
   because the outline is release 1.3's.
+- The floorplan check's rules for the spare gates fail, as they must, on a
+  copy of revision A's placed DEF with one spare gate renamed (``FAIL
+  floorplan-spares: spare_c00_r01_gatex is not named as a cluster cell;
+  spare_c00_r01 lacks gate``), a run by hand that no target repeats.
 - The clock report at three corners: fabric spread 0.046 ns (A) and 0.100 ns
   (B), port registers and memory lead within their bounds, and the core
   register spread over 0.10 ns in both, which fails the report's own bound.
