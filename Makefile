@@ -154,7 +154,8 @@ CHECKS := bench-signoff eco-bench-signoff eco-sim-frozen offgrid-long synth plac
 	floorplan-check:VARIANT=revb:RELEASE=1.2 floorplan-faults:VARIANT=reva:RELEASE=1.2 \
 	r13-sim r13-sim-old r13-mutant \
 	r14-sim r14-gates r14-gates-mutant r14-synth place:VARIANT=reva:RELEASE=1.4 place:VARIANT=revb:RELEASE=1.4 \
-	floorplan-check:VARIANT=reva:RELEASE=1.4 floorplan-check:VARIANT=revb:RELEASE=1.4 r14-equiv-placed:VARIANT=reva
+	floorplan-check:VARIANT=reva:RELEASE=1.4 floorplan-check:VARIANT=revb:RELEASE=1.4 r14-equiv-placed:VARIANT=reva \
+	r14-pick r14-pick-mutant
 
 check:
 	$(call run_steps,$(CHECKS))
@@ -268,6 +269,7 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 -include release_1_4/sources.mk
 -include release_1_4/checks.mk
 -include flow/release_1_4.mk
+-include tests/pick/pick.mk
 
 clean:
 	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim build/eco \

@@ -709,6 +709,8 @@ target                         result                                      time
                                it must, and every run still passes
 ``make r14-gates-netlist``     43 of 43 on the synthesized netlist and on  1.5 min
                                each final netlist                          each
+``make r14-pick``,             the automatic pick test passes, and fails   6 s each
+``make r14-pick-mutant``       on ``cfg_auto_pick`` held at 1
 =============================  ==========================================  ==========
 
 The gates are open in 0.004% (the regenerator's coefficients) to 67.8% (the
@@ -722,9 +724,14 @@ both. The survivors are 6, 8 and 94, explained under *Mutants*, and 101,
 
 Weaknesses of these tests:
 
-* Survivor 101 has no better test. The bench has no run in which a spectrum
-  ends with an automatic pick switched off, and the bench is locked; no new
-  bench was written for it.
+* Survivor 101 shows a gap of the locked bench: no run ends a spectrum with
+  the automatic pick switched off. A bench of its own, ``tests/pick``, covers
+  it. With ``CTRL.auto_pick`` at 0 a spectrum of a strong tone must leave the
+  notch's frequency at 0, and with it at 1 the notch must take the peak's
+  frequency. ``make r14-pick`` passes on release 1.4's RTL, and ``make
+  r14-pick-mutant`` fails on a copy with ``cfg_auto_pick`` held at 1, as it
+  must (the notch took the peak at 76,368). Sign-off's mutant check does not
+  run this bench, so its draw still lists 101 as a survivor.
 * The gate checks see whether a gate opens and closes, not whether it opens
   in exactly the cycles in which its registers load. That is left to the
   equivalence proofs (:doc:`physical`, *Release 1.4*) and to the bench, which

@@ -74,7 +74,7 @@ r13_rebuild_steps = r13-layout:VARIANT=$(1) r13-checks:VARIANT=$(1) r13-density:
 	r14-run-signoff-reva r14-run-signoff-revb r14-run-proof
 r14-run-sources:
 	$(call run_steps,synth eco-src eco-synth r13-src r13-synth r14-src r14-sim r14-gates r14-gates-mutant \
-		r14-synth r14-gates-netlist)
+		r14-synth r14-gates-netlist r14-pick r14-pick-mutant)
 
 # The proof against release 1.3's RTL runs beside the sign-off runs, since it
 # may take its whole budget.

@@ -375,7 +375,9 @@ Not checked
 - The project's state script reads 17% below sign-off on the whole workload,
   for a cause not found.
 - Sign-off's default mutant draw leaves survivor 101, ``cfg_auto_pick`` held
-  at 1, for which the locked bench has no case and no new bench was written.
+  at 1, for which the locked bench has no case. A bench of its own (``make
+  r14-pick``) catches it (``make r14-pick-mutant``), but sign-off does not
+  run that bench, so its draw still lists the survivor.
 - Power recovery on the routed database was not tried (the plan's reasons).
 - The crossings' held words are gated at their loads; the crossing check
   passed, and their stability across the gate is left to the bench, as

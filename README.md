@@ -85,7 +85,7 @@ Open:
 - Utilization is 48.3% (A) and 53.5% (B) after routing, under the outline's 50% and about 55%, because release 1.3's outline is kept for the drop-in and the gates took the place of about 1,600 multiplexers (`floorplan-utilization-r14` in `signoff/pending`).
 - The equivalence checker did not decide release 1.4's synthesized netlist against release 1.3's RTL (`make r14-equiv` ends INCONCLUSIVE): it finds no partner for the gate latches, the regenerator's slots and the constant bits that each synthesis kept or dropped. Both netlists are proved against release 1.4's RTL, which passes every run of release 1.3's locked bench; no proof ties the two RTLs.
 - The project's state-power script reads 17% below sign-off on the whole workload (sequential internal power), for a cause not found; its states compare with each other only.
-- Sign-off's default mutant draw on release 1.4's RTL leaves survivor 101, `cfg_auto_pick` held at 1, with no case in the locked bench; survivors 6, 8 and 94 are as explained before.
+- Sign-off's default mutant draw on release 1.4's RTL leaves survivor 101, `cfg_auto_pick` held at 1, with no case in the locked bench. A bench of its own catches it (`make r14-pick-mutant`), but sign-off does not run that bench. Survivors 6, 8 and 94 are as explained before.
 - As before: the block has one notch, not the plan's two (R2, R12, T3 and U5 can't be tested); T2 is compared in one short case; T6's residue is flagged, not corrected; the RTL check rests on random cycles for 408 (A) and 404 (B) multiplier compare points; fill and density are left to the chip (every global density lies under the kit's minimum on the release 1.3 and 1.4 views) and the memories are black boxes in DRC and LVS; two places of the core stay farther than half a strap pitch from a strap.
 
 Release 1.3 (commit `de46903`) added `STATUS` bit 7 to release 1.2's layouts by a metal-only change through three spare cells ([runs/release_1_3.rst](runs/release_1_3.rst)). Release 1.2's two open targets, revision A's power against release 1.1 and revision B's clock skew, stayed open in it; release 1.4 takes A's power 9.6 mW under release 1.1's and leaves the skew open in both revisions.
@@ -109,7 +109,8 @@ release 1.2 placement of both revisions with its floorplan check and the
 check's fault copies, the release 1.3 bench with its runs that must miss, and
 release 1.4's bench, gate checks with their failing copy, synthesis,
 placement of both revisions with the floorplan check, and the equivalence of
-revision A's placed netlist with release 1.4's RTL. It took 15 minutes 12
+revision A's placed netlist with release 1.4's RTL, and the automatic pick
+test with its failing copy. It took 15 minutes 12
 seconds on 15 cores in a clean clone of `36af2c1` with an empty HOME, beside
 the release run of release 1.4. It leaves to the release targets the routed
 layouts, their own checks and views, the proof against release 1.3's RTL, the
@@ -136,7 +137,8 @@ rebuild of the earlier releases and the sign-off runs.
 | `make r13-masks`, `make mask-compare-fault`, `make spare-map-fault`, `make spare-eco-fault`, `make new-paths-fault` | release 1.3's GDS against release 1.2's layer by layer, and the failing cases of the project's own release 1.3 checks |
 | `make release-1.4` | release 1.4 as one command: its sources, bench runs, gate checks and equivalence proofs, both release 1.4 layouts with their own checks, views, density and state power beside the rebuild of releases 1.0 to 1.2 against their checkpoint sums, release 1.3's change with its checks, density and state power and its sums, and both release 1.4 sign-off runs; `SIGNOFF_FLAGS=--release` or `--record` is passed to both (36 minutes on 15 cores with `THREADS=6`) |
 | `make layout VARIANT=reva RELEASE=1.4`, `make r14-run-reva` | one release 1.4 layout from its synthesized netlist, under `build/release_1_4/layout/<revision>/`, and the same with its own checks (floorplan, scan shift, reset, views, clock report, view comparison with release 1.3, density, state power) |
-| `make r14-sim`, `make r14-gates`, `make r14-gates-mutant`, `make r14-synth` | the release 1.4 bench on its patched RTL, the gate checks on it and on a copy with one gate held open (which must fail), and synthesis of the patched RTL |
+| `make r14-sim`, `make r14-gates`, `make r14-gates-mutant`, `make r14-synth`, `make r14-gates-netlist` | the release 1.4 bench on its patched RTL, the gate checks on it and on a copy with one gate held open (which must fail), synthesis of the patched RTL, and the gate checks on a netlist (`GATE_NETLIST=`) |
+| `make r14-pick`, `make r14-pick-mutant` | the automatic pick test on release 1.4's RTL, and on a copy with `cfg_auto_pick` held at 1, where it must fail |
 | `make r14-equiv`, `make r14-equiv-placed VARIANT=reva` | release 1.4's synthesized netlist against release 1.3's RTL, and a placed release 1.4 netlist against release 1.4's RTL |
 | `make r14-breakdown`, `make r13-states VARIANT=reva`, `make r14-states VARIANT=reva` | release 1.3's power by group, unit and register group with the load fractions of the workload (about half an hour), and the power of each operating state of release 1.3 and release 1.4 |
 | `make layout VARIANT=reva RELEASE=1.2` | one release 1.2 layout, under `build/release_1_2/layout/<revision>/`; every layout target takes `RELEASE=1.2` |
