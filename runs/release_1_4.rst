@@ -78,7 +78,9 @@ release 1.2's layouts and checks (3.5 minutes) and the rebuild of releases
 1.0 and 1.1 (3.5 minutes); release 1.3's change with its checks, density and
 state power 8.5 minutes; the two sign-off runs 10.6 minutes beside the
 proofs. CI (``.ci/run``, empty HOME, clean clone of 36af2c1) passed in 15
-minutes 12 seconds beside it (26 of 26 steps).
+minutes 12 seconds beside it (26 of 26 steps), and again on a clean clone of
+f19bbd0, which adds the automatic pick test, in 15 minutes 12 seconds (28 of
+28 steps).
 
 Breakdown
 ---------

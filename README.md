@@ -111,8 +111,8 @@ release 1.4's bench, gate checks with their failing copy, synthesis,
 placement of both revisions with the floorplan check, and the equivalence of
 revision A's placed netlist with release 1.4's RTL, and the automatic pick
 test with its failing copy. It took 15 minutes 12
-seconds on 15 cores in a clean clone of `36af2c1` with an empty HOME, beside
-the release run of release 1.4. It leaves to the release targets the routed
+seconds on 15 cores in a clean clone of `f19bbd0` with an empty HOME (28 of 28
+steps). It leaves to the release targets the routed
 layouts, their own checks and views, the proof against release 1.3's RTL, the
 rebuild of the earlier releases and the sign-off runs.
 
