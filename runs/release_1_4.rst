@@ -40,6 +40,11 @@ r14_first           726db42   whole sign-off run of r14_layout1, revision A:
                               netlist and the clock skew goal (0.124 ns); 48.27 mW
 r14_layout2         38cfe13   layouts with the slots in one packed word; spread
                               0.145 ns (A) and 0.111 ns (B)
+r14_first_b         38cfe13   whole sign-off run of revision B on r14_layout2,
+                              stopped in its equivalence check against release
+                              1.3's netlist once r14_first had shown that pairing
+                              fail; its RTL check passed (7 of 7) and its power
+                              read 48.23 mW
 r14_leaf_copies     trial     each gate copied once for every 8 flops, placed at
                               its leaf: spread 0.203 ns (A) and 0.169 ns (B)
 r14_leaf_drives     trial     the same with a buffer beside each copy: 0.146 ns
