@@ -1875,8 +1875,8 @@ so they do not count in the skew (review row Y3).
 
 The equivalence checker proved each netlist equal to release 1.4's RTL, but
 not release 1.4's synthesized netlist equal to release 1.3's RTL: the proof
-ended undecided in every form tried, since the checker found no partner for
-the gate latches, for the regenerator's slots (a memory in release 1.3's RTL
-and a packed word in release 1.4's) and for the constant bits that each
-synthesis kept or dropped. The function rests on release 1.3's locked bench,
+ended undecided in every form tried, with 65 to 68 compare points open at
+the end of its budget, also with the regenerator's slots unpacked as in
+release 1.3. The checker found no partner for the gate latches and for the
+constant bits that each synthesis kept or dropped. The function rests on release 1.3's locked bench,
 which passes on release 1.4's RTL and netlists, and on the gate checks.

@@ -312,12 +312,12 @@ Equivalence
   RTL, with each gate taken as an enable. INCONCLUSIVE (exit 2) in every form tried: register by register
   (68 compare points undecided at the end of its 30-minute budget) and with
   the registers free to pair by behaviour (no relation found, 862 registers
-  of release 1.3 without a reset left unknown). The checker takes the 43
-  gate latches for registers without a partner, cannot pair the
-  regenerator's slots (a memory in release 1.3's RTL, a packed word in
-  release 1.4's) and finds no partner for the constant bits that each
-  synthesis kept or dropped. No proof ties release 1.4's function to
-  release 1.3's. What stands in: both netlists are proved against release
+  of release 1.3 without a reset left unknown). A trial with the
+  regenerator's slots unpacked again, as in release 1.3's RTL, left 65
+  points undecided after an hour, so the slots are not the cause. The
+  checker takes the 43 gate latches for registers without a partner and
+  finds no partner for the constant bits that each synthesis kept or
+  dropped. No proof ties release 1.4's function to release 1.3's. What stands in: both netlists are proved against release
   1.4's RTL, release 1.4's RTL passes all twelve runs of release 1.3's locked
   bench, sign-off's gate-level runs pass on both netlists, and every gate
   opens only where its registers load in those runs.
