@@ -1875,8 +1875,9 @@ so they do not count in the skew (review row Y3).
 
 The equivalence checker proved each netlist equal to release 1.4's RTL, but
 not release 1.4's synthesized netlist equal to release 1.3's RTL: the proof
-ended undecided in every form tried, with 65 to 68 compare points open at
-the end of its budget, also with the regenerator's slots unpacked as in
-release 1.3. The checker found no partner for the gate latches and for the
-constant bits that each synthesis kept or dropped. The function rests on release 1.3's locked bench,
+ended undecided in every form tried. On the netlist of record it finds no
+partner for the 116 bits of the regenerator's packed slots, which release
+1.3 names by element, and with the names matching (a trial with the slots
+unpacked) 65 to 68 points in the regenerator's ``sum_cos`` products stay
+open at the end of its budget. The function rests on release 1.3's locked bench,
 which passes on release 1.4's RTL and netlists, and on the gate checks.

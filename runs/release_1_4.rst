@@ -312,12 +312,17 @@ Equivalence
   RTL, with each gate taken as an enable. INCONCLUSIVE (exit 2) in every form tried: register by register
   (68 compare points undecided at the end of its 30-minute budget) and with
   the registers free to pair by behaviour (no relation found, 862 registers
-  of release 1.3 without a reset left unknown). A trial with the
-  regenerator's slots unpacked again, as in release 1.3's RTL, left 65
-  points undecided after an hour, so the slots are not the cause. The
-  checker takes the 43 gate latches for registers without a partner and
-  finds no partner for the constant bits that each synthesis kept or
-  dropped. No proof ties release 1.4's function to release 1.3's. What stands in: both netlists are proved against release
+  of release 1.3 without a reset left unknown). On the netlist of record
+  the run stops after about 100 s with no relation found, because the
+  packed slots are named ``slot[0]`` to ``slot[159]`` where release 1.3 has
+  ``slot[i][j]``, which leaves 116 bits on each side without a partner. With
+  the names matching (the netlist before the packing, and a trial copy with
+  the slots unpacked) it ran to the end of its budget with 68 and 65 points
+  open, all those named in ``u_regenerator.sum_cos[0]``, the products of the
+  gated ``coef_sum`` registers. No proof ties release 1.4's function to
+  release 1.3's. The proof does fail on a bad input: with the register
+  file's address gate held open it ended ``NOT-EQUIVALENT`` (exit 1) at
+  ``ahb_hrdata[0]`` in 31 s, in a run by hand that no target repeats. What stands in: both netlists are proved against release
   1.4's RTL, release 1.4's RTL passes all twelve runs of release 1.3's locked
   bench, sign-off's gate-level runs pass on both netlists, and every gate
   opens only where its registers load in those runs.

@@ -83,7 +83,7 @@ Open:
 - The register clock skew is 0.152 ns (A) and 0.120 ns (B) against the 0.10 ns goal, listed in `signoff/pending`, so the whole runs end `SIGNOFF OPEN` and the release runs cannot pass. The tree builder balances the gated branches to about 0.1 ns before routing, and routing adds more than the routed balance takes back; five attempts are in the run record.
 - Idle power (clocks running, `adc_valid` low) is 67% (A) and 66% (B) of release 1.3's, not half: the free-running pipelines keep their clocks, as the plan said.
 - Utilization is 48.3% (A) and 53.5% (B) after routing, under the outline's 50% and about 55%, because release 1.3's outline is kept for the drop-in and the gates took the place of about 1,600 multiplexers (`floorplan-utilization-r14` in `signoff/pending`).
-- The equivalence checker did not decide release 1.4's synthesized netlist against release 1.3's RTL (`make r14-equiv` ends INCONCLUSIVE): 65 to 68 compare points stay open at the end of its budget, and it finds no partner for the gate latches and for the constant bits that each synthesis kept or dropped. Both netlists are proved against release 1.4's RTL, which passes every run of release 1.3's locked bench; no proof ties the two RTLs.
+- The equivalence checker did not decide release 1.4's synthesized netlist against release 1.3's RTL (`make r14-equiv` ends INCONCLUSIVE): on the netlist of record it finds no partner for the regenerator's packed slots, and with their names matching (a trial with the slots unpacked) 65 to 68 points in the regenerator's `sum_cos` products stay open at the end of its budget. Both netlists are proved against release 1.4's RTL, which passes every run of release 1.3's locked bench; no proof ties the two RTLs.
 - The project's state-power script reads 17% below sign-off on the whole workload (sequential internal power), for a cause not found; its states compare with each other only.
 - Sign-off's default mutant draw on release 1.4's RTL leaves survivor 101, `cfg_auto_pick` held at 1, with no case in the locked bench. A bench of its own catches it (`make r14-pick-mutant`), but sign-off does not run that bench. Survivors 6, 8 and 94 are as explained before.
 - As before: the block has one notch, not the plan's two (R2, R12, T3 and U5 can't be tested); T2 is compared in one short case; T6's residue is flagged, not corrected; the RTL check rests on random cycles for 408 (A) and 404 (B) multiplier compare points; fill and density are left to the chip (every global density lies under the kit's minimum on the release 1.3 and 1.4 views) and the memories are black boxes in DRC and LVS; two places of the core stay farther than half a strap pitch from a strap.
