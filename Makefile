@@ -271,6 +271,9 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 -include flow/release_1_4.mk
 -include tests/pick/pick.mk
 
+# Release 1.5, release 1.4's RTL with its clock tree built and routed anew
+-include flow/release_1_5.mk
+
 clean:
 	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim build/eco \
-		build/release_1_2 build/release_1_3 build/release_1_4
+		build/release_1_2 build/release_1_3 build/release_1_4 build/release_1_5

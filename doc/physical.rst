@@ -1881,3 +1881,139 @@ partner for the 116 bits of the regenerator's packed slots, which release
 unpacked) 65 to 68 points in the regenerator's ``sum_cos`` products stay
 open at the end of its budget. The function rests on release 1.3's locked bench,
 which passes on release 1.4's RTL and netlists, and on the gate checks.
+
+Release 1.5
+-----------
+
+Release 1.5 builds and routes release 1.4's clock tree anew, so that the
+register clock skew meets its 0.10 ns goal. The RTL, the synthesized netlist,
+the ports, pins, pin order, outline, registers and function are release
+1.4's, and so release 1.3's at the chip. The layouts come from the flow
+variant ``RELEASE=1.5`` under ``build/release_1_5``, which starts from
+release 1.4's floorplan, grid, edge straps, shared ties, spare clusters with
+their gates and pins, and keeps the routed repair stage. Its placement is
+release 1.4's to the byte, since nothing before the tree stage changes.
+
+This plan was written from the measurements of release 1.4's layouts in the
+run record (*Release 1.5*, *Cause*), taken with ``make r15-cause``, and from
+short trials of the tree stage and the routed stages that the run record
+lists. The layout of record followed the review of this section.
+
+Cause
+~~~~~
+
+Sign-off reads ``clock_skew_ns`` as the largest spread of register clock
+pins over both clocks and every corner. In release 1.4 that is the core
+clock at the slow corner in A (0.152 ns) and the fabric clock at the slow
+corner in B (0.120 ns, with the core clock at 0.113 ns). The extremes are
+gated and free flops alike, never a spare flop, whose closed gate leaves it
+unclocked. Four causes were found:
+
+* The tree builder spent skew on setup paths. With that turned off the tree
+  stage's spread fell from 0.114 to 0.078 ns in A with the same netlist.
+* Routing moved whole branches by different amounts: from -0.009 to +0.109
+  ns in A and from +0.040 to +0.143 ns in B at the slow corner. The branches
+  that moved most are the gated groups and free clusters beside the memory
+  channels, whose trunks climb to Metal5 to cross the memories.
+* The tree builder priced the wires with the platform's layer values (2.54
+  ohm/um on Metal2, 0.68 on Metal5) and each via at 2 ohm. Extracted, every
+  signal layer has about 0.44 ohm/um, a via 20 ohm, and the vias make 85% of
+  a clock net's resistance (19,530 cuts in A's tree). Release 1.4's clock
+  wire was 158 mm in A, 44% of it on Metal5, twice release 1.3's Metal5.
+* The flow's own extraction gave Via2 to TopVia2 almost no resistance,
+  because the routine that reads the technology LEF stopped after Via1. The
+  routed balance and the routed repair therefore judged a tree whose
+  upper-level vias were free, and sign-off read up to 0.05 ns more spread
+  than the flow.
+
+The gates themselves delay their groups by 0.13 to 0.29 ns at the slow
+corner and 0.06 to 0.12 ns at the fast one. The tree builder balances that
+delay, and the insertion delay of the register tree is set by the memory
+lead, so release 1.4's mean insertion equals release 1.3's within 0.01 ns
+in A. In B it is 0.23 ns longer, and the fabric clock's is twice release
+1.3's in both, because its four gates sit in a tree of 373 flops.
+
+Measures
+~~~~~~~~
+
+==============================  =================================================  ===================================
+measure                         expected effect on the skew                        cost
+==============================  =================================================  ===================================
+every cut layer's resistance    the routed balance, the routed repair and the      none in the layout; the flow's
+from the technology LEF in      flow's reports read the wires as sign-off does,    routed setup slack reads lower by
+the flow's extraction           so what the balance reaches is sign-off's figure   the vias' delay
+no skew on purpose at the tree  the tree stage's spread falls by 0.006 (B) to      insertion delay grows by about
+stage (``-no_timing``)          0.036 ns (A)                                       0.3 ns in A, which the memory lead
+                                                                                   takes up; setup slack moves by
+                                                                                   under 0.05 ns, hold is repaired
+                                                                                   as before
+the tree's double-spacing rule  less coupling on the long nets, so that routing    about 270 (A) and 340 (B) nets
+on every level above the        moves branches less                                take two tracks' room; clock wire
+registers                                                                          capacitance falls by 2 to 8%
+clock wire values fitted to     the tree stage's arrivals predict the routed       none
+release 1.4's extracted clock   ones better (standard deviation of the
+nets for the tree stage         difference 0.016 ns in A, against 0.026 for
+                                release 1.4's tree)
+==============================  =================================================  ===================================
+
+The items that the plan also had to settle:
+
+* Routing layers. The clock nets keep Metal2 to Metal5, the signal layers.
+  Keeping the upper levels on Metal2 and Metal3 would save vias, but those
+  layers are closed over the memories, so the trunks detour round the
+  memory channels. A trial gave 0.159 ns in A and 0.129 ns in B, with 2.2 ns
+  of insertion. Keeping them on Metal4 and Metal5 adds via stacks at every
+  tap (a trial gave 0.166 ns before the balance, against 0.144).
+* Wire estimate. The tree builder ignores the plain clock wire values
+  (``set_wire_rc -clock``) and prices each wire by the layers it will take,
+  so the fitted values are given per layer for the tree stage and its
+  reports, and the platform's values stand for every other estimate. Fits
+  with each via at its own 20 ohm predicted no better (0.024 ns against
+  0.016 ns in A) and are not used.
+* Routing rule. The rule is the tree builder's own: default width and
+  twice the spacing on Metal2 to Metal5. A rule with double-cut vias, which
+  would halve the vias' resistance, gave 0.104 ns in A against 0.094, within
+  the run-to-run range of the balance, and is not used. The kit has no
+  shielding cells and the flow no shielding command.
+* Trunk. The west clock port's net drives the delay chain and the memory
+  branch; the tree builder builds the trunk along the 2,640 um strip from
+  there, and it crosses the memories on Metal5, the only layer open over
+  them. No trunk of the flow's own is built: the tree builder's trunk is
+  balanced with its branches, which a fixed trunk is not.
+* Gates. The gates stay where the placer put them, with their groups. A
+  copy of each gate at its leaves was tried in release 1.4 and made the
+  spread worse.
+* Corner. The tree is built and balanced at the slow corner, where sign-off
+  reads the largest spread. The fast corner's spread is reported beside it
+  and is expected at about 0.05 to 0.07 ns.
+* Routed balance. The balance runs on the extracted wires as before, now
+  with every via's resistance, judged by skew at the slow corner, with the
+  memory pins off the tree while it runs.
+* Memory branch. The branch, its delay chain and the 0.8 to 1.0 ns lead are
+  release 1.4's. The longer insertion delay is taken up by the delay chain
+  at the tree stage and by the routed lead adjustment.
+* Hold and gating checks. Hold is repaired after the tree and after routing
+  as in release 1.4, and the gating checks keep their margins since the
+  gates move with their branches.
+
+Goals
+~~~~~
+
+Each revision's configuration (``signoff/nbis_r15_reva.toml`` and
+``signoff/nbis_r15_revb.toml``) holds these goals, set from this plan
+before the layout of record:
+
+===================================  ==============  ==============  ==========================================
+figure                               revision A      revision B      reason
+===================================  ==============  ==============  ==========================================
+``clock_skew_ns``                    at most 0.10    at most 0.10    the register spread budget, missed by
+                                                                     release 1.4
+slow setup slack in ``func``         at least +0.2   at least +0.2   room for metal-only changes
+``power_mw``                         at most 50.7    at most 50.1    release 1.4's goal: only the tree changes
+``clock_power_mw``                   at most 8.0     at most 7.3     release 1.4's goal, with the rule's cost
+``ir_drop_pct``                      at most 0.3753  at most 0.4019  release 1.3's
+``die_area_um2``                     2,323,200       2,183,491.2     a drop-in for release 1.3
+===================================  ==============  ==============  ==========================================
+
+A goal that is missed after three well-founded attempts goes into
+``signoff/pending`` with its figure and reason.

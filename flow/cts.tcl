@@ -23,9 +23,11 @@ foreach iterm $memory_pins { $iterm disconnect }
 # because the bound takes in what routing adds and the register clock pins
 # must spread over no more than 0.10 ns after routing.
 set register_skew 0.15
-if {$release in {1.2 1.4}} { set register_skew $register_skew_limit }
+if {$release in {1.2 1.4 1.5}} { set register_skew $register_skew_limit }
 timed register_tree {
-    clock_tree_synthesis -sink_clustering_size 8 -max_skew $register_skew
+    with_clock_wires {
+        clock_tree_synthesis -sink_clustering_size 8 -max_skew $register_skew {*}$clock_tree_options
+    }
 }
 set_propagated_clock [all_clocks]
 
@@ -47,14 +49,18 @@ detailed_placement
 # Build the memory branch as a tree of its own
 set memory_skew 0.05
 timed memory_tree {
-    clock_tree_synthesis -clk_nets memory_clock -sink_clustering_size 8 -max_skew $memory_skew
+    with_clock_wires {
+        clock_tree_synthesis -clk_nets memory_clock -sink_clustering_size 8 -max_skew $memory_skew {*}$clock_tree_options
+    }
 }
 set_propagated_clock [all_clocks]
 
 # Delay the register tree until the memories lead it by the planned offset
-set delay_chain [tune_memory_lead]
-detailed_placement
-check_memory_lead $delay_chain
+with_clock_wires {
+    set delay_chain [tune_memory_lead]
+    detailed_placement
+    check_memory_lead $delay_chain
+}
 
 # Keep the delay chain and the memory branch as they are built
 # Timing repair would otherwise resize them and undo the offset.
@@ -98,7 +104,11 @@ estimate_parasitics -placement
 set figures [dict create stage cts]
 set figures [dict merge $figures [cell_figures]]
 dict set figures delay_cells [llength $delay_chain]
-set figures [dict merge $figures [report_clock_arrivals $layout_dir/4_cts_clock.rpt]]
+with_clock_wires {
+    estimate_parasitics -placement
+    set figures [dict merge $figures [report_clock_arrivals $layout_dir/4_cts_clock.rpt]]
+}
+estimate_parasitics -placement
 set figures [dict merge $figures [report_corners 4_cts]]
 dict for {key value} $before { dict set figures unrepaired_$key $value }
 dict for {label seconds} $step_seconds { dict set figures ${label}_s $seconds }

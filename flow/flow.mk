@@ -6,7 +6,9 @@
 # out the patched RTL of release 1.1 under build/release_1_2, with the
 # settings of flow/release_1_2.tcl. RELEASE=1.4 lays out release 1.4's
 # netlist under build/release_1_4, with release 1.2's settings and those of
-# flow/release_1_4.tcl. Without either the flow builds release 1.0.
+# flow/release_1_4.tcl, and RELEASE=1.5 lays out the same netlist under
+# build/release_1_5 with flow/release_1_5.tcl added. Without any of them the
+# flow builds release 1.0.
 RELEASE ?= 1.0
 
 ifeq ($(RELEASE),1.2)
@@ -34,12 +36,24 @@ RESET_BENCH := build/release_1_4/src/tests/reset/reset_x_tb.sv
 SCAN_DIR := build/release_1_4/gatesim/scan-$(VARIANT)
 RESET_DIR := build/release_1_4/gatesim/reset-$(VARIANT)
 RELEASE_SCRIPTS := flow/release_1_2.tcl flow/release_1_4.tcl
+else ifeq ($(RELEASE),1.5)
+LAYOUT_DIR := build/release_1_5/layout/$(VARIANT)
+LAYOUT_NETLIST := build/release_1_4/synth/nbis.v
+VIEWS_DIR := build/release_1_5/views/$(VARIANT)
+GROWTH_SYNTH := $(LAYOUT_NETLIST)
+GROWTH_LAYOUT := $(LAYOUT_DIR)
+GROWTH_COMPARE := --compare-synth build/release_1_3/synth/nbis.v --compare-layout build/release_1_4/layout/$(VARIANT)
+RESET_NETLISTS := $(LAYOUT_NETLIST) $(LAYOUT_DIR)/final.v
+RESET_BENCH := build/release_1_4/src/tests/reset/reset_x_tb.sv
+SCAN_DIR := build/release_1_5/gatesim/scan-$(VARIANT)
+RESET_DIR := build/release_1_5/gatesim/reset-$(VARIANT)
+RELEASE_SCRIPTS := flow/release_1_2.tcl flow/release_1_4.tcl flow/release_1_5.tcl
 else ifeq ($(RELEASE),1.0)
 LAYOUT_DIR := build/layout/$(VARIANT)
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 RELEASE_SCRIPTS :=
 else
-$(error RELEASE is 1.0, 1.2 or 1.4, not $(RELEASE))
+$(error RELEASE is 1.0, 1.2, 1.4 or 1.5, not $(RELEASE))
 endif
 
 LAYOUT_SCRIPTS := flow/settings.tcl flow/views.tcl flow/outline_reva.tcl flow/outline_$(VARIANT).tcl $(RELEASE_SCRIPTS)
@@ -168,7 +182,7 @@ FLOORPLAN_REFERENCE := $(if $(filter revb,$(VARIANT)),$(subst /revb,/reva,$(LAYO
 
 floorplan-check: $(LAYOUT_DIR)/3_place.def $(FLOORPLAN_REFERENCE)
 	$(PYTHON) scripts/check_floorplan.py --def $< --variant $(VARIANT) --settings flow \
-		$(if $(FLOORPLAN_REFERENCE),--reference $(FLOORPLAN_REFERENCE)) $(if $(filter 1.2 1.4,$(RELEASE)),--release $(RELEASE))
+		$(if $(FLOORPLAN_REFERENCE),--reference $(FLOORPLAN_REFERENCE)) $(if $(filter 1.2 1.4 1.5,$(RELEASE)),--release $(RELEASE))
 
 ifeq ($(VARIANT),revb)
 $(FLOORPLAN_REFERENCE):

@@ -27,7 +27,7 @@ endef
 .PHONY: handoff views-layout views-sdc views-timing reva-handoff revb-handoff clock-report density
 
 handoff: $(LAYOUT_VIEWS) $(SDC_VIEWS) $(TIMING_VIEWS) $(VIEWS_DIR)/nbis.gds \
-		$(if $(filter 1.2 1.4,$(RELEASE)),$(VIEWS_DIR)/nbis_spares.txt)
+		$(if $(filter 1.2 1.4 1.5,$(RELEASE)),$(VIEWS_DIR)/nbis_spares.txt)
 	@echo "hand-off views of $(VARIANT) in $(VIEWS_DIR)"
 
 views-layout: $(LAYOUT_VIEWS)
@@ -77,7 +77,7 @@ CLOCK_DB ?= $(VIEWS_DB)
 # Release 1.2 also holds the register spread to the 0.10 ns skew budget.
 # Release 1.4 misses it, and its sign-off goal is on the pending list, so the
 # report prints the spread as pending there.
-CLOCK_LIMITS := $(if $(filter 1.2 1.4,$(RELEASE)),SPREAD_LIMIT=0.10) $(if $(filter 1.4,$(RELEASE)),SPREAD_PENDING=1)
+CLOCK_LIMITS := $(if $(filter 1.2 1.4 1.5,$(RELEASE)),SPREAD_LIMIT=0.10) $(if $(filter 1.4,$(RELEASE)),SPREAD_PENDING=1)
 CLOCK_SPEF ?= $(VIEWS_DIR)/nbis_%.spef
 
 clock-report-%: $(CLOCK_DB) $(CLOCK_SPEF) scripts/clock_report.tcl

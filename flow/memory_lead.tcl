@@ -9,7 +9,7 @@ set offset_low 0.80
 set offset_high 1.00
 set offset_aim 0.90
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-if {$release in {1.2 1.4}} { lappend delay_cells sg13g2_buf_4 sg13g2_buf_8 }
+if {$release in {1.2 1.4 1.5}} { lappend delay_cells sg13g2_buf_4 sg13g2_buf_8 }
 
 # Measure how far the memories lead the registers at a corner
 proc memory_offset {corner} {
@@ -84,7 +84,7 @@ proc tune_memory_lead {} {
     # Delay the memory branch where the register tree alone passes the aim
     # From release 1.4 the clock gates can make the register tree later than
     # the aim before any delay cell, and then only the memories can move.
-    while {$::release eq "1.4" && $offset > $offset_aim + 0.05} {
+    while {$::release in {1.4 1.5} && $offset > $offset_aim + 0.05} {
         set best_cell ""
         set best_offset $offset
         foreach cell $delay_cells {

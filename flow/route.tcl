@@ -23,6 +23,9 @@ puts "route: $violations routing violations, $antennas antenna violations"
 save_stage 5_route
 
 # Time the routed design on extracted wires
+# From release 1.5 every cut layer takes the technology LEF's resistance
+# here too, so that the routed figures read as sign-off's.
+if {$release eq "1.5"} { use_lef_cut_resistance }
 timed extraction {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }

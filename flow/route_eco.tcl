@@ -5,7 +5,7 @@ source flow/corners.tcl
 source flow/memory_lead.tcl
 load_corners 5_route
 load_clocked_constraints
-if {$release in {1.2 1.4}} { set_max_transition $flow_max_transition [current_design] }
+if {$release in {1.2 1.4 1.5}} { set_max_transition $flow_max_transition [current_design] }
 use_lef_cut_resistance
 
 set block [ord::get_db_block]
@@ -125,7 +125,7 @@ if {$lead < [lindex $lead_band 0] || $lead > [lindex $lead_band 1]} {
     # From release 1.4 the gates can leave the lead above the band with no
     # chain cell that brings it down.
     set port_net [[$block findBTerm core_clk] getNet]
-    set tried_memory_side [expr {$release eq "1.4" && $lead > [lindex $lead_band 1]}]
+    set tried_memory_side [expr {$release in {1.4 1.5} && $lead > [lindex $lead_band 1]}]
     if {$tried_memory_side} {
         foreach cell $delay_cells {
             set inst [add_memory_delay_cell $cell]

@@ -141,13 +141,22 @@ set read_capture_rows 3
 # Checkpoint that the finishing stage starts from
 set routed_stage 5_route
 
+# Clock tree options and clock wire values, as the tool sets them
+set clock_tree_options {}
+
+proc with_clock_wires {script} {
+    uplevel 1 $script
+}
+
 # Release of the flow
-# RELEASE=1.2 from make adds release 1.2's settings to those above, and
-# RELEASE=1.4 adds release 1.4's to those of release 1.2.
+# RELEASE=1.2 from make adds release 1.2's settings to those above,
+# RELEASE=1.4 adds release 1.4's to those of release 1.2, and RELEASE=1.5
+# adds release 1.5's to those of release 1.4.
 set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.0"}]
-if {$release in {1.2 1.4}} {
+if {$release in {1.2 1.4 1.5}} {
     source flow/release_1_2.tcl
-    if {$release eq "1.4"} { source flow/release_1_4.tcl }
+    if {$release in {1.4 1.5}} { source flow/release_1_4.tcl }
+    if {$release eq "1.5"} { source flow/release_1_5.tcl }
 } elseif {$release ne "1.0"} {
     error "release $release has no flow settings"
 }

@@ -27,18 +27,55 @@ foreach master $macro_masters {
 
 # Give the cut layers the technology LEF's resistance
 # The platform's wire values set every via to a tenth of it, and the
-# database keeps that, while sign-off extracts with the LEF's values.
+# database keeps that, while sign-off extracts with the LEF's values. Up to
+# release 1.4 the pattern below found only Cont and Via1, since a later
+# quantifier takes the greed of the first, and Via2 to TopVia2 kept the
+# platform's values. Those releases keep it, so that they rebuild to their
+# recorded sums. With all_cut_layers set, as from release 1.5, the file is
+# read line by line and every cut layer must be found.
 proc use_lef_cut_resistance {} {
     set file [open [lindex $::lefs 0]]
     set text [read $file]
     close $file
     set tech [ord::get_db_tech]
     set count 0
-    foreach {- name body} [regexp -all -inline {\nLAYER (\S+)\n(.*?)\nEND \1} $text] {
-        if {![regexp {TYPE\s+CUT} $body] || ![regexp {\n\s*RESISTANCE\s+([\d.]+)\s*;} $body -> ohms]} continue
-        [$tech findLayer $name] setResistance $ohms
-        incr count
+    if {![info exists ::all_cut_layers] || !$::all_cut_layers} {
+        foreach {- name body} [regexp -all -inline {\nLAYER (\S+)\n(.*?)\nEND \1} $text] {
+            if {![regexp {TYPE\s+CUT} $body] || ![regexp {\n\s*RESISTANCE\s+([\d.]+)\s*;} $body -> ohms]} continue
+            [$tech findLayer $name] setResistance $ohms
+            incr count
+        }
+        if {!$count} { error "no cut layer resistance in [lindex $::lefs 0]" }
+        puts "views: $count cut layers take the technology LEF's resistance"
+        return
     }
-    if {!$count} { error "no cut layer resistance in [lindex $::lefs 0]" }
-    puts "views: $count cut layers take the technology LEF's resistance"
+
+    # Read each cut layer's resistance
+    set layer ""
+    set found {}
+    foreach line [split $text \n] {
+        if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer eq ""} {
+            continue
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+            dict set found $layer $ohms
+        } elseif {[regexp {^END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+            set layer ""
+        }
+    }
+
+    # Check that every cut layer of the technology has its value
+    set missing {}
+    foreach tech_layer [$tech getLayers] {
+        if {[$tech_layer getType] eq "CUT" && ![dict exists $found [$tech_layer getName]]} {
+            lappend missing [$tech_layer getName]
+        }
+    }
+    if {[llength $missing]} { error "no resistance in [lindex $::lefs 0] for cut layers $missing" }
+    puts "views: [dict size $found] cut layers take the technology LEF's resistance: $found"
 }

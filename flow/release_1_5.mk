@@ -1,0 +1,78 @@
+# Release 1.5
+# The flow variant RELEASE=1.5 lays out release 1.4's synthesized netlist
+# under build/release_1_5 with release 1.4's settings and flow/release_1_5.tcl,
+# which change how the clock tree is built and routed.
+
+R15_DIR := build/release_1_5
+R15_LAYOUT_DIR = $(R15_DIR)/layout/$(VARIANT)
+R15_VIEWS_DIR = $(R15_DIR)/views/$(VARIANT)
+R15_CAUSE_DIR := $(R15_DIR)/cause
+SIGNOFF_R15 = signoff run signoff/nbis_r15_$(1).toml -j $(THREADS)
+PLATFORM_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+.PHONY: signoff-r15-reva signoff-r15-revb r15-cause r15-clock r15-tree r15-compare-views
+
+signoff-r15-reva signoff-r15-revb: signoff-r15-%:
+	$(call SIGNOFF_R15,$*) $(SIGNOFF_FLAGS) --out build/signoff/nbis-r15-$*
+
+# Clock arrivals of one checkpoint
+# $(1): output folder, $(2): layout folder, $(3): revision, $(4): checkpoint,
+# $(5): nominal SPEF or nothing for an estimate, $(6): estimate, $(7): release
+define clock_arrivals
+	@mkdir -p $(dir $(1))
+	@echo "== clock arrivals: $(2)/$(4)$(if $(5), with $(notdir $(5)), on $(6) estimates)"
+	@VARIANT=$(3) LAYOUT_DIR=$(2) THREADS=2 RELEASE=$(7) SDC=$(FUNC_SDC) CHECKPOINT=$(4) SPEF=$(5) \
+		ESTIMATE=$(6) OUT=$(1) $(PNR) flow/clock_arrivals.tcl > $(1).log 2>&1 \
+		|| { tail -n 5 $(1).log; exit 1; }
+	@grep '^arrivals: ' $(1).log
+endef
+
+# Arrivals of a layout at the tree stage, on the global routes, on the
+# routed layout before the balance and on the final layout, with the final
+# layout's clock wires. The routed checkpoints are extracted again with every
+# cut layer's resistance, as sign-off extracts them.
+# $(1): output prefix, $(2): layout folder, $(3): revision, $(4): release
+define clock_checkpoints
+	$(call clock_arrivals,$(1)-tree,$(2),$(3),4_cts,,placement,$(4))
+	$(call clock_arrivals,$(1)-global,$(2),$(3),5_1_grt,,global_routing,$(4))
+	$(call clock_arrivals,$(1)-routed,$(2),$(3),5_route,extract,,$(4))
+	$(call clock_arrivals,$(1)-final,$(2),$(3),final,extract,,$(4))
+	$(PYTHON) scripts/clock_wires.py --def $(2)/final.def --spef $(1)-final/wires.spef --out $(1)-final/wires.csv
+endef
+
+# Report one layout's clock against the release before
+# $(1): output prefix, $(2): heading, $(3): older prefix, $(4): older name,
+# $(5): sign-off folder
+define clock_cause
+	$(PYTHON) scripts/clock_cause.py --name "$(2)" --tree $(1)-tree --global-route $(1)-global \
+		--routed $(1)-routed --final $(1)-final --wires $(1)-final/wires.csv \
+		--older $(3)-final --older-wires $(3)-final/wires.csv --older-name "$(4)" \
+		--platform-rc $(PLATFORM_RC) $(if $(wildcard $(5)),--signoff $(5)) --out $(1).rst
+endef
+
+# The cause of release 1.4's skew, on its layouts and release 1.3's
+r15-cause:
+	$(call clock_arrivals,$(R15_CAUSE_DIR)/r13-$(VARIANT)-final,build/release_1_3/layout/$(VARIANT),$(VARIANT),final,extract,,1.2)
+	$(PYTHON) scripts/clock_wires.py --def build/release_1_3/layout/$(VARIANT)/final.def \
+		--spef $(R15_CAUSE_DIR)/r13-$(VARIANT)-final/wires.spef --out $(R15_CAUSE_DIR)/r13-$(VARIANT)-final/wires.csv
+	$(call clock_checkpoints,$(R15_CAUSE_DIR)/r14-$(VARIANT),build/release_1_4/layout/$(VARIANT),$(VARIANT),1.4)
+	$(call clock_cause,$(R15_CAUSE_DIR)/r14-$(VARIANT),Release 1.4$(comma) revision $(REVISION_LETTER),$(R15_CAUSE_DIR)/r13-$(VARIANT),release 1.3,build/signoff/nbis-r14-$(VARIANT)/timing/func)
+
+# The same figures for release 1.5, against release 1.4
+r15-clock:
+	$(call clock_checkpoints,$(R15_CAUSE_DIR)/r15-$(VARIANT),$(R15_LAYOUT_DIR),$(VARIANT),1.5)
+	$(call clock_cause,$(R15_CAUSE_DIR)/r15-$(VARIANT),Release 1.5$(comma) revision $(REVISION_LETTER),$(R15_CAUSE_DIR)/r14-$(VARIANT),release 1.4,build/signoff/nbis-r15-$(VARIANT)/timing/func)
+
+comma := ,
+REVISION_LETTER = $(if $(filter revb,$(VARIANT)),B,A)
+
+# Tree stage of a revision, with the spread printed, for CI
+r15-tree:
+	$(MAKE) --no-print-directory cts VARIANT=$(VARIANT) RELEASE=1.5
+	@grep -E '^core_clk +(slow|fast) +registers' $(R15_LAYOUT_DIR)/4_cts_clock.rpt | \
+		awk '{printf "tree stage $(VARIANT): core_clk %s register spread %s ns\n", $$2, $$8}'
+
+# Hold the views to release 1.3's and release 1.4's
+r15-compare-views:
+	$(PYTHON) scripts/compare_views.py --old build/release_1_3/views/$(VARIANT) --new $(R15_VIEWS_DIR)
+	$(PYTHON) scripts/compare_views.py --old build/release_1_4/views/$(VARIANT) --new $(R15_VIEWS_DIR)
