@@ -21,3 +21,6 @@ EQUIV_JOB = tools/eqcheck.yaml
 # The equivalence check under the checker's own name
 .PHONY: eqcheck
 eqcheck: equiv
+
+# Proof of release 1.4's RTL against release 1.3's, unit by unit
+-include tools/proof_r15.mk
