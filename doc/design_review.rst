@@ -1010,3 +1010,229 @@ their registers.
        unless it never closes. The load fractions are measured on the
        workload by the breakdown.
      - the breakdown's load fractions; sign-off's power on the workload
+
+Ninth review
+------------
+
+The change under review was the *Release 1.5* section of the physical design
+guide as first written (release 1.4's clock tree built anew without skew on
+purpose, the tree's double-spacing rule above the registers, clock wire
+values fitted to release 1.4's clock nets and every cut layer's resistance in
+the flow's extraction), read with the *Release 1.4* section that it builds
+on, the requirements, the specification's locked limits, the constraints of
+both modes, release 1.5's sign-off configurations and the flow scripts that
+the section relies on. The cases were worked by reading and arithmetic and
+then checked on layouts. Release 1.4's layouts are those of run r14_record,
+with the cause report of ``make r15-cause``. Release 1.5's layouts are those
+that the flow variant ``RELEASE=1.5`` had made before the review, with their
+stage reports and logs. On them the review ran, without changing them, the
+project's clock arrival script (``flow/clock_arrivals.tcl``) at the tree
+stage, the global route, the routed layout and the final layout, the last two
+extracted again with every cut layer's resistance, and the cause report built
+from those arrivals. It also ran a timing session for the gating checks, one
+for the spare flops with their gates opened by case analysis, and a power
+report at the typical corner with the timing tool's default activity, each
+on release 1.4's layouts as well. A whole sign-off run of release 1.5's
+layouts was still going during the review. Its timing at every corner had
+been written and is quoted below as sign-off's, but its power, IR drop and
+verdict had not, so the clock power below is an estimate and the power and
+IR drop goals were not checked. No layout or sign-off run was started for the
+review.
+
+Some cases held. The clock nets keep Metal2 to Metal5, and no net is pushed
+onto a layer that the memories or the straps close. Over a memory only
+Metal5 is open, between the memory grid's 2 um straps at a 30 um pitch, and
+the routes show that the rule fits there. Global routing overflowed 2 (A)
+and 1 (B) gcell edges, as release 1.4 did (3 and 0), the router left no
+violation, and 9.7 um of the rule next to pins became taper on 3 nets in A.
+The rule took 269 (A) and 340 (B) nets, as planned. Hold at the fast corner
+after the balance at the slow corner reads +0.091 ns (A) and +0.075 ns (B)
+in sign-off's timing, now at memory data inputs, and slow setup in ``func``
+reads +0.320 and +0.358 ns against the 0.2 ns goal. The spare gates hold.
+The tree builder clocks each spare gate one gate delay (0.149 to 0.179 ns at
+the slow corner) ahead of the registers, so that with every gate opened the
+spare flops arrive within 1.910 to 1.976 ns in A (registers 1.906 to
+2.000 ns) and 1.752 to 1.838 ns in B (registers 1.758 to 1.869 ns). The new
+reading of the technology LEF finds all seven cut layers, the finishing
+stage saves them in its database, and the views inherit them from it. The
+flow's final register spread now lies 4 to 6 ps under sign-off's (0.094
+against 0.098 ns in A and 0.111 against 0.117 ns in B at the slow corner),
+where release 1.4's final report read 7 to 20 ps under. The clock power of
+the spaced rule stays inside its goal by estimate. At the typical corner with
+the default activity the clock network rises from 8.31 to 8.50 mW in A and
+from 7.74 to 7.78 mW in B, because the rule's 8% (A) and 3% (B) less
+switching power is outweighed by the internal power of larger tree cells (279
+``sg13g2_buf_8`` and 49 ``sg13g2_buf_16`` in A, against 82 and 22). Added to
+release 1.4's 7.16 and 6.50 mW, that gives about 7.35 and 6.54 mW against
+goals of 8.0 and 7.3 mW. A rule of double width, which the plan does not
+take, would raise the wire capacitance instead. The ports, pins, pin order
+and outline are release 1.3's, because release 1.5's placement is release
+1.4's DEF to the byte and release 1.4's was held to release 1.3 by sign-off's
+frozen check. The plan's own figures were reproduced where the layouts allow
+it. The tree stage's spread falls from 0.114 to 0.070 ns in A and from 0.084
+to 0.078 ns in B, sign-off's register mean in A grows by 0.31 ns, and the
+tree stage predicts A's routed arrivals with a standard deviation of
+0.016 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Z1
+     - Revision B misses the 0.10 ns skew goal with every measure of the plan
+       in place. Its tree stage reads 0.078 ns, and the tree builder itself
+       warns that routing may add 51.8 ps. Routed, the branches beside the
+       memory channels move most again (``u_fft1`` captures +0.162 ns,
+       ``u_detector`` peaks +0.155, ``u_fft0`` captures +0.141 and
+       ``u_cir2`` captures +0.127 at the slow corner, against +0.063 for the
+       regenerator's ``coef`` group), the spread reaches 0.177 ns (release
+       1.4: 0.159), and the routed balance stops at 0.111 ns in the flow and
+       0.117 ns in sign-off. Metal5 still carries 44% of the clock wire (64.7
+       of 147.1 mm). The branch moves span 0.099 ns, as in release 1.4
+       (0.103). In A they span 0.065 ns against 0.118, and the same measures
+       suffice there.
+     - serious
+     - Before the layout of record the plan needs a measure aimed at the
+       trunk over the memories in B, such as upper levels kept in the channel
+       and off the memory footprints, or a trunk of the flow's own along the
+       channel with the tree builder's branches below it, judged by B's cause
+       report (``make r15-clock``). If B stays above 0.10 ns after three
+       well-founded attempts, the goal goes into ``signoff/pending`` with its
+       figure.
+     - open
+   * - Z2
+     - The routed balance is judged at the slow corner alone, and the clock
+       report holds the spread to 0.10 ns only there, but sign-off's
+       ``clock_skew_ns`` takes the largest spread over every corner, the
+       typical one included, which the flow never reports. The plan expects
+       0.05 to 0.07 ns at the fast corner. B reads 0.105 ns at the fast
+       corner and 0.112 ns at the typical one in sign-off (0.102 ns fast in
+       the flow), so it would miss the goal with the slow corner met. A reads
+       0.088 ns (fast) and 0.093 ns (typical).
+     - serious
+     - The balance is judged by the largest spread over the slow, typical
+       and fast corners, or each balance round is checked at all three, the
+       flow reports the typical corner, and the clock report holds the
+       register spread to 0.10 ns at every corner.
+     - open
+   * - Z3
+     - The clock wire values were fitted to release 1.4's nets as the flow
+       extracted them then, with Via2 to TopVia2 at a tenth of their
+       resistance, but every routed stage of release 1.5 extracts those vias
+       at the LEF's values, and the prediction is quoted for A only. On
+       release 1.5's layouts the tree stage's arrivals differ from the routed
+       ones with a standard deviation of 0.016 ns in A but 0.030 ns in B,
+       worse than release 1.4's tree in B (0.025 ns). The tree stage also
+       reads the routed register mean 0.184 ns (A) and 0.106 ns (B) early,
+       against 0.030 and 0.080 ns in release 1.4.
+     - moderate
+     - The values are fitted to release 1.4's clock nets extracted with every
+       cut layer's resistance, for each revision, and a fit is judged in both
+       revisions by the difference at each pin and by the mean move, which
+       sets the memory lead.
+     - open
+   * - Z4
+     - In A the tree stage leaves the memory lead at 0.847 ns with no delay
+       cell, 47 ps above the window's floor, because the smallest step on the
+       register side (``sg13g2_buf_8``) would give 1.017 ns. Routing then
+       moves the registers by +0.184 ns and the memory pins by +0.052 ns, so
+       the lead reaches 0.979 ns before the balance (0.965 to 0.997 ns at the
+       pins) and 0.994 ns after it, where the plan allows for 30 to 40 ps.
+       Only the routed adjustment's ``sg13g2_buf_8`` on the memory branch
+       brings it back (0.884 ns). That adjustment lowers the lead with a
+       memory-side cell and can raise it only by removing or swapping a chain
+       cell, so in a layout like A, with no chain cell, a lead that routing
+       moves below the window stays there until the clock report fails it.
+     - moderate
+     - The routed adjustment may also add a delay cell in front of the
+       register tree, the repair stage fails if any memory pin's lead lies
+       outside 0.8 to 1.0 ns after it, and the plan gives the routed move of
+       the lead measured on release 1.5 (+0.13 ns in A, +0.03 ns in B).
+     - open
+   * - Z5
+     - The drop-in is checked on ports, pins, pin order and outline alone,
+       and those hold, but the insertion delay that the chip's tree is
+       balanced to moves. In sign-off's timing the ``core_clk`` register mean
+       at the slow corner is 1.655 ns (A) and 1.523 ns (B) in release 1.3,
+       1.658 and 1.754 ns in release 1.4 and 1.964 and 1.792 ns in release
+       1.5, and the ``fab_clk`` mean in A goes from 0.482 to 1.084 ns. In A
+       the ``core_clk`` pin now drives the register tree's root 700 um into
+       the core (x 711 um), since no delay cell stands at the pin, and its
+       net carries 87 fF of wire against 3.5 fF in release 1.4 (``fab_clk``
+       65 fF against 18 fF). The plan names neither change, and the view
+       comparison looks only at the abstract and the pin file.
+     - moderate
+     - The plan and the integration notes give release 1.5's register means
+       and clock pin loads against release 1.3's as a change that the chip
+       must take up, and a cell at the ``core_clk`` pin keeps the port net
+       short in both revisions.
+     - open
+   * - Z6
+     - The plan's cause and trials rest on the run record's *Release 1.5*
+       section, which the repository does not hold, and the cause reports of
+       ``make r15-cause`` lie only in the build folder. The trials that
+       decided the layers (0.159 and 0.129 ns, 0.166 against 0.144 ns), the
+       double-cut rule (0.104 against 0.094 ns) and the fit with every via
+       (0.024 against 0.016 ns) can't be traced to a run, a setting or a
+       layout.
+     - moderate
+     - The run record of release 1.5 is written with the cause report's
+       tables and each trial's settings and figures before the layout of
+       record, and the plan cites it.
+     - open
+   * - Z7
+     - The plan keeps the gating checks' margins because the gates move with
+       their branches, and release 1.4's enable budget takes a gate's clock
+       pin 0.45 to 0.55 ns ahead of its flops. Measured, that lead runs up to
+       0.78 ns in A and 0.90 ns in B (``u_cdc.u_status_send.u_gate_held``).
+       The gate of the latest enable, ``u_detector.u_search`` ``entry``, went
+       from 0.55 to 0.83 ns in B, so its slow setup fell from +1.046 to
+       +0.721 ns in the flow and from +1.095 to +0.755 ns in sign-off. Every
+       gate still passes, with gating hold of at least +0.252 ns at the fast
+       corner.
+     - minor
+     - The budget takes the measured lead of up to 0.90 ns, which leaves
+       8.013 - 0.24 - 0.14 - 0.90 - 0.25 - 0.45 = 6.03 ns for the logic in
+       front of a gate, and the tree stage reports each gate's lead and
+       gating slack.
+     - open
+   * - Z8
+     - A meets the goal by 2 ps in sign-off (0.098 ns at the slow corner).
+       The balance stopped at 0.094 ns against its own bound of 0.08 ns,
+       sign-off reads 4 ps more than the flow, and the plan itself counts
+       0.010 ns as the run-to-run range of the balance when it sets the
+       double-cut rule aside. A rebuild with a changed input or a later
+       metal-only change can put A over 0.10 ns.
+     - minor
+     - The plan states that A meets the goal without margin, and the
+       balance's bound and the plan's expectation keep the gap to sign-off
+       and that range in hand.
+     - open
+   * - Z9
+     - From release 1.5 the routing stage extracts with every cut layer's
+       resistance so that its figures read as sign-off's, but it reads the
+       SPEF at both corners without the 12% capacitance scaling that the
+       later stages and sign-off apply. Its report reads the register mean
+       0.083 ns (A) and 0.060 ns (B) earlier than the repair stage on the
+       same wires (1.876 against 1.959 ns in A), and the spread 0.005 and
+       0.018 ns lower.
+     - minor
+     - The routing stage reads its SPEF through ``read_corner_spef``, or its
+       comment says that its figures are unscaled.
+     - open
+   * - Z10
+     - ``with_clock_wires`` restores the platform's values by sourcing the
+       platform's wire file, which also sets Via1 to TopVia2 in the database
+       back to a tenth of the LEF's resistance, as ``5_route.odb`` holds
+       them. No stage calls it after ``use_lef_cut_resistance`` today, but a
+       report or repair that does so on a routed layout extracts with the old
+       vias without a message.
+     - minor
+     - The procedure restores only the four metal layers that it changed, or
+       calls ``use_lef_cut_resistance`` again when ``all_cut_layers`` is set.
+     - open
