@@ -128,8 +128,9 @@ foreach clock [all_clocks] {
 
     # Hold the register spread to its budget
     # From release 1.2 the register clock pins of each clock must spread over
-    # no more than the skew budget at the slow corner.
-    if {$spread_limit ne "" && $corner eq "slow"} {
+    # no more than the skew budget at the slow corner, and from release 1.5
+    # at every corner, as sign-off reads the skew.
+    if {$spread_limit ne "" && ($corner eq "slow" || [info exists ::env(SPREAD_ALL_CORNERS)])} {
         set values [dict values $times]
         set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
         set label [format "%s %s register spread %.3f ns (at most %.3f)" $name $corner $spread $spread_limit]
