@@ -155,7 +155,8 @@ CHECKS := bench-signoff eco-bench-signoff eco-sim-frozen offgrid-long synth plac
 	r13-sim r13-sim-old r13-mutant \
 	r14-sim r14-gates r14-gates-mutant r14-synth place:VARIANT=reva:RELEASE=1.4 place:VARIANT=revb:RELEASE=1.4 \
 	floorplan-check:VARIANT=reva:RELEASE=1.4 floorplan-check:VARIANT=revb:RELEASE=1.4 r14-equiv-placed:VARIANT=reva \
-	r14-pick r14-pick-mutant
+	r14-pick r14-pick-mutant \
+	r15-tree:VARIANT=reva r15-tree:VARIANT=revb r15-proof r15-proof-widened r15-proof-address
 
 check:
 	$(call run_steps,$(CHECKS))

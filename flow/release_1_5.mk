@@ -63,6 +63,13 @@ r15-clock:
 	$(call clock_checkpoints,$(R15_CAUSE_DIR)/r15-$(VARIANT),$(R15_LAYOUT_DIR),$(VARIANT),1.5)
 	$(call clock_cause,$(R15_CAUSE_DIR)/r15-$(VARIANT),Release 1.5$(comma) revision $(REVISION_LETTER),$(R15_CAUSE_DIR)/r14-$(VARIANT),release 1.4,build/signoff/nbis-r15-$(VARIANT)/timing/func)
 
+# Picture of the routed clock tree by level, with the gates and the earliest
+# and latest register of the core clock
+.PHONY: r15-picture
+r15-picture:
+	$(PYTHON) scripts/clock_picture.py --def $(R15_LAYOUT_DIR)/final.def --arrivals $(R15_CAUSE_DIR)/r15-$(VARIANT)-final \
+		--title "Release 1.5, revision $(REVISION_LETTER)" --out $(R15_LAYOUT_DIR)/clock_tree.png --width 1600
+
 comma := ,
 REVISION_LETTER = $(if $(filter revb,$(VARIANT)),B,A)
 
@@ -76,3 +83,70 @@ r15-tree:
 r15-compare-views:
 	$(PYTHON) scripts/compare_views.py --old build/release_1_3/views/$(VARIANT) --new $(R15_VIEWS_DIR)
 	$(PYTHON) scripts/compare_views.py --old build/release_1_4/views/$(VARIANT) --new $(R15_VIEWS_DIR)
+
+# Layout and own checks of one revision
+r15_steps = layout:VARIANT=$(1):RELEASE=1.5 floorplan-check:VARIANT=$(1):RELEASE=1.5 \
+	scan-sim:VARIANT=$(1):RELEASE=1.5 reset-sim:VARIANT=$(1):RELEASE=1.5 handoff:VARIANT=$(1):RELEASE=1.5 \
+	clock-report:VARIANT=$(1):RELEASE=1.5 density:VARIANT=$(1):RELEASE=1.5 r15-states:VARIANT=$(1) \
+	r14-gates-netlist:GATE_NETLIST=$(R15_DIR)/layout/$(1)/final.v:GATE_NETLIST_DIR=$(R15_DIR)/gates_netlist/$(1)
+
+# Release 1.4's layouts and views, held to their sums and compared with release 1.5's
+r15_r14_steps = layout:VARIANT=$(1):RELEASE=1.4 handoff:VARIANT=$(1):RELEASE=1.4
+
+.PHONY: r15-run-sources r15-run-reva r15-run-revb r15-run-r14-reva r15-run-r14-revb r15-run-r13-reva \
+	r15-run-r13-revb r15-run-clock r15-run-signoff-reva r15-run-signoff-revb r15-run-proof r15-run-report release-1.5
+r15-run-sources:
+	$(call run_steps,synth eco-src eco-synth r13-src r13-synth r14-src r14-sim r14-gates r14-gates-mutant \
+		r14-synth r14-gates-netlist r14-pick r14-pick-mutant)
+
+r15-run-reva r15-run-revb: r15-run-%:
+	$(call run_steps,$(call r15_steps,$*))
+
+r15-run-r14-reva r15-run-r14-revb: r15-run-r14-%:
+	$(call run_steps,$(call r15_r14_steps,$*))
+
+r15-run-r13-reva r15-run-r13-revb: r15-run-r13-%:
+	$(call run_steps,r13-layout:VARIANT=$* r13-checks:VARIANT=$*)
+
+r15-run-clock:
+	$(call run_steps,r15-cause:VARIANT=reva r15-cause:VARIANT=revb r15-compare-views:VARIANT=reva \
+		r15-compare-views:VARIANT=revb)
+
+r15-run-signoff-reva r15-run-signoff-revb: r15-run-signoff-%:
+	$(call run_steps,signoff-r15-$*)
+
+r15-run-proof:
+	$(call run_steps,r15-proof r15-proof-widened r15-proof-address)
+
+r15-run-report:
+	$(call run_steps,r15-clock:VARIANT=reva r15-clock:VARIANT=revb r15-picture:VARIANT=reva r15-picture:VARIANT=revb)
+
+# Build release 1.5 and sign it off, with releases 1.0 to 1.4 beside it
+# The sources, bench runs and gate checks come first. Both release 1.5
+# layouts with their checks then run beside release 1.4's layouts, release
+# 1.2's and the rebuild of releases 1.0 and 1.1, which must meet their
+# checkpoint sums; release 1.3's change follows on release 1.2's layouts.
+# Then the cause report of release 1.4's tree and the views' comparison, both
+# release 1.5 sign-off runs beside the proof against release 1.3's RTL, and
+# last the clock report of release 1.5 with its sign-off figures. Each part
+# is logged under build/logs.
+release-1.5:
+	@mkdir -p build/logs
+	@start=$$(date +%s); failed=0; \
+	$(MAKE) --no-print-directory r15-run-sources > build/logs/r15-run-sources.log 2>&1 || failed=$$((failed + 1)); \
+	grep -E '^(== |[0-9]+ passed)' build/logs/r15-run-sources.log || true; \
+	( $(call r14_branches,r15-run-reva r15-run-revb r15-run-r14-reva r15-run-r14-revb r12-run-reva r12-run-revb r12-run-release) ) \
+		|| failed=$$((failed + $$?)); \
+	md5sum -c runs/release_1_0.md5 runs/release_1_1.md5 runs/release_1_2.md5 > build/logs/r15-sums.log 2>&1 \
+		|| { grep -v ': OK$$' build/logs/r15-sums.log; failed=$$((failed + 1)); }; \
+	echo "checkpoint sums of releases 1.0 to 1.2: $$(grep -c ': OK$$' build/logs/r15-sums.log) OK"; \
+	( $(call r14_branches,r15-run-r13-reva r15-run-r13-revb) ) || failed=$$((failed + $$?)); \
+	md5sum -c runs/release_1_3.md5 runs/release_1_4.md5 || failed=$$((failed + 1)); \
+	$(if $(wildcard runs/release_1_5.md5),md5sum -c runs/release_1_5.md5 || failed=$$((failed + 1));) \
+	$(MAKE) --no-print-directory r15-run-clock > build/logs/r15-run-clock.log 2>&1 || failed=$$((failed + 1)); \
+	grep -E '^(== |[0-9]+ passed|clock cause: written)' build/logs/r15-run-clock.log || true; \
+	( $(call r14_branches,r15-run-signoff-reva r15-run-signoff-revb r15-run-proof) ) || failed=$$((failed + $$?)); \
+	$(MAKE) --no-print-directory r15-run-report > build/logs/r15-run-report.log 2>&1 || failed=$$((failed + 1)); \
+	grep -E '^(== |[0-9]+ passed|clock cause: written|picture: )' build/logs/r15-run-report.log || true; \
+	echo "make release-1.5: $$failed parts failed in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	test $$failed -eq 0

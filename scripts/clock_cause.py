@@ -234,6 +234,29 @@ def main():
         out += ["Clock gates on the final layout, clock pin to gated clock (ns):", "",
                 table(["corner", "gates", "least", "mean", "most"], rows)]
 
+        # Each gate's delay, its registers and their mean insertion delay
+        registers = {}
+        for clock in ("core_clk", "fab_clk"):
+            for pin, row in final.registers(clock).items():
+                registers.setdefault(final.branch(pin), []).append(row)
+        rows = []
+        for gate in sorted(final.gates, key=lambda g: g["gate"]):
+            if gate["master"] != "sg13g2_slgcp_1":
+                continue
+            name = gate["gate"].replace(".u_cell", "").replace("\\", "")
+            below = registers.get(name, [])
+            if not below:
+                sys.exit(f"clock cause: no registers found behind gate {name}")
+            rows.append([name, gate["clock"], len(below),
+                         f"{float(gate['slow_out_ns']) - float(gate['slow_in_ns']):.3f}",
+                         f"{float(gate['fast_out_ns']) - float(gate['fast_in_ns']):.3f}",
+                         f"{statistics.mean(float(r['slow_ns']) for r in below):.3f}",
+                         f"{statistics.mean(float(r['fast_ns']) for r in below):.3f}"])
+        out += ["Each clock gate on the final layout: its registers, its own delay and the mean insertion "
+                "delay at its registers (ns):", "",
+                table(["gate", "clock", "registers", "delay slow", "delay fast", "insertion slow",
+                       "insertion fast"], rows)]
+
     # What sign-off reads
     if args.signoff:
         rows = []
