@@ -150,3 +150,17 @@ release-1.5:
 	grep -E '^(== |[0-9]+ passed|clock cause: written|picture: )' build/logs/r15-run-report.log || true; \
 	echo "make release-1.5: $$failed parts failed in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	test $$failed -eq 0
+
+# Clock gating checks of a release's final layout, slow setup and fast hold
+# on each gate's enable: make r15-gating VARIANT=revb GATING_RELEASE=1.4
+GATING_RELEASE ?= 1.5
+GATING_DIR = build/release_$(subst .,_,$(GATING_RELEASE))/layout/$(VARIANT)
+
+.PHONY: r15-gating
+r15-gating:
+	@mkdir -p $(R15_DIR)/gating
+	VARIANT=$(VARIANT) LAYOUT_DIR=$(GATING_DIR) THREADS=2 RELEASE=$(GATING_RELEASE) SDC=$(FUNC_SDC) \
+		OUT=$(R15_DIR)/gating/release_$(subst .,_,$(GATING_RELEASE))-$(VARIANT).csv $(PNR) flow/gating_slack.tcl \
+		> $(R15_DIR)/gating/release_$(subst .,_,$(GATING_RELEASE))-$(VARIANT).log 2>&1 \
+		|| { tail -n 5 $(R15_DIR)/gating/release_$(subst .,_,$(GATING_RELEASE))-$(VARIANT).log; exit 1; }
+	@grep '^gating: ' $(R15_DIR)/gating/release_$(subst .,_,$(GATING_RELEASE))-$(VARIANT).log
