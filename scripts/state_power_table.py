@@ -24,6 +24,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, type=Path)
     parser.add_argument("--label", required=True)
+    parser.add_argument("--signoff", type=Path, help="CSV of sign-off figures (name, figure, value)")
+    parser.add_argument("--signoff-run", help="sign-off run whose power the workload must meet")
+    parser.add_argument("--tolerance", type=float, default=2.0, help="percent")
     parser.add_argument("states", nargs="+")
     args = parser.parse_args()
 
@@ -84,8 +87,38 @@ def main():
 
     for line in table:
         print(line)
+
+    # Hold the workload to sign-off's power
+    if args.signoff_run:
+        if not compare_signoff(args, rows):
+            failed.append("workload")
+    elif "workload" in args.states:
+        print("state power: workload not compared with sign-off, no sign-off run given")
+
     print(f"state power: {len(args.states) - len(failed)} passed, {len(failed)} failed")
     return 1 if failed else 0
+
+
+def compare_signoff(args, rows):
+    workload = [row for row in rows if row["state"] == "workload"]
+    if not workload:
+        print("state power: FAIL no workload result to compare with sign-off")
+        return False
+    reference = None
+    if args.signoff and args.signoff.is_file():
+        with open(args.signoff, newline="") as table:
+            for record in csv.DictReader(table):
+                if record["name"] == args.signoff_run and record["figure"] == "power_mw":
+                    reference = float(record["value"])
+    if reference is None:
+        print(f"state power: FAIL no power_mw of {args.signoff_run} in {args.signoff}")
+        return False
+    total = workload[0]["total"]
+    difference = 100.0 * (total - reference) / reference
+    verdict = "PASS" if abs(difference) <= args.tolerance else "FAIL"
+    print(f"state power: {verdict} workload {total:.2f} mW against {reference:.2f} mW of {args.signoff_run}, "
+          f"{difference:+.2f}% (tolerance {args.tolerance:g}%)")
+    return verdict == "PASS"
 
 
 if __name__ == "__main__":
