@@ -70,6 +70,15 @@ r15-picture:
 	$(PYTHON) scripts/clock_picture.py --def $(R15_LAYOUT_DIR)/final.def --arrivals $(R15_CAUSE_DIR)/r15-$(VARIANT)-final \
 		--title "Release 1.5, revision $(REVISION_LETTER)" --out $(R15_LAYOUT_DIR)/clock_tree.png --width 1600
 
+# Power by operating state, and the whole workload held to sign-off's figure
+.PHONY: r15-states r15-states-workload
+r15-states:
+	$(MAKE) --no-print-directory state-power LAYOUT=$(R15_LAYOUT_DIR) STATES_OUT=$(R15_DIR)/states/release_1_5-$(VARIANT)
+
+r15-states-workload:
+	$(MAKE) --no-print-directory state-power-workload LAYOUT=$(R15_LAYOUT_DIR) \
+		STATES_OUT=$(R15_DIR)/states/release_1_5-$(VARIANT) WORKLOAD_SIGNOFF_RUN=nbis-r15-$(VARIANT)
+
 comma := ,
 REVISION_LETTER = $(if $(filter revb,$(VARIANT)),B,A)
 
@@ -119,7 +128,8 @@ r15-run-proof:
 	$(call run_steps,r15-proof r15-proof-widened r15-proof-address)
 
 r15-run-report:
-	$(call run_steps,r15-clock:VARIANT=reva r15-clock:VARIANT=revb r15-picture:VARIANT=reva r15-picture:VARIANT=revb)
+	$(call run_steps,r15-clock:VARIANT=reva r15-clock:VARIANT=revb r15-picture:VARIANT=reva r15-picture:VARIANT=revb \
+		r15-gating:VARIANT=reva r15-gating:VARIANT=revb r15-states-workload:VARIANT=reva r15-states-workload:VARIANT=revb)
 
 # Build release 1.5 and sign it off, with releases 1.0 to 1.4 beside it
 # The sources, bench runs and gate checks come first. Both release 1.5

@@ -431,6 +431,114 @@ nbis-r14-revb,setup_slack_ns,0.373084
 nbis-r14-revb,synth_cells,37155
 nbis-r14-revb,timed_endpoints,24284
 nbis-r14-revb,wire_length_um,2.29887e+06
+nbis-r15-reva,bench_abort_stream_end_ns,357949
+nbis-r15-reva,bench_abort_stream_start_ns,272356
+nbis-r15-reva,bench_ampwrite_stream_end_ns,66328.3
+nbis-r15-reva,bench_ampwrite_stream_start_ns,1085.6
+nbis-r15-reva,bench_busy_stream_end_ns,128477
+nbis-r15-reva,bench_busy_stream_start_ns,1165.7
+nbis-r15-reva,bench_cycles,34991
+nbis-r15-reva,bench_fixed_stream_end_ns,268038
+nbis-r15-reva,bench_fixed_stream_start_ns,1085.6
+nbis-r15-reva,bench_leakage_stream_end_ns,118326
+nbis-r15-reva,bench_leakage_stream_start_ns,1189.8
+nbis-r15-reva,bench_midsymbol_stream_end_ns,95139.5
+nbis-r15-reva,bench_midsymbol_stream_start_ns,78737.9
+nbis-r15-reva,bench_notch_update_cycles,5
+nbis-r15-reva,bench_notched_samples_per_cycle,4
+nbis-r15-reva,bench_offgrid_stream_end_ns,415179
+nbis-r15-reva,bench_offgrid_stream_start_ns,99465
+nbis-r15-reva,bench_offsets_stream_end_ns,331429
+nbis-r15-reva,bench_offsets_stream_start_ns,26051
+nbis-r15-reva,bench_oneperiod_stream_end_ns,437933
+nbis-r15-reva,bench_oneperiod_stream_start_ns,419496
+nbis-r15-reva,bench_overrun_stream_end_ns,45977.9
+nbis-r15-reva,bench_overrun_stream_start_ns,1085.6
+nbis-r15-reva,bench_owncontent_stream_end_ns,147161
+nbis-r15-reva,bench_owncontent_stream_start_ns,132795
+nbis-r15-reva,bench_peaks_stream_end_ns,239652
+nbis-r15-reva,bench_peaks_stream_start_ns,122516
+nbis-r15-reva,bench_residue_stream_end_ns,74468.5
+nbis-r15-reva,bench_residue_stream_start_ns,1085.6
+nbis-r15-reva,bench_saturation_abort_gap_ns,117.2
+nbis-r15-reva,bench_saturation_fabric_reset_ns,233.4
+nbis-r15-reva,bench_saturation_irq_ns,226.4
+nbis-r15-reva,bench_saturation_status_ns,212.4
+nbis-r15-reva,bench_saturation_stream_end_ns,632248
+nbis-r15-reva,bench_saturation_stream_start_ns,362170
+nbis-r15-reva,bench_spectrum_cycles,10651
+nbis-r15-reva,bench_taps_per_cycle,1
+nbis-r15-reva,bench_update_stream_end_ns,21621.4
+nbis-r15-reva,bench_update_stream_start_ns,1149.7
+nbis-r15-reva,bench_workload_stream_end_ns,276956
+nbis-r15-reva,bench_workload_stream_start_ns,1302
+nbis-r15-reva,cell_area_um2,661719
+nbis-r15-reva,core_area_um2,2.24798e+06
+nbis-r15-reva,die_area_um2,2.3232e+06
+nbis-r15-reva,excepted_endpoints,5358
+nbis-r15-reva,exceptions,10
+nbis-r15-reva,hold_slack_ns,0.091123
+nbis-r15-reva,max_delays_ns,48.0128
+nbis-r15-reva,period_ns,8.0128
+nbis-r15-reva,power_mw,48.6573
+nbis-r15-reva,setup_slack_ns,0.319677
+nbis-r15-reva,synth_cells,37155
+nbis-r15-reva,timed_endpoints,24286
+nbis-r15-reva,wire_length_um,2.43061e+06
+nbis-r15-revb,bench_abort_stream_end_ns,357949
+nbis-r15-revb,bench_abort_stream_start_ns,272356
+nbis-r15-revb,bench_ampwrite_stream_end_ns,66328.3
+nbis-r15-revb,bench_ampwrite_stream_start_ns,1085.6
+nbis-r15-revb,bench_busy_stream_end_ns,128477
+nbis-r15-revb,bench_busy_stream_start_ns,1165.7
+nbis-r15-revb,bench_cycles,34991
+nbis-r15-revb,bench_fixed_stream_end_ns,268038
+nbis-r15-revb,bench_fixed_stream_start_ns,1085.6
+nbis-r15-revb,bench_leakage_stream_end_ns,118326
+nbis-r15-revb,bench_leakage_stream_start_ns,1189.8
+nbis-r15-revb,bench_midsymbol_stream_end_ns,95139.5
+nbis-r15-revb,bench_midsymbol_stream_start_ns,78737.9
+nbis-r15-revb,bench_notch_update_cycles,5
+nbis-r15-revb,bench_notched_samples_per_cycle,4
+nbis-r15-revb,bench_offgrid_stream_end_ns,415179
+nbis-r15-revb,bench_offgrid_stream_start_ns,99465
+nbis-r15-revb,bench_offsets_stream_end_ns,331429
+nbis-r15-revb,bench_offsets_stream_start_ns,26051
+nbis-r15-revb,bench_oneperiod_stream_end_ns,437933
+nbis-r15-revb,bench_oneperiod_stream_start_ns,419496
+nbis-r15-revb,bench_overrun_stream_end_ns,45977.9
+nbis-r15-revb,bench_overrun_stream_start_ns,1085.6
+nbis-r15-revb,bench_owncontent_stream_end_ns,147161
+nbis-r15-revb,bench_owncontent_stream_start_ns,132795
+nbis-r15-revb,bench_peaks_stream_end_ns,239652
+nbis-r15-revb,bench_peaks_stream_start_ns,122516
+nbis-r15-revb,bench_residue_stream_end_ns,74468.5
+nbis-r15-revb,bench_residue_stream_start_ns,1085.6
+nbis-r15-revb,bench_saturation_abort_gap_ns,117.2
+nbis-r15-revb,bench_saturation_fabric_reset_ns,233.4
+nbis-r15-revb,bench_saturation_irq_ns,226.4
+nbis-r15-revb,bench_saturation_status_ns,212.4
+nbis-r15-revb,bench_saturation_stream_end_ns,632248
+nbis-r15-revb,bench_saturation_stream_start_ns,362170
+nbis-r15-revb,bench_spectrum_cycles,10651
+nbis-r15-revb,bench_taps_per_cycle,1
+nbis-r15-revb,bench_update_stream_end_ns,21621.4
+nbis-r15-revb,bench_update_stream_start_ns,1149.7
+nbis-r15-revb,bench_workload_stream_end_ns,276956
+nbis-r15-revb,bench_workload_stream_start_ns,1302
+nbis-r15-revb,cell_area_um2,656323
+nbis-r15-revb,core_area_um2,2.10934e+06
+nbis-r15-revb,die_area_um2,2.18349e+06
+nbis-r15-revb,excepted_endpoints,5354
+nbis-r15-revb,exceptions,10
+nbis-r15-revb,hold_slack_ns,0.075057
+nbis-r15-revb,max_delays_ns,48.0128
+nbis-r15-revb,period_ns,8.0128
+nbis-r15-revb,power_mw,47.9489
+nbis-r15-revb,setup_slack_ns,0.358058
+nbis-r15-revb,synth_cells,37155
+nbis-r15-revb,timed_endpoints,24284
+nbis-r15-revb,wire_length_um,2.29635e+06
 nbis-reva,bench_abort_stream_end_ns,357949
 nbis-reva,bench_abort_stream_start_ns,272356
 nbis-reva,bench_ampwrite_stream_end_ns,66328.3
