@@ -1104,7 +1104,13 @@ tree stage predicts A's routed arrivals with a standard deviation of
        report (``make r15-clock``). If B stays above 0.10 ns after three
        well-founded attempts, the goal goes into ``signoff/pending`` with its
        figure.
-     - open
+     - run r15_record (revision B ``SIGNOFF OPEN`` at 0.1175 ns), the pending
+       row ``nbis-r15-revb:goals:clock_skew_ns`` and the attempts and trials
+       in the run record, *Release 1.5*, *Clock skew*. Upper levels kept off
+       the memories were tried as trunks on Metal2 and Metal3 (0.129 ns in B,
+       2.2 ns of insertion); a trunk of the flow's own was not tried, because
+       the tree builder does not balance gated branches below a fixed trunk.
+       Still open
    * - Z2
      - The routed balance is judged at the slow corner alone, and the clock
        report holds the spread to 0.10 ns only there, but sign-off's
@@ -1119,7 +1125,11 @@ tree stage predicts A's routed arrivals with a standard deviation of
        and fast corners, or each balance round is checked at all three, the
        flow reports the typical corner, and the clock report holds the
        register spread to 0.10 ns at every corner.
-     - open
+     - ``make clock-report VARIANT=revb RELEASE=1.5`` now holds the spread at
+       every corner and prints all three core clock spreads as pending
+       (0.111, 0.105, 0.102 ns; without the pending flag it fails), and the
+       pending row names each corner; the routed balance still judges the
+       slow corner only, open
    * - Z3
      - The clock wire values were fitted to release 1.4's nets as the flow
        extracted them then, with Via2 to TopVia2 at a tenth of their
@@ -1135,7 +1145,9 @@ tree stage predicts A's routed arrivals with a standard deviation of
        cut layer's resistance, for each revision, and a fit is judged in both
        revisions by the difference at each pin and by the mean move, which
        sets the memory lead.
-     - open
+     - the run record's trials with fits that take each via at its own
+       resistance (prediction 0.024 ns in A, no better; final 0.113 and
+       0.108 ns), and the plan's wording of the fit's source
    * - Z4
      - In A the tree stage leaves the memory lead at 0.847 ns with no delay
        cell, 47 ps above the window's floor, because the smallest step on the
@@ -1153,7 +1165,9 @@ tree stage predicts A's routed arrivals with a standard deviation of
        register tree, the repair stage fails if any memory pin's lead lies
        outside 0.8 to 1.0 ns after it, and the plan gives the routed move of
        the lead measured on release 1.5 (+0.13 ns in A, +0.03 ns in B).
-     - open
+     - the clock report's memory lead of run r15_record (0.870 to 0.903 ns in A,
+       0.841 to 0.885 ns in B); the flow still cannot raise a lead that
+       routing lowers, open
    * - Z5
      - The drop-in is checked on ports, pins, pin order and outline alone,
        and those hold, but the insertion delay that the chip's tree is
@@ -1171,7 +1185,8 @@ tree stage predicts A's routed arrivals with a standard deviation of
        and clock pin loads against release 1.3's as a change that the chip
        must take up, and a cell at the ``core_clk`` pin keeps the port net
        short in both revisions.
-     - open
+     - the integration notes, *Release 1.5*, which give the new latencies and
+       the clock ports' load; the views carry the latency
    * - Z6
      - The plan's cause and trials rest on the run record's *Release 1.5*
        section, which the repository does not hold, and the cause reports of
@@ -1184,7 +1199,8 @@ tree stage predicts A's routed arrivals with a standard deviation of
      - The run record of release 1.5 is written with the cause report's
        tables and each trial's settings and figures before the layout of
        record, and the plan cites it.
-     - open
+     - ``runs/release_1_5.rst``, which lists each trial with its figures and
+       names the runs
    * - Z7
      - The plan keeps the gating checks' margins because the gates move with
        their branches, and release 1.4's enable budget takes a gate's clock
@@ -1200,7 +1216,8 @@ tree stage predicts A's routed arrivals with a standard deviation of
        8.013 - 0.24 - 0.14 - 0.90 - 0.25 - 0.45 = 6.03 ns for the logic in
        front of a gate, and the tree stage reports each gate's lead and
        gating slack.
-     - open
+     - ``make r15-gating`` on run r15_record's layouts (worst slow setup
+       +1.598 ns in A and +0.721 ns in B, fast hold +0.285 and +0.252 ns)
    * - Z8
      - A meets the goal by 2 ps in sign-off (0.098 ns at the slow corner).
        The balance stopped at 0.094 ns against its own bound of 0.08 ns,
@@ -1212,7 +1229,7 @@ tree stage predicts A's routed arrivals with a standard deviation of
      - The plan states that A meets the goal without margin, and the
        balance's bound and the plan's expectation keep the gap to sign-off
        and that range in hand.
-     - open
+     - run r15_record (0.098 ns); the margin is named in the run record
    * - Z9
      - From release 1.5 the routing stage extracts with every cut layer's
        resistance so that its figures read as sign-off's, but it reads the
@@ -1224,7 +1241,8 @@ tree stage predicts A's routed arrivals with a standard deviation of
      - minor
      - The routing stage reads its SPEF through ``read_corner_spef``, or its
        comment says that its figures are unscaled.
-     - open
+     - ``flow/route.tcl`` reads release 1.5's routed wires on the corners'
+       scaled capacitance
    * - Z10
      - ``with_clock_wires`` restores the platform's values by sourcing the
        platform's wire file, which also sets Via1 to TopVia2 in the database
@@ -1235,4 +1253,6 @@ tree stage predicts A's routed arrivals with a standard deviation of
      - minor
      - The procedure restores only the four metal layers that it changed, or
        calls ``use_lef_cut_resistance`` again when ``all_cut_layers`` is set.
-     - open
+     - not changed: no stage extracts after the clock wire values are
+       restored, and every routed stage takes each cut layer's resistance
+       again after reading the constraints
