@@ -1943,8 +1943,8 @@ every cut layer's resistance    the routed balance, the routed repair and the   
 from the technology LEF in      flow's reports read the wires as sign-off does,    routed setup slack reads lower by
 the flow's extraction           so what the balance reaches is sign-off's figure   the vias' delay
 no skew on purpose at the tree  the tree stage's spread falls by 0.006 (B) to      insertion delay grows by about
-stage (``-no_timing``)          0.036 ns (A)                                       0.3 ns in A, which the memory lead
-                                                                                   takes up; setup slack moves by
+stage, the tree built without   0.036 ns (A)                                       0.3 ns in A, which the memory lead
+looking at the data paths                                                          takes up; setup slack moves by
                                                                                    under 0.05 ns, hold is repaired
                                                                                    as before
 the tree's double-spacing rule  less coupling on the long nets, so that routing    about 270 (A) and 340 (B) nets

@@ -47,7 +47,7 @@ RESET_NETLISTS := $(LAYOUT_NETLIST) $(LAYOUT_DIR)/final.v
 RESET_BENCH := build/release_1_4/src/tests/reset/reset_x_tb.sv
 SCAN_DIR := build/release_1_5/gatesim/scan-$(VARIANT)
 RESET_DIR := build/release_1_5/gatesim/reset-$(VARIANT)
-RELEASE_SCRIPTS := flow/release_1_2.tcl flow/release_1_4.tcl flow/release_1_5.tcl
+RELEASE_SCRIPTS := flow/release_1_2.tcl flow/release_1_4.tcl flow/release_1_5.tcl tools/clock_tree.tcl
 else ifeq ($(RELEASE),1.0)
 LAYOUT_DIR := build/layout/$(VARIANT)
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)

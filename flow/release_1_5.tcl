@@ -4,10 +4,11 @@
 set all_cut_layers 1
 
 # Clock tree without skew on purpose
-# By default the tree builder spends skew on setup paths, which the register
-# skew goal counts in full. Every level above the registers takes the tree's
-# double-spacing rule, so that coupling moves the routed arrivals less.
-set clock_tree_options {-no_timing -apply_ndr full}
+# The router's own option for it stands with the tools. Every level above
+# the registers takes the tree's double-spacing rule, so that coupling moves
+# the routed arrivals less.
+source tools/clock_tree.tcl
+set clock_tree_options [list {*}$router_clock_tree_options -apply_ndr full]
 
 # Clock wire values of the tree stage
 # The tree builder prices clock wires by the layers they will take, with
