@@ -18,7 +18,7 @@ file mkdir $out_dir
 
 # Read the wires
 # The corner files are written beside the output, so that the checkpoint's
-# own folder is left as it is.
+# own folder is left as it is, and removed once read.
 set spef $::env(SPEF)
 if {$spef eq ""} {
     set estimate [expr {[info exists ::env(ESTIMATE)] ? $::env(ESTIMATE) : "placement"}]
@@ -47,6 +47,7 @@ if {$spef eq ""} {
         close $in
         close $copy
         read_spef -corner $corner $file
+        file delete $file
     }
     puts "arrivals: wires read from $spef"
 }
