@@ -320,27 +320,30 @@ Power
 
 The block draws power in proportion to what it does, so the state that you
 leave it in between packets counts. The table gives each operating state of
-release 1.3 and release 1.4 in revision A, measured by ``make r13-states``
-and ``make r14-states`` at the typical corner (1.20 V, 25 C) on the final
-netlists with their parasitics and the activity of a netlist simulation of
-each state (revision B lies 0.4 to 0.7 mW lower in every state):
+releases 1.3, 1.4 and 1.5 in revision A, measured by ``make r13-states``,
+``make r14-states`` and ``make r15-states`` at the typical corner (1.20 V,
+25 C) on the final netlists with their parasitics and the activity of a
+netlist simulation of each state (revision B lies 0.1 to 0.9 mW lower in
+every state):
 
-==========================================  =============  =============
-state (revision A, mW)                      release 1.3    release 1.4
-==========================================  =============  =============
-idle: clocks running, ``adc_valid`` low,    20.9           14.0
+==========================================  =============  =============  =============
+state (revision A, mW)                      release 1.3    release 1.4    release 1.5
+==========================================  =============  =============  =============
+idle: clocks running, ``adc_valid`` low,    33.1           20.9           20.8
 nothing enabled
-hunting with the spectrum running           45.1           38.7
-the notch alone                             37.0           30.6
-preamble accumulation                       60.9           55.2
-SFD streaming                               42.6           37.1
-==========================================  =============  =============
+hunting with the spectrum running           56.7           45.3           45.2
+the notch alone                             48.6           37.1           37.0
+preamble accumulation                       72.5           62.4           62.3
+SFD streaming                               54.1           44.3           44.3
+==========================================  =============  =============  =============
 
-These figures come from the project's own script, which reads 17% below
-sign-off's power check on the same workload because it counts less
-internal power in the scan flops. Compare states with each other, and take
-the workload figure from sign-off: 48.72 mW (A) and 48.23 mW (B) in run
-r14_record, against 58.34 and 57.63 mW for release 1.3.
+The same script reads the whole workload within 0.5 to 0.8% of sign-off's
+power check (48.29 against 48.66 mW for release 1.5 in A). Before release
+1.5 it read 17% lower, because the router's power report counted less of the
+flops' internal power than the timer that sign-off uses, and this table
+replaces the one given with release 1.4. On the workload sign-off gives
+48.66 mW (A) and 47.95 mW (B) for release 1.5 in run r15_record, 48.72 and
+48.23 mW for release 1.4, and 58.34 and 57.63 mW for release 1.3.
 
 In idle the clock trees and the clock pins of the free-running pipelines
 draw almost all of it. The gates close while their groups hold, so a state
@@ -353,7 +356,7 @@ costs what its units move. What software can do:
 * Keep ``adc_valid`` low and the notch disabled between packets. The
   notch's pipelines then hold still, and only their clocks draw power.
 * Start a spectrum only when you need a new pick. Hunting with the spectrum
-  running takes about 25 mW more than idle.
+  running takes about 24 mW more than idle.
 * Keep ``CIR_SYMBOLS`` no larger than the ranging exchange needs. Each
   accumulation period reads and writes a CIR bank in every cycle, the most
   costly state.
@@ -382,6 +385,44 @@ to the cluster's ``high`` tie (or to an enable of your own) and route the
 gate's and the flop's nets; the flop is then clocked one gate delay after
 the gate's ``CLK``, which sits on the register tree. The spare-cell map
 lists the gates with the rest.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's RTL and netlist with its clock tree built and
+routed anew (:doc:`physical`, *Release 1.5*). It replaces release 1.3 and
+release 1.4 as a drop-in: ports, pin shapes, pin order, outline, registers
+and function are theirs, and the view comparison finds the pin file and the
+abstract the same as both but for the pins' antenna figures (258 and 145
+pins in A, 262 and 198 in B against release 1.3 and 1.4). Take release 1.5's
+views whole. Software sees no change, and the power of each operating state
+is within 0.4 mW of release 1.4's.
+
+The clocks reach the registers later, which matters where the chip balances
+its tree to the block's. Sign-off's register latency at the slow corner in
+``func`` (ns):
+
+===============  ===============  ===============  ===============
+clock, revision  release 1.3      release 1.4      release 1.5
+===============  ===============  ===============  ===============
+``core_clk``, A  1.655            1.658            1.964
+``fab_clk``, A   0.482            0.983            1.084
+``core_clk``, B  1.523            1.754            1.792
+``fab_clk``, B   0.459            1.008            0.856
+===============  ===============  ===============  ===============
+
+The timing views carry these latencies, so a chip that times the block from
+its views needs no change beyond taking the new views. In revision A the
+clock ports now drive the tree's first cells directly across the strip:
+``core_clk`` carries 87 fF of wire and ``fab_clk`` 65 fF, against 3.5 and
+18 fF in release 1.4 (review row Z5). Drive them as you drive any clock pin
+of that load. Revision B's ports carry 3 and 27 fF.
+
+The register clock skew is 0.098 ns in A, inside its 0.10 ns budget, and
+0.1175 ns in B (0.105 ns at the fast corner), which the chip's timing
+closure must allow for at the ports' registers of revision B. The memory
+clock pins lead the register mean by 0.87 to 0.90 ns (A) and 0.84 to 0.89 ns
+(B) at the slow corner.
 
 Views
 -----

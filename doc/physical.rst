@@ -2017,3 +2017,43 @@ slow setup slack in ``func``         at least +0.2   at least +0.2   room for me
 
 A goal that is missed after three well-founded attempts goes into
 ``signoff/pending`` with its figure and reason.
+
+Results
+~~~~~~~
+
+The figures come from the whole sign-off runs of run r15_record and the
+project's own checks on the same layouts (run record *Release 1.5*).
+
+==================================  ======================  ======================
+figure                              revision A              revision B
+==================================  ======================  ======================
+sign-off verdict                    ``SIGNOFF PASS``        ``SIGNOFF OPEN``
+register clock skew                 0.098 ns                0.1175 ns, **open**
+spread slow / typical / fast, core  0.098 / 0.093 / 0.088   0.117 / 0.112 / 0.105
+clock (ns)
+tree stage, routed, final (flow,    0.070, 0.120, 0.094     0.078, 0.177, 0.111
+slow, ns)
+register latency, slow              1.964 ns (1.658)        1.792 ns (1.754)
+power on the workload               48.66 mW (48.72)        47.95 mW (48.23)
+clock network                       7.10 mW (7.16)          6.55 mW (6.50)
+clock tree cells, gates apart       892 (1,393)             1,020 (1,094)
+clock wire                          151 mm (158)            147 mm (145)
+slow setup, ``func``                +0.320 ns (+0.279)      +0.358 ns (+0.373)
+fast hold                           +0.091 ns (+0.092)      +0.075 ns (+0.091)
+gating checks, slow setup / fast    +1.598 / +0.285 ns      +0.721 / +0.252 ns
+hold (flow)
+memory lead, slow (clock report)    0.870 to 0.903 ns       0.841 to 0.885 ns
+static IR drop                      0.328% (0.314%)         0.355% (0.390%)
+==================================  ======================  ======================
+
+Release 1.4's figures are in parentheses. Revision A meets every goal. In B
+the routed balance stops at 0.111 ns in the flow, and sign-off reads 0.1175
+ns at the slow corner and 0.105 ns at the fast one. The cut-resistance fault
+was the largest single cause that the plan found: before it was fixed the
+flow read 0.097 and 0.109 ns where sign-off read 0.116 and 0.157 ns. In B
+the latest registers are whole gated groups of the detector and the
+crossing, and the balance does not move a gated group as one. A trim of
+the branches outside a window on the routed layout was tried as a third
+attempt and dropped, because routing the swapped cells' input nets again
+moved their siblings by more than the swaps gained. B's goal is listed in
+``signoff/pending``.

@@ -741,6 +741,36 @@ Weaknesses of these tests:
   is why it was chosen; a gate of exact registers held open changes their
   contents, which the bench sees as well.
 
+Release 1.5
+-----------
+
+Release 1.5 keeps release 1.4's RTL and bench. What it adds to the checks
+is a proof that release 1.4's RTL equals release 1.3's, unit by unit, with
+each clock gate taken as the enable of its registers
+(``scripts/gates_as_enables.py`` writes that form, and the proof of the
+rewritten copy against release 1.4's own RTL checks the rewrite).
+
+=============================  ==========================================  ==========
+target                         result                                      time
+=============================  ==========================================  ==========
+``make r15-proof``             10 of 10 units equal to release 1.3's RTL   93 s
+                               and to release 1.4's
+``make r15-proof-widened``     one slot gate's enable widened by ``pop``:  46 s
+                               not equal against release 1.3, as it must
+``make r15-proof-address``     the register file's address gate held       2 s
+                               open: not equal at ``ahb_hrdata``, as it
+                               must
+``make r15-enables-fault``     a gated net wired to a clock pin outside    1 s
+                               its blocks: the rewrite refuses it
+=============================  ==========================================  ==========
+
+Weaknesses of the proof: the detector and the crossing are proved at their
+outputs with free registers, not register by register; seven units allow a
+register to hold its partner's complement; the crossing and the top level
+leave the rule on clock and reset glitches to sign-off's crossing check; and
+the memories are compared at their pins. The details are in the run record
+(*Release 1.5*, *Proof against release 1.3*).
+
 Not run
 -------
 

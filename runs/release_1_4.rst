@@ -281,7 +281,9 @@ clocks. The script reads the whole workload 17% below sign-off (48.46 mW
 against 58.34 mW for release 1.3 in A), all of it in the scan flops' internal
 power; its switching power and clock network agree with sign-off's, and the
 cause of the difference was not found, so its states compare with each other
-and not with sign-off's figure.
+and not with sign-off's figure. The cause was found later, in the router's
+power report, and the fixed script's tables replace these (run record
+*Release 1.5*, *State power*).
 
 Goals
 -----
