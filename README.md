@@ -20,75 +20,89 @@ Release 1.3 adds `STATUS` bit 7, `cir_count_unaligned`, to both release 1.2
 layouts by a metal-only change through three spare cells of each revision.
 Release 1.4 lays out release 1.3's function anew in both outlines with 43 clock
 gates in front of the register groups that load rarely, 16% below release
-1.3's power on the workload, and replaces release 1.3 at the chip as a
-drop-in.
+1.3's power on the workload. Release 1.5 builds and routes release 1.4's
+clock tree anew, so that revision A meets the register clock skew goal, and
+replaces releases 1.3 and 1.4 at the chip as a drop-in.
 
-![Revision A of release 1.4, clock gates marked](runs/reva_release_1_4_gates.png)
+![Revision A of release 1.5, routed clock tree by level](runs/release_1_5_clock_reva.png)
 
-*Revision A of release 1.4 from the layout of run `r14_record`, with its 43
-clock gates and 56 spare gates in green over the rows and the TopMetal1
-straps (see [runs/release_1_4.rst](runs/release_1_4.rst)). The routed layout
-of release 1.2 is in [runs/reva_release_1_2.png](runs/reva_release_1_2.png).*
+*Revision A of release 1.5 from the layout of run `r15_record`: every routed
+clock net coloured by its tree level, the memories in grey, the 43 clock
+gates as squares and the earliest and latest core clock registers at the
+slow corner (see [runs/release_1_5.rst](runs/release_1_5.rst); revision B in
+[runs/release_1_5_clock_revb.png](runs/release_1_5_clock_revb.png)). The
+gates of release 1.4 are marked in
+[runs/reva_release_1_4_gates.png](runs/reva_release_1_4_gates.png) and the
+routed layout of release 1.2 is in
+[runs/reva_release_1_2.png](runs/reva_release_1_2.png).*
 
 ## Targets and results
 
-Release 1.4 is release 1.3's RTL with the patch set of `release_1_4/` (43
-clock gates), laid out anew by the flow variant `RELEASE=1.4`. Its figures
-come from the whole sign-off runs `nbis-r14-reva` and `nbis-r14-revb` of run
-`r14_record` (rows in [runs/signoff.csv](runs/signoff.csv)) and from the
-project's own checks on those layouts, as the last column says. Release
-1.3's figures are in [runs/release_1_4.rst](runs/release_1_4.rst), beside
-release 1.4's.
+Release 1.5 is release 1.4's RTL and synthesized netlist (release 1.3's
+function with 43 clock gates), laid out anew by the flow variant
+`RELEASE=1.5`. Its figures come from the whole sign-off runs `nbis-r15-reva`
+and `nbis-r15-revb` of run `r15_record` (rows in
+[runs/signoff.csv](runs/signoff.csv)) and from the project's own checks on
+those layouts, as the last column says. Releases 1.3's and 1.4's figures are
+in [runs/release_1_5.rst](runs/release_1_5.rst), beside release 1.5's.
 
 | target | specification | revision A | revision B | from |
 |---|---|---|---|---|
-| core clock, setup at the slow corner in func (5% OCV, 240 ps) | 8.0128 ns, slack >= 0; from release 1.2: >= +0.2 ns | +0.279 ns | +0.373 ns | r14_record slack, goal |
-| fabric clock and scan shift | 13.0208 ns and 40 ns, slack >= 0 | met | met | r14_record slack |
-| hold, every mode and corner (50 ps) | slack >= 0 | +0.092 ns | +0.091 ns | r14_record slack |
-| port budgets (adc 3.2 ns, cor 3.6 ns, ahb 6.5 ns) | as stated | met | met | r14_record sdc, slack |
-| clock gating checks | met | slow setup +1.51 ns, fast hold +0.29 ns | +1.05 ns, +0.28 ns | flow, final database |
-| power on the workload | release 1.4: at most the plan's 50.7 and 50.1 mW, 8% below release 1.3 | 48.72 mW (-16.5%) | 48.23 mW (-16.3%) | r14_record power, goal |
-| clock network power | release 1.4: at most 8.0 and 7.3 mW | 7.16 mW | 6.50 mW | r14_record power, goal |
-| power with clocks running, `adc_valid` low | release 1.4: at most half of release 1.3's | 13.97 mW against 20.89 mW, **open** | 13.28 against 20.03 mW, **open** | `make r14-states`, `make r13-states` |
-| static IR drop | 3%; release 1.4: at most release 1.3's | 0.31% (3.8 mV) | 0.39% (4.7 mV) | r14_record ir, goal |
-| utilization after routing, spares included | 50% (A), about 55% (B) | 48.3%, **open** (release 1.3's outline) | 53.5%, **open** | flow, final database |
-| register clock skew | release 1.2: at most 0.10 ns | 0.152 ns, **open** (flow spread 0.145 ns) | 0.120 ns, **open** (0.111 ns) | r14_record clocks, goal; clock report |
-| SRAM clock lead, slow corner | 0.8 to 1.0 ns (plan) | 0.890 to 0.913 ns | 0.897 to 0.917 ns | clock report |
+| core clock, setup at the slow corner in func (5% OCV, 240 ps) | 8.0128 ns, slack >= 0; from release 1.2: >= +0.2 ns | +0.320 ns | +0.358 ns | r15_record slack, goal |
+| fabric clock and scan shift | 13.0208 ns and 40 ns, slack >= 0 | met | met | r15_record slack |
+| hold, every mode and corner (50 ps) | slack >= 0 | +0.091 ns | +0.075 ns | r15_record slack |
+| port budgets (adc 3.2 ns, cor 3.6 ns, ahb 6.5 ns) | as stated | met | met | r15_record sdc, slack |
+| clock gating checks | met | slow setup +1.598 ns, fast hold +0.285 ns | +0.721 ns, +0.252 ns | `make r15-gating` |
+| register clock skew | release 1.2: at most 0.10 ns | 0.098 ns (flow spread 0.094 ns) | 0.1175 ns, **open** (0.111 ns) | r15_record clocks, goal; clock report |
+| power on the workload | release 1.5: at most release 1.4's goals, 50.7 and 50.1 mW | 48.66 mW (-16.6% from release 1.3) | 47.95 mW (-16.8%) | r15_record power, goal |
+| clock network power | release 1.5: at most 8.0 and 7.3 mW | 7.10 mW | 6.55 mW | r15_record power, goal |
+| power with clocks running, `adc_valid` low | release 1.4: at most half of release 1.3's | 20.83 mW against 33.11 mW (63%), **open** | 20.25 against 32.20 mW (63%), **open** | `make r15-states`, `make r13-states` |
+| state script against sign-off on the workload | within 2% | 48.29 against 48.66 mW (-0.74%) | 47.59 against 47.95 mW (-0.75%) | `make r15-states-workload` |
+| static IR drop | 3%; release 1.5: at most release 1.3's | 0.33% (3.9 mV) | 0.36% (4.3 mV) | r15_record ir, goal |
+| utilization after routing, spares included | 50% (A), about 55% (B) | 48.3%, **open** (release 1.3's outline) | 53.3%, **open** | flow, final database |
+| SRAM clock lead, slow corner | 0.8 to 1.0 ns (plan) | 0.870 to 0.903 ns | 0.841 to 0.885 ns | clock report |
 | clock gates | release 1.4: every register group of 8 bits or more under one load enable | 43 gates, 1,997 of 4,575 flops (44%) | same netlist | clock report, `make r14-gates` |
+| function against release 1.3 | equal | proved, 10 of 10 units | same RTL | `make r15-proof` |
 | rows at the core edges within half a strap pitch (151.2 um) of each net | release 1.2 | 100.8 um (VDD), 105.6 um (VSS) | same | floorplan check |
 | spare cells | clusters on a grid, fixed, tied, mapped; release 1.4: flop behind a closed gate | 56 clusters of 13 cells | 50 clusters | floorplan check, `nbis_spares.txt` |
-| ports, pins, pin order, outline against release 1.3 | unchanged | unchanged | unchanged | r14_record frozen; `make r14-compare-views` |
-| outline (3:1) | strip, B without the south 6% | 2,640 x 880 um | 2,640 x 827.08 um | r14_record goals |
-| cells | about 40,400 synthesized (ceiling 64,000) | 37,155 synthesized, 44,201 placed | 43,576 placed | r14_record size |
-| notched samples per cycle, CIR taps per cycle | at least 4, at least 1 | 4, 1 | same netlist | release 1.4 bench, workload (r14_record) |
-| notch update after a symbol's last sample | at most 8 cycles | 5 | same netlist | release 1.4 bench (r14_record) |
-| CIR saturation flag, sampling edge to `STATUS` bit 6 | at most 239.4 ns | 212.4 ns | same netlist | release 1.4 bench, saturation (r14_record) |
+| ports, pins, pin order, outline against release 1.3 | unchanged | unchanged | unchanged | r15_record frozen; `make r15-compare-views` |
+| outline (3:1) | strip, B without the south 6% | 2,640 x 880 um | 2,640 x 827.08 um | r15_record goals |
+| cells | about 40,400 synthesized (ceiling 64,000) | 37,155 synthesized, 43,731 placed | 43,413 placed | r15_record size |
+| notched samples per cycle, CIR taps per cycle | at least 4, at least 1 | 4, 1 | same netlist | release 1.4 bench, workload (r15_record) |
+| notch update after a symbol's last sample | at most 8 cycles | 5 | same netlist | release 1.4 bench (r15_record) |
+| CIR saturation flag, sampling edge to `STATUS` bit 6 | at most 239.4 ns | 212.4 ns | same netlist | release 1.4 bench, saturation (r15_record) |
 | scan chains (7 on core_clk, 1 on fab_clk) | every flop but the spares | 8 of 8 shift | 8 of 8 shift | scan shift simulation |
-| routing | no overflow, no violations | 0 | 0 | flow, r14_record routing |
-| DRC, LVS, antennas | clean | 0 markers, pass, 0 | same | r14_record drc, lvs, antenna |
+| routing | no overflow, no violations | 0 | 0 | flow, r15_record routing |
+| DRC, LVS, antennas | clean | 0 markers, pass, 0 | same | r15_record drc, lvs, antenna |
 
 ## Status
 
-**Release 1.4**, commit `36af2c1` (built by the release run; its record and these notes landed after it). Neither revision is signed off: both whole runs of record end `SIGNOFF OPEN` with the register clock skew goal pending, and both release runs `SIGNOFF FAIL` on that goal alone (30 checks passed each, lock and record 56 of 56 among them). `make release-1.4 THREADS=6 SIGNOFF_FLAGS=--release`, run as one command in a fresh clone beside the checkout with an empty build folder and HOME, synthesized and simulated release 1.4's RTL (12 of 12 bench runs, the gate checks 43 of 43 on the RTL and the synthesized netlist, the held-open gate caught), built both release 1.4 layouts (MD5-identical to those of run `r14_record`, `runs/release_1_4.md5`) with every one of their own checks passing, rebuilt releases 1.0 to 1.3 to all 34 checkpoint sums of their release runs, proved both placed netlists against release 1.4's RTL, and ended with 3 parts failed (the two sign-off runs on the skew goal and the undecided proof against release 1.3's RTL) in 35 minutes 57 seconds on 15 cores ([runs/release_1_4.rst](runs/release_1_4.rst)). Release 1.3 stays commit `de46903`, release 1.2 `7119796`, release 1.1 `2ca0046` and release 1.0 `bdb9a95`. Inside `make release-1.4`, release 1.2's layouts with their checks take 3.5 minutes, releases 1.0 and 1.1 3.5 minutes beside them, and release 1.3's change with its checks 3 minutes (8.5 with its density rules and state power); `make release-1.3` alone takes 24 minutes and `make rebuild-releases` (releases 1.0 and 1.1) about 10.
+**Release 1.5**, commit `f092d90` (built by the release run; its record and these notes landed with it). Revision A is signed off: its whole run of record ends `SIGNOFF PASS` with every goal met, the register clock skew at 0.098 ns among them. Revision B is not: its whole run ends `SIGNOFF OPEN` with the skew goal pending (0.1175 ns). `make release-1.5 THREADS=6 SIGNOFF_FLAGS=--release`, run as one command in a fresh clone beside the checkout with an empty build folder and HOME, synthesized and simulated the RTL (12 of 12 bench runs, the gate checks 43 of 43 on the RTL, the synthesized netlist and both final netlists, the held-open gate caught), built both release 1.5 layouts with every one of their own checks passing (MD5-identical to those of run `r15_record`, `runs/release_1_5.md5`), rebuilt releases 1.0 to 1.4 to all 40 of their checkpoint sums, proved release 1.4's RTL against release 1.3's (10 of 10 units, both failing copies caught), and ended with 1 part failed in 48 minutes 34 seconds on 15 cores: revision A's release run `SIGNOFF PASS` (31 checks, the lock among them) and revision B's `SIGNOFF FAIL` on the skew goal alone ([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.4 stays commit `36af2c1`, release 1.3 `de46903`, release 1.2 `7119796`, release 1.1 `2ca0046` and release 1.0 `bdb9a95`.
 
-What changed from release 1.3 (ports, pins, pin order, outline, registers and function did not):
+What changed from release 1.4 (RTL, netlist, ports, pins, pin order, outline, registers and function did not):
 
-- In the RTL, the patch set of `release_1_4/`, applied after release 1.1's and release 1.3's: 43 clock gates (`clock_gate`, a wrapper on the kit's `sg13g2_slgcp_1`) in front of the register groups of 8 bits or more that load under one enable, 39 on `core_clk` and 4 on `fab_clk`, 1,997 of the 4,575 flops. Each gate opens on its registers' own load condition and has its test enable on `scan_en`; every register keeps its name, reset and load cycles. The regenerator's five beat slots became one packed word.
-- The layouts are new (flow variant `RELEASE=1.4`), on release 1.2's floorplan, grid, straps, ties and pins; each spare cluster gained a gate that holds the spare flop's clock stopped. The memory branch may now be delayed as well, where the register tree with the gates passes the memory lead's aim.
-- Power on the workload fell from 58.34 to 48.72 mW (A) and from 57.63 to 48.23 mW (B), all other sign-off figures met but the register clock skew; the power of each operating state and what software can do to lower it are in [doc/integration.rst](doc/integration.rst), *Release 1.4*.
-- The breakdown of release 1.3's power, the plan, the eighth review (Y1 to Y8 in [doc/design_review.rst](doc/design_review.rst)) and the results are in [runs/release_1_4.rst](runs/release_1_4.rst) and [doc/physical.rst](doc/physical.rst), *Release 1.4*.
+- The register tree is built without skew on purpose, with the tree's double-spacing rule on every level above the registers and clock wire values fitted to release 1.4's extracted clock nets for the tree stage ([doc/physical.rst](doc/physical.rst), *Release 1.5*).
+- The flow's extraction now takes every cut layer's resistance from the technology LEF, as sign-off does. It took only Cont and Via1 before, so the routed balance and repair of release 1.4 judged a tree whose upper vias were free; releases up to 1.4 keep the old reading so that they rebuild to their sums.
+- The clock report holds the register spread to the budget at every corner, and `make r15-cause` and `make r15-clock` give every register clock pin's arrival at the tree stage, on the global routes, routed and final, with the clock wire by layer and each gate's delay, insertion and fanout.
+- Release 1.4's RTL is proved equal to release 1.3's unit by unit, with each clock gate taken as its enable (`make r15-proof`, 10 of 10 units, and two failing copies).
+- The state script takes its power from the timer that sign-off uses and reads the workload within 0.8% of sign-off, where it read 17% under; the state tables of releases 1.3, 1.4 and 1.5 were run again with it.
+- The cause, plan, trials, attempts, ninth review (Z1 to Z10 in [doc/design_review.rst](doc/design_review.rst)) and results are in [runs/release_1_5.rst](runs/release_1_5.rst); the new latencies and port loads for the chip are in [doc/integration.rst](doc/integration.rst), *Release 1.5*.
 
 Open:
 
-- The register clock skew is 0.152 ns (A) and 0.120 ns (B) against the 0.10 ns goal, listed in `signoff/pending`, so the whole runs end `SIGNOFF OPEN` and the release runs cannot pass. The tree builder balances the gated branches to about 0.1 ns before routing, and routing adds more than the routed balance takes back; five attempts are in the run record.
-- Idle power (clocks running, `adc_valid` low) is 67% (A) and 66% (B) of release 1.3's, not half: the free-running pipelines keep their clocks, as the plan said.
-- Utilization is 48.3% (A) and 53.5% (B) after routing, under the outline's 50% and about 55%, because release 1.3's outline is kept for the drop-in and the gates took the place of about 1,600 multiplexers (`floorplan-utilization-r14` in `signoff/pending`).
-- The equivalence checker did not decide release 1.4's synthesized netlist against release 1.3's RTL (`make r14-equiv` ends INCONCLUSIVE): on the netlist of record it finds no partner for the regenerator's packed slots, and with their names matching (a trial with the slots unpacked) 65 to 68 points in the regenerator's `sum_cos` products stay open at the end of its budget. Both netlists are proved against release 1.4's RTL, which passes every run of release 1.3's locked bench; no proof ties the two RTLs.
-- The project's state-power script reads 17% below sign-off on the whole workload (sequential internal power), for a cause not found; its states compare with each other only.
-- Sign-off's default mutant draw on release 1.4's RTL leaves survivor 101, `cfg_auto_pick` held at 1, with no case in the locked bench. A bench of its own catches it (`make r14-pick-mutant`), but sign-off does not run that bench. Survivors 6, 8 and 94 are as explained before.
-- As before: the block has one notch, not the plan's two (R2, R12, T3 and U5 can't be tested); T2 is compared in one short case; T6's residue is flagged, not corrected; the RTL check rests on random cycles for 408 (A) and 404 (B) multiplier compare points; fill and density are left to the chip (every global density lies under the kit's minimum on the release 1.3 and 1.4 views) and the memories are black boxes in DRC and LVS; two places of the core stay farther than half a strap pitch from a strap.
+- Revision B's register clock skew is 0.1175 ns against the 0.10 ns goal (0.112 ns at the typical and 0.105 ns at the fast corner), listed in `signoff/pending`, so B's whole run ends `SIGNOFF OPEN` and its release run cannot pass. The routed balance stops at 0.111 ns; the latest registers are whole gated groups of the detector and the crossing, which it does not move. Three attempts and the trials are in the run record. Revision A passes by 2 ps.
+- The routed balance judges the slow corner alone, and if routing lowered the memory lead below its window, no stage would raise it again (review rows Z2 and Z4).
+- In revision A the clock ports now drive 87 fF (`core_clk`) and 65 fF (`fab_clk`) of wire, against 3.5 and 18 fF in release 1.4, and the core clock's latency rose by 0.31 ns; the chip must take the new views (review row Z5).
+- Idle power (clocks running, `adc_valid` low) is 63% of release 1.3's in both revisions, not half: the free-running pipelines keep their clocks.
+- Utilization is 48.3% (A) and 53.3% (B) after routing, under the outline's 50% and about 55%, because release 1.3's outline is kept for the drop-in (`floorplan-utilization-r14` in `signoff/pending`).
+- The proof against release 1.3 takes the detector and the crossing at their outputs with free registers, allows complements in seven units and leaves the crossings' glitch rule to sign-off; `make r14-equiv`, the whole netlist against release 1.3's RTL, stays undecided.
+- The state script reads 0.5 to 0.8% under sign-off on the workload; the last 0.24 mW, in the CIR accumulator's path, was not traced.
+- Sign-off's default mutant draw leaves survivor 101, `cfg_auto_pick` held at 1, with no case in the locked bench. A bench of its own catches it (`make r14-pick-mutant`), but sign-off does not run that bench. Survivors 6, 8 and 94 are as explained before.
+- As before: the block has one notch, not the plan's two (R2, R12, T3 and U5 can't be tested); T2 is compared in one short case; T6's residue is flagged, not corrected; the RTL check rests on random cycles for 405 (A) and 404 (B) multiplier compare points; fill and density are left to the chip (every global density lies under the kit's minimum) and the memories are black boxes in DRC and LVS; two places of the core stay farther than half a strap pitch from a strap.
 
-Release 1.3 (commit `de46903`) added `STATUS` bit 7 to release 1.2's layouts by a metal-only change through three spare cells ([runs/release_1_3.rst](runs/release_1_3.rst)). Release 1.2's two open targets, revision A's power against release 1.1 and revision B's clock skew, stayed open in it; release 1.4 takes A's power 9.6 mW under release 1.1's and leaves the skew open in both revisions.
+Release 1.4 (commit `36af2c1`) laid out release 1.3's function anew with 43 clock gates, 16% below release 1.3's power on the workload, with the register clock skew open in both revisions and no proof against release 1.3's RTL ([runs/release_1_4.rst](runs/release_1_4.rst)).
+
+Release 1.3 (commit `de46903`) added `STATUS` bit 7 to release 1.2's layouts by a metal-only change through three spare cells ([runs/release_1_3.rst](runs/release_1_3.rst)). Release 1.2's two open targets, revision A's power against release 1.1 and revision B's clock skew, stayed open in it; release 1.4 took A's power 9.6 mW under release 1.1's, and release 1.5 closes the skew in A.
 
 Release 1.2 (commit `7119796`) laid out release 1.1's function anew with shared ties, spare-cell clusters, area recovery, a routed register-tree balance and edge VDD straps ([runs/release_1_2.rst](runs/release_1_2.rst)).
 
@@ -109,12 +123,13 @@ release 1.2 placement of both revisions with its floorplan check and the
 check's fault copies, the release 1.3 bench with its runs that must miss, and
 release 1.4's bench, gate checks with their failing copy, synthesis,
 placement of both revisions with the floorplan check, and the equivalence of
-revision A's placed netlist with release 1.4's RTL, and the automatic pick
-test with its failing copy. It took 15 minutes 12
-seconds on 15 cores in a clean clone of `f19bbd0` with an empty HOME (28 of 28
-steps). It leaves to the release targets the routed
-layouts, their own checks and views, the proof against release 1.3's RTL, the
-rebuild of the earlier releases and the sign-off runs.
+revision A's placed netlist with release 1.4's RTL, the automatic pick test
+with its failing copy, both revisions of release 1.5 through the tree stage
+with the register spread printed, and the unit-by-unit proof of release 1.4's
+RTL against release 1.3's with its two failing copies. It took 21 minutes 50 seconds on 15 cores in a clean clone of `f092d90` with an empty HOME (33 of 33 steps), beside the release run. It leaves to
+the release targets the routed layouts, their own checks and views, the
+cause and clock reports, the state power, the rebuild of the earlier
+releases and the sign-off runs.
 
 | target | what it does |
 |---|---|
@@ -141,6 +156,11 @@ rebuild of the earlier releases and the sign-off runs.
 | `make r14-pick`, `make r14-pick-mutant` | the automatic pick test on release 1.4's RTL, and on a copy with `cfg_auto_pick` held at 1, where it must fail |
 | `make r14-equiv`, `make r14-equiv-placed VARIANT=reva` | release 1.4's synthesized netlist against release 1.3's RTL, and a placed release 1.4 netlist against release 1.4's RTL |
 | `make r14-breakdown`, `make r13-states VARIANT=reva`, `make r14-states VARIANT=reva` | release 1.3's power by group, unit and register group with the load fractions of the workload (about half an hour), and the power of each operating state of release 1.3 and release 1.4 |
+| `make release-1.5` | release 1.5 as one command: its sources, bench runs and gate checks, both release 1.5 layouts with their own checks (floorplan, scan shift, reset, views, clock report at every corner, density, state power, gate checks on the final netlist) beside release 1.4's layouts and views and the rebuild of releases 1.0 to 1.2, release 1.3's change, the checkpoint sums of releases 1.0 to 1.5, the cause report of release 1.4's tree and the view comparison, both release 1.5 sign-off runs beside the proof against release 1.3's RTL, and last the clock reports, pictures, gating checks and the workload against sign-off; `SIGNOFF_FLAGS=--release` or `--record` is passed to both (48 minutes on 15 cores with `THREADS=6`) |
+| `make layout VARIANT=reva RELEASE=1.5`, `make r15-run-reva`, `make r15-tree VARIANT=reva` | one release 1.5 layout from release 1.4's synthesized netlist, under `build/release_1_5/layout/<revision>/`, the same with its own checks, and the tree stage alone with the spread printed |
+| `make r15-cause VARIANT=reva`, `make r15-clock VARIANT=reva`, `make r15-picture VARIANT=reva` | every register clock pin's arrival on release 1.4's layout at the tree stage, on the global routes, routed and final, with the clock wire by layer, the wire values and the gates (`build/release_1_5/cause/`), the same for release 1.5 against release 1.4, and the picture of release 1.5's routed clock tree |
+| `make r15-proof`, `make r15-proof-widened`, `make r15-proof-address` | release 1.4's RTL proved equal to release 1.3's unit by unit, with the gates taken as enables, and two failing copies (a gate's enable widened, the register file's address gate held open) |
+| `make r15-gating VARIANT=reva`, `make r15-states VARIANT=reva`, `make r15-states-workload VARIANT=reva` | the clock gating checks of a final layout (`GATING_RELEASE=1.4` for release 1.4's), the power of each operating state, and the whole workload held to sign-off's figure within 2% |
 | `make layout VARIANT=reva RELEASE=1.2` | one release 1.2 layout, under `build/release_1_2/layout/<revision>/`; every layout target takes `RELEASE=1.2` |
 | `make rebuild-releases` | releases 1.0 and 1.1 rebuilt and held to `runs/release_1_0.md5` and `runs/release_1_1.md5` (about 10 minutes) |
 | `make spare-trial`, `make spare-trial-fault`, `make floorplan-faults`, `make r12-compare-views` | the trial metal-only change, its failing case, the floorplan check's fault copies and the views held to release 1.1's |
@@ -154,8 +174,9 @@ Tools needed:
 - `signoff`, the sign-off command. Only its `SIGNOFF PASS` counts as signed off.
 - Synthesis, place and route, simulation and equivalence checking, named in
   [tools/README.rst](tools/README.rst) with their versions.
-- Verilator, OpenROAD (pictures), KLayout (the GDS merge), Python 3 with NumPy
-  (the reference model) and GNU make.
+- Verilator, OpenROAD (pictures and the state power's timer), KLayout (the
+  GDS merge, and its Python module for the clock tree picture), Python 3 with
+  NumPy (the reference model and the clock reports) and GNU make.
 - The IHP SG13G2 PDK in `$PDK_ROOT` and the OpenROAD flow's platform for it in
   `$FLOW_HOME`.
 
