@@ -49,7 +49,7 @@ Cause
 the global routes, on the routed layout before the balance and on the final
 layout. The routed layouts are extracted again with every cut layer at the
 technology LEF's resistance, as sign-off extracts them, and the final
-figures then agree with sign-off's to 3 to 7 ps. ``scripts/clock_cause.py``
+figures then agree with sign-off's to within 6 ps. ``scripts/clock_cause.py``
 writes the tables (``build/release_1_5/cause/r14-reva.rst`` and
 ``r14-revb.rst``). Excerpts, core clock:
 
@@ -158,8 +158,9 @@ branches on the routed layout
 \* on the flow's own extraction before the fix, which sign-off does not
 follow. \*\* core clock; the fabric clock rose from 0.072 to 0.107 ns.
 
-Attempt 1 took the first three measures of the plan. The tree stage fell to
-0.070 and 0.078 ns, but sign-off read 0.04 to 0.05 ns more than the flow,
+Attempt 1 took the plan's tree measures: no skew on purpose, the rule on
+every level and the fitted wire values. The tree stage fell to 0.070 and
+0.078 ns, but sign-off read 0.02 (A) and 0.05 ns (B) more than the flow,
 which led to the cut-resistance fault above. Attempt 2 is the layout of
 record: with every via counted, the routed balance works on sign-off's
 wires, and A meets the goal (0.098 ns) while B stops at 0.1175 ns at the
