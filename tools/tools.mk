@@ -24,3 +24,6 @@ eqcheck: equiv
 
 # Proof of release 1.4's RTL against release 1.3's, unit by unit
 -include tools/proof_r15.mk
+
+# Fault copies of the check that the layout scripts keep to OpenROAD's commands
+-include tools/router_commands.mk
