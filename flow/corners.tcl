@@ -1,5 +1,7 @@
 # Timing corners and reports
 
+source tools/timing_reports.tcl
+
 # Fast views of the cells and memories
 # The kit characterizes its memories at -55 C and its cells at -40 C, and
 # sign-off pairs them the same way.
@@ -144,9 +146,9 @@ proc report_corners {stage} {
         dict set figures ${corner}_worst_setup_ns [format %.3f $setup]
         dict set figures ${corner}_tns_ns [format %.3f $tns]
         dict set figures ${corner}_worst_hold_ns [format %.3f $hold]
-        report_checks -corner $corner -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        report_checks {*}[at_corner $corner] -path_delay max -group_path_count 20 -endpoint_path_count 1 \
             -sort_by_slack -fields {fanout capacitance slew} -digits 3 > $::layout_dir/${stage}_${corner}_setup.rpt
-        report_checks -corner $corner -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+        report_checks {*}[at_corner $corner] -path_delay min -group_path_count 20 -endpoint_path_count 1 \
             -sort_by_slack -fields {fanout capacitance slew} -digits 3 > $::layout_dir/${stage}_${corner}_hold.rpt
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::layout_dir/${stage}_limits.rpt

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/memory_lead.tcl
+source tools/clock_tree.tcl
 load_corners 3_place
 load_constraints
 
@@ -26,7 +27,7 @@ set register_skew 0.15
 if {$release in {1.2 1.4 1.5}} { set register_skew $register_skew_limit }
 timed register_tree {
     with_clock_wires {
-        clock_tree_synthesis -sink_clustering_size 8 -max_skew $register_skew {*}$clock_tree_options
+        clock_tree_synthesis -sink_clustering_size 8 {*}[clock_tree_skew_bound $register_skew] {*}$clock_tree_options
     }
 }
 set_propagated_clock [all_clocks]
@@ -50,7 +51,8 @@ detailed_placement
 set memory_skew 0.05
 timed memory_tree {
     with_clock_wires {
-        clock_tree_synthesis -clk_nets memory_clock -sink_clustering_size 8 -max_skew $memory_skew {*}$clock_tree_options
+        clock_tree_synthesis -clk_nets memory_clock -sink_clustering_size 8 {*}[clock_tree_skew_bound $memory_skew] \
+            {*}$clock_tree_options
     }
 }
 set_propagated_clock [all_clocks]

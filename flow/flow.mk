@@ -96,7 +96,8 @@ $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v $(LA
 	$(call run_stage,place,3_place)
 
 # Clock tree, routing and the final database
-TIMING_SCRIPTS := flow/settings.tcl flow/views.tcl flow/corners.tcl $(RELEASE_SCRIPTS)
+TIMING_SCRIPTS := flow/settings.tcl flow/views.tcl flow/corners.tcl tools/timing_reports.tcl tools/spare_route.tcl \
+	$(RELEASE_SCRIPTS)
 
 .PHONY: cts grt route finish gds layout reva-gds revb-gds
 
@@ -107,7 +108,7 @@ finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 layout: gds $(LAYOUT_DIR)/route.png $(if $(RELEASE_SCRIPTS),$(LAYOUT_DIR)/spares.png)
 
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(TIMING_SCRIPTS)
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl tools/clock_tree.tcl $(TIMING_SCRIPTS)
 	$(call run_stage,cts,4_cts)
 
 # Global routing has a checkpoint of its own, so that a change can be judged
@@ -121,7 +122,7 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_1_grt.odb flow/route.tcl $(TIMING_SCR
 # From release 1.2 a repair stage on the routed layout comes between.
 ROUTED_DB := $(LAYOUT_DIR)/$(if $(RELEASE_SCRIPTS),5_2_eco,5_route).odb
 
-$(LAYOUT_DIR)/5_2_eco.odb: $(LAYOUT_DIR)/5_route.odb flow/route_eco.tcl $(TIMING_SCRIPTS)
+$(LAYOUT_DIR)/5_2_eco.odb: $(LAYOUT_DIR)/5_route.odb flow/route_eco.tcl tools/routed_repair.tcl $(TIMING_SCRIPTS)
 	$(call run_stage,route_eco,5_2_eco)
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_physical.v &: \
@@ -188,3 +189,5 @@ ifeq ($(VARIANT),revb)
 $(FLOORPLAN_REFERENCE):
 	$(MAKE) --no-print-directory place VARIANT=reva
 endif
+
+-include flow/commands.mk

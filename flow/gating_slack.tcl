@@ -23,7 +23,7 @@ foreach gate $gates {
     set pin [get_pins $gate/GATE]
     set slacks {}
     foreach {kind delay corner} {setup max slow hold min fast} {
-        set path [lindex [find_timing_paths -to $pin -path_delay $delay -corner $corner] 0]
+        set path [lindex [find_timing_paths -to $pin -path_delay $delay {*}[at_corner $corner]] 0]
         if {$path eq ""} { error "gating: no $kind path to $gate/GATE" }
         set slack [get_property $path slack]
         lappend slacks [format %.3f $slack]

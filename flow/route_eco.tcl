@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/memory_lead.tcl
+source tools/routed_repair.tcl
 load_corners 5_route
 load_clocked_constraints
 if {$release in {1.2 1.4 1.5}} { set_max_transition $flow_max_transition [current_design] }
@@ -63,8 +64,7 @@ foreach inst [all_macros] {
     }
 }
 timed clock_balance {
-    repair_clock_tree -max_skew $register_skew_limit -judge_by skew -no_timing -rounds 4 -more_rounds \
-        -route_args $route_args -extract_args $extract_args
+    balance_routed_clock_tree $register_skew_limit $route_args $extract_args
 }
 set memory_nets [dict create]
 foreach pair $memory_pins {
@@ -179,8 +179,7 @@ if {$lead < [lindex $lead_band 0] || $lead > [lindex $lead_band 1]} {
 # Long nets come out slower than their global routes, so paths that met at
 # global route can miss here. The margins are those of the earlier stages.
 timed routed_repair {
-    repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-        -route_args $route_args -extract_args $extract_args
+    repair_routed_paths $routed_setup_margin $routed_hold_margin $route_args $extract_args
 }
 global_connect
 

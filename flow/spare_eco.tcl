@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
+source tools/spare_route.tcl
 set step $::env(STEP)
 
 # Keep every new wire on Metal2 to Metal4
@@ -112,9 +113,9 @@ if {$step eq "route"} {
         lappend touched_nets [get_nets -quiet $name]
     }
     close $in
-    set_net_routing -layers $eco_layers $touched_nets
+    hold_nets_to_layers $eco_layers $touched_nets
     timed detailed_route {
-        detailed_route -output_drc $layout_dir/6_2_route_drc.rpt -droute_end_iter 64 -skip_antennas -verbose 1
+        detailed_route -output_drc $layout_dir/6_2_route_drc.rpt -droute_end_iter 64 {*}$antenna_repair_off -verbose 1
     }
     set violations [detailed_route_num_drvs]
     set antennas [check_antennas -report_file $layout_dir/6_2_route_antenna.rpt]
@@ -184,16 +185,16 @@ if {$step eq "final"} {
         foreach {kind delay} {setup max hold min} {
             set worst {}
             foreach pin $new_pins {
-                set path [find_timing_paths -through [get_pins $pin] -path_delay $delay -corner $corner]
+                set path [find_timing_paths -through [get_pins $pin] -path_delay $delay {*}[at_corner $corner]]
                 if {![llength $path]} { error "spare eco: no $kind path through $pin at $corner" }
                 set slack [get_property [lindex $path 0] slack]
                 if {![llength $worst] || $slack < $worst} { set worst $slack }
             }
             dict set figures new_logic_${corner}_${kind}_ns [format %.3f $worst]
         }
-        report_checks -corner $corner -path_delay max -through [get_pins [lindex $new_pins end]] \
+        report_checks {*}[at_corner $corner] -path_delay max -through [get_pins [lindex $new_pins end]] \
             -fields {fanout capacitance slew} -digits 3 > $layout_dir/final_new_${corner}_setup.rpt
-        report_checks -corner $corner -path_delay min -through [get_pins [lindex $new_pins end]] \
+        report_checks {*}[at_corner $corner] -path_delay min -through [get_pins [lindex $new_pins end]] \
             -fields {fanout capacitance slew} -digits 3 > $layout_dir/final_new_${corner}_hold.rpt
     }
     dict for {label seconds} $step_seconds { dict set figures ${label}_s $seconds }

@@ -98,7 +98,7 @@ proc net_driver {net} {
 # from the least slack upwards. The D net must have room for one more load
 # under the fanout limit, and a cluster must lie within the far band.
 set register {}
-set paths [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 100000 \
+set paths [find_timing_paths -path_delay max {*}[at_corner slow] -sort_by_slack -group_path_count 100000 \
     -endpoint_path_count 1 -slack_min $trial_min_slack -slack_max [expr {$trial_min_slack + 2.0}]]
 foreach path $paths {
     set end_pin [get_property $path endpoint]
@@ -157,7 +157,7 @@ set flop_pin "$flop_name/D"
 
 # Measure one end at one corner
 proc end_slack {pin corner delay args} {
-    set paths [find_timing_paths -to [get_pins $pin] -path_delay $delay -corner $corner {*}$args]
+    set paths [find_timing_paths -to [get_pins $pin] -path_delay $delay {*}[at_corner $corner] {*}$args]
     if {![llength $paths]} { return untimed }
     format %.3f [get_property [lindex $paths 0] slack]
 }
@@ -166,12 +166,12 @@ proc report_ends {stage pins} {
     set out [open $::layout_dir/${stage}_paths.rpt w]
     foreach pin $pins {
         foreach {corner delay} {slow max fast min} {
-            if {![llength [find_timing_paths -to [get_pins $pin] -path_delay $delay -corner $corner]]} {
+            if {![llength [find_timing_paths -to [get_pins $pin] -path_delay $delay {*}[at_corner $corner]]]} {
                 puts $out "$pin: no $delay path at the $corner corner\n"
                 continue
             }
             with_output_to_variable text [list report_checks -to [get_pins $pin] -path_delay $delay \
-                -corner $corner -fields {fanout capacitance slew} -digits 3]
+                {*}[at_corner $corner] -fields {fanout capacitance slew} -digits 3]
             puts $out $text
         }
     }

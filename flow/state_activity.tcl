@@ -1,6 +1,7 @@
 # Activity of one operating state
 
 source flow/views.tcl
+source tools/activity.tcl
 
 set layout_dir $::env(LAYOUT_DIR)
 set state $::env(STATE)
@@ -24,8 +25,8 @@ set_propagated_clock [all_clocks]
 
 # Read the activity of the window
 puts "state $state: reading $::env(VCD) from $::env(BEGIN_PS) to $::env(END_PS) ps"
-tee -variable vcd_log [list read_vcd -scope $::env(SCOPE) -nets \
-    -begin_time $::env(BEGIN_PS) -end_time $::env(END_PS) $::env(VCD)]
+tee -variable vcd_log [list read_vcd -scope $::env(SCOPE) {*}[dump_window $::env(BEGIN_PS) $::env(END_PS)] \
+    $::env(VCD)]
 if {[regexp -line {^.*(STA-1452|STA-1453|differs from SDC|no vcd transitions).*$} $vcd_log line]} {
     error "activity: $line"
 }
