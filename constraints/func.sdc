@@ -1,7 +1,15 @@
 # Functional mode
 
 # Core clock, ADC clock divided by 4
-create_clock -name core_clk -period 8.0128 [get_ports core_clk]
+# The rated grade runs at 124.8 MHz (8.0128 ns). A speed grade takes its
+# period from make through CORE_PERIOD_NS (7.2843 ns at 137.28 MHz), so that
+# every grade reads this one file.
+if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    set core_period 8.0128
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.24 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -21,6 +29,9 @@ set scan_core_delay 2.0
 set scan_fab_delay 3.25
 
 # The core reset reaches its synchronizers within one core period.
-set reset_bound 8.0128
+set reset_bound $core_period
+
+# The crossing unit's paths between the clocks are bound to one core period.
+set crossing_bound $core_period
 
 source constraints/ports.sdc

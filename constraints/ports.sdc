@@ -59,9 +59,11 @@ set_false_path -hold -from [get_ports core_rst_n]
 # handshakes and synchronizers of the crossing unit. Bound each direction to one
 # core period so that held data settles well before the synchronized request is
 # seen, and drop the hold check, which depends on the phase of two unrelated clocks.
-set_max_delay 8.0128 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# Each mode sets crossing_bound: the functional core period, or in shift the
+# rated one in every grade.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 8.0128 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # On-chip variation

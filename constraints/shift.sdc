@@ -25,4 +25,7 @@ set scan_fab_delay 10.0
 # changes it only between shift cycles.
 set reset_bound 40.0
 
+# The paths between the clocks keep the rated core period in every grade.
+set crossing_bound 8.0128
+
 source constraints/ports.sdc
