@@ -251,6 +251,11 @@ RESIDUE_GAIN = 1
 RESIDUE_SHIFT = 9
 LOAD_DELAY = 4
 LOOP_TURN_CYCLES = 18
+
+# Cycles by which a written or adapted amplitude applies after loads and
+# frequency steps: 0 in the rated grade, 1 in the 137.28 MHz speed grade,
+# whose update takes 6 cycles instead of 5
+AMP_LATE = {"rated": 0, "137mhz": 1}
 # beats that wait during a long stall: two in the skid buffer and five in the
 # regenerator's pipeline, the newest of them held back
 STALL_WAITING = 7
@@ -318,6 +323,8 @@ class Notch:
         self.freq_write = None
         self.change_at = None
         self.change = None
+        self.amp_change_at = None
+        self.amp_change = None
 
     @property
     def active(self):
@@ -364,14 +371,17 @@ class Result:
 
 
 class NbisModel:
-    def __init__(self, notches=1, timing=EARLY, release=RELEASE):
+    def __init__(self, notches=1, timing=EARLY, release=RELEASE, grade="rated"):
         if not 1 <= notches <= 3:
             raise ValueError("NOTCHES must be 1 to 3")
         if release not in STATUS_MASK:
             raise ValueError("unknown release %s" % release)
+        if grade not in AMP_LATE:
+            raise ValueError("unknown grade %s" % grade)
         self.notches = notches
         self.timing = timing
         self.release = release
+        self.amp_late = AMP_LATE[grade]
 
     # register writes at the core
 
@@ -658,7 +668,7 @@ class NbisModel:
                 new = (sat(wi + rshr(notch.err_i, mu), 16), sat(wq + rshr(notch.err_q, mu), 16))
                 notch.change = {"amp": new}
                 if cfg.loop_enable and not was_fixed and idle and len(notch.history) == 2:
-                    if cycle - notch.last_update < LOOP_TURN_CYCLES:
+                    if cycle - notch.last_update < LOOP_TURN_CYCLES + self.amp_late:
                         self.note(cycle, "loop turn not ready")
                     (pi, pq), (ni, nq) = notch.history
                     turn = nq * pi - ni * pq
@@ -670,6 +680,13 @@ class NbisModel:
                 notch.last_update = cycle
             else:
                 notch.history = []
+            if notch.change is not None and self.amp_late and (write is not None or update) \
+                    and not (restart or release):
+                # a written or adapted amplitude applies after the frequency step
+                notch.amp_change = {"amp": notch.change.pop("amp")}
+                notch.amp_change_at = switch + self.amp_late
+                if not notch.change:
+                    notch.change = None
             if notch.change is not None:
                 notch.change_at = switch
                 if "freq" in notch.change:
@@ -699,7 +716,7 @@ class NbisModel:
         for notch in self.bank:
             change = notch.change or {}
             live = change.get("live", notch.live)
-            amp = change.get("amp", notch.amp)
+            amp = (notch.amp_change or change).get("amp", notch.amp)
             states.append((notch.active, notch.freq, amp if live else (0, 0), amp))
         self.result.symbols.append((cycle, idle, states))
 
@@ -803,6 +820,10 @@ class NbisModel:
                     notch.phase = change["phase"]
                 notch.change = None
                 notch.change_at = None
+            if notch.amp_change_at == m:
+                notch.amp = notch.amp_change["amp"]
+                notch.amp_change = None
+                notch.amp_change_at = None
 
         # start of an accumulated period
         accum = self.accum
