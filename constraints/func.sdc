@@ -25,7 +25,7 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Scan ports stay timed in this mode, at a quarter of each period.
-set scan_core_delay 2.0
+set scan_core_delay [format %.2f [expr {$core_period / 4}]]
 set scan_fab_delay 3.25
 
 # The core reset reaches its synchronizers within one core period.
