@@ -2057,3 +2057,107 @@ the branches outside a window on the routed layout was tried as a third
 attempt and dropped, because routing the swapped cells' input nets again
 moved their siblings by more than the swaps gained. B's goal is listed in
 ``signoff/pending``.
+
+137.28 MHz speed grade
+----------------------
+
+Release 2.0 is a speed grade of the block, with the core clock at 7.2843 ns.
+It lays out the speed grade's netlist in both outlines with the flow variant
+``RELEASE=2.0`` under ``build/release_2_0``, which is release 1.5's flow with
+the changes below. The RTL changes and the cycles that they add are given in
+the specification (:doc:`plan`, *137.28 MHz speed grade*). This plan was
+written from the timing of release 1.5's final layouts at the new period
+(``make r20-paths``, run record *Release 2.0*, *Paths*) and from layouts of
+the patched netlist taken to global routing.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints stay one file for each mode. ``func.sdc`` takes the core
+period from ``CORE_PERIOD_NS``, which make sets from
+``release_2_0/design.json`` for every step of ``RELEASE=2.0`` and which the
+speed grade's sign-off configuration sets for its ``func`` mode. Without it
+the file gives the rated period. These figures follow from the period:
+
+=================================  ==============  ==============
+figure                             rated           speed grade
+=================================  ==============  ==============
+core period                        8.0128 ns       7.2843 ns
+core reset to its synchronizers    8.0128 ns       7.2843 ns
+paths between the clocks, func     8.0128 ns       7.2843 ns
+paths between the clocks, shift    8.0128 ns       8.0128 ns
+core scan ports, a quarter period  2.00 ns         1.82 ns
+memory lead window, slow           0.80 to 1.00    0.70 to 1.00
+                                   ns, aim 0.90    ns, aim 0.85
+routed lead band                   0.85 to 0.95    0.80 to 0.90
+                                   ns              ns
+=================================  ==============  ==============
+
+The port budgets in ns are the rated grade's. The memory lead window is
+derived again at 7.2843 ns. A read of up to 6.73 ns into a capture flop with
+0.3 ns of setup and the 0.24 ns uncertainty needs about 0.35 ns of lead for
+the 0.2 ns setup goal. The enables, with 0.53 ns of setup, must arrive
+7.284 - 1.00 - 0.53 - 0.24 - 0.2 = 5.31 ns after the launching edge at the
+highest lead. Hold sets the low end: at 0.70 ns a flop that feeds a memory
+must hold for 1.08 + 0.05 - 0.70 = 0.43 ns, which hold repair covers with
+delay cells on the shortest memory inputs.
+
+Floorplan
+~~~~~~~~~
+
+The outline, pins, pin order, macro places, power grid and spare grid are
+release 1.5's. The timing at the new period shows no memory path that the
+lead leaves short, so the macros stay where they are. The patch adds about
+590 registers, most of them in the lane products, inside the notch bank's
+region.
+
+Clock
+~~~~~
+
+* Port buffers. A ``sg13g2_buf_2`` stands at each clock pin and drives a
+  ``sg13g2_buf_16`` beside it, which drives the tree's root and the memory
+  branch. The pins then see one cell input of 2.5 fF and a short wire,
+  against 87 fF (core clock) and 65 fF (fabric clock) of wire in release 1.5
+  (review row Z5), and 3.5 fF and 18 fF in release 1.4. Both cells are
+  held against repair.
+* Memory lead. The delay chain is set at the tree stage to the new window,
+  and the routed stage brings the lead back into its band. From release 2.0
+  that stage can also put a delay cell before the register tree, so that a
+  lead lowered by routing can be raised again (review row Z4).
+* Corners. The tree builder and the routed balance judge the slow corner
+  only, and neither takes a corner. The clock report holds the spread to
+  0.10 ns at the slow, typical and fast corners, and sign-off's skew is the
+  largest of them (review row Z2).
+* Gated groups. The gates stay with their groups, as in release 1.5.
+* Tie cells. A tie whose loads lay far apart could keep a far load when its
+  net was already held by an earlier group. From release 2.0 such a load gets
+  a tie of its own beside it.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The faster clock draws about 10% more current. The grid is release 1.5's,
+whose static drop was 0.328% in A and 0.355% in B, so the drop is expected
+near 0.36% and 0.39%. The goals take release 1.3's drop, the goal of release
+1.5, scaled by the same 10%.
+
+Goals
+~~~~~
+
+===========================  ==============  ==============  ======================================
+figure                       A               B               reason
+===========================  ==============  ==============  ======================================
+setup slack, slow, ``func``  at least        at least        room for a metal-only change through
+                             +0.2 ns         +0.2 ns         the spares, as since release 1.2
+register clock skew          at most         at most         the plan's skew budget
+                             0.10 ns         0.10 ns
+power on the workload        at most         at most         release 1.5's energy per cycle at the
+                             56.2 mW         55.4 mW         faster clock, plus 5% for the added
+                                                             registers
+clock network power          at most         at most         the same for the clock network, plus
+                             8.2 mW          7.6 mW          5% for the added registers and the
+                                                             port buffers
+static IR drop               at most         at most         release 1.3's drop scaled by 10%
+                             0.413%          0.442%
+die area                     2,323,200 um2   2,183,491 um2   release 1.3's, for the drop-in
+===========================  ==============  ==============  ======================================

@@ -554,6 +554,63 @@ release. A reset of the receiving side after a landing but before the sender
 has seen the acknowledge lands the same bundle again, so a command sent just
 before a core reset can act again after it.
 
+137.28 MHz speed grade
+----------------------
+
+The speed grade runs the core clock at 137.28 MHz (7.2843 ns), 10% above
+the rated 124.8 MHz. The fabric clock, scan shift, the slow corner, the
+setup uncertainty of 240 ps, the 5% derates and the port budgets in ns are
+those of the rated grade, and so are the function, the ports, the pins, their
+order and the outline. It is release 2.0, built from release 1.4's RTL with
+the patch ``release_2_0/rtl.patch``. Release 1.5 stays the rated grade.
+
+At 7.2843 ns release 1.5's layouts miss setup by 0.41 ns in A and 0.37 ns in
+B, and every failing endpoint is in the notch bank (run record *Release 2.0*,
+*Paths*). The patch changes only the notch bank's units:
+
+====================================  ================================  ================
+change                                path class                        cycles
+====================================  ================================  ================
+each lane product adds its nine rows  notch products, from the          none; the
+in two groups (rows 0 to 4 and 5 to  amplitude multiples and the       product still
+8) and registers both partial sums;   phasor into the rounded parts     leaves two
+the second stage adds them with the   (-0.41 ns in A, -0.37 ns in B)    cycles after
+rounding half and turns the result                                      the phasor
+each lane takes its own registered    notch products: one register      none
+copy of the amplitude's parts, the    drove the rows of all four
+negated imaginary part and their      lanes through about 2 ns of
+sum and difference, clocked only      buffering
+where the amplitude or the activity
+changes
+a written or adapted amplitude is     the canceller's update loop,      one: the update
+registered one cycle before it        from the step size through the    takes 6 cycles
+applies                               shift, the add and saturation     instead of 5
+                                      into the lanes' multiples
+                                      (-0.28 ns in B)
+a register holds three times the      the oscillator's lane phases      none
+frequency, so that every lane phase   into the quarter-wave table
+takes one adder                       (-0.20 ns in B)
+the residue takes the phasor of the   the residue projection, from      none
+next cycle's lane a cycle early and   the lane through the phasor's
+registers its signed cosine and sine  sign into the products
+                                      (-0.20 ns in A)
+====================================  ================================  ================
+
+The FFT butterfly (three to seven endpoints, -0.16 ns in B), the frequency
+loop's turn (-0.08 ns) and the error sum (-0.03 ns) keep their RTL, because
+synthesis and placement at the new period are expected to close them. Memory
+reads and inputs keep 0.3 ns or more at 7.2843 ns with the memory lead.
+
+In the speed grade the update for symbol word ``S`` (see *Error and
+amplitude update*) acts from word ``S + 5``, and an amplitude write from the
+same word. Loads and releases, and the frequency step of the loop, still act
+from word ``S + 4``. The edge that loads word ``S - 1`` is then six edges
+before the edge from which every lane cancels with the new amplitude, so the
+update takes 6 cycles, within the specification's limit of 8. The turn of the
+frequency loop starts one cycle later with it. Every other cycle count at the
+ports is the rated grade's. The reference model writes the speed grade's test
+cases with ``gen_cases.py --grade 137mhz``.
+
 RTL freeze
 ----------
 
