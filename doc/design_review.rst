@@ -1256,3 +1256,243 @@ tree stage predicts A's routed arrivals with a standard deviation of
      - not changed: no stage extracts after the clock wire values are
        restored, and every routed stage takes each cut layer's resistance
        again after reading the constraints
+
+Tenth review
+-------------
+
+The change under review was release 2.0, the speed grade with the core clock
+at 137.28 MHz (7.2843 ns), as the sections *137.28 MHz speed grade* of the
+specification and of the physical design guide state it, with the *Release
+1.5* and *Release 1.4* sections that they build on. The review read them with
+the requirements, the rest of the specification, the register map, the
+integration notes, the speed grade's locked limits beside the rated ones, its
+sign-off configurations, the RTL patch against release 1.4's RTL, the
+constraints of both modes, the flow scripts that the sections rely on and the
+model's grade. The cases were worked by reading and arithmetic and checked
+against results that existed before the review: the timing of release 1.5's
+layouts at 7.2843 ns from ``make r20-paths``, release 1.5's sign-off IR drop
+maps, the bench logs of the patched RTL at both periods, and trial layouts of
+the patched netlist made with the flow variant ``RELEASE=2.0``, whose stage
+reports and metrics are quoted as they stood before they were rebuilt during
+the review. The review ran two simulations of its own without changing any
+file: the locked bench's ``test=resets`` on release 1.4's RTL at 7.2843 ns,
+and a testbench that drives the notch channel of release 1.4 and of release
+2.0 alone, with symbol words 18, 19 and 20 words apart. No layout,
+synthesis, equivalence check or sign-off run was made for the review, so
+every power, IR drop and sign-off figure below is an estimate, and every
+slack of the trial layouts is the flow's.
+
+Some cases held. The notch update takes 6 cycles with or without contention.
+An adapted or written amplitude applies from word ``S + 5``, a load still
+zeroes the amplitude at ``S + 4``, a busy CIR changes neither, and the bench
+reports 6 cycles at both periods, within the limit of 8. The patch leaves the
+CIR accumulator, the power accumulation and the butterfly schedule alone, so
+their read-add-write latencies and the butterfly's 5-cycle pipeline against
+its 128-cycle gap are release 1.4's, and no tap or bin is touched twice
+within them. At 7.2843 ns no read-add-write endpoint of release 1.5's layouts
+lies below +0.2 ns, and the butterfly's endpoints of the trial layouts lie
+above it. The lane product's split is exact. The old constant ``0x2018000``
+shifted by 5 bits is the new ``0x100c00``, the low group keeps bits 4 to 0 for
+the exact test, and the reset partial sums (``0x0f800`` and ``0x0f0000``) are
+those of a zero amplitude, which round to zero and are not exact, as the
+single stage reset. The per-lane copies load in every cycle in which the
+amplitude or the activity can change (``go_zero``, ``late_write``,
+``late_update``), so they always hold the multiples of the amplitude in
+force, and they reset to those of a zero amplitude. ``freq3`` stays three
+times ``freq`` modulo 2^20 through restarts and loop steps, shifts of 19 bits
+and more included. The residue's registered cosine and sine take the lane
+that the lane register will hold in the next cycle, so word ``m`` still meets
+its own phasor. Hold at the fast corner reads +0.089 ns (A) and +0.106 ns
+(B) in the trial layouts. Their memory lead ends at 0.835 and 0.857 ns at the
+slow corner and 0.361 and 0.347 ns at the fast one, inside the new window and
+band. The crossings hold at the new ratio. Held data is launched with its
+request and captured at least two receiver periods later, its bound is one
+core period, and the settle counts (7 fabric or 15 core cycles, 91 and
+109 ns) still exceed a round trip of about 60 ns. The port buffers leave
+1.2 fF (``core_clk``) and 3.4 fF (``fab_clk``) of wire on the pins in A and
+1.4 and 3.1 fF in B, under release 1.4's 3.5 and 18 fF. The drop-in holds
+for either grade, because the floorplan, pin and grid scripts are release
+1.5's and sign-off's frozen check holds the speed grade's ports, pins, pin
+order and outline to release 1.3's layout of each revision. Static IR drop
+stays inside its goal by estimate. Release 1.5's worst drops (3.94 mV in A,
+4.26 mV in B) scaled by 1.155, the power goal's allowance, give 0.38% and
+0.41% against 0.413% and 0.442%, and the core clock's new ``sg13g2_buf_16``
+at x 14.4 um stands 46 um from the west edge strap, where release 1.5's A reads
+at most 2.3 mV, so it adds about 0.5 mV away from the worst point. The core
+scan ports follow the period (1.82 ns), and chain 7 keeps the fabric's
+3.25 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AA1
+     - The plan keeps the 0.10 ns register clock skew goal in both revisions
+       with no measure for the gated groups, which release 1.5's routed
+       balance does not move, although revision B of release 1.5 already
+       reads 0.1175 ns and is pending. The trial layouts of the patched
+       netlist read 0.135 ns (A) and 0.121 ns (B) at the slow corner after
+       the routed balance (0.097 and 0.098 ns at the fast corner), where
+       release 1.5's A read 0.094 ns in the flow. The spread now sets the
+       worst paths. In B the worst path runs from the gated read capture
+       ``u_psd.a_rdata[3]`` (clock at 2.009 ns) into
+       ``u_detector.u_search.candidate_bin[3]`` (1.798 ns) at +0.195 ns,
+       under the +0.2 ns goal in the flow, a class that the plan does not
+       name. In A the worst lane product path is launched 0.243 ns after its
+       capture clock (2.118 against 1.875 ns). Sign-off read release 1.5
+       about 0.075 ns above the flow, so B's setup is not yet shown to miss.
+     - serious
+     - Before the layout of record the plan gives a measure aimed at the
+       gated groups, such as a routed balance that moves a gated group as
+       one through a delay cell in front of its gate, judged by the routed
+       spread of both revisions at every corner. If a revision stays above
+       0.10 ns after three well-founded attempts, the goal goes into
+       ``signoff/pending`` with its figure.
+     - open
+   * - AA2
+     - Sign-off runs every bench run at the first clock's period, 7.2843 ns,
+       and ``test=resets`` fails there. The cause is the clock ratio, not the
+       patch: release 1.4's RTL with the rated cases fails in the same way
+       at 7.2843 ns, with the same miss at 218,161.3 ns (``STATUS`` reads
+       ``0x14``, ``cir_busy`` still set, in the read after
+       ``config_pending`` clears behind a 508-beat stream), and passes at
+       8.0128 ns. The specification gives no bound from a stream's last
+       beat to ``cir_busy`` reading 0, so that read rests on the phase of a
+       status transfer against the configuration's landing, which the new
+       ratio moves. The plan states that every other cycle count at the
+       ports is the rated grade's and does not name the run.
+     - serious
+     - The read is traced against the status transfers at both ratios. The
+       specification then bounds, in core and fabric cycles, when
+       ``cir_busy`` reads 0 after the last beat, and the RTL meets that
+       bound in either grade, for example by clearing ``config_pending``
+       only with a status transfer that starts after the landing. Until
+       then the run stands in the pending list with its cause.
+     - open
+   * - AA3
+     - The frequency loop's turn starts one cycle later, but the
+       specification still puts only symbol words closer than 18 words
+       apart outside its scope. At exactly 18 words the speed grade's turn
+       is not ready. In the review's testbench (the notch channel alone,
+       active, adapting, loop enabled, 40 symbol words) release 1.4 made 25
+       loop steps with symbol words 18 apart and release 2.0 made 1, while
+       19 and 20 words apart gave 34 and 31 steps in both. The model flags
+       the case as ambiguous (``LOOP_TURN_CYCLES`` plus ``AMP_LATE`` is 19).
+     - moderate
+     - Either the speed grade's specification, register map and
+       integration notes put symbol words closer than 19 words apart
+       outside the specification, or the turn takes the new amplitude from
+       ``new_amp`` and starts at ``go_update``, with ``amp_prev`` loaded
+       there, as in release 1.4, so that 18 words hold.
+     - open
+   * - AA4
+     - The register map and the integration notes are unchanged, although
+       a change of cycles at the ports belongs in both. The port table gives
+       ``core_clk`` as 124.8 MHz, and the integration notes give 8.0128 ns,
+       4.57 and 4.17 ns inside the block for the ``adc_*`` and ``cor_*``
+       ports (7.284 - 3.2 - 0.24 = 3.84 ns and 3.44 ns in the speed grade),
+       a reset bound of 8.013 ns (7.284 ns), 2.0 ns on the core scan ports
+       (1.82 ns) and release 1.5's clock latencies and pin loads. In the
+       trial layouts the ``fab_clk`` register mean is 1.543 ns in A against
+       release 1.5's 1.084 ns, and the ``core_clk`` mean in B is 1.929
+       against 1.792 ns. Neither document gives the 6-cycle update or the
+       spacing of AA3.
+     - moderate
+     - The register map and the integration notes gain a speed grade
+       section with the clock, the budgets inside the block, the scan and
+       reset figures, the latencies and pin loads measured on the layouts of
+       record, the update's 6 cycles and the symbol spacing.
+     - open
+   * - AA5
+     - The clock network goals add 5% to release 1.5's 7.10 mW (A) and
+       6.55 mW (B) times 1.1, which is 0.39 and 0.36 mW. The patch adds 587
+       registers: 224 in the lane products' first stage, 340 per-lane copies
+       behind the new gate in place of 51 free-running multiples, 34 for
+       ``new_amp``, ``late_write`` and ``late_update``, 20 for ``freq3``
+       behind the symbol gate and 20 for the residue's cosine and sine. That
+       leaves about 227 more registers on the free clock. At release 1.3's
+       1.9 uW of clock network for each free sink (8.70 mW over 4,565) or
+       release 1.5's 2.75 uW (7.10 mW over 2,578), times 1.1, they add 0.47
+       to 0.69 mW before the port buffers, over the allowance in both
+       revisions. The workload goals' 5% (2.68 mW in A) covers those flops'
+       own 1.40 mW and the clock network only just. Most of the new
+       registers are the per-lane copies, not the lane products as the plan
+       says, and the IR drop goals scale by 10% where the power goals allow
+       15.5%.
+     - moderate
+     - The goals are derived from the register count of the patched RTL,
+       split into free and gated registers, and from release 1.5's power
+       per free sink, with the port buffers added, and the IR drop goals
+       take the same current.
+     - open
+   * - AA6
+     - The plan cites the run record *Release 2.0*, *Paths*, which the
+       repository does not hold: the report lies only in the build folder.
+       Its statement that every failing endpoint at 7.2843 ns is in the
+       notch bank contradicts that report, which counts 1 failing endpoint
+       in ``u_detector`` in A (-0.015 ns) and 3 in B (-0.156 ns). The trial
+       layouts were taken past global routing to the finished layout, but
+       the plan quotes none of their figures (setup +0.314 and +0.195 ns,
+       skew 0.135 and 0.121 ns, lead 0.835 and 0.857 ns, the latencies).
+     - moderate
+     - The run record of release 2.0 is written with the paths report and
+       the trial layouts' figures and settings before the layout of record,
+       the plan cites it, and the statement on the failing endpoints is
+       corrected.
+     - open
+   * - AA7
+     - The lead window's derivation leaves out the 5% derate on the
+       access, which the rated derivation takes (6.61 x 1.05). With it, a
+       read of 6.73 ns and 0.3 ns of setup needs about 0.52 ns of lead for
+       the 0.2 ns goal, not 0.35 ns, and the paths report gives 0.59 ns,
+       since ``u_psd`` keeps +0.501 ns at a lead of 0.890 ns in A. The window
+       still serves: at 0.70 ns the read keeps about +0.31 ns, and at
+       1.00 ns the worst memory input (``u_fft1`` ``A_ADDR[6]``, +0.338 ns at
+       0.873 ns) keeps about +0.21 ns. "0.3 ns or more" therefore holds only
+       near the lead of record, and the enables' 5.31 ns also leaves the
+       derate out.
+     - minor
+     - The derivation takes the derate and the measured slacks, and states
+       that the memory inputs lie about 0.01 ns over the setup goal at the
+       window's top.
+     - open
+   * - AA8
+     - The plan does not derive the gating budget again. Release 1.5's 6.03
+       ns for the logic in front of a gate becomes 7.284 - 0.24 - 0.14 -
+       0.90 - 0.25 - 0.45 = 5.30 ns, and the trial's tree stage reports a
+       gate 0.915 ns ahead of its last register. At 7.2843 ns release 1.5's
+       B layout reads +0.026 ns on the enable of ``u_detector.u_search``
+       ``u_gate_entry``, from ``cfg_threshold`` through the compares, under
+       the 0.2 ns goal, and the trial's A reads +0.337 ns there.
+     - minor
+     - The plan gives the budget at 7.2843 ns with the measured gate lead,
+       names the entry enable as a path class, and judges the gating checks
+       of the trial layouts in both revisions.
+     - open
+   * - AA9
+     - Review row Z4 asked that the repair stage fail when a memory pin's
+       lead lies outside its window. The speed grade's stage can now add a
+       delay cell in front of the register tree, but it judges the mean lead
+       only, runs the routed repair after the adjustment and fails on
+       nothing, so only the clock report on the views catches a pin outside
+       0.70 to 1.00 ns. The trial's memory pins spread 0.038 ns in A.
+     - minor
+     - The repair stage fails if any memory clock pin's lead lies outside
+       the window after the routed repair.
+     - open
+   * - AA10
+     - The lane product, the residue and ``freq3`` keep every cycle at their
+       ports, so each could be proved equal to release 1.4's unit, but the
+       plan rests them on the bench alone. The review found them equal by
+       reading, but a product that ends on an exact half in a negated
+       quadrant, or a period start in which the residue's lane steps, is a
+       corner case that the bench's one-notch cases are not shown to reach.
+     - minor
+     - The plan names a proof of the three changed units against release
+       1.4's, ``freq3`` by its invariant, each with a failing copy.
+     - open
