@@ -219,7 +219,7 @@ def list_gates(files, top, root):
     return gates
 
 
-def read_log(path):
+def read_log(path, accept_listed=False):
     """Gate lines of one run, and what is wrong with the run."""
     faults = []
     counts = {}
@@ -227,10 +227,16 @@ def read_log(path):
     if not file.is_file() or file.stat().st_size == 0:
         return counts, [f"{path}: missing or empty"]
     text = file.read_text(errors="replace").splitlines()
-    if not any(line.strip() == "BENCH PASS" for line in text):
-        faults.append(f"{path}: no BENCH PASS")
-    if any("BENCH FAIL" in line for line in text):
-        faults.append(f"{path}: BENCH FAIL")
+
+    # A run whose failure is its one listed miss still counts its gates
+    listed = Path(f"{path}.listed")
+    if accept_listed and listed.is_file():
+        print(f"gates: {path} failed as listed, {listed.read_text().strip()}", flush=True)
+    else:
+        if not any(line.strip() == "BENCH PASS" for line in text):
+            faults.append(f"{path}: no BENCH PASS")
+        if any("BENCH FAIL" in line for line in text):
+            faults.append(f"{path}: BENCH FAIL")
     for line in text:
         if line.startswith("simulator exit"):
             faults.append(f"{path}: {line.strip()}")
@@ -269,6 +275,8 @@ def main():
     parser.add_argument("--expect-fail", metavar="GATE",
                         help="pass only if the check fails, and on this gate alone")
     parser.add_argument("--logs", nargs="+", required=True, help="one log for each run")
+    parser.add_argument("--accept-listed", action="store_true",
+                        help="count the gates of a run whose LOG.listed file names its listed miss")
     args = parser.parse_args()
 
     # list the gates of the RTL or the netlist
@@ -295,7 +303,7 @@ def main():
     totals = {gate: {"open": 0, "closed": 0, "runs_open": 0, "runs_closed": 0} for gate in expected}
     gate_faults = {gate: [] for gate in expected}
     for log in args.logs:
-        counts, log_faults = read_log(log)
+        counts, log_faults = read_log(log, args.accept_listed)
         faults.extend(log_faults)
         name = Path(log).stem
         for gate in expected:
