@@ -272,9 +272,18 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 -include flow/release_1_4.mk
 -include tests/pick/pick.mk
 
+# Release 2.0, release 1.4's function as a 137.28 MHz speed grade
+-include release_2_0/sources.mk
+-include release_2_0/checks.mk
+-include tools/proof_r20.mk
+-include flow/release_2_0_checks.mk
+
 # Release 1.5, release 1.4's RTL with its clock tree built and routed anew
 -include flow/release_1_5.mk
 
+# Release 2.0's layouts, sign-off and release run
+-include flow/release_2_0.mk
+
 clean:
 	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim build/eco \
-		build/release_1_2 build/release_1_3 build/release_1_4 build/release_1_5
+		build/release_1_2 build/release_1_3 build/release_1_4 build/release_1_5 build/release_2_0

@@ -198,7 +198,7 @@ proc cell_figures {} {
     }
     set figures [dict create cells $cells cell_area_um2 [format %.0f $cell_area] \
         utilization_pct [format %.1f [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]]
-    if {$::release in {1.2 1.4 1.5}} {
+    if {$::release in {1.2 1.4 1.5 2.0}} {
         dict set figures spare_cells $spares
         dict set figures spare_area_um2 [format %.0f $spare_area]
         dict set figures ties $ties
@@ -221,7 +221,7 @@ proc timed {label script} {
 # From release 1.2 the slow corner takes 12% more capacitance and the fast
 # corner 12% less, as sign-off reads this kit's one extraction model.
 proc read_corner_spef {nominal} {
-    if {$::release ni {1.2 1.4 1.5}} {
+    if {$::release ni {1.2 1.4 1.5 2.0}} {
         read_spef $nominal
         return
     }

@@ -24,7 +24,8 @@ foreach iterm $memory_pins { $iterm disconnect }
 # because the bound takes in what routing adds and the register clock pins
 # must spread over no more than 0.10 ns after routing.
 set register_skew 0.15
-if {$release in {1.2 1.4 1.5}} { set register_skew $register_skew_limit }
+if {$release in {1.2 1.4 1.5 2.0}} { set register_skew $register_skew_limit }
+if {[info exists tree_skew_bound]} { set register_skew $tree_skew_bound }
 timed register_tree {
     with_clock_wires {
         clock_tree_synthesis -sink_clustering_size 8 {*}[clock_tree_skew_bound $register_skew] {*}$clock_tree_options
@@ -64,9 +65,17 @@ with_clock_wires {
     check_memory_lead $delay_chain
 }
 
+# Buffer each clock pin
+set port_cells {}
+if {$release eq "2.0"} {
+    foreach port {core_clk fab_clk} { lappend port_cells {*}[buffer_clock_port $port] }
+    detailed_placement
+    puts "clock: [llength $port_cells] cells at the clock pins"
+}
+
 # Keep the delay chain and the memory branch as they are built
 # Timing repair would otherwise resize them and undo the offset.
-set held $delay_chain
+set held [concat $delay_chain $port_cells]
 set nets [list $memory_net]
 while {[llength $nets]} {
     set net [lindex $nets 0]

@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 load_corners $routed_stage
 load_clocked_constraints
-if {$release in {1.2 1.4 1.5}} { use_lef_cut_resistance }
+if {$release in {1.2 1.4 1.5 2.0}} { use_lef_cut_resistance }
 
 set block [ord::get_db_block]
 

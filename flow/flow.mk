@@ -7,7 +7,9 @@
 # settings of flow/release_1_2.tcl. RELEASE=1.4 lays out release 1.4's
 # netlist under build/release_1_4, with release 1.2's settings and those of
 # flow/release_1_4.tcl, and RELEASE=1.5 lays out the same netlist under
-# build/release_1_5 with flow/release_1_5.tcl added. Without any of them the
+# build/release_1_5 with flow/release_1_5.tcl added. RELEASE=2.0 lays out the
+# speed grade's netlist under build/release_2_0 with flow/release_2_0.tcl
+# added to release 1.5's, at the grade's core period. Without any of them the
 # flow builds release 1.0.
 RELEASE ?= 1.0
 
@@ -48,12 +50,31 @@ RESET_BENCH := build/release_1_4/src/tests/reset/reset_x_tb.sv
 SCAN_DIR := build/release_1_5/gatesim/scan-$(VARIANT)
 RESET_DIR := build/release_1_5/gatesim/reset-$(VARIANT)
 RELEASE_SCRIPTS := flow/release_1_2.tcl flow/release_1_4.tcl flow/release_1_5.tcl tools/clock_tree.tcl
+else ifeq ($(RELEASE),2.0)
+LAYOUT_DIR := build/release_2_0/layout/$(VARIANT)
+LAYOUT_NETLIST := build/release_2_0/synth/nbis.v
+VIEWS_DIR := build/release_2_0/views/$(VARIANT)
+GROWTH_SYNTH := $(LAYOUT_NETLIST)
+GROWTH_LAYOUT := $(LAYOUT_DIR)
+GROWTH_COMPARE := --compare-synth build/release_1_4/synth/nbis.v --compare-layout build/release_1_5/layout/$(VARIANT)
+RESET_NETLISTS := $(LAYOUT_NETLIST) $(LAYOUT_DIR)/final.v
+RESET_BENCH := build/release_2_0/src/tests/reset/reset_x_tb.sv
+SCAN_DIR := build/release_2_0/gatesim/scan-$(VARIANT)
+RESET_DIR := build/release_2_0/gatesim/reset-$(VARIANT)
+RELEASE_SCRIPTS := flow/release_1_2.tcl flow/release_1_4.tcl flow/release_1_5.tcl flow/release_2_0.tcl \
+	tools/clock_tree.tcl
+# The speed grade's core period, from its design description, for every
+# stage that reads the functional constraints
+export CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("release_2_0/design.json"))["clocks"][0]["period_ns"])')
 else ifeq ($(RELEASE),1.0)
 LAYOUT_DIR := build/layout/$(VARIANT)
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 RELEASE_SCRIPTS :=
 else
-$(error RELEASE is 1.0, 1.2, 1.4 or 1.5, not $(RELEASE))
+$(error RELEASE is 1.0, 1.2, 1.4, 1.5 or 2.0, not $(RELEASE))
+endif
+ifneq ($(RELEASE),2.0)
+unexport CORE_PERIOD_NS
 endif
 
 LAYOUT_SCRIPTS := flow/settings.tcl flow/views.tcl flow/outline_reva.tcl flow/outline_$(VARIANT).tcl $(RELEASE_SCRIPTS)
@@ -108,7 +129,7 @@ finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 layout: gds $(LAYOUT_DIR)/route.png $(if $(RELEASE_SCRIPTS),$(LAYOUT_DIR)/spares.png)
 
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl tools/clock_tree.tcl $(TIMING_SCRIPTS)
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl flow/memory_lead.tcl tools/clock_tree.tcl $(TIMING_SCRIPTS)
 	$(call run_stage,cts,4_cts)
 
 # Global routing has a checkpoint of its own, so that a change can be judged
@@ -122,7 +143,7 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_1_grt.odb flow/route.tcl $(TIMING_SCR
 # From release 1.2 a repair stage on the routed layout comes between.
 ROUTED_DB := $(LAYOUT_DIR)/$(if $(RELEASE_SCRIPTS),5_2_eco,5_route).odb
 
-$(LAYOUT_DIR)/5_2_eco.odb: $(LAYOUT_DIR)/5_route.odb flow/route_eco.tcl tools/routed_repair.tcl $(TIMING_SCRIPTS)
+$(LAYOUT_DIR)/5_2_eco.odb: $(LAYOUT_DIR)/5_route.odb flow/route_eco.tcl flow/memory_lead.tcl tools/routed_repair.tcl $(TIMING_SCRIPTS)
 	$(call run_stage,route_eco,5_2_eco)
 
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final_physical.v &: \
@@ -183,7 +204,7 @@ FLOORPLAN_REFERENCE := $(if $(filter revb,$(VARIANT)),$(subst /revb,/reva,$(LAYO
 
 floorplan-check: $(LAYOUT_DIR)/3_place.def $(FLOORPLAN_REFERENCE)
 	$(PYTHON) scripts/check_floorplan.py --def $< --variant $(VARIANT) --settings flow \
-		$(if $(FLOORPLAN_REFERENCE),--reference $(FLOORPLAN_REFERENCE)) $(if $(filter 1.2 1.4 1.5,$(RELEASE)),--release $(RELEASE))
+		$(if $(FLOORPLAN_REFERENCE),--reference $(FLOORPLAN_REFERENCE)) $(if $(filter 1.2 1.4 1.5 2.0,$(RELEASE)),--release $(RELEASE))
 
 ifeq ($(VARIANT),revb)
 $(FLOORPLAN_REFERENCE):
@@ -191,3 +212,4 @@ $(FLOORPLAN_REFERENCE):
 endif
 
 -include flow/commands.mk
+-include flow/speed_paths.mk

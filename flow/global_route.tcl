@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 load_corners 4_cts
 load_clocked_constraints
-if {$release in {1.2 1.4 1.5}} { set_max_transition $flow_max_transition [current_design] }
+if {$release in {1.2 1.4 1.5 2.0}} { set_max_transition $flow_max_transition [current_design] }
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
@@ -41,7 +41,7 @@ global_connect
 # From release 1.2 the spare slack at the slow corner above the margin goes to
 # smaller cells and fewer buffers. The margin keeps sign-off's slack above
 # 0.2 ns, since sign-off has read up to 0.13 ns below the global routes.
-if {$release in {1.2 1.4 1.5}} {
+if {$release in {1.2 1.4 1.5 2.0}} {
     set recovered [dict get [cell_figures] cell_area_um2]
 
     # Hold the hold cells and the drivers of memory inputs
@@ -97,7 +97,7 @@ save_stage 5_1_grt
 set figures [dict create stage grt first_overflow $first_overflow overflow $overflow \
     global_antenna_violations $global_antennas]
 set figures [dict merge $figures [cell_figures]]
-if {$release in {1.2 1.4 1.5}} { dict set figures recovered_area_um2 $recovered }
+if {$release in {1.2 1.4 1.5 2.0}} { dict set figures recovered_area_um2 $recovered }
 dict for {key value} $global { dict set figures global_$key $value }
 dict for {key value} $repaired { dict set figures repaired_$key $value }
 dict for {label seconds} $step_seconds { dict set figures ${label}_s $seconds }

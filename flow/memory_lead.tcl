@@ -8,8 +8,9 @@
 set offset_low 0.80
 set offset_high 1.00
 set offset_aim 0.90
+if {[info exists memory_lead_window]} { lassign $memory_lead_window offset_low offset_aim offset_high }
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-if {$release in {1.2 1.4 1.5}} { lappend delay_cells sg13g2_buf_4 sg13g2_buf_8 }
+if {$release in {1.2 1.4 1.5 2.0}} { lappend delay_cells sg13g2_buf_4 sg13g2_buf_8 }
 
 # Measure how far the memories lead the registers at a corner
 proc memory_offset {corner} {
@@ -17,6 +18,21 @@ proc memory_offset {corner} {
     set registers [arrival_spread [register_clock_pins core_clk] core_clk $corner]
     set memories [arrival_spread [register_clock_pins core_clk memories] core_clk $corner]
     expr {[lindex $registers 1] - [lindex $memories 1]}
+}
+
+# Net that feeds the register tree and the memory branch
+# From release 2.0 buffers stand at the clock pin, and the net behind them
+# takes the place of the port's.
+proc clock_source_net {} {
+    set net [[[ord::get_db_block] findBTerm core_clk] getNet]
+    while 1 {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match core_clk_port_* [$inst getName]]} break
+        set net [[$inst findITerm X] getNet]
+    }
+    return $net
 }
 
 # Take a delay cell out and join its loads to its input again
@@ -37,7 +53,7 @@ proc add_delay_cell {cell} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set port [$block findBTerm core_clk]
-    set core_net [$port getNet]
+    set core_net [clock_source_net]
     set port_box [[lindex [$port getBPins] 0] getBBox]
     set memory_root [$block findInst memory_clock_root]
     set loads {}
@@ -58,7 +74,7 @@ proc add_delay_cell {cell} {
 proc add_memory_delay_cell {cell} {
     set block [ord::get_db_block]
     set first NULL
-    foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    foreach iterm [[clock_source_net] getITerms] {
         if {[$iterm getIoType] eq "INPUT" && [string match memory_clock_* [[$iterm getInst] getName]]} { set first $iterm }
     }
     if {$first eq "NULL"} { error "clock: no memory branch on the core clock port's net" }
@@ -84,7 +100,7 @@ proc tune_memory_lead {} {
     # Delay the memory branch where the register tree alone passes the aim
     # From release 1.4 the clock gates can make the register tree later than
     # the aim before any delay cell, and then only the memories can move.
-    while {$::release in {1.4 1.5} && $offset > $offset_aim + 0.05} {
+    while {$::release in {1.4 1.5 2.0} && $offset > $offset_aim + 0.05} {
         set best_cell ""
         set best_offset $offset
         foreach cell $delay_cells {

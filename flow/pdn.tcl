@@ -45,7 +45,7 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -pitch $top2_pitch
 # Add a VDD strap inside each core edge
 # From release 1.2 the rows at both ends then lie within half a strap pitch
 # of a VDD strap, as they already do of a VSS strap.
-if {$release in {1.2 1.4 1.5}} {
+if {$release in {1.2 1.4 1.5 2.0}} {
     set core_width [um [[$block getCoreArea] getDX]]
     foreach offset [list $edge_strap_inset [expr {$core_width - $edge_strap_inset}]] {
         add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch \

@@ -30,7 +30,7 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 # Place the spare cells
 # From release 1.2 the clusters are fixed before global placement, with
 # their own ties.
-if {$release in {1.2 1.4 1.5}} { source flow/spares.tcl }
+if {$release in {1.2 1.4 1.5 2.0}} { source flow/spares.tcl }
 
 # Placement settings
 # The density leaves room for the clock tree, hold buffers and the scan chain
@@ -73,7 +73,7 @@ check_placement -verbose
 # Share the ties between nearby loads
 # From release 1.2 the ties are shared once the loads stand where they will
 # stay, and legalized with the capture cells held.
-if {$release in {1.2 1.4 1.5}} {
+if {$release in {1.2 1.4 1.5 2.0}} {
     source flow/share_ties.tcl
     foreach inst $capture_cells { $inst setPlacementStatus FIRM }
     detailed_placement
@@ -124,7 +124,7 @@ puts [format "capture: every read-data flop within %.1f um of its pin (bound %.0
 # Check the shared ties after legalization
 # Each drives at most the fanout limit and stands within the bound of every
 # load.
-if {$release in {1.2 1.4 1.5}} {
+if {$release in {1.2 1.4 1.5 2.0}} {
     set tie_far 0
     set tie_worst 0.0
     set tie_count 0
@@ -216,7 +216,7 @@ set metrics [dict create \
     tns_ns [format %.3f [expr {$tns * 1e9}]] \
     worst_hold_ns [format %.3f [expr {$hold * 1e9}]] \
     overflow $overflow]
-if {$release in {1.2 1.4 1.5}} {
+if {$release in {1.2 1.4 1.5 2.0}} {
     set spare_area 0.0
     set spares 0
     set ties 0

@@ -26,12 +26,12 @@ save_stage 5_route
 # From release 1.5 every cut layer takes the technology LEF's resistance
 # here too, and the corners take their scaled capacitance, so that the
 # routed figures read as the repair stage's and sign-off's.
-if {$release eq "1.5"} { use_lef_cut_resistance }
+if {$release in {1.5 2.0}} { use_lef_cut_resistance }
 timed extraction {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
 write_spef $layout_dir/5_route.spef
-if {$release eq "1.5"} {
+if {$release in {1.5 2.0}} {
     read_corner_spef $layout_dir/5_route.spef
 } else {
     read_spef $layout_dir/5_route.spef

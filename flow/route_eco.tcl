@@ -6,7 +6,7 @@ source flow/memory_lead.tcl
 source tools/routed_repair.tcl
 load_corners 5_route
 load_clocked_constraints
-if {$release in {1.2 1.4 1.5}} { set_max_transition $flow_max_transition [current_design] }
+if {$release in {1.2 1.4 1.5 2.0}} { set_max_transition $flow_max_transition [current_design] }
 use_lef_cut_resistance
 
 set block [ord::get_db_block]
@@ -87,6 +87,10 @@ puts [format "eco: register spread %.3f ns, memories lead by %.3f ns at the slow
 # again. A removed cell takes away its own delay, read from the timing.
 set lead_aim 0.90
 set lead_band {0.85 0.95}
+if {[info exists routed_lead_band]} {
+    set lead_band $routed_lead_band
+    set lead_aim [expr {([lindex $lead_band 0] + [lindex $lead_band 1]) / 2}]
+}
 set same_width {
     {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_buf_4}
     {sg13g2_dlygate4sd3_1}
@@ -124,8 +128,8 @@ if {$lead < [lindex $lead_band 0] || $lead > [lindex $lead_band 1]} {
     # Try a delay cell on the memory branch as well
     # From release 1.4 the gates can leave the lead above the band with no
     # chain cell that brings it down.
-    set port_net [[$block findBTerm core_clk] getNet]
-    set tried_memory_side [expr {$release in {1.4 1.5} && $lead > [lindex $lead_band 1]}]
+    set port_net [clock_source_net]
+    set tried_memory_side [expr {$release in {1.4 1.5 2.0} && $lead > [lindex $lead_band 1]}]
     if {$tried_memory_side} {
         foreach cell $delay_cells {
             set inst [add_memory_delay_cell $cell]
@@ -135,9 +139,37 @@ if {$lead < [lindex $lead_band 0] || $lead > [lindex $lead_band 1]} {
             if {abs($trial - $lead_aim) < [lindex $best 0]} { set best [list [expr {abs($trial - $lead_aim)}] add $cell $trial] }
         }
     }
+    # Try a delay cell on the register side as well
+    # From release 2.0 the tree can leave the lead below the band with no
+    # chain cell to take out, and then only the register tree can move.
+    set tried_register_side [expr {$release eq "2.0" && $lead < [lindex $lead_band 0]}]
+    if {$tried_register_side} {
+        foreach cell $delay_cells {
+            set inst [add_delay_cell $cell]
+            set trial [lindex [routed_lead] 0]
+            remove_delay_cell $inst
+            puts [format "eco: adding %s before the register tree would give %.3f ns" $cell $trial]
+            if {abs($trial - $lead_aim) < [lindex $best 0]} { set best [list [expr {abs($trial - $lead_aim)}] delay $cell $trial] }
+        }
+    }
     lassign $best - change inst trial
     foreach cell $chain { $cell setDoNotTouch 0 }
-    if {$change eq "add"} {
+    if {$change eq "delay"} {
+        set cell $inst
+        set inst [add_delay_cell $cell]
+        set locked {}
+        foreach other [$block getInsts] {
+            if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+                $other setPlacementStatus LOCKED
+                lappend locked $other
+            }
+        }
+        detailed_placement
+        foreach other $locked { $other setPlacementStatus PLACED }
+        lappend chain $inst
+        timed lead_reroute { reroute_nets [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] }
+        puts [format "eco: %s added before the register tree, lead expected at %.3f ns" $cell $trial]
+    } elseif {$change eq "add"} {
         set cell $inst
         set inst [add_memory_delay_cell $cell]
         set locked {}
@@ -152,7 +184,7 @@ if {$lead < [lindex $lead_band 0] || $lead > [lindex $lead_band 1]} {
         lappend chain $inst
         timed lead_reroute { reroute_nets [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] }
         puts [format "eco: %s added on the memory branch, lead expected at %.3f ns" $cell $trial]
-    } elseif {$tried_memory_side} {
+    } elseif {$tried_memory_side || $tried_register_side} {
         # The trials took the port net's wires away
         timed lead_reroute { reroute_nets [list $port_net] }
     }
@@ -164,7 +196,7 @@ if {$lead < [lindex $lead_band 0] || $lead > [lindex $lead_band 1]} {
         set chain [lsearch -all -inline -not -exact $chain $inst]
         timed lead_reroute { reroute_nets [list $input] }
         puts [format "eco: %s removed, lead expected at %.3f ns" $name $trial]
-    } elseif {$change ni {none add}} {
+    } elseif {$change ni {none add delay}} {
         $inst swapMaster [[ord::get_db] findMaster $change]
         timed lead_reroute { reroute_nets [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] }
         puts [format "eco: %s swapped for %s, lead expected at %.3f ns" [$inst getName] $change $trial]

@@ -150,13 +150,15 @@ proc with_clock_wires {script} {
 
 # Release of the flow
 # RELEASE=1.2 from make adds release 1.2's settings to those above,
-# RELEASE=1.4 adds release 1.4's to those of release 1.2, and RELEASE=1.5
-# adds release 1.5's to those of release 1.4.
+# RELEASE=1.4 adds release 1.4's to those of release 1.2, RELEASE=1.5 adds
+# release 1.5's to those of release 1.4, and RELEASE=2.0, the 137.28 MHz speed
+# grade, adds its own to those of release 1.5.
 set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.0"}]
-if {$release in {1.2 1.4 1.5}} {
+if {$release in {1.2 1.4 1.5 2.0}} {
     source flow/release_1_2.tcl
-    if {$release in {1.4 1.5}} { source flow/release_1_4.tcl }
-    if {$release eq "1.5"} { source flow/release_1_5.tcl }
+    if {$release in {1.4 1.5 2.0}} { source flow/release_1_4.tcl }
+    if {$release in {1.5 2.0}} { source flow/release_1_5.tcl }
+    if {$release eq "2.0"} { source flow/release_2_0.tcl }
 } elseif {$release ne "1.0"} {
     error "release $release has no flow settings"
 }

@@ -163,3 +163,39 @@ set capture_cells [lmap inst $capture_cells {
     if {[dict exists $removed_ties $inst]} continue
     set inst
 }]
+
+# Give a load left far from its tie a tie of its own
+# A tie whose loads lay far apart can keep a far load when its net is held by
+# an earlier group. From release 2.0 such a load gets a new tie beside it.
+if {$release eq "2.0"} {
+    set split 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {$master_name ni $tie_masters} continue
+        set output [$inst findITerm [expr {$master_name eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        lassign [pin_place $output] tie_x tie_y
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            lassign [pin_place $iterm] x y
+            if {abs($x - $tie_x) + abs($y - $tie_y) <= $reach} continue
+            set name [$inst getName]_split$split
+            set tie [odb::dbInst_create $block [$inst getMaster] $name]
+            set tie_net [odb::dbNet_create $block ${name}_net]
+            [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            $iterm disconnect
+            $net setDoNotTouch $held
+            $iterm connect $tie_net
+            set box [$tie getBBox]
+            $tie setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+            $tie setPlacementStatus PLACED
+            $tie setDoNotTouch 1
+            $tie_net setDoNotTouch 1
+            incr split
+        }
+    }
+    puts "ties: $split far loads given a tie of their own"
+}

@@ -536,7 +536,7 @@ def check_release_1_2(results, args, layout, sizes, core, zones):
     spare_ties = {tie: tcl_words(loads) for tie, loads in zip(*[iter(tcl_words(settings["spare_ties"]))] * 2)}
 
     # Release 1.4 adds a clock gate to each cluster, in front of the flop
-    if args.release in ("1.4", "1.5"):
+    if args.release in ("1.4", "1.5", "2.0"):
         path = os.path.join(args.settings, "release_1_4.tcl")
         with open(path) as handle:
             text = handle.read()
@@ -757,7 +757,7 @@ def main():
     parser.add_argument("--reference", help="revision A DEF to hold revision B pins against")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--chains", help="chain list of the stitch stage, chains.txt beside the DEF by default")
-    parser.add_argument("--release", default="1.0", choices=("1.0", "1.2", "1.4", "1.5"),
+    parser.add_argument("--release", default="1.0", choices=("1.0", "1.2", "1.4", "1.5", "2.0"),
                         help="1.2 adds the spare clusters, shared ties and edge straps")
     args = parser.parse_args()
 
@@ -819,10 +819,10 @@ def main():
                     if c["master"] in sizes and c["master"] not in macro_masters
                     and not re.search(r"fill|decap", c["master"]))
     utilization = 100.0 * cell_area / (core_area - macro_area)
-    target = (UTILIZATION_1_2 if args.release in ("1.2", "1.4", "1.5") else UTILIZATION)[args.variant]
+    target = (UTILIZATION_1_2 if args.release in ("1.2", "1.4", "1.5", "2.0") else UTILIZATION)[args.variant]
     # Release 1.4 keeps release 1.3's outline as a drop-in with fewer cells, so its
     # utilization has a key of its own for the pending list.
-    key = "floorplan-utilization-r14" if args.release in ("1.4", "1.5") else "floorplan-utilization"
+    key = "floorplan-utilization-r14" if args.release in ("1.4", "1.5", "2.0") else "floorplan-utilization"
     results.check(key, abs(utilization - target) <= UTILIZATION_TOLERANCE,
                   f"{utilization:.1f}% ({cell_area:.0f} um2 of cells over {core_area - macro_area:.0f} um2), "
                   f"target {target:g} +- {UTILIZATION_TOLERANCE:.0f}%")
@@ -950,13 +950,13 @@ def main():
 
     # Scan flops and chains
     # The spare flops of release 1.2 are plain flops and stay out of the chains.
-    spare_flops = [n for n, c in comps.items() if args.release in ("1.2", "1.4", "1.5") and n.startswith("spare_")
+    spare_flops = [n for n, c in comps.items() if args.release in ("1.2", "1.4", "1.5", "2.0") and n.startswith("spare_")
                    and re.match(r"^sg13g2_df", c["master"])]
     flops = [c["master"] for n, c in comps.items() if re.match(r"^sg13g2_s?df", c["master"]) and n not in spare_flops]
     plain = [m for m in flops if not m.startswith("sg13g2_sdf")]
     results.check("floorplan-scan-flops", bool(flops) and not plain,
                   f"{len(flops) - len(plain)} scan flops, {len(plain)} plain flops" +
-                  (f", {len(spare_flops)} spare flops apart" if args.release in ("1.2", "1.4", "1.5") else ""))
+                  (f", {len(spare_flops)} spare flops apart" if args.release in ("1.2", "1.4", "1.5", "2.0") else ""))
     stitched = "SCANCHAINS" in open(args.def_file).read() or os.path.exists(
         os.path.join(args.settings, "scan_stitch.tcl"))
     if stitched:
@@ -969,7 +969,7 @@ def main():
     else:
         results.skip("floorplan-scan-chains", "not stitched yet")
 
-    if args.release in ("1.2", "1.4", "1.5"):
+    if args.release in ("1.2", "1.4", "1.5", "2.0"):
         check_release_1_2(results, args, layout, sizes, core, zones)
 
     summary = f"{results.passed} passed, {results.failed} failed"

@@ -10,6 +10,7 @@ source flow/views.tcl
 # allows a block with memories.
 set offset_low 0.80
 set offset_high 1.00
+if {[info exists ::env(LEAD_WINDOW)]} { lassign $::env(LEAD_WINDOW) offset_low offset_high }
 set port_share 0.03
 set port_floor 0.50
 set spread_limit [expr {[info exists ::env(SPREAD_LIMIT)] ? $::env(SPREAD_LIMIT) : ""}]
