@@ -109,6 +109,7 @@ module state_tb;
     real fab_period = 13.0208;
 
     initial begin
+        void'($value$plusargs("period_ns=%f", core_period));
         fork
             forever #(core_period / 2.0) core_clk = ~core_clk;
             begin
