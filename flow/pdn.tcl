@@ -31,6 +31,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set rail_width 0.44
 set top1_width 4.0
 set top1_pitch 302.4
+if {[info exists strap_pitch]} { set top1_pitch $strap_pitch }
 set top2_width 4.0
 set top2_pitch 100.8
 

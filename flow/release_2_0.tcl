@@ -1,9 +1,9 @@
 # Release 2.0 settings, the 137.28 MHz speed grade
 
 # Memory lead window, aim and routed band at 7.2843 ns
-# Read data leaves the memories up to 6.73 ns after their clock, so the
-# capture flops need a lead of about 0.35 ns for the 0.2 ns setup goal. The
-# enables (0.53 ns setup) then have 7.284 - 1.00 - 0.53 - 0.24 - 0.2 =
+# Read data leaves the memories up to 7.07 ns after their clock with the
+# late derate, so the capture flops need a lead of about 0.52 ns for the
+# 0.2 ns setup goal. The enables (0.53 ns setup) then have 7.284 - 1.00 - 0.53 - 0.24 - 0.2 =
 # 5.31 ns at the highest lead. The low end is set by hold: at 0.70 ns a flop
 # feeding a memory must hold 1.08 + 0.05 - 0.70 = 0.43 ns, which hold repair
 # covers with delay cells on the shortest memory inputs.
@@ -35,3 +35,17 @@ proc buffer_clock_port {port} {
         -buffer_name ${port}_port_buffer -net_name ${port}_port_buffered -location $location]
     return [list [$block findInst [get_full_name $buffer]] [$block findInst [get_full_name $driver]]]
 }
+
+# Register tree skew bound at the tree stage
+# Routing about doubles each branch's distance from the register mean, from a
+# spread of 0.08 ns at the tree stage to 0.15 ns once routed in A, and the
+# routed balance takes none of it back, so the tree stage aims at half the
+# 0.08 ns bound of the earlier releases.
+set tree_skew_bound 0.04
+
+# Strap pitch on TopMetal1
+# The faster clock moved the worst static drop into the lane products, on the
+# Metal1 rails half way between TopMetal1 straps 302.4 um apart (0.434% in A
+# and 0.466% in B against goals of 0.413% and 0.442%). Straps at half that
+# pitch halve the rails' run.
+set strap_pitch 151.2
