@@ -149,14 +149,19 @@ define run_steps
 endef
 
 # Checks of every landing
-CHECKS := bench-signoff eco-bench-signoff eco-sim-frozen offgrid-long synth place equiv early floorplan-check \
+# eco-bench-signoff runs in the release runs of releases 1.5 and 2.0 instead.
+CHECKS := bench-signoff eco-sim-frozen offgrid-long synth place equiv early floorplan-check \
 	place:VARIANT=reva:RELEASE=1.2 place:VARIANT=revb:RELEASE=1.2 floorplan-check:VARIANT=reva:RELEASE=1.2 \
 	floorplan-check:VARIANT=revb:RELEASE=1.2 floorplan-faults:VARIANT=reva:RELEASE=1.2 \
 	r13-sim r13-sim-old r13-mutant \
 	r14-sim r14-gates r14-gates-mutant r14-synth place:VARIANT=reva:RELEASE=1.4 place:VARIANT=revb:RELEASE=1.4 \
 	floorplan-check:VARIANT=reva:RELEASE=1.4 floorplan-check:VARIANT=revb:RELEASE=1.4 r14-equiv-placed:VARIANT=reva \
 	r14-pick r14-pick-mutant \
-	r15-tree:VARIANT=reva r15-tree:VARIANT=revb r15-proof r15-proof-widened r15-proof-address
+	r15-tree:VARIANT=reva r15-tree:VARIANT=revb r15-proof r15-proof-widened r15-proof-address \
+	router-commands router-commands-fault r20-sim r20-misses-fault r20-synth \
+	place:VARIANT=reva:RELEASE=2.0 place:VARIANT=revb:RELEASE=2.0 floorplan-check:VARIANT=reva:RELEASE=2.0 \
+	floorplan-check:VARIANT=revb:RELEASE=2.0 early-r20:VARIANT=reva early-r20:VARIANT=revb \
+	r20-equiv-placed:VARIANT=reva
 
 check:
 	$(call run_steps,$(CHECKS))

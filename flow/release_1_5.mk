@@ -105,7 +105,7 @@ r15_r14_steps = layout:VARIANT=$(1):RELEASE=1.4 handoff:VARIANT=$(1):RELEASE=1.4
 .PHONY: r15-run-sources r15-run-reva r15-run-revb r15-run-r14-reva r15-run-r14-revb r15-run-r13-reva \
 	r15-run-r13-revb r15-run-clock r15-run-signoff-reva r15-run-signoff-revb r15-run-proof r15-run-report release-1.5
 r15-run-sources:
-	$(call run_steps,synth eco-src eco-synth r13-src r13-synth r14-src r14-sim r14-gates r14-gates-mutant \
+	$(call run_steps,synth eco-src eco-synth eco-bench-signoff r13-src r13-synth r14-src r14-sim r14-gates r14-gates-mutant \
 		r14-synth r14-gates-netlist r14-pick r14-pick-mutant)
 
 r15-run-reva r15-run-revb: r15-run-%:
