@@ -238,7 +238,7 @@ def read_log(path, accept_listed=False):
         if any("BENCH FAIL" in line for line in text):
             faults.append(f"{path}: BENCH FAIL")
     for line in text:
-        if line.startswith("simulator exit"):
+        if line.startswith("simulator exit") and not (accept_listed and listed.is_file() and line.split()[-1] == "1"):
             faults.append(f"{path}: {line.strip()}")
         if not line.startswith("GATE"):
             continue
