@@ -134,7 +134,7 @@ $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl flow/memory_lead
 
 # Global routing has a checkpoint of its own, so that a change can be judged
 # there before the detailed route.
-$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl $(TIMING_SCRIPTS)
+$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl tools/routed_repair.tcl $(TIMING_SCRIPTS)
 	$(call run_stage,global_route,5_1_grt)
 
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_1_grt.odb flow/route.tcl $(TIMING_SCRIPTS)

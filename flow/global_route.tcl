@@ -24,6 +24,36 @@ proc route_globally {label} {
 set first_overflow [route_globally global_route]
 puts "route: global route overflow $first_overflow"
 
+# Balance the register tree on the global routes
+# From release 2.0 routing grows the tree stage's spread of about 0.08 ns to
+# 0.13 ns already on the global routes, and the routed balance could take
+# none of it back, so the tree is balanced here first and routed globally
+# again. The memory clock pins leave their branch for the balance, as in the
+# routed stage.
+if {[info exists balance_at_global_route] && $balance_at_global_route} {
+    source tools/routed_repair.tcl
+    estimate_parasitics -global_routing
+    set memory_pins {}
+    foreach inst [all_macros] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getSigType] ne "CLOCK" || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            lappend memory_pins [list $iterm $net]
+            $iterm disconnect
+        }
+    }
+    timed global_clock_balance { balance_clock_tree_estimate $register_skew_limit }
+    foreach pair $memory_pins {
+        lassign $pair iterm net
+        $iterm connect $net
+    }
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    set first_overflow [route_globally global_balance_route]
+    puts "route: global route overflow after the balance $first_overflow"
+}
+
 # Repair limits and timing on the global routes
 estimate_parasitics -global_routing
 timed global_design_repair { repair_design -slew_margin 10 -cap_margin 10 }
