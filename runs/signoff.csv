@@ -1,4 +1,153 @@
 name,figure,value
+nbis-137mhz-rated-bench,bench_abort_stream_end_ns,357949
+nbis-137mhz-rated-bench,bench_abort_stream_start_ns,272356
+nbis-137mhz-rated-bench,bench_ampwrite_stream_end_ns,66328.3
+nbis-137mhz-rated-bench,bench_ampwrite_stream_start_ns,1085.6
+nbis-137mhz-rated-bench,bench_busy_stream_end_ns,128477
+nbis-137mhz-rated-bench,bench_busy_stream_start_ns,1165.7
+nbis-137mhz-rated-bench,bench_cycles,34991
+nbis-137mhz-rated-bench,bench_fixed_stream_end_ns,268038
+nbis-137mhz-rated-bench,bench_fixed_stream_start_ns,1085.6
+nbis-137mhz-rated-bench,bench_leakage_stream_end_ns,118326
+nbis-137mhz-rated-bench,bench_leakage_stream_start_ns,1189.8
+nbis-137mhz-rated-bench,bench_midsymbol_stream_end_ns,95139.5
+nbis-137mhz-rated-bench,bench_midsymbol_stream_start_ns,78737.9
+nbis-137mhz-rated-bench,bench_notch_update_cycles,6
+nbis-137mhz-rated-bench,bench_notched_samples_per_cycle,4
+nbis-137mhz-rated-bench,bench_offgrid_stream_end_ns,415179
+nbis-137mhz-rated-bench,bench_offgrid_stream_start_ns,99465
+nbis-137mhz-rated-bench,bench_offsets_stream_end_ns,331429
+nbis-137mhz-rated-bench,bench_offsets_stream_start_ns,26051
+nbis-137mhz-rated-bench,bench_oneperiod_stream_end_ns,437933
+nbis-137mhz-rated-bench,bench_oneperiod_stream_start_ns,419496
+nbis-137mhz-rated-bench,bench_overrun_stream_end_ns,45977.9
+nbis-137mhz-rated-bench,bench_overrun_stream_start_ns,1085.6
+nbis-137mhz-rated-bench,bench_owncontent_stream_end_ns,147161
+nbis-137mhz-rated-bench,bench_owncontent_stream_start_ns,132795
+nbis-137mhz-rated-bench,bench_peaks_stream_end_ns,239652
+nbis-137mhz-rated-bench,bench_peaks_stream_start_ns,122516
+nbis-137mhz-rated-bench,bench_residue_stream_end_ns,74468.5
+nbis-137mhz-rated-bench,bench_residue_stream_start_ns,1085.6
+nbis-137mhz-rated-bench,bench_saturation_abort_gap_ns,117.2
+nbis-137mhz-rated-bench,bench_saturation_fabric_reset_ns,233.4
+nbis-137mhz-rated-bench,bench_saturation_irq_ns,226.4
+nbis-137mhz-rated-bench,bench_saturation_status_ns,212.4
+nbis-137mhz-rated-bench,bench_saturation_stream_end_ns,632248
+nbis-137mhz-rated-bench,bench_saturation_stream_start_ns,362170
+nbis-137mhz-rated-bench,bench_spectrum_cycles,10651
+nbis-137mhz-rated-bench,bench_taps_per_cycle,1
+nbis-137mhz-rated-bench,bench_update_stream_end_ns,21621.4
+nbis-137mhz-rated-bench,bench_update_stream_start_ns,1149.7
+nbis-137mhz-rated-bench,bench_workload_stream_end_ns,276956
+nbis-137mhz-rated-bench,bench_workload_stream_start_ns,1302
+nbis-137mhz-reva,bench_abort_stream_end_ns,325701
+nbis-137mhz-reva,bench_abort_stream_start_ns,247885
+nbis-137mhz-reva,bench_ampwrite_stream_end_ns,60287
+nbis-137mhz-reva,bench_ampwrite_stream_start_ns,972.4
+nbis-137mhz-reva,bench_busy_stream_end_ns,116796
+nbis-137mhz-reva,bench_busy_stream_start_ns,1052.5
+nbis-137mhz-reva,bench_cycles,35031
+nbis-137mhz-reva,bench_fixed_stream_end_ns,243669
+nbis-137mhz-reva,bench_fixed_stream_start_ns,972.4
+nbis-137mhz-reva,bench_leakage_stream_end_ns,107575
+nbis-137mhz-reva,bench_leakage_stream_start_ns,1081.7
+nbis-137mhz-reva,bench_midsymbol_stream_end_ns,86808.1
+nbis-137mhz-reva,bench_midsymbol_stream_start_ns,71896.7
+nbis-137mhz-reva,bench_notch_update_cycles,6
+nbis-137mhz-reva,bench_notched_samples_per_cycle,4
+nbis-137mhz-reva,bench_offgrid_stream_end_ns,378052
+nbis-137mhz-reva,bench_offgrid_stream_start_ns,91024.5
+nbis-137mhz-reva,bench_offsets_stream_end_ns,301599
+nbis-137mhz-reva,bench_offsets_stream_start_ns,23968
+nbis-137mhz-reva,bench_oneperiod_stream_end_ns,399029
+nbis-137mhz-reva,bench_oneperiod_stream_start_ns,382268
+nbis-137mhz-reva,bench_overrun_stream_end_ns,41785.7
+nbis-137mhz-reva,bench_overrun_stream_start_ns,972.4
+nbis-137mhz-reva,bench_owncontent_stream_end_ns,134067
+nbis-137mhz-reva,bench_owncontent_stream_start_ns,121005
+nbis-137mhz-reva,bench_peaks_stream_end_ns,218139
+nbis-137mhz-reva,bench_peaks_stream_start_ns,111646
+nbis-137mhz-reva,bench_residue_stream_end_ns,67687.6
+nbis-137mhz-reva,bench_residue_stream_start_ns,972.4
+nbis-137mhz-reva,bench_saturation_abort_gap_ns,13
+nbis-137mhz-reva,bench_saturation_fabric_reset_ns,233.4
+nbis-137mhz-reva,bench_saturation_irq_ns,222.4
+nbis-137mhz-reva,bench_saturation_status_ns,207.2
+nbis-137mhz-reva,bench_saturation_stream_end_ns,575346
+nbis-137mhz-reva,bench_saturation_stream_start_ns,329809
+nbis-137mhz-reva,bench_spectrum_cycles,10647
+nbis-137mhz-reva,bench_taps_per_cycle,1
+nbis-137mhz-reva,bench_update_stream_end_ns,19656.9
+nbis-137mhz-reva,bench_update_stream_start_ns,1045.3
+nbis-137mhz-reva,bench_workload_stream_end_ns,251791
+nbis-137mhz-reva,bench_workload_stream_start_ns,1183.7
+nbis-137mhz-reva,cell_area_um2,705196
+nbis-137mhz-reva,core_area_um2,2.24798e+06
+nbis-137mhz-reva,die_area_um2,2.3232e+06
+nbis-137mhz-reva,excepted_endpoints,6528
+nbis-137mhz-reva,exceptions,10
+nbis-137mhz-reva,hold_slack_ns,0.095261
+nbis-137mhz-reva,max_delays_ns,55.2971
+nbis-137mhz-reva,period_ns,7.2843
+nbis-137mhz-reva,power_mw,55.3957
+nbis-137mhz-reva,setup_slack_ns,0.335437
+nbis-137mhz-reva,synth_cells,38172
+nbis-137mhz-reva,timed_endpoints,27808
+nbis-137mhz-reva,wire_length_um,2.44614e+06
+nbis-137mhz-revb,bench_abort_stream_end_ns,325701
+nbis-137mhz-revb,bench_abort_stream_start_ns,247885
+nbis-137mhz-revb,bench_ampwrite_stream_end_ns,60287
+nbis-137mhz-revb,bench_ampwrite_stream_start_ns,972.4
+nbis-137mhz-revb,bench_busy_stream_end_ns,116796
+nbis-137mhz-revb,bench_busy_stream_start_ns,1052.5
+nbis-137mhz-revb,bench_cycles,35031
+nbis-137mhz-revb,bench_fixed_stream_end_ns,243669
+nbis-137mhz-revb,bench_fixed_stream_start_ns,972.4
+nbis-137mhz-revb,bench_leakage_stream_end_ns,107575
+nbis-137mhz-revb,bench_leakage_stream_start_ns,1081.7
+nbis-137mhz-revb,bench_midsymbol_stream_end_ns,86808.1
+nbis-137mhz-revb,bench_midsymbol_stream_start_ns,71896.7
+nbis-137mhz-revb,bench_notch_update_cycles,6
+nbis-137mhz-revb,bench_notched_samples_per_cycle,4
+nbis-137mhz-revb,bench_offgrid_stream_end_ns,378052
+nbis-137mhz-revb,bench_offgrid_stream_start_ns,91024.5
+nbis-137mhz-revb,bench_offsets_stream_end_ns,301599
+nbis-137mhz-revb,bench_offsets_stream_start_ns,23968
+nbis-137mhz-revb,bench_oneperiod_stream_end_ns,399029
+nbis-137mhz-revb,bench_oneperiod_stream_start_ns,382268
+nbis-137mhz-revb,bench_overrun_stream_end_ns,41785.7
+nbis-137mhz-revb,bench_overrun_stream_start_ns,972.4
+nbis-137mhz-revb,bench_owncontent_stream_end_ns,134067
+nbis-137mhz-revb,bench_owncontent_stream_start_ns,121005
+nbis-137mhz-revb,bench_peaks_stream_end_ns,218139
+nbis-137mhz-revb,bench_peaks_stream_start_ns,111646
+nbis-137mhz-revb,bench_residue_stream_end_ns,67687.6
+nbis-137mhz-revb,bench_residue_stream_start_ns,972.4
+nbis-137mhz-revb,bench_saturation_abort_gap_ns,13
+nbis-137mhz-revb,bench_saturation_fabric_reset_ns,233.4
+nbis-137mhz-revb,bench_saturation_irq_ns,222.4
+nbis-137mhz-revb,bench_saturation_status_ns,207.2
+nbis-137mhz-revb,bench_saturation_stream_end_ns,575346
+nbis-137mhz-revb,bench_saturation_stream_start_ns,329809
+nbis-137mhz-revb,bench_spectrum_cycles,10647
+nbis-137mhz-revb,bench_taps_per_cycle,1
+nbis-137mhz-revb,bench_update_stream_end_ns,19656.9
+nbis-137mhz-revb,bench_update_stream_start_ns,1045.3
+nbis-137mhz-revb,bench_workload_stream_end_ns,251791
+nbis-137mhz-revb,bench_workload_stream_start_ns,1183.7
+nbis-137mhz-revb,cell_area_um2,705161
+nbis-137mhz-revb,core_area_um2,2.10934e+06
+nbis-137mhz-revb,die_area_um2,2.18349e+06
+nbis-137mhz-revb,excepted_endpoints,6528
+nbis-137mhz-revb,exceptions,10
+nbis-137mhz-revb,hold_slack_ns,0.086171
+nbis-137mhz-revb,max_delays_ns,55.2971
+nbis-137mhz-revb,period_ns,7.2843
+nbis-137mhz-revb,power_mw,55.8055
+nbis-137mhz-revb,setup_slack_ns,0.341642
+nbis-137mhz-revb,synth_cells,38172
+nbis-137mhz-revb,timed_endpoints,27808
+nbis-137mhz-revb,wire_length_um,2.34587e+06
 nbis-eco-reva,bench_abort_stream_end_ns,357949
 nbis-eco-reva,bench_abort_stream_start_ns,272356
 nbis-eco-reva,bench_ampwrite_stream_end_ns,66328.3
