@@ -32,7 +32,8 @@ r20-run-signoff-reva r20-run-signoff-revb: r20-run-signoff-%:
 	$(call run_steps,signoff-r20-$*)
 
 r20-run-report:
-	$(call run_steps,r20-paths r20-clock:VARIANT=reva r20-clock:VARIANT=revb \
+	$(call run_steps,r20-paths r15-cause:VARIANT=reva r15-cause:VARIANT=revb r15-clock:VARIANT=reva \
+		r15-clock:VARIANT=revb r20-clock:VARIANT=reva r20-clock:VARIANT=revb \
 		r20-states-workload:VARIANT=reva r20-states-workload:VARIANT=revb)
 
 # Build release 2.0 and sign it off, with releases 1.0 to 1.5 beside it
@@ -41,9 +42,10 @@ r20-run-report:
 # and 1.4's layouts, release 1.2's and the rebuild of releases 1.0 and 1.1,
 # which must meet their checkpoint sums; release 1.3's change follows on
 # release 1.2's layouts. Then both sign-off runs of each grade, the proof of
-# release 1.4's RTL against release 1.3's, and last the path report of
-# release 1.5 at the new period, the clock report and the workload power of
-# release 2.0 against its sign-off. Each part is logged under build/logs.
+# release 1.4's RTL against release 1.3's on its own, since its time budget
+# ran out beside the sign-off runs, and last the path report of release 1.5
+# at the new period, the clock reports of both releases and the workload power
+# of release 2.0 against its sign-off. Each part is logged under build/logs.
 release-2.0:
 	@mkdir -p build/logs
 	@start=$$(date +%s); failed=0; \
@@ -59,8 +61,10 @@ release-2.0:
 	( $(call r14_branches,r15-run-r13-reva r15-run-r13-revb) ) || failed=$$((failed + $$?)); \
 	md5sum -c runs/release_1_3.md5 runs/release_1_4.md5 runs/release_1_5.md5 || failed=$$((failed + 1)); \
 	$(if $(wildcard runs/release_2_0.md5),md5sum -c runs/release_2_0.md5 || failed=$$((failed + 1));) \
-	( $(call r14_branches,r20-run-signoff-reva r20-run-signoff-revb r15-run-signoff-reva r15-run-signoff-revb \
-		r15-run-proof) ) || failed=$$((failed + $$?)); \
+	( $(call r14_branches,r20-run-signoff-reva r20-run-signoff-revb r15-run-signoff-reva r15-run-signoff-revb) ) \
+		|| failed=$$((failed + $$?)); \
+	$(MAKE) --no-print-directory r15-run-proof > build/logs/r15-run-proof.log 2>&1 || failed=$$((failed + 1)); \
+	grep -E '^(== |[0-9]+ passed|r15-proof)' build/logs/r15-run-proof.log || true; \
 	$(MAKE) --no-print-directory r20-run-report > build/logs/r20-run-report.log 2>&1 || failed=$$((failed + 1)); \
 	grep -E '^(== |[0-9]+ passed|paths: |clock cause: written|workload)' build/logs/r20-run-report.log || true; \
 	echo "make release-2.0: $$failed parts failed in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
