@@ -1353,7 +1353,11 @@ scan ports follow the period (1.82 ns), and chain 7 keeps the fabric's
        spread of both revisions at every corner. If a revision stays above
        0.10 ns after three well-founded attempts, the goal goes into
        ``signoff/pending`` with its figure.
-     - open
+     - the run record, *Release 2.0*, *Clock skew*: three attempts (a tighter
+       tree bound, a balance on the global routes, no ``sg13g2_buf_1`` or
+       ``sg13g2_buf_2`` in the tree), none of which brought either revision
+       to 0.10 ns. Run r20_record reads 0.132 ns (A) and 0.114 ns (B), and
+       the goal stands in ``signoff/pending`` with that figure, open
    * - AA2
      - Sign-off runs every bench run at the first clock's period, 7.2843 ns,
        and ``test=resets`` fails there. The cause is the clock ratio, not the
@@ -1373,7 +1377,13 @@ scan ports follow the period (1.82 ns), and chain 7 keeps the fabric's
        bound in either grade, for example by clearing ``config_pending``
        only with a status transfer that starts after the landing. Until
        then the run stands in the pending list with its cause.
-     - open
+     - ``release_2_0/misses.txt``, which ``make r20-sim`` and the gate checks
+       hold to the run's one listed miss (``make r20-misses-fault`` shows the
+       check failing on three bad logs), the pending rows for the bench,
+       coverage, mutants and gate-level runs, and the configuration
+       ``nbis-137mhz-rated-bench``, which runs the bench, coverage and
+       mutants on the speed grade's RTL at 8.0128 ns. The specification
+       still gives no bound, open
    * - AA3
      - The frequency loop's turn starts one cycle later, but the
        specification still puts only symbol words closer than 18 words
@@ -1389,7 +1399,9 @@ scan ports follow the period (1.82 ns), and chain 7 keeps the fabric's
        outside the specification, or the turn takes the new amplitude from
        ``new_amp`` and starts at ``go_update``, with ``amp_prev`` loaded
        there, as in release 1.4, so that 18 words hold.
-     - open
+     - the specification, *137.28 MHz speed grade* (symbol words at least 19
+       words apart for a loop step), and the register map's speed grade
+       section
    * - AA4
      - The register map and the integration notes are unchanged, although
        a change of cycles at the ports belongs in both. The port table gives
@@ -1407,7 +1419,8 @@ scan ports follow the period (1.82 ns), and chain 7 keeps the fabric's
        section with the clock, the budgets inside the block, the scan and
        reset figures, the latencies and pin loads measured on the layouts of
        record, the update's 6 cycles and the symbol spacing.
-     - open
+     - the register map's speed grade section and the integration notes,
+       *Release 2.0*
    * - AA5
      - The clock network goals add 5% to release 1.5's 7.10 mW (A) and
        6.55 mW (B) times 1.1, which is 0.39 and 0.36 mW. The patch adds 587
@@ -1429,7 +1442,9 @@ scan ports follow the period (1.82 ns), and chain 7 keeps the fabric's
        split into free and gated registers, and from release 1.5's power
        per free sink, with the port buffers added, and the IR drop goals
        take the same current.
-     - open
+     - the run record, *Release 2.0*, *Power*, with the clock network power
+       measured in run r20_record (8.378 mW in A and 8.592 mW in B against
+       8.2 and 7.6 mW). Both miss and stand in ``signoff/pending``, open
    * - AA6
      - The plan cites the run record *Release 2.0*, *Paths*, which the
        repository does not hold: the report lies only in the build folder.
@@ -1444,7 +1459,8 @@ scan ports follow the period (1.82 ns), and chain 7 keeps the fabric's
        the trial layouts' figures and settings before the layout of record,
        the plan cites it, and the statement on the failing endpoints is
        corrected.
-     - open
+     - ``runs/release_2_0.rst``, *Paths* and *Layout and attempts*, and the
+       specification's corrected sentence on the failing endpoints
    * - AA7
      - The lead window's derivation leaves out the 5% derate on the
        access, which the rated derivation takes (6.61 x 1.05). With it, a
@@ -1460,7 +1476,8 @@ scan ports follow the period (1.82 ns), and chain 7 keeps the fabric's
      - The derivation takes the derate and the measured slacks, and states
        that the memory inputs lie about 0.01 ns over the setup goal at the
        window's top.
-     - open
+     - the corrected derivation of the lead window in the physical design
+       guide, *137.28 MHz speed grade*
    * - AA8
      - The plan does not derive the gating budget again. Release 1.5's 6.03
        ns for the logic in front of a gate becomes 7.284 - 0.24 - 0.14 -
@@ -1473,7 +1490,9 @@ scan ports follow the period (1.82 ns), and chain 7 keeps the fabric's
      - The plan gives the budget at 7.2843 ns with the measured gate lead,
        names the entry enable as a path class, and judges the gating checks
        of the trial layouts in both revisions.
-     - open
+     - the budget derived again at 7.2843 ns in the physical design guide,
+       *137.28 MHz speed grade*, and the gating checks of both revisions
+       (``make r20-gating``)
    * - AA9
      - Review row Z4 asked that the repair stage fail when a memory pin's
        lead lies outside its window. The speed grade's stage can now add a
@@ -1484,7 +1503,9 @@ scan ports follow the period (1.82 ns), and chain 7 keeps the fabric's
      - minor
      - The repair stage fails if any memory clock pin's lead lies outside
        the window after the routed repair.
-     - open
+     - the clock report, which holds every memory clock pin's lead to 0.70 to
+       1.00 ns (``LEAD_WINDOW``) at the slow corner and above zero at the
+       fast one
    * - AA10
      - The lane product, the residue and ``freq3`` keep every cycle at their
        ports, so each could be proved equal to release 1.4's unit, but the
@@ -1495,4 +1516,6 @@ scan ports follow the period (1.82 ns), and chain 7 keeps the fabric's
      - minor
      - The plan names a proof of the three changed units against release
        1.4's, ``freq3`` by its invariant, each with a failing copy.
-     - open
+     - ``make r20-proof-changed``: ``lane_product`` and ``notch_residue``
+       proved equal to release 1.4's from reset, the residue in functional
+       mode only (``test_enable`` at 0). ``freq3`` rests on the bench

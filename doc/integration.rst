@@ -424,6 +424,103 @@ closure must allow for at the ports' registers of revision B. The memory
 clock pins lead the register mean by 0.87 to 0.90 ns (A) and 0.84 to 0.89 ns
 (B) at the slow corner.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 137.28 MHz speed grade of the block. ``core_clk`` runs at
+7.2843 ns in place of 8.0128 ns, and the fabric clock, scan shift and the
+port budgets in ns stay as rated. It is release 1.4's RTL with the speed
+grade's patch, laid out anew in both outlines (:doc:`physical`, *137.28 MHz
+speed grade*). Ports, pin shapes, pin order, outline and registers are
+release 1.3's. On the first layouts the view comparison found the pin file
+the same as release 1.5's and the abstract the same but for the antenna
+figures of 258 pins (A) and 262 pins (B). Take release 2.0's views whole.
+
+Deliver ``core_clk`` at 137.28 MHz from the ADC clock's divider, with the same
+uncertainties as the rated grade (240 ps setup, 50 ps hold). Software sees
+the register map of the rated grade, but a written or adapted amplitude
+applies one symbol word later, the notch update takes 6 cycles, and a
+frequency loop step needs symbol words at least 19 words apart. The table is
+in :doc:`interface`, *137.28 MHz speed grade*.
+
+Each clock pin now drives one cell input, a ``sg13g2_buf_2`` beside the pin
+that drives a ``sg13g2_buf_16``, so the pin sees about 2.5 fF and a short
+wire, against 87 fF (``core_clk``) and 65 fF (``fab_clk``) in release 1.5's
+revision A (review row Z5). Sign-off's register latency at the slow corner in
+``func`` (run r20_record, in ns):
+
+===============  ===============  ===============
+clock, revision  release 1.5      release 2.0
+===============  ===============  ===============
+``core_clk``, A  1.964            2.010
+``fab_clk``, A   1.084            1.237
+``core_clk``, B  1.792            2.013
+``fab_clk``, B   0.856            1.159
+===============  ===============  ===============
+
+The insertion delay from each clock pin, in ns, from the clock report on
+release 2.0's views:
+
+=======================================  ======  ======  ======  ======  ======  ======
+figure                                   A slow  A typ   A fast  B slow  B typ   B fast
+=======================================  ======  ======  ======  ======  ======  ======
+``core_clk`` registers, mean             2.016   1.287   0.883   2.019   1.305   0.903
+``core_clk`` registers, spread           0.134   0.076   0.067   0.121   0.092   0.091
+``core_clk`` memory clock pins, mean     1.187   0.779   0.548   1.186   0.773   0.539
+``fab_clk`` registers, mean              1.244   0.789   0.533   1.165   0.740   0.503
+``fab_clk`` registers, spread            0.055   0.063   0.083   0.030   0.050   0.062
+=======================================  ======  ======  ======  ======  ======  ======
+
+The register clock skew is above the 0.10 ns budget in both revisions
+(0.132 ns in A and 0.114 ns in B in run r20_record), which the chip's timing
+closure must allow for at the ports' registers. The memory clock pins lead
+the registers by 0.808 to 0.851 ns (A) and 0.804 to 0.864 ns (B) at the slow
+corner, inside the speed grade's window of 0.70 to 1.00 ns.
+
+The port budgets that you must meet are those of *Port budgets* below. What
+the block keeps for itself shrinks with the core period:
+
+=====================================  ==============  ==============
+ports                                  rated           speed grade
+=====================================  ==============  ==============
+``adc_data``, ``adc_valid``,           4.57 ns         3.84 ns
+``adc_sym``
+``cor_*`` inputs and outputs           4.17 ns         3.44 ns
+``core_rst_n``, bound inside           8.013 ns        7.284 ns
+``scan_in[0:6]``, ``scan_out[0:6]``    2.0 ns, 5.77    1.82 ns,
+in functional mode                     ns inside       5.22 ns inside
+=====================================  ==============  ==============
+
+In the speed grade 7.284 - 3.2 - 0.24 = 3.84 ns, for example, and the core
+scan ports take a quarter of the period, 7.284 - 1.82 - 0.24 = 5.22 ns. The
+fabric ports, ``scan_in[7]`` and ``scan_out[7]`` and shift mode keep their
+figures.
+
+The power of each operating state at the new clock, measured by ``make
+r20-states`` at the typical corner on the final netlists of run r20_record
+(mW):
+
+==========================================  =============  =============  =============  =============
+state                                       1.5, A         2.0, A         1.5, B         2.0, B
+==========================================  =============  =============  =============  =============
+idle: clocks running, ``adc_valid`` low,    20.83          24.82          20.25          24.98
+nothing enabled
+hunting with the spectrum running           45.22          51.49          44.64          51.85
+the notch alone                             37.01          42.83          36.28          43.27
+preamble accumulation                       62.33          70.21          61.73          70.66
+SFD streaming                               44.28          50.36          43.63          50.80
+==========================================  =============  =============  =============  =============
+
+Release 1.5's figures are at 124.8 MHz. The faster clock and the 587 added
+registers raise every state, most of all idle, where the clocks draw almost
+all of the power.
+
+Either grade drops in for release 1.3's pins and outline. Take release 1.5
+where the ADC clock gives 124.8 MHz, since it draws less power and revision
+A of it is signed off. Take release 2.0 only where the core clock must run at
+137.28 MHz. Its open goals stand in ``signoff/pending``, and neither of its
+revisions passes sign-off while they stay there.
+
 Views
 -----
 

@@ -259,3 +259,34 @@ Fabric reset                           The core keeps running with its last
 First transfer after ``fab_rst_n``     Taken.
 rises
 =====================================  =========================================
+
+137.28 MHz speed grade
+----------------------
+
+Release 2.0 runs ``core_clk`` at 137.28 MHz (7.2843 ns) and keeps every port,
+register and bit of the rated grade. The fabric clock stays at 76.8 MHz, and
+the port budgets in ns are those of the rated grade. These differ:
+
+==================================  ==============  ==============
+figure                              rated           speed grade
+==================================  ==============  ==============
+``core_clk``                        124.8 MHz       137.28 MHz
+notch update, from the edge that    5 cycles        6 cycles
+loads a symbol's last word
+a ``NOTCH_AMP`` write applies from  word ``S + 4``  word ``S + 5``
+the symbol word ``S`` that takes it
+loads, releases and frequency       word ``S + 4``  word ``S + 4``
+steps act from
+least spacing of symbol words for   18 words        19 words
+a frequency loop step
+``scan_in[0:6]``, ``scan_out[0:6]`` 2.0 ns          1.82 ns
+in functional mode
+==================================  ==============  ==============
+
+Software that writes ``NOTCH_AMP`` and reads the notched samples back sees
+the new amplitude one word later. The status read-back (``STATUS`` bits 0
+and 2, peaks, ``NOTCH_FREQ``, ``NOTCH_AMP``, ``NOTCH_STATE``) still lags the
+core by one status transfer, which takes 14 to 15 core cycles at the faster
+clock. A read placed a fixed number of fabric cycles after an event in the
+core can therefore return the old or the new value depending on the phase of
+the transfer, in either grade.

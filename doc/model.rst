@@ -123,6 +123,14 @@ the specification gives no single outcome:
   acting in the four cycles before an acquisition,
 * a frequency loop step less than 18 cycles after the previous update.
 
+For the 137.28 MHz speed grade you write the cases with
+``gen_cases.py --grade 137mhz``. The grade sets ``AMP_LATE`` to 1, so a written or adapted
+amplitude applies one cycle after loads and frequency steps, and the notch
+update takes 6 cycles. A loop step is then ambiguous less than
+``LOOP_TURN_CYCLES + 1`` (19) cycles after the previous update. Without the
+option the model writes the rated grade's cases, the same to the byte as
+before the grade was added.
+
 Cases
 -----
 

@@ -2094,13 +2094,17 @@ routed lead band                   0.85 to 0.95    0.80 to 0.90
 =================================  ==============  ==============
 
 The port budgets in ns are the rated grade's. The memory lead window is
-derived again at 7.2843 ns. A read of up to 6.73 ns into a capture flop with
-0.3 ns of setup and the 0.24 ns uncertainty needs about 0.35 ns of lead for
-the 0.2 ns setup goal. The enables, with 0.53 ns of setup, must arrive
+derived again at 7.2843 ns. A read of up to 6.73 ns, 7.07 ns with the 5%
+late derate, into a capture flop with 0.3 ns of setup and the 0.24 ns
+uncertainty needs 7.07 + 0.3 + 0.24 + 0.2 - 7.284 = 0.52 ns of lead for the
+0.2 ns setup goal. The enables, with 0.53 ns of setup, must arrive
 7.284 - 1.00 - 0.53 - 0.24 - 0.2 = 5.31 ns after the launching edge at the
-highest lead. Hold sets the low end: at 0.70 ns a flop that feeds a memory
-must hold for 1.08 + 0.05 - 0.70 = 0.43 ns, which hold repair covers with
-delay cells on the shortest memory inputs.
+highest lead, and the address and data inputs keep about 0.2 ns there.
+Hold sets the low end: at 0.70 ns a flop that feeds a memory must hold for
+1.08 + 0.05 - 0.70 = 0.43 ns, which hold repair covers with delay cells on
+the shortest memory inputs. The clock gates' enables lose the same
+0.73 ns, so their budget from the launching edge falls from 6.03 ns to
+5.30 ns.
 
 Floorplan
 ~~~~~~~~~
@@ -2161,3 +2165,40 @@ static IR drop               at most         at most         release 1.3's drop 
                              0.413%          0.442%
 die area                     2,323,200 um2   2,183,491 um2   release 1.3's, for the drop-in
 ===========================  ==============  ==============  ======================================
+
+Results
+~~~~~~~
+
+Both layouts of run r20_record end their whole sign-off runs ``SIGNOFF
+OPEN``. Setup, hold, the gating checks, the workload power of A, the IR drop
+and the die meet their goals, and the clock skew, the clock network power and
+B's workload power do not:
+
+==================================  ======================  ======================
+figure                              revision A              revision B
+==================================  ======================  ======================
+slow setup, ``func``                +0.335 ns               +0.342 ns
+fast hold                           +0.095 ns               +0.086 ns
+gating checks, slow setup / fast    +0.322 / +0.240 ns      +0.650 / +0.255 ns
+hold (flow)
+register clock skew                 0.132 ns, **open**      0.114 ns, **open**
+spread slow / typical / fast,       0.134 / 0.076 / 0.067   0.121 / 0.092 / 0.091
+clock report (ns)
+memory lead, slow (clock report)    0.808 to 0.851 ns       0.804 to 0.864 ns
+register latency, slow              2.010 ns                2.013 ns
+power on the workload               55.40 mW                55.81 mW, **open**
+clock network                       8.38 mW, **open**       8.59 mW, **open**
+static IR drop                      0.287%                  0.250%
+==================================  ======================  ======================
+
+Routing about doubles each branch's distance from the register mean, so the
+tree stage's 0.08 ns becomes 0.13 to 0.16 ns, and the routed balance takes
+none of it back: its rounds make the core clock worse and are undone. Three
+attempts at that cause (a tree stage bound of 0.04 ns, a balance on the
+global routes, and no ``sg13g2_buf_1`` or ``buf_2`` in the tree) gave 0.114
+to 0.136 ns in the flow, and only the first is kept. Halving the TopMetal1
+strap pitch to 151.2 um took the worst drop, at the lane products, from
+0.434% and 0.466% to 0.287% and 0.250%. The clock network's power moves by
+0.5 mW between layouts of the same netlist and stays above goals that
+allowed too little for the 587 added registers (review row AA5). The run
+record gives every attempt with its figures (run record, *Release 2.0*).

@@ -565,8 +565,9 @@ order and the outline. It is release 2.0, built from release 1.4's RTL with
 the patch ``release_2_0/rtl.patch``. Release 1.5 stays the rated grade.
 
 At 7.2843 ns release 1.5's layouts miss setup by 0.41 ns in A and 0.37 ns in
-B, and every failing endpoint is in the notch bank (run record *Release 2.0*,
-*Paths*). The patch changes only the notch bank's units:
+B. Of the 78 (A) and 74 (B) failing endpoints all but one (A) and three (B)
+are in the notch bank, and those are in the FFT butterfly (run record
+*Release 2.0*, *Paths*). The patch changes only the notch bank's units:
 
 ====================================  ================================  ================
 change                                path class                        cycles
@@ -607,8 +608,9 @@ same word. Loads and releases, and the frequency step of the loop, still act
 from word ``S + 4``. The edge that loads word ``S - 1`` is then six edges
 before the edge from which every lane cancels with the new amplitude, so the
 update takes 6 cycles, within the specification's limit of 8. The turn of the
-frequency loop starts one cycle later with it. Every other cycle count at the
-ports is the rated grade's. The reference model writes the speed grade's test
+frequency loop starts one cycle later with it, so a loop step needs symbol
+words at least 19 words apart, where the rated grade needs 18. Every other
+cycle count at the ports is the rated grade's. The reference model writes the speed grade's test
 cases with ``gen_cases.py --grade 137mhz``.
 
 RTL freeze

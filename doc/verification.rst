@@ -771,6 +771,88 @@ leave the rule on clock and reset glitches to sign-off's crossing check; and
 the memories are compared at their pins. The details are in the run record
 (*Release 1.5*, *Proof against release 1.3*).
 
+Release 2.0
+-----------
+
+Release 2.0 runs the locked bench on the speed grade's RTL with the cases of
+``gen_cases.py --grade 137mhz``, in which an amplitude change applies a cycle
+later. ``make r20-sim`` runs all twelve bench runs at 7.2843 ns and again at
+8.0128 ns. Sign-off runs the bench at the first clock's period, so 7.2843 ns
+is the period that counts.
+
+One run misses at 7.2843 ns. In ``test=resets`` the last ``STATUS`` read
+returns ``0x14`` where the bench expects ``0x10`` (``cir_busy`` still set).
+Release 1.4's RTL misses in the same way at that period and passes at
+8.0128 ns, so the cause is the clock ratio and not the patch. The run stands
+in ``release_2_0/misses.txt`` with its one expected miss. ``scripts/listed_miss.py``
+reports such a run as failed as listed only when its log ends with exactly
+that miss, and fails the target if the run passes or misses in any other
+way. The cause and the sweep of periods are in the run record (*Release
+2.0*, *Bench*).
+
+=============================  ==========================================
+target                         result
+=============================  ==========================================
+``make r20-sim``               23 of 24 runs pass, ``test=resets`` at
+                               7.2843 ns fails as listed; notch update
+                               6 cycles at both periods (limit 8)
+``make r20-misses-fault``      the list check fails on three made-up
+                               logs (the run passed, another miss, a run
+                               cut off by its time limit), as it must
+``make r20-gates``             44 of 44 gates open and close, no edge
+                               through a closed gate
+``make r20-gates-mutant``      the register file's configuration gate
+                               held open: the check fails on it alone
+``make r20-gates-netlist``     the synthesized netlist and each final
+                               netlist of run r20_record: 44 of 44 gates
+``make r20-pick``,             the automatic pick test passes at
+``make r20-pick-mutant``       7.2843 ns, and fails on ``cfg_auto_pick``
+                               held at 1
+``make r20-proof``             10 of 10 unchanged units equal to release
+                               1.4's RTL
+``make r20-proof-changed``     ``lane_product`` equal to release 1.4's
+                               from reset, ``notch_residue`` equal from
+                               reset with ``test_enable`` at 0
+``make r20-proof-fault``       a one-line fault in a copy of the register
+                               file: not equal, as it must
+``r20-proof-product-fault``,   the same in the lane product and in the
+``r20-proof-residue-fault``    residue: each not equal against release
+                               1.4, as it must
+``make r20-equiv``             the synthesized netlist equal to release
+                               2.0's RTL
+scan shift, reset simulation   on the first layouts: 8 of 8 chains
+                               shift, and no control output is unknown
+                               after reset on the synthesized and final
+                               netlists (2 of 2 per revision); on run
+                               r20_record's layouts the same
+=============================  ==========================================
+
+``notch_channel`` and ``notch_bank`` are not equal to release 1.4's, because
+the amplitude applies a cycle later, so no proof covers them. The bench on
+the grade's cases covers them, and the cases tell the grades apart: release
+1.4's RTL misses on the grade's cases, and release 2.0's RTL on the rated
+ones, at the same notched words.
+
+Sign-off cannot run coverage and mutants at 7.2843 ns, because both need
+every run to pass without a mutant. The configuration
+``nbis-137mhz-rated-bench`` runs the lock, design, bench, coverage and mutant
+checks on the speed grade's RTL at 8.0128 ns. Its mutant check catches 93.3%
+of all mutants (28 of 30) and 90% of the control mutants (18 of 20), release
+1.5's figures. The survivors are 7, 8, 94 and 100. Survivor 100 is
+``cfg_auto_pick`` held at 1, which ``make r20-pick-mutant`` catches. The
+others lie where release 1.5's survivors 6, 8 and 94 lie (see *Mutants*).
+
+Not checked in release 2.0:
+
+* The resets run at 7.2843 ns on the RTL and on both netlists, which stays a
+  listed miss. The specification gives no bound from a stream's last beat to
+  ``cir_busy`` reading 0 (review row AA2).
+* Coverage and mutants at 7.2843 ns, which the stand-in configuration runs at
+  8.0128 ns only.
+* ``freq3``, which no proof covers. It rests on the bench and on review
+  row AA10's reading.
+* The residue in test mode, since its proof holds ``test_enable`` at 0.
+
 Not run
 -------
 
