@@ -334,6 +334,33 @@ oscillator's phase into ``stage_phasor`` in B. The spreads per corner are the
 clock report's on the hand-off parasitics, and utilization is the flow's,
 spares included.
 
+Release run
+-----------
+
+``make release-2.0 THREADS=6 SIGNOFF_FLAGS=--release`` ran as one command in
+a fresh clone of commit 7c4cea1, with an empty build folder and HOME, and
+ended with 3 parts failed in 57 minutes:
+
+::
+
+    checkpoint sums of releases 1.0 to 1.2: 28 OK
+    SIGNOFF FAIL nbis-137mhz-reva (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, goals
+    SIGNOFF FAIL nbis-137mhz-revb (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, goals
+    SIGNOFF PASS nbis-r15-reva: 31 passed
+    SIGNOFF FAIL nbis-r15-revb (not signed off): 30 passed; failed: goals
+    r15-proof: 10 of 10 units equivalent
+    make release-2.0: 3 parts failed in 57 minutes
+
+The three failed parts are release runs, which allow nothing pending. Every
+other part passed, and the 24 checkpoint sums of releases 1.3, 1.4, 1.5 and
+2.0 read OK, so both release 2.0 layouts are MD5-identical to run
+r20_record's. A first release run of commit 4ef2b0c had failed two more
+parts: the proof of release 1.4's RTL left ``notch_bank`` undecided when its
+time budget ran out beside four sign-off runs, and the clock report of
+release 2.0 lacked release 1.5's arrivals, which that target had not made.
+Commit 7c4cea1 runs the proof on its own and makes the arrivals first. CI on
+commit 7c4cea1 passed 44 of 44 steps in 1,198 s, run beside the release run.
+
 Layout pictures
 ---------------
 

@@ -22,7 +22,17 @@ Release 1.4 lays out release 1.3's function anew in both outlines with 43 clock
 gates in front of the register groups that load rarely, 16% below release
 1.3's power on the workload. Release 1.5 builds and routes release 1.4's
 clock tree anew, so that revision A meets the register clock skew goal, and
-replaces releases 1.3 and 1.4 at the chip as a drop-in.
+replaces releases 1.3 and 1.4 at the chip as a drop-in. Release 2.0 is a
+speed grade of the same block, with the core clock at 137.28 MHz (7.2843 ns),
+10% above the rated 124.8 MHz, in both outlines and with release 1.3's pins.
+
+![Revision A of release 2.0 by unit, with the new pipeline registers](runs/release_2_0_reva.png)
+
+*Revision A of release 2.0, the 137.28 MHz speed grade, from the layout of
+run `r20_record`: the units in colour, the memories in grey and the 724
+registers that the speed grade's RTL change adds, by kind (see
+[runs/release_2_0.rst](runs/release_2_0.rst); revision B in
+[runs/release_2_0_revb.png](runs/release_2_0_revb.png)).*
 
 ![Revision A of release 1.5, routed clock tree by level](runs/release_1_5_clock_reva.png)
 
@@ -37,6 +47,37 @@ routed layout of release 1.2 is in
 [runs/reva_release_1_2.png](runs/reva_release_1_2.png).*
 
 ## Targets and results
+
+Two grades ship. The rated grade is release 1.5 at 124.8 MHz, and the speed
+grade is release 2.0 at 137.28 MHz. Release 2.0's figures come from the whole
+sign-off runs `nbis-137mhz-reva` and `nbis-137mhz-revb` of run `r20_record`
+(rows in [runs/signoff.csv](runs/signoff.csv)) and from the project's own
+checks on those layouts.
+
+| target (speed grade) | specification | revision A | revision B | from |
+|---|---|---|---|---|
+| core clock, setup at the slow corner in func (5% OCV, 240 ps) | 7.2843 ns, slack >= 0; goal >= +0.2 ns | +0.335 ns | +0.342 ns | r20_record slack, goal |
+| fabric clock and scan shift | 13.0208 ns and 40 ns, slack >= 0 | met | met | r20_record slack |
+| hold, every mode and corner (50 ps) | slack >= 0 | +0.095 ns | +0.086 ns | r20_record slack |
+| port budgets (adc 3.2 ns, cor 3.6 ns, ahb 6.5 ns) | as rated | met | met | r20_record sdc, slack |
+| clock gating checks | met | slow setup +0.322 ns, fast hold +0.240 ns | +0.650 ns, +0.255 ns | `make r20-gating` |
+| register clock skew | goal at most 0.10 ns | 0.132 ns, **open** | 0.114 ns, **open** | r20_record clocks, goal |
+| power on the workload | goal at most 56.2 and 55.4 mW | 55.40 mW | 55.81 mW, **open** | r20_record power, goal |
+| clock network power | goal at most 8.2 and 7.6 mW | 8.38 mW, **open** | 8.59 mW, **open** | r20_record power, goal |
+| state script against sign-off on the workload | within 2% | 55.02 against 55.40 mW (-0.68%) | 55.44 against 55.81 mW (-0.65%) | `make r20-states-workload` |
+| static IR drop | 3%; goal at most 0.413% and 0.442% | 0.287% (3.4 mV) | 0.250% (3.0 mV) | r20_record ir, goal |
+| clock pin loads | release 1.4's 3.5 and 18 fF or lower | one buffer input each (2.5 fF) | same | clock report, final DEF |
+| SRAM clock lead, slow corner | 0.70 to 1.00 ns (plan at 7.2843 ns) | 0.808 to 0.851 ns | 0.804 to 0.864 ns | clock report |
+| notch update after a symbol's last sample | at most 8 cycles | 6 | same RTL | bench, workload (r20_record) |
+| notched samples per cycle, CIR taps per cycle | at least 4, at least 1 | 4, 1 | same RTL | bench, workload (r20_record) |
+| locked bench at 7.2843 ns and 8.0128 ns | every run passes | 23 of 24; `test=resets` at 7.2843 ns **open** | same RTL | `make r20-sim`, r20_record bench |
+| mutants (at 8.0128 ns, stand-in) | as release 1.5 | 93.3% all, 90% control | same RTL | `nbis-137mhz-rated-bench` mutants |
+| function against release 1.4 | unchanged units equal | 10 of 10 units, lane product and residue from reset | same RTL | `make r20-proof`, `make r20-proof-changed` |
+| ports, pins, pin order, outline against release 1.3 | unchanged | unchanged | unchanged | r20_record frozen; `make r20-compare-views` |
+| cells | ceiling 64,000 | 38,172 synthesized, 44,946 placed | 44,676 placed | r20_record size |
+| routing, DRC, LVS, antennas | clean | 0, 0 markers, pass, 0 | same | r20_record |
+
+The rated grade:
 
 Release 1.5 is release 1.4's RTL and synthesized netlist (release 1.3's
 function with 43 clock gates), laid out anew by the flow variant
@@ -77,7 +118,24 @@ in [runs/release_1_5.rst](runs/release_1_5.rst), beside release 1.5's.
 
 ## Status
 
-**Release 1.5**, commit `f092d90` (built by the release run; its record and these notes landed with it). Revision A is signed off: its whole run of record ends `SIGNOFF PASS` with every goal met, the register clock skew at 0.098 ns among them. Revision B is not: its whole run ends `SIGNOFF OPEN` with the skew goal pending (0.1175 ns). `make release-1.5 THREADS=6 SIGNOFF_FLAGS=--release`, run as one command in a fresh clone beside the checkout with an empty build folder and HOME, synthesized and simulated the RTL (12 of 12 bench runs, the gate checks 43 of 43 on the RTL, the synthesized netlist and both final netlists, the held-open gate caught), built both release 1.5 layouts with every one of their own checks passing (MD5-identical to those of run `r15_record`, `runs/release_1_5.md5`), rebuilt releases 1.0 to 1.4 to all 40 of their checkpoint sums, proved release 1.4's RTL against release 1.3's (10 of 10 units, both failing copies caught), and ended with 1 part failed in 48 minutes 34 seconds on 15 cores: revision A's release run `SIGNOFF PASS` (31 checks, the lock among them) and revision B's `SIGNOFF FAIL` on the skew goal alone ([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.4 stays commit `36af2c1`, release 1.3 `de46903`, release 1.2 `7119796`, release 1.1 `2ca0046` and release 1.0 `bdb9a95`.
+**Release 2.0**, the 137.28 MHz speed grade, commit `7c4cea1` (built by the release run; its record and these notes landed after it). Neither revision is signed off: both whole runs of record (`r20_record`) end `SIGNOFF OPEN`, with the locked bench's resets run and the goals below pending. Setup (+0.335 and +0.342 ns against the +0.2 ns goal), hold, the gating checks, IR drop, the die, DRC, LVS and antennas are met. `make release-2.0 THREADS=6 SIGNOFF_FLAGS=--release`, run as one command in a fresh clone beside the checkout with an empty build folder and HOME, wrote the speed grade's cases and ran its bench at both periods (23 of 24 runs, the resets run failed as listed), synthesized it at 7.2843 ns, proved it, ran the gate and pick checks, built both release 2.0 layouts with their own checks passing (MD5-identical to run `r20_record`, `runs/release_2_0.md5`), rebuilt releases 1.0 to 1.5 to all 46 of their checkpoint sums, proved release 1.4's RTL against release 1.3's again, and ended with 3 parts failed in 57 minutes on 15 cores: the release runs of both release 2.0 revisions and of release 1.5's revision B end `SIGNOFF FAIL`, as their pending items require, and release 1.5's revision A `SIGNOFF PASS`. CI on the same commit passed 44 of 44 steps in 20 minutes, run beside the release run.
+
+What changed from release 1.5 (ports, pins, pin order, outline and function are release 1.3's, but for the notch update's one cycle):
+
+- The RTL, as `release_2_0/rtl.patch` on release 1.4's RTL, splits each lane product into two stages, gives each lane its own copy of the amplitude multiples behind a 44th clock gate, registers a written or adapted amplitude one cycle before it applies (the notch update takes 6 cycles of the 8 allowed), keeps three times the frequency in a register and takes the residue's phasor a cycle early. These are the path classes that missed by up to 0.41 ns when release 1.5 was timed at 7.2843 ns (`make r20-paths`, [runs/release_2_0.rst](runs/release_2_0.rst)).
+- The constraints take the core period from make, the flow variant `RELEASE=2.0` puts a buffer at each clock pin, derives the memory lead window again, aims the tree stage at half the skew bound, halves the TopMetal1 strap pitch and gives a far tie load a tie of its own ([doc/physical.rst](doc/physical.rst), *137.28 MHz speed grade*).
+- The router's own commands and options now stand in hooks under [tools/](tools/README.rst), and `make router-commands` holds every layout script to OpenROAD's own help; releases 1.0 to 1.5 rebuilt to all 46 checkpoint sums after the move.
+- The tenth review (AA1 to AA10) is in [doc/design_review.rst](doc/design_review.rst); the grade's registers and cycles are in [doc/interface.rst](doc/interface.rst) and its latencies, budgets and state power in [doc/integration.rst](doc/integration.rst).
+
+Open:
+
+- The locked bench's `test=resets` run misses at 7.2843 ns, on release 1.4's RTL as well: its last `STATUS` read races the status crossing, whose phase at this clock ratio puts the landing of `cir_busy`'s fall on the very edge that samples the read. The design keeps the specification's lag of one status transfer, and the bench can't change. The run is listed in `release_2_0/misses.txt` and `signoff/pending`, and with it the sign-off checks that need every run to pass (coverage, mutants, gate-level simulation). Coverage and mutants run on the speed grade's RTL at 8.0128 ns instead, in `nbis-137mhz-rated-bench`: 93.3% and 90%, release 1.5's figures.
+- The register clock skew is 0.132 ns (A) and 0.114 ns (B) against 0.10 ns, after three attempts at its cause; the routed balance takes nothing back.
+- The clock network draws 8.38 and 8.59 mW against 8.2 and 7.6 mW, and B's workload 55.81 mW against 55.4 mW; the goals' 5% allowed too little for the 587 added registers (review row AA5).
+- A loop step of the frequency loop now needs symbol words at least 19 words apart, one more than the rated grade (review row AA3).
+- The residue is proved equal in functional mode only, and `freq3` rests on the bench.
+
+**Release 1.5**, the rated grade, commit `f092d90` (built by the release run; its record and these notes landed with it). Revision A is signed off: its whole run of record ends `SIGNOFF PASS` with every goal met, the register clock skew at 0.098 ns among them. Revision B is not: its whole run ends `SIGNOFF OPEN` with the skew goal pending (0.1175 ns). `make release-1.5 THREADS=6 SIGNOFF_FLAGS=--release`, run as one command in a fresh clone beside the checkout with an empty build folder and HOME, synthesized and simulated the RTL (12 of 12 bench runs, the gate checks 43 of 43 on the RTL, the synthesized netlist and both final netlists, the held-open gate caught), built both release 1.5 layouts with every one of their own checks passing (MD5-identical to those of run `r15_record`, `runs/release_1_5.md5`), rebuilt releases 1.0 to 1.4 to all 40 of their checkpoint sums, proved release 1.4's RTL against release 1.3's (10 of 10 units, both failing copies caught), and ended with 1 part failed in 48 minutes 34 seconds on 15 cores: revision A's release run `SIGNOFF PASS` (31 checks, the lock among them) and revision B's `SIGNOFF FAIL` on the skew goal alone ([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.4 stays commit `36af2c1`, release 1.3 `de46903`, release 1.2 `7119796`, release 1.1 `2ca0046` and release 1.0 `bdb9a95`.
 
 What changed from release 1.4 (RTL, netlist, ports, pins, pin order, outline, registers and function did not):
 
