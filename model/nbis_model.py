@@ -256,6 +256,12 @@ LOOP_TURN_CYCLES = 18
 # frequency steps: 0 in the rated grade, 1 in the 137.28 MHz speed grade,
 # whose update takes 6 cycles instead of 5
 AMP_LATE = {"rated": 0, "137mhz": 1}
+
+# Rules of the notch bank by release of the RTL. From release 1.6 a frequency
+# written to a disabled notch is kept and restarts it when it is enabled, and a
+# step of the frequency loop clears the count of updates, so that the next
+# turn is measured between two updates made after the step.
+RULES = ("1.4", "1.6")
 # beats that wait during a long stall: two in the skid buffer and five in the
 # regenerator's pipeline, the newest of them held back
 STALL_WAITING = 7
@@ -371,13 +377,16 @@ class Result:
 
 
 class NbisModel:
-    def __init__(self, notches=1, timing=EARLY, release=RELEASE, grade="rated"):
+    def __init__(self, notches=1, timing=EARLY, release=RELEASE, grade="rated", rules="1.4"):
         if not 1 <= notches <= 3:
             raise ValueError("NOTCHES must be 1 to 3")
         if release not in STATUS_MASK:
             raise ValueError("unknown release %s" % release)
         if grade not in AMP_LATE:
             raise ValueError("unknown grade %s" % grade)
+        if rules not in RULES:
+            raise ValueError("unknown rules %s" % rules)
+        self.mended = rules != "1.4"
         self.notches = notches
         self.timing = timing
         self.release = release
@@ -623,7 +632,7 @@ class NbisModel:
                 notch.enabled = cfg.enable[k]
                 notch.fixed = cfg.fixed[k]
                 if notch.freq_write is not None:
-                    if not notch.enabled:
+                    if not notch.enabled and not self.mended:
                         self.note(cycle, "notch %d frequency written while disabled" % k)
                     notch.freq = notch.freq_write
                     notch.has_freq = True
@@ -638,8 +647,10 @@ class NbisModel:
             was_active, old_freq, was_fixed = before[k]
             restart = idle and notch.active and (not was_active or notch.freq != old_freq)
             release = idle and was_active and not notch.active
-            if not restart and notch.freq != old_freq:
-                # the frequency register loads only with a restart
+            kept = self.mended and notch.has_freq and not notch.active
+            if not restart and not kept and notch.freq != old_freq:
+                # the frequency register loads only with a restart, and from
+                # release 1.6 also for a notch that holds one but stays disabled
                 notch.freq = old_freq
             write = notch.amp_write
             notch.amp_write = None
@@ -676,7 +687,10 @@ class NbisModel:
                         notch.change["freq"] = (notch.freq + (1 << cfg.loop_step)) & PHASE_MASK
                     elif turn < 0:
                         notch.change["freq"] = (notch.freq - (1 << cfg.loop_step)) & PHASE_MASK
-                notch.history = (notch.history + [new])[-2:] if idle else []
+                if not idle or (self.mended and "freq" in notch.change):
+                    notch.history = []
+                else:
+                    notch.history = (notch.history + [new])[-2:]
                 notch.last_update = cycle
             else:
                 notch.history = []

@@ -13,7 +13,8 @@ import nbis_model as nm  # noqa: E402
 PERIODS = int(os.environ.get("PROBE_PERIODS", 1024))
 # a whole number of tone cycles per symbol, so the tone adds up over the periods
 TONE_BINS = 77 * 512 / 508
-AMPLITUDE = 40
+AMPLITUDE = int(os.environ.get("PROBE_AMPLITUDE", 40))
+MU = int(os.environ.get("PROBE_MU", 11))
 
 
 def tone_left(offset_steps, notch, amplitude=AMPLITUDE):
@@ -28,7 +29,7 @@ def tone_left(offset_steps, notch, amplitude=AMPLITUDE):
     # fix the notch on the grid point nearest the tone, offset_steps below the tone
     config = [(nm.ADDR_CIR_SYMBOLS, PERIODS - 1)]
     if notch:
-        config += [(nm.notch_ctrl_addr(0), gc.notch_ctrl(enable=True, fixed=True, adapt=True, mu=11)),
+        config += [(nm.notch_ctrl_addr(0), gc.notch_ctrl(enable=True, fixed=True, adapt=True, mu=MU)),
                    (nm.notch_freq_addr(0), gc.freq_word(TONE_BINS))]
     stream.level(gc.ACQ, gc.symbol_word(0) + 20, gc.symbol_word(PERIODS + 2))
     stream.level(gc.SFD, gc.symbol_word(PERIODS) + 40, gc.symbol_word(PERIODS + 2))
@@ -51,14 +52,15 @@ def tone_left(offset_steps, notch, amplitude=AMPLITUDE):
 
 
 def main():
+    offsets = [float(v) for v in os.environ.get("PROBE_OFFSETS", "0,0.5,4,16,64").split(",")]
     full = AMPLITUDE * PERIODS
-    print("probe: tone at bin %.2f + offset, %d LSB, %d periods, notch fixed at bin %.2f"
-          % (TONE_BINS, AMPLITUDE, PERIODS, TONE_BINS))
+    print("probe: tone at bin %.2f + offset, %d LSB, %d periods, notch fixed at bin %.2f, mu %d"
+          % (TONE_BINS, AMPLITUDE, PERIODS, TONE_BINS, MU))
     print("probe: the tone adds up to %d LSB per tap over the periods" % full)
     _, _, floor = tone_left(0.0, notch=True, amplitude=0)
     print("probe: with the notch on and no tone the window differs from the tone-free sum by %.1f LSB rms per tap" % floor)
     print("probe: offset (LSBs)  before the subtraction  after it  share  rms per tap")
-    for offset in (0.0, 0.5, 4.0, 16.0, 64.0):
+    for offset in offsets:
         left, before, spread = tone_left(offset, notch=True)
         print("probe: %13.1f  %22.1f  %8.1f  %4.1f%%  %11.1f" % (offset, before, left, 100 * left / full, spread))
 

@@ -184,6 +184,55 @@ def frequency_loop_pulls_in():
     assert abs(final - bins * 2048) < 100
 
 
+@check
+def loop_steps_at_most_every_third_symbol_from_release_1_6():
+    bins = 211 * 512 / 508
+    stim = tone_stim(120 * nm.SYMBOL_WORDS, bins, 28, seed=3, noise=0.0)
+    config = [(nm.ADDR_LOOP, 0x100 | 6), (nm.notch_ctrl_addr(0), 1 | 4 | (9 << 8)),
+              (nm.notch_freq_addr(0), int(round(bins * 2048)) + 900)]
+    for rules in nm.RULES:
+        freqs = [states[0][1] for _, _, states in nm.NbisModel(rules=rules).run(config, stim).symbols]
+        steps = [i for i in range(1, len(freqs)) if freqs[i] != freqs[i - 1]]
+        gaps = [b - a for a, b in zip(steps, steps[1:])]
+        tail = [abs(f - bins * 2048) for f in freqs[60:]]
+        print("    rules %s: %d steps, closest spacing %d symbol words, largest offset after symbol 60 %.1f"
+              % (rules, len(steps), min(gaps), max(tail)))
+        if rules == "1.6":
+            assert min(gaps) >= 3, gaps
+            assert max(tail) <= 1.1 * 64, max(tail)
+        else:
+            assert min(gaps) == 1, gaps
+
+
+@check
+def frequency_written_to_a_disabled_notch_is_kept_from_release_1_6():
+    stim = tone_stim(12 * nm.SYMBOL_WORDS, 40.2, 0, noise=0.0)
+    first = 10
+    for rules in nm.RULES:
+        # case a: written while disabled, then enabled two symbols later
+        writes = [(first + 10, nm.notch_ctrl_addr(0), 0x604), (first + 10, nm.notch_freq_addr(0), 300000),
+                  (first + 2 * nm.SYMBOL_WORDS + 10, nm.notch_ctrl_addr(0), 0x605)]
+        model = nm.NbisModel(rules=rules)
+        regs = dict((addr, data) for addr, data, _ in model.run([], stim, writes).regs)
+        print("    rules %s, case a: NOTCH_STATE %d, NOTCH_FREQ %d" % (
+            rules, regs[nm.notch_state_addr(0)], regs[nm.notch_freq_addr(0)]))
+        if rules == "1.6":
+            assert regs[nm.notch_state_addr(0)] == 1 and regs[nm.notch_freq_addr(0)] == 300000
+            assert not model.ambiguous, model.ambiguous
+        # case b: active at 100000, disabled and written at one symbol word, enabled again
+        config = [(nm.notch_ctrl_addr(0), 0x605), (nm.notch_freq_addr(0), 100000)]
+        writes = [(first + 2 * nm.SYMBOL_WORDS + 10, nm.notch_ctrl_addr(0), 0x604),
+                  (first + 2 * nm.SYMBOL_WORDS + 10, nm.notch_freq_addr(0), 200000),
+                  (first + 4 * nm.SYMBOL_WORDS + 10, nm.notch_ctrl_addr(0), 0x605)]
+        regs = dict((addr, data) for addr, data, _ in nm.NbisModel(rules=rules).run(config, stim, writes).regs)
+        print("    rules %s, case b: NOTCH_STATE %d, NOTCH_FREQ %d" % (
+            rules, regs[nm.notch_state_addr(0)], regs[nm.notch_freq_addr(0)]))
+        if rules == "1.6":
+            assert regs[nm.notch_state_addr(0)] == 1 and regs[nm.notch_freq_addr(0)] == 200000
+        else:
+            assert regs[nm.notch_freq_addr(0)] == 100000
+
+
 def zero_stim(words, first_symbol=10, flags=0x21):
     return [(0, flags | (2 if m >= first_symbol and (m - first_symbol) % nm.SYMBOL_WORDS == 0 else 0))
             for m in range(words)]
