@@ -35,13 +35,14 @@ def judge(entries, period, arguments, text):
               if abs(entry["period"] - period) < 1e-6 and entry["run"] == run_name(arguments)]
     if not listed:
         return ("pass" if passed and not crashed else "fail"), ""
-    entry = listed[0]
+    # A run with several rows must miss exactly those, in their order.
+    reason = "; ".join(dict.fromkeys(entry["reason"] for entry in listed))
     if passed and not crashed:
-        return "stale", entry["reason"]
+        return "stale", reason
     misses = [re.sub(r"^MISS [0-9.]+ ns: ", "", line.strip()) for line in lines if line.startswith("MISS")]
-    if not crashed and misses == [entry["miss"]] and any("BENCH FAIL" in line for line in lines):
-        return "listed", entry["reason"]
-    return "fail", entry["reason"]
+    if not crashed and misses == [entry["miss"] for entry in listed] and any("BENCH FAIL" in line for line in lines):
+        return "listed", reason
+    return "fail", reason
 
 
 def main():
