@@ -278,7 +278,11 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 -include tests/pick/pick.mk
 
 # Release 2.0, release 1.4's function as a 137.28 MHz speed grade
+-include release_1_6/sources.mk
+-include release_1_6/bench.mk
+-include release_1_6/crossings.mk
 -include release_2_0/sources.mk
+-include release_2_1/sources.mk
 -include release_2_0/checks.mk
 -include tools/proof_r20.mk
 -include flow/release_2_0_checks.mk
@@ -288,6 +292,8 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 
 # Release 2.0's layouts, sign-off and release run
 -include flow/release_2_0.mk
+-include flow/release_1_6.mk
+-include flow/release_2_1.mk
 
 clean:
 	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim build/eco \

@@ -54,6 +54,17 @@ set_output_delay {*}$fab_edge -min 0.0 [get_ports {scan_out[7]}]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
+# From release 1.6 the fabric samples core_rst_n on both edges through a
+# two-flop synchronizer without reset, whose first stage takes the port at a
+# data input. The port gets an arrival at zero so that the reset bound above
+# times that input like the reset pins. The arrival's clock only carries the
+# bound, since the reset has no relation to any clock. Releases before 1.6
+# have no such stage, and the query finds nothing there.
+set reset_samplers [get_cells -quiet {u_cdc.u_core_rst_fab.sample_first*}]
+if {[llength $reset_samplers] > 0} {
+    set_input_delay 0.0 -clock fab_clk [get_ports core_rst_n]
+}
+
 # Clock-domain crossings
 # The two clocks are unrelated, and every path between them goes through the
 # handshakes and synchronizers of the crossing unit. Bound each direction to one

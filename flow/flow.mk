@@ -9,9 +9,13 @@
 # flow/release_1_4.tcl, and RELEASE=1.5 lays out the same netlist under
 # build/release_1_5 with flow/release_1_5.tcl added. RELEASE=2.0 lays out the
 # speed grade's netlist under build/release_2_0 with flow/release_2_0.tcl
-# added to release 1.5's, at the grade's core period. Without any of them the
-# flow builds release 1.0.
+# added to release 1.5's, at the grade's core period. RELEASE=1.6 lays out
+# release 1.6's netlist under build/release_1_6 with release 1.5's settings,
+# and RELEASE=2.1 the speed grade's netlist of release 2.1 under
+# build/release_2_1 with release 2.0's; FLOW_RELEASE names the settings that
+# the stage scripts take. Without any of them the flow builds release 1.0.
 RELEASE ?= 1.0
+FLOW_RELEASE = $(RELEASE)
 
 ifeq ($(RELEASE),1.2)
 LAYOUT_DIR := build/release_1_2/layout/$(VARIANT)
@@ -66,14 +70,42 @@ RELEASE_SCRIPTS := flow/release_1_2.tcl flow/release_1_4.tcl flow/release_1_5.tc
 # The speed grade's core period, from its design description, for every
 # stage that reads the functional constraints
 export CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("release_2_0/design.json"))["clocks"][0]["period_ns"])')
+else ifeq ($(RELEASE),1.6)
+LAYOUT_DIR := build/release_1_6/layout/$(VARIANT)
+LAYOUT_NETLIST := build/release_1_6/synth/nbis.v
+VIEWS_DIR := build/release_1_6/views/$(VARIANT)
+GROWTH_SYNTH := $(LAYOUT_NETLIST)
+GROWTH_LAYOUT := $(LAYOUT_DIR)
+GROWTH_COMPARE := --compare-synth build/release_1_4/synth/nbis.v --compare-layout build/release_1_5/layout/$(VARIANT)
+RESET_NETLISTS := $(LAYOUT_NETLIST) $(LAYOUT_DIR)/final.v
+RESET_BENCH := build/release_1_6/src/tests/reset/reset_x_tb.sv
+SCAN_DIR := build/release_1_6/gatesim/scan-$(VARIANT)
+RESET_DIR := build/release_1_6/gatesim/reset-$(VARIANT)
+RELEASE_SCRIPTS := flow/release_1_2.tcl flow/release_1_4.tcl flow/release_1_5.tcl tools/clock_tree.tcl
+FLOW_RELEASE = 1.5
+else ifeq ($(RELEASE),2.1)
+LAYOUT_DIR := build/release_2_1/layout/$(VARIANT)
+LAYOUT_NETLIST := build/release_2_1/synth/nbis.v
+VIEWS_DIR := build/release_2_1/views/$(VARIANT)
+GROWTH_SYNTH := $(LAYOUT_NETLIST)
+GROWTH_LAYOUT := $(LAYOUT_DIR)
+GROWTH_COMPARE := --compare-synth build/release_2_0/synth/nbis.v --compare-layout build/release_2_0/layout/$(VARIANT)
+RESET_NETLISTS := $(LAYOUT_NETLIST) $(LAYOUT_DIR)/final.v
+RESET_BENCH := build/release_2_1/src/tests/reset/reset_x_tb.sv
+SCAN_DIR := build/release_2_1/gatesim/scan-$(VARIANT)
+RESET_DIR := build/release_2_1/gatesim/reset-$(VARIANT)
+RELEASE_SCRIPTS := flow/release_1_2.tcl flow/release_1_4.tcl flow/release_1_5.tcl flow/release_2_0.tcl \
+	tools/clock_tree.tcl
+FLOW_RELEASE = 2.0
+export CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("release_2_1/design.json"))["clocks"][0]["period_ns"])')
 else ifeq ($(RELEASE),1.0)
 LAYOUT_DIR := build/layout/$(VARIANT)
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 RELEASE_SCRIPTS :=
 else
-$(error RELEASE is 1.0, 1.2, 1.4, 1.5 or 2.0, not $(RELEASE))
+$(error RELEASE is 1.0, 1.2, 1.4, 1.5, 1.6, 2.0 or 2.1, not $(RELEASE))
 endif
-ifneq ($(RELEASE),2.0)
+ifeq ($(filter 2.0 2.1,$(RELEASE)),)
 unexport CORE_PERIOD_NS
 endif
 
@@ -81,7 +113,7 @@ LAYOUT_SCRIPTS := flow/settings.tcl flow/views.tcl flow/outline_reva.tcl flow/ou
 # The thread count is pinned, so that a rerun gives the same layout.
 LAYOUT_THREADS := 4
 LAYOUT_ENV = VARIANT=$(VARIANT) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(LAYOUT_THREADS) \
-	NETLIST=$(LAYOUT_NETLIST) SDC=$(FUNC_SDC) RELEASE=$(RELEASE)
+	NETLIST=$(LAYOUT_NETLIST) SDC=$(FUNC_SDC) RELEASE=$(FLOW_RELEASE)
 
 # Run one stage script, with its log beside the checkpoint
 define run_stage
@@ -204,7 +236,7 @@ FLOORPLAN_REFERENCE := $(if $(filter revb,$(VARIANT)),$(subst /revb,/reva,$(LAYO
 
 floorplan-check: $(LAYOUT_DIR)/3_place.def $(FLOORPLAN_REFERENCE)
 	$(PYTHON) scripts/check_floorplan.py --def $< --variant $(VARIANT) --settings flow \
-		$(if $(FLOORPLAN_REFERENCE),--reference $(FLOORPLAN_REFERENCE)) $(if $(filter 1.2 1.4 1.5 2.0,$(RELEASE)),--release $(RELEASE))
+		$(if $(FLOORPLAN_REFERENCE),--reference $(FLOORPLAN_REFERENCE)) $(if $(filter 1.2 1.4 1.5 2.0,$(FLOW_RELEASE)),--release $(FLOW_RELEASE))
 
 ifeq ($(VARIANT),revb)
 $(FLOORPLAN_REFERENCE):

@@ -8,7 +8,7 @@ VIEWS_DB ?= $(LAYOUT_DIR)/final.odb
 VIEWS_GDS ?= $(LAYOUT_DIR)/final.gds
 VIEW_CORNERS := slow typ fast
 VIEWS_THREADS := 2
-VIEWS_ENV = DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS) RELEASE=$(RELEASE)
+VIEWS_ENV = DATABASE=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS) RELEASE=$(FLOW_RELEASE)
 
 LAYOUT_VIEWS := $(addprefix $(VIEWS_DIR)/,nbis.lef nbis.v nbis_physical.v nbis_pins.txt \
 	$(foreach corner,$(VIEW_CORNERS),nbis_$(corner).spef))
@@ -27,7 +27,7 @@ endef
 .PHONY: handoff views-layout views-sdc views-timing reva-handoff revb-handoff clock-report density
 
 handoff: $(LAYOUT_VIEWS) $(SDC_VIEWS) $(TIMING_VIEWS) $(VIEWS_DIR)/nbis.gds \
-		$(if $(filter 1.2 1.4 1.5 2.0,$(RELEASE)),$(VIEWS_DIR)/nbis_spares.txt)
+		$(if $(filter 1.2 1.4 1.5 2.0,$(FLOW_RELEASE)),$(VIEWS_DIR)/nbis_spares.txt)
 	@echo "hand-off views of $(VARIANT) in $(VIEWS_DIR)"
 
 views-layout: $(LAYOUT_VIEWS)
@@ -78,9 +78,9 @@ CLOCK_DB ?= $(VIEWS_DB)
 # Release 1.4 misses it, and so do release 1.5 in revision B and release 2.0
 # in both, and their sign-off goals are on the pending list, so the report
 # prints the spread as pending there.
-CLOCK_LIMITS := $(if $(filter 1.2 1.4 1.5 2.0,$(RELEASE)),SPREAD_LIMIT=0.10) $(if $(filter 1.4,$(RELEASE)),SPREAD_PENDING=1) \
-	$(if $(filter 1.5 2.0,$(RELEASE)),SPREAD_ALL_CORNERS=1) \
-	$(if $(filter 2.0,$(RELEASE)),LEAD_WINDOW='0.70 1.00') $(if $(and $(filter 1.5,$(RELEASE)),$(filter revb,$(VARIANT))),SPREAD_PENDING=1) $(if $(filter 2.0,$(RELEASE)),SPREAD_PENDING=1)
+CLOCK_LIMITS := $(if $(filter 1.2 1.4 1.5 2.0,$(FLOW_RELEASE)),SPREAD_LIMIT=0.10) $(if $(filter 1.4,$(FLOW_RELEASE)),SPREAD_PENDING=1) \
+	$(if $(filter 1.5 2.0,$(FLOW_RELEASE)),SPREAD_ALL_CORNERS=1) \
+	$(if $(filter 2.0,$(FLOW_RELEASE)),LEAD_WINDOW='0.70 1.00') $(if $(and $(filter 1.5,$(FLOW_RELEASE)),$(filter revb,$(VARIANT))),SPREAD_PENDING=1) $(if $(filter 2.0,$(FLOW_RELEASE)),SPREAD_PENDING=1)
 CLOCK_SPEF ?= $(VIEWS_DIR)/nbis_%.spef
 
 clock-report-%: $(CLOCK_DB) $(CLOCK_SPEF) scripts/clock_report.tcl
