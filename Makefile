@@ -161,7 +161,13 @@ CHECKS := bench-signoff eco-sim-frozen offgrid-long synth place equiv early floo
 	router-commands router-commands-fault r20-sim r20-misses-fault r20-synth \
 	place:VARIANT=reva:RELEASE=2.0 place:VARIANT=revb:RELEASE=2.0 floorplan-check:VARIANT=reva:RELEASE=2.0 \
 	floorplan-check:VARIANT=revb:RELEASE=2.0 early-r20:VARIANT=reva early-r20:VARIANT=revb \
-	r20-equiv-placed:VARIANT=reva
+	r20-equiv-placed:VARIANT=reva \
+	r16-sim r16-sim-old r16-reset-crossings r16-reset-crossings-old \
+	place:VARIANT=reva:RELEASE=1.6 place:VARIANT=revb:RELEASE=1.6 floorplan-check:VARIANT=reva:RELEASE=1.6 \
+	floorplan-check:VARIANT=revb:RELEASE=1.6 early-r16:VARIANT=reva early-r16:VARIANT=revb r16-equiv-placed:VARIANT=reva \
+	r21-sim r21-misses-fault place:VARIANT=reva:RELEASE=2.1 place:VARIANT=revb:RELEASE=2.1 \
+	floorplan-check:VARIANT=reva:RELEASE=2.1 floorplan-check:VARIANT=revb:RELEASE=2.1 early-r21:VARIANT=reva \
+	early-r21:VARIANT=revb r21-equiv-placed:VARIANT=reva
 
 check:
 	$(call run_steps,$(CHECKS))
@@ -277,12 +283,17 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 -include flow/release_1_4.mk
 -include tests/pick/pick.mk
 
-# Release 2.0, release 1.4's function as a 137.28 MHz speed grade
+# Release 1.6, release 1.4's function with four mends
 -include release_1_6/sources.mk
 -include release_1_6/bench.mk
 -include release_1_6/crossings.mk
+-include release_1_6/checks.mk
+
+# Release 2.0, release 1.4's function as a 137.28 MHz speed grade, and
+# release 2.1, release 1.6's in the same grade
 -include release_2_0/sources.mk
 -include release_2_1/sources.mk
+-include release_2_1/checks.mk
 -include release_2_0/checks.mk
 -include tools/proof_r20.mk
 -include flow/release_2_0_checks.mk
@@ -292,9 +303,12 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 
 # Release 2.0's layouts, sign-off and release run
 -include flow/release_2_0.mk
+
+# Releases 1.6 and 2.1, the four mends in both grades
 -include flow/release_1_6.mk
 -include flow/release_2_1.mk
 
 clean:
 	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim build/eco \
-		build/release_1_2 build/release_1_3 build/release_1_4 build/release_1_5 build/release_2_0
+		build/release_1_2 build/release_1_3 build/release_1_4 build/release_1_5 build/release_1_6 build/release_2_0 \
+		build/release_2_1

@@ -1,6 +1,8 @@
 # Release 1.6: bench runs of the four mends
 # Each run must miss on release 1.4's RTL and pass on release 1.6's. The
-# runs stand in release_1_6/design.json with the other bench runs.
+# design takes the four tests in one run, +test=mends, beside the other bench
+# runs, since sign-off allows 12 runs; here each runs alone, so that each is
+# seen to miss on its own.
 
 R16_NEW_RUNS := test=pending test=disabled_freq test=loop_residue test=reset_commands
 R16_OLD_DIR ?= $(R16_DIR)/sim_old
@@ -19,8 +21,8 @@ define r16_new_runs
 	for run in $(R16_NEW_RUNS); do \
 		args="+$$run +case_root=$(R16_CASES)"; \
 		log=$(1)/$$(echo $$run | tr -c 'a-z0-9\n' '_').log; \
-		if ! grep -qxF -- "$$args" $(1)/runs.txt; then \
-			echo "not in $(R16_DESIGN): $$args"; failed=$$((failed + 1)); continue; \
+		if ! grep -qxF -- "+test=mends +case_root=$(R16_CASES)" $(1)/runs.txt; then \
+			echo "not in $(R16_DESIGN): +test=mends, the run of the four tests"; failed=$$((failed + 1)); continue; \
 		fi; \
 		echo "== $$args on $(3) at $(4) ns, from $$(date -u +%H:%M:%S)"; \
 		{ timeout $(R16_SIM_SECONDS) $(call SIM,$(BENCH_TOP),$(MACRO_MODELS) $(KIT_CELL_MODELS) $(2) $(R16_BENCH),$$args +period_ns=$(4)) \

@@ -76,17 +76,13 @@
             "+test=vectors +case=leakage,peaks +case_root=build/release_1_6/cases",
             "+test=vectors +case=busy,owncontent +case_root=build/release_1_6/cases",
             "+test=vectors +case=residue,midsymbol,offgrid,oneperiod +case_root=build/release_1_6/cases",
-            "+test=vectors +case=overrun +case_root=build/release_1_6/cases",
-            "+test=vectors +case=ampwrite +case_root=build/release_1_6/cases",
+            "+test=vectors +case=overrun,ampwrite +case_root=build/release_1_6/cases",
             "+test=vectors +case=fixed,abort,saturation +case_root=build/release_1_6/cases",
             "+test=resets +case_root=build/release_1_6/cases",
             "+test=ahb +case_root=build/release_1_6/cases",
             "+test=stalls +case=residue +seed=7 +case_root=build/release_1_6/cases",
             "+test=saturation +case_root=build/release_1_6/cases",
-            "+test=pending +case_root=build/release_1_6/cases",
-            "+test=disabled_freq +case_root=build/release_1_6/cases",
-            "+test=loop_residue +case_root=build/release_1_6/cases",
-            "+test=reset_commands +case_root=build/release_1_6/cases"
+            "+test=mends +case_root=build/release_1_6/cases"
         ],
         "timescale": "1ns/1ps"
     },

@@ -101,7 +101,9 @@ def main():
     parser.add_argument("--title", required=True, help="layout name, such as 'Release 2.0, revision A'")
     parser.add_argument("--out", required=True, help="PNG file")
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
+    parser.add_argument("--no-marks", action="store_true", help="draw the units alone, for a layout without the marked registers")
     args = parser.parse_args()
+    marks = [] if args.no_marks else MARKS
 
     # Read the layout and sort its cells into units
     units, die, core, components = read_def(args.def_file)
@@ -119,12 +121,12 @@ def main():
 
     # Find the marked registers
     marked = {}
-    for label, pattern, _ in MARKS:
+    for label, pattern, _ in marks:
         expression = re.compile(pattern)
         marked[label] = sorted(name for name, place in components.items()
                                if expression.search(name) and (REGISTER.search(name) or REGISTER.search(place[0])))
         print(f"unit picture: {len(marked[label])} registers of {label} ({pattern})")
-    missing = [label for label, _, _ in MARKS if not marked[label]]
+    missing = [label for label, _, _ in marks if not marked[label]]
     if missing:
         fail(f"no registers of {', '.join(missing)} in {args.def_file}")
 
@@ -148,7 +150,7 @@ def main():
     per_pixel = (die[2] - die[0]) / (args.width - 2 * MARGIN)
     columns = max(1, (args.width - 2 * MARGIN) // LEGEND_COLUMN)
     entries = [(unit, f"{unit}, {len(members[unit])} cells") for unit, _ in UNITS]
-    entries += [(label, f"{label}, {len(marked[label])} registers") for label, _, _ in MARKS]
+    entries += [(label, f"{label}, {len(marked[label])} registers") for label, _, _ in marks]
     entries.append(("memory", f"memories, {len(memories)}"))
     legend_height = -(-len(entries) // columns) * LEGEND_ROW + 2 * MARGIN
     height = round((die[3] - die[1]) / per_pixel) + TITLE_HEIGHT + legend_height
@@ -164,7 +166,7 @@ def main():
               ("die", "#ffffff", "#000000", 2, True),
               ("memory", "#d9d9d9", "#636363", 1, False)]
     styles += [(unit, colour, colour, 1, False) for unit, colour in UNITS]
-    styles += [(label, colour, colour, 1, False) for label, _, colour in MARKS]
+    styles += [(label, colour, colour, 1, False) for label, _, colour in marks]
     styles += [("text", "#000000", "#000000", 1, False)]
     layers = {style[0]: layout.layer(number + 1, 0) for number, style in enumerate(styles)}
 
@@ -190,7 +192,7 @@ def main():
 
     # Mark the registers over the cells
     half = pixels(MARK_SIZE) // 2
-    for label, _, _ in MARKS:
+    for label, _, _ in marks:
         for name in marked[label]:
             centre = footprint(*components[name]).center()
             shapes(label).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
@@ -203,7 +205,8 @@ def main():
 
     # Write the title and the legend
     total = sum(len(names) for names in marked.values())
-    text(f"{args.title}: units, and the {total} pipeline registers that release 2.0 adds",
+    heading = f"{args.title}: units" if args.no_marks else f"{args.title}: units, and the {total} pipeline registers that release 2.0 adds"
+    text(heading,
          die[0], die[3] + pixels(TITLE_HEIGHT // 2))
     for number, (style, caption) in enumerate(entries):
         x = die[0] + (number % columns) * pixels(LEGEND_COLUMN)
