@@ -1519,3 +1519,152 @@ scan ports follow the period (1.82 ns), and chain 7 keeps the fabric's
      - ``make r20-proof-changed``: ``lane_product`` and ``notch_residue``
        proved equal to release 1.4's from reset, the residue in functional
        mode only (``test_enable`` at 0). ``freq3`` rests on the bench
+
+Eleventh review
+---------------
+
+The change under review was the set of rules that releases 1.6 and 2.1
+settle in the specification: the frequency loop's step clearing the count of
+updates, with the region of ``mu``, step and tone amplitude in which the loop
+holds the notch near a tone, and the residue limit over the offsets that it
+leaves; ``STATUS`` bit 5 held until a taken bundle is acknowledged; a
+frequency written to a disabled notch kept; and the fabric sampling both
+edges of ``core_rst_n`` through a two-flop synchronizer. The review read the
+requirements, the specification and a statement of these changes, and no
+RTL, bench, model or other document. The cases were worked by reading and
+arithmetic, with a short script of the specification's own loop figures. No
+simulation, synthesis or layout was made for the review.
+
+Some cases held. The update's largest step of ``2^(11.5 - mu)`` LSB matches
+508 error terms of ``511 * sqrt(2)`` on the ``2^7`` scale of ``w``, and the sum
+never reaches its 24-bit saturation. A step at ``S0`` leaves the update at
+``S0`` uncounted, so the next step comes at ``S0`` plus three symbol words,
+and its turn rests on an error sum that lies wholly after the step in both
+grades. The loop is frozen while the CIR is busy, so the frequency is
+constant over a window's projection and its regeneration. A two-flop
+synchronizer gives the second or third fabric edge after the fall, and the
+core's 15 idle cycles after its release (120.2 ns rated, 109.3 ns in the
+speed grade) outlast the fabric's latency of at most 39 ns, so a dropped
+request can't be captured. A synchronizer without reset keeps the core's
+status through a fabric reset alone. The notch update stays at 5 and 6
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AB1
+     - ``core_rst_n`` falls 0.1 ns after a fabric edge. ``core_ready`` falls
+       after the second or third fabric edge, so a ``COMMAND`` write whose
+       data phase starts at the first edge ends OKAY although the core has
+       been in reset since the fall, and is then dropped. The specification's
+       rules for "while ``core_rst_n`` is low" fail for up to 39 ns.
+     - serious
+     - None in the RTL. The fabric can see an assertion that has no relation
+       to its clock only at its own edges, so the rules are stated for the
+       core as the fabric sees it, from the third fabric edge after the fall,
+       and a command answered OKAY before it and not landed is dropped like
+       a command still waiting. The window is the synchronizer's two or
+       three cycles.
+     - the specification, *Reset of one domain alone*, and the register map,
+       *Crossing timing*; ``test=reset_commands``, which measures the
+       refusal from the third edge at 8 phases of the fall
+   * - AB2
+     - ``COMMAND.spectrum`` is written and answered OKAY, and a core reset
+       drops it. After the release the configuration lands and bit 5 reads
+       0, which reads as "every command written before has landed", yet no
+       spectrum runs.
+     - moderate
+     - Bit 5 at 0 is stated to cover the writes since the last core reset
+       that the fabric saw. A sticky bit for a dropped command would be a new
+       feature, so software repeats a command after any core reset, as the
+       integration notes ask.
+     - the register map, *STATUS fields*, and the integration notes,
+       *Resets*
+   * - AB3
+     - The specification still said that a reset of the receiving side
+       after a landing and before the acknowledge lands the same bundle
+       again, so that a command can act twice. For a core reset the fabric
+       now drops the request, and the command acts at most once.
+     - moderate
+     - The sentence is kept for the status direction and the fabric reset,
+       and a core reset is stated to let a command act at most once.
+     - the specification, *Register file and crossings*;
+       ``test=reset_commands``, in which no command from before a reset acts
+       after it
+   * - AB4
+     - Only the fall of ``core_ready`` was given. With ``core_clk`` stopped
+       and a short pulse of ``core_rst_n``, a ``core_ready`` that followed the
+       synchronizer's release would show the core ready while it stays in
+       reset.
+     - moderate
+     - None needed in the RTL: ``core_ready`` rises only when a bundle taken
+       after the reset has been acknowledged by the core. The specification
+       now says so, with the bound from the release.
+     - the register map, *Crossing timing* (18 core plus 4 fabric cycles);
+       ``test=pending`` with the core clock stopped
+   * - AB5
+     - A core reset shorter than the synchronizer can see, or one while
+       ``fab_clk`` stands, resets the core, which then waits for its first
+       configuration, while the fabric never saw it and sends nothing. The
+       core waits with no symptom at the ports.
+     - moderate
+     - None in the RTL. A minimum width of two ``fab_clk`` cycles with the
+       fabric clock running is stated with the failure that a shorter pulse
+       causes. A pulse catcher set asynchronously by the reset would carry an
+       asynchronous entry into the fabric again, which release 1.6 removes.
+     - the integration notes, *Resets*, and the register map, *Crossing
+       timing*. Listed as a weakness in the run record, Release 1.6
+   * - AB6
+     - The first statement of the loop's region broke its own criterion:
+       with ``mu`` 7 the update of about 22 LSB is not below a 20 LSB tone,
+       and with ``mu`` 9 at step 6 the update of about 5.6 LSB falls short of
+       the turn of a 50 LSB tone (9.7 LSB). The limit was scoped to the
+       largest offset of runs without noise, 69 LSBs, 1 LSB under the figure
+       given.
+     - moderate
+     - The criterion is given as the edges of the region only, the region
+       is the one measured on the model with and without noise, and the
+       residue limit is stated over a fixed range of 96 LSBs, which takes in
+       the 68 LSBs that the loop leaves there with margin.
+     - the specification, *Frequency loop* and *Residue projection*; ``make
+       r16-loop-probe``; ``test=loop_residue`` on the RTL of both grades
+   * - AB7
+     - A load and a loop step at the same symbol word had no stated
+       outcome, and neither had a turn of exactly zero for the count.
+     - moderate
+     - A load that restarts or releases the notch at ``S`` cancels the step
+       at ``S``, as an amplitude write does. A turn of zero is no step and
+       keeps the count.
+     - the specification, *Frequency loop*; the model's rule for the count
+       (``model/test_model.py``, loop steps at most every third symbol)
+   * - AB8
+     - Symbol words 18 apart are inside the specification, but the speed
+       grade's loop step needs 19, and the loop's outcome at 18 was not
+       stated.
+     - moderate
+     - In the speed grade, symbol words closer than 19 words apart are
+       outside the specification while the loop is enabled.
+     - the specification, *Frequency loop*
+   * - AB9
+     - "The change acts together with the amplitude update" is false in the
+       speed grade, in which the step acts from word ``S + 4`` and the
+       amplitude from ``S + 5``.
+     - minor
+     - The step acts from ``S + D`` in both grades, with the amplitude in
+       the rated grade and one word before it in the speed grade.
+     - the specification, *Frequency loop*
+   * - AB10
+     - A frequency write taken first in a decision and a pick that then
+       releases the notch leave "the frequency it last ran at" open, and so
+       does the time at which a write to a disabled notch reads back.
+     - minor
+     - A notch that a decision leaves holding no frequency reads back the
+       frequency it held before the decision. Read-backs of a decision at
+       ``S`` change from word ``S + 1``.
+     - the register map, ``NOTCH_FREQ``; ``test=disabled_freq``

@@ -10,8 +10,11 @@ places against the north-west corner. Both revisions are built from the RTL
 frozen at commit 440e2e5 with the layout flow of commit ebb980f, and both are
 signed off. Release 1.1 adds one register bit to both by an ECO (see *Release
 1.1* below), release 1.2 lays that function out anew (see *Release 1.2*), and
-release 1.3 adds a status bit for the window count (see *Release 1.3*). The function is in :doc:`plan`, the ports and registers in
-:doc:`interface`, and the floorplan in :doc:`physical`.
+release 1.3 adds a status bit for the window count (see *Release 1.3*).
+Releases 1.6 and 2.1 change rules of the crossing, the core reset and the
+notch bank (see *Releases 1.6 and 2.1*). The function is in :doc:`plan`, the
+ports and registers in :doc:`interface`, and the floorplan in
+:doc:`physical`.
 
 Every measured figure on this page comes from ``make signoff`` run as one
 command in a fresh clone of commit 080611c (run clean_signoff, record *One
@@ -352,7 +355,8 @@ costs what its units move. What software can do:
 * Stop ``core_clk`` at the chip's clock controller whenever the receiver is
   off. The core keeps its configuration while its clock stands, and a
   configuration that the fabric writes meanwhile waits in the crossing's
-  handshake until the clock runs again.
+  handshake until the clock runs again. ``STATUS`` bit 5 reads 1 until it
+  has landed.
 * Keep ``adc_valid`` low and the notch disabled between packets. The
   notch's pipelines then hold still, and only their clocks draw power.
 * Start a spectrum only when you need a new pick. Hunting with the spectrum
@@ -520,6 +524,50 @@ where the ADC clock gives 124.8 MHz, since it draws less power and revision
 A of it is signed off. Take release 2.0 only where the core clock must run at
 137.28 MHz. Its open goals stand in ``signoff/pending``, and neither of its
 revisions passes sign-off while they stay there.
+
+Releases 1.6 and 2.1
+--------------------
+
+Release 1.6 is release 1.4's RTL with the patch ``release_1_6/rtl.patch``,
+and release 2.1 is the 137.28 MHz speed grade built from it with the speed
+grade's patch (:doc:`plan`, *137.28 MHz speed grade*). They take the place of
+releases 1.5 and 2.0 as the rated grade and the speed grade. Ports, pins,
+registers and fields are unchanged, and :doc:`plan` and :doc:`interface`
+state their rules. Where earlier releases behaved differently, the chip and
+its software must allow for it:
+
+==============================  ================================  ================================
+subject                         releases 1.6 and 2.1              earlier releases
+==============================  ================================  ================================
+``core_rst_n`` in the fabric    taken through a two-flop          taken at once, so
+                                synchronizer on ``fab_clk``, so   ``core_ready`` and the core's
+                                ``core_ready`` and the core's     values changed at any point of
+                                values change on ``fab_clk``      a ``fab_clk`` cycle
+                                edges (:doc:`interface`,
+                                *Crossing timing*)
+shortest ``core_rst_n`` pulse   2 ``fab_clk`` cycles, with        any glitch-free pulse
+                                ``fab_clk`` running
+a command written just before   dropped unless it landed before   could land again after the
+a core reset                    the fabric saw the reset          reset and act twice
+``STATUS`` bit 5 at 0           every earlier configuration and   the crossing had taken the
+                                command write has landed in the   bundle, which could still be on
+                                core (:doc:`interface`, STATUS    its way to the core
+                                fields)
+``NOTCH_FREQ`` written to a     kept and read back, and the       lost, so enabling the notch
+disabled notch                  notch starts there when it is     restarted it at its earlier
+                                enabled                           frequency
+frequency loop                  a step clears the count of        a step could follow the last
+                                updates, so the loop steps at     one at the next symbol word and
+                                most at every third symbol word   overshoot, and the notch
+                                and, with ``mu`` 7 to 9 and       wandered up to 4 steps from the
+                                steps 4 to 6, keeps the notch     tone, where a window kept up to
+                                within 68 frequency LSBs of the   6.5% of the tone
+                                tone (:doc:`plan`, *Frequency
+                                loop*)
+==============================  ================================  ================================
+
+The reference model writes the test cases of both releases under their notch
+rules (see :doc:`model`).
 
 Views
 -----
@@ -810,28 +858,34 @@ Resets
 ``core_rst_n`` may be asserted at any time, with no relation to a clock, and
 must be free of glitches. Its release passes a two-flop synchronizer, and the
 first sample word processed is the one presented at the third rising edge of
-``core_clk`` after the release. ``fab_rst_n`` is the AHB-Lite HRESETn. Release
+``core_clk`` after the release. The fabric takes both of its edges through a
+two-flop synchronizer on ``fab_clk``, so hold ``core_rst_n`` low for at least
+2 ``fab_clk`` cycles with ``fab_clk`` running, or the fabric does not see the
+reset. At power-up, hold both resets low together with both clocks running.
+``fab_rst_n`` is the AHB-Lite HRESETn. Release
 it synchronously to ``fab_clk``, from a flop of the fabric, because the
 register file uses it directly and takes a transfer in the first cycle after
 the release. Either reset may be applied alone. The rules are in :doc:`plan`
-(*Reset of one domain alone*) and :doc:`interface` (*AHB-Lite slave*, *When
-requests meet*).
+(*Reset of one domain alone*) and :doc:`interface` (*AHB-Lite slave*,
+*Crossing timing*, *When requests meet*).
 
 While ``core_rst_n`` is low, the notched samples are zero with their valid and
 symbol flags low, and the tap link offers no beat. A stream that was running
-ends without ``cor_tap_last``. The core's status reads as its reset value,
-``core_ready`` (``STATUS`` bit 4) is low, and a write to ``COMMAND``,
-``NOTCH_FREQ`` or ``NOTCH_AMP`` ends with an ERROR response and has no
-effect. Writes to the other registers are stored. After the release the
-fabric sends its whole configuration to the core once, at least 15 core
-cycles later, and the core starts no spectrum, notch update or accumulation
-until it has landed. After a core reset:
+ends without ``cor_tap_last``. From the ``fab_clk`` edge at which the fabric
+sees the reset until the first configuration after it has landed, the core's
+status reads as its reset value, ``core_ready`` (``STATUS`` bit 4) is low, and
+a write to ``COMMAND``, ``NOTCH_FREQ`` or ``NOTCH_AMP`` ends with an ERROR
+response and has no effect. Writes to the other registers are stored. After
+the release the fabric sends its whole configuration to the core once, at
+least 15 core cycles later, and the core starts no spectrum, notch update or
+accumulation until it has landed. After a core reset:
 
 * The correlator must discard the cut stream, which has no
   ``cor_tap_last``.
 * Software must wait for ``core_ready`` before it writes a command, and
-  repeat any command that was refused or still waiting when the reset came.
-  A command sent just before the reset can act again after it.
+  repeat any command that was refused or had not landed when the fabric saw
+  the reset. Such a command is dropped even if it was answered OKAY, so no
+  command written before the reset acts after it.
 * Peak and notch readings read as zero, and the sticky status bits are
   cleared, until ``core_ready`` is high.
 

@@ -31,9 +31,10 @@ accumulation, residue projection and regenerated taps (*CIR accumulator*,
 *Regenerator*) and the abandoned stream (*Tap link*).
 
 It does not model resets, the AHB-Lite responses, ``irq``, the crossing of
-status, or the cycles at which beats leave the tap link. Where the
-specification leaves a cycle free, the model takes it as a parameter and the
-generator checks that the case does not depend on it (see *Variations*).
+status, or the cycles at which beats leave the tap link. It takes the cycle at
+which a write lands, the first beat of a stream and the end of the CIR's busy
+time as parameters, and the generator checks that the case does not depend on
+them (see *Variations*).
 
 Running the model
 -----------------
@@ -95,9 +96,12 @@ registers. ``info.txt`` describes the case and is not read by the testbench.
 Variations
 ----------
 
-Each case is modelled three times with the timing that the specification
-leaves to the design, and is written only when the three runs give the same
-words, beats and registers.
+Each case is modelled three times with these parameters, and is written only
+when the three runs give the same words, beats and registers. The interface
+bounds the landing of a write (*Crossing timing*), and the plan fixes the first
+beat at 7 cycles after the start and the CIR idle from the second cycle after
+the last beat is taken (*Regenerator*, *CIR accumulator*). Each lies inside the
+range of the variations.
 
 =========  ===========  ===================  ==================
 variation  write lands  first beat after     CIR idle after the
@@ -108,8 +112,10 @@ middle     24 cycles    7 cycles             2 cycles
 late       64 cycles    40 cycles            8 cycles
 =========  ===========  ===================  ==================
 
-The model also marks a case as failed when any run meets a situation in which
-the specification gives no single outcome:
+The model also marks a case as failed when any run meets one of these
+situations, which it does not follow. The interface (*When requests meet*)
+gives the outcome of each, or says that it is free or outside the
+specification:
 
 * a power plateau above the threshold, or a fixed notch that changes after
   the first 9,000 cycles of a spectrum,
@@ -118,7 +124,6 @@ the specification gives no single outcome:
 * an abandon with ``cor_tap_ready`` high in the 16 cycles before it or the two
   after it, right after the regeneration start, or within 8 beats of the last
   tap read,
-* a frequency written to a disabled notch,
 * ``cor_hunt`` and ``cor_acq`` acting in the same cycle, or ``cor_sfd``
   acting in the four cycles before an acquisition,
 * a frequency loop step less than 18 cycles after the previous update.
@@ -130,6 +135,14 @@ update takes 6 cycles. A loop step is then ambiguous less than
 ``LOOP_TURN_CYCLES + 1`` (19) cycles after the previous update. Without the
 option the model writes the rated grade's cases, the same to the byte as
 before the grade was added.
+
+For releases 1.6 and 2.1 you write the cases with ``gen_cases.py --rules
+1.6``, and for release 2.1 with ``--grade 137mhz`` as well. The option sets
+``rules="1.6"``, under which a frequency written to a disabled notch is kept
+and restarts the notch when it is enabled (:doc:`plan`, *Loads*), and the
+frequency loop follows the plan's *Frequency loop*. Without the option the
+model keeps the notch rules of release 1.4 and also marks a case that writes
+a frequency to a disabled notch.
 
 Cases
 -----

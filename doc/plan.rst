@@ -69,10 +69,14 @@ fab_clk     fab_clk   13.0208 ns      MAC fabric (76.8 MHz), asynchronous
 
 Every path between the two clocks goes through the crossing unit ``cdc``. The
 core domain is reset by ``core_rst_n``, which is asserted asynchronously and
-released through a two-flop reset synchronizer. The fabric domain is reset by
-``fab_rst_n``, the AHB-Lite ``HRESETn``. The fabric releases it synchronously
-to ``fab_clk``, so the register file uses it directly, as a timed input, and a
-transfer in the first cycle after its release is taken.
+released through a two-flop reset synchronizer. The fabric sees both edges of
+``core_rst_n`` through a two-flop synchronizer on ``fab_clk``, so every fabric
+flop that follows the core's reset changes on ``fab_clk`` edges only. The
+fabric domain is reset by ``fab_rst_n``, the AHB-Lite ``HRESETn``. The fabric
+releases it synchronously to ``fab_clk``, so the register file uses it
+directly, as a timed input, and a transfer in the first cycle after its
+release is taken. ``fab_rst_n`` reaches the core only through the
+synchronizers of the handshakes.
 
 In scan shift mode both clock ports carry the 25 MHz tester clock, and
 ``scan_mode`` bypasses the reset synchronizer.
@@ -92,10 +96,28 @@ While ``core_rst_n`` is low:
 * ``cor_smp_data`` is zero and ``cor_smp_valid`` and ``cor_smp_sym`` are low.
 * ``cor_tap_valid`` and ``cor_tap_last`` are low. A stream that was running
   ends without its last beat.
+
+The fabric sees the reset from the second or third rising ``fab_clk`` edge
+after ``core_rst_n`` falls. The synchronizer's first stage takes the fall at
+the first edge after it, or at the next one if the fall lies inside its setup
+and hold window, and its second stage one edge later. A read or a write whose
+address phase ends at the next edge (the third or fourth after the fall) or
+later, until the first configuration after the reset has landed
+(``core_ready`` low), sees the core in reset:
+
 * Core status reads as its reset value (see :doc:`interface`).
 * An AHB write to a register that commands the core (``COMMAND``,
   ``NOTCH_FREQ``, ``NOTCH_AMP``) ends with an ERROR response and has no effect.
   Writes to other registers are stored and reach the core after the reset.
+
+The configuration request is dropped while the fabric sees the core in reset.
+A command write that was answered OKAY before that edge and had not landed in
+the core is therefore dropped, like a command still waiting when the reset
+came, and no command written before a core reset acts after it. The bus
+phases are given in :doc:`interface`, *Crossing timing*. ``core_rst_n`` must
+stay low for at least 2 ``fab_clk`` cycles, and ``fab_clk`` must run while it
+is low, or the fabric does not see the reset. At power-up, hold both resets
+low together with both clocks running.
 
 While ``fab_rst_n`` is low, the core keeps its last applied configuration and
 keeps processing. ``irq`` is low.
@@ -108,7 +130,8 @@ the fabric's reset values, which replace the core's configuration.
 The first word that the core processes after ``core_rst_n`` rises is the word
 presented at ``adc_data`` in the third rising edge of ``core_clk`` after the
 rise (the second edge clears the synchronizer's last stage). Outputs are
-specified from that word on.
+specified from that word on. Until that word leaves, ``cor_smp_data`` is zero
+and ``cor_smp_valid`` and ``cor_smp_sym`` are low.
 
 Sample path
 -----------
@@ -204,17 +227,55 @@ word ``S``. It needs two counted updates before ``S``: ``w_prev`` and ``w_now``
 (the amplitude in force before the update for ``S``). An adaptive update counts.
 An amplitude write, a load, a skipped or non-adaptive update, or an update at a
 symbol word at which the CIR is busy clears the count (the busy update itself
-still happens). With ``t = im(w_now * conj(w_prev))``, at word ``S + D``:
+still happens). A step of the loop clears the count too, so the update for the
+symbol word of a step is not counted. The turn that decides the next step is
+therefore measured between two updates that both follow the step, and the
+loop steps at most at every third symbol word. With
+``t = im(w_now * conj(w_prev))``, at word ``S + D``:
 
 * ``t > 0``: ``F_k := F_k + 2^LOOP.step`` (modulo ``2^20``);
 * ``t < 0``: ``F_k := F_k - 2^LOOP.step``;
-* ``t = 0``: no change.
+* ``t = 0``: no change. This is not a step, and the count is kept.
 
-The change acts together with the amplitude update and keeps ``phi_k`` and
-``w_k``.
+The change keeps ``phi_k`` and ``w_k`` and acts from word ``S + D`` in both
+grades, together with the amplitude update in the rated grade and one word
+before it in the speed grade. An amplitude write that replaces the update for
+``S`` also cancels the step at ``S``, and so does a load that restarts or
+releases the notch at ``S``. In the speed grade, symbol words closer than 19
+words apart are outside the specification while the loop is enabled.
 
-A tone half a bin from the oscillator turns by less than 180 degrees per
-symbol, so the loop always pulls in.
+The loop follows the turn of ``w``, so it works only while the amplitude
+update can follow the tone. The update moves ``w`` by at most about
+``2^(11.5 - mu)`` LSB of tone amplitude in a symbol (508 error terms of up to
+``511 * sqrt(2)``, shifted by ``mu``, on the ``2^7`` scale of ``w``). Roughly,
+for a tone of amplitude ``A`` the update must stay below ``A``, or the
+amplitude cycles instead of settling, and must reach the turn that a tone
+``2^LOOP.step`` LSBs from the oscillator gives ``w`` in a symbol,
+``A * 2 pi * 508 * 2^LOOP.step / 2^20``, or the amplitude falls behind the
+turn. These bounds only mark the edges of the region. The region itself is
+measured on the reference model: for tones of 20 to 50 LSB with up to 1.5
+LSB rms of noise, ``mu`` from 7 to 9 and steps 4 to 6, the loop pulls in and
+then leaves the notch within these offsets of the tone.
+
+==========  =================================  ======================
+step        largest offset (frequency LSBs)    in units of ``2^step``
+==========  =================================  ======================
+4           44                                 2.7
+5           68                                 2.1
+6           68                                 1.1
+==========  =================================  ======================
+
+The figures are the largest offsets over symbols 200 to 400 of runs that start
+900 LSBs above and 700 below three tones, with and without noise (``make
+r16-loop-probe``). The loop moves the notch by at most ``2^LOOP.step`` every
+three symbols, so it needs about ``3 * offset / 2^LOOP.step`` symbols to pull
+in (45 symbols from 900 LSBs at step 6, and over 300 at step 3, which is why
+steps below 4 are left out). Outside the region the loop can stall far from
+the tone, because a large update makes the amplitude cycle (with ``mu`` 3 a
+50 LSB tone can be left about 490 LSBs away), or wander over many steps,
+because a small one can't follow the turn (``mu`` 11 leaves up to 33 steps at
+step 6). While the loop is enabled, keep ``mu`` from 7 to 9 and
+``LOOP.step`` from 4 to 6 for tones of 20 to 50 LSB.
 
 Amplitude write
 ~~~~~~~~~~~~~~~
@@ -244,7 +305,11 @@ itself without a second set of table lookups.
 
 Only a change of frequency or activity restarts a notch. A load that leaves
 both unchanged has no effect. Disabling a notch keeps its frequency, and
-enabling it again restarts it at that frequency. Within one decision,
+enabling it again restarts it at that frequency. A frequency written to a
+disabled notch is kept (the notch holds it), ``NOTCH_FREQ`` reads it back, and
+enabling the notch starts it there. A notch that a pick releases holds no
+frequency and keeps, for ``NOTCH_FREQ``, the frequency it last ran at (0 after
+a core reset). Within one decision,
 ``enable`` and ``fixed`` are taken first, then a pending ``NOTCH_FREQ`` write,
 then the picks. A request (a ``spec_done``, a frequency or an amplitude write)
 that reaches the notch bank in the cycle of ``S`` counts for ``S``. ``mu``,
@@ -381,10 +446,11 @@ CIR accumulator
 
 Accumulation starts after a rising edge of ``cor_acq``, at word ``S + D`` of the
 first symbol word ``S`` that is at least 8 cycles after the word with which
-``cor_acq`` rose, once the core's first configuration has landed. It is ignored
-while a window accumulates and while an ended window waits for its regeneration
-to start. The count is taken at ``S``. Each accumulation uses the window that
-the regenerator does not own.
+``cor_acq`` rose, once the core's first configuration has landed. A ``cor_acq``
+that acts before the first configuration has landed stays armed until the
+landing. It is ignored while a window accumulates and while an ended window
+waits for its regeneration to start. The count is taken at ``S``. Each
+accumulation uses the window that the regenerator does not own.
 
 Period ``i`` (from 0) starts at word ``S_i + D`` of the ``i``-th symbol word
 ``S_i`` from ``S`` and lasts 127 words. During accumulation the symbol words
@@ -411,9 +477,12 @@ The CIR is *busy* from the cycle after the symbol word ``S`` until the cycle
 after regeneration ends or ``cor_hunt`` acts. A load decided at ``S`` itself
 therefore still acts, and period 0 already sees it. A window whose count has
 ended waits for ``cor_sfd`` and is still busy. ``cor_hunt`` aborts it too, and
-a new ``cor_acq`` drops it and starts the other window. ``cor_hunt`` is ignored
-once ``cor_sfd`` has ended the window, and during regeneration. From period 1
-on, invalid words are neither read nor written.
+a new ``cor_acq`` drops it and starts the other window. ``cor_hunt`` never
+stops a stream. It aborts a window that accumulates or waits for ``cor_sfd``,
+also while the other window streams, and it is ignored once ``cor_sfd`` has
+ended the window. ``cor_hunt`` also clears an armed ``cor_acq`` when no window
+accumulates or waits. From period 1 on, invalid words are neither read nor
+written.
 
 Residue projection
 ~~~~~~~~~~~~~~~~~~
@@ -485,8 +554,9 @@ limits apply:
 
 The tone that the regenerated window holds at the tone's frequency (its
 projection there, per tap) must be at most 5% of the tone's amplitude times
-the number of periods, at every offset from the notch frequency that the
-frequency loop can leave (up to ``2^LOOP.step`` frequency LSBs, 64 at most),
+the number of periods, at every offset from the notch frequency up to 96
+frequency LSBs, which takes in the 68 that the frequency loop leaves in the
+region that *Frequency loop* gives,
 for counts that are multiples of 4 up to the longest accumulation (1,024
 periods). Where the window holds more tone before the subtraction than its
 own content at the notch frequency (the first limit above), it must hold less
@@ -497,13 +567,16 @@ Regenerator
 
 The residue is ready at most 32 cycles after the accumulation's last write
 (131 words after the last period's symbol word). The regenerator starts 32
-cycles after that write, once ``cor_sfd`` has acted. A
-stream that is due while the previous one still runs waits for it. The
-regenerator reads the window through port A, one tap per cycle while the link
-allows. It sends the taps in
-symbol order: beat ``b`` (0 to 507) carries tap ``n = (b + 508 - 4D) mod 508``,
-the tap that holds sample ``b`` of the symbol. With ``q_k(n)`` the notch phasor
-of phase ``n F_k`` (modulo ``2^20``):
+cycles after that write, once ``cor_sfd`` has acted (3 cycles after the word
+at which it acts, when that is later), and the first beat is offered 7 cycles
+after the start. A stream that is due while the previous one still runs waits
+for it and starts 3 cycles after the cycle in which the previous stream's last
+beat is taken. Regeneration ends in the cycle in which the last beat is taken.
+The regenerator reads the window through port A, one tap per cycle while the
+link allows. It sends the taps in symbol order: beat ``b`` (0 to 507) carries
+tap ``n = (b + 508 - 4D) mod 508``, the tap that holds sample ``b`` of the
+symbol. With ``q_k(n)`` the notch phasor of phase ``n F_k`` (modulo
+``2^20``):
 
 ``tap_b = sat_16(cir[n] - sum over k of (rshr(re(C_k * q_k(n)), 16), rshr(im(C_k * q_k(n)), 16)))``
 
@@ -546,13 +619,17 @@ is not masked by ``core_ready``. It has no interrupt enable, and
 ``IRQ_ENABLE`` bit 7 stays reserved. Nothing else of the function changes.
 
 Writes made before the next configuration transfer merge into one bundle, so
-two ``COMMAND`` writes start one spectrum. After its own reset, each side of a
-crossing stays idle for 7 fabric or 15 core cycles before it takes part in a
-handshake, so a capture in progress always completes. The first configuration
-after a core reset therefore lands at least 15 core cycles after the reset's
-release. A reset of the receiving side after a landing but before the sender
-has seen the acknowledge lands the same bundle again, so a command sent just
-before a core reset can act again after it.
+two ``COMMAND`` writes start one spectrum. ``STATUS`` bit 5
+(``config_pending``) stays 1 until the core has acknowledged the bundle that
+carries a write (see :doc:`interface`, STATUS fields). After its own reset,
+each side of a crossing stays idle for 7 fabric or 15 core cycles before it
+takes part in a handshake, so a capture in progress always completes. The
+first configuration after a core reset therefore lands at least 15 core
+cycles after the reset's release. The fabric drops the configuration request
+while it sees the core in reset, so no bundle taken before a core reset lands
+after it. A fabric reset after a status landing but before the core has seen
+the acknowledge lands the same status bundle again. The timing of both
+handshakes is derived in :doc:`interface`, *Crossing timing*.
 
 137.28 MHz speed grade
 ----------------------
@@ -561,8 +638,9 @@ The speed grade runs the core clock at 137.28 MHz (7.2843 ns), 10% above
 the rated 124.8 MHz. The fabric clock, scan shift, the slow corner, the
 setup uncertainty of 240 ps, the 5% derates and the port budgets in ns are
 those of the rated grade, and so are the function, the ports, the pins, their
-order and the outline. It is release 2.0, built from release 1.4's RTL with
-the patch ``release_2_0/rtl.patch``. Release 1.5 stays the rated grade.
+order and the outline. It is built from the rated grade's RTL with the patch
+``release_2_0/rtl.patch``: release 2.1 from release 1.6's RTL, as release 2.0
+was from release 1.4's.
 
 At 7.2843 ns release 1.5's layouts miss setup by 0.41 ns in A and 0.37 ns in
 B. Of the 78 (A) and 74 (B) failing endpoints all but one (A) and three (B)
@@ -573,7 +651,7 @@ are in the notch bank, and those are in the FFT butterfly (run record
 change                                path class                        cycles
 ====================================  ================================  ================
 each lane product adds its nine rows  notch products, from the          none; the
-in two groups (rows 0 to 4 and 5 to  amplitude multiples and the       product still
+in two groups (rows 0 to 4 and 5 to   amplitude multiples and the       product still
 8) and registers both partial sums;   phasor into the rounded parts     leaves two
 the second stage adds them with the   (-0.41 ns in A, -0.37 ns in B)    cycles after
 rounding half and turns the result                                      the phasor
@@ -611,7 +689,8 @@ update takes 6 cycles, within the specification's limit of 8. The turn of the
 frequency loop starts one cycle later with it, so a loop step needs symbol
 words at least 19 words apart, where the rated grade needs 18. Every other
 cycle count at the ports is the rated grade's. The reference model writes the speed grade's test
-cases with ``gen_cases.py --grade 137mhz``.
+cases with ``gen_cases.py --grade 137mhz``, and release 2.1's with
+``--rules 1.6`` as well.
 
 RTL freeze
 ----------
