@@ -2202,3 +2202,50 @@ strap pitch to 151.2 um took the worst drop, at the lane products, from
 0.5 mW between layouts of the same netlist and stays above goals that
 allowed too little for the 587 added registers (review row AA5). The run
 record gives every attempt with its figures (run record, *Release 2.0*).
+
+Releases 1.6 and 2.1
+--------------------
+
+Releases 1.6 and 2.1 lay out the netlists of the four mends (see
+:doc:`plan`) with the flow settings of the release that each replaces. The
+flow variant ``RELEASE=1.6`` takes release 1.5's settings (``FLOW_RELEASE``
+1.5), and ``RELEASE=2.1`` takes release 2.0's, at 7.2843 ns. Outline, pins,
+pin order, macro places, power grid, spare grid and clock structure are
+therefore those releases', and so are the drop-in views: release 1.6's
+abstract equals release 1.5's but for antenna figures, and release 2.1's
+equals release 2.0's.
+
+The mends add no register to the rated netlist. The fabric's reset
+synchronizer of ``core_rst_n`` becomes two flops without reset that take the
+port at a data input. The reset bound of ``ports.sdc`` times that input once
+the port has an arrival, so the constraints give the port an input delay of
+0 ns on ``fab_clk`` when the design holds the new first stage
+(``u_cdc.u_core_rst_fab.sample_first``). The query finds nothing in releases
+before 1.6, whose layouts rebuild to their checkpoint sums.
+
+Results
+~~~~~~~
+
+The whole sign-off runs of run r16_record end ``SIGNOFF OPEN``:
+
+==================================  ==========  ==========  ==========  ==========
+figure                              1.6 A       1.6 B       2.1 A       2.1 B
+==================================  ==========  ==========  ==========  ==========
+slow setup, ``func``                +0.251 ns   +0.242 ns   +0.402 ns   +0.352 ns
+hold                                +0.095 ns   +0.098 ns   +0.104 ns   +0.097 ns
+register clock skew                 0.131 ns,   0.118 ns,   0.116 ns,   0.126 ns,
+                                    **open**    **open**    **open**    **open**
+power on the workload               48.49 mW    48.02 mW    54.81 mW    55.44 mW,
+                                                                        **open**
+clock network                       7.14 mW     6.60 mW     7.81 mW     8.16 mW,
+                                                                        **open**
+static IR drop                      0.384%,     0.419%,     0.267%      0.347%
+                                    **open**    **open**
+==================================  ==========  ==========  ==========  ==========
+
+The tree stage spreads the register clock pins over 0.065 to 0.087 ns, and
+routing takes that to 0.11 to 0.15 ns, as in releases 1.4 to 2.0. The drop of
+release 1.6 lies above release 1.3's at the lane products, where release 2.0
+halved the TopMetal1 strap pitch. Release 1.6 keeps release 1.5's grid, and
+so its abstract, to stay a drop-in for release 1.5. The run record gives the
+figures of every check (run record, *Releases 1.6 and 2.1*).

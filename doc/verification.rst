@@ -853,6 +853,110 @@ Not checked in release 2.0:
   row AA10's reading.
 * The residue in test mode, since its proof holds ``test_enable`` at 0.
 
+Releases 1.6 and 2.1
+--------------------
+
+Releases 1.6 and 2.1 run the locked bench on their RTL with the cases of
+``gen_cases.py --rules 1.6`` (and ``--grade 137mhz`` for release 2.1), in
+which a frequency written to a disabled notch is kept and a loop step clears
+the count of updates. The loop's rule changes the expected words of the
+``ampwrite``, ``busy``, ``leakage`` and ``offsets`` cases, so the cases tell
+release 1.4's rules from release 1.6's.
+
+The project's own bench adds four tests by ``release_1_6/tb.patch``, one for
+each mend, and the design runs them as one run, ``+test=mends``, because
+sign-off takes at most 12 bench runs:
+
+==================  ==========================================================
+test                what it checks
+==================  ==========================================================
+``pending``         ``STATUS`` reads ``0x30`` 10 and 200 fabric cycles after a
+                    ``THRESHOLD`` write with ``core_clk`` stopped, and bit 5
+                    falls within the landing bound once the clock runs. For
+                    each of the 8 configuration and command registers, bit 5
+                    reads 1 in every read before the earliest landing and 0
+                    from the latest
+``disabled_freq``   a frequency written to a disabled notch reads back and
+                    restarts it when it is enabled, from no frequency, from an
+                    active notch disabled at the same symbol word, and from a
+                    notch that a pick released
+``reset_commands``  at 8 phases of ``core_rst_n`` against the fabric clock, back
+                    to back command writes end OKAY up to the third fabric
+                    edge after the fall and ERROR from it, and no command from
+                    before the reset acts after it
+``loop_residue``    a 28 LSB tone with the notch started 900 LSBs away, loop on
+                    at step 6 and ``mu`` 9, and 25 windows of 64 periods after
+                    250 symbols: each window keeps at most 5% of the tone's
+                    sum at the tone's frequency
+==================  ==========================================================
+
+``make r16-sim-old`` runs each test alone on release 1.4's RTL, where each
+must miss. A check of the structure stands in for the fourth mend, which a
+two-state simulation can't show: ``make r16-reset-crossings`` traces
+``core_rst_n`` and ``fab_rst_n`` through the synthesized netlist in the
+functional mode and fails on any entry into the other domain that is not the
+first stage of a synchronizer.
+
+=============================  ==========================================
+target                         result
+=============================  ==========================================
+``make r16-sim``               11 of 12 runs pass, the locked
+                               ``test=saturation`` fails as listed
+                               (``release_1_6/misses.txt``); notch update
+                               5 cycles
+``make r21-sim``               22 of 24 runs pass at 7.2843 and 8.0128
+                               ns, ``test=saturation`` fails as listed at
+                               both; notch update 6 cycles
+``make r16-sim-old``           on release 1.4's RTL ``pending`` misses
+                               13 times, ``disabled_freq`` 6,
+                               ``loop_residue`` 3 (windows at -251.6 LSBs
+                               keep 6.17%), ``reset_commands`` 16
+``make r21-misses-fault``      a run with several listed misses is
+                               accepted only with all of them in order;
+                               fewer, reordered, another, a pass and a
+                               cut-off run are refused
+``make r21-resets-sweep``      the locked ``test=resets`` passes at all
+                               41 periods from 7.28 to 8.20 ns
+``make r16-reset-crossings``   release 1.6's and 2.1's netlists: no
+                               unsynchronized entry
+``r16-reset-crossings-old``    release 1.4's netlist: 161 entries of
+                               ``core_rst_n``, among them the fabric's
+                               reset synchronizer and ``ahb_hrdata``
+``make r16-equiv-placed``,     the placed netlists of revision A equal to
+``make r21-equiv-placed``      their release's RTL
+``nbis-r16-bench``,            the bench groups without the locked
+``nbis-137mhz-r21-bench``      saturation run: 15 of 15 bench items,
+                               coverage 3 of 3, mutants 93.3% of all and
+                               90% of the control mutants, release 1.5's
+                               figures and survivors (6, 8, 94 and 101)
+=============================  ==========================================
+
+The locked ``test=saturation`` expects ``core_ready`` to read 0 in the first
+read sampled after ``core_rst_n`` falls. Only an unsynchronized path from the
+core reset to the bus can give that, and release 1.6 removes it, so the run
+misses at each of its four phases (``core_ready`` still reads 1 15.8 to 25.5
+ns after the fall). The run is listed, and sign-off's coverage and mutant
+checks, which need every run to pass, run in the stand-in configurations
+instead. The locked ``test=resets``, which release 2.0 listed at 7.2843 ns,
+passes: its last ``STATUS`` read waits for bit 5 to fall, which now happens
+only after the configuration has landed, by when the status crossing has
+carried ``cir_busy``'s fall.
+
+What these runs do not show:
+
+* The reset-crossing check reads synthesized netlists only. It stops on the
+  final netlists, whose clock tree it can't trace, and it does not judge
+  releases of a reset, recovery timing or test mode.
+* ``loop_residue`` catches release 1.4 only where a window happens to be taken
+  at the loop's largest offset. With another order of the windows it caught
+  none in a trial.
+* A ``core_rst_n`` pulse shorter than the fabric can see resets the core
+  while the fabric never resends the configuration. The integration notes
+  set a minimum width, and no test holds the design to it.
+* The gate checks of release 1.4 (``make r14-gates``) were not run on
+  releases 1.6 and 2.1, which keep release 1.4's 43 gates and release 2.0's
+  44th.
+
 Not run
 -------
 

@@ -18,10 +18,12 @@ early-r16: $(R16_CASES)/written
 	$(MAKE) --no-print-directory place VARIANT=$(VARIANT) RELEASE=1.6
 	$(call SIGNOFF_R16,$(VARIANT)) --early $(R16_LAYOUT_DIR)/3_place.def --out build/signoff/early-r16-$(VARIANT)
 
-# Hold the views to release 1.3's and release 1.5's
+# Hold the views to release 1.3's and release 1.5's and check the timing
+# model of each corner
 r16-compare-views:
 	$(PYTHON) scripts/compare_views.py --old build/release_1_3/views/$(VARIANT) --new $(R16_VIEWS_DIR)
 	$(PYTHON) scripts/compare_views.py --old build/release_1_5/views/$(VARIANT) --new $(R16_VIEWS_DIR)
+	$(PYTHON) scripts/check_timing_views.py --views $(R16_VIEWS_DIR) --corners $(VIEW_CORNERS) --period $(R16_PERIOD)
 
 # Checks of one layout
 R16_STATES_OUT = $(R16_DIR)/states/release_1_6-$(VARIANT)
@@ -71,3 +73,13 @@ r16-run-reva r16-run-revb: r16-run-%:
 
 r16-run-signoff-reva r16-run-signoff-revb: r16-run-signoff-%:
 	$(call run_steps,signoff-r16-$*)
+
+# The bench groups of both releases without the locked saturation run
+.PHONY: signoff-r16-bench signoff-r21-bench
+signoff-r16-bench: $(R16_CASES)/written
+	signoff run signoff/nbis_r16_bench.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+		$(SIGNOFF_FLAGS) --out build/signoff/nbis-r16-bench
+
+signoff-r21-bench: $(R21_CASES)/written
+	signoff run signoff/nbis_137mhz_r21_bench.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+		$(SIGNOFF_FLAGS) --out build/signoff/nbis-137mhz-r21-bench

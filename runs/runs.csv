@@ -37,3 +37,7 @@ r12_record,reva,2640x880,signoff,0.389,0.000,0.069,NA,0,680202,49.7,d29f6be,2026
 r12_record,revb,2640x827.08,signoff,0.304,0.000,0.097,NA,0,675869,54.9,d29f6be,2026-12-22
 r12_release,reva,2640x880,signoff,0.389,0.000,0.069,NA,0,680202,49.7,7119796,2026-12-22
 r12_release,revb,2640x827.08,signoff,0.304,0.000,0.097,NA,0,675869,54.9,7119796,2026-12-22
+r16_record,reva-1.6,2640x880,signoff,0.251,0.000,0.095,0,0,658647,48.1,3027363,2026-12-24
+r16_record,revb-1.6,2640x827.08,signoff,0.242,0.000,0.098,0,0,660004,53.6,3027363,2026-12-24
+r16_record,reva-2.1,2640x880,signoff,0.402,0.000,0.104,0,0,703044,51.3,3027363,2026-12-24
+r16_record,revb-2.1,2640x827.08,signoff,0.352,0.000,0.097,0,0,702891,57.1,3027363,2026-12-24
