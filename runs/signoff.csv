@@ -1,4 +1,104 @@
 name,figure,value
+nbis-137mhz-r21-reva,bench_abort_stream_end_ns,325701
+nbis-137mhz-r21-reva,bench_abort_stream_start_ns,247885
+nbis-137mhz-r21-reva,bench_ampwrite_stream_end_ns,105317
+nbis-137mhz-r21-reva,bench_ampwrite_stream_start_ns,46002.1
+nbis-137mhz-r21-reva,bench_busy_stream_end_ns,116862
+nbis-137mhz-r21-reva,bench_busy_stream_start_ns,1118.1
+nbis-137mhz-r21-reva,bench_cycles,35031
+nbis-137mhz-r21-reva,bench_fixed_stream_end_ns,243669
+nbis-137mhz-r21-reva,bench_fixed_stream_start_ns,972.4
+nbis-137mhz-r21-reva,bench_leakage_stream_end_ns,107575
+nbis-137mhz-r21-reva,bench_leakage_stream_start_ns,1081.7
+nbis-137mhz-r21-reva,bench_midsymbol_stream_end_ns,86808.1
+nbis-137mhz-r21-reva,bench_midsymbol_stream_start_ns,71896.7
+nbis-137mhz-r21-reva,bench_notch_update_cycles,6
+nbis-137mhz-r21-reva,bench_notched_samples_per_cycle,4
+nbis-137mhz-r21-reva,bench_offgrid_stream_end_ns,378052
+nbis-137mhz-r21-reva,bench_offgrid_stream_start_ns,91024.5
+nbis-137mhz-r21-reva,bench_offsets_stream_end_ns,301664
+nbis-137mhz-r21-reva,bench_offsets_stream_start_ns,24033.6
+nbis-137mhz-r21-reva,bench_oneperiod_stream_end_ns,399029
+nbis-137mhz-r21-reva,bench_oneperiod_stream_start_ns,382268
+nbis-137mhz-r21-reva,bench_overrun_stream_end_ns,41785.7
+nbis-137mhz-r21-reva,bench_overrun_stream_start_ns,972.4
+nbis-137mhz-r21-reva,bench_owncontent_stream_end_ns,134132
+nbis-137mhz-r21-reva,bench_owncontent_stream_start_ns,121071
+nbis-137mhz-r21-reva,bench_peaks_stream_end_ns,218204
+nbis-137mhz-r21-reva,bench_peaks_stream_start_ns,111711
+nbis-137mhz-r21-reva,bench_residue_stream_end_ns,67687.6
+nbis-137mhz-r21-reva,bench_residue_stream_start_ns,972.4
+nbis-137mhz-r21-reva,bench_saturation_stream_end_ns,575346
+nbis-137mhz-r21-reva,bench_saturation_stream_start_ns,329809
+nbis-137mhz-r21-reva,bench_spectrum_cycles,10647
+nbis-137mhz-r21-reva,bench_taps_per_cycle,1
+nbis-137mhz-r21-reva,bench_update_stream_end_ns,19722.4
+nbis-137mhz-r21-reva,bench_update_stream_start_ns,1110.8
+nbis-137mhz-r21-reva,bench_workload_stream_end_ns,251791
+nbis-137mhz-r21-reva,bench_workload_stream_start_ns,1183.7
+nbis-137mhz-r21-reva,cell_area_um2,703076
+nbis-137mhz-r21-reva,core_area_um2,2.24798e+06
+nbis-137mhz-r21-reva,die_area_um2,2.3232e+06
+nbis-137mhz-r21-reva,excepted_endpoints,11886
+nbis-137mhz-r21-reva,exceptions,10
+nbis-137mhz-r21-reva,hold_slack_ns,0.103459
+nbis-137mhz-r21-reva,max_delays_ns,55.2971
+nbis-137mhz-r21-reva,period_ns,7.2843
+nbis-137mhz-r21-reva,power_mw,54.8054
+nbis-137mhz-r21-reva,setup_slack_ns,0.401562
+nbis-137mhz-r21-reva,synth_cells,38075
+nbis-137mhz-r21-reva,timed_endpoints,27808
+nbis-137mhz-r21-reva,wire_length_um,2.40619e+06
+nbis-137mhz-r21-revb,bench_abort_stream_end_ns,325701
+nbis-137mhz-r21-revb,bench_abort_stream_start_ns,247885
+nbis-137mhz-r21-revb,bench_ampwrite_stream_end_ns,105317
+nbis-137mhz-r21-revb,bench_ampwrite_stream_start_ns,46002.1
+nbis-137mhz-r21-revb,bench_busy_stream_end_ns,116862
+nbis-137mhz-r21-revb,bench_busy_stream_start_ns,1118.1
+nbis-137mhz-r21-revb,bench_cycles,35031
+nbis-137mhz-r21-revb,bench_fixed_stream_end_ns,243669
+nbis-137mhz-r21-revb,bench_fixed_stream_start_ns,972.4
+nbis-137mhz-r21-revb,bench_leakage_stream_end_ns,107575
+nbis-137mhz-r21-revb,bench_leakage_stream_start_ns,1081.7
+nbis-137mhz-r21-revb,bench_midsymbol_stream_end_ns,86808.1
+nbis-137mhz-r21-revb,bench_midsymbol_stream_start_ns,71896.7
+nbis-137mhz-r21-revb,bench_notch_update_cycles,6
+nbis-137mhz-r21-revb,bench_notched_samples_per_cycle,4
+nbis-137mhz-r21-revb,bench_offgrid_stream_end_ns,378052
+nbis-137mhz-r21-revb,bench_offgrid_stream_start_ns,91024.5
+nbis-137mhz-r21-revb,bench_offsets_stream_end_ns,301664
+nbis-137mhz-r21-revb,bench_offsets_stream_start_ns,24033.6
+nbis-137mhz-r21-revb,bench_oneperiod_stream_end_ns,399029
+nbis-137mhz-r21-revb,bench_oneperiod_stream_start_ns,382268
+nbis-137mhz-r21-revb,bench_overrun_stream_end_ns,41785.7
+nbis-137mhz-r21-revb,bench_overrun_stream_start_ns,972.4
+nbis-137mhz-r21-revb,bench_owncontent_stream_end_ns,134132
+nbis-137mhz-r21-revb,bench_owncontent_stream_start_ns,121071
+nbis-137mhz-r21-revb,bench_peaks_stream_end_ns,218204
+nbis-137mhz-r21-revb,bench_peaks_stream_start_ns,111711
+nbis-137mhz-r21-revb,bench_residue_stream_end_ns,67687.6
+nbis-137mhz-r21-revb,bench_residue_stream_start_ns,972.4
+nbis-137mhz-r21-revb,bench_saturation_stream_end_ns,575346
+nbis-137mhz-r21-revb,bench_saturation_stream_start_ns,329809
+nbis-137mhz-r21-revb,bench_spectrum_cycles,10647
+nbis-137mhz-r21-revb,bench_taps_per_cycle,1
+nbis-137mhz-r21-revb,bench_update_stream_end_ns,19722.4
+nbis-137mhz-r21-revb,bench_update_stream_start_ns,1110.8
+nbis-137mhz-r21-revb,bench_workload_stream_end_ns,251791
+nbis-137mhz-r21-revb,bench_workload_stream_start_ns,1183.7
+nbis-137mhz-r21-revb,cell_area_um2,702913
+nbis-137mhz-r21-revb,core_area_um2,2.10934e+06
+nbis-137mhz-r21-revb,die_area_um2,2.18349e+06
+nbis-137mhz-r21-revb,excepted_endpoints,11882
+nbis-137mhz-r21-revb,exceptions,10
+nbis-137mhz-r21-revb,hold_slack_ns,0.096912
+nbis-137mhz-r21-revb,max_delays_ns,55.2971
+nbis-137mhz-r21-revb,period_ns,7.2843
+nbis-137mhz-r21-revb,power_mw,55.4378
+nbis-137mhz-r21-revb,setup_slack_ns,0.351614
+nbis-137mhz-r21-revb,synth_cells,38075
+nbis-137mhz-r21-revb,timed_endpoints,27806
+nbis-137mhz-r21-revb,wire_length_um,2.3165e+06
 nbis-137mhz-rated-bench,bench_abort_stream_end_ns,357949
 nbis-137mhz-rated-bench,bench_abort_stream_start_ns,272356
 nbis-137mhz-rated-bench,bench_ampwrite_stream_end_ns,66328.3
@@ -688,6 +788,106 @@ nbis-r15-revb,setup_slack_ns,0.358058
 nbis-r15-revb,synth_cells,37155
 nbis-r15-revb,timed_endpoints,24284
 nbis-r15-revb,wire_length_um,2.29635e+06
+nbis-r16-reva,bench_abort_stream_end_ns,357949
+nbis-r16-reva,bench_abort_stream_start_ns,272356
+nbis-r16-reva,bench_ampwrite_stream_end_ns,115546
+nbis-r16-reva,bench_ampwrite_stream_start_ns,50303.3
+nbis-r16-reva,bench_busy_stream_end_ns,128542
+nbis-r16-reva,bench_busy_stream_start_ns,1229.8
+nbis-r16-reva,bench_cycles,34991
+nbis-r16-reva,bench_fixed_stream_end_ns,268038
+nbis-r16-reva,bench_fixed_stream_start_ns,1085.6
+nbis-r16-reva,bench_leakage_stream_end_ns,118326
+nbis-r16-reva,bench_leakage_stream_start_ns,1189.8
+nbis-r16-reva,bench_midsymbol_stream_end_ns,95139.5
+nbis-r16-reva,bench_midsymbol_stream_start_ns,78737.9
+nbis-r16-reva,bench_notch_update_cycles,5
+nbis-r16-reva,bench_notched_samples_per_cycle,4
+nbis-r16-reva,bench_offgrid_stream_end_ns,415179
+nbis-r16-reva,bench_offgrid_stream_start_ns,99465
+nbis-r16-reva,bench_offsets_stream_end_ns,331502
+nbis-r16-reva,bench_offsets_stream_start_ns,26123.1
+nbis-r16-reva,bench_oneperiod_stream_end_ns,437933
+nbis-r16-reva,bench_oneperiod_stream_start_ns,419496
+nbis-r16-reva,bench_overrun_stream_end_ns,45977.9
+nbis-r16-reva,bench_overrun_stream_start_ns,1085.6
+nbis-r16-reva,bench_owncontent_stream_end_ns,147234
+nbis-r16-reva,bench_owncontent_stream_start_ns,132867
+nbis-r16-reva,bench_peaks_stream_end_ns,239716
+nbis-r16-reva,bench_peaks_stream_start_ns,122580
+nbis-r16-reva,bench_residue_stream_end_ns,74468.5
+nbis-r16-reva,bench_residue_stream_start_ns,1085.6
+nbis-r16-reva,bench_saturation_stream_end_ns,632248
+nbis-r16-reva,bench_saturation_stream_start_ns,362170
+nbis-r16-reva,bench_spectrum_cycles,10651
+nbis-r16-reva,bench_taps_per_cycle,1
+nbis-r16-reva,bench_update_stream_end_ns,21701.5
+nbis-r16-reva,bench_update_stream_start_ns,1229.8
+nbis-r16-reva,bench_workload_stream_end_ns,276956
+nbis-r16-reva,bench_workload_stream_start_ns,1302
+nbis-r16-reva,cell_area_um2,658663
+nbis-r16-reva,core_area_um2,2.24798e+06
+nbis-r16-reva,die_area_um2,2.3232e+06
+nbis-r16-reva,excepted_endpoints,9534
+nbis-r16-reva,exceptions,10
+nbis-r16-reva,hold_slack_ns,0.094547
+nbis-r16-reva,max_delays_ns,48.0128
+nbis-r16-reva,period_ns,8.0128
+nbis-r16-reva,power_mw,48.4873
+nbis-r16-reva,setup_slack_ns,0.251242
+nbis-r16-reva,synth_cells,37272
+nbis-r16-reva,timed_endpoints,24282
+nbis-r16-reva,wire_length_um,2.44252e+06
+nbis-r16-revb,bench_abort_stream_end_ns,357949
+nbis-r16-revb,bench_abort_stream_start_ns,272356
+nbis-r16-revb,bench_ampwrite_stream_end_ns,115546
+nbis-r16-revb,bench_ampwrite_stream_start_ns,50303.3
+nbis-r16-revb,bench_busy_stream_end_ns,128542
+nbis-r16-revb,bench_busy_stream_start_ns,1229.8
+nbis-r16-revb,bench_cycles,34991
+nbis-r16-revb,bench_fixed_stream_end_ns,268038
+nbis-r16-revb,bench_fixed_stream_start_ns,1085.6
+nbis-r16-revb,bench_leakage_stream_end_ns,118326
+nbis-r16-revb,bench_leakage_stream_start_ns,1189.8
+nbis-r16-revb,bench_midsymbol_stream_end_ns,95139.5
+nbis-r16-revb,bench_midsymbol_stream_start_ns,78737.9
+nbis-r16-revb,bench_notch_update_cycles,5
+nbis-r16-revb,bench_notched_samples_per_cycle,4
+nbis-r16-revb,bench_offgrid_stream_end_ns,415179
+nbis-r16-revb,bench_offgrid_stream_start_ns,99465
+nbis-r16-revb,bench_offsets_stream_end_ns,331502
+nbis-r16-revb,bench_offsets_stream_start_ns,26123.1
+nbis-r16-revb,bench_oneperiod_stream_end_ns,437933
+nbis-r16-revb,bench_oneperiod_stream_start_ns,419496
+nbis-r16-revb,bench_overrun_stream_end_ns,45977.9
+nbis-r16-revb,bench_overrun_stream_start_ns,1085.6
+nbis-r16-revb,bench_owncontent_stream_end_ns,147234
+nbis-r16-revb,bench_owncontent_stream_start_ns,132867
+nbis-r16-revb,bench_peaks_stream_end_ns,239716
+nbis-r16-revb,bench_peaks_stream_start_ns,122580
+nbis-r16-revb,bench_residue_stream_end_ns,74468.5
+nbis-r16-revb,bench_residue_stream_start_ns,1085.6
+nbis-r16-revb,bench_saturation_stream_end_ns,632248
+nbis-r16-revb,bench_saturation_stream_start_ns,362170
+nbis-r16-revb,bench_spectrum_cycles,10651
+nbis-r16-revb,bench_taps_per_cycle,1
+nbis-r16-revb,bench_update_stream_end_ns,21701.5
+nbis-r16-revb,bench_update_stream_start_ns,1229.8
+nbis-r16-revb,bench_workload_stream_end_ns,276956
+nbis-r16-revb,bench_workload_stream_start_ns,1302
+nbis-r16-revb,cell_area_um2,660026
+nbis-r16-revb,core_area_um2,2.10934e+06
+nbis-r16-revb,die_area_um2,2.18349e+06
+nbis-r16-revb,excepted_endpoints,9538
+nbis-r16-revb,exceptions,10
+nbis-r16-revb,hold_slack_ns,0.097841
+nbis-r16-revb,max_delays_ns,48.0128
+nbis-r16-revb,period_ns,8.0128
+nbis-r16-revb,power_mw,48.0239
+nbis-r16-revb,setup_slack_ns,0.242209
+nbis-r16-revb,synth_cells,37272
+nbis-r16-revb,timed_endpoints,24284
+nbis-r16-revb,wire_length_um,2.29672e+06
 nbis-reva,bench_abort_stream_end_ns,357949
 nbis-reva,bench_abort_stream_start_ns,272356
 nbis-reva,bench_ampwrite_stream_end_ns,66328.3
