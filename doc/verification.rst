@@ -917,8 +917,9 @@ target                         result
                                cut-off run are refused
 ``make r21-resets-sweep``      the locked ``test=resets`` passes at all
                                41 periods from 7.28 to 8.20 ns
-``make r16-reset-crossings``   release 1.6's and 2.1's netlists: no
-                               unsynchronized entry
+``make r16-reset-crossings``   release 1.6's synthesized netlist, and
+                               release 2.1's with ``make reset-crossings``:
+                               no unsynchronized entry
 ``r16-reset-crossings-old``    release 1.4's netlist: 161 entries of
                                ``core_rst_n``, among them the fabric's
                                reset synchronizer and ``ahb_hrdata``
