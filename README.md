@@ -23,7 +23,7 @@ so each drops in for the release that it replaces.
 
 ![Revision A of release 1.6 by unit](runs/release_1_6_reva.png)
 
-*Revision A of release 1.6, the rated grade, from the layout of run
+*Revision A of release 1.6, the rated grade, drawn by `make r16-picture` from the layout of run
 `r16_record`: the units in colour and the memories in grey (see
 [runs/release_1_6.rst](runs/release_1_6.rst); revision B and release 2.1's
 layouts in [runs/release_1_6_revb.png](runs/release_1_6_revb.png),
