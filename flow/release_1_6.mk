@@ -65,7 +65,7 @@ r16-gating:
 r16_steps = layout:VARIANT=$(1):RELEASE=1.6 floorplan-check:VARIANT=$(1):RELEASE=1.6 \
 	scan-sim:VARIANT=$(1):RELEASE=1.6 reset-sim:VARIANT=$(1):RELEASE=1.6 handoff:VARIANT=$(1):RELEASE=1.6 \
 	clock-report:VARIANT=$(1):RELEASE=1.6 density:VARIANT=$(1):RELEASE=1.6 r16-states:VARIANT=$(1) \
-	r16-picture:VARIANT=$(1) r16-gating:VARIANT=$(1) r16-compare-views:VARIANT=$(1)
+	r16-picture:VARIANT=$(1) r16-gating:VARIANT=$(1)
 
 .PHONY: r16-run-reva r16-run-revb r16-run-signoff-reva r16-run-signoff-revb
 r16-run-reva r16-run-revb: r16-run-%:

@@ -68,7 +68,7 @@ r21-gating:
 r21_steps = layout:VARIANT=$(1):RELEASE=2.1 floorplan-check:VARIANT=$(1):RELEASE=2.1 \
 	scan-sim:VARIANT=$(1):RELEASE=2.1 reset-sim:VARIANT=$(1):RELEASE=2.1 handoff:VARIANT=$(1):RELEASE=2.1 \
 	clock-report:VARIANT=$(1):RELEASE=2.1 density:VARIANT=$(1):RELEASE=2.1 r21-states:VARIANT=$(1) \
-	r21-picture:VARIANT=$(1) r21-gating:VARIANT=$(1) r21-compare-views:VARIANT=$(1)
+	r21-picture:VARIANT=$(1) r21-gating:VARIANT=$(1)
 
 .PHONY: r21-run-reva r21-run-revb r21-run-signoff-reva r21-run-signoff-revb
 r21-run-reva r21-run-revb: r21-run-%:
@@ -83,7 +83,12 @@ r16_sources = r16-src r16-cases r16-sim r16-sim-old r16-synth r16-equiv r16-rese
 r21_sources = r21-src r21-cases r21-sim r21-misses-fault r21-resets-sweep r21-synth r21-equiv \
 	reset-crossings:RESET_CROSSINGS_NETLIST=$(R21_SYNTH_NETLIST)
 
-.PHONY: r21-run-sources r21-run-bench r21-run-report release-2.1
+# The views against the earlier releases', once release 1.3's change has run
+r21-run-views:
+	$(call run_steps,r16-compare-views:VARIANT=reva r16-compare-views:VARIANT=revb \
+		r21-compare-views:VARIANT=reva r21-compare-views:VARIANT=revb)
+
+.PHONY: r21-run-sources r21-run-bench r21-run-views r21-run-report release-2.1
 r21-run-sources:
 	$(call run_steps,$(r16_sources) $(r21_sources))
 
@@ -100,7 +105,8 @@ r21-run-report:
 # new layouts with their checks then run beside the layouts of releases 1.5,
 # 2.0, 1.4 and 1.2 and the rebuild of releases 1.0 and 1.1, which must meet
 # their checkpoint sums; release 1.3's change follows on release 1.2's
-# layouts. Then the four sign-off runs of the new releases beside the bench
+# layouts, and the new views are compared with those of releases 1.3, 1.5
+# and 2.0. Then the four sign-off runs of the new releases beside the bench
 # groups without the locked saturation run, and last the workload power of
 # each new layout against its sign-off. Each part is logged under build/logs.
 release-2.1:
@@ -119,6 +125,8 @@ release-2.1:
 	( $(call r14_branches,r15-run-r13-reva r15-run-r13-revb) ) || failed=$$((failed + $$?)); \
 	md5sum -c runs/release_1_3.md5 runs/release_1_4.md5 runs/release_1_5.md5 runs/release_2_0.md5 || failed=$$((failed + 1)); \
 	$(if $(wildcard runs/release_1_6.md5),md5sum -c runs/release_1_6.md5 || failed=$$((failed + 1));) \
+	$(MAKE) --no-print-directory r21-run-views > build/logs/r21-run-views.log 2>&1 || failed=$$((failed + 1)); \
+	grep -E '^(== |[0-9]+ passed|PASS|FAIL)' build/logs/r21-run-views.log || true; \
 	( $(call r14_branches,r16-run-signoff-reva r16-run-signoff-revb r21-run-signoff-reva r21-run-signoff-revb r21-run-bench) ) \
 		|| failed=$$((failed + $$?)); \
 	$(MAKE) --no-print-directory r21-run-report > build/logs/r21-run-report.log 2>&1 || failed=$$((failed + 1)); \

@@ -186,8 +186,8 @@ releases and the sign-off runs.
 | `make r15-cause VARIANT=reva`, `make r15-clock VARIANT=reva`, `make r15-picture VARIANT=reva` | every register clock pin's arrival on release 1.4's layout at the tree stage, on the global routes, routed and final, with the clock wire by layer, the wire values and the gates (`build/release_1_5/cause/`), the same for release 1.5 against release 1.4, and the picture of release 1.5's routed clock tree |
 | `make r15-proof`, `make r15-proof-widened`, `make r15-proof-address` | release 1.4's RTL proved equal to release 1.3's unit by unit, with the gates taken as enables, and two failing copies (a gate's enable widened, the register file's address gate held open) |
 | `make r15-gating VARIANT=reva`, `make r15-states VARIANT=reva`, `make r15-states-workload VARIANT=reva` | the clock gating checks of a final layout (`GATING_RELEASE=1.4` for release 1.4's), the power of each operating state, and the whole workload held to sign-off's figure within 2% |
-| `make release-2.1` | releases 1.6 and 2.1 as one command: the sources, bench runs and checks of releases 2.0, 1.5, 1.6 and 2.1, the four new layouts with their own checks beside the layouts of releases 2.0, 1.5, 1.4 and 1.2 and the rebuild of releases 1.0 and 1.1, release 1.3's change, the checkpoint sums of releases 1.0 to 2.1, the four sign-off runs of releases 1.6 and 2.1 beside the bench groups without the locked saturation run, and the workload of each new layout against its sign-off; `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off runs |
-| `make layout VARIANT=reva RELEASE=1.6`, `make r16-run-reva`, `make signoff-r16-reva` | one release 1.6 layout under `build/release_1_6/layout/<revision>/`, the same with its own checks (floorplan, scan shift, reset, views, clock report, density, state power, picture, gating, views against releases 1.3 and 1.5), and its whole sign-off run; `RELEASE=2.1`, `r21-run-reva` and `signoff-r21-reva` do the same for release 2.1 |
+| `make release-2.1` | releases 1.6 and 2.1 as one command: the sources, bench runs and checks of releases 2.0, 1.5, 1.6 and 2.1, the four new layouts with their own checks beside the layouts of releases 2.0, 1.5, 1.4 and 1.2 and the rebuild of releases 1.0 and 1.1, release 1.3's change, the checkpoint sums of releases 1.0 to 2.1, the views of the new releases against the earlier ones, the four sign-off runs of releases 1.6 and 2.1 beside the bench groups without the locked saturation run, and the workload of each new layout against its sign-off; `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off runs |
+| `make layout VARIANT=reva RELEASE=1.6`, `make r16-run-reva`, `make signoff-r16-reva` | one release 1.6 layout under `build/release_1_6/layout/<revision>/`, the same with its own checks (floorplan, scan shift, reset, views, clock report, density, state power, picture, gating), and its whole sign-off run; `RELEASE=2.1`, `r21-run-reva` and `signoff-r21-reva` do the same for release 2.1, and `make r21-run-views` holds the views of both releases to those of releases 1.3, 1.5 and 2.0 |
 | `make r16-sim`, `make r16-sim-old`, `make r21-sim`, `make r21-resets-sweep` | the bench of releases 1.6 and 2.1 with their lists of misses, the four mend tests alone on release 1.4's RTL (each must miss), and the locked resets run at 41 core periods |
 | `make r16-reset-crossings`, `make r16-reset-crossings-old`, `make reset-crossings RESET_CROSSINGS_NETLIST=...` | the reset-crossing check on release 1.6's synthesized netlist, on release 1.4's (which must fail), and on any netlist |
 | `make r16-loop-probe` | the offsets that the frequency loop leaves, by notch rules, step, amplitude and `mu`, from the reference model |
