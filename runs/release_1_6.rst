@@ -227,6 +227,37 @@ own. Release 2.0 took it down by halving the TopMetal1 strap pitch, which
 changes the abstract's TopMetal1 obstructions, so release 1.6, which drops
 in for release 1.5, keeps release 1.5's grid and the goal stays open.
 
+Release run
+-----------
+
+``make release-2.1 THREADS=6 SIGNOFF_FLAGS=--release``, run as one command in
+a fresh clone of commit 6dd5f6d with an empty build folder and HOME, ended
+with 8 parts failed in 79 minutes on 15 cores. Every step of the sources
+passed (the benches of releases 1.4 to 2.1 with their lists of misses, the
+mend tests on release 1.4's RTL, the resets sweep with 0 of 41 periods
+missed, synthesis, equivalence and the reset crossings), every layout's own
+checks passed but the view comparison below, and all 64 checkpoint sums of
+releases 1.0 to 2.1 were met, the 12 of releases 1.6 and 2.1 among them, so
+the release run's layouts are those of run r16_record. The failed parts:
+
+* the four release sign-off runs, ``SIGNOFF FAIL`` as their pending items
+  require, and on the record check, since the rows of run r16_record landed
+  after that commit;
+* the two stand-in bench runs, because the target passed ``--release`` to a
+  run with ``--only``, which sign-off refuses;
+* the four workload comparisons, for the same missing rows, with figures
+  0.66% to 0.76% under sign-off's;
+* release 1.6's view comparison in both revisions, which the revision steps
+  ran beside release 1.3's change, before its views existed.
+
+The targets were fixed (commits 11e2d98 and b108ac4: the views compared in
+``make r21-run-views`` after release 1.3's change, and only ``--record``
+passed to the stand-in runs), and the failed parts other than the release
+sign-off runs ran again in the same build at commit b108ac4: the four view
+comparisons passed, both stand-in runs passed lock, design, 15 of 15 bench
+items, coverage and mutants, and the four workloads read 48.12, 47.66, 54.42
+and 55.07 mW, within 0.8% of sign-off.
+
 Open
 ----
 

@@ -115,7 +115,14 @@ Open:
 - The reset-crossing check reads synthesized netlists only, and release 1.4's
   gate checks were not run on the new RTL.
 
-The records are in [runs/release_1_6.rst](runs/release_1_6.rst).
+`make release-2.1 THREADS=6 SIGNOFF_FLAGS=--release`, run as one command in
+a fresh clone of `6dd5f6d` with an empty build folder and HOME, rebuilt
+releases 1.0 to 2.1 to all 64 of their checkpoint sums in 79 minutes on 15
+cores, with 8 parts failed: the four release sign-off runs, as their pending
+items require, and four parts that the targets or that commit's missing
+sign-off rows failed. Those targets were fixed, and the parts passed again
+in the same build. The records are in
+[runs/release_1_6.rst](runs/release_1_6.rst).
 
 **Earlier releases.** Release 2.0, the first speed grade, is commit
 `7c4cea1`; neither revision is signed off ([runs/release_2_0.rst](runs/release_2_0.rst)).
