@@ -158,7 +158,7 @@ router-command check, release 2.0's bench, synthesis and placement, and for
 releases 1.6 and 2.1 the bench with the list of misses and its fault case,
 the four mend tests on release 1.4's RTL, the reset-crossing check on both
 netlists, synthesis, placement of both revisions with the floorplan check,
-the early sign-off and the equivalence of revision A's placed netlist. It took 52 minutes on 15 cores in a clean clone of `908fa3c` with an empty HOME (64 of 64 steps), beside four whole sign-off runs. It leaves to
+the early sign-off and the equivalence of revision A's placed netlist. It took 32 minutes on 15 cores in a clean clone of `b108ac4` with an empty HOME (64 of 64 steps), its first 18 minutes beside the release run's last parts. It leaves to
 the release targets the routed layouts, their own checks and views, the
 cause and clock reports, the state power, the rebuild of the earlier
 releases and the sign-off runs.
