@@ -783,7 +783,11 @@ is the period that counts.
 One run misses at 7.2843 ns. In ``test=resets`` the last ``STATUS`` read
 returns ``0x14`` where the bench expects ``0x10`` (``cir_busy`` still set).
 Release 1.4's RTL misses in the same way at that period and passes at
-8.0128 ns, so the cause is the clock ratio and not the patch. The run stands
+8.0128 ns. The read follows a wait for ``STATUS`` bit 5 to fall, which in
+release 1.4's RTL happens before the configuration has landed, so the
+clock ratio decides whether the status crossing has carried ``cir_busy``'s
+fall by then. Release 2.1 mends bit 5 and passes the run (see *Releases 1.6
+and 2.1*). The run stands
 in ``release_2_0/misses.txt`` with its one expected miss. ``scripts/listed_miss.py``
 reports such a run as failed as listed only when its log ends with exactly
 that miss, and fails the target if the run passes or misses in any other
