@@ -73,14 +73,3 @@ r16-run-reva r16-run-revb: r16-run-%:
 
 r16-run-signoff-reva r16-run-signoff-revb: r16-run-signoff-%:
 	$(call run_steps,signoff-r16-$*)
-
-# The bench groups of both releases without the locked saturation run
-# A release run can't take --only, so these runs pass on --record alone.
-.PHONY: signoff-r16-bench signoff-r21-bench
-signoff-r16-bench: $(R16_CASES)/written
-	signoff run signoff/nbis_r16_bench.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
-		$(filter --record,$(SIGNOFF_FLAGS)) --out build/signoff/nbis-r16-bench
-
-signoff-r21-bench: $(R21_CASES)/written
-	signoff run signoff/nbis_137mhz_r21_bench.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
-		$(filter --record,$(SIGNOFF_FLAGS)) --out build/signoff/nbis-137mhz-r21-bench

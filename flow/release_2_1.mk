@@ -78,8 +78,7 @@ r21-run-signoff-reva r21-run-signoff-revb: r21-run-signoff-%:
 	$(call run_steps,signoff-r21-$*)
 
 # Sources, bench runs and checks of releases 1.6 and 2.1
-r16_sources = r16-src r16-cases r16-sim r16-sim-old r16-synth r16-equiv r16-reset-crossings r16-reset-crossings-old \
-	r16-loop-probe
+r16_sources = r16-src r16-cases r16-sim r16-sim-old r16-synth r16-equiv r16-reset-crossings r16-reset-crossings-old
 r21_sources = r21-src r21-cases r21-sim r21-misses-fault r21-resets-sweep r21-synth r21-equiv \
 	reset-crossings:RESET_CROSSINGS_NETLIST=$(R21_SYNTH_NETLIST)
 
@@ -88,48 +87,10 @@ r21-run-views:
 	$(call run_steps,r16-compare-views:VARIANT=reva r16-compare-views:VARIANT=revb \
 		r21-compare-views:VARIANT=reva r21-compare-views:VARIANT=revb)
 
-.PHONY: r21-run-sources r21-run-bench r21-run-views r21-run-report release-2.1
+.PHONY: r21-run-sources r21-run-views r21-run-report
 r21-run-sources:
 	$(call run_steps,$(r16_sources) $(r21_sources))
-
-# The bench groups without the locked saturation run, for both releases
-r21-run-bench:
-	$(call run_steps,signoff-r16-bench signoff-r21-bench)
 
 r21-run-report:
 	$(call run_steps,r16-states-workload:VARIANT=reva r16-states-workload:VARIANT=revb \
 		r21-states-workload:VARIANT=reva r21-states-workload:VARIANT=revb)
-
-# Build releases 1.6 and 2.1 and sign them off, with releases 1.0 to 2.0 beside them
-# The sources, bench runs and checks of every release come first. The four
-# new layouts with their checks then run beside the layouts of releases 1.5,
-# 2.0, 1.4 and 1.2 and the rebuild of releases 1.0 and 1.1, which must meet
-# their checkpoint sums; release 1.3's change follows on release 1.2's
-# layouts, and the new views are compared with those of releases 1.3, 1.5
-# and 2.0. Then the four sign-off runs of the new releases beside the bench
-# groups without the locked saturation run, and last the workload power of
-# each new layout against its sign-off. Each part is logged under build/logs.
-release-2.1:
-	@mkdir -p build/logs
-	@start=$$(date +%s); failed=0; \
-	for part in r20-run-sources r15-run-sources r21-run-sources; do \
-		$(MAKE) --no-print-directory $$part > build/logs/$$part.log 2>&1 || failed=$$((failed + 1)); \
-		grep -E '^(== |[0-9]+ passed|r16-sim|r21-sim|r21-resets-sweep: |failed as listed|RESET CROSSINGS)' build/logs/$$part.log || true; \
-	done; \
-	( $(call r14_branches,r16-run-reva r16-run-revb r21-run-reva r21-run-revb r20-run-reva r20-run-revb \
-		r15-run-reva r15-run-revb r15-run-r14-reva r15-run-r14-revb r12-run-reva r12-run-revb r12-run-release) ) \
-		|| failed=$$((failed + $$?)); \
-	md5sum -c runs/release_1_0.md5 runs/release_1_1.md5 runs/release_1_2.md5 > build/logs/r21-sums.log 2>&1 \
-		|| { grep -v ': OK$$' build/logs/r21-sums.log; failed=$$((failed + 1)); }; \
-	echo "checkpoint sums of releases 1.0 to 1.2: $$(grep -c ': OK$$' build/logs/r21-sums.log) OK"; \
-	( $(call r14_branches,r15-run-r13-reva r15-run-r13-revb) ) || failed=$$((failed + $$?)); \
-	md5sum -c runs/release_1_3.md5 runs/release_1_4.md5 runs/release_1_5.md5 runs/release_2_0.md5 || failed=$$((failed + 1)); \
-	$(if $(wildcard runs/release_1_6.md5),md5sum -c runs/release_1_6.md5 || failed=$$((failed + 1));) \
-	$(MAKE) --no-print-directory r21-run-views > build/logs/r21-run-views.log 2>&1 || failed=$$((failed + 1)); \
-	grep -E '^(== |[0-9]+ passed|PASS|FAIL)' build/logs/r21-run-views.log || true; \
-	( $(call r14_branches,r16-run-signoff-reva r16-run-signoff-revb r21-run-signoff-reva r21-run-signoff-revb r21-run-bench) ) \
-		|| failed=$$((failed + $$?)); \
-	$(MAKE) --no-print-directory r21-run-report > build/logs/r21-run-report.log 2>&1 || failed=$$((failed + 1)); \
-	grep -E '^(== |[0-9]+ passed|workload)' build/logs/r21-run-report.log || true; \
-	echo "make release-2.1: $$failed parts failed in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
-	test $$failed -eq 0

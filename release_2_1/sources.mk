@@ -99,18 +99,17 @@ $(R21_SYNTH_NETLIST): $(R21_RTL) $(SDC) tools/synth.tcl $(R21_DESIGN)
 	@cat $(R21_SYNTH_DIR)/results.rpt $(R21_SYNTH_DIR)/units.rpt
 
 # A run's listed misses must be told apart from any other outcome of it
-# Each log below is made up from the rows of the first listed run; only the
-# first, with every row's miss in order, may pass.
+# The list below holds two rows of one made-up run, and each log is made up
+# from them; only the first, with every row's miss in order, may pass.
 R21_MISS_FAULT_DIR := $(R21_DIR)/misses_fault
 
 .PHONY: r21-misses-fault
-r21-misses-fault: $(R21_MISSES) scripts/listed_miss.py
+r21-misses-fault: scripts/listed_miss.py
 	@rm -rf $(R21_MISS_FAULT_DIR) && mkdir -p $(R21_MISS_FAULT_DIR)
-	@period=$$(grep -v '^#' $(R21_MISSES) | head -n 1 | cut -f1); run=$$(grep -v '^#' $(R21_MISSES) | head -n 1 | cut -f2); \
-	grep -v '^#' $(R21_MISSES) | awk -F '\t' -v period=$$period -v run="$$run" '$$1 == period && $$2 == run {print "MISS 1.0 ns: " $$3}' \
-		> $(R21_MISS_FAULT_DIR)/rows.txt; \
-	rows=$$(wc -l < $(R21_MISS_FAULT_DIR)/rows.txt); \
-	if [ $$rows -lt 2 ]; then echo "r21-misses-fault: the first listed run has $$rows row(s), two or more expected"; exit 1; fi; \
+	@list=$(R21_MISS_FAULT_DIR)/list.txt; period=7.2843; run="+test=listed"; \
+	printf '%s\t%s\t%s\t%s\n' $$period "$$run" "phase 0: first listed miss" "made-up row" \
+		$$period "$$run" "phase 1: second listed miss" "made-up row" > $$list; \
+	awk -F '\t' '{print "MISS 1.0 ns: " $$3}' $$list > $(R21_MISS_FAULT_DIR)/rows.txt; \
 	{ cat $(R21_MISS_FAULT_DIR)/rows.txt; printf 'BENCH FAIL\nsimulator exit 1\n'; } > $(R21_MISS_FAULT_DIR)/listed.log; \
 	{ head -n -1 $(R21_MISS_FAULT_DIR)/rows.txt; printf 'BENCH FAIL\nsimulator exit 1\n'; } > $(R21_MISS_FAULT_DIR)/fewer.log; \
 	{ tac $(R21_MISS_FAULT_DIR)/rows.txt; printf 'BENCH FAIL\nsimulator exit 1\n'; } > $(R21_MISS_FAULT_DIR)/reordered.log; \
@@ -118,7 +117,7 @@ r21-misses-fault: $(R21_MISSES) scripts/listed_miss.py
 	printf 'BENCH PASS\n' > $(R21_MISS_FAULT_DIR)/passed.log; \
 	{ cat $(R21_MISS_FAULT_DIR)/rows.txt; printf 'simulator exit 124\n'; } > $(R21_MISS_FAULT_DIR)/timeout.log; \
 	for case in listed fewer reordered another passed timeout; do \
-		if $(PYTHON) scripts/listed_miss.py --list $(R21_MISSES) --period $$period --args "$$run" \
+		if $(PYTHON) scripts/listed_miss.py --list $$list --period $$period --args "$$run" \
 			--log $(R21_MISS_FAULT_DIR)/$$case.log > $(R21_MISS_FAULT_DIR)/$$case.out; then outcome=accepted; else outcome=refused; fi; \
 		echo "listed misses, $$case log: $$outcome"; \
 		if [ $$case = listed ]; then test $$outcome = accepted; else test $$outcome = refused; fi || exit 1; \

@@ -28,6 +28,10 @@ nbis-137mhz-r21-reva,bench_peaks_stream_end_ns,218204
 nbis-137mhz-r21-reva,bench_peaks_stream_start_ns,111711
 nbis-137mhz-r21-reva,bench_residue_stream_end_ns,67687.6
 nbis-137mhz-r21-reva,bench_residue_stream_start_ns,972.4
+nbis-137mhz-r21-reva,bench_saturation_abort_gap_ns,13
+nbis-137mhz-r21-reva,bench_saturation_fabric_reset_ns,233.4
+nbis-137mhz-r21-reva,bench_saturation_irq_ns,222.4
+nbis-137mhz-r21-reva,bench_saturation_status_ns,207.2
 nbis-137mhz-r21-reva,bench_saturation_stream_end_ns,575346
 nbis-137mhz-r21-reva,bench_saturation_stream_start_ns,329809
 nbis-137mhz-r21-reva,bench_spectrum_cycles,10647
@@ -78,6 +82,10 @@ nbis-137mhz-r21-revb,bench_peaks_stream_end_ns,218204
 nbis-137mhz-r21-revb,bench_peaks_stream_start_ns,111711
 nbis-137mhz-r21-revb,bench_residue_stream_end_ns,67687.6
 nbis-137mhz-r21-revb,bench_residue_stream_start_ns,972.4
+nbis-137mhz-r21-revb,bench_saturation_abort_gap_ns,13
+nbis-137mhz-r21-revb,bench_saturation_fabric_reset_ns,233.4
+nbis-137mhz-r21-revb,bench_saturation_irq_ns,222.4
+nbis-137mhz-r21-revb,bench_saturation_status_ns,207.2
 nbis-137mhz-r21-revb,bench_saturation_stream_end_ns,575346
 nbis-137mhz-r21-revb,bench_saturation_stream_start_ns,329809
 nbis-137mhz-r21-revb,bench_spectrum_cycles,10647
@@ -817,6 +825,10 @@ nbis-r16-reva,bench_peaks_stream_end_ns,239716
 nbis-r16-reva,bench_peaks_stream_start_ns,122580
 nbis-r16-reva,bench_residue_stream_end_ns,74468.5
 nbis-r16-reva,bench_residue_stream_start_ns,1085.6
+nbis-r16-reva,bench_saturation_abort_gap_ns,117.2
+nbis-r16-reva,bench_saturation_fabric_reset_ns,233.4
+nbis-r16-reva,bench_saturation_irq_ns,226.4
+nbis-r16-reva,bench_saturation_status_ns,212.4
 nbis-r16-reva,bench_saturation_stream_end_ns,632248
 nbis-r16-reva,bench_saturation_stream_start_ns,362170
 nbis-r16-reva,bench_spectrum_cycles,10651
@@ -867,6 +879,10 @@ nbis-r16-revb,bench_peaks_stream_end_ns,239716
 nbis-r16-revb,bench_peaks_stream_start_ns,122580
 nbis-r16-revb,bench_residue_stream_end_ns,74468.5
 nbis-r16-revb,bench_residue_stream_start_ns,1085.6
+nbis-r16-revb,bench_saturation_abort_gap_ns,117.2
+nbis-r16-revb,bench_saturation_fabric_reset_ns,233.4
+nbis-r16-revb,bench_saturation_irq_ns,226.4
+nbis-r16-revb,bench_saturation_status_ns,212.4
 nbis-r16-revb,bench_saturation_stream_end_ns,632248
 nbis-r16-revb,bench_saturation_stream_start_ns,362170
 nbis-r16-revb,bench_spectrum_cycles,10651
