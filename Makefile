@@ -289,11 +289,18 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 -include release_1_6/crossings.mk
 -include release_1_6/checks.mk
 
+# Release 1.7, release 1.6's function with the frequency loop mended
+-include release_1_7/sources.mk
+-include release_1_7/bench.mk
+-include release_1_7/checks.mk
+
 # Release 2.0, release 1.4's function as a 137.28 MHz speed grade, and
-# release 2.1, release 1.6's in the same grade
+# releases 2.1 and 2.2, releases 1.6's and 1.7's in the same grade
 -include release_2_0/sources.mk
 -include release_2_1/sources.mk
 -include release_2_1/checks.mk
+-include release_2_2/sources.mk
+-include release_2_2/checks.mk
 -include release_2_0/checks.mk
 -include tools/proof_r20.mk
 -include flow/release_2_0_checks.mk
@@ -311,4 +318,4 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 clean:
 	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim build/eco \
 		build/release_1_2 build/release_1_3 build/release_1_4 build/release_1_5 build/release_1_6 build/release_2_0 \
-		build/release_2_1
+		build/release_2_1 build/release_1_7 build/release_2_2

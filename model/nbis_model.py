@@ -260,8 +260,11 @@ AMP_LATE = {"rated": 0, "137mhz": 1}
 # Rules of the notch bank by release of the RTL. From release 1.6 a frequency
 # written to a disabled notch is kept and restarts it when it is enabled, and a
 # step of the frequency loop clears the count of updates, so that the next
-# turn is measured between two updates made after the step.
-RULES = ("1.4", "1.6")
+# turn is measured between two updates made after the step. From release 1.7
+# a step clears the count only at mu 7 to 9 and steps of 2^4 or more.
+RULES = ("1.4", "1.6", "1.7")
+FRESH_TURN_MU = (7, 9)
+FRESH_TURN_STEP = 4
 # beats that wait during a long stall: two in the skid buffer and five in the
 # regenerator's pipeline, the newest of them held back
 STALL_WAITING = 7
@@ -387,10 +390,19 @@ class NbisModel:
         if rules not in RULES:
             raise ValueError("unknown rules %s" % rules)
         self.mended = rules != "1.4"
+        self.rules = rules
         self.notches = notches
         self.timing = timing
         self.release = release
         self.amp_late = AMP_LATE[grade]
+
+    def fresh_turn(self, mu, step):
+        """Whether a loop step clears the count of updates."""
+        if self.rules == "1.6":
+            return True
+        if self.rules == "1.7":
+            return FRESH_TURN_MU[0] <= mu <= FRESH_TURN_MU[1] and step >= FRESH_TURN_STEP
+        return False
 
     # register writes at the core
 
@@ -687,7 +699,7 @@ class NbisModel:
                         notch.change["freq"] = (notch.freq + (1 << cfg.loop_step)) & PHASE_MASK
                     elif turn < 0:
                         notch.change["freq"] = (notch.freq - (1 << cfg.loop_step)) & PHASE_MASK
-                if not idle or (self.mended and "freq" in notch.change):
+                if not idle or ("freq" in notch.change and self.fresh_turn(mu, cfg.loop_step)):
                     notch.history = []
                 else:
                     notch.history = (notch.history + [new])[-2:]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Offsets that the frequency loop leaves, and the residue at those offsets"""
+"""Offsets that the frequency loop leaves, by mu and step"""
 
 import argparse
 import itertools
@@ -14,15 +14,31 @@ import nbis_model as nm  # noqa: E402
 
 SYMBOLS = 400
 SETTLED = 200
-# tones with a whole number of cycles per symbol and between grid points
-TONES = (211 * 2 ** 20 / 508, 211 * 2 ** 20 / 508 + 333.3, 150.37 * 2 ** 11)
 STARTS = (900, -700)
-# noise in each part of each sample, rms LSB
-NOISE = (0.0, 1.5)
+# the region in which the residue limit is stated
+REGION_MU = (7, 8, 9)
+REGION_STEPS = (4, 5, 6)
+REGION_AMPLITUDES = (20, 24, 28, 35, 50)
 
 
-def tone_stream(amplitude, freq, symbols, noise):
-    rng = random.Random(7)
+def update_reach(mu):
+    """Largest move of the amplitude in a symbol, LSB of tone amplitude."""
+    return 2 ** (11.5 - mu)
+
+
+def follows(mu, step, amplitude):
+    """Whether the update stays below the tone and reaches its turn at one step."""
+    turn = amplitude * 2 * math.pi * 508 * 2 ** step / 2 ** 20
+    return update_reach(mu) < amplitude and turn <= update_reach(mu)
+
+
+def tones(count):
+    """Tone frequencies spread over 120,000 to 920,000, off the symbol grid."""
+    return [120000 + (799000 * i) // max(1, count - 1) + 173.3 * (i % 3) for i in range(count)]
+
+
+def tone_stream(amplitude, freq, symbols, noise, seed):
+    rng = random.Random(seed)
     stim = []
     for m in range(nm.SYMBOL_WORDS * symbols):
         lanes = []
@@ -35,44 +51,94 @@ def tone_stream(amplitude, freq, symbols, noise):
     return stim
 
 
-def offsets(job):
-    """Notch frequency against the tone at each symbol word, for one setting."""
+def trace(job):
+    """Notch frequency against the tone at each symbol word, for one run."""
     rules, mu, step, amplitude, freq, start, noise = job
     config = [(nm.ADDR_LOOP, 0x100 | step),
               (nm.notch_ctrl_addr(0), 1 | 4 | (mu << 8)),
               (nm.notch_freq_addr(0), int(round(freq)) + start)]
-    result = nm.NbisModel(notches=1, rules=rules).run(config, tone_stream(amplitude, freq, SYMBOLS, noise), tail=10)
-    return job, [states[0][1] - freq for _, _, states in result.symbols]
+    seed = int(freq) ^ (mu << 4) ^ step
+    stim = tone_stream(amplitude, freq, SYMBOLS, noise, seed)
+    result = nm.NbisModel(notches=1, rules=rules).run(config, stim, tail=10)
+    offsets = [states[0][1] - freq for _, _, states in result.symbols]
+    settled = max(abs(x) for x in offsets[SETTLED:])
+    near = 3 * 2 ** step
+    pulled = next((i for i, x in enumerate(offsets) if abs(x) <= near), None)
+    return job, settled, pulled
+
+
+def run_grid(pool, jobs):
+    worst = {}
+    slowest = {}
+    for (rules, mu, step, amplitude, freq, start, noise), settled, pulled in pool.imap_unordered(trace, jobs, 8):
+        for key in ((rules, mu, step), (rules, mu, step, amplitude)):
+            if settled > worst.get(key, (-1.0,))[0]:
+                worst[key] = (settled, amplitude, freq, start, noise)
+            slowest[key] = max(slowest.get(key, 0), SYMBOLS if pulled is None else pulled)
+    return worst, slowest
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("-j", "--jobs", type=int, default=4)
+    parser.add_argument("--rules", default="1.7", help="notch rules, comma-separated")
     parser.add_argument("--mu", default="5,6,7,8,9,10,11,12")
-    parser.add_argument("--steps", default="3,4,5,6")
-    parser.add_argument("--amplitudes", default="20,28,50")
+    parser.add_argument("--steps", default="2,3,4,5,6,7")
+    parser.add_argument("--tones", type=int, default=8, help="tones of the whole table")
+    parser.add_argument("--region-tones", type=int, default=64, help="tones in the region, with those of the table")
     args = parser.parse_args()
+    rules = args.rules.split(",")
     mus = [int(v) for v in args.mu.split(",")]
     steps = [int(v) for v in args.steps.split(",")]
-    amplitudes = [int(v) for v in args.amplitudes.split(",")]
-    jobs = list(itertools.product(nm.RULES, mus, steps, amplitudes, TONES, STARTS, NOISE))
-    print("probe: %d runs of %d symbols, offsets read over the last %d, noise %s LSB rms"
-          % (len(jobs), SYMBOLS, SYMBOLS - SETTLED, " and ".join("%.1f" % n for n in NOISE)))
+
+    # every setting, two amplitudes with noise
+    table = list(itertools.product(rules, mus, steps, (20, 50), tones(args.tones), STARTS, (1.5,)))
+    table = [job for job in table if not (job[1] in REGION_MU and job[2] in REGION_STEPS)]
+    # the region, more tones and amplitudes, with and without noise
+    region_tones = sorted(set(tones(args.region_tones)) | set(tones(args.tones)))
+    region = list(itertools.product(rules, [mu for mu in mus if mu in REGION_MU],
+                                    [step for step in steps if step in REGION_STEPS],
+                                    REGION_AMPLITUDES, region_tones, STARTS, (0.0, 1.5)))
+    print("probe: %d runs of %d symbols, offsets read from symbol %d, starts %s LSBs from the tone"
+          % (len(table) + len(region), SYMBOLS, SETTLED, " and ".join("%+d" % s for s in STARTS)))
+    print("probe: region mu %s, steps %s: %d tones from %d to %d, amplitudes %s LSB, noise 0 and 1.5 LSB rms"
+          % (REGION_MU, REGION_STEPS, len(region_tones), region_tones[0], region_tones[-1],
+             ", ".join(str(a) for a in REGION_AMPLITUDES)))
+    print("probe: elsewhere: %d tones, amplitudes 20 and 50 LSB, noise 1.5 LSB rms" % args.tones)
     with Pool(args.jobs) as pool:
-        results = pool.map(offsets, jobs)
-    worst = {}
-    for (rules, mu, step, amplitude, _, _, _), trace in results:
-        key = (rules, step, amplitude, mu)
-        worst[key] = max(worst.get(key, 0.0), max(abs(x) for x in trace[SETTLED:]))
-    print("probe: largest offset after symbol %d, in units of 2^step, by rules, step, amplitude and mu" % SETTLED)
-    print("probe: rules step amplitude  " + "  ".join("mu %2d" % mu for mu in mus))
-    for rules, step, amplitude in itertools.product(nm.RULES, steps, amplitudes):
-        row = ["%5.2f" % (worst[(rules, step, amplitude, mu)] / 2 ** step) for mu in mus]
-        print("probe: %5s %4d %9d  %s" % (rules, step, amplitude, "  ".join(row)))
-    print("probe: largest offset in frequency LSBs over mu 7 to 9 and every amplitude")
-    for rules, step in itertools.product(nm.RULES, steps):
-        largest = max(worst[(rules, step, amplitude, mu)] for amplitude in amplitudes for mu in mus if 7 <= mu <= 9)
-        print("probe: rules %s step %d: %.1f LSBs, %.2f times 2^step" % (rules, step, largest, largest / 2 ** step))
+        worst, slowest = run_grid(pool, table + region)
+
+    for rule in rules:
+        print("probe: rules %s, largest offset after symbol %d in frequency LSBs, and the last symbol to come "
+              "within 3 steps of the tone (%d: never)" % (rule, SETTLED, SYMBOLS))
+        print("probe: mu   " + "  ".join("step %d     " % step for step in steps))
+        for mu in mus:
+            cells = ["%6.0f /%4d" % (worst[(rule, mu, step)][0], slowest[(rule, mu, step)]) for step in steps]
+            print("probe: %2d   %s" % (mu, "  ".join(cells)))
+        # the region: the update below the tone and reaching its turn
+        inside = [(worst[(rule, mu, step, amplitude)], mu, step) for mu in mus for step in steps
+                  for amplitude in REGION_AMPLITUDES if mu in REGION_MU and step in REGION_STEPS
+                  and (rule, mu, step, amplitude) in worst and follows(mu, step, amplitude)]
+        if not inside:
+            continue
+        print("probe: rules %s, region: mu 7 to 9, steps 4 to 6, tones that the update stays below and "
+              "whose turn at one step it reaches" % rule)
+        for mu in REGION_MU:
+            for step in REGION_STEPS:
+                kept = [a for a in REGION_AMPLITUDES if follows(mu, step, a)]
+                left = [a for a in REGION_AMPLITUDES if not follows(mu, step, a)]
+                if (rule, mu, step) not in worst:
+                    continue
+                largest = max(worst[(rule, mu, step, a)][0] for a in kept) if kept else float("nan")
+                outside = max(worst[(rule, mu, step, a)][0] for a in left) if left else float("nan")
+                print("probe: rules %s, mu %d, step %d: tones of %s LSB within %.1f LSBs, pulled in by symbol %d; "
+                      "tones of %s LSB within %.1f LSBs" % (
+                          rule, mu, step, ",".join(str(a) for a in kept) or "none", largest,
+                          max(slowest[(rule, mu, step, a)] for a in kept) if kept else 0,
+                          ",".join(str(a) for a in left) or "none", outside))
+        (largest, amplitude, freq, start, noise), mu, step = max(inside)
+        print("probe: rules %s, region's largest offset %.1f LSBs at mu %d, step %d, %d LSB tone at %.1f, "
+              "start %+d, noise %.1f" % (rule, largest, mu, step, amplitude, freq, start, noise))
 
 
 if __name__ == "__main__":

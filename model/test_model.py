@@ -197,11 +197,30 @@ def loop_steps_at_most_every_third_symbol_from_release_1_6():
         tail = [abs(f - bins * 2048) for f in freqs[60:]]
         print("    rules %s: %d steps, closest spacing %d symbol words, largest offset after symbol 60 %.1f"
               % (rules, len(steps), min(gaps), max(tail)))
-        if rules == "1.6":
+        if rules != "1.4":
             assert min(gaps) >= 3, gaps
             assert max(tail) <= 1.1 * 64, max(tail)
         else:
             assert min(gaps) == 1, gaps
+
+
+@check
+def loop_waits_only_at_mu_7_to_9_and_steps_from_4_from_release_1_7():
+    bins = 100 * 512 / 508
+    stim = tone_stim(120 * nm.SYMBOL_WORDS, bins, 28, seed=3, noise=0.0)
+    for mu, step in ((12, 4), (9, 3), (6, 6), (8, 5)):
+        config = [(nm.ADDR_LOOP, 0x100 | step), (nm.notch_ctrl_addr(0), 1 | 4 | (mu << 8)),
+                  (nm.notch_freq_addr(0), int(round(bins * 2048)) + 900)]
+        freqs = {}
+        for rules in nm.RULES:
+            freqs[rules] = [states[0][1] for _, _, states in nm.NbisModel(rules=rules).run(config, stim).symbols]
+        steps = [i for i in range(1, len(freqs["1.7"])) if freqs["1.7"][i] != freqs["1.7"][i - 1]]
+        gaps = [b - a for a, b in zip(steps, steps[1:])]
+        waits = 7 <= mu <= 9 and step >= 4
+        print("    mu %d, step %d: %d steps, closest spacing %d symbol words, %s"
+              % (mu, step, len(steps), min(gaps), "as release 1.6's" if waits else "as release 1.4's"))
+        assert freqs["1.7"] == freqs["1.6" if waits else "1.4"]
+        assert min(gaps) == (3 if waits else 1), gaps
 
 
 @check
@@ -216,7 +235,7 @@ def frequency_written_to_a_disabled_notch_is_kept_from_release_1_6():
         regs = dict((addr, data) for addr, data, _ in model.run([], stim, writes).regs)
         print("    rules %s, case a: NOTCH_STATE %d, NOTCH_FREQ %d" % (
             rules, regs[nm.notch_state_addr(0)], regs[nm.notch_freq_addr(0)]))
-        if rules == "1.6":
+        if rules != "1.4":
             assert regs[nm.notch_state_addr(0)] == 1 and regs[nm.notch_freq_addr(0)] == 300000
             assert not model.ambiguous, model.ambiguous
         # case b: active at 100000, disabled and written at one symbol word, enabled again
@@ -227,7 +246,7 @@ def frequency_written_to_a_disabled_notch_is_kept_from_release_1_6():
         regs = dict((addr, data) for addr, data, _ in nm.NbisModel(rules=rules).run(config, stim, writes).regs)
         print("    rules %s, case b: NOTCH_STATE %d, NOTCH_FREQ %d" % (
             rules, regs[nm.notch_state_addr(0)], regs[nm.notch_freq_addr(0)]))
-        if rules == "1.6":
+        if rules != "1.4":
             assert regs[nm.notch_state_addr(0)] == 1 and regs[nm.notch_freq_addr(0)] == 200000
         else:
             assert regs[nm.notch_freq_addr(0)] == 100000

@@ -94,10 +94,3 @@ $(R16_SYNTH_NETLIST): $(R16_RTL) $(SDC) tools/synth.tcl
 	@echo "== synthesis of release 1.6, from $$(date -u +%H:%M:%S)"
 	timeout 3600 $(SYNTH) $(R16_SYNTH_DIR) $(THREADS) $(R16_RTL) 2>&1 | tee $(R16_SYNTH_DIR)/synth.log
 	@cat $(R16_SYNTH_DIR)/results.rpt $(R16_SYNTH_DIR)/units.rpt
-
-# Offsets that the frequency loop leaves after pull-in, by notch rules, step,
-# tone amplitude and mu, from the reference model
-.PHONY: r16-loop-probe
-r16-loop-probe: model/probe_loop.py model/nbis_model.py
-	@mkdir -p $(R16_DIR)
-	$(PYTHON) model/probe_loop.py -j $(THREADS) | tee $(R16_DIR)/probe_loop.txt
