@@ -162,12 +162,14 @@ CHECKS := bench-signoff eco-sim-frozen offgrid-long synth place equiv early floo
 	place:VARIANT=reva:RELEASE=2.0 place:VARIANT=revb:RELEASE=2.0 floorplan-check:VARIANT=reva:RELEASE=2.0 \
 	floorplan-check:VARIANT=revb:RELEASE=2.0 early-r20:VARIANT=reva early-r20:VARIANT=revb \
 	r20-equiv-placed:VARIANT=reva \
-	r16-sim r16-sim-old r16-reset-crossings r16-reset-crossings-old \
-	place:VARIANT=reva:RELEASE=1.6 place:VARIANT=revb:RELEASE=1.6 floorplan-check:VARIANT=reva:RELEASE=1.6 \
-	floorplan-check:VARIANT=revb:RELEASE=1.6 early-r16:VARIANT=reva early-r16:VARIANT=revb r16-equiv-placed:VARIANT=reva \
-	r21-sim r21-misses-fault place:VARIANT=reva:RELEASE=2.1 place:VARIANT=revb:RELEASE=2.1 \
-	floorplan-check:VARIANT=reva:RELEASE=2.1 floorplan-check:VARIANT=revb:RELEASE=2.1 early-r21:VARIANT=reva \
-	early-r21:VARIANT=revb r21-equiv-placed:VARIANT=reva
+	r16-sim r16-sim-old r16-reset-crossings r16-reset-crossings-old r21-sim r21-misses-fault \
+	r17-sim r17-sim-old r17-synth reset-crossings:RESET_CROSSINGS_NETLIST=build/release_1_7/synth/nbis.v \
+	place:VARIANT=reva:RELEASE=1.7 place:VARIANT=revb:RELEASE=1.7 floorplan-check:VARIANT=reva:RELEASE=1.7 \
+	floorplan-check:VARIANT=revb:RELEASE=1.7 early-r17:VARIANT=reva early-r17:VARIANT=revb r17-equiv-placed:VARIANT=reva \
+	r22-sim r22-synth reset-crossings:RESET_CROSSINGS_NETLIST=build/release_2_2/synth/nbis.v \
+	place:VARIANT=reva:RELEASE=2.2 place:VARIANT=revb:RELEASE=2.2 \
+	floorplan-check:VARIANT=reva:RELEASE=2.2 floorplan-check:VARIANT=revb:RELEASE=2.2 early-r22:VARIANT=reva \
+	early-r22:VARIANT=revb r22-equiv-placed:VARIANT=reva
 
 check:
 	$(call run_steps,$(CHECKS))
@@ -314,6 +316,10 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 # Releases 1.6 and 2.1, the four mends in both grades
 -include flow/release_1_6.mk
 -include flow/release_2_1.mk
+
+# Releases 1.7 and 2.2, the frequency loop's mend in both grades
+-include flow/release_1_7.mk
+-include flow/release_2_2.mk
 
 clean:
 	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim build/eco \
