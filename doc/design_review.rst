@@ -1668,3 +1668,103 @@ cycles.
        frequency it held before the decision. Read-backs of a decision at
        ``S`` change from word ``S + 1``.
      - the register map, ``NOTCH_FREQ``; ``test=disabled_freq``
+
+Twelfth review
+--------------
+
+The change under review was the frequency loop of releases 1.7 and 2.2: a
+step clears the count of updates only at ``mu`` 7 to 9 with steps of 16 LSBs
+or more, and the loop steps as release 1.4's did elsewhere, with the table of
+measured offsets by ``mu`` and step and the residue limit's range widened to
+cover them. The review read the requirements, the specification and a
+statement of the change, and no RTL, bench, model or other document. The
+cases were worked by arithmetic and with a behavioural sketch of the loop
+written from the specification's text, which gave the table's figures within
+a step in most cells.
+
+Some cases held. Every entry of the table can be reached from the starts in
+steps of ``2^step``, every run that never pulled in stays above three steps,
+and no pull-in time is shorter than the rule allows (160 symbols from 900
+LSBs at step 4 with the wait). The update's bound of ``2^(11.5 - mu)`` LSB and
+the scale's 1.36% hold. Leaving the waiting range in mid-run only delays the
+next step. A turn of zero, an amplitude write and a busy CIR behave as
+stated, and the speed grade's spacing of 19 words is unaffected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AC1
+     - The range was first widened to 256 LSBs. A notch with ``w`` = 0 (adapt
+       off after a load) leaves ``A N (1 - 0.9864 |D|^2)`` of a tone at the
+       tone's frequency, with ``D`` the mean of the offset's phasor over 508
+       taps: 6.25% at 256 LSBs, and the limit is first broken at 221. Even a
+       perfect amplitude leaves 4.96% at 256.
+     - serious
+     - The range is 192 LSBs (4.14% with ``w`` = 0), which takes in the
+       region's 156.
+     - the specification, *Residue projection*; ``make residue-probe``, at
+       most 0.6% up to 192 LSBs with the amplitude adapting at ``mu`` 7 and
+       9. No run holds a notch that does not adapt at an offset
+   * - AC2
+     - At ``mu`` 10 and 11 with steps 4 and 5, waiting after each step, as
+       release 1.6 does, leaves the notch closer than release 1.7 does (in
+       the sketch 44 against 140 and 36 against 260 LSBs at ``mu`` 10), and
+       ``mu`` 10 at step 5 leaves it beyond the residue limit's range.
+     - moderate
+     - None in the RTL. On the model, waiting there pulls in about twice as
+       slowly as release 1.4's loop (217 against 91 symbols at ``mu`` 10,
+       step 4, and 121 against 59 at step 5), and the loop must pull in as
+       soon as release 1.4's did at ``mu`` 10 to 12. The table states both
+       figures for every setting, and the region is where the limit is
+       stated.
+     - the specification, *Frequency loop*; ``make loop-probe``; listed in
+       the run record, Releases 1.7 and 2.2
+   * - AC3
+     - At ``mu`` 12 and step 5 the loop steps at symbol word 59 and keeps the
+       count. ``mu`` 8 is written and in force at word 60, where the count
+       is still 2 and the turn was measured before the step, so the loop
+       steps again, against "at most at every third symbol word".
+     - minor
+     - A change of ``mu`` or ``LOOP.step`` is stated not to clear the count,
+       so the first step after a change into the waiting range can follow
+       the last one at once. A clear on a change would be a new rule that
+       the change does not need.
+     - the specification, *Frequency loop*
+   * - AC4
+     - "Steps of 4 or more" takes in steps up to the field's 31, which no
+       measurement supports. At ``mu`` 9 and step 7 the waiting loop left a
+       tone 2,308 LSBs away.
+     - minor
+     - The table gives step 7, and the specification states that steps of 7
+       and more leave the notch at least a step away at every ``mu``. A
+       trial at steps 7 and 8 gave the waiting loop smaller offsets than
+       release 1.4's in five of six cells, so the RTL rule stays.
+     - the specification, *Frequency loop*; run record, Releases 1.7 and
+       2.2
+   * - AC5
+     - "A load clears the count" left open whether a load without effect
+       (a ``NOTCH_FREQ`` write of the current frequency, or a pick that
+       matches) does.
+     - minor
+     - Only a load that restarts or releases the notch clears the count.
+     - the specification, *Frequency loop*
+   * - AC6
+     - The rough bounds were called the edges of the usable settings, yet
+       the table shows good offsets where they exclude a tone (``mu`` 7 with
+       a 20 LSB tone, ``mu`` 12 at step 4).
+     - minor
+     - They are called rough estimates.
+     - the specification, *Frequency loop*
+   * - AC7
+     - The speed grade's section still named release 2.1 as built from
+       release 1.6, and the loop's rule carried no release.
+     - minor
+     - The section names release 2.2 and its cases' rules, and the rule
+       names the releases that hold it and the earlier ones.
+     - the specification, *Frequency loop* and *137.28 MHz speed grade*

@@ -12,7 +12,8 @@ signed off. Release 1.1 adds one register bit to both by an ECO (see *Release
 1.1* below), release 1.2 lays that function out anew (see *Release 1.2*), and
 release 1.3 adds a status bit for the window count (see *Release 1.3*).
 Releases 1.6 and 2.1 change rules of the crossing, the core reset and the
-notch bank (see *Releases 1.6 and 2.1*). The function is in :doc:`plan`, the
+notch bank (see *Releases 1.6 and 2.1*), and releases 1.7 and 2.2 the
+frequency loop's (see *Releases 1.7 and 2.2*). The function is in :doc:`plan`, the
 ports and registers in :doc:`interface`, and the floorplan in
 :doc:`physical`.
 
@@ -557,17 +558,34 @@ a core reset                    the fabric saw the reset          reset and act 
 disabled notch                  notch starts there when it is     restarted it at its earlier
                                 enabled                           frequency
 frequency loop                  a step clears the count of        a step could follow the last
-                                updates, so the loop steps at     one at the next symbol word and
-                                most at every third symbol word   overshoot, and the notch
-                                and, with ``mu`` 7 to 9 and       wandered up to 4 steps from the
-                                steps 4 to 6, keeps the notch     tone, where a window kept up to
-                                within 68 frequency LSBs of the   6.5% of the tone
-                                tone (:doc:`plan`, *Frequency
-                                loop*)
+                                updates at every setting, so the  one at the next symbol word and
+                                loop steps at most at every       overshoot, and the notch
+                                third symbol word. At ``mu`` 10   wandered up to 4 steps from the
+                                to 12 it leaves the notch up to   tone, where a window kept up to
+                                740 frequency LSBs from a tone,   6.5% of the tone
+                                and below step 4 it pulls in
+                                three times more slowly
+                                (releases 1.7 and 2.2 mend it)
 ==============================  ================================  ================================
 
 The reference model writes the test cases of both releases under their notch
 rules (see :doc:`model`).
+
+Releases 1.7 and 2.2
+--------------------
+
+Release 1.7 is release 1.6's RTL with ``release_1_7/rtl.patch``, and release
+2.2 is the speed grade built from it with the speed grade's patch. They take
+the place of releases 1.6 and 2.1 and keep their ports, pins, pin order,
+outline, registers and rules, but one. A step of the frequency loop clears
+the count of updates only at ``mu`` 7 to 9 with ``LOOP.step`` of 4 or more.
+There the loop steps at most at every third symbol word, as in release 1.6.
+At every other setting, ``mu`` 12 (the reset value) among them, it steps as
+releases 1.4 and 2.0 did, at up to every symbol word, so it pulls in as fast
+and holds the notch as close. :doc:`plan`, *Frequency loop*, gives the
+offsets that the loop leaves at each ``mu`` and step. In its region (``mu``
+7 to 9, steps 4 to 6, and the tone amplitudes that each ``mu`` allows) they
+stay inside the offsets over which the residue limit holds.
 
 Views
 -----

@@ -139,10 +139,13 @@ before the grade was added.
 For releases 1.6 and 2.1 you write the cases with ``gen_cases.py --rules
 1.6``, and for release 2.1 with ``--grade 137mhz`` as well. The option sets
 ``rules="1.6"``, under which a frequency written to a disabled notch is kept
-and restarts the notch when it is enabled (:doc:`plan`, *Loads*), and the
-frequency loop follows the plan's *Frequency loop*. Without the option the
-model keeps the notch rules of release 1.4 and also marks a case that writes
-a frequency to a disabled notch.
+and restarts the notch when it is enabled (:doc:`plan`, *Loads*), and every
+loop step clears the count of updates. For releases 1.7 and 2.2 you write
+them with ``--rules 1.7``, under which a step clears the count only at
+``mu`` 7 to 9 and steps of 4 or more, as the plan's *Frequency loop* states.
+No case runs the loop outside that range, so the cases of both rules differ
+only in the line of ``info.txt`` that names them. Without the option the model keeps the notch rules of release 1.4 and
+also marks a case that writes a frequency to a disabled notch.
 
 Cases
 -----

@@ -2249,3 +2249,40 @@ release 1.6 lies above release 1.3's at the lane products, where release 2.0
 halved the TopMetal1 strap pitch. Release 1.6 keeps release 1.5's grid, and
 so its abstract, to stay a drop-in for release 1.5. The run record gives the
 figures of every check (run record, *Releases 1.6 and 2.1*).
+
+Releases 1.7 and 2.2
+--------------------
+
+Releases 1.7 and 2.2 lay out the netlists with the frequency loop's mend
+with the settings of releases 1.6 and 2.1: ``RELEASE=1.7`` takes release
+1.5's (``FLOW_RELEASE`` 1.5) and ``RELEASE=2.2`` release 2.0's, at 7.2843 ns.
+The mend adds a compare of ``mu`` and ``LOOP.step`` to each notch channel and
+no register. Synthesis gives 37,434 cells for release 1.7 and 38,182 for
+release 2.2, 4,575 and 5,162 registers as before. Release 1.7's abstract
+equals releases 1.3's and 1.6's but for antenna figures, and release 2.2's
+equals release 2.1's.
+
+The whole sign-off runs of run r17_record end ``SIGNOFF OPEN``:
+
+==================================  ==========  ==========  ==========  ==========
+figure                              1.7 A       1.7 B       2.2 A       2.2 B
+==================================  ==========  ==========  ==========  ==========
+slow setup, ``func``                +0.317 ns   +0.297 ns   +0.388 ns   +0.404 ns
+hold                                +0.092 ns   +0.096 ns   +0.091 ns   +0.106 ns
+register clock skew                 0.133 ns,   0.109 ns,   0.119 ns,   0.138 ns,
+                                    **open**    **open**    **open**    **open**
+power on the workload               48.28 mW    47.57 mW    55.37 mW    55.89 mW,
+                                                                        **open**
+clock network                       6.72 mW     6.23 mW     8.30 mW,    8.71 mW,
+                                                            **open**    **open**
+static IR drop                      0.382%,     0.348%      0.241%      0.252%
+                                    **open**
+==================================  ==========  ==========  ==========  ==========
+
+The tree stage spreads the register clock pins over 0.071 to 0.092 ns, and
+the routed balance leaves 0.107 to 0.136 ns, as in releases 1.4 to 2.1. The
+clock network of the speed grade reads 0.5 mW above release 2.1's in both
+outlines, and release 1.7's 0.4 mW below release 1.6's: the same settings on
+netlists that differ by a compare give clock trees that differ by that much.
+The run record gives the figures of every check (run record, *Releases 1.7
+and 2.2*).

@@ -225,17 +225,29 @@ The loop runs when ``LOOP.enable`` is set, the notch is active, adapts and is
 not fixed (as it was before any load at ``S``), and the CIR is idle at symbol
 word ``S``. It needs two counted updates before ``S``: ``w_prev`` and ``w_now``
 (the amplitude in force before the update for ``S``). An adaptive update counts.
-An amplitude write, a load, a skipped or non-adaptive update, or an update at a
-symbol word at which the CIR is busy clears the count (the busy update itself
-still happens). A step of the loop clears the count too, so the update for the
-symbol word of a step is not counted. The turn that decides the next step is
-therefore measured between two updates that both follow the step, and the
-loop steps at most at every third symbol word. With
-``t = im(w_now * conj(w_prev))``, at word ``S + D``:
+An amplitude write, a load that restarts or releases the notch, a skipped or
+non-adaptive update, or an update at a symbol word at which the CIR is busy
+clears the count (the busy update itself still happens). A load without
+effect leaves it. With ``t = im(w_now * conj(w_prev))``, at word ``S + D``:
 
 * ``t > 0``: ``F_k := F_k + 2^LOOP.step`` (modulo ``2^20``);
 * ``t < 0``: ``F_k := F_k - 2^LOOP.step``;
 * ``t = 0``: no change. This is not a step, and the count is kept.
+
+From release 1.7, at ``mu`` 7 to 9 with ``LOOP.step`` of 4 or more (the
+values in force at ``S``), a step clears the count too, so the update for
+the symbol word of a step is not counted. The turn that decides the next
+step is then measured between two updates that both follow the step, and
+the loop steps at most at every third symbol word. At every other setting a
+step keeps the count, and the loop can step at every symbol word on the turn
+of the two updates before it. A change of ``mu`` or ``LOOP.step`` does not
+clear the count, so the first step after a change into that range can follow
+a step at the symbol word before. Releases 1.6 and 2.1 clear the count at
+every step, and releases 1.4 and 2.0 at none. Waiting for a turn measured
+after the step keeps a step of 16 LSBs or more from overshooting where the
+amplitude follows the tone within two updates. Where the update is too small
+to follow the turn, or the step is small, waiting only slows the pull-in
+threefold and leaves the notch further from the tone.
 
 The change keeps ``phi_k`` and ``w_k`` and acts from word ``S + D`` in both
 grades, together with the amplitude update in the rated grade and one word
@@ -245,37 +257,57 @@ releases the notch at ``S``. In the speed grade, symbol words closer than 19
 words apart are outside the specification while the loop is enabled.
 
 The loop follows the turn of ``w``, so it works only while the amplitude
-update can follow the tone. The update moves ``w`` by at most about
-``2^(11.5 - mu)`` LSB of tone amplitude in a symbol (508 error terms of up to
-``511 * sqrt(2)``, shifted by ``mu``, on the ``2^7`` scale of ``w``). Roughly,
-for a tone of amplitude ``A`` the update must stay below ``A``, or the
-amplitude cycles instead of settling, and must reach the turn that a tone
+update can follow the tone. The update moves ``w`` by at most
+``U = 2^(11.5 - mu)`` LSB of tone amplitude in a symbol (508 error terms of
+up to ``511 * sqrt(2)``, shifted by ``mu``, on the ``2^7`` scale of ``w``).
+For a tone of amplitude ``A``, ``U`` must stay below ``A``, or the amplitude
+cycles instead of settling, and must reach the turn that a tone
 ``2^LOOP.step`` LSBs from the oscillator gives ``w`` in a symbol,
 ``A * 2 pi * 508 * 2^LOOP.step / 2^20``, or the amplitude falls behind the
-turn. These bounds only mark the edges of the region. The region itself is
-measured on the reference model: for tones of 20 to 50 LSB with up to 1.5
-LSB rms of noise, ``mu`` from 7 to 9 and steps 4 to 6, the loop pulls in and
-then leaves the notch within these offsets of the tone.
+turn. The region in which the loop is specified is ``mu`` 7 to 9 and steps 4
+to 6 for tones of 20 to 50 LSB that meet both bounds:
 
-==========  =================================  ======================
-step        largest offset (frequency LSBs)    in units of ``2^step``
-==========  =================================  ======================
-4           44                                 2.7
-5           68                                 2.1
-6           68                                 1.1
-==========  =================================  ======================
+====  ==============================  ==============================
+mu    ``U`` (LSB)                     tones in the region
+====  ==============================  ==============================
+7     22.6                            23 to 50 LSB, steps 4 to 6
+8     11.3                            20 to 50 LSB, steps 4 to 6
+9     5.7                             20 to 50 LSB at steps 4 and 5,
+                                      20 to 29 LSB at step 6
+====  ==============================  ==============================
 
-The figures are the largest offsets over symbols 200 to 400 of runs that start
-900 LSBs above and 700 below three tones, with and without noise (``make
-r16-loop-probe``). The loop moves the notch by at most ``2^LOOP.step`` every
-three symbols, so it needs about ``3 * offset / 2^LOOP.step`` symbols to pull
-in (45 symbols from 900 LSBs at step 6, and over 300 at step 3, which is why
-steps below 4 are left out). Outside the region the loop can stall far from
-the tone, because a large update makes the amplitude cycle (with ``mu`` 3 a
-50 LSB tone can be left about 490 LSBs away), or wander over many steps,
-because a small one can't follow the turn (``mu`` 11 leaves up to 33 steps at
-step 6). While the loop is enabled, keep ``mu`` from 7 to 9 and
-``LOOP.step`` from 4 to 6 for tones of 20 to 50 LSB.
+The offsets are measured on the reference model (``make loop-probe``). Each
+run starts the notch 900 LSBs above or 700 below a tone. At ``mu`` 7 to 9 and
+steps 4 to 6 the runs take 69 tones spread from 120,000 to 919,173
+frequency LSBs, of 20, 24, 28, 35 and 50 LSB, with and without 1.5 LSB rms
+of noise on I and Q. Elsewhere they take 8 of those tones, of 20 and 50 LSB
+with the noise. The table gives the largest offset over symbols 200 to 400,
+in frequency LSBs, and the last symbol at which a run first came within
+three steps of the tone (400 if one never did), over every tone of the runs:
+
+====  ===========  ===========  ===========  ===========  ===========  ============
+mu    step 2       step 3       step 4       step 5       step 6       step 7
+====  ===========  ===========  ===========  ===========  ===========  ============
+5     456 / 400    380 / 400    156 / 400    156 / 131    316 / 55     580 / 10
+6     240 / 400    76 / 323     60 / 129     100 / 45     132 / 17     260 / 10
+7     128 / 400    28 / 194     180 / 247    156 / 157    132 / 43     260 / 16
+8     176 / 400    36 / 237     100 / 211    68 / 145     68 / 73      132 / 16
+9     216 / 251    20 / 137     100 / 211    36 / 115     2,180 / 400  2,308 / 400
+10    336 / 281    20 / 159     140 / 91     260 / 59     572 / 33     964 / 18
+11    408 / 299    100 / 175    180 / 105    316 / 65     572 / 33     1,220 / 40
+12    772 / 400    588 / 285    236 / 209    548 / 400    700 / 47     2,116 / 30
+====  ===========  ===========  ===========  ===========  ===========  ============
+
+For the tones in the region the loop pulls in and leaves the notch within
+116, 156 and 132 frequency LSBs of the tone at steps 4, 5 and 6, inside the
+offsets over which *Residue projection* states its limit. The larger
+figures at ``mu`` 7, step 4 (180) and ``mu`` 9, step 6 (2,180) come from tones
+outside the bounds: a 20 LSB tone, and a 50 LSB tone that the loop drives
+away from the oscillator and leaves there. Outside the region the loop can
+stall far from the tone, because a large update makes the amplitude cycle,
+or wander over many steps, because a small one can't follow the turn, and
+the notch can be left beyond those offsets. Steps of 7 and more leave it at
+least a step away at every ``mu``.
 
 Amplitude write
 ~~~~~~~~~~~~~~~
@@ -554,11 +586,10 @@ limits apply:
 
 The tone that the regenerated window holds at the tone's frequency (its
 projection there, per tap) must be at most 5% of the tone's amplitude times
-the number of periods, at every offset from the notch frequency up to 96
-frequency LSBs, which takes in the 68 that the frequency loop leaves in the
-region that *Frequency loop* gives,
-for counts that are multiples of 4 up to the longest accumulation (1,024
-periods). Where the window holds more tone before the subtraction than its
+the number of periods, at every offset from the notch frequency up to 192
+frequency LSBs, which takes in the 156 that the frequency loop leaves in the
+region that *Frequency loop* gives, for counts that are multiples of 4 up to
+the longest accumulation (1,024 periods). Where the window holds more tone before the subtraction than its
 own content at the notch frequency (the first limit above), it must hold less
 after it. The scale's 1.4% is part of the 5%.
 
@@ -639,8 +670,8 @@ the rated 124.8 MHz. The fabric clock, scan shift, the slow corner, the
 setup uncertainty of 240 ps, the 5% derates and the port budgets in ns are
 those of the rated grade, and so are the function, the ports, the pins, their
 order and the outline. It is built from the rated grade's RTL with the patch
-``release_2_0/rtl.patch``: release 2.1 from release 1.6's RTL, as release 2.0
-was from release 1.4's.
+``release_2_0/rtl.patch``: release 2.2 from release 1.7's RTL, as release 2.1
+was from release 1.6's and release 2.0 from release 1.4's.
 
 At 7.2843 ns release 1.5's layouts miss setup by 0.41 ns in A and 0.37 ns in
 B. Of the 78 (A) and 74 (B) failing endpoints all but one (A) and three (B)
@@ -689,8 +720,8 @@ update takes 6 cycles, within the specification's limit of 8. The turn of the
 frequency loop starts one cycle later with it, so a loop step needs symbol
 words at least 19 words apart, where the rated grade needs 18. Every other
 cycle count at the ports is the rated grade's. The reference model writes the speed grade's test
-cases with ``gen_cases.py --grade 137mhz``, and release 2.1's with
-``--rules 1.6`` as well.
+cases with ``gen_cases.py --grade 137mhz``, and those of releases 2.1 and 2.2
+with ``--rules 1.6`` and ``--rules 1.7`` as well.
 
 RTL freeze
 ----------

@@ -904,19 +904,15 @@ first stage of a synchronizer.
 =============================  ==========================================
 target                         result
 =============================  ==========================================
-``make r16-sim``               11 of 12 runs pass, the locked
-                               ``test=saturation`` fails as listed
-                               (``release_1_6/misses.txt``); notch update
-                               5 cycles
-``make r21-sim``               22 of 24 runs pass at 7.2843 and 8.0128
-                               ns, ``test=saturation`` fails as listed at
-                               both; notch update 6 cycles
+``make r16-sim``               12 of 12 runs pass; notch update 5 cycles
+``make r21-sim``               24 of 24 runs pass at 7.2843 and 8.0128
+                               ns; notch update 6 cycles
 ``make r16-sim-old``           on release 1.4's RTL ``pending`` misses
                                13 times, ``disabled_freq`` 6,
                                ``loop_residue`` 3 (windows at -251.6 LSBs
                                keep 6.17%), ``reset_commands`` 16
-``make r21-misses-fault``      a run with several listed misses is
-                               accepted only with all of them in order;
+``make r21-misses-fault``      a made-up run with two listed misses is
+                               accepted only with both of them in order;
                                fewer, reordered, another, a pass and a
                                cut-off run are refused
 ``make r21-resets-sweep``      the locked ``test=resets`` passes at all
@@ -929,20 +925,18 @@ target                         result
                                reset synchronizer and ``ahb_hrdata``
 ``make r16-equiv-placed``,     the placed netlists of revision A equal to
 ``make r21-equiv-placed``      their release's RTL
-``nbis-r16-bench``,            the bench groups without the locked
-``nbis-137mhz-r21-bench``      saturation run: 15 of 15 bench items,
-                               coverage 3 of 3, mutants 93.3% of all and
-                               90% of the control mutants, release 1.5's
-                               figures and survivors (6, 8, 94 and 101)
+sign-off's bench, coverage,    in each of the four revisions, on the
+mutant and gate-level groups   layouts of ``r16_record``: 16 of 16 bench
+(``--only``)                   items, coverage 3 of 3, mutants 93.3% of
+                               all and 90% of the control mutants, 24 of
+                               24 gate-level items
 =============================  ==========================================
 
-The locked ``test=saturation`` expects ``core_ready`` to read 0 in the first
-read sampled after ``core_rst_n`` falls. Only an unsynchronized path from the
-core reset to the bus can give that, and release 1.6 removes it, so the run
-misses at each of its four phases (``core_ready`` still reads 1 15.8 to 25.5
-ns after the fall). The run is listed, and sign-off's coverage and mutant
-checks, which need every run to pass, run in the stand-in configurations
-instead. The locked ``test=resets``, which release 2.0 listed at 7.2843 ns,
+The locked ``test=saturation`` requires the last ``STATUS`` read that returns
+``core_ready`` at 1 to end before the fourth ``fab_clk`` edge after
+``core_rst_n`` falls, the bound that the interface states in *Crossing
+timing*. It passes on releases 1.4, 1.6 and 2.1 at both periods. The locked
+``test=resets``, which release 2.0 listed at 7.2843 ns,
 passes: its last ``STATUS`` read waits for bit 5 to fall, which now happens
 only after the configuration has landed, by when the status crossing has
 carried ``cir_busy``'s fall.
@@ -959,8 +953,64 @@ What these runs do not show:
   while the fabric never resends the configuration. The integration notes
   set a minimum width, and no test holds the design to it.
 * The gate checks of release 1.4 (``make r14-gates``) were not run on
-  releases 1.6 and 2.1, which keep release 1.4's 43 gates and release 2.0's
-  44th.
+  releases 1.6, 1.7, 2.1 and 2.2, which keep release 1.4's 43 gates and
+  release 2.0's 44th.
+
+Releases 1.7 and 2.2
+--------------------
+
+Releases 1.7 and 2.2 run the locked bench with the cases of ``gen_cases.py
+--rules 1.7``, in which a loop step waits for a fresh turn only at ``mu`` 7
+to 9 and steps of 16 LSBs or more. No case runs the loop outside that range,
+so the cases equal release 1.6's but for the line that names the rules. ``release_1_7/tb.patch`` adds
+``loop_slow`` to the run of the mends: the same tone as ``loop_residue`` in
+form, 28 LSB at 100 cycles per symbol (206,412.6 frequency LSBs), with the
+notch loaded 900 LSBs above it at ``mu`` 12, the reset value, and the loop at
+step 4. After 250 symbols, six windows of 64 periods follow 3 to 30 symbols
+of tracking, and each must keep at most 5% of the tone's sum.
+
+=============================  ==========================================
+target                         result
+=============================  ==========================================
+``make r17-sim``               12 of 12 runs pass; notch update 5 cycles
+``make r22-sim``               24 of 24 runs pass at 7.2843 and 8.0128
+                               ns; notch update 6 cycles
+``make r17-sim-old``           ``loop_slow`` on release 1.6's RTL misses
+                               5 of 6 windows: the notch is still 564 LSBs
+                               from the tone after 250 symbols, and the
+                               windows keep 23.4% to 7.7%
+``make r17-sim-new``           ``loop_slow`` on release 1.7's RTL: the
+                               notch within 116 LSBs, the windows keep at
+                               most 2.38%
+``loop_residue``               at most 0.95% over 25 windows on releases
+                               1.7 and 2.2, as on release 1.6
+``model/test_model.py``        the loop steps as release 1.6's at ``mu`` 8
+                               and step 5 and as release 1.4's at ``mu``
+                               12 and step 4, ``mu`` 9 and step 3 and
+                               ``mu`` 6 and step 6, on the same input
+sign-off, run r17_record       16 of 16 bench items, coverage 3 of 3 and
+                               24 of 24 gate-level items in each
+                               revision; mutants 93.3% of all and 90% of
+                               the control mutants in release 1.7
+                               (survivors 6, 8, 94 and 101, as in release
+                               1.6) and 96.7% and 90% in release 2.2
+                               (8, 94 and 100, as in release 2.0)
+=============================  ==========================================
+
+What these runs do not show:
+
+* ``loop_slow`` runs one tone and one start. The other settings outside the
+  fresh-turn range are held to release 1.4's loop by the model check and by
+  the model's table in the specification, not by a bench run.
+* The region's offsets come from the reference model on 69 tones. A tone
+  outside the region's amplitude bounds can be left far away inside ``mu``
+  7 to 9 and steps 4 to 6 (2,180 LSBs for a 50 LSB tone at ``mu`` 9, step
+  6), and no bench run shows such a tone.
+* The residue limit's range of 192 LSBs is held by ``make residue-probe``
+  with the amplitude adapting only. A notch that does not adapt, which the
+  review's arithmetic puts at 4.14% at 192 LSBs, was not run.
+* At ``mu`` 10 to 12 and steps of 6 and more the loop can leave the notch
+  beyond that range, where the limit is not stated.
 
 Not run
 -------

@@ -41,3 +41,7 @@ r16_record,reva-1.6,2640x880,signoff,0.251,0.000,0.095,0,0,658647,48.1,3027363,2
 r16_record,revb-1.6,2640x827.08,signoff,0.242,0.000,0.098,0,0,660004,53.6,3027363,2026-12-24
 r16_record,reva-2.1,2640x880,signoff,0.402,0.000,0.104,0,0,703044,51.3,3027363,2026-12-24
 r16_record,revb-2.1,2640x827.08,signoff,0.352,0.000,0.097,0,0,702891,57.1,3027363,2026-12-24
+r17_record,reva-1.7,2640x880,signoff,0.317,0.000,0.092,0,0,659500,48.1,97697b6,2026-12-24
+r17_record,revb-1.7,2640x827.08,signoff,0.297,0.000,0.096,0,0,657845,53.4,97697b6,2026-12-24
+r17_record,reva-2.2,2640x880,signoff,0.388,0.000,0.091,0,0,706223,51.6,97697b6,2026-12-24
+r17_record,revb-2.2,2640x827.08,signoff,0.404,0.000,0.106,0,0,706368,57.4,97697b6,2026-12-24

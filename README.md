@@ -12,117 +12,116 @@ the 76.8 MHz fabric clock.
 The block is implemented flat on IHP SG13G2 with eight SRAM macros, as a 3:1
 strip in two outlines (revision A, and revision B without the south 6%). It
 ships in two grades: the rated grade at 124.8 MHz and a speed grade at 137.28
-MHz (7.2843 ns). Releases 1.6 (rated) and 2.1 (speed grade) are the current
-ones. They mend four defects of release 1.4's RTL that both grades carried:
-`STATUS` bit 5 fell before a configuration had crossed, a frequency written to
-a disabled notch was lost, the frequency loop overshot and left a window with
-more than 5% of a tone, and the core reset reached the fabric's bus logic
-unsynchronized. Both are laid out anew in both outlines with the flow settings
-of releases 1.5 and 2.0, whose ports, pins, pin order and outline they keep,
-so each drops in for the release that it replaces.
+MHz (7.2843 ns). Releases 1.7 (rated) and 2.2 (speed grade) are the current
+ones. They are releases 1.6 and 2.1 with one rule of the frequency loop
+changed: a loop step waits for a turn measured after it only at `mu` 7 to 9
+with steps of 16 LSBs or more. At every other setting, the reset value `mu`
+12 among them, the loop steps as release 1.4's did, so it pulls in as fast
+and holds the notch as close. Releases 1.6 and 2.1 had mended four defects
+of release 1.4's RTL in both grades (`STATUS` bit 5, a frequency written to
+a disabled notch, the loop's overshoot and the unsynchronized core reset in
+the fabric), but their loop waited at every setting and left a 28 LSB tone up
+to 564 LSBs away at `mu` 12. Each current release is laid out anew in both
+outlines with the flow settings of the release that it replaces, whose ports,
+pins, pin order and outline it keeps, so it drops in for it.
 
-![Revision A of release 1.6 by unit](runs/release_1_6_reva.png)
+![Revision A of release 1.7 by unit](runs/release_1_7_reva.png)
 
-*Revision A of release 1.6, the rated grade, drawn by `make r16-picture` from the layout of run
-`r16_record`: the units in colour and the memories in grey (see
-[runs/release_1_6.rst](runs/release_1_6.rst); revision B and release 2.1's
-layouts in [runs/release_1_6_revb.png](runs/release_1_6_revb.png),
-[runs/release_2_1_reva.png](runs/release_2_1_reva.png) and
-[runs/release_2_1_revb.png](runs/release_2_1_revb.png)).*
+*Revision A of release 1.7, the rated grade, drawn by `make r17-picture` from the layout of run
+`r17_record`: the units in colour and the memories in grey (see
+[runs/release_1_7.rst](runs/release_1_7.rst); revision B and release 2.2's
+layouts in [runs/release_1_7_revb.png](runs/release_1_7_revb.png),
+[runs/release_2_2_reva.png](runs/release_2_2_reva.png) and
+[runs/release_2_2_revb.png](runs/release_2_2_revb.png)).*
 
 ## Targets and results
 
-The figures come from the whole sign-off runs `nbis-r16-reva`,
-`nbis-r16-revb`, `nbis-137mhz-r21-reva` and `nbis-137mhz-r21-revb` of run
-`r16_record` (rows in [runs/signoff.csv](runs/signoff.csv)) and from the
+The figures come from the whole sign-off runs `nbis-r17-reva`,
+`nbis-r17-revb`, `nbis-137mhz-r22-reva` and `nbis-137mhz-r22-revb` of run
+`r17_record` (rows in [runs/signoff.csv](runs/signoff.csv)) and from the
 project's own checks on those layouts, as the last column says.
 
-| target | specification | 1.6 A | 1.6 B | 2.1 A | 2.1 B | from |
+| target | specification | 1.7 A | 1.7 B | 2.2 A | 2.2 B | from |
 |---|---|---|---|---|---|---|
-| core clock, setup at the slow corner in func (5% OCV, 240 ps) | 8.0128 ns rated, 7.2843 ns speed grade, slack >= 0; goal >= +0.2 ns | +0.251 ns | +0.242 ns | +0.402 ns | +0.352 ns | r16_record slack, goal |
-| fabric clock and scan shift | 13.0208 ns and 40 ns, slack >= 0 | met | met | met | met | r16_record slack |
-| hold, every mode and corner (50 ps) | slack >= 0 | +0.095 ns | +0.098 ns | +0.104 ns | +0.097 ns | r16_record slack |
-| port budgets (adc 3.2 ns, cor 3.6 ns, ahb 6.5 ns) | as stated | met | met | met | met | r16_record sdc, slack |
-| clock gating checks, slow setup / fast hold | met | +0.500 / +0.244 ns | +0.183 / +0.228 ns | +0.506 / +0.260 ns | +0.382 / +0.261 ns | `make r16-gating`, `make r21-gating` |
-| register clock skew | goal at most 0.10 ns | 0.131 ns, **open** | 0.118 ns, **open** | 0.116 ns, **open** | 0.126 ns, **open** | r16_record clocks, goal |
-| power on the workload | goal at most 50.7, 50.1, 56.2 and 55.4 mW | 48.49 mW | 48.02 mW | 54.81 mW | 55.44 mW, **open** | r16_record power, goal |
-| clock network power | goal at most 8.0, 7.3, 8.2 and 7.6 mW | 7.14 mW | 6.60 mW | 7.81 mW | 8.16 mW, **open** | r16_record power, goal |
-| static IR drop | 3%; goal at most 0.3753%, 0.4019%, 0.413% and 0.442% | 0.384%, **open** | 0.419%, **open** | 0.267% | 0.347% | r16_record ir, goal |
-| notch update after a symbol's last sample | at most 8 cycles | 5 | 5 | 6 | 6 | bench, workload (r16_record) |
-| notched samples per cycle, CIR taps per cycle | at least 4, at least 1 | 4, 1 | same RTL | 4, 1 | same RTL | bench, workload (r16_record) |
-| locked bench | every run passes | 11 of 12; `test=saturation` **open** | same RTL | 22 of 24 at 7.2843 and 8.0128 ns; `test=saturation` **open** | same RTL | `make r16-sim`, `make r21-sim`, r16_record bench |
-| the four mends in the project's bench | each test fails on release 1.4's RTL and passes | 4 of 4 pass, 4 of 4 miss on 1.4 | same RTL | 4 of 4 pass at both periods | same RTL | `make r16-sim`, `make r16-sim-old`, `make r21-sim` |
-| residue with the frequency loop on | at most 5% of the tone's sum | at most 0.94% over 25 windows (release 1.4: 6.17%) | same RTL | at most 0.94% | same RTL | bench `test=mends` |
-| reset entries into the other clock's domain | only at a synchronizer's first stage | 0 (release 1.4: 161) | same netlist | 0 | same netlist | `make r16-reset-crossings` |
-| coverage and mutants (without the locked saturation run, stand-in) | as release 1.5 | 3 of 3; 93.3% all, 90% control | same RTL | 3 of 3; 93.3%, 90% | same RTL | `nbis-r16-bench`, `nbis-137mhz-r21-bench` |
-| equivalence, crossings | proved, listed schemes | pass | pass | pass | pass | r16_record equiv, rtl, crossings |
-| ports, pins, pin order, outline against release 1.3 | unchanged | unchanged | unchanged | unchanged | unchanged | r16_record frozen; `make r16-compare-views`, `make r21-compare-views` |
-| cells | ceiling 64,000 | 37,272 synthesized, 43,425 placed | 43,648 placed | 38,075 synthesized, 44,639 placed | 44,702 placed | r16_record size |
-| routing, DRC, LVS, antennas | clean | 0, 0 markers, pass, 0 | same | same | same | r16_record |
+| core clock, setup at the slow corner in func (5% OCV, 240 ps) | 8.0128 ns rated, 7.2843 ns speed grade, slack >= 0; goal >= +0.2 ns | +0.317 ns | +0.297 ns | +0.388 ns | +0.404 ns | r17_record slack, goal |
+| fabric clock and scan shift | 13.0208 ns and 40 ns, slack >= 0 | met | met | met | met | r17_record slack |
+| hold, every mode and corner (50 ps) | slack >= 0 | +0.092 ns | +0.096 ns | +0.091 ns | +0.106 ns | r17_record slack |
+| port budgets (adc 3.2 ns, cor 3.6 ns, ahb 6.5 ns) | as stated | met | met | met | met | r17_record sdc, slack |
+| clock gating checks, slow setup / fast hold | met | +1.312 / +0.246 ns | +1.211 / +0.249 ns | +0.704 / +0.239 ns | +0.498 / +0.264 ns | `make r17-gating`, `make r22-gating` |
+| register clock skew | goal at most 0.10 ns | 0.133 ns, **open** | 0.109 ns, **open** | 0.119 ns, **open** | 0.138 ns, **open** | r17_record clocks, goal |
+| power on the workload | goal at most 50.7, 50.1, 56.2 and 55.4 mW | 48.28 mW | 47.57 mW | 55.37 mW | 55.89 mW, **open** | r17_record power, goal |
+| clock network power | goal at most 8.0, 7.3, 8.2 and 7.6 mW | 6.72 mW | 6.23 mW | 8.30 mW, **open** | 8.71 mW, **open** | r17_record power, goal |
+| static IR drop | 3%; goal at most 0.3753%, 0.4019%, 0.413% and 0.442% | 0.382%, **open** | 0.348% | 0.241% | 0.252% | r17_record ir, goal |
+| notch update after a symbol's last sample | at most 8 cycles | 5 | 5 | 6 | 6 | bench, workload (r17_record) |
+| notched samples per cycle, CIR taps per cycle | at least 4, at least 1 | 4, 1 | same RTL | 4, 1 | same RTL | bench, workload (r17_record) |
+| locked bench | every run passes | 12 of 12 | same RTL | 24 of 24 at 7.2843 and 8.0128 ns | same RTL | `make r17-sim`, `make r22-sim`, r17_record bench |
+| the mends in the project's bench | each test fails on the release before and passes | 5 of 5 pass; `loop_slow` misses on 1.6, the other four on 1.4 | same RTL | 5 of 5 pass at both periods | same RTL | `make r17-sim`, `make r17-sim-old`, `make r16-sim-old`, `make r22-sim` |
+| residue with the frequency loop on | at most 5% of the tone's sum | at most 0.95% (`loop_residue`, `mu` 9, step 6) and 2.38% (`loop_slow`, `mu` 12, step 4; release 1.6: 23.4%) | same RTL | at most 0.94% and 2.38% | same RTL | bench `test=mends` |
+| reset entries into the other clock's domain | only at a synchronizer's first stage | 0 (release 1.4: 161) | same netlist | 0 | same netlist | `make reset-crossings` |
+| coverage and mutants | as release 1.5 | 3 of 3; 93.3% all, 90% control | same RTL | 3 of 3; 96.7%, 90% | same RTL | r17_record coverage, mutants |
+| gate-level runs | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | r17_record gatesim |
+| equivalence, crossings | proved, listed schemes | pass | pass | pass | pass | r17_record equiv, rtl, crossings |
+| ports, pins, pin order, outline against release 1.3 | unchanged | unchanged | unchanged | unchanged | unchanged | r17_record frozen; `make r17-compare-views`, `make r22-compare-views` |
+| cells | ceiling 64,000 | 37,434 synthesized, 43,890 placed | 43,613 placed | 38,182 synthesized, 45,095 placed | 44,637 placed | r17_record size |
+| routing, DRC, LVS, antennas | clean | 0, 0 markers, pass, 0 | same | same | same | r17_record |
 
 ## Status
 
-**Releases 1.6 and 2.1**, the rated grade and the speed grade with the four
-mends. No revision is signed off: each whole run of record (`r16_record`)
-ends `SIGNOFF OPEN`, with the items below in `signoff/pending`. Setup (+0.24
-to +0.40 ns against the +0.2 ns goal), hold, the port budgets, the gating
-checks, equivalence, crossings, the frozen pins and outline, DRC, LVS and
+**Releases 1.7 and 2.2**, the rated grade and the speed grade with the
+frequency loop mended. No revision is signed off: each whole run of record
+(`r17_record`) ends `SIGNOFF OPEN`, with the items below in `signoff/pending`.
+Setup (+0.30 to +0.40 ns against the +0.2 ns goal), hold, the port budgets,
+the gating checks, the locked bench with coverage, mutants and gate-level
+runs, equivalence, crossings, the frozen pins and outline, DRC, LVS and
 antennas are met in all four.
 
-What changed from releases 1.5 and 2.0 (ports, pins, pin order, outline,
+What changed from releases 1.6 and 2.1 (ports, pins, pin order, outline,
 registers and the notch update's cycles did not):
 
-- `STATUS` bit 5 stays 1 until the core has acknowledged the bundle that
-  carries a write, so at 0 every earlier write has landed
-  ([doc/interface.rst](doc/interface.rst), *STATUS fields* and *Crossing
-  timing*).
-- A frequency written to a disabled notch is kept and starts the notch when it
-  is enabled ([doc/plan.rst](doc/plan.rst), *Loads*).
-- A step of the frequency loop clears its count of updates, so the loop steps
-  at most every third symbol word and, with `mu` 7 to 9 and steps 4 to 6,
-  holds the notch within 68 frequency LSBs of a tone, where it wandered 260.
-  The specification gives that region and the residue limit over it
-  (*Frequency loop*, *Residue projection*; the eleventh review, AB1 to AB10,
-  in [doc/design_review.rst](doc/design_review.rst)).
-- The fabric samples both edges of `core_rst_n` through a two-flop
-  synchronizer and drops a configuration request that the core has not
-  acknowledged while it sees the core in reset. Command writes are refused
-  from the third fabric edge after the fall, and `core_rst_n` must stay low
-  for at least two fabric cycles ([doc/integration.rst](doc/integration.rst),
-  *Resets* and *Releases 1.6 and 2.1*).
-- The locked `test=resets` run that release 2.0 listed at 7.2843 ns passes,
-  at all 41 periods of `make r21-resets-sweep`: its miss was the early fall of
-  bit 5.
+- A loop step clears the count of updates, so that the next turn is measured
+  after it, only at `mu` 7 to 9 with steps of 4 or more. Elsewhere the loop
+  steps at up to every symbol word. On the project's `loop_slow` case (a 28
+  LSB tone, `mu` 12, step 4) the notch stays within 116 LSBs of the tone over
+  six windows after 250 symbols, where release 1.6 left it 564 LSBs away. The specification
+  gives the offsets that the loop leaves at every `mu` from 5 to 12 and step
+  from 2 to 7, the region of settings and tone amplitudes in which they stay
+  inside the residue limit's range, and that range, now 192 LSBs
+  ([doc/plan.rst](doc/plan.rst), *Frequency loop* and *Residue projection*;
+  the twelfth review, AC1 to AC7, in
+  [doc/design_review.rst](doc/design_review.rst)).
+- The locked bench's `test=saturation` bounds the fall of `core_ready` by
+  the fourth fabric edge after `core_rst_n` falls, as the interface states,
+  and passes in releases 1.4, 1.6, 1.7, 2.1 and 2.2. Its listed misses and
+  pending rows are gone, and sign-off's bench, coverage, mutant and
+  gate-level checks run in every revision. The same checks were run again on
+  release 1.6's and 2.1's layouts, and pass in all four.
 
 Open:
 
-- The locked bench's `test=saturation` expects `core_ready` to read 0 in the
-  first read after `core_rst_n` falls, which only the removed asynchronous
-  path can give. It is listed in `release_1_6/misses.txt`,
-  `release_2_1/misses.txt` and `signoff/pending`, with the coverage, mutant
-  and gate-level checks that need every run to pass. Coverage and mutants
-  run without it in `nbis-r16-bench` and `nbis-137mhz-r21-bench`.
-- The register clock skew of all four layouts (0.116 to 0.131 ns against
+- The register clock skew of all four layouts (0.109 to 0.138 ns against
   0.10 ns): routing doubles the tree stage's spread, as in releases 1.4 to
-  2.0.
-- Release 1.6's static drop (0.384% and 0.419%) lies above release 1.3's,
-  because it keeps release 1.5's power grid for the drop-in, and release
-  2.1's revision B reads 55.44 mW and 8.16 mW of clock against 55.4 and 7.6
-  mW.
+  2.1.
+- Release 1.7's static drop in revision A (0.382%) lies above release 1.3's
+  0.3753%, because it keeps release 1.5's power grid for the drop-in.
+- Release 2.2's clock network reads 8.30 and 8.71 mW against 8.2 and 7.6 mW,
+  0.5 mW above release 2.1's layouts, and revision B's workload 55.89 mW
+  against 55.4 mW.
+- At `mu` 10 and 11 with step 5 the loop leaves the notch further from a
+  tone than release 1.6's did (260 and 316 against 36 and 132 LSBs in the
+  model), because it pulls in about twice as fast there, as release 1.4's
+  did.
+  Outside the region the specification states no residue limit.
 - A `core_rst_n` pulse shorter than two fabric cycles resets the core
   without the fabric seeing it. The integration notes set the minimum, and
   no check holds the design to it.
 - The reset-crossing check reads synthesized netlists only, and release 1.4's
-  gate checks were not run on the new RTL.
+  gate checks were not run on the RTL of releases 1.6 to 2.2.
 
-`make release-2.1 THREADS=6 SIGNOFF_FLAGS=--release`, run as one command in
-a fresh clone of `6dd5f6d` with an empty build folder and HOME, rebuilt
-releases 1.0 to 2.1 to all 64 of their checkpoint sums in 79 minutes on 15
-cores, with 8 parts failed: the four release sign-off runs, as their pending
-items require, and four parts that the targets or that commit's missing
-sign-off rows failed. Those targets were fixed, and the parts passed again
-in the same build. The records are in
-[runs/release_1_6.rst](runs/release_1_6.rst).
+**Releases 1.6 and 2.1** are commit `12e8271`, laid out and signed off in run
+`r16_record` ([runs/release_1_6.rst](runs/release_1_6.rst)). Neither is
+signed off. With the locked bench's saturation bound, their bench, coverage,
+mutant and gate-level checks pass in all four revisions on the layouts of
+that run.
 
 **Earlier releases.** Release 2.0, the first speed grade, is commit
 `7c4cea1`; neither revision is signed off ([runs/release_2_0.rst](runs/release_2_0.rst)).
@@ -154,11 +153,15 @@ revision A's placed netlist with release 1.4's RTL, the automatic pick test
 with its failing copy, both revisions of release 1.5 through the tree stage
 with the register spread printed, and the unit-by-unit proof of release 1.4's
 RTL against release 1.3's with its two failing copies. It also runs the
-router-command check, release 2.0's bench, synthesis and placement, and for
-releases 1.6 and 2.1 the bench with the list of misses and its fault case,
-the four mend tests on release 1.4's RTL, the reset-crossing check on both
-netlists, synthesis, placement of both revisions with the floorplan check,
-the early sign-off and the equivalence of revision A's placed netlist. It took 32 minutes on 15 cores in a clean clone of `b108ac4` with an empty HOME (64 of 64 steps), its first 18 minutes beside the release run's last parts. It leaves to
+router-command check, release 2.0's bench, synthesis and placement, the
+bench of releases 1.6 and 2.1 with the listed-miss check's fault case, the
+four mend tests on release 1.4's RTL and the reset-crossing checks, and for
+releases 1.7 and 2.2 the bench, the loop test on release 1.6's RTL,
+synthesis, the reset-crossing check, placement of both revisions with the
+floorplan check, the early sign-off and the equivalence of revision A's
+placed netlist. It took 61 minutes on 15 cores in a clean clone of
+`97697b6` with an empty HOME (71 of 71 steps), beside four whole sign-off
+runs, a model probe and the first part of the release run. It leaves to
 the release targets the routed layouts, their own checks and views, the
 cause and clock reports, the state power, the rebuild of the earlier
 releases and the sign-off runs.
@@ -193,11 +196,12 @@ releases and the sign-off runs.
 | `make r15-cause VARIANT=reva`, `make r15-clock VARIANT=reva`, `make r15-picture VARIANT=reva` | every register clock pin's arrival on release 1.4's layout at the tree stage, on the global routes, routed and final, with the clock wire by layer, the wire values and the gates (`build/release_1_5/cause/`), the same for release 1.5 against release 1.4, and the picture of release 1.5's routed clock tree |
 | `make r15-proof`, `make r15-proof-widened`, `make r15-proof-address` | release 1.4's RTL proved equal to release 1.3's unit by unit, with the gates taken as enables, and two failing copies (a gate's enable widened, the register file's address gate held open) |
 | `make r15-gating VARIANT=reva`, `make r15-states VARIANT=reva`, `make r15-states-workload VARIANT=reva` | the clock gating checks of a final layout (`GATING_RELEASE=1.4` for release 1.4's), the power of each operating state, and the whole workload held to sign-off's figure within 2% |
-| `make release-2.1` | releases 1.6 and 2.1 as one command: the sources, bench runs and checks of releases 2.0, 1.5, 1.6 and 2.1, the four new layouts with their own checks beside the layouts of releases 2.0, 1.5, 1.4 and 1.2 and the rebuild of releases 1.0 and 1.1, release 1.3's change, the checkpoint sums of releases 1.0 to 2.1, the views of the new releases against the earlier ones, the four sign-off runs of releases 1.6 and 2.1 beside the bench groups without the locked saturation run, and the workload of each new layout against its sign-off; `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off runs |
-| `make layout VARIANT=reva RELEASE=1.6`, `make r16-run-reva`, `make signoff-r16-reva` | one release 1.6 layout under `build/release_1_6/layout/<revision>/`, the same with its own checks (floorplan, scan shift, reset, views, clock report, density, state power, picture, gating), and its whole sign-off run; `RELEASE=2.1`, `r21-run-reva` and `signoff-r21-reva` do the same for release 2.1, and `make r21-run-views` holds the views of both releases to those of releases 1.3, 1.5 and 2.0 |
-| `make r16-sim`, `make r16-sim-old`, `make r21-sim`, `make r21-resets-sweep` | the bench of releases 1.6 and 2.1 with their lists of misses, the four mend tests alone on release 1.4's RTL (each must miss), and the locked resets run at 41 core periods |
+| `make release-2.2` | releases 1.7 and 2.2 as one command: the sources, bench runs and checks of releases 2.0, 1.5, 1.6, 2.1, 1.7 and 2.2, the four new layouts with their own checks beside the layouts of releases 1.6, 2.1, 2.0, 1.5, 1.4 and 1.2 and the rebuild of releases 1.0 and 1.1, release 1.3's change, the checkpoint sums of releases 1.0 to 2.2, the views of releases 1.6 to 2.2 against the earlier ones, the four sign-off runs of releases 1.7 and 2.2, and the workload of each new layout against its sign-off; `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off runs |
+| `make layout VARIANT=reva RELEASE=1.7`, `make r17-run-reva`, `make signoff-r17-reva` | one release 1.7 layout under `build/release_1_7/layout/<revision>/`, the same with its own checks (floorplan, scan shift, reset, views, clock report, density, state power, picture, gating), and its whole sign-off run; `RELEASE=2.2`, `r22-run-reva` and `signoff-r22-reva` do the same for release 2.2, `RELEASE=1.6` and `2.1` with `r16-` and `r21-` for releases 1.6 and 2.1, and `make r22-run-views` holds the views of releases 1.6 to 2.2 to the earlier releases' |
+| `make r17-sim`, `make r17-sim-old`, `make r17-sim-new`, `make r22-sim` | the bench of releases 1.7 and 2.2 with their lists of misses, and the loop test alone on release 1.6's RTL (it must miss) and on release 1.7's |
+| `make r16-sim`, `make r16-sim-old`, `make r21-sim`, `make r21-resets-sweep` | the bench of releases 1.6 and 2.1, the four mend tests of release 1.6 alone on release 1.4's RTL (each must miss), and the locked resets run at 41 core periods |
 | `make r16-reset-crossings`, `make r16-reset-crossings-old`, `make reset-crossings RESET_CROSSINGS_NETLIST=...` | the reset-crossing check on release 1.6's synthesized netlist, on release 1.4's (which must fail), and on any netlist |
-| `make r16-loop-probe` | the offsets that the frequency loop leaves, by notch rules, step, amplitude and `mu`, from the reference model |
+| `make loop-probe`, `make residue-probe` | the offsets that the frequency loop leaves, by `mu` and step, with release 1.7's rules, and the tone that a notch leaves at offsets up to the residue limit's range, from the reference model |
 | `make layout VARIANT=reva RELEASE=1.2` | one release 1.2 layout, under `build/release_1_2/layout/<revision>/`; every layout target takes `RELEASE=1.2` |
 | `make rebuild-releases` | releases 1.0 and 1.1 rebuilt and held to `runs/release_1_0.md5` and `runs/release_1_1.md5` (about 10 minutes) |
 | `make spare-trial`, `make spare-trial-fault`, `make floorplan-faults`, `make r12-compare-views` | the trial metal-only change, its failing case, the floorplan check's fault copies and the views held to release 1.1's |
