@@ -962,8 +962,8 @@ Releases 1.7 and 2.2
 Releases 1.7 and 2.2 run the locked bench with the cases of ``gen_cases.py
 --rules 1.7``, in which a loop step waits for a fresh turn only at ``mu`` 7
 to 9 and steps of 16 LSBs or more. No case runs the loop outside that range,
-so the cases equal release 1.6's but for the line that names the rules. ``release_1_7/tb.patch`` adds
-``loop_slow`` to the run of the mends: the same tone as ``loop_residue`` in
+so the cases equal release 1.6's but for the line that names the rules.
+``release_1_7/tb.patch`` adds ``loop_slow`` to the run of the mends: the same tone as ``loop_residue`` in
 form, 28 LSB at 100 cycles per symbol (206,412.6 frequency LSBs), with the
 notch loaded 900 LSBs above it at ``mu`` 12, the reset value, and the loop at
 step 4. After 250 symbols, six windows of 64 periods follow 3 to 30 symbols
@@ -994,14 +994,16 @@ sign-off, run r17_record       16 of 16 bench items, coverage 3 of 3 and
                                the control mutants in release 1.7
                                (survivors 6, 8, 94 and 101, as in release
                                1.6) and 96.7% and 90% in release 2.2
-                               (8, 94 and 100, as in release 2.0)
+                               (8, 94 and 100)
 =============================  ==========================================
 
 What these runs do not show:
 
 * ``loop_slow`` runs one tone and one start. The other settings outside the
   fresh-turn range are held to release 1.4's loop by the model check and by
-  the model's table in the specification, not by a bench run.
+  the model's offsets, which equal release 1.4's in every cell of ``mu`` 7
+  to 12 and steps 2 to 6 outside the range (run record, Releases 1.7 and
+  2.2), not by a bench run.
 * The region's offsets come from the reference model on 69 tones. A tone
   outside the region's amplitude bounds can be left far away inside ``mu``
   7 to 9 and steps 4 to 6 (2,180 LSBs for a 50 LSB tone at ``mu`` 9, step

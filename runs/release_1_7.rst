@@ -42,6 +42,10 @@ mu 9, s 5    196 / 51        36 / 115        36 / 115
 mu 8, s 6    260 / 29        68 / 73         68 / 73
 ===========  ==============  ==============  ==============
 
+Outside ``mu`` 7 to 9 with steps 4 to 6, every cell of ``mu`` 7 to 12 and
+steps 2 to 6 of that comparison gives release 1.7 the same figures as
+release 1.4.
+
 The mend
 --------
 
