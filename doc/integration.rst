@@ -591,7 +591,8 @@ Take release 1.7 where the core clock runs at 124.8 MHz and release 2.2
 where it must run at 137.28 MHz. Both carry the mends of release 1.6, which
 releases 1.5 and 2.0 lack. No revision of either passes sign-off while its
 open goals stand in ``signoff/pending`` (clock skew in all four, and the
-static drop of release 1.7's revision A and the clock power of release 2.2).
+static drop of release 1.7's revision A, the clock power of release 2.2
+and the workload power of its revision B).
 
 Views
 -----

@@ -129,13 +129,16 @@ def main():
                 left = [a for a in REGION_AMPLITUDES if not follows(mu, step, a)]
                 if (rule, mu, step) not in worst:
                     continue
-                largest = max(worst[(rule, mu, step, a)][0] for a in kept) if kept else float("nan")
-                outside = max(worst[(rule, mu, step, a)][0] for a in left) if left else float("nan")
-                print("probe: rules %s, mu %d, step %d: tones of %s LSB within %.1f LSBs, pulled in by symbol %d; "
-                      "tones of %s LSB within %.1f LSBs" % (
-                          rule, mu, step, ",".join(str(a) for a in kept) or "none", largest,
-                          max(slowest[(rule, mu, step, a)] for a in kept) if kept else 0,
-                          ",".join(str(a) for a in left) or "none", outside))
+                largest = max(worst[(rule, mu, step, a)][0] for a in kept) if kept else 0.0
+                outside = max(worst[(rule, mu, step, a)][0] for a in left) if left else 0.0
+                line = "probe: rules %s, mu %d, step %d:" % (rule, mu, step)
+                if kept:
+                    line += " tones of %s LSB within %.1f LSBs, pulled in by symbol %d" % (
+                        ", ".join(str(a) for a in kept), largest, max(slowest[(rule, mu, step, a)] for a in kept))
+                if left:
+                    line += "%s outside the bounds, tones of %s LSB within %.1f LSBs" % (
+                        ";" if kept else "", ", ".join(str(a) for a in left), outside)
+                print(line)
         (largest, amplitude, freq, start, noise), mu, step = max(inside)
         print("probe: rules %s, region's largest offset %.1f LSBs at mu %d, step %d, %d LSB tone at %.1f, "
               "start %+d, noise %.1f" % (rule, largest, mu, step, amplitude, freq, start, noise))
