@@ -210,11 +210,32 @@ the reasons of release 1.6; release 2.2's clock power and revision B's
 workload are listed in ``signoff/pending``. No layout was tried again for
 them.
 
+Release run
+-----------
+
+``make release-2.2 THREADS=6 SIGNOFF_FLAGS=--record``, run as one command in
+a fresh clone of ``70a927b`` with an empty build folder and HOME, took 136
+minutes on 15 cores, the first 17 of them beside CI, and ended ``make
+release-2.2: 0 parts failed``. It rebuilt releases 1.0 to 2.2, and all 76
+checkpoint sums matched, the 12 of ``runs/release_1_7.md5`` among them, so
+the layouts of r17_record rebuild exactly. Its ``make loop-probe`` printed
+the specification's table unchanged. Its four sign-off runs end ``SIGNOFF
+OPEN`` on the goals alone, with 28 groups passed each, and the workload of
+each new layout read within 2% of its sign-off figure:
+
+.. code-block:: text
+
+   state power: PASS workload 47.93 mW against 48.28 mW of nbis-r17-reva, -0.72% (tolerance 2%)
+   state power: PASS workload 47.22 mW against 47.57 mW of nbis-r17-revb, -0.73% (tolerance 2%)
+   state power: PASS workload 54.98 mW against 55.37 mW of nbis-137mhz-r22-reva, -0.69% (tolerance 2%)
+   state power: PASS workload 55.54 mW against 55.89 mW of nbis-137mhz-r22-revb, -0.64% (tolerance 2%)
+
 What failed or went unchecked
 -----------------------------
 
-* No whole release run (``make release-2.2``) was made; the layouts and
-  sign-off runs above were made one by one in the working build.
+* The release run's sign-off runs could not compare the lock, because the
+  fresh clone has no locked copy beside it (``N/A lock``); the runs of
+  record above did.
 * The gate checks of release 1.4 were not run on releases 1.7 and 2.2.
 * ``loop_slow`` runs one tone and one start.
 * At ``mu`` 10 and 11 with step 5 release 1.7 leaves the notch further from

@@ -117,6 +117,12 @@ Open:
 - The reset-crossing check reads synthesized netlists only, and release 1.4's
   gate checks were not run on the RTL of releases 1.6 to 2.2.
 
+`make release-2.2 THREADS=6 SIGNOFF_FLAGS=--record`, run as one command in
+a fresh clone of `70a927b` with an empty build folder and HOME, rebuilt
+releases 1.0 to 2.2 to all 76 of their checkpoint sums in 136 minutes on 15
+cores with 0 parts failed; its four sign-off runs end `SIGNOFF OPEN` on the
+goals above ([runs/release_1_7.rst](runs/release_1_7.rst)).
+
 **Releases 1.6 and 2.1** are commit `12e8271`, laid out and signed off in run
 `r16_record` ([runs/release_1_6.rst](runs/release_1_6.rst)). Neither is
 signed off. With the locked bench's saturation bound, their bench, coverage,
