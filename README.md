@@ -165,9 +165,8 @@ four mend tests on release 1.4's RTL and the reset-crossing checks, and for
 releases 1.7 and 2.2 the bench, the loop test on release 1.6's RTL,
 synthesis, the reset-crossing check, placement of both revisions with the
 floorplan check, the early sign-off and the equivalence of revision A's
-placed netlist. It took 61 minutes on 15 cores in a clean clone of
-`97697b6` with an empty HOME (71 of 71 steps), beside four whole sign-off
-runs, a model probe and the first part of the release run. It leaves to
+placed netlist. It took 41 minutes on 15 cores in a clean clone of
+`73e3aca` with an empty HOME (71 of 71 steps), with nothing else running. It leaves to
 the release targets the routed layouts, their own checks and views, the
 cause and clock reports, the state power, the rebuild of the earlier
 releases and the sign-off runs.
