@@ -261,8 +261,10 @@ AMP_LATE = {"rated": 0, "137mhz": 1}
 # written to a disabled notch is kept and restarts it when it is enabled, and a
 # step of the frequency loop clears the count of updates, so that the next
 # turn is measured between two updates made after the step. From release 1.7
-# a step clears the count only at mu 7 to 9 and steps of 2^4 or more.
-RULES = ("1.4", "1.6", "1.7")
+# a step clears the count only at mu 7 to 9 and steps of 2^4 or more, and from
+# release 1.8 there only when the turn that it stepped on was under an eighth
+# of a circle: the dot product of the two updates above the turn's magnitude.
+RULES = ("1.4", "1.6", "1.7", "1.8")
 FRESH_TURN_MU = (7, 9)
 FRESH_TURN_STEP = 4
 # beats that wait during a long stall: two in the skid buffer and five in the
@@ -396,12 +398,13 @@ class NbisModel:
         self.release = release
         self.amp_late = AMP_LATE[grade]
 
-    def fresh_turn(self, mu, step):
-        """Whether a loop step clears the count of updates."""
+    def fresh_turn(self, mu, step, turn, dot):
+        """Whether a loop step on a turn and dot product clears the count of updates."""
         if self.rules == "1.6":
             return True
-        if self.rules == "1.7":
-            return FRESH_TURN_MU[0] <= mu <= FRESH_TURN_MU[1] and step >= FRESH_TURN_STEP
+        if self.rules in ("1.7", "1.8"):
+            ranged = FRESH_TURN_MU[0] <= mu <= FRESH_TURN_MU[1] and step >= FRESH_TURN_STEP
+            return ranged and (self.rules == "1.7" or dot > abs(turn))
         return False
 
     # register writes at the core
@@ -695,11 +698,12 @@ class NbisModel:
                         self.note(cycle, "loop turn not ready")
                     (pi, pq), (ni, nq) = notch.history
                     turn = nq * pi - ni * pq
+                    dot = ni * pi + nq * pq
                     if turn > 0:
                         notch.change["freq"] = (notch.freq + (1 << cfg.loop_step)) & PHASE_MASK
                     elif turn < 0:
                         notch.change["freq"] = (notch.freq - (1 << cfg.loop_step)) & PHASE_MASK
-                if not idle or ("freq" in notch.change and self.fresh_turn(mu, cfg.loop_step)):
+                if not idle or ("freq" in notch.change and self.fresh_turn(mu, cfg.loop_step, turn, dot)):
                     notch.history = []
                 else:
                     notch.history = (notch.history + [new])[-2:]

@@ -19,6 +19,14 @@ STARTS = (900, -700)
 REGION_MU = (7, 8, 9)
 REGION_STEPS = (4, 5, 6)
 REGION_AMPLITUDES = (20, 24, 28, 35, 50)
+# Tones near a multiple of a quarter of the sample rate, 2^18 frequency LSBs,
+# where the four lanes' phasors stand a quarter turn apart, are measured on
+# their own and left out of the region.
+QUARTER = 2 ** 18
+QUARTER_CLEAR = 1500
+QUARTER_OFFSETS = range(-1500, 1501, 100)
+QUARTER_AMPLITUDES = (20, 28, 50)
+QUARTER_BANDS = (300, 600, 900, 1200, 1500)
 
 
 def update_reach(mu):
@@ -35,6 +43,16 @@ def follows(mu, step, amplitude):
 def tones(count):
     """Tone frequencies spread over 120,000 to 920,000, off the symbol grid."""
     return [120000 + (799000 * i) // max(1, count - 1) + 173.3 * (i % 3) for i in range(count)]
+
+
+def quarter_distance(freq):
+    """Distance of a frequency from the nearest multiple of 2^18."""
+    return abs(freq - QUARTER * round(freq / QUARTER))
+
+
+def quarter_tones():
+    """Tones within QUARTER_CLEAR of 2^18, 2^19 and 3 * 2^18."""
+    return [k * QUARTER + offset + 0.7 for k in (1, 2, 3) for offset in QUARTER_OFFSETS]
 
 
 def tone_stream(amplitude, freq, symbols, noise, seed):
@@ -70,18 +88,31 @@ def trace(job):
 def run_grid(pool, jobs):
     worst = {}
     slowest = {}
+    quarter = {}
     for (rules, mu, step, amplitude, freq, start, noise), settled, pulled in pool.imap_unordered(trace, jobs, 8):
+        if quarter_distance(freq) < QUARTER_CLEAR:
+            band = min(b for b in QUARTER_BANDS if quarter_distance(freq) <= b)
+            for key in ((rules, mu, step, band), (rules, band)):
+                runs, lost, largest, example = quarter.get(key, (0, 0, -1.0, None))
+                runs += 1
+                if pulled is None:
+                    lost += 1
+                elif settled > largest:
+                    largest = settled
+                    example = (amplitude, freq, start)
+                quarter[key] = (runs, lost, largest, example)
+            continue
         for key in ((rules, mu, step), (rules, mu, step, amplitude)):
             if settled > worst.get(key, (-1.0,))[0]:
                 worst[key] = (settled, amplitude, freq, start, noise)
             slowest[key] = max(slowest.get(key, 0), SYMBOLS if pulled is None else pulled)
-    return worst, slowest
+    return worst, slowest, quarter
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("-j", "--jobs", type=int, default=4)
-    parser.add_argument("--rules", default="1.7", help="notch rules, comma-separated")
+    parser.add_argument("--rules", default="1.8", help="notch rules, comma-separated")
     parser.add_argument("--mu", default="5,6,7,8,9,10,11,12")
     parser.add_argument("--steps", default="2,3,4,5,6,7")
     parser.add_argument("--tones", type=int, default=8, help="tones of the whole table")
@@ -95,18 +126,27 @@ def main():
     table = list(itertools.product(rules, mus, steps, (20, 50), tones(args.tones), STARTS, (1.5,)))
     table = [job for job in table if not (job[1] in REGION_MU and job[2] in REGION_STEPS)]
     # the region, more tones and amplitudes, with and without noise
-    region_tones = sorted(set(tones(args.region_tones)) | set(tones(args.tones)))
+    region_tones = sorted(f for f in set(tones(args.region_tones)) | set(tones(args.tones))
+                          if quarter_distance(f) >= QUARTER_CLEAR)
     region = list(itertools.product(rules, [mu for mu in mus if mu in REGION_MU],
                                     [step for step in steps if step in REGION_STEPS],
                                     REGION_AMPLITUDES, region_tones, STARTS, (0.0, 1.5)))
+    # tones near a quarter of the sample rate, in the region's cells
+    near = list(itertools.product(rules, [mu for mu in mus if mu in REGION_MU],
+                                  [step for step in steps if step in REGION_STEPS],
+                                  QUARTER_AMPLITUDES, quarter_tones(), STARTS, (1.5,)))
     print("probe: %d runs of %d symbols, offsets read from symbol %d, starts %s LSBs from the tone"
-          % (len(table) + len(region), SYMBOLS, SETTLED, " and ".join("%+d" % s for s in STARTS)))
+          % (len(table) + len(region) + len(near), SYMBOLS, SETTLED, " and ".join("%+d" % s for s in STARTS)))
     print("probe: region mu %s, steps %s: %d tones from %d to %d, amplitudes %s LSB, noise 0 and 1.5 LSB rms"
           % (REGION_MU, REGION_STEPS, len(region_tones), region_tones[0], region_tones[-1],
              ", ".join(str(a) for a in REGION_AMPLITUDES)))
+    print("probe: region's tones at least %d LSBs from a multiple of %d; near them, %d tones from %+d to %+d "
+          "LSBs of %d, %d and %d, amplitudes %s LSB, noise 1.5 LSB rms"
+          % (QUARTER_CLEAR, QUARTER, len(quarter_tones()), QUARTER_OFFSETS[0], QUARTER_OFFSETS[-1],
+             QUARTER, 2 * QUARTER, 3 * QUARTER, ", ".join(str(a) for a in QUARTER_AMPLITUDES)))
     print("probe: elsewhere: %d tones, amplitudes 20 and 50 LSB, noise 1.5 LSB rms" % args.tones)
     with Pool(args.jobs) as pool:
-        worst, slowest = run_grid(pool, table + region)
+        worst, slowest, quarter = run_grid(pool, table + region + near)
 
     for rule in rules:
         print("probe: rules %s, largest offset after symbol %d in frequency LSBs, and the last symbol to come "
@@ -142,6 +182,16 @@ def main():
         (largest, amplitude, freq, start, noise), mu, step = max(inside)
         print("probe: rules %s, region's largest offset %.1f LSBs at mu %d, step %d, %d LSB tone at %.1f, "
               "start %+d, noise %.1f" % (rule, largest, mu, step, amplitude, freq, start, noise))
+        # near a quarter of the sample rate, by distance from it
+        for band in QUARTER_BANDS:
+            if (rule, band) not in quarter:
+                continue
+            runs, lost, largest, example = quarter[(rule, band)]
+            line = "probe: rules %s, tones %d to %d LSBs from a multiple of %d: %d runs, %d never within 3 steps" % (
+                rule, band - 300 if band > 300 else 0, band, QUARTER, runs, lost)
+            if example is not None:
+                line += ", the others within %.1f LSBs (%d LSB tone at %.1f, start %+d)" % ((largest,) + example)
+            print(line)
 
 
 if __name__ == "__main__":

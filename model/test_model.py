@@ -12,6 +12,10 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import nbis_model as nm  # noqa: E402
 
+# a run of the strong-tone probe that release 1.7's loop loses at step 6
+# (make strong-probe)
+STRONG_LOST_SEED = 31
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECKS = []
 
@@ -185,7 +189,7 @@ def frequency_loop_pulls_in():
 
 
 @check
-def loop_steps_at_most_every_third_symbol_from_release_1_6():
+def loop_holds_a_28_lsb_tone_at_mu_9_step_6_from_release_1_6():
     bins = 211 * 512 / 508
     stim = tone_stim(120 * nm.SYMBOL_WORDS, bins, 28, seed=3, noise=0.0)
     config = [(nm.ADDR_LOOP, 0x100 | 6), (nm.notch_ctrl_addr(0), 1 | 4 | (9 << 8)),
@@ -197,8 +201,9 @@ def loop_steps_at_most_every_third_symbol_from_release_1_6():
         tail = [abs(f - bins * 2048) for f in freqs[60:]]
         print("    rules %s: %d steps, closest spacing %d symbol words, largest offset after symbol 60 %.1f"
               % (rules, len(steps), min(gaps), max(tail)))
-        if rules != "1.4":
+        if rules in ("1.6", "1.7"):
             assert min(gaps) >= 3, gaps
+        if rules != "1.4":
             assert max(tail) <= 1.1 * 64, max(tail)
         else:
             assert min(gaps) == 1, gaps
@@ -221,6 +226,25 @@ def loop_waits_only_at_mu_7_to_9_and_steps_from_4_from_release_1_7():
               % (mu, step, len(steps), min(gaps), "as release 1.6's" if waits else "as release 1.4's"))
         assert freqs["1.7"] == freqs["1.6" if waits else "1.4"]
         assert min(gaps) == (3 if waits else 1), gaps
+        if not waits:
+            assert freqs["1.8"] == freqs["1.4"]
+
+
+@check
+def loop_waits_only_near_the_tone_from_release_1_8():
+    import probe_strong as ps
+    # a strong tone at mu 9, step 6, from 900 LSBs above: release 1.7's loop
+    # leaves seed SEED's run at the symbol-rate alias, release 1.8's pulls in
+    results = {}
+    for rules in ("1.4", "1.7", "1.8"):
+        job, pulled, settled, last = ps.trace((rules, "rated", 6, STRONG_LOST_SEED))
+        results[rules] = (pulled, settled)
+        print("    rules %s: %s, %.1f LSBs at most after symbol %d"
+              % (rules, "never within 192 LSBs" if pulled is None else "within 192 LSBs by symbol %d" % pulled,
+                 settled, ps.SETTLED))
+    assert results["1.7"][0] is None
+    assert results["1.8"][0] is not None and results["1.8"][1] <= 3 * 64
+    assert results["1.4"][0] is not None
 
 
 @check
