@@ -163,13 +163,14 @@ CHECKS := bench-signoff eco-sim-frozen offgrid-long synth place equiv early floo
 	floorplan-check:VARIANT=revb:RELEASE=2.0 early-r20:VARIANT=reva early-r20:VARIANT=revb \
 	r20-equiv-placed:VARIANT=reva \
 	r16-sim r16-sim-old r16-reset-crossings r16-reset-crossings-old r21-sim r21-misses-fault \
-	r17-sim r17-sim-old r17-synth reset-crossings:RESET_CROSSINGS_NETLIST=build/release_1_7/synth/nbis.v \
-	place:VARIANT=reva:RELEASE=1.7 place:VARIANT=revb:RELEASE=1.7 floorplan-check:VARIANT=reva:RELEASE=1.7 \
-	floorplan-check:VARIANT=revb:RELEASE=1.7 early-r17:VARIANT=reva early-r17:VARIANT=revb r17-equiv-placed:VARIANT=reva \
-	r22-sim r22-synth reset-crossings:RESET_CROSSINGS_NETLIST=build/release_2_2/synth/nbis.v \
-	place:VARIANT=reva:RELEASE=2.2 place:VARIANT=revb:RELEASE=2.2 \
-	floorplan-check:VARIANT=reva:RELEASE=2.2 floorplan-check:VARIANT=revb:RELEASE=2.2 early-r22:VARIANT=reva \
-	early-r22:VARIANT=revb r22-equiv-placed:VARIANT=reva
+	r17-sim r17-sim-old r22-sim \
+	r18-sim r18-sim-old r18-synth reset-crossings:RESET_CROSSINGS_NETLIST=build/release_1_8/synth/nbis.v \
+	place:VARIANT=reva:RELEASE=1.8 place:VARIANT=revb:RELEASE=1.8 floorplan-check:VARIANT=reva:RELEASE=1.8 \
+	floorplan-check:VARIANT=revb:RELEASE=1.8 early-r18:VARIANT=reva early-r18:VARIANT=revb r18-equiv-placed:VARIANT=reva \
+	r23-sim r23-synth reset-crossings:RESET_CROSSINGS_NETLIST=build/release_2_3/synth/nbis.v \
+	place:VARIANT=reva:RELEASE=2.3 place:VARIANT=revb:RELEASE=2.3 \
+	floorplan-check:VARIANT=reva:RELEASE=2.3 floorplan-check:VARIANT=revb:RELEASE=2.3 early-r23:VARIANT=reva \
+	early-r23:VARIANT=revb r23-equiv-placed:VARIANT=reva
 
 check:
 	$(call run_steps,$(CHECKS))
@@ -296,13 +297,21 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 -include release_1_7/bench.mk
 -include release_1_7/checks.mk
 
+# Release 1.8, release 1.7's function with the frequency loop's step rule
+# mended far from the tone
+-include release_1_8/sources.mk
+-include release_1_8/bench.mk
+-include release_1_8/checks.mk
+
 # Release 2.0, release 1.4's function as a 137.28 MHz speed grade, and
-# releases 2.1 and 2.2, releases 1.6's and 1.7's in the same grade
+# releases 2.1 to 2.3, releases 1.6's to 1.8's in the same grade
 -include release_2_0/sources.mk
 -include release_2_1/sources.mk
 -include release_2_1/checks.mk
 -include release_2_2/sources.mk
 -include release_2_2/checks.mk
+-include release_2_3/sources.mk
+-include release_2_3/checks.mk
 -include release_2_0/checks.mk
 -include tools/proof_r20.mk
 -include flow/release_2_0_checks.mk
@@ -321,7 +330,11 @@ rebuild-release-reva rebuild-release-revb: rebuild-release-%:
 -include flow/release_1_7.mk
 -include flow/release_2_2.mk
 
+# Releases 1.8 and 2.3, the frequency loop's step rule mended in both grades
+-include flow/release_1_8.mk
+-include flow/release_2_3.mk
+
 clean:
 	rm -rf build/lint build/sim $(SYNTH_DIR) $(EQUIV_DIR) build/signoff build/layout build/gatesim build/eco \
 		build/release_1_2 build/release_1_3 build/release_1_4 build/release_1_5 build/release_1_6 build/release_2_0 \
-		build/release_2_1 build/release_1_7 build/release_2_2
+		build/release_2_1 build/release_1_7 build/release_2_2 build/release_1_8 build/release_2_3

@@ -9,10 +9,10 @@
 # flow/release_1_4.tcl, and RELEASE=1.5 lays out the same netlist under
 # build/release_1_5 with flow/release_1_5.tcl added. RELEASE=2.0 lays out the
 # speed grade's netlist under build/release_2_0 with flow/release_2_0.tcl
-# added to release 1.5's, at the grade's core period. RELEASE=1.6 and 1.7 lay
-# out their releases' netlists under build/release_1_6 and build/release_1_7
-# with release 1.5's settings, and RELEASE=2.1 and 2.2 the speed grade's
-# netlists of releases 2.1 and 2.2 with release 2.0's; FLOW_RELEASE names the
+# added to release 1.5's, at the grade's core period. RELEASE=1.6, 1.7 and 1.8
+# lay out their releases' netlists under build/release_1_6 to build/release_1_8
+# with release 1.5's settings, and RELEASE=2.1, 2.2 and 2.3 the speed grade's
+# netlists of releases 2.1 to 2.3 with release 2.0's; FLOW_RELEASE names the
 # settings that the stage scripts take. Without any of them the flow builds release 1.0.
 RELEASE ?= 1.0
 FLOW_RELEASE = $(RELEASE)
@@ -70,7 +70,7 @@ RELEASE_SCRIPTS := flow/release_1_2.tcl flow/release_1_4.tcl flow/release_1_5.tc
 # The speed grade's core period, from its design description, for every
 # stage that reads the functional constraints
 export CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("release_2_0/design.json"))["clocks"][0]["period_ns"])')
-else ifneq ($(filter 1.6 1.7,$(RELEASE)),)
+else ifneq ($(filter 1.6 1.7 1.8,$(RELEASE)),)
 RELEASE_DIR := build/release_$(subst .,_,$(RELEASE))
 LAYOUT_DIR := $(RELEASE_DIR)/layout/$(VARIANT)
 LAYOUT_NETLIST := $(RELEASE_DIR)/synth/nbis.v
@@ -78,14 +78,15 @@ VIEWS_DIR := $(RELEASE_DIR)/views/$(VARIANT)
 GROWTH_SYNTH := $(LAYOUT_NETLIST)
 GROWTH_LAYOUT := $(LAYOUT_DIR)
 GROWTH_COMPARE := $(if $(filter 1.6,$(RELEASE)),--compare-synth build/release_1_4/synth/nbis.v --compare-layout build/release_1_5/layout/$(VARIANT), \
-	--compare-synth build/release_1_6/synth/nbis.v --compare-layout build/release_1_6/layout/$(VARIANT))
+	$(if $(filter 1.7,$(RELEASE)),--compare-synth build/release_1_6/synth/nbis.v --compare-layout build/release_1_6/layout/$(VARIANT), \
+	--compare-synth build/release_1_7/synth/nbis.v --compare-layout build/release_1_7/layout/$(VARIANT)))
 RESET_NETLISTS := $(LAYOUT_NETLIST) $(LAYOUT_DIR)/final.v
 RESET_BENCH := $(RELEASE_DIR)/src/tests/reset/reset_x_tb.sv
 SCAN_DIR := $(RELEASE_DIR)/gatesim/scan-$(VARIANT)
 RESET_DIR := $(RELEASE_DIR)/gatesim/reset-$(VARIANT)
 RELEASE_SCRIPTS := flow/release_1_2.tcl flow/release_1_4.tcl flow/release_1_5.tcl tools/clock_tree.tcl
 FLOW_RELEASE = 1.5
-else ifneq ($(filter 2.1 2.2,$(RELEASE)),)
+else ifneq ($(filter 2.1 2.2 2.3,$(RELEASE)),)
 RELEASE_DIR := build/release_$(subst .,_,$(RELEASE))
 LAYOUT_DIR := $(RELEASE_DIR)/layout/$(VARIANT)
 LAYOUT_NETLIST := $(RELEASE_DIR)/synth/nbis.v
@@ -93,7 +94,8 @@ VIEWS_DIR := $(RELEASE_DIR)/views/$(VARIANT)
 GROWTH_SYNTH := $(LAYOUT_NETLIST)
 GROWTH_LAYOUT := $(LAYOUT_DIR)
 GROWTH_COMPARE := $(if $(filter 2.1,$(RELEASE)),--compare-synth build/release_2_0/synth/nbis.v --compare-layout build/release_2_0/layout/$(VARIANT), \
-	--compare-synth build/release_2_1/synth/nbis.v --compare-layout build/release_2_1/layout/$(VARIANT))
+	$(if $(filter 2.2,$(RELEASE)),--compare-synth build/release_2_1/synth/nbis.v --compare-layout build/release_2_1/layout/$(VARIANT), \
+	--compare-synth build/release_2_2/synth/nbis.v --compare-layout build/release_2_2/layout/$(VARIANT)))
 RESET_NETLISTS := $(LAYOUT_NETLIST) $(LAYOUT_DIR)/final.v
 RESET_BENCH := $(RELEASE_DIR)/src/tests/reset/reset_x_tb.sv
 SCAN_DIR := $(RELEASE_DIR)/gatesim/scan-$(VARIANT)
@@ -107,9 +109,9 @@ LAYOUT_DIR := build/layout/$(VARIANT)
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 RELEASE_SCRIPTS :=
 else
-$(error RELEASE is 1.0, 1.2, 1.4, 1.5, 1.6, 1.7, 2.0, 2.1 or 2.2, not $(RELEASE))
+$(error RELEASE is 1.0, 1.2, 1.4, 1.5, 1.6, 1.7, 1.8, 2.0, 2.1, 2.2 or 2.3, not $(RELEASE))
 endif
-ifeq ($(filter 2.0 2.1 2.2,$(RELEASE)),)
+ifeq ($(filter 2.0 2.1 2.2 2.3,$(RELEASE)),)
 unexport CORE_PERIOD_NS
 endif
 

@@ -76,12 +76,12 @@ revb-handoff:
 CLOCK_DB ?= $(VIEWS_DB)
 # Release 1.2 also holds the register spread to the 0.10 ns skew budget.
 # Release 1.4 misses it, and so do release 1.5 in revision B and releases
-# 1.6, 1.7, 2.0, 2.1 and 2.2 in both, and their sign-off goals are on the pending list,
+# 1.6 to 1.8 and 2.0 to 2.3 in both, and their sign-off goals are on the pending list,
 # so the report prints the spread as pending there.
 CLOCK_LIMITS := $(if $(filter 1.2 1.4 1.5 2.0,$(FLOW_RELEASE)),SPREAD_LIMIT=0.10) $(if $(filter 1.4,$(FLOW_RELEASE)),SPREAD_PENDING=1) \
 	$(if $(filter 1.5 2.0,$(FLOW_RELEASE)),SPREAD_ALL_CORNERS=1) \
 	$(if $(filter 2.0,$(FLOW_RELEASE)),LEAD_WINDOW='0.70 1.00') $(if $(and $(filter 1.5,$(FLOW_RELEASE)),$(filter revb,$(VARIANT))),SPREAD_PENDING=1) $(if $(filter 2.0,$(FLOW_RELEASE)),SPREAD_PENDING=1) \
-	$(if $(filter 1.6 1.7,$(RELEASE)),SPREAD_PENDING=1)
+	$(if $(filter 1.6 1.7 1.8,$(RELEASE)),SPREAD_PENDING=1)
 CLOCK_SPEF ?= $(VIEWS_DIR)/nbis_%.spef
 
 clock-report-%: $(CLOCK_DB) $(CLOCK_SPEF) scripts/clock_report.tcl

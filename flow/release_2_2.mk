@@ -79,7 +79,7 @@ r22-run-signoff-reva r22-run-signoff-revb: r22-run-signoff-%:
 
 # Sources, bench runs and checks of releases 1.7 and 2.2
 r17_sources = r17-src r17-cases r17-sim r17-sim-old r17-synth r17-equiv \
-	reset-crossings:RESET_CROSSINGS_NETLIST=$(R17_SYNTH_NETLIST) loop-probe residue-probe
+	reset-crossings:RESET_CROSSINGS_NETLIST=$(R17_SYNTH_NETLIST)
 r22_sources = r22-src r22-cases r22-sim r22-synth r22-equiv \
 	reset-crossings:RESET_CROSSINGS_NETLIST=$(R22_SYNTH_NETLIST)
 

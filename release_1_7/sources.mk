@@ -94,23 +94,3 @@ $(R17_SYNTH_NETLIST): $(R17_RTL) $(SDC) tools/synth.tcl
 	@echo "== synthesis of release 1.7, from $$(date -u +%H:%M:%S)"
 	timeout 3600 $(SYNTH) $(R17_SYNTH_DIR) $(THREADS) $(R17_RTL) 2>&1 | tee $(R17_SYNTH_DIR)/synth.log
 	@cat $(R17_SYNTH_DIR)/results.rpt $(R17_SYNTH_DIR)/units.rpt
-
-# Offsets that the frequency loop leaves, by mu and step, from the reference
-# model with release 1.7's notch rules
-.PHONY: loop-probe
-loop-probe: model/probe_loop.py model/nbis_model.py
-	@mkdir -p $(R17_DIR)
-	$(PYTHON) model/probe_loop.py -j $(THREADS) | tee $(R17_DIR)/probe_loop.txt
-
-# Tone left by a notch held at offsets up to the residue limit's range, at
-# the frequency loop region's corners, from the reference model
-RESIDUE_PROBE_OFFSETS := 0,64,128,160,192
-
-.PHONY: residue-probe
-residue-probe: model/probe_residue.py model/nbis_model.py
-	@mkdir -p $(R17_DIR)/residue_probe
-	@for mu in 7 9; do for amplitude in 20 50; do \
-		echo "== residue probe, mu $$mu, $$amplitude LSB, from $$(date -u +%H:%M:%S)"; \
-		PROBE_MU=$$mu PROBE_AMPLITUDE=$$amplitude PROBE_PERIODS=64 PROBE_OFFSETS=$(RESIDUE_PROBE_OFFSETS) \
-			$(PYTHON) model/probe_residue.py | tee $(R17_DIR)/residue_probe/mu$$mu-$${amplitude}lsb.txt || exit 1; \
-	done; done
