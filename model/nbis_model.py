@@ -262,11 +262,15 @@ AMP_LATE = {"rated": 0, "137mhz": 1}
 # step of the frequency loop clears the count of updates, so that the next
 # turn is measured between two updates made after the step. From release 1.7
 # a step clears the count only at mu 7 to 9 and steps of 2^4 or more, and from
-# release 1.8 there only when the turn that it stepped on was under an eighth
-# of a circle: the dot product of the two updates above the turn's magnitude.
+# release 1.8 there, at mu 9 and steps of 2^4 to 2^7, only when the turn that
+# it stepped on was under an eighth of a circle: the dot product of the two
+# updates above the turn's magnitude.
 RULES = ("1.4", "1.6", "1.7", "1.8")
 FRESH_TURN_MU = (7, 9)
 FRESH_TURN_STEP = 4
+# from release 1.8 a step at this mu and steps below 2^8 waits only near the tone
+NEAR_TURN_MU = 9
+NEAR_TURN_STEPS = 8
 # beats that wait during a long stall: two in the skid buffer and five in the
 # regenerator's pipeline, the newest of them held back
 STALL_WAITING = 7
@@ -404,7 +408,8 @@ class NbisModel:
             return True
         if self.rules in ("1.7", "1.8"):
             ranged = FRESH_TURN_MU[0] <= mu <= FRESH_TURN_MU[1] and step >= FRESH_TURN_STEP
-            return ranged and (self.rules == "1.7" or dot > abs(turn))
+            return ranged and (self.rules == "1.7" or dot > abs(turn) or mu != NEAR_TURN_MU
+                               or step >= NEAR_TURN_STEPS)
         return False
 
     # register writes at the core

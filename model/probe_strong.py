@@ -6,7 +6,7 @@ The stimulus is the bench's strong-tone source, word for word: a tone of
 noise of 1.5 LSB rms on I and Q drawn from a 32-bit xorshift generator whose
 state starts at the run's seed times 2,654,435,761 (each noise value is the
 sum of twelve uniform draws less 6, times 1.5). The notch is loaded 900 LSBs
-above the tone with mu 9 at the first symbol word, and the loop is switched
+above the tone with mu 9 (or --mu) at the first symbol word, and the loop is switched
 on one symbol later. A run is lost when the notch never comes within three
 steps of the tone in 400 symbols. The script lists the lost runs by rules
 and step, which gives the seeds of the bench's runs.
@@ -78,12 +78,12 @@ def strong_stream(seed, symbols=SYMBOLS, amplitude=AMPLITUDE, freq=FREQ, noise=N
 
 def trace(job):
     """Notch frequency against the tone at each symbol word of one run."""
-    rules, grade, step, seed = job
+    rules, grade, step, seed, amplitude = job
     writes = [(NOTCH_WORD, nm.notch_ctrl_addr(0), 1 | 4 | (MU << 8)),
               (NOTCH_WORD, nm.notch_freq_addr(0), round_away(FREQ) + LOAD_ABOVE),
               (LOOP_WORD, nm.ADDR_LOOP, 0x100 | step)]
     model = nm.NbisModel(notches=1, rules=rules, grade=grade)
-    result = model.run([], strong_stream(seed), writes, tail=10)
+    result = model.run([], strong_stream(seed, amplitude=amplitude), writes, tail=10)
     offsets = [states[0][1] - FREQ for _, _, states in result.symbols]
     near = 3 * 2 ** step
     pulled = next((i for i, x in enumerate(offsets) if abs(x) <= near), None)
@@ -92,12 +92,15 @@ def trace(job):
 
 
 def main():
+    global MU
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("-j", "--jobs", type=int, default=4)
     parser.add_argument("--rules", default="1.4,1.7,1.8")
     parser.add_argument("--grade", default="rated", choices=sorted(nm.AMP_LATE))
     parser.add_argument("--steps", default="6,7")
     parser.add_argument("--seeds", default="1-96", help="first-last, or a comma-separated list")
+    parser.add_argument("--amplitude", type=float, default=AMPLITUDE, help="tone amplitude, LSB")
+    parser.add_argument("--mu", type=int, default=MU, help="the notch's mu")
     args = parser.parse_args()
     if "-" in args.seeds:
         first, last = (int(v) for v in args.seeds.split("-"))
@@ -105,10 +108,11 @@ def main():
     else:
         seeds = [int(v) for v in args.seeds.split(",")]
     rules = args.rules.split(",")
+    MU = args.mu
     steps = [int(v) for v in args.steps.split(",")]
-    jobs = [(r, args.grade, step, seed) for r in rules for step in steps for seed in seeds]
+    jobs = [(r, args.grade, step, seed, args.amplitude) for r in rules for step in steps for seed in seeds]
     print("probe: %d runs, %s grade: %.0f LSB tone at %.1f, noise %.1f LSB rms, notch loaded %d LSBs above "
-          "with mu %d, %d symbols" % (len(jobs), args.grade, AMPLITUDE, FREQ, NOISE, LOAD_ABOVE, MU, SYMBOLS))
+          "with mu %d, %d symbols" % (len(jobs), args.grade, args.amplitude, FREQ, NOISE, LOAD_ABOVE, MU, SYMBOLS))
     with Pool(args.jobs) as pool:
         results = pool.map(trace, jobs)
     for r in rules:
@@ -121,7 +125,7 @@ def main():
                 line += "; the others pulled in by symbol %d, then within %.1f LSBs" % (
                     max(x[1] for x in kept), max(x[2] for x in kept))
             print(line)
-            for (_, _, _, seed), _, _, last in lost:
+            for (_, _, _, seed, _), _, _, last in lost:
                 print("probe: rules %s, step %d, seed %d lost: %.1f LSBs from the tone after %d symbols"
                       % (r, step, seed, last, SYMBOLS))
 

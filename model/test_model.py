@@ -228,6 +228,8 @@ def loop_waits_only_at_mu_7_to_9_and_steps_from_4_from_release_1_7():
         assert min(gaps) == (3 if waits else 1), gaps
         if not waits:
             assert freqs["1.8"] == freqs["1.4"]
+        elif mu != 9:
+            assert freqs["1.8"] == freqs["1.7"]
 
 
 @check
@@ -237,7 +239,7 @@ def loop_waits_only_near_the_tone_from_release_1_8():
     # leaves seed SEED's run at the symbol-rate alias, release 1.8's pulls in
     results = {}
     for rules in ("1.4", "1.7", "1.8"):
-        job, pulled, settled, last = ps.trace((rules, "rated", 6, STRONG_LOST_SEED))
+        job, pulled, settled, last = ps.trace((rules, "rated", 6, STRONG_LOST_SEED, ps.AMPLITUDE))
         results[rules] = (pulled, settled)
         print("    rules %s: %s, %.1f LSBs at most after symbol %d"
               % (rules, "never within 192 LSBs" if pulled is None else "within 192 LSBs by symbol %d" % pulled,
