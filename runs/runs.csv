@@ -45,3 +45,7 @@ r17_record,reva-1.7,2640x880,signoff,0.317,0.000,0.092,0,0,659500,48.1,97697b6,2
 r17_record,revb-1.7,2640x827.08,signoff,0.297,0.000,0.096,0,0,657845,53.4,97697b6,2026-12-24
 r17_record,reva-2.2,2640x880,signoff,0.388,0.000,0.091,0,0,706223,51.6,97697b6,2026-12-24
 r17_record,revb-2.2,2640x827.08,signoff,0.404,0.000,0.106,0,0,706368,57.4,97697b6,2026-12-24
+r18_record,reva-1.8,2640x880,signoff,0.225,0.000,0.086,0,0,670502,48.9,90f2872,2026-12-24
+r18_record,revb-1.8,2640x827.08,signoff,0.290,0.000,0.089,0,0,669690,54.4,90f2872,2026-12-24
+r18_record,reva-2.3,2640x880,signoff,0.299,0.000,0.093,0,0,712932,52.1,90f2872,2026-12-24
+r18_record,revb-2.3,2640x827.08,signoff,0.363,0.000,0.103,0,0,710902,57.8,90f2872,2026-12-24
