@@ -1768,3 +1768,94 @@ stated, and the speed grade's spacing of 19 words is unaffected.
      - The section names release 2.2 and its cases' rules, and the rule
        names the releases that hold it and the earlier ones.
      - the specification, *Frequency loop* and *137.28 MHz speed grade*
+
+Thirteenth review
+-----------------
+
+The change under review was the frequency loop of releases 1.8 and 2.3, in
+its first form: at ``mu`` 7 to 9 and steps of 4 or more a step waits for a
+fresh turn only when the turn that decided it is under an eighth of a
+circle, so that far from the tone the loop steps as release 1.4's did. After
+RB1 the rule holds at ``mu`` 9 and steps 4 to 7 only. The review read the requirements,
+the specification and a statement of the change, and no RTL, bench, model or
+other document. The cases were worked by arithmetic and with a behavioural
+sketch of one notch written from the specification's text, 96 to 240 runs a
+setting; its tones, seeds and noise differ from the reference model's, so a
+difference of one run or one step is within chance.
+
+Some cases held. ``d > |t|`` holds exactly for a turn under 45 degrees, and a
+turn beyond a quarter circle (``d <= 0``) keeps the count. A turn of zero makes
+no step, and the zero amplitude after a load or a write never enters a turn.
+On the residue case of release 1.6 (28 LSB, ``mu`` 9, step 6) the sketch gave
+260 LSBs for release 1.4's loop and 60 for releases 1.7 and 1.8. With strong
+tones at steps 6 and 7 in the rated grade the new rule lost no run of 16
+settings (30 to 50 LSB, both starts), where release 1.7's lost up to 9 of
+192. At ``mu`` 7 to 9 and steps 4 to 6 the largest offsets of the two rules
+were equal or within one step. A busy CIR, an amplitude write of zero and a
+notch written half a circle out behave as under release 1.7, and the notch
+update's cycles are untouched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RB1
+     - At ``mu`` 9 and step 8, notch 900 LSBs above, the rule lost 8, 17 and
+       7 of 96 runs at 28, 30 and 50 LSB, where release 1.7's lost none: a
+       step kept on a turn two steps old lands 254 LSBs past the tone, the
+       turn there reads under an eighth of a circle, and the loop waits and
+       drifts to the alias.
+     - serious
+     - At steps of 8 and more every step waits, as in release 1.7: a step of
+       256 LSBs turns ``w`` by about an eighth of a circle a symbol by
+       itself. The model's loop probe of the first rule also showed two
+       cells of the table worse than release 1.7's at ``mu`` 7 and 8, where
+       release 1.7 loses no strong-tone run, so the rule now holds only at
+       ``mu`` 9.
+     - the specification, *Frequency loop*; ``loop_strong`` run 10 (step 8,
+       seed 3, which misses with 1,156 LSBs when the RTL leaves the
+       exception out); ``make strong-probe`` at step 8
+   * - RB2
+     - Beyond half a circle a symbol (1,032 LSBs) the turn aliases and 90 to
+       97% of the steps there waited, as under release 1.7. In the sketch
+       of the speed grade one run of 192 (35 LSB, step 7) went to the alias
+       under the new rule.
+     - moderate
+     - The rationale is limited to notches within about 1,032 LSBs of the
+       tone, and the strong-tone figures are given for both grades.
+     - the specification, *Frequency loop*; ``make strong-probe --grade
+       137mhz``. No run starts beyond 1,032 LSBs
+   * - RB3
+     - Sixteen serial cycles of ``d`` after the update end after the closest
+       symbol words that the specification allows (18 and 19 words), so a
+       compare at the next symbol word could read an unfinished ``d``.
+     - moderate
+     - None in the RTL: ``d`` is shifted in the same cycles as ``t`` and is
+       ready with it, and the loop steps only on a ready turn, so the
+       compare is never used on an unfinished ``d``. The specification now
+       says so.
+     - the specification, *Frequency loop*. No bench run spaces symbol words
+       closer than 127 words with the loop on
+   * - RB4
+     - "Near the tone the loop steps at most at every third symbol word" is
+       not true at ``mu`` 7, step 4, where the update's own movement gave
+       turns of 45 degrees or more in 5.1% of the steps near the tone.
+     - minor
+     - The rule now holds only at ``mu`` 9 (see RB1), so ``mu`` 7 waits
+       after every step as in release 1.7, and the text says that the loop
+       steps at most at every third symbol word while it waits.
+     - the specification, *Frequency loop*
+   * - RB5
+     - The compare sits beside the speed grade's turn path, which the
+       specification lists at -0.08 ns before layout, and its cycle was not
+       stated.
+     - minor
+     - The speed grade's section states that the compare feeds only the
+       count of updates, registered at the symbol word.
+     - the specification, *137.28 MHz speed grade*; sign-off slack of
+       releases 2.3 A and B

@@ -584,15 +584,34 @@ At every other setting, ``mu`` 12 (the reset value) among them, it steps as
 releases 1.4 and 2.0 did, at up to every symbol word, so it pulls in as fast
 and holds the notch as close. :doc:`plan`, *Frequency loop*, gives the
 offsets that the loop leaves at each ``mu`` and step. In its region (``mu``
-7 to 9, steps 4 to 6, and the tone amplitudes that each ``mu`` allows) they
-stay inside the offsets over which the residue limit holds.
+7 to 9, steps 4 to 6, the tone amplitudes that each ``mu`` allows, and tones
+at least 1,500 frequency LSBs from a multiple of a quarter of the sample
+rate) they stay inside the offsets over which the residue limit holds. Near
+a quarter of the sample rate the loop of every release can leave the notch
+further away, or far away for good (within 300 LSBs of it a quarter of the
+model's runs never pull in).
 
-Take release 1.7 where the core clock runs at 124.8 MHz and release 2.2
-where it must run at 137.28 MHz. Both carry the mends of release 1.6, which
-releases 1.5 and 2.0 lack. No revision of either passes sign-off while its
-open goals stand in ``signoff/pending`` (clock skew in all four, and the
-static drop of release 1.7's revision A, the clock power of release 2.2
-and the workload power of its revision B).
+Releases 1.8 and 2.3
+--------------------
+
+Release 1.8 is release 1.7's RTL with ``release_1_8/rtl.patch``, and release
+2.3 the speed grade built from it. They take the place of releases 1.7 and
+2.2 and keep their ports, pins, pin order, outline and rules, but one: at
+``mu`` 9 with ``LOOP.step`` 4 to 7, a step of the frequency loop waits for a
+turn measured after it only when the turn that decided it is under an eighth
+of a circle, that is near the tone. Further away the loop steps at up to
+every symbol word, as releases 1.4 and 2.0 did. At every other setting the
+loop is release 1.7's. With a strong tone at
+``mu`` 9 and steps 6 and 7, release 1.7's loop could leave the notch at the
+symbol-rate alias, about 2,064 LSBs from the tone, for good; release 1.8's
+pulls in as release 1.4's did and holds the notch as close as release 1.7's
+(:doc:`plan`, *Frequency loop*). Each notch channel gains a 34-bit register.
+
+Take release 1.8 where the core clock runs at 124.8 MHz and release 2.3
+where it must run at 137.28 MHz. Both carry the mends of releases 1.6 and
+1.7, which releases 1.5 and 2.0 lack. No revision of either passes sign-off
+while its open goals stand in ``signoff/pending`` (clock skew in three of the four layouts, the static drop of release 1.8's
+revision B and the clock power of release 2.3).
 
 Views
 -----

@@ -144,8 +144,16 @@ loop step clears the count of updates. For releases 1.7 and 2.2 you write
 them with ``--rules 1.7``, under which a step clears the count only at
 ``mu`` 7 to 9 and steps of 4 or more, as the plan's *Frequency loop* states.
 No case runs the loop outside that range, so the cases of both rules differ
-only in the line of ``info.txt`` that names them. Without the option the model keeps the notch rules of release 1.4 and
-also marks a case that writes a frequency to a disabled notch.
+only in the line of ``info.txt`` that names them. For releases 1.8 and 2.3
+you write them with ``--rules 1.8``, under which a step in that range at
+``mu`` 9 and steps 4 to 7 clears the count only when the turn that decided
+it is under an eighth of a circle, and elsewhere in the range always; the case ``offsets``,
+whose loop runs at ``mu`` 9 and step 4, then has other expected samples than
+under ``--rules 1.7``. ``model/probe_strong.py`` draws the bench's
+strong-tone source word for word from the same seeded generator, so that its
+lost runs give the seeds of ``loop_strong``. Without the option the model
+keeps the notch rules of release 1.4 and also marks a case that writes a
+frequency to a disabled notch.
 
 Cases
 -----

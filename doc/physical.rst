@@ -2286,3 +2286,40 @@ outlines, and release 1.7's 0.4 mW below release 1.6's: the same settings on
 netlists that differ by a compare give clock trees that differ by that much.
 The run record gives the figures of every check (run record, *Releases 1.7
 and 2.2*).
+
+Releases 1.8 and 2.3
+--------------------
+
+Releases 1.8 and 2.3 lay out the netlists with the frequency loop's rule at
+``mu`` 9 with the settings of releases 1.7 and 2.2: ``RELEASE=1.8`` takes
+release 1.5's (``FLOW_RELEASE`` 1.5) and ``RELEASE=2.3`` release 2.0's, at
+7.2843 ns. The rule adds a 34-bit dot-product register with its adder and a
+compare to each notch channel. Synthesis gives 38,081 cells for release 1.8
+and 38,978 for release 2.3, 4,609 and 5,196 registers. Release 1.8's
+abstract equals releases 1.3's and 1.7's but for antenna figures, and release
+2.3's equals release 2.2's.
+
+The whole sign-off runs of run r18_record ended ``SIGNOFF FAIL`` on their
+goal rows alone, which now stand in ``signoff/pending``:
+
+==================================  ==========  ==========  ==========  ==========
+figure                              1.8 A       1.8 B       2.3 A       2.3 B
+==================================  ==========  ==========  ==========  ==========
+slow setup, ``func``                +0.225 ns   +0.290 ns   +0.299 ns   +0.363 ns
+hold                                +0.086 ns   +0.089 ns   +0.093 ns   +0.103 ns
+register clock skew                 0.131 ns,   0.124 ns,   0.097 ns    0.115 ns,
+                                    **open**    **open**                **open**
+power on the workload               48.75 mW    47.89 mW    55.53 mW    55.16 mW
+clock network                       7.34 mW     6.46 mW     8.22 mW,    7.96 mW,
+                                                            **open**    **open**
+static IR drop                      0.364%      0.407%,     0.220%      0.292%
+                                                **open**
+==================================  ==========  ==========  ==========  ==========
+
+Against releases 1.7 and 2.2 the same settings on a netlist of about 640
+more cells moved each open goal by up to a few per cent either way: release
+1.8 A's drop and release 2.3 A's skew and 2.3 B's workload now meet their
+goals, and release 1.8 B's drop (0.407% against 0.348%) no longer does. No
+layout was tried again for the open goals. The run record gives the figures
+of every check (run record, *Releases 1.8 and 2.3*).
+

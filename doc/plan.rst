@@ -234,20 +234,75 @@ effect leaves it. With ``t = im(w_now * conj(w_prev))``, at word ``S + D``:
 * ``t < 0``: ``F_k := F_k - 2^LOOP.step``;
 * ``t = 0``: no change. This is not a step, and the count is kept.
 
-From release 1.7, at ``mu`` 7 to 9 with ``LOOP.step`` of 4 or more (the
-values in force at ``S``), a step clears the count too, so the update for
-the symbol word of a step is not counted. The turn that decides the next
-step is then measured between two updates that both follow the step, and
-the loop steps at most at every third symbol word. At every other setting a
-step keeps the count, and the loop can step at every symbol word on the turn
-of the two updates before it. A change of ``mu`` or ``LOOP.step`` does not
+At ``mu`` 7 to 9 with ``LOOP.step`` of 4 or more (the values in force at
+``S``), a step can clear the count too. At ``mu`` 9 with steps 4 to 7 it
+does when the turn that decided it is under an eighth of a circle, that is
+when ``d = re(w_now * conj(w_prev))`` is greater than ``|t|``; at ``mu`` 7
+and 8, and at steps of 8 and more, it always does. The update for the symbol
+word of such a step is not counted, so the turn that decides the next step is
+measured between two updates that both follow the step, and the loop steps
+at most at every third symbol word while it waits. At every other setting,
+and at ``mu`` 9 with steps 4 to 7 on a turn of an eighth of a circle or
+more, a step keeps the count, and the loop can step at every symbol word on
+the turn of the two updates before it. A change of ``mu`` or ``LOOP.step`` does not
 clear the count, so the first step after a change into that range can follow
-a step at the symbol word before. Releases 1.6 and 2.1 clear the count at
-every step, and releases 1.4 and 2.0 at none. Waiting for a turn measured
-after the step keeps a step of 16 LSBs or more from overshooting where the
-amplitude follows the tone within two updates. Where the update is too small
-to follow the turn, or the step is small, waiting only slows the pull-in
-threefold and leaves the notch further from the tone.
+a step at the symbol word before. Releases 1.7 and 2.2 clear the count at
+every step in that range whatever the turn, releases 1.6 and 2.1 at every
+step, and releases 1.4 and 2.0 at none.
+
+Waiting for a turn measured after the step keeps a step of 16 LSBs or more
+from overshooting where the amplitude follows the tone within two updates.
+Further from the tone, where the turn is larger, a step on the older turn
+can't overshoot, and waiting there only slows the pull-in threefold. An
+eighth of a circle a symbol is ``2^20 / (8 * 508) = 258`` LSBs from the tone,
+and a step on a turn two steps old leaves the notch at least
+``258 - 2 * 2^LOOP.step`` LSBs short of the tone, so up to step 7 it can't
+step past the tone by more than one step. A step of 256 LSBs or more turns
+``w`` by about an eighth of a circle a symbol by itself, which is why every
+step waits there. With a strong tone at ``mu`` 9 and steps of 64 LSBs or
+more, where the amplitude does not follow the turn, waiting after every step
+did worse in releases 1.7 and 2.2: the loop could carry the notch past half a
+circle a symbol (about 1,032 LSBs from the tone) to the symbol-rate alias,
+about ``2^20 / 508 = 2,064`` LSBs from the tone, where ``w`` sees no turn,
+and leave it there. Beyond half a circle the turn aliases and mostly reads under
+an eighth of a circle (90 to 97% of the steps there in the thirteenth
+review's sketch, RB2), so the rule helps only while the notch is within about
+1,032 LSBs of the tone, as from a start 900 LSBs away. At ``mu`` 7 and 8,
+where the update reaches 22.6 and 11.3 LSB a symbol, waiting after every step
+lost none of 96 runs of the strong-tone input below at steps 6 and 7
+(``model/probe_strong.py --mu 7`` and ``--mu 8``), and a trial of the rule
+at every ``mu`` of the range left the notch further from the tone at ``mu``
+8, step 7 (196 against 132 LSBs in the table below) and pulled in later at
+``mu`` 7, step 4 (by symbol 259 against 247), so those settings keep release
+1.7's rule. Where the update
+is too small to follow the turn, or the step is small, waiting only slows the
+pull-in and leaves the notch further from the tone.
+
+``make strong-probe`` runs a 50 LSB tone at 691,060.6 frequency LSBs with 1.5
+LSB rms of noise, the notch loaded 900 LSBs above it at ``mu`` 9, over 192
+seeds. A run is lost when the notch never comes within three steps of the
+tone in 400 symbols; the offset is the largest over symbols 200 to 400 of the
+other runs:
+
+=============================  ==============  ==============  ==============
+rules, grade                   step 6          step 7          step 8
+=============================  ==============  ==============  ==============
+release 1.4, rated             0 lost, 324     0 lost, 636     0 lost, 1,404
+release 1.7, rated             11 lost, 68     36 lost, 132    0 lost, 132
+release 1.8, rated             0 lost, 68      0 lost, 132     0 lost, 132
+release 2.0, speed grade       0 lost, 324     0 lost, 636     not run
+release 2.2, speed grade       13 lost, 68     42 lost, 132    not run
+release 2.3, speed grade       0 lost, 68      0 lost, 132     not run
+=============================  ==============  ==============  ==============
+
+With a 35 LSB tone in the speed grade, 96 seeds, the rule of releases 2.2
+and 2.3 lost 1 and 0 runs at step 6 and 1 and 0 at step 7.
+
+Each notch channel computes ``d`` beside ``t``, in the same cycles: one bit of
+``w_prev`` a cycle over the 16 cycles after each update. ``d`` is therefore
+ready when ``t`` is, and the loop steps only on a turn that is ready, so the
+compare at the next symbol word never reads an unfinished ``d``. The notch
+update keeps its 5 cycles in the rated grade and 6 in the speed grade.
 
 The change keeps ``phi_k`` and ``w_k`` and acts from word ``S + D`` in both
 grades, together with the amplitude update in the rated grade and one word
@@ -265,22 +320,24 @@ cycles instead of settling, and must reach the turn that a tone
 ``2^LOOP.step`` LSBs from the oscillator gives ``w`` in a symbol,
 ``A * 2 pi * 508 * 2^LOOP.step / 2^20``, or the amplitude falls behind the
 turn. The region in which the loop is specified is ``mu`` 7 to 9 and steps 4
-to 6 for tones of 20 to 50 LSB that meet both bounds:
+to 6 for tones of 20 to 50 LSB that meet both bounds, or that lie outside
+them only at ``mu`` 9 and step 6, where the rule above holds tones of 30 to
+50 LSB as close as the others, and at least 1,500 frequency LSBs from a
+multiple of ``2^18`` (a quarter of the sample rate; see below):
 
 ====  ==============================  ==============================
 mu    ``U`` (LSB)                     tones in the region
 ====  ==============================  ==============================
 7     22.6                            23 to 50 LSB, steps 4 to 6
 8     11.3                            20 to 50 LSB, steps 4 to 6
-9     5.7                             20 to 50 LSB at steps 4 and 5,
-                                      20 to 29 LSB at step 6
+9     5.7                             20 to 50 LSB, steps 4 to 6
 ====  ==============================  ==============================
 
 The offsets are measured on the reference model (``make loop-probe``). Each
 run starts the notch 900 LSBs above or 700 below a tone. At ``mu`` 7 to 9 and
 steps 4 to 6 the runs take 69 tones spread from 120,000 to 919,173
-frequency LSBs, of 20, 24, 28, 35 and 50 LSB, with and without 1.5 LSB rms
-of noise on I and Q. Elsewhere they take 8 of those tones, of 20 and 50 LSB
+frequency LSBs, each at least 1,500 LSBs from a multiple of ``2^18``, of 20,
+24, 28, 35 and 50 LSB, with and without 1.5 LSB rms of noise on I and Q. Elsewhere they take 8 of those tones, of 20 and 50 LSB
 with the noise. The table gives the largest offset over symbols 200 to 400,
 in frequency LSBs, and the last symbol at which a run first came within
 three steps of the tone (400 if one never did), over every tone of the runs:
@@ -292,7 +349,7 @@ mu    step 2       step 3       step 4       step 5       step 6       step 7
 6     240 / 400    76 / 323     60 / 129     100 / 45     132 / 17     260 / 10
 7     128 / 400    28 / 194     180 / 247    156 / 157    132 / 43     260 / 16
 8     176 / 400    36 / 237     100 / 211    68 / 145     68 / 73      132 / 16
-9     216 / 251    20 / 137     100 / 211    36 / 115     2,180 / 400  2,308 / 400
+9     216 / 251    20 / 137     28 / 101     36 / 59      68 / 35      196 / 20
 10    336 / 281    20 / 159     140 / 91     260 / 59     572 / 33     964 / 18
 11    408 / 299    100 / 175    180 / 105    316 / 65     572 / 33     1,220 / 40
 12    772 / 400    588 / 285    236 / 209    548 / 400    700 / 47     2,116 / 30
@@ -300,14 +357,36 @@ mu    step 2       step 3       step 4       step 5       step 6       step 7
 
 For the tones in the region the loop pulls in and leaves the notch within
 116, 156 and 132 frequency LSBs of the tone at steps 4, 5 and 6, inside the
-offsets over which *Residue projection* states its limit. The larger
-figures at ``mu`` 7, step 4 (180) and ``mu`` 9, step 6 (2,180) come from tones
-outside the bounds: a 20 LSB tone, and a 50 LSB tone that the loop drives
-away from the oscillator and leaves there. Outside the region the loop can
-stall far from the tone, because a large update makes the amplitude cycle,
-or wander over many steps, because a small one can't follow the turn, and
-the notch can be left beyond those offsets. Steps of 7 and more leave it at
-least a step away at every ``mu``.
+offsets over which *Residue projection* states its limit; at ``mu`` 9 and
+step 6 the tones of 35 and 50 LSB, outside the bounds, stay within 68. The
+larger figure at ``mu`` 7, step 4 (180) comes from a 20 LSB tone, outside the
+bounds. Outside the region the loop can stall far from the tone, because a
+large update makes the amplitude cycle, or wander over many steps, because a
+small one can't follow the turn, and the notch can be left beyond those
+offsets. Steps of 7 and more leave it at least a step away at every ``mu``.
+At ``mu`` 7 and 8 the table is release 1.7's; at ``mu`` 9, steps 4 to 7,
+release 1.7 gave 100 / 211, 36 / 115, 2,180 / 400 and 2,308 / 400.
+
+Near a multiple of ``2^18`` frequency LSBs (262,144, 524,288 and 786,432) the
+four lanes' phasors stand a quarter turn apart, and the loop does worse, in
+release 1.4 as in this one. ``make loop-probe`` runs 93 tones from 1,500
+LSBs below to 1,500 above each of the three, of 20, 28 and 50 LSB with 1.5
+LSB rms of noise, from both starts, at ``mu`` 7 to 9 and steps 4 to 6, 972
+runs in each band of distance:
+
+======================  ==========================  ===========================
+distance (LSBs)         runs never within 3 steps   largest offset of the
+                                                    others (LSBs)
+======================  ==========================  ===========================
+0 to 300                235                         964
+300 to 600              20                          772
+600 to 900              0                           188
+900 to 1,500            0                           132
+======================  ==========================  ===========================
+
+Within about 900 LSBs of those frequencies the notch can therefore be left
+beyond the residue limit's range, or far away for good, and such tones lie
+outside the region; no residue limit is stated for them.
 
 Amplitude write
 ~~~~~~~~~~~~~~~
@@ -670,8 +749,8 @@ the rated 124.8 MHz. The fabric clock, scan shift, the slow corner, the
 setup uncertainty of 240 ps, the 5% derates and the port budgets in ns are
 those of the rated grade, and so are the function, the ports, the pins, their
 order and the outline. It is built from the rated grade's RTL with the patch
-``release_2_0/rtl.patch``: release 2.2 from release 1.7's RTL, as release 2.1
-was from release 1.6's and release 2.0 from release 1.4's.
+``release_2_0/rtl.patch``: release 2.3 from release 1.8's RTL, as releases
+2.2, 2.1 and 2.0 were from releases 1.7, 1.6 and 1.4.
 
 At 7.2843 ns release 1.5's layouts miss setup by 0.41 ns in A and 0.37 ns in
 B. Of the 78 (A) and 74 (B) failing endpoints all but one (A) and three (B)
@@ -708,7 +787,10 @@ registers its signed cosine and sine  sign into the products
 
 The FFT butterfly (three to seven endpoints, -0.16 ns in B), the frequency
 loop's turn (-0.08 ns) and the error sum (-0.03 ns) keep their RTL, because
-synthesis and placement at the new period are expected to close them. Memory
+synthesis and placement at the new period are expected to close them. From
+release 2.3 the turn's register has the dot product beside it, shifted in the
+same cycles, and the compare of the two feeds only the count of updates,
+registered at the symbol word. Memory
 reads and inputs keep 0.3 ns or more at 7.2843 ns with the memory lead.
 
 In the speed grade the update for symbol word ``S`` (see *Error and
@@ -720,8 +802,8 @@ update takes 6 cycles, within the specification's limit of 8. The turn of the
 frequency loop starts one cycle later with it, so a loop step needs symbol
 words at least 19 words apart, where the rated grade needs 18. Every other
 cycle count at the ports is the rated grade's. The reference model writes the speed grade's test
-cases with ``gen_cases.py --grade 137mhz``, and those of releases 2.1 and 2.2
-with ``--rules 1.6`` and ``--rules 1.7`` as well.
+cases with ``gen_cases.py --grade 137mhz``, and those of releases 2.1, 2.2
+and 2.3 with ``--rules 1.6``, ``--rules 1.7`` and ``--rules 1.8`` as well.
 
 RTL freeze
 ----------

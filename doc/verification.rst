@@ -1007,12 +1007,88 @@ What these runs do not show:
 * The region's offsets come from the reference model on 69 tones. A tone
   outside the region's amplitude bounds can be left far away inside ``mu``
   7 to 9 and steps 4 to 6 (2,180 LSBs for a 50 LSB tone at ``mu`` 9, step
-  6), and no bench run shows such a tone.
+  6), and no bench run shows such a tone. Releases 1.8 and 2.3 mend that
+  case, and ``loop_strong`` shows it.
 * The residue limit's range of 192 LSBs is held by ``make residue-probe``
   with the amplitude adapting only. A notch that does not adapt, which the
   review's arithmetic puts at 4.14% at 192 LSBs, was not run.
 * At ``mu`` 10 to 12 and steps of 6 and more the loop can leave the notch
   beyond that range, where the limit is not stated.
+
+Releases 1.8 and 2.3
+--------------------
+
+Releases 1.8 and 2.3 run the locked bench with the cases of ``gen_cases.py
+--rules 1.8``, in which a loop step at ``mu`` 9 and steps 4 to 7 waits for a
+fresh turn only when the turn that decided it is under an eighth of a circle. The cases equal release 1.7's but for the line that names the rules
+and the expected samples of ``offsets``, whose loop runs at ``mu`` 9 and
+step 4 and steps there by the new rule. ``release_1_8/tb.patch`` adds
+``loop_strong`` to the run of the mends: eleven runs of a 50 LSB tone at
+691,060.6 frequency LSBs with 1.5 LSB rms of noise on I and Q, drawn from a
+seeded 32-bit xorshift generator word by word as ``model/probe_strong.py``
+draws them, the notch loaded 900 LSBs above at ``mu`` 9 and the loop switched
+on one symbol later at step 6 (8 runs), 7 (2) or 8 (1). The notch frequency
+is read at every symbol word for 400 symbols; each run must come within three
+steps of the tone and stay within three steps over the last 200 symbols. The
+seeds are those of ``make strong-probe``: four plain ones and the first four
+that release 1.7's loop loses at step 6, the first two it loses at step 7,
+and at step 8 the run that the model leaves 1,156 LSBs away when steps of 256
+LSBs wait only near the tone.
+
+=============================  ==========================================
+target                         result
+=============================  ==========================================
+``make r18-sim``               12 of 12 runs pass; notch update 5 cycles
+``make r23-sim``               24 of 24 runs pass at 7.2843 and 8.0128
+                               ns; notch update 6 cycles
+``make r18-sim-old``           ``loop_strong`` on release 1.7's RTL
+                               misses the six runs that the model loses:
+                               the notch never within three steps, 1,988
+                               to 2,116 LSBs away after 400 symbols
+``make r18-sim-new``           ``loop_strong`` on release 1.8's RTL: every
+                               run within three steps by symbol 32 (step
+                               6), 19 (step 7) and 3 (step 8), then
+                               within 68.4, 132.4 and 132.4 LSBs
+RTL without the step-8 rule    run 10 misses, 1,156.4 LSBs away over the
+                               last 200 symbols, as the model gives (a
+                               copy of release 1.8's RTL with the compare
+                               alone, run once by hand)
+``loop_residue``               at most 0.95% over 25 windows in both
+                               grades
+``loop_slow``                  at most 2.38% over 6 windows in both
+                               grades, as on release 1.7
+``model/test_model.py``        seed 31 at step 6: lost by rules 1.7,
+                               pulled in by rules 1.4 and 1.8; rules 1.8
+                               equal release 1.4's traces outside ``mu`` 7
+                               to 9 and steps from 4 and release 1.7's at
+                               ``mu`` 8, step 5, and hold release 1.6's
+                               28 LSB case within 59.6 LSBs
+sign-off, run r18_record       16 of 16 bench items, coverage 3 of 3 and
+                               24 of 24 gate-level items in each
+                               revision; mutants 93.3% of all and 85% of
+                               the control mutants in release 1.8
+                               (survivors 6, 8, 94, 99 and 101), 96.7%
+                               and 90% in release 2.3 A and 93.3% and 90%
+                               in 2.3 B
+=============================  ==========================================
+
+What these runs do not show:
+
+* ``loop_strong`` runs one tone frequency and one start, 900 LSBs above.
+  The rule helps only while the notch is within about 1,032 LSBs of the
+  tone, and no run starts further away.
+* The seeds at steps 6 and 7 were chosen from the model's lost runs, so the
+  bench shows the difference on them but no rate of loss; the rates come
+  from ``make strong-probe`` on the model.
+* No run spaces symbol words closer than 127 words with the loop on, where
+  the turn and the dot product must be ready by the next symbol word.
+* The loop near a quarter of the sample rate is measured on the model only
+  (:doc:`plan`, *Frequency loop*).
+* Control mutant 99 of release 1.8 (``go_zero`` held at 0 where it clears
+  the turn's ready flag) survives. By reasoning no allowed input observes
+  it, since a load clears the count of updates and the two counted updates
+  that a step needs each restart the turn and its ready flag; this was not
+  proved, and no test was added for it.
 
 Not run
 -------
