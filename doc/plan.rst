@@ -272,15 +272,16 @@ where the update reaches 22.6 and 11.3 LSB a symbol, waiting after every step
 lost none of 96 runs of the strong-tone input below at steps 6 and 7
 (``model/probe_strong.py --mu 7`` and ``--mu 8``), and a trial of the rule
 at every ``mu`` of the range left the notch further from the tone at ``mu``
-8, step 7 (196 against 132 LSBs in the table below) and pulled in later at
+8, step 7 (196 against release 1.7's 132 LSBs) and pulled in later at
 ``mu`` 7, step 4 (by symbol 259 against 247), so those settings keep release
-1.7's rule. Where the update
-is too small to follow the turn, or the step is small, waiting only slows the
-pull-in and leaves the notch further from the tone.
+1.7's rule. Where the update is too small to follow the turn, or the step is
+small, waiting only slows the pull-in and leaves the notch further from the
+tone.
 
 ``make strong-probe`` runs a 50 LSB tone at 691,060.6 frequency LSBs with 1.5
 LSB rms of noise, the notch loaded 900 LSBs above it at ``mu`` 9, over 192
-seeds. A run is lost when the notch never comes within three steps of the
+seeds, in the rated grade; ``model/probe_strong.py --grade 137mhz`` gives the
+speed grade's rows. A run is lost when the notch never comes within three steps of the
 tone in 400 symbols; the offset is the largest over symbols 200 to 400 of the
 other runs:
 

@@ -116,10 +116,12 @@ residue-probe: model/probe_residue.py model/nbis_model.py
 	done; done
 
 # The strong-tone runs of the bench's loop_strong test, on the reference
-# model under releases 1.7's and 1.8's notch rules, which gives its seeds
+# model under releases 1.4's, 1.7's and 1.8's notch rules, which gives its
+# seeds and the specification's strong-tone table in the rated grade
 STRONG_PROBE_SEEDS ?= 1-192
 
 .PHONY: strong-probe
 strong-probe: model/probe_strong.py model/nbis_model.py
 	@mkdir -p $(R18_DIR)
-	$(PYTHON) model/probe_strong.py -j $(THREADS) --rules 1.7,1.8 --seeds $(STRONG_PROBE_SEEDS) | tee $(R18_DIR)/probe_strong.txt
+	$(PYTHON) model/probe_strong.py -j $(THREADS) --rules 1.4,1.7,1.8 --steps 6,7,8 --seeds $(STRONG_PROBE_SEEDS) \
+		| tee $(R18_DIR)/probe_strong.txt
