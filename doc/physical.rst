@@ -2300,7 +2300,8 @@ abstract equals releases 1.3's and 1.7's but for antenna figures, and release
 2.3's equals release 2.2's.
 
 The whole sign-off runs of run r18_record ended ``SIGNOFF FAIL`` on their
-goal rows alone, which now stand in ``signoff/pending``:
+goal rows alone, and end ``SIGNOFF OPEN`` run again with those rows in
+``signoff/pending``:
 
 ==================================  ==========  ==========  ==========  ==========
 figure                              1.8 A       1.8 B       2.3 A       2.3 B

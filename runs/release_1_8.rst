@@ -151,9 +151,17 @@ goal rows alone, before those rows were written to ``signoff/pending``:
 
 Every other check passed, 29 groups in each run, among them bench 16 of 16,
 coverage 3 of 3, gatesim 24 of 24, mutants, equivalence, LVS, DRC,
-antennas, IR and the frozen pins and outline. With the goal rows now in
-``signoff/pending`` the same runs would end ``SIGNOFF OPEN``; they were not
-run again with the rows in place.
+antennas, IR and the frozen pins and outline. With the goal rows written to
+``signoff/pending``, the four runs were made again on the same layouts
+(without ``--record``, each into a folder of its own) and end ``SIGNOFF
+OPEN`` with the same figures:
+
+.. code-block:: text
+
+   SIGNOFF OPEN nbis-r18-reva (not signed off): 30 passed; open: goals
+   SIGNOFF OPEN nbis-r18-revb (not signed off): 30 passed; open: goals
+   SIGNOFF OPEN nbis-137mhz-r23-reva (not signed off): 30 passed; open: goals
+   SIGNOFF OPEN nbis-137mhz-r23-revb (not signed off): 30 passed; open: goals
 
 ==================================  ==========  ==========  ==========  ==========
 figure                              1.8 A       1.8 B       2.3 A       2.3 B
@@ -195,8 +203,6 @@ figure:
 What failed or went unchecked
 -----------------------------
 
-* The four sign-off runs of record were not run again with the pending rows
-  in place.
 * ``make release-2.3`` was not run, so the layouts of record have their
   checkpoint sums in ``runs/release_1_8.md5`` without a rebuild held to
   them.

@@ -75,8 +75,9 @@ project's own checks on those layouts, as the last column says.
 **Releases 1.8 and 2.3**, the rated grade and the speed grade with the
 frequency loop's step rule mended far from the tone at `mu` 9. No revision
 is signed off: each whole run of record (`r18_record`) ended `SIGNOFF FAIL`
-on its goal rows alone, which now stand in `signoff/pending`, so the same
-runs end `SIGNOFF OPEN`; they were not run again with the rows in place.
+on its goal rows alone, and run again on the same layouts with those rows in
+`signoff/pending` each ends `SIGNOFF OPEN` (30 groups passed) with the same
+figures.
 Setup (+0.23 to +0.36 ns against the +0.2 ns goal), hold, the port budgets,
 the gating checks, the locked bench with coverage, mutants and gate-level
 runs, equivalence, crossings, the frozen pins and outline, DRC, LVS and
